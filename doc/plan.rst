@@ -287,6 +287,11 @@ The pool is four banks of 256 x 64 bits, interleaved on the 8-byte word (bank
 A request that finds its bank busy waits, so a stream of partial writes to one
 bank runs at half rate.
 
+Note that the wait queue orders requests only within a function. A later access
+of another function, or a ring write's slot, can therefore pass a waiting shadow
+write to the same word, although the interface specification promises program
+order on one word. This is open (design review, row R1).
+
 Unsupported requests
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -319,6 +324,8 @@ Two cycles after the copy loads, the core asks for a slot. The slot enters S0 in
 place of a request and writes each table as it passes that table's stage, so
 lookups ahead of it see the old contents and those behind it the new. The
 acknowledge rises once the slot has left S11 and falls after the request falls.
+A ring reset during a slot can leave an acknowledge that the ring node, once
+out of reset, takes for its next command. This is open (design review, row R3).
 
 The core copy does not change from two cycles before the slot enters S0 until
 the acknowledge rises, so its paths to the table write ports are a multicycle

@@ -1,0 +1,199 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through it:
+ordinary traffic, limits, errors and mode changes, and the budgets. Rows 1 to 8
+are the findings of that review. Rows A to F come from a second review of the
+revised plan. Rows R1 to R3 were found later by reading the plan against the
+interface specification, not by running anything.
+
+No run named in the last column exists yet. The testbench, the protocol models
+and the first placement are being written now, so every row waits for its run,
+and none is shown fixed by a result. Row C is open, and rows R1 to R3 have a
+proposed fix only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - row
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 1
+     - The ingress reserved an 8-entry hold queue and a tracker entry for every
+       request in flight. A credit is out for about 12 cycles, so doorbells to
+       different functions ran at 8 per 12 cycles, and every class stopped with
+       about 85 of 96 tracker entries pending.
+     - high
+     - One 16-entry wait queue covers the round trip and is the only thing
+       counted at the ingress. A trapped request that finds no free entry
+       waits there.
+     - bench run "workload" (1,000 headers per 1,000 cycles with outputs
+       ready), and a bench run that fills the tracker
+   * - 2
+     - The tracker and hold queue (about 3,400 um2) did not fit the 2,100 um2
+       beside the classifier, and the east end reached about 83% density while
+       the range-check channel stayed nearly empty.
+     - high
+     - Only the S10 loop state sits beside the classifier. Completion fields,
+       wait-queue payload and completion queue move to the range-check
+       channel. The outline grows to about 500 x 100 um.
+     - first placement, density and cell area per slice and the S10 loop's
+       placed slack, in the runs table
+   * - 3
+     - The shadow banks have one port and no write mask. A 4-byte write to
+       0x000 and then a read of 0x020 both need bank 0 at edge 12, and one of
+       them was lost.
+     - high
+     - A one-entry write-back buffer per bank merges partial writes and
+       forwards to reads. A request that finds its bank busy waits. Partial
+       writes to one bank run at half rate, as the interface specification
+       states.
+     - bench run "shadow"
+   * - 4
+     - A reset of one domain alone broke the table-write handshake. A ring reset
+       after an odd number of writes flipped a toggle and the core wrote a
+       command nobody sent. A core reset replayed the last command. A ring
+       reset under a slot in flight changed its data. The multicycle path
+       crossed between asynchronous clocks.
+     - high
+     - Four-phase handshake, a command register without reset loaded only
+       while idle, and a core copy taken as a qualified crossing. The
+       multicycle path lies within ``core_clk``. A command repeated after a
+       core reset writes the same entry again.
+     - bench runs with each reset alone, in mid-traffic and mid-handshake,
+       and an access in the first cycle after it ends, tables read back by
+       lookups, and the sign-off crossing and exception checks
+   * - 5
+     - With ``cpl_ready`` and ``trap_ready`` registered, back-to-back records
+       were sent twice, or the rate halved and shadow reads stopped the
+       ingress.
+     - medium
+     - The ready input of an output interface drives its output register's
+       load enable directly.
+     - bench run with ``cpl_ready`` and ``trap_ready`` toggling every cycle
+       under back-to-back traffic, and the sign-off port budgets
+   * - 6
+     - Firmware responses were matched by tracker entry alone. After a core
+       reset, or with a repeated response, a read for G completed with F's
+       data and a second completion followed.
+     - medium
+     - Each entry has a generation, carried in the descriptor and echoed in the
+       response. A response for an entry that is not pending, or with another
+       generation or kind, is dropped and counted. Row F widens it.
+     - message model, bench run "responses"
+   * - 7
+     - The trap queue is written at edge 11 and read at edge 12 at the
+       earliest, so ``trap_valid`` came at edge 13 and left one spare cycle
+       of the 14.
+     - medium
+     - An empty trap queue is bypassed into the descriptor register (edge 12).
+       At most one transport flop may be added ahead of S10.
+     - bench run "workload", dispatch latency at most 14 for doorbells and
+       traps
+   * - 8
+     - S1 held a 32-bit subtraction and 72 parallel 32-bit compares on one
+       fanned-out page, about 970 ps at RVT SS by hand.
+     - medium
+     - The aperture is aligned to its size, so the page is a bit slice. S1
+       compares the eight L0 keys and S2 the selected L1 node. The S10
+       allocation no longer waits for the 96-way match.
+     - placed timing at SS with scan flops, clock gates, OCV and uncertainty,
+       in the runs table
+   * - A
+     - A 4-byte shadow write leaves a merged word in the bank's write-back
+       buffer. An 8-byte write to the same word follows as one macro access,
+       and the buffer later writes the old value over it.
+     - high
+     - A full write to a buffered word, or to one whose merge is in progress,
+       replaces the buffer's data or cancels its write-back.
+     - bench run "shadow"
+   * - B
+     - An 8-byte shadow access at a 4-byte-aligned address covers two words in
+       two banks. The plan's one-word access corrupted word 0 and missed
+       word 1.
+     - high
+     - Both neighbouring banks are accessed in the same cycle, each half with
+       its own byte enables. The access waits if either bank is busy, and both
+       write-back buffers are checked.
+     - bench run "shadow"
+   * - C
+     - One function's held requests stop every function while the tracker is
+       nearly empty. A slow trapped write for F and then 16 doorbells for F
+       fill the wait queue, ``req_ready`` falls, and a trapped write for G
+       cannot enter with 95 of 96 entries free. With eight waiting, the rate
+       falls to 8 per 12 cycles.
+     - high
+     - Open, not fixed in this revision. The suggested fix gives each held
+       request a tracker entry, with its payload in that entry's trap-queue
+       word, and stops the ingress only when no entry is free. The interface
+       specification, section Ordering, states the behaviour as it is.
+     - none until fixed, listed as open and pending
+   * - D
+     - Dropped writes longer than two DWs (misses, double-bit errors, writes
+       before ``ENABLE``) never released their payload handle, and after
+       1,024 of them the controller had none left.
+     - high
+     - A handle release record (0xFF) on the completion port for every such
+       write, with completion-queue space taken at S10.
+     - bench run "unsupported"
+   * - E
+     - The slot entered S0 at the edge after the core copy loaded, so the L0
+       keys captured one cycle after the copy changed, and the 2-cycle
+       multicycle path accepted a 1.8 ns path.
+     - medium
+     - The slot enters S0 two cycles after the copy loads. An RTL assertion
+       checks that the copy is stable from two cycles before the slot until
+       the acknowledge.
+     - the RTL assertion in every bench run that writes tables, and the
+       sign-off exception check
+   * - F
+     - A late or repeated firmware response completed another function's
+       request once a two-bit generation wrapped (entry used four times) or a
+       core reset cleared the generations.
+     - medium
+     - 8-bit generations, entries reused longest-free first, a maximum response
+       age of 255 further uses of the entry, and firmware discards held
+       responses before it sets ``ENABLE`` after a core reset.
+     - bench run "responses", message model
+   * - R1
+     - Shadow accesses of different functions can meet on one word, since
+       each range has its own shadow base. F's 4-byte write to word 0 finds
+       bank 0's write-back buffer still holding word 4 and waits. One cycle
+       later G's read of word 0 needs only the bank's port, goes first and
+       returns the old value. The
+       same happens when F's write is held behind F's trapped write, and when
+       a ring write's slot to that word passes the held write. The interface
+       specification promises program order on one word in both cases.
+     - medium
+     - Proposed: hold a shadow access at S10 while an earlier waiting shadow
+       access, or a slot, touches either of its words, with slots counted at
+       the ingress. The other choice is to narrow the interface
+       specification's same-word rows to one function.
+     - bench run "shadow", once extended with two functions on one word
+   * - R2
+     - A reset pin falls between edges while ``req_ready`` is high. The flop
+       and the synchronous reset act only at the next edge, so the controller
+       sees a transfer there while the ingress is being cleared. A read taken
+       this way is never completed.
+     - medium
+     - Every ready and valid output, and ``ring_out``, is ANDed with the
+       inverse of its domain's reset synchronizer output, which asserts
+       asynchronously. Written into the plan, not yet in the RTL.
+     - bench runs with each reset alone in mid-traffic
+   * - R3
+     - A ring reset lowers the request while the core's slot for command X is
+       in flight. The ring node leaves reset with its acknowledge synchronizer
+       cleared, takes command Y and raises the request. The core's
+       acknowledge for X then rises, and the ring node reads it as Y's. Y is
+       answered with X's result and may never be done. Whether the ring node
+       catches the acknowledge depends on the phase of the two clocks.
+     - medium
+     - Proposed: the core raises the acknowledge only if its synchronized
+       request has stayed high since the copy. A withdrawn command is still
+       done from the copy, without acknowledge, and the ring master repeats
+       it.
+     - bench run with a ring reset during a slot and a ring command right
+       after it ends
