@@ -1,0 +1,14 @@
+Pilotfish-BDEC
+==============
+
+Pilotfish-BDEC is the host BAR decoder and register-window dispatcher between
+the PCIe controller and the emulation cluster of the DPU.
+
+.. toctree::
+   :maxdepth: 2
+
+   plan
+   interface
+   units
+   design_review
+   integration
