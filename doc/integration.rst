@@ -133,8 +133,9 @@ pins adds to this and must be budgeted out of the chip's limit.
 Hand-off views
 --------------
 
-``make`` builds every view from the repository and the installed tools. None of
-them has been produced yet, because no layout has been built.
+The views are build outputs of ``make``, written from the routed database with
+the installed tools. None of them has been produced yet, because no layout has
+been routed.
 
 .. list-table::
    :header-rows: 1
