@@ -27,7 +27,8 @@ In shift mode (``scan_en`` = 1) both clocks run at 10 ns.
 
 ``core_rst_n`` and ``ring_rst_n`` are active low. Each is asserted
 asynchronously and released two edges of its own clock after the pin rises.
-While a domain is in reset its ports take no transfer:
+From the moment the pin falls until the release, the domain's ports take no
+transfer:
 
 * core reset: ``req_ready``, ``fwr_ready``, ``db_valid``, ``trap_valid`` and
   ``cpl_valid`` are low, and ``db_credit`` pulses are ignored;
@@ -543,8 +544,11 @@ Outcomes where requests meet:
 
    * - case
      - outcome
-   * - two shadow accesses to one word (any sizes, straddling too)
+   * - two shadow accesses of one function to one word (any sizes,
+       straddling too)
      - in order: a read sees every earlier write and no later one
+   * - shadow accesses of different functions to one word
+     - order free; ranges of different functions must not share shadow words
    * - shadow write after a trapped write of the same function
      - held until firmware retires the trapped write
    * - shadow or doorbell after a trapped read of the same function
@@ -561,7 +565,8 @@ Outcomes where requests meet:
      - lookups taken before the write see the old contents, later ones the new
    * - shadow table write (ring) and host access to the same word
      - in the order in which the ring write's slot and the request entered the
-       pipeline
+       pipeline, unless the host access has to wait; firmware writes a shadow
+       word through the ring only while its function sends no request to it
 
 A run of partial writes to one shadow bank runs at half rate, because each one
 reads its word and writes it back.

@@ -54,6 +54,24 @@ module pilotfish_bdec #(
     .reset (ring_reset)
   );
 
+  // Port handshakes are quiet from the moment a reset pin falls. The
+  // synchronizer output rises asynchronously, while the port flops only clear
+  // at the next edge, so without this gate the first edge in reset could
+  // still complete a transfer.
+  wire        req_ready_flop;
+  wire        cpl_valid_flop;
+  wire        db_valid_flop;
+  wire        trap_valid_flop;
+  wire        fwr_ready_flop;
+  wire [33:0] ring_out_flop;
+
+  assign req_ready  = req_ready_flop & ~core_reset;
+  assign cpl_valid  = cpl_valid_flop & ~core_reset;
+  assign db_valid   = db_valid_flop & ~core_reset;
+  assign trap_valid = trap_valid_flop & ~core_reset;
+  assign fwr_ready  = fwr_ready_flop & ~core_reset;
+  assign ring_out   = ring_out_flop & {34{~ring_reset}};
+
   // Ring command handshake
   wire         cmd_req;
   wire         cmd_write;
@@ -68,7 +86,7 @@ module pilotfish_bdec #(
     .reset      (ring_reset),
     .scan_en    (scan_en),
     .ring_in    (ring_in),
-    .ring_out   (ring_out),
+    .ring_out   (ring_out_flop),
     .cmd_req    (cmd_req),
     .cmd_write  (cmd_write),
     .cmd_table  (cmd_table),
@@ -144,7 +162,7 @@ module pilotfish_bdec #(
     .reset               (core_reset),
     .scan_en             (scan_en),
     .req_valid           (req_valid),
-    .req_ready           (req_ready),
+    .req_ready           (req_ready_flop),
     .req_hdr             (req_hdr),
     .req_data            (req_data),
     .req_handle          (req_handle),
@@ -203,18 +221,18 @@ module pilotfish_bdec #(
     .count_unsupported  (count_unsupported),
     .count_dropped      (count_dropped),
     .count_bad_response (count_bad_response),
-    .cpl_valid          (cpl_valid),
+    .cpl_valid          (cpl_valid_flop),
     .cpl_ready          (cpl_ready),
     .cpl_hdr            (cpl_hdr),
     .cpl_data           (cpl_data),
-    .db_valid           (db_valid),
+    .db_valid           (db_valid_flop),
     .db_data            (db_data),
     .db_credit          (db_credit),
-    .trap_valid         (trap_valid),
+    .trap_valid         (trap_valid_flop),
     .trap_ready         (trap_ready),
     .trap_desc          (trap_desc),
     .fwr_valid          (fwr_valid),
-    .fwr_ready          (fwr_ready),
+    .fwr_ready          (fwr_ready_flop),
     .fwr_data           (fwr_data)
   );
 
