@@ -71,6 +71,12 @@ register writes load at the grant, and reads load ``cmd_result`` from the
 register or counter. ``cmd_ack`` falls after the synchronized request falls.
 A core reset clears ``cmd_ack`` and the slot state but not the copy.
 
+``cmd_ack`` rises only if the synchronized request has stayed high since the
+copy was taken. If the request falls first (a ring reset), the table port lets
+a slot in flight finish and returns to idle without raising ``cmd_ack``. A stale
+acknowledge from before a ring reset can then never be taken as the
+acknowledge of the next command.
+
 Table port and lookup
 ---------------------
 
