@@ -9,6 +9,11 @@
     "rtl/bdec_sram_2048x39.v",
     "rtl/bdec_sram_256x64.v",
     "rtl/bdec_regfile_128x64.v",
+    "rtl/bdec_secded_encode.v",
+    "rtl/bdec_secded_decode.v",
+    "rtl/bdec_key_search.v",
+    "rtl/bdec_classifier.v",
+    "rtl/bdec_ingress.v",
     "rtl/bdec_ring_node.v",
     "rtl/bdec_table_port.v",
     "rtl/bdec_lookup.v",
