@@ -17,6 +17,14 @@
     "rtl/bdec_ring_node.v",
     "rtl/bdec_table_port.v",
     "rtl/bdec_lookup.v",
+    "rtl/bdec_doorbell_link.v",
+    "rtl/bdec_trap_queue.v",
+    "rtl/bdec_completion_queue.v",
+    "rtl/bdec_response_port.v",
+    "rtl/bdec_shadow_bank.v",
+    "rtl/bdec_shadow_pool.v",
+    "rtl/bdec_tracker.v",
+    "rtl/bdec_wait_queue.v",
     "rtl/bdec_dispatch.v",
     "rtl/pilotfish_bdec.v"
   ],

@@ -1,0 +1,205 @@
+// Completion queue: eight records in flops ahead of the completion port
+//
+// Shadow reads, unsupported requests and firmware read responses each reserve
+// an entry before they start, so a record that arrives is always stored. Up to
+// two records arrive per cycle (one from dispatch, one from the response
+// port). Records are written unconditionally, and cpl_ready only moves the
+// read pointer and loads the output register, which keeps the port off the
+// storage write path.
+//
+// Record layout: data 63:0, kind 65:64 (0 data, 1 unsupported request,
+// 2 handle release), two DWs 66, function 78:67, requester 94:79, tag 102:95,
+// lower address 109:103, handle 119:110.
+module bdec_completion_queue (
+  input  wire         clk,
+  input  wire         reset,
+  input  wire         scan_en,
+
+  input  wire         reserve_dispatch,
+  input  wire         reserve_response,
+  output reg          dispatch_room,
+  output reg          response_room,
+
+  input  wire         dispatch_valid,
+  input  wire [119:0] dispatch_record,
+  input  wire         response_valid,
+  input  wire [119:0] response_record,
+
+  output reg          cpl_valid,
+  input  wire         cpl_ready,
+  output reg  [95:0]  cpl_hdr,
+  output reg  [63:0]  cpl_data
+);
+
+  localparam ENTRIES = 8;
+  localparam CAPACITY = ENTRIES + 1;
+
+  reg  [2:0]   write_pointer;
+  reg  [2:0]   read_pointer;
+  reg  [3:0]   count;
+  reg  [3:0]   used;
+
+  wire         push_first;
+  wire         push_second;
+  wire [119:0] first_record;
+  wire [2:0]   second_pointer;
+  wire         available;
+  wire         load;
+  wire         advance;
+  wire [119:0] stored_head;
+  wire [119:0] head;
+
+  assign push_first = dispatch_valid | response_valid;
+  assign push_second = dispatch_valid & response_valid;
+  assign first_record = dispatch_valid ? dispatch_record : response_record;
+  assign second_pointer = write_pointer + 3'd1;
+  assign available = (count != 4'd0) | push_first;
+  assign load = ~cpl_valid | cpl_ready;
+  assign advance = load & available;
+
+  // Storage
+  wire [ENTRIES*120-1:0] records;
+
+  genvar k;
+  generate
+    for (k = 0; k < ENTRIES; k = k + 1) begin : entry
+      wire         take_first;
+      wire         take_second;
+      wire         entry_clk;
+      reg  [119:0] record;
+
+      assign take_first = push_first & (write_pointer == k);
+      assign take_second = push_second & (second_pointer == k);
+
+      bdec_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (take_first | take_second | reset),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always @(posedge entry_clk) begin
+        if (reset) begin
+          record <= 120'd0;
+        end else if (take_first) begin
+          record <= first_record;
+        end else begin
+          record <= response_record;
+        end
+      end
+
+      assign records[120*k +: 120] = record;
+    end
+  endgenerate
+
+  assign stored_head = records[120*read_pointer +: 120];
+  assign head = (count != 4'd0) ? stored_head : first_record;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      write_pointer <= 3'd0;
+      read_pointer <= 3'd0;
+      count <= 4'd0;
+    end else begin
+      write_pointer <= write_pointer + {2'd0, push_first} + {2'd0, push_second};
+      if (advance) begin
+        read_pointer <= read_pointer + 3'd1;
+      end
+      count <= count + {3'd0, push_first} + {3'd0, push_second} - {3'd0, advance};
+    end
+  end
+
+  // Header format
+  wire [1:0]  head_kind;
+  wire        head_two_dw;
+  wire [95:0] head_header;
+  wire [63:0] head_data;
+  wire [9:0]  head_length;
+  wire [11:0] head_byte_count;
+  wire [95:0] completion_header;
+  wire [95:0] release_header;
+
+  assign head_kind = head[65:64];
+  assign head_two_dw = head[66];
+  assign head_length = (head_kind == 2'd0) ? (head_two_dw ? 10'd2 : 10'd1) : 10'd0;
+  assign head_byte_count = (head_kind == 2'd0) ? (head_two_dw ? 12'd8 : 12'd4) : 12'd0;
+
+  assign completion_header = {
+    (head_kind == 2'd0) ? 8'h4A : 8'h0A,
+    8'h00,
+    (head_kind == 2'd1) ? 3'd1 : 3'd0,
+    3'd0,
+    head_length,
+    4'd0,
+    head[78:67],
+    4'd0,
+    head_byte_count,
+    head[94:79],
+    head[102:95],
+    1'b0,
+    head[109:103]
+  };
+  assign release_header = {8'hFF, 78'd0, head[119:110]};
+  assign head_header = (head_kind == 2'd2) ? release_header : completion_header;
+  assign head_data = (head_kind == 2'd0) ? head[63:0] : 64'd0;
+
+  // Output register
+  wire out_clk;
+
+  bdec_clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (advance | reset),
+    .test_enable (scan_en),
+    .gated_clk   (out_clk)
+  );
+
+  always @(posedge out_clk) begin
+    if (reset) begin
+      cpl_hdr <= 96'd0;
+      cpl_data <= 64'd0;
+    end else begin
+      cpl_hdr <= head_header;
+      cpl_data <= head_data;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset) begin
+      cpl_valid <= 1'b0;
+    end else if (load) begin
+      cpl_valid <= available;
+    end
+  end
+
+  // Reservations: output register, stored records and records on their way
+  wire [3:0] used_kept;
+
+  assign used_kept = used + {3'd0, reserve_response} - {3'd0, cpl_valid & cpl_ready};
+
+  always @(posedge clk) begin
+    if (reset) begin
+      used <= 4'd0;
+      dispatch_room <= 1'b1;
+      response_room <= 1'b1;
+    end else if (reserve_dispatch) begin
+      used <= used_kept + 4'd1;
+      dispatch_room <= used_kept < CAPACITY - 2;
+      response_room <= used_kept < CAPACITY - 1;
+    end else begin
+      used <= used_kept;
+      dispatch_room <= used_kept < CAPACITY - 1;
+      response_room <= used_kept < CAPACITY;
+    end
+  end
+
+  // Invariants
+  always @(posedge clk) begin
+    if (!reset) begin
+      assert (count + {3'd0, push_first} + {3'd0, push_second} <= ENTRIES) else $error("completion queue overflow");
+      assert (!reserve_dispatch || dispatch_room) else $error("completion reserved without room");
+      assert (!reserve_response || response_room) else $error("response completion reserved without room");
+      assert (used <= CAPACITY) else $error("completion reservations above capacity");
+    end
+  end
+
+endmodule

@@ -1,0 +1,718 @@
+// Ordering and dispatch, S10 onwards
+//
+// At S10 the request from the lookup either takes its output or is held in the
+// wait queue: it is held behind a pending trapped write or a waiting request of
+// its function, when no tracker entry is free for a trap, or when its output
+// cannot take it. In the same cycle the oldest waiting request that is free to
+// go leaves, unless the new request takes its output. Decisions are registered
+// at edge 10 as one flag per output and source, and in S11 each output takes
+// its fields from the S10 register or from the wait-queue entry that left.
+module bdec_dispatch #(
+  parameter TRACKER_DEPTH = 96
+) (
+  input  wire         clk,
+  input  wire         reset,
+  input  wire         scan_en,
+
+  input  wire         s9_valid,
+  input  wire         s9_slot,
+  input  wire [1:0]   s9_outcome,
+  input  wire         s9_write,
+  input  wire [11:0]  s9_function,
+  input  wire [2:0]   s9_bar,
+  input  wire [29:0]  s9_offset,
+  input  wire [9:0]   s9_length,
+  input  wire [7:0]   s9_byte_enables,
+  input  wire [15:0]  s9_requester,
+  input  wire [7:0]   s9_tag,
+  input  wire [63:0]  s9_data,
+  input  wire [9:0]   s9_handle,
+  input  wire [9:0]   s9_shadow_word,
+
+  output wire [4:0]   wait_free,
+  output reg          bubble_request,
+
+  output reg          count_unsupported,
+  output reg          count_dropped,
+  output wire         count_bad_response,
+
+  output wire         cpl_valid,
+  input  wire         cpl_ready,
+  output wire [95:0]  cpl_hdr,
+  output wire [63:0]  cpl_data,
+
+  output wire         db_valid,
+  output wire [63:0]  db_data,
+  input  wire         db_credit,
+
+  output wire         trap_valid,
+  input  wire         trap_ready,
+  output wire [191:0] trap_desc,
+
+  input  wire         fwr_valid,
+  output wire         fwr_ready,
+  input  wire [95:0]  fwr_data
+);
+
+  localparam [1:0] OUTCOME_UNSUPPORTED = 2'd0;
+  localparam [1:0] OUTCOME_DOORBELL = 2'd1;
+  localparam [1:0] OUTCOME_SHADOW = 2'd2;
+  localparam [1:0] OUTCOME_TRAP = 2'd3;
+
+  localparam [1:0] KIND_DATA = 2'd0;
+  localparam [1:0] KIND_UNSUPPORTED = 2'd1;
+  localparam [1:0] KIND_RELEASE = 2'd2;
+
+  // Output state, all registered
+  wire       credit_ok;
+  wire       completion_room;
+  wire       response_room;
+  wire       trap_room;
+  wire       tracker_full;
+  wire       trap_blocked;
+  wire [3:0] bank_busy;
+
+  assign trap_blocked = tracker_full | ~trap_room;
+
+  // Request in S10
+  wire        new_unsupported;
+  wire        new_doorbell;
+  wire        new_shadow;
+  wire        new_trap;
+  wire        new_long;
+  wire        new_completion;
+  wire        new_needs_completion;
+  wire        new_ordered;
+  wire        new_two_dw;
+  wire        new_straddle;
+  wire        new_full;
+  wire        new_partial;
+  wire [1:0]  new_upper_bank;
+  wire [3:0]  new_banks;
+  wire [1:0]  new_output;
+
+  assign new_unsupported = s9_valid & (s9_outcome == OUTCOME_UNSUPPORTED);
+  assign new_doorbell = s9_valid & (s9_outcome == OUTCOME_DOORBELL);
+  assign new_shadow = s9_valid & (s9_outcome == OUTCOME_SHADOW);
+  assign new_trap = s9_valid & (s9_outcome == OUTCOME_TRAP);
+  assign new_long = (s9_length == 10'd0) | (s9_length > 10'd2);
+  assign new_completion = new_unsupported & (~s9_write | new_long);
+  assign new_needs_completion = new_completion | (new_shadow & ~s9_write);
+  assign new_ordered = new_doorbell | new_shadow | new_trap;
+  assign new_two_dw = s9_length == 10'd2;
+  assign new_straddle = new_two_dw & s9_offset[2];
+  assign new_full = new_two_dw & ~s9_offset[2] & (s9_byte_enables == 8'hFF);
+  assign new_partial = new_shadow & s9_write & ~new_full;
+  assign new_upper_bank = s9_shadow_word[1:0] + 2'd1;
+  assign new_banks = (4'd1 << s9_shadow_word[1:0]) | ((new_shadow & new_straddle) ? (4'd1 << new_upper_bank) : 4'd0);
+  assign new_output = s9_slot ? OUTCOME_SHADOW : s9_outcome;
+
+  // Ordering check
+  wire write_hit;
+  wire write_hit_after;
+  wire function_hit;
+  wire new_busy;
+  wire new_wait;
+  wire new_go;
+  wire new_takes_output;
+
+  assign new_busy = new_partial & (|(new_banks & bank_busy));
+  assign new_wait = (new_doorbell & (write_hit | function_hit | ~credit_ok))
+                  | (new_shadow & (write_hit | function_hit | new_busy | (~s9_write & ~completion_room)))
+                  | (new_trap & (function_hit | trap_blocked))
+                  | (new_completion & ~completion_room);
+  assign new_go = (new_ordered | new_completion) & ~new_wait;
+  assign new_takes_output = new_go | s9_slot;
+
+  // Waiting request that may leave
+  wire        candidate_valid;
+  wire [3:0]  candidate_index;
+  wire [1:0]  candidate_class;
+  wire        candidate_write;
+  wire        candidate_needs_completion;
+  wire        candidate_partial;
+  wire [3:0]  candidate_banks;
+  wire [11:0] candidate_function;
+  wire        collision;
+  wire        wait_go;
+
+  // One request per output, and one completion reservation per cycle
+  assign collision = new_takes_output
+                   & ((candidate_class == new_output) | (candidate_needs_completion & new_needs_completion));
+  assign wait_go = candidate_valid & ~collision;
+
+  // Resources used this cycle
+  wire       new_doorbell_go;
+  wire       new_shadow_go;
+  wire       new_trap_go;
+  wire       new_completion_go;
+  wire       wait_doorbell_go;
+  wire       wait_shadow_go;
+  wire       wait_trap_go;
+  wire       wait_completion_go;
+  wire       allocate;
+  wire [6:0] free_index;
+
+  assign new_doorbell_go = new_doorbell & new_go;
+  assign new_shadow_go = (new_shadow & new_go) | s9_slot;
+  assign new_trap_go = new_trap & new_go;
+  assign new_completion_go = new_completion & new_go;
+  assign wait_doorbell_go = wait_go & (candidate_class == OUTCOME_DOORBELL);
+  assign wait_shadow_go = wait_go & (candidate_class == OUTCOME_SHADOW);
+  assign wait_trap_go = wait_go & (candidate_class == OUTCOME_TRAP);
+  assign wait_completion_go = wait_go & (candidate_class == OUTCOME_UNSUPPORTED);
+  assign allocate = new_trap_go | wait_trap_go;
+
+  // S10 register of the new request
+  wire [159:0] new_payload;
+
+  assign new_payload = {
+    s9_write,
+    s9_shadow_word,
+    s9_tag,
+    s9_requester,
+    s9_byte_enables,
+    s9_length,
+    s9_offset,
+    s9_bar,
+    s9_handle,
+    s9_data
+  };
+
+  reg  [11:0]  s10_function;
+  reg  [159:0] s10_payload;
+  wire         s10_clk;
+
+  bdec_clock_gate u_s10_gate (
+    .clk         (clk),
+    .enable      (s9_valid | s9_slot | reset),
+    .test_enable (scan_en),
+    .gated_clk   (s10_clk)
+  );
+
+  always @(posedge s10_clk) begin
+    if (reset) begin
+      s10_function <= 12'd0;
+      s10_payload <= 160'd0;
+    end else begin
+      s10_function <= s9_function;
+      s10_payload <= new_payload;
+    end
+  end
+
+  // Decisions, registered at edge 10
+  reg        s10_slot;
+  reg        s10_new_doorbell;
+  reg        s10_new_shadow;
+  reg        s10_new_completion;
+  reg        s10_wait_doorbell;
+  reg        s10_wait_shadow;
+  reg        s10_wait_trap;
+  reg        s10_wait_completion;
+  reg [3:0]  s10_wait_index;
+  reg        s10_alloc_valid;
+  reg        s10_alloc_write;
+  reg [11:0] s10_alloc_function;
+  reg [6:0]  s10_alloc_index;
+  reg [3:0]  s10_shadow_banks;
+  reg        s10_shadow_partial;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      s10_slot <= 1'b0;
+      s10_new_doorbell <= 1'b0;
+      s10_new_shadow <= 1'b0;
+      s10_new_completion <= 1'b0;
+      s10_wait_doorbell <= 1'b0;
+      s10_wait_shadow <= 1'b0;
+      s10_wait_trap <= 1'b0;
+      s10_wait_completion <= 1'b0;
+      s10_wait_index <= 4'd0;
+      s10_alloc_valid <= 1'b0;
+      s10_alloc_write <= 1'b0;
+      s10_alloc_function <= 12'd0;
+      s10_alloc_index <= 7'd0;
+      s10_shadow_banks <= 4'd0;
+      s10_shadow_partial <= 1'b0;
+      bubble_request <= 1'b0;
+      count_unsupported <= 1'b0;
+      count_dropped <= 1'b0;
+    end else begin
+      s10_slot <= s9_slot;
+      s10_new_doorbell <= new_doorbell_go;
+      s10_new_shadow <= new_shadow_go;
+      s10_new_completion <= new_completion_go;
+      s10_wait_doorbell <= wait_doorbell_go;
+      s10_wait_shadow <= wait_shadow_go;
+      s10_wait_trap <= wait_trap_go;
+      s10_wait_completion <= wait_completion_go;
+      s10_wait_index <= candidate_index;
+      s10_alloc_valid <= allocate;
+      s10_alloc_write <= new_trap_go ? s9_write : candidate_write;
+      s10_alloc_function <= new_trap_go ? s9_function : candidate_function;
+      s10_alloc_index <= free_index;
+      if (new_shadow_go) begin
+        s10_shadow_banks <= new_banks;
+        s10_shadow_partial <= new_partial;
+      end else if (wait_shadow_go) begin
+        s10_shadow_banks <= candidate_banks;
+        s10_shadow_partial <= candidate_partial;
+      end else begin
+        s10_shadow_banks <= 4'd0;
+        s10_shadow_partial <= 1'b0;
+      end
+      bubble_request <= candidate_valid & collision;
+      count_unsupported <= new_unsupported;
+      count_dropped <= new_unsupported & s9_write;
+    end
+  end
+
+  // S11: fields of the new request and of the waiting one that left
+  wire [11:0]  wait_function;
+  wire [159:0] wait_payload;
+
+  wire [63:0]  new_data;
+  wire [9:0]   new_handle;
+  wire [2:0]   new_bar;
+  wire [29:0]  new_offset;
+  wire [9:0]   new_length;
+  wire [7:0]   new_enables;
+  wire [15:0]  new_requester;
+  wire [7:0]   new_tag;
+  wire [9:0]   new_word;
+  wire         new_write;
+
+  assign new_data = s10_payload[63:0];
+  assign new_handle = s10_payload[73:64];
+  assign new_bar = s10_payload[76:74];
+  assign new_offset = s10_payload[106:77];
+  assign new_length = s10_payload[116:107];
+  assign new_enables = s10_payload[124:117];
+  assign new_requester = s10_payload[140:125];
+  assign new_tag = s10_payload[148:141];
+  assign new_word = s10_payload[158:149];
+  assign new_write = s10_payload[159];
+
+  wire [63:0]  held_data;
+  wire [9:0]   held_handle;
+  wire [2:0]   held_bar;
+  wire [29:0]  held_offset;
+  wire [9:0]   held_length;
+  wire [7:0]   held_enables;
+  wire [15:0]  held_requester;
+  wire [7:0]   held_tag;
+  wire [9:0]   held_word;
+  wire         held_write;
+
+  assign held_data = wait_payload[63:0];
+  assign held_handle = wait_payload[73:64];
+  assign held_bar = wait_payload[76:74];
+  assign held_offset = wait_payload[106:77];
+  assign held_length = wait_payload[116:107];
+  assign held_enables = wait_payload[124:117];
+  assign held_requester = wait_payload[140:125];
+  assign held_tag = wait_payload[148:141];
+  assign held_word = wait_payload[158:149];
+  assign held_write = wait_payload[159];
+
+  // Doorbell flit
+  wire        doorbell_send;
+  wire [63:0] new_flit;
+  wire [63:0] held_flit;
+
+  assign doorbell_send = s10_new_doorbell | s10_wait_doorbell;
+  assign new_flit = {s10_function, new_offset[21:2], new_data[31:0]};
+  assign held_flit = {wait_function, held_offset[21:2], held_data[31:0]};
+
+  // Trap descriptor and the tracker entry's completion fields
+  wire [63:0]  trap_data;
+  wire [9:0]   trap_handle;
+  wire [11:0]  trap_function;
+  wire [2:0]   trap_bar;
+  wire [29:0]  trap_offset;
+  wire [9:0]   trap_length;
+  wire [7:0]   trap_enables;
+  wire [15:0]  trap_requester;
+  wire [7:0]   trap_tag;
+  wire         trap_write;
+  wire [7:0]   alloc_generation;
+  wire [191:0] descriptor;
+
+  assign trap_data = s10_wait_trap ? held_data : new_data;
+  assign trap_handle = s10_wait_trap ? held_handle : new_handle;
+  assign trap_function = s10_wait_trap ? wait_function : s10_function;
+  assign trap_bar = s10_wait_trap ? held_bar : new_bar;
+  assign trap_offset = s10_wait_trap ? held_offset : new_offset;
+  assign trap_length = s10_wait_trap ? held_length : new_length;
+  assign trap_enables = s10_wait_trap ? held_enables : new_enables;
+  assign trap_requester = s10_wait_trap ? held_requester : new_requester;
+  assign trap_tag = s10_wait_trap ? held_tag : new_tag;
+  assign trap_write = s10_wait_trap ? held_write : new_write;
+
+  assign descriptor = {
+    trap_data,
+    trap_handle,
+    trap_function,
+    trap_bar,
+    trap_offset,
+    trap_length,
+    trap_enables,
+    trap_requester,
+    trap_tag,
+    trap_write,
+    s10_alloc_index,
+    alloc_generation,
+    15'd0
+  };
+
+  // Shadow access; a slot writes its whole word
+  wire        shadow_from_wait;
+  wire        shadow_valid;
+  wire        shadow_write;
+  wire [9:0]  shadow_word;
+  wire        shadow_upper;
+  wire        shadow_two_dw;
+  wire [7:0]  shadow_enables;
+  wire [63:0] shadow_data;
+
+  assign shadow_from_wait = s10_wait_shadow;
+  assign shadow_valid = s10_new_shadow | s10_wait_shadow;
+  assign shadow_write = shadow_from_wait ? held_write : (s10_slot | new_write);
+  assign shadow_word = shadow_from_wait ? held_word : new_word;
+  assign shadow_upper = shadow_from_wait ? held_offset[2] : (~s10_slot & new_offset[2]);
+  assign shadow_two_dw = shadow_from_wait ? (held_length == 10'd2) : (s10_slot | (new_length == 10'd2));
+  assign shadow_enables = shadow_from_wait ? held_enables : (s10_slot ? 8'hFF : new_enables);
+  assign shadow_data = shadow_from_wait ? held_data : new_data;
+
+  // Completion record for a shadow read or an unsupported request
+  wire        record_from_wait;
+  wire        record_valid;
+  wire        record_shadow;
+  wire        record_write;
+  wire [11:0] record_function;
+  wire [4:0]  record_address;
+  wire [9:0]  record_length;
+  wire [3:0]  record_first_enables;
+  wire [15:0] record_requester;
+  wire [7:0]  record_tag;
+  wire [9:0]  record_handle;
+  wire [1:0]  record_kind;
+
+  assign record_from_wait = s10_wait_completion | (s10_wait_shadow & ~held_write);
+  assign record_valid = s10_new_completion | s10_wait_completion
+                      | (s10_new_shadow & ~s10_slot & ~new_write)
+                      | (s10_wait_shadow & ~held_write);
+  assign record_shadow = record_from_wait ? s10_wait_shadow : s10_new_shadow;
+  assign record_write = record_from_wait ? held_write : new_write;
+  assign record_function = record_from_wait ? wait_function : s10_function;
+  assign record_address = record_from_wait ? held_offset[6:2] : new_offset[6:2];
+  assign record_length = record_from_wait ? held_length : new_length;
+  assign record_first_enables = record_from_wait ? held_enables[3:0] : new_enables[3:0];
+  assign record_requester = record_from_wait ? held_requester : new_requester;
+  assign record_tag = record_from_wait ? held_tag : new_tag;
+  assign record_handle = record_from_wait ? held_handle : new_handle;
+  assign record_kind = record_shadow ? KIND_DATA : (record_write ? KIND_RELEASE : KIND_UNSUPPORTED);
+
+  // Lower address: address bits 6:2 and the first enabled byte
+  wire [6:0] record_lower_address;
+  wire [6:0] trap_lower_address;
+
+  assign record_lower_address = {record_address, first_byte(record_first_enables)};
+  assign trap_lower_address = {trap_offset[6:2], first_byte(trap_enables[3:0])};
+
+  function [1:0] first_byte;
+    input [3:0] enables;
+    begin
+      if (enables[0]) begin
+        first_byte = 2'd0;
+      end else if (enables[1]) begin
+        first_byte = 2'd1;
+      end else if (enables[2]) begin
+        first_byte = 2'd2;
+      end else if (enables[3]) begin
+        first_byte = 2'd3;
+      end else begin
+        first_byte = 2'd0;
+      end
+    end
+  endfunction
+
+  // S11 and S12 registers of the completion path
+  reg         s11_valid;
+  reg  [55:0] s11_record;
+  reg         s12_valid;
+  reg  [55:0] s12_record;
+  reg  [63:0] s12_data;
+  wire [63:0] shadow_read_data;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      s11_valid <= 1'b0;
+      s12_valid <= 1'b0;
+    end else begin
+      s11_valid <= record_valid;
+      s12_valid <= s11_valid;
+    end
+  end
+
+  wire s11_clk;
+  wire s12_clk;
+
+  bdec_clock_gate u_s11_gate (
+    .clk         (clk),
+    .enable      (record_valid | reset),
+    .test_enable (scan_en),
+    .gated_clk   (s11_clk)
+  );
+
+  bdec_clock_gate u_s12_gate (
+    .clk         (clk),
+    .enable      (s11_valid | reset),
+    .test_enable (scan_en),
+    .gated_clk   (s12_clk)
+  );
+
+  always @(posedge s11_clk) begin
+    if (reset) begin
+      s11_record <= 56'd0;
+    end else begin
+      s11_record <= {
+        record_handle,
+        record_lower_address,
+        record_tag,
+        record_requester,
+        record_function,
+        record_length == 10'd2,
+        record_kind
+      };
+    end
+  end
+
+  always @(posedge s12_clk) begin
+    if (reset) begin
+      s12_record <= 56'd0;
+      s12_data <= 64'd0;
+    end else begin
+      s12_record <= s11_record;
+      s12_data <= (s11_record[1:0] == KIND_DATA) ? shadow_read_data : 64'd0;
+    end
+  end
+
+  // Record layout of the completion queue
+  wire [119:0] dispatch_record;
+
+  assign dispatch_record = {
+    s12_record[55:46],
+    s12_record[45:39],
+    s12_record[38:31],
+    s12_record[30:15],
+    s12_record[14:3],
+    s12_record[2],
+    s12_record[1:0],
+    s12_data
+  };
+
+  // Tracker
+  wire        retire_valid;
+  wire        retire_write;
+  wire [6:0]  retire_index;
+  wire [11:0] retire_function;
+  wire        retire_others;
+  wire [6:0]  lookup_index;
+  wire        lookup_pending;
+  wire        lookup_write;
+  wire [7:0]  lookup_generation;
+  wire [11:0] lookup_function;
+  wire [15:0] lookup_requester;
+  wire [7:0]  lookup_tag;
+  wire [6:0]  lookup_lower_address;
+  wire        lookup_two_dw;
+
+  bdec_tracker #(
+    .DEPTH (TRACKER_DEPTH)
+  ) u_tracker (
+    .clk                 (clk),
+    .reset               (reset),
+    .scan_en             (scan_en),
+    .check_function      (s9_function),
+    .write_hit           (write_hit),
+    .write_hit_after     (write_hit_after),
+    .take                (allocate),
+    .free_index          (free_index),
+    .full                (tracker_full),
+    .alloc_valid         (s10_alloc_valid),
+    .alloc_index         (s10_alloc_index),
+    .alloc_write         (s10_alloc_write),
+    .alloc_function      (s10_alloc_function),
+    .alloc_requester     (trap_requester),
+    .alloc_tag           (trap_tag),
+    .alloc_lower_address (trap_lower_address),
+    .alloc_two_dw        (trap_length == 10'd2),
+    .alloc_generation    (alloc_generation),
+    .retire_valid        (retire_valid),
+    .retire_write        (retire_write),
+    .retire_index        (retire_index),
+    .retire_function     (retire_function),
+    .retire_others       (retire_others),
+    .read_index          (lookup_index),
+    .read_pending        (lookup_pending),
+    .read_write          (lookup_write),
+    .read_generation     (lookup_generation),
+    .read_function       (lookup_function),
+    .read_requester      (lookup_requester),
+    .read_tag            (lookup_tag),
+    .read_lower_address  (lookup_lower_address),
+    .read_two_dw         (lookup_two_dw)
+  );
+
+  // Wait queue
+  bdec_wait_queue u_wait_queue (
+    .clk                        (clk),
+    .reset                      (reset),
+    .scan_en                    (scan_en),
+    .new_valid                  (s9_valid),
+    .new_function               (s9_function),
+    .new_ordered                (new_ordered),
+    .new_class                  (s9_outcome),
+    .new_write                  (s9_write),
+    .new_needs_completion       (new_needs_completion),
+    .new_partial                (new_partial),
+    .new_banks                  (new_banks),
+    .new_tracker_blocked        (write_hit_after),
+    .new_payload                (new_payload),
+    .function_hit               (function_hit),
+    .insert                     (new_wait),
+    .leave                      (wait_go),
+    .credit_ok                  (credit_ok),
+    .completion_room            (completion_room),
+    .trap_blocked               (trap_blocked),
+    .bank_busy                  (bank_busy),
+    .retire_write               (retire_valid & retire_write),
+    .retire_function            (retire_function),
+    .retire_others              (retire_others),
+    .candidate_valid            (candidate_valid),
+    .candidate_index            (candidate_index),
+    .candidate_class            (candidate_class),
+    .candidate_write            (candidate_write),
+    .candidate_needs_completion (candidate_needs_completion),
+    .candidate_partial          (candidate_partial),
+    .candidate_banks            (candidate_banks),
+    .candidate_function         (candidate_function),
+    .read_index                 (s10_wait_index),
+    .read_function              (wait_function),
+    .read_payload               (wait_payload),
+    .wait_free                  (wait_free)
+  );
+
+  // Doorbell link
+  bdec_doorbell_link u_doorbell_link (
+    .clk       (clk),
+    .reset     (reset),
+    .scan_en   (scan_en),
+    .db_credit (db_credit),
+    .consume   (new_doorbell_go | wait_doorbell_go),
+    .credit_ok (credit_ok),
+    .send      (doorbell_send),
+    .flit      (s10_wait_doorbell ? held_flit : new_flit),
+    .db_valid  (db_valid),
+    .db_data   (db_data)
+  );
+
+  // Trap queue
+  bdec_trap_queue u_trap_queue (
+    .clk        (clk),
+    .reset      (reset),
+    .scan_en    (scan_en),
+    .dispatch   (allocate),
+    .room       (trap_room),
+    .write      (s10_alloc_valid),
+    .descriptor (descriptor),
+    .trap_valid (trap_valid),
+    .trap_ready (trap_ready),
+    .trap_desc  (trap_desc)
+  );
+
+  // Shadow pool
+  bdec_shadow_pool u_shadow_pool (
+    .clk                (clk),
+    .reset              (reset),
+    .scan_en            (scan_en),
+    .access_valid       (shadow_valid),
+    .access_write       (shadow_write),
+    .access_word        (shadow_word),
+    .access_upper       (shadow_upper),
+    .access_two_dw      (shadow_two_dw),
+    .access_enables     (shadow_enables),
+    .access_data        (shadow_data),
+    .dispatched_banks   (s10_shadow_banks),
+    .dispatched_partial (s10_shadow_partial),
+    .bank_busy          (bank_busy),
+    .read_data          (shadow_read_data)
+  );
+
+  // Firmware responses
+  wire         response_reserve;
+  wire         response_completion_valid;
+  wire [119:0] response_completion_record;
+
+  bdec_response_port #(
+    .DEPTH (TRACKER_DEPTH)
+  ) u_response_port (
+    .clk                  (clk),
+    .reset                (reset),
+    .scan_en              (scan_en),
+    .fwr_valid            (fwr_valid),
+    .fwr_ready            (fwr_ready),
+    .fwr_data             (fwr_data),
+    .response_room        (response_room),
+    .reserve              (response_reserve),
+    .lookup_index         (lookup_index),
+    .lookup_pending       (lookup_pending),
+    .lookup_write         (lookup_write),
+    .lookup_generation    (lookup_generation),
+    .lookup_function      (lookup_function),
+    .lookup_requester     (lookup_requester),
+    .lookup_tag           (lookup_tag),
+    .lookup_lower_address (lookup_lower_address),
+    .lookup_two_dw        (lookup_two_dw),
+    .retire_valid         (retire_valid),
+    .retire_write         (retire_write),
+    .retire_index         (retire_index),
+    .retire_function      (retire_function),
+    .completion_valid     (response_completion_valid),
+    .completion_record    (response_completion_record),
+    .bad_response         (count_bad_response)
+  );
+
+  // Completion queue
+  bdec_completion_queue u_completion_queue (
+    .clk              (clk),
+    .reset            (reset),
+    .scan_en          (scan_en),
+    .reserve_dispatch ((new_go & new_needs_completion) | (wait_go & candidate_needs_completion)),
+    .reserve_response (response_reserve),
+    .dispatch_room    (completion_room),
+    .response_room    (response_room),
+    .dispatch_valid   (s12_valid),
+    .dispatch_record  (dispatch_record),
+    .response_valid   (response_completion_valid),
+    .response_record  (response_completion_record),
+    .cpl_valid        (cpl_valid),
+    .cpl_ready        (cpl_ready),
+    .cpl_hdr          (cpl_hdr),
+    .cpl_data         (cpl_data)
+  );
+
+  // Invariants
+  always @(posedge clk) begin
+    if (!reset) begin
+      assert (!(s9_valid && s9_slot)) else $error("request and slot in one S10 cycle");
+      assert (!(new_shadow_go && wait_shadow_go)) else $error("two shadow accesses in one cycle");
+      assert (!(new_doorbell_go && wait_doorbell_go)) else $error("two doorbells in one cycle");
+      assert (!(new_trap_go && wait_trap_go)) else $error("two traps in one cycle");
+      assert (!(new_go && new_needs_completion && wait_go && candidate_needs_completion)) else $error("two completion reservations in one cycle");
+      assert (!(allocate && trap_blocked)) else $error("trap dispatched while blocked");
+    end
+  end
+
+endmodule

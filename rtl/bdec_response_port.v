@@ -1,0 +1,199 @@
+// Firmware response port: skid register, entry check, retirement
+//
+// Responses enter a two-entry skid behind the fwr_ready flop. The head is
+// checked against the tracker entry it names, and an accepted response is
+// registered for one cycle before it retires the entry and, for a read, queues
+// its completion. A second response for the same entry that is checked while
+// the first is still registered is dropped, because the tracker does not show
+// the retirement until that edge.
+module bdec_response_port #(
+  parameter DEPTH = 96
+) (
+  input  wire         clk,
+  input  wire         reset,
+  input  wire         scan_en,
+
+  input  wire         fwr_valid,
+  output reg          fwr_ready,
+  // Bits 14:0 of a response are ignored
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  wire [95:0]  fwr_data,
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  input  wire         response_room,
+  output wire         reserve,
+
+  output wire [6:0]   lookup_index,
+  input  wire         lookup_pending,
+  input  wire         lookup_write,
+  input  wire [7:0]   lookup_generation,
+  input  wire [11:0]  lookup_function,
+  input  wire [15:0]  lookup_requester,
+  input  wire [7:0]   lookup_tag,
+  input  wire [6:0]   lookup_lower_address,
+  input  wire         lookup_two_dw,
+
+  output reg          retire_valid,
+  output reg          retire_write,
+  output reg  [6:0]   retire_index,
+  output reg  [11:0]  retire_function,
+
+  output reg          completion_valid,
+  output reg  [119:0] completion_record,
+
+  output reg          bad_response
+);
+
+  // Skid register: data, kind, unsupported flag, entry, generation
+  reg  [1:0]  count;
+  reg         write_slot;
+  reg         read_slot;
+  reg  [80:0] slot0;
+  reg  [80:0] slot1;
+
+  wire        accept_in;
+  wire [80:0] incoming;
+  wire [80:0] head;
+  wire        head_valid;
+
+  assign accept_in = fwr_valid & fwr_ready;
+  assign incoming = {fwr_data[95:32], fwr_data[31], fwr_data[30], fwr_data[29:23], fwr_data[22:15]};
+  assign head = read_slot ? slot1 : slot0;
+  assign head_valid = count != 2'd0;
+
+  wire [63:0] head_data;
+  wire        head_write;
+  wire        head_unsupported;
+  wire [6:0]  head_index;
+  wire [7:0]  head_generation;
+
+  assign head_data = head[80:17];
+  assign head_write = head[16];
+  assign head_unsupported = head[15];
+  assign head_index = head[14:8];
+  assign head_generation = head[7:0];
+
+  // Entry check
+  wire in_range;
+  wire accept;
+  wire go;
+
+  assign lookup_index = head_index;
+  assign in_range = {1'b0, head_index} < DEPTH;
+  assign accept = in_range
+                & lookup_pending
+                & (lookup_generation == head_generation)
+                & (lookup_write == head_write)
+                & ~(retire_valid & (retire_index == head_index));
+  assign go = head_valid & (head_write | response_room);
+  assign reserve = go & accept & ~head_write;
+
+  // Skid pointers and fwr_ready
+  wire [1:0] count_next;
+
+  assign count_next = count + {1'b0, accept_in} - {1'b0, go};
+
+  always @(posedge clk) begin
+    if (reset) begin
+      count <= 2'd0;
+      write_slot <= 1'b0;
+      read_slot <= 1'b0;
+      fwr_ready <= 1'b0;
+    end else begin
+      count <= count_next;
+      if (accept_in) begin
+        write_slot <= ~write_slot;
+      end
+      if (go) begin
+        read_slot <= ~read_slot;
+      end
+      fwr_ready <= (count_next != 2'd2) & response_room;
+    end
+  end
+
+  wire slot0_clk;
+  wire slot1_clk;
+
+  bdec_clock_gate u_slot0_gate (
+    .clk         (clk),
+    .enable      ((accept_in & ~write_slot) | reset),
+    .test_enable (scan_en),
+    .gated_clk   (slot0_clk)
+  );
+
+  bdec_clock_gate u_slot1_gate (
+    .clk         (clk),
+    .enable      ((accept_in & write_slot) | reset),
+    .test_enable (scan_en),
+    .gated_clk   (slot1_clk)
+  );
+
+  always @(posedge slot0_clk) begin
+    if (reset) begin
+      slot0 <= 81'd0;
+    end else begin
+      slot0 <= incoming;
+    end
+  end
+
+  always @(posedge slot1_clk) begin
+    if (reset) begin
+      slot1 <= 81'd0;
+    end else begin
+      slot1 <= incoming;
+    end
+  end
+
+  // Accepted response, applied at the next edge
+  always @(posedge clk) begin
+    if (reset) begin
+      retire_valid <= 1'b0;
+      retire_write <= 1'b0;
+      retire_index <= 7'd0;
+      retire_function <= 12'd0;
+      completion_valid <= 1'b0;
+      bad_response <= 1'b0;
+    end else begin
+      retire_valid <= go & accept;
+      retire_write <= head_write;
+      retire_index <= head_index;
+      retire_function <= lookup_function;
+      completion_valid <= go & accept & ~head_write;
+      bad_response <= go & ~accept;
+    end
+  end
+
+  wire record_clk;
+
+  bdec_clock_gate u_record_gate (
+    .clk         (clk),
+    .enable      ((go & accept & ~head_write) | reset),
+    .test_enable (scan_en),
+    .gated_clk   (record_clk)
+  );
+
+  always @(posedge record_clk) begin
+    if (reset) begin
+      completion_record <= 120'd0;
+    end else begin
+      completion_record <= {
+        10'd0,
+        lookup_lower_address,
+        lookup_tag,
+        lookup_requester,
+        lookup_function,
+        lookup_two_dw,
+        head_unsupported ? 2'd1 : 2'd0,
+        head_unsupported ? 64'd0 : head_data
+      };
+    end
+  end
+
+  // Invariants
+  always @(posedge clk) begin
+    if (!reset) begin
+      assert (!(accept_in && count == 2'd2)) else $error("response skid overflow");
+    end
+  end
+
+endmodule

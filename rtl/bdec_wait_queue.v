@@ -1,0 +1,322 @@
+// Wait queue: 16 held requests with their ordering state
+//
+// A request that cannot leave at S10 is written into a free entry. Each entry
+// records the older entries of its function that it must follow, its age
+// against every other entry, and whether a trapped write of its function is
+// still pending. The oldest entry that is free to go and whose output can take
+// it is offered as the candidate, from registered state only. The payload of
+// the request in S10 is written into the next free entry every cycle, and only
+// the valid bit waits for the late insert decision.
+module bdec_wait_queue (
+  input  wire         clk,
+  input  wire         reset,
+  input  wire         scan_en,
+
+  // Request in S10
+  input  wire         new_valid,
+  input  wire [11:0]  new_function,
+  input  wire         new_ordered,
+  input  wire [1:0]   new_class,
+  input  wire         new_write,
+  input  wire         new_needs_completion,
+  input  wire         new_partial,
+  input  wire [3:0]   new_banks,
+  input  wire         new_tracker_blocked,
+  input  wire [159:0] new_payload,
+  output wire         function_hit,
+
+  // Decisions of this cycle
+  input  wire         insert,
+  input  wire         leave,
+
+  // Output state
+  input  wire         credit_ok,
+  input  wire         completion_room,
+  input  wire         trap_blocked,
+  input  wire [3:0]   bank_busy,
+
+  // Retirement of a trapped write at this edge
+  input  wire         retire_write,
+  input  wire [11:0]  retire_function,
+  input  wire         retire_others,
+
+  // Candidate
+  output wire         candidate_valid,
+  output wire [3:0]   candidate_index,
+  output wire [1:0]   candidate_class,
+  output wire         candidate_write,
+  output wire         candidate_needs_completion,
+  output wire         candidate_partial,
+  output wire [3:0]   candidate_banks,
+  output wire [11:0]  candidate_function,
+
+  // Payload of the entry dispatched at the last edge
+  input  wire [3:0]   read_index,
+  output wire [11:0]  read_function,
+  output wire [159:0] read_payload,
+
+  output reg  [4:0]   wait_free
+);
+
+  localparam ENTRIES = 16;
+
+  // Class codes, as the outcome
+  localparam [1:0] CLASS_COMPLETION = 2'd0;
+  localparam [1:0] CLASS_DOORBELL = 2'd1;
+  localparam [1:0] CLASS_SHADOW = 2'd2;
+  localparam [1:0] CLASS_TRAP = 2'd3;
+
+  reg  [3:0]           insert_slot;
+  reg  [ENTRIES-1:0]   valid;
+
+  wire [ENTRIES-1:0]   insert_select;
+  wire [ENTRIES-1:0]   hit;
+  wire [ENTRIES-1:0]   new_row;
+  wire [ENTRIES-1:0]   ready;
+  wire [ENTRIES-1:0]   pick;
+  wire [ENTRIES-1:0]   leaving;
+  wire [ENTRIES-1:0]   read_select;
+  wire [ENTRIES*12-1:0] functions;
+  wire [ENTRIES*2-1:0]  classes;
+  wire [ENTRIES-1:0]    writes;
+  wire [ENTRIES-1:0]    needs;
+  wire [ENTRIES-1:0]    partials;
+  wire [ENTRIES*4-1:0]  banks;
+  wire [ENTRIES*160-1:0] payloads;
+
+  wire leave_trap_write;
+  wire new_blocked;
+
+  assign function_hit = new_ordered & (|hit);
+  assign new_row = new_ordered ? hit : {ENTRIES{1'b0}};
+  assign leaving = pick & {ENTRIES{leave}};
+  assign leave_trap_write = leave & (candidate_class == CLASS_TRAP) & candidate_write;
+  assign new_blocked = ((new_class == CLASS_DOORBELL) | (new_class == CLASS_SHADOW))
+                     & (new_tracker_blocked | (leave_trap_write & (|(new_row & pick))));
+
+  genvar w;
+  generate
+    for (w = 0; w < ENTRIES; w = w + 1) begin : entry
+      wire               write_here;
+      wire               clear;
+      wire               follows_leaving;
+      wire               output_ok;
+      wire               order_ok;
+      reg                blocked;
+      reg  [ENTRIES-1:0] depends;
+      reg  [ENTRIES-1:0] older;
+      reg  [11:0]        function_bits;
+      reg  [1:0]         class_bits;
+      reg                write_bit;
+      reg                needs_bit;
+      reg                partial_bit;
+      reg  [3:0]         bank_bits;
+      reg  [159:0]       payload_bits;
+
+      assign insert_select[w] = insert_slot == w;
+      assign read_select[w] = read_index == w;
+      assign write_here = new_valid & insert_select[w];
+
+      // Ordering compare with the request in S10
+      assign hit[w] = valid[w] & (class_bits != CLASS_COMPLETION) & (function_bits == new_function);
+
+      // A trapped write of this function has retired and no other is pending
+      assign clear = retire_write & ~retire_others & (function_bits == retire_function);
+      assign follows_leaving = |(depends & pick);
+
+      // Readiness from registered state
+      assign order_ok = ~(|depends);
+      assign output_ok = ((class_bits == CLASS_COMPLETION) & completion_room)
+                       | ((class_bits == CLASS_DOORBELL) & ~blocked & credit_ok)
+                       | ((class_bits == CLASS_SHADOW) & ~blocked
+                          & (~needs_bit | completion_room)
+                          & ~(partial_bit & (|(bank_bits & bank_busy))))
+                       | ((class_bits == CLASS_TRAP) & ~trap_blocked);
+      assign ready[w] = valid[w] & order_ok & output_ok;
+      assign pick[w] = ready[w] & ~(|(ready & older));
+
+      // Valid and ordering state
+      always @(posedge clk) begin
+        if (reset) begin
+          valid[w] <= 1'b0;
+          blocked <= 1'b0;
+        end else begin
+          valid[w] <= (valid[w] & ~leaving[w]) | (insert & insert_select[w]);
+          if (write_here) begin
+            blocked <= new_blocked;
+          end else begin
+            blocked <= (blocked & ~clear) | (leave_trap_write & follows_leaving);
+          end
+        end
+      end
+
+      // Rows are written with the request in S10, and the column of an entry
+      // that leaves is cleared in every row.
+      always @(posedge clk) begin
+        if (reset) begin
+          depends <= {ENTRIES{1'b0}};
+          older <= {ENTRIES{1'b0}};
+        end else if (write_here) begin
+          depends <= new_row & ~leaving;
+          older <= valid & ~leaving;
+        end else begin
+          depends <= depends & ~leaving;
+          older <= older & ~leaving;
+        end
+      end
+
+      // Loop fields
+      wire fields_clk;
+
+      bdec_clock_gate u_fields_gate (
+        .clk         (clk),
+        .enable      (write_here | reset),
+        .test_enable (scan_en),
+        .gated_clk   (fields_clk)
+      );
+
+      always @(posedge fields_clk) begin
+        if (reset) begin
+          function_bits <= 12'd0;
+          class_bits <= 2'd0;
+          write_bit <= 1'b0;
+          needs_bit <= 1'b0;
+          partial_bit <= 1'b0;
+          bank_bits <= 4'd0;
+        end else begin
+          function_bits <= new_function;
+          class_bits <= new_class;
+          write_bit <= new_write;
+          needs_bit <= new_needs_completion;
+          partial_bit <= new_partial;
+          bank_bits <= new_banks;
+        end
+      end
+
+      // Payload, placed apart from the loop fields
+      wire payload_clk;
+
+      bdec_clock_gate u_payload_gate (
+        .clk         (clk),
+        .enable      (write_here | reset),
+        .test_enable (scan_en),
+        .gated_clk   (payload_clk)
+      );
+
+      always @(posedge payload_clk) begin
+        if (reset) begin
+          payload_bits <= 160'd0;
+        end else begin
+          payload_bits <= new_payload;
+        end
+      end
+
+      assign functions[12*w +: 12] = function_bits;
+      assign classes[2*w +: 2] = class_bits;
+      assign writes[w] = write_bit;
+      assign needs[w] = needs_bit;
+      assign partials[w] = partial_bit;
+      assign banks[4*w +: 4] = bank_bits;
+      assign payloads[160*w +: 160] = payload_bits;
+    end
+  endgenerate
+
+  // Candidate fields and read port as AND-OR trees
+  reg  [3:0]   candidate_index_any;
+  reg  [1:0]   candidate_class_any;
+  reg          candidate_write_any;
+  reg          candidate_needs_any;
+  reg          candidate_partial_any;
+  reg  [3:0]   candidate_banks_any;
+  reg  [11:0]  candidate_function_any;
+  reg  [11:0]  read_function_any;
+  reg  [159:0] read_payload_any;
+
+  integer i;
+
+  always @(*) begin
+    candidate_index_any = 4'd0;
+    candidate_class_any = 2'd0;
+    candidate_write_any = 1'b0;
+    candidate_needs_any = 1'b0;
+    candidate_partial_any = 1'b0;
+    candidate_banks_any = 4'd0;
+    candidate_function_any = 12'd0;
+    read_function_any = 12'd0;
+    read_payload_any = 160'd0;
+    for (i = 0; i < ENTRIES; i = i + 1) begin
+      candidate_index_any = candidate_index_any | (i[3:0] & {4{pick[i]}});
+      candidate_class_any = candidate_class_any | (classes[2*i +: 2] & {2{pick[i]}});
+      candidate_write_any = candidate_write_any | (writes[i] & pick[i]);
+      candidate_needs_any = candidate_needs_any | (needs[i] & pick[i]);
+      candidate_partial_any = candidate_partial_any | (partials[i] & pick[i]);
+      candidate_banks_any = candidate_banks_any | (banks[4*i +: 4] & {4{pick[i]}});
+      candidate_function_any = candidate_function_any | (functions[12*i +: 12] & {12{pick[i]}});
+      read_function_any = read_function_any | (functions[12*i +: 12] & {12{read_select[i]}});
+      read_payload_any = read_payload_any | (payloads[160*i +: 160] & {160{read_select[i]}});
+    end
+  end
+
+  assign candidate_valid = |ready;
+  assign candidate_index = candidate_index_any;
+  assign candidate_class = candidate_class_any;
+  assign candidate_write = candidate_write_any;
+  assign candidate_needs_completion = candidate_needs_any;
+  assign candidate_partial = candidate_partial_any;
+  assign candidate_banks = candidate_banks_any;
+  assign candidate_function = candidate_function_any;
+  assign read_function = read_function_any;
+  assign read_payload = read_payload_any;
+
+  // Next insert slot: the lowest free entry other than the current one, from
+  // registered state only. When none is left, the entry leaving now is used,
+  // and otherwise the current slot stays.
+  wire [ENTRIES-1:0] other_free;
+  reg  [3:0]         lowest_free;
+
+  assign other_free = ~valid & ~insert_select;
+
+  always @(*) begin
+    lowest_free = 4'd0;
+    for (i = ENTRIES - 1; i >= 0; i = i - 1) begin
+      if (other_free[i]) begin
+        lowest_free = i[3:0];
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset) begin
+      insert_slot <= 4'd0;
+      wait_free <= 5'd16;
+    end else begin
+      if (|other_free) begin
+        insert_slot <= lowest_free;
+      end else if (leave) begin
+        insert_slot <= candidate_index;
+      end
+      wait_free <= wait_free - {4'd0, insert} + {4'd0, leave};
+    end
+  end
+
+  // Invariants
+  reg [4:0] valid_count;
+
+  always @(*) begin
+    valid_count = 5'd0;
+    for (i = 0; i < ENTRIES; i = i + 1) begin
+      valid_count = valid_count + {4'd0, valid[i]};
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!reset) begin
+      assert (!(insert && valid[insert_slot])) else $error("wait queue overflow");
+      assert (!(insert && !new_valid)) else $error("wait queue insert without a request");
+      assert ((pick & (pick - 1'b1)) == {ENTRIES{1'b0}}) else $error("wait queue candidate not one-hot");
+      assert (!leave || candidate_valid) else $error("wait queue leave without a candidate");
+      assert (wait_free == 5'd16 - valid_count) else $error("wait queue free count differs from the valid entries");
+    end
+  end
+
+endmodule
