@@ -1,0 +1,137 @@
+# Pilotfish-BDEC build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.PHONY: all synth floorplan pdn scan place repair detail groute check early clean FORCE
+
+include flow/config.mk
+-include model/model.mk
+
+BUILD     ?= build
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC_FILES  = constraints/func.sdc
+OPENROAD   = openroad -no_init -no_splash -exit -threads $(THREADS)
+
+export DESIGN_NAME THREADS TRACKER_DEPTH SYNTH_DELAY_PS SYNTH_DONT_USE TIE_HI TIE_LO RTL_FILES
+export TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS SS_LIBS FF_LIBS SDC_FILES PLATFORM_DIR
+export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN MACRO_HALO MACRO_CHANNEL PIN_LAYER_H PIN_LAYER_V
+export MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER TAP_CELL TAP_DISTANCE
+export SCAN_FROM SCAN_TO DONT_USE PLACE_DENSITY SLVT_MAX_PCT SETUP_MARGIN
+export MACRO_L2 MACRO_L3 MACRO_RANGE MACRO_CLASSIFIER MACRO_SHADOW MACRO_TRAP
+export SYNTH_LIBS = $(call cell_libs,$(VT_MAIN),SS)
+export ICG_LIB    = $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+export BUILD
+
+all: detail
+
+# A stage runs again only when the content of its inputs changes. Each stamp
+# holds a hash of the stage's scripts, settings and input files, and is
+# rewritten only when that hash differs, so dates alone never trigger a run.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1) ; printf '%s\n' $(foreach v,$(2),'$(v)=$($(v))') ; } | sha256sum > $@.new
+	@if cmp -s $@ $@.new; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Stage runner: openroad on the stage's script, log beside the checkpoint
+define run_openroad
+	STAGE_DIR=$(@D) $(OPENROAD) -log $(@D)/$(1).log flow/$(1).tcl > /dev/null || { tail -20 $(@D)/$(1).log; exit 1; }
+endef
+
+LIB_VARS   = TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS SS_LIBS THREADS
+FLOOR_VARS = MACRO_L2 MACRO_L3 MACRO_RANGE MACRO_CLASSIFIER MACRO_SHADOW MACRO_TRAP CORE_UTILIZATION CORE_ASPECT CORE_MARGIN MACRO_HALO MACRO_CHANNEL PIN_LAYER_H PIN_LAYER_V \
+             MIN_ROUTING_LAYER MAX_ROUTING_LAYER TAP_CELL TAP_DISTANCE
+COMMON_TCL = flow/common.tcl $(SDC_FILES)
+
+# Synthesis
+$(BUILD)/synth/inputs.sha: FORCE
+	$(call stamp,flow/synth.tcl $(RTL_FILES),TRACKER_DEPTH SYNTH_DELAY_PS SYNTH_DONT_USE SYNTH_LIBS MACRO_LIBS ICG_LIB TIE_HI TIE_LO)
+
+$(BUILD)/synth/bdec.v: $(BUILD)/synth/inputs.sha
+	STAGE_DIR=$(@D) yosys -q -l $(@D)/synth.log -c flow/synth.tcl > /dev/null || { tail -20 $(@D)/synth.log; exit 1; }
+	python3 flow/cell_count.py $(@D)/stat.txt > $(@D)/cell_count.txt
+	cat $(@D)/cell_count.txt
+
+synth: $(BUILD)/synth/bdec.v
+
+# Floorplan: outline, macros, pins, taps
+$(BUILD)/floorplan/inputs.sha: FORCE | $(BUILD)/synth/bdec.v
+	$(call stamp,flow/floorplan.tcl $(COMMON_TCL) $(BUILD)/synth/bdec.v $(BUILD)/synth/sync_flops.txt,$(LIB_VARS) $(FLOOR_VARS) SCAN_TO)
+
+$(BUILD)/floorplan/bdec.odb: $(BUILD)/floorplan/inputs.sha
+	$(call run_openroad,floorplan)
+
+floorplan: $(BUILD)/floorplan/bdec.odb
+
+# Power grid
+$(BUILD)/pdn/inputs.sha: FORCE | $(BUILD)/floorplan/bdec.odb
+	$(call stamp,flow/pdn.tcl $(COMMON_TCL) $(BUILD)/floorplan/bdec.odb,$(LIB_VARS))
+
+$(BUILD)/pdn/bdec.odb: $(BUILD)/pdn/inputs.sha
+	$(call run_openroad,pdn)
+
+pdn: $(BUILD)/pdn/bdec.odb
+
+# Scan flops
+$(BUILD)/scan/inputs.sha: FORCE | $(BUILD)/pdn/bdec.odb
+	$(call stamp,flow/scan_swap.tcl $(COMMON_TCL) $(BUILD)/pdn/bdec.odb $(BUILD)/synth/sync_flops.txt,$(LIB_VARS) SCAN_FROM SCAN_TO)
+
+$(BUILD)/scan/bdec.odb: $(BUILD)/scan/inputs.sha
+	$(call run_openroad,scan_swap)
+
+scan: $(BUILD)/scan/bdec.odb
+
+# Global placement
+$(BUILD)/place/inputs.sha: FORCE | $(BUILD)/scan/bdec.odb
+	$(call stamp,flow/global_place.tcl $(COMMON_TCL) $(BUILD)/scan/bdec.odb,$(LIB_VARS) DONT_USE PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER)
+
+$(BUILD)/place/bdec.odb: $(BUILD)/place/inputs.sha
+	$(call run_openroad,global_place)
+
+place: $(BUILD)/place/bdec.odb
+
+# Timing repair
+$(BUILD)/repair/inputs.sha: FORCE | $(BUILD)/place/bdec.odb
+	$(call stamp,flow/repair.tcl $(COMMON_TCL) $(BUILD)/place/bdec.odb,$(LIB_VARS) DONT_USE SLVT_MAX_PCT SETUP_MARGIN)
+
+$(BUILD)/repair/bdec.odb: $(BUILD)/repair/inputs.sha
+	$(call run_openroad,repair)
+
+repair: $(BUILD)/repair/bdec.odb
+
+# Detailed placement
+$(BUILD)/detail/inputs.sha: FORCE | $(BUILD)/repair/bdec.odb
+	$(call stamp,flow/detail_place.tcl $(COMMON_TCL) $(BUILD)/repair/bdec.odb,$(LIB_VARS))
+
+$(BUILD)/detail/bdec.odb: $(BUILD)/detail/inputs.sha
+	$(call run_openroad,detail_place)
+
+detail: $(BUILD)/detail/bdec.odb
+
+# Global route: pin access of the rotated macros, grid reach, overflow
+$(BUILD)/groute/inputs.sha: FORCE | $(BUILD)/detail/bdec.odb
+	$(call stamp,flow/groute.tcl $(COMMON_TCL) $(BUILD)/detail/bdec.odb,$(LIB_VARS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER)
+
+$(BUILD)/groute/bdec.odb: $(BUILD)/groute/inputs.sha
+	$(call run_openroad,groute)
+
+groute: $(BUILD)/groute/bdec.odb
+
+# Floorplan and scan targets on the placed design
+check: $(BUILD)/detail/bdec.odb
+	STAGE_DIR=$(BUILD)/check CHECK_ODB=$< $(OPENROAD) -log $(BUILD)/check/check_floorplan.log flow/check_floorplan.tcl > /dev/null \
+	  || { tail -20 $(BUILD)/check/check_floorplan.log; exit 1; }
+	tests/cases/check_floorplan_bad/run.sh
+
+# Sign-off's early checks on the placed database
+early: $(BUILD)/place/bdec.odb
+	signoff run signoff/bdec.toml --early $< --out $(BUILD)/signoff/early
+
+# model, bench and signoff targets go below
+
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/scan $(BUILD)/place \
+	  $(BUILD)/repair $(BUILD)/detail $(BUILD)/groute $(BUILD)/check
+
+FORCE:

@@ -1,0 +1,67 @@
+# Pilotfish-BDEC flow settings
+
+DESIGN_NAME   = pilotfish_bdec
+PLATFORM_DIR  = $(FLOW_HOME)/platforms/asap7
+LIB_DIR       = $(PLATFORM_DIR)/lib/NLDM
+THREADS      ?= 8
+
+# Libraries
+# LVT is the working flavour. RVT is read for the cells that the RTL, the
+# constraints and the tap rule name (ICGx1, BUFx4, TAPCELL), SLVT for repair.
+VT_MAIN       = LVT
+VT_EXTRA      = RVT SLVT
+TECH_LEF      = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS     = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+                $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+MACROS        = fakeram7_64x256 fakeram_256x128 fakeram7_2048x39 fakeram_256x64 fakeregfile_128x64
+MACRO_LEFS    = $(foreach m,$(MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
+MACRO_LIBS    = $(foreach m,$(MACROS),$(LIB_DIR)/$(m).lib)
+cell_libs     = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_$(2)_nldm_211120.lib.gz \
+                $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_$(2)_nldm_220122.lib.gz \
+                $(LIB_DIR)/asap7sc7p5t_OA_$(1)_$(2)_nldm_211120.lib.gz \
+                $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_$(2)_nldm_211120.lib.gz \
+                $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_$(2)_nldm_220123.lib
+SS_LIBS       = $(foreach vt,$(VT_MAIN) $(VT_EXTRA),$(call cell_libs,$(vt),SS))
+FF_LIBS       = $(foreach vt,$(VT_MAIN) $(VT_EXTRA),$(call cell_libs,$(vt),FF))
+
+# Synthesis
+TRACKER_DEPTH ?= 96
+SYNTH_DELAY_PS = 1000
+SYNTH_DFF      = DFFHQNx1_ASAP7_75t_L
+SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFHQNx2* DFFHQNx3* DFFL* DHL* DLL*
+TIE_HI         = TIEHIx1_ASAP7_75t_L H
+TIE_LO         = TIELOx1_ASAP7_75t_L L
+
+# Floorplan
+CORE_UTILIZATION = 52
+CORE_ASPECT      = 5
+CORE_MARGIN      = 2.16
+MACRO_HALO       = 2.16
+MACRO_CHANNEL    = 10.8
+PIN_LAYER_H      = M4
+PIN_LAYER_V      = M5
+MIN_ROUTING_LAYER = M2
+MAX_ROUTING_LAYER = M7
+MIN_CLOCK_LAYER   = M4
+TAP_CELL          = TAPCELL_ASAP7_75t_R
+TAP_DISTANCE      = 25
+
+# Scan swap
+SCAN_FROM        = DFFHQNx1_ASAP7_75t_L
+SCAN_TO          = SDFHx1_ASAP7_75t_L
+SCAN_SKIP        = *u_*reset_sync.* *_sync.stage*
+
+# Placement and repair
+DONT_USE         = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*
+PLACE_DENSITY    = 0.62
+SLVT_MAX_PCT     = 28
+SETUP_MARGIN     = 0
+
+# Macro instances, by master and flat instance name
+MACRO_L2         = u_lookup.u_l2.*
+MACRO_L3         = u_lookup.u_l3_*
+MACRO_RANGE      = u_lookup.u_*
+MACRO_CLASSIFIER = u_lookup.u_profile.*
+MACRO_SHADOW     = u_dispatch.u_shadow_pool.*
+MACRO_TRAP       = u_dispatch.u_trap_queue.*
