@@ -20,13 +20,14 @@ module bdec_key_search #(
     end
   endgenerate
 
-  // Highest hit wins
+  // Highest hit wins, and key 0 is taken when nothing matches
   generate
-    for (i = 0; i < KEYS - 1; i = i + 1) begin : highest_first
+    for (i = 1; i < KEYS - 1; i = i + 1) begin : highest_first
       assign select[i] = not_above[i] & ~|not_above[KEYS-1:i+1];
     end
   endgenerate
 
+  assign select[0] = ~|not_above[KEYS-1:1];
   assign select[KEYS-1] = not_above[KEYS-1];
   assign found = |not_above;
 
