@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn scan place repair detail groute check early clean FORCE
+.PHONY: print-check-env all synth floorplan pdn scan place repair detail groute check early clean FORCE
 
 include flow/config.mk
 -include model/model.mk
@@ -17,7 +17,7 @@ export DESIGN_NAME THREADS TRACKER_DEPTH SYNTH_DELAY_PS SYNTH_DONT_USE TIE_HI TI
 export TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS SS_LIBS FF_LIBS SDC_FILES PLATFORM_DIR
 export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN MACRO_HALO MACRO_CHANNEL PIN_LAYER_H PIN_LAYER_V
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER TAP_CELL TAP_DISTANCE
-export SCAN_FROM SCAN_TO DONT_USE PLACE_DENSITY SLVT_MAX_PCT SETUP_MARGIN
+export CHECK_UTILIZATION SCAN_FROM SCAN_TO DONT_USE PLACE_DENSITY SLVT_MAX_PCT SETUP_MARGIN
 export MACRO_L2 MACRO_L3 MACRO_RANGE MACRO_CLASSIFIER MACRO_SHADOW MACRO_TRAP
 export SYNTH_LIBS = $(call cell_libs,$(VT_MAIN),SS)
 export ICG_LIB    = $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
@@ -36,7 +36,7 @@ endef
 
 # Stage runner: openroad on the stage's script, log beside the checkpoint
 define run_openroad
-	STAGE_DIR=$(@D) $(OPENROAD) -log $(@D)/$(1).log flow/$(1).tcl > /dev/null || { tail -20 $(@D)/$(1).log; exit 1; }
+	STAGE_DIR=$(@D) $(OPENROAD) flow/$(1).tcl > $(@D)/$(1).log 2>&1 || { tail -20 $(@D)/$(1).log; exit 1; }
 endef
 
 LIB_VARS   = TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS SS_LIBS THREADS
@@ -120,9 +120,15 @@ groute: $(BUILD)/groute/bdec.odb
 
 # Floorplan and scan targets on the placed design
 check: $(BUILD)/detail/bdec.odb
-	STAGE_DIR=$(BUILD)/check CHECK_ODB=$< $(OPENROAD) -log $(BUILD)/check/check_floorplan.log flow/check_floorplan.tcl > /dev/null \
+	mkdir -p $(BUILD)/check
+	STAGE_DIR=$(BUILD)/check CHECK_ODB=$< $(OPENROAD) flow/check_floorplan.tcl > $(BUILD)/check/check_floorplan.log 2>&1 \
 	  || { tail -20 $(BUILD)/check/check_floorplan.log; exit 1; }
 	tests/cases/check_floorplan_bad/run.sh
+
+# The check's environment, for its bad-input test
+print-check-env:
+	@printf 'export %s\n' $(foreach v,BUILD MACRO_L2 MACRO_L3 MACRO_RANGE MACRO_CLASSIFIER MACRO_SHADOW MACRO_TRAP \
+	  MACRO_HALO CHECK_UTILIZATION MAX_ROUTING_LAYER THREADS PLATFORM_DIR SS_LIBS MACRO_LIBS,'$(v)="$($(v))"')
 
 # Sign-off's early checks on the placed database
 early: $(BUILD)/place/bdec.odb

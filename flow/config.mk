@@ -65,3 +65,6 @@ MACRO_RANGE      = u_lookup.u_*
 MACRO_CLASSIFIER = u_lookup.u_profile.*
 MACRO_SHADOW     = u_dispatch.u_shadow_pool.*
 MACRO_TRAP       = u_dispatch.u_trap_queue.*
+
+# Floorplan check: utilization range in percent (cells, taps and macros over core)
+CHECK_UTILIZATION = 50 70

@@ -1,0 +1,27 @@
+# Electrical and setup repair on the global placement
+source [file join [file dirname [info script]] common.tcl]
+
+load_stage $::env(BUILD)/place/bdec.odb
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+estimate_parasitics -placement
+
+# Slew, capacitance and fanout with LVT only
+set_dont_use [concat $::env(DONT_USE) *_SL]
+repair_design
+
+# Setup, with SLVT allowed where LVT is not fast enough
+unset_dont_use *_SL
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -sequence "unbuffer,vt_swap,sizeup,swap,buffer"
+
+report_timing_paths
+write_report repair.txt {
+  report_timing_summary $out
+  set slvt [report_utilization $out]
+  report_slices $out
+  if {$slvt > $::env(SLVT_MAX_PCT)} {
+    error [format "SLVT share %.1f%% is above %s%%" $slvt $::env(SLVT_MAX_PCT)]
+  }
+}
+write_stage
