@@ -14,8 +14,19 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 set ring [at_mean_arrival ring_clk]
 
-set core_in [get_ports {req_* cpl_ready db_credit trap_ready fwr_valid fwr_data[*] scan_in[*]}]
-set core_out [get_ports {req_ready cpl_valid cpl_hdr[*] cpl_data[*] db_valid db_data[*] trap_valid trap_desc[*] fwr_ready scan_out[*]}]
+# The resets keep their asynchronous bound, and scan_en is held by case analysis
+set core_in {}
+foreach port [all_inputs -no_clocks] {
+  if {![string match {ring_*} [get_name $port]] && [get_name $port] ni {core_rst_n scan_en}} {
+    lappend core_in $port
+  }
+}
+set core_out {}
+foreach port [all_outputs] {
+  if {![string match {ring_*} [get_name $port]]} {
+    lappend core_out $port
+  }
+}
 set_input_delay {*}$core -max 5000 $core_in
 set_input_delay {*}$core -min 0 $core_in
 set_output_delay {*}$core -max 5000 $core_out
