@@ -53,13 +53,6 @@ module bdec_lookup (
   localparam [3:0] TABLE_PROFILE    = 4'd6;
   localparam [3:0] TABLE_SHADOW     = 4'd7;
 
-  localparam [1:0] CLASS_HOLE     = 2'd0;
-  localparam [1:0] CLASS_DOORBELL = 2'd1;
-  localparam [1:0] CLASS_TRAP     = 2'd3;
-
-  localparam [1:0] OUTCOME_UNSUPPORTED = 2'd0;
-  localparam [1:0] OUTCOME_TRAP        = 2'd3;
-
   localparam PAYLOAD_BITS = 130;
   localparam LATE_BITS = 120;
 
@@ -419,19 +412,18 @@ module bdec_lookup (
     .found  ()
   );
 
-  // Only the low 18 bits of the base reach the 30-bit offset
-  wire [17:0] l3_base;
+  // Only the low 18 bits of the base reach the 30-bit offset. The base is
+  // selected in S6, which keeps the select off the compare path.
+  wire [71:0] l3_keys_low;
 
-  assign l3_base = ({18{l3_select[0]}} & l3_word[17:0])
-                 | ({18{l3_select[1]}} & l3_word[49:32])
-                 | ({18{l3_select[2]}} & l3_word[81:64])
-                 | ({18{l3_select[3]}} & l3_word[113:96]);
+  assign l3_keys_low = {l3_word[113:96], l3_word[81:64], l3_word[49:32], l3_word[17:0]};
 
   reg                    s5_valid;
   reg                    s5_slot;
   reg [31:0]             s5_page;
   reg [10:0]             s5_range;
-  reg [17:0]             s5_base;
+  reg [71:0]             s5_keys_low;
+  reg [3:0]              s5_select;
   reg                    s5_found;
   reg [PAYLOAD_BITS-1:0] s5_payload;
 
@@ -448,7 +440,8 @@ module bdec_lookup (
   always @(posedge clk) begin
     s5_page <= s4_page;
     s5_range <= {s4_node, l3_index};
-    s5_base <= l3_base;
+    s5_keys_low <= l3_keys_low;
+    s5_select <= l3_select;
     s5_found <= s4_found;
     s5_payload <= s4_payload;
   end
@@ -497,9 +490,14 @@ module bdec_lookup (
     .read_data  (attributes_word)
   );
 
+  wire [17:0] range_base;
   wire [17:0] offset_page;
 
-  assign offset_page = s5_page[17:0] - s5_base;
+  assign range_base = ({18{s5_select[0]}} & s5_keys_low[17:0])
+                    | ({18{s5_select[1]}} & s5_keys_low[35:18])
+                    | ({18{s5_select[2]}} & s5_keys_low[53:36])
+                    | ({18{s5_select[3]}} & s5_keys_low[71:54]);
+  assign offset_page = s5_page[17:0] - range_base;
 
   reg                    s6_valid;
   reg                    s6_slot;
@@ -621,12 +619,12 @@ module bdec_lookup (
 
   reg                    s8_valid;
   reg                    s8_slot;
-  reg                    s8_hit;
+  reg                    s8_unsupported;
   reg [11:0]             s8_function;
   reg [2:0]              s8_bar;
   reg [9:0]              s8_shadow_base;
   reg [29:0]             s8_offset;
-  reg [LATE_BITS-1:0]    s8_payload;
+  reg [LATE_BITS-1:1]    s8_payload;
 
   always @(posedge clk) begin
     if (reset) begin
@@ -639,28 +637,25 @@ module bdec_lookup (
   end
 
   always @(posedge clk) begin
-    s8_hit <= hit;
+    s8_unsupported <= s7_payload[0] | ~hit;
     s8_function <= hit ? range_function : 12'd0;
     s8_bar <= range_bar;
     s8_shadow_base <= range_shadow_base;
     s8_offset <= s7_offset;
-    s8_payload <= s7_payload;
+    s8_payload <= s7_payload[LATE_BITS-1:1];
   end
 
   // S9: window class and outcome
-  wire [1:0] window_class;
+  wire [1:0] outcome;
 
   bdec_classifier u_classifier (
-    .profile      (profile_word),
-    .offset       (s8_offset),
-    .window_class (window_class)
+    .profile       (profile_word),
+    .offset        (s8_offset),
+    .unsupported   (s8_unsupported),
+    .inline        (s8_payload[1]),
+    .doorbell_form (s8_payload[2]),
+    .outcome       (outcome)
   );
-
-  wire unsupported;
-  wire trapped;
-
-  assign unsupported = s8_payload[0] | ~s8_hit | (window_class == CLASS_HOLE);
-  assign trapped = (window_class == CLASS_TRAP) | ~s8_payload[1] | ((window_class == CLASS_DOORBELL) & ~s8_payload[2]);
 
   wire [9:0] shadow_word;
 
@@ -678,12 +673,7 @@ module bdec_lookup (
 
   // A shadow-table slot reuses the word and data fields
   always @(posedge clk) begin
-    if (unsupported)
-      s9_outcome <= OUTCOME_UNSUPPORTED;
-    else if (trapped)
-      s9_outcome <= OUTCOME_TRAP;
-    else
-      s9_outcome <= window_class;
+    s9_outcome <= outcome;
     s9_write <= s8_payload[3];
     s9_function <= s8_function;
     s9_bar <= s8_bar;
