@@ -128,6 +128,9 @@ module bdec_lookup (
   assign head_unsupported = ~enable | (head_type != 5'd0) | head_long_read;
   assign head_doorbell_form = head_write & (head_length == 10'd1) & (head_byte_enables[3:0] == 4'hF);
 
+  // Fields that ride along to S9, lowest first: the three header checks,
+  // address bits 11:2 (folded into the offset at S6), write, length, byte
+  // enables, requester, tag, data and handle
   wire [PAYLOAD_BITS-1:0] head_payload;
 
   assign head_payload = {head_handle, head_data, head_tag, head_requester, head_byte_enables,
