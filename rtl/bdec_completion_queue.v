@@ -92,7 +92,19 @@ module bdec_completion_queue (
     end
   endgenerate
 
-  assign stored_head = records[120*read_pointer +: 120];
+  // Head as an AND-OR over the decoded read pointer
+  reg [119:0] stored_any;
+
+  integer i;
+
+  always @(*) begin
+    stored_any = 120'd0;
+    for (i = 0; i < ENTRIES; i = i + 1) begin
+      stored_any = stored_any | (records[120*i +: 120] & {120{read_pointer == i[2:0]}});
+    end
+  end
+
+  assign stored_head = stored_any;
   assign head = (count != 4'd0) ? stored_head : first_record;
 
   always @(posedge clk) begin
@@ -171,24 +183,38 @@ module bdec_completion_queue (
     end
   end
 
-  // Reservations: output register, stored records and records on their way
-  wire [3:0] used_kept;
+  // Reservations: output register, stored records and records on their way.
+  // The dispatch reservation and cpl_ready both arrive late, so each outcome
+  // is prepared and they only select.
+  wire [3:0] used_base;
+  wire [3:0] used_up;
+  wire [3:0] used_down;
+  wire       taken;
+  wire       change;
 
-  assign used_kept = used + {3'd0, reserve_response} - {3'd0, cpl_valid & cpl_ready};
+  assign taken = cpl_valid & cpl_ready;
+  assign used_base = used + {3'd0, reserve_response};
+  assign used_up = used_base + 4'd1;
+  assign used_down = used_base - 4'd1;
+  assign change = reserve_dispatch ^ taken;
 
   always @(posedge clk) begin
     if (reset) begin
       used <= 4'd0;
       dispatch_room <= 1'b1;
       response_room <= 1'b1;
-    end else if (reserve_dispatch) begin
-      used <= used_kept + 4'd1;
-      dispatch_room <= used_kept < CAPACITY - 2;
-      response_room <= used_kept < CAPACITY - 1;
+    end else if (change & reserve_dispatch) begin
+      used <= used_up;
+      dispatch_room <= used_base < CAPACITY - 2;
+      response_room <= used_base < CAPACITY - 1;
+    end else if (change) begin
+      used <= used_down;
+      dispatch_room <= used_base < CAPACITY;
+      response_room <= used_base < CAPACITY + 1;
     end else begin
-      used <= used_kept;
-      dispatch_room <= used_kept < CAPACITY - 1;
-      response_room <= used_kept < CAPACITY;
+      used <= used_base;
+      dispatch_room <= used_base < CAPACITY - 1;
+      response_room <= used_base < CAPACITY;
     end
   end
 

@@ -70,7 +70,7 @@ module bdec_dispatch #(
   wire       trap_room;
   wire       tracker_full;
   wire       trap_blocked;
-  wire [3:0] bank_busy;
+  reg  [3:0] bank_busy;
 
   assign trap_blocked = tracker_full | ~trap_room;
 
@@ -163,6 +163,15 @@ module bdec_dispatch #(
   assign wait_completion_go = wait_go & (candidate_class == OUTCOME_UNSUPPORTED);
   assign allocate = new_trap_go | wait_trap_go;
 
+  // Banks that cannot take a partial write in the next cycle: the access
+  // dispatched now uses them, and it is a partial write itself or they will
+  // merge or hold a buffered word then
+  wire [3:0] shadow_hold_next;
+  wire [3:0] bank_busy_next;
+
+  assign bank_busy_next = ({4{new_shadow_go}} & new_banks & ({4{new_partial}} | shadow_hold_next))
+                        | ({4{wait_shadow_go}} & candidate_banks & ({4{candidate_partial}} | shadow_hold_next));
+
   // S10 register of the new request
   wire [159:0] new_payload;
 
@@ -214,8 +223,6 @@ module bdec_dispatch #(
   reg        s10_alloc_write;
   reg [11:0] s10_alloc_function;
   reg [6:0]  s10_alloc_index;
-  reg [3:0]  s10_shadow_banks;
-  reg        s10_shadow_partial;
 
   always @(posedge clk) begin
     if (reset) begin
@@ -232,8 +239,7 @@ module bdec_dispatch #(
       s10_alloc_write <= 1'b0;
       s10_alloc_function <= 12'd0;
       s10_alloc_index <= 7'd0;
-      s10_shadow_banks <= 4'd0;
-      s10_shadow_partial <= 1'b0;
+      bank_busy <= 4'd0;
       bubble_request <= 1'b0;
       count_unsupported <= 1'b0;
       count_dropped <= 1'b0;
@@ -251,16 +257,7 @@ module bdec_dispatch #(
       s10_alloc_write <= new_trap_go ? s9_write : candidate_write;
       s10_alloc_function <= new_trap_go ? s9_function : candidate_function;
       s10_alloc_index <= free_index;
-      if (new_shadow_go) begin
-        s10_shadow_banks <= new_banks;
-        s10_shadow_partial <= new_partial;
-      end else if (wait_shadow_go) begin
-        s10_shadow_banks <= candidate_banks;
-        s10_shadow_partial <= candidate_partial;
-      end else begin
-        s10_shadow_banks <= 4'd0;
-        s10_shadow_partial <= 1'b0;
-      end
+      bank_busy <= bank_busy_next;
       bubble_request <= candidate_valid & collision;
       count_unsupported <= new_unsupported;
       count_dropped <= new_unsupported & s9_write;
@@ -644,9 +641,7 @@ module bdec_dispatch #(
     .access_two_dw      (shadow_two_dw),
     .access_enables     (shadow_enables),
     .access_data        (shadow_data),
-    .dispatched_banks   (s10_shadow_banks),
-    .dispatched_partial (s10_shadow_partial),
-    .bank_busy          (bank_busy),
+    .hold_next          (shadow_hold_next),
     .read_data          (shadow_read_data)
   );
 

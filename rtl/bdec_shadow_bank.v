@@ -23,9 +23,10 @@ module bdec_shadow_bank (
   input  wire [63:0] merge_data,
 
   output wire [63:0] word_data,
-  output reg         buffer_valid
+  output wire        buffer_next
 );
 
+  reg         buffer_valid;
   reg  [7:0]  buffer_address;
   reg  [63:0] buffer_data;
 
@@ -76,17 +77,14 @@ module bdec_shadow_bank (
   );
 
   // Write-back buffer
+  assign buffer_next = merge_to_buffer
+                     | (buffer_valid & ~full_hits_buffer & ~(write_through & forward) & ~write_back);
+
   always @(posedge clk) begin
     if (reset) begin
       buffer_valid <= 1'b0;
-    end else if (merge_to_buffer) begin
-      buffer_valid <= 1'b1;
-    end else if (full_hits_buffer) begin
-      buffer_valid <= 1'b0;
-    end else if (write_through & forward) begin
-      buffer_valid <= 1'b0;
-    end else if (write_back) begin
-      buffer_valid <= 1'b0;
+    end else begin
+      buffer_valid <= buffer_next;
     end
   end
 

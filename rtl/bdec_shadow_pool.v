@@ -4,9 +4,9 @@
 // 8-byte access with address bit 2 set also the next bank, each with its own
 // byte lanes. The access is registered at the edge so that its read data can
 // be assembled, and its partial words merged, in the following cycle.
-// bank_busy tells S10 which banks cannot take a partial write in the next
-// access cycle: the bank is in use now and will need its buffer or its macro
-// at the edge after.
+// hold_next tells S10, one edge ahead, which banks will merge or hold a
+// buffered word in the next cycle, from which it registers the banks that
+// cannot take a partial write.
 module bdec_shadow_pool (
   input  wire        clk,
   input  wire        reset,
@@ -20,9 +20,7 @@ module bdec_shadow_pool (
   input  wire [7:0]  access_enables,
   input  wire [63:0] access_data,
 
-  input  wire [3:0]  dispatched_banks,
-  input  wire        dispatched_partial,
-  output wire [3:0]  bank_busy,
+  output wire [3:0]  hold_next,
 
   output wire [63:0] read_data
 );
@@ -114,7 +112,7 @@ module bdec_shadow_pool (
 
   // Banks
   wire [255:0] word_data;
-  wire [3:0]   buffer_valid;
+  wire [3:0]   buffer_next;
   wire [3:0]   merging;
 
   genvar b;
@@ -130,6 +128,7 @@ module bdec_shadow_pool (
       assign held_lower_here = held_lower_bank == b;
       assign held_upper_here = held_straddle & (held_upper_bank == b);
       assign merging[b] = held_partial & (held_lower_here | held_upper_here);
+      assign hold_next[b] = (access_valid & access_write & ~lower_full & (lower_here | upper_here)) | buffer_next[b];
 
       bdec_shadow_bank u_bank (
         .clk            (clk),
@@ -145,11 +144,8 @@ module bdec_shadow_pool (
         .merge_enables  (held_lower_here ? held_lower_lane_enables : held_upper_lane_enables),
         .merge_data     (held_lower_here ? held_lower_lane_data : held_upper_lane_data),
         .word_data      (word_data[64*b +: 64]),
-        .buffer_valid   (buffer_valid[b])
+        .buffer_next    (buffer_next[b])
       );
-
-      // Busy for a partial write that would access at the next edge
-      assign bank_busy[b] = dispatched_banks[b] & (dispatched_partial | merging[b] | buffer_valid[b]);
     end
   endgenerate
 
@@ -159,8 +155,22 @@ module bdec_shadow_pool (
   wire [63:0] aligned;
   wire [63:0] byte_mask;
 
-  assign lower_word = word_data[64*held_lower_bank +: 64];
-  assign upper_word = word_data[64*held_upper_bank +: 32];
+  reg [63:0] lower_any;
+  reg [31:0] upper_any;
+
+  integer i;
+
+  always @(*) begin
+    lower_any = 64'd0;
+    upper_any = 32'd0;
+    for (i = 0; i < 4; i = i + 1) begin
+      lower_any = lower_any | (word_data[64*i +: 64] & {64{held_lower_bank == i[1:0]}});
+      upper_any = upper_any | (word_data[64*i +: 32] & {32{held_upper_bank == i[1:0]}});
+    end
+  end
+
+  assign lower_word = lower_any;
+  assign upper_word = upper_any;
   assign aligned = held_upper ? {upper_word, lower_word[63:32]} : lower_word;
 
   generate
@@ -170,17 +180,5 @@ module bdec_shadow_pool (
   endgenerate
 
   assign read_data = aligned & byte_mask;
-
-  // Invariants
-  wire [3:0] access_banks;
-
-  assign access_banks = (access_valid ? (4'd1 << lower_bank) : 4'd0) | (access_valid & straddle ? (4'd1 << upper_bank) : 4'd0);
-
-  always @(posedge clk) begin
-    if (!reset) begin
-      assert (access_banks == dispatched_banks) else $error("shadow pool: dispatched banks differ from the access");
-      assert (dispatched_partial == (access_valid & access_write & ~lower_full)) else $error("shadow pool: partial flag differs from the access");
-    end
-  end
 
 endmodule

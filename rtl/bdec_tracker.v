@@ -242,12 +242,16 @@ module bdec_tracker #(
   assign head_next = (head == DEPTH - 1) ? 7'd0 : head + 7'd1;
   assign tail_next = (tail == DEPTH - 1) ? 7'd0 : tail + 7'd1;
 
-  // The take decision arrives late, so the full flag is prepared both ways
-  wire full_if_taken;
-  wire full_if_kept;
+  // The take decision arrives late. The count leaves it out and takes the
+  // allocation one edge later from alloc_valid, and only the full flag
+  // depends on it, through a final select.
+  wire [7:0] count_next;
+  wire       full_if_taken;
+  wire       full_if_kept;
 
-  assign full_if_taken = (free_count == 8'd1) & ~retire_valid;
-  assign full_if_kept = (free_count == 8'd0) & ~retire_valid;
+  assign count_next = free_count + {7'd0, retire_valid} - {7'd0, alloc_valid};
+  assign full_if_taken = count_next == 8'd1;
+  assign full_if_kept = count_next == 8'd0;
 
   always @(posedge clk) begin
     if (reset) begin
@@ -262,7 +266,7 @@ module bdec_tracker #(
       if (retire_valid) begin
         tail <= tail_next;
       end
-      free_count <= free_count + {7'd0, retire_valid} - {7'd0, take};
+      free_count <= count_next;
       full <= take ? full_if_taken : full_if_kept;
     end
   end
@@ -271,7 +275,7 @@ module bdec_tracker #(
   always @(posedge clk) begin
     if (!reset) begin
       assert (!take || !full) else $error("tracker entry taken while full");
-      assert (!take || free_count != 8'd0) else $error("tracker free list underflow");
+      assert (!take || free_count != {7'd0, alloc_valid}) else $error("tracker free list underflow");
       assert (!retire_valid || free_count != ALL_FREE) else $error("tracker free list overflow");
       assert (!alloc_valid || !pending[alloc_index]) else $error("tracker allocates a pending entry");
       assert (!retire_valid || pending[retire_index]) else $error("tracker retires an idle entry");

@@ -121,23 +121,22 @@ module bdec_trap_queue (
     end
   end
 
-  // Room: descriptors dispatched and not yet taken, at most 128
+  // Room: descriptors written and not yet taken, plus the one dispatched at
+  // the last edge, at most 128. The dispatch decision comes late, so the count
+  // takes it one edge later from write, and it only selects the flag.
   wire       taken;
-  wire [7:0] total_kept;
+  wire [7:0] total_next;
 
   assign taken = trap_valid & trap_ready;
-  assign total_kept = total - {7'd0, taken};
+  assign total_next = total + {7'd0, write} - {7'd0, taken};
 
   always @(posedge clk) begin
     if (reset) begin
       total <= 8'd0;
       room <= 1'b1;
-    end else if (dispatch) begin
-      total <= total_kept + 8'd1;
-      room <= total_kept < 8'd127;
     end else begin
-      total <= total_kept;
-      room <= total_kept < 8'd128;
+      total <= total_next;
+      room <= dispatch ? (total_next < 8'd127) : (total_next < 8'd128);
     end
   end
 

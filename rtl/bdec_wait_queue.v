@@ -125,7 +125,7 @@ module bdec_wait_queue (
       assign follows_leaving = |(depends & pick);
 
       // Readiness from registered state
-      assign order_ok = ~(|depends);
+      assign order_ok = ~(|(depends & valid));
       assign output_ok = ((class_bits == CLASS_COMPLETION) & completion_room)
                        | ((class_bits == CLASS_DOORBELL) & ~blocked & credit_ok)
                        | ((class_bits == CLASS_SHADOW) & ~blocked
@@ -150,18 +150,20 @@ module bdec_wait_queue (
         end
       end
 
-      // Rows are written with the request in S10, and the column of an entry
-      // that leaves is cleared in every row.
+      // Rows are written with the request in S10. An entry that leaves keeps
+      // its column, which every reader masks with valid, and the column is
+      // cleared when the slot is written again. This keeps the late leave
+      // decision off the 256 matrix flops.
       always @(posedge clk) begin
         if (reset) begin
           depends <= {ENTRIES{1'b0}};
           older <= {ENTRIES{1'b0}};
         end else if (write_here) begin
-          depends <= new_row & ~leaving;
-          older <= valid & ~leaving;
-        end else begin
-          depends <= depends & ~leaving;
-          older <= older & ~leaving;
+          depends <= new_row;
+          older <= valid;
+        end else if (new_valid) begin
+          depends <= depends & ~insert_select;
+          older <= older & ~insert_select;
         end
       end
 
@@ -295,7 +297,11 @@ module bdec_wait_queue (
       end else if (leave) begin
         insert_slot <= candidate_index;
       end
-      wait_free <= wait_free - {4'd0, insert} + {4'd0, leave};
+      if (insert & ~leave) begin
+        wait_free <= wait_free - 5'd1;
+      end else if (leave & ~insert) begin
+        wait_free <= wait_free + 5'd1;
+      end
     end
   end
 
