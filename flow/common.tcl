@@ -208,7 +208,7 @@ proc report_slices {out} {
   }
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || ![[$inst getPlacementStatus] isPlaced]} {
+    if {[$master isBlock] || ![$inst isPlaced]} {
       continue
     }
     lassign [box_um [$inst getBBox]] left bottom right top

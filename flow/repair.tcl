@@ -13,7 +13,7 @@ repair_design
 # Setup, with SLVT allowed where LVT is not fast enough
 unset_dont_use *_SL
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -sequence "unbuffer,vt_swap,sizeup,swap,buffer"
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 
 report_timing_paths
 write_report repair.txt {
