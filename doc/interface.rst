@@ -443,7 +443,9 @@ A trapped request takes a tracker entry and sends this descriptor to firmware:
    * - 14:0
      - 0
 
-Descriptors leave in the order in which their requests were taken.
+Descriptors of one function leave in the order in which their requests were
+taken. A trap for another function may pass a trap that waits behind an earlier
+request of its own function.
 
 Firmware responses
 ~~~~~~~~~~~~~~~~~~
