@@ -99,10 +99,11 @@ take the choices below, and the design must take the same ones.
 
    * - point
      - choice in the models
-   * - order of two shadow accesses to one word from different functions
-     - the order in which they leave S10; for one function that is the order
-       taken, but a request of another function taken later may pass one that
-       waits for a trapped write
+   * - shadow accesses of different functions to one word
+     - the interface specification leaves their order free and forbids the
+       sharing; the model still lets both functions use every word and checks
+       reads against the order in which requests leave S10, which for one
+       function is the order taken
    * - full write to the word that the buffer holds, or that the merge stage
        is about to load into it
      - merged into the buffer like a partial write, never written straight to
