@@ -7,6 +7,7 @@ SHELL := /bin/bash
 
 include flow/config.mk
 -include model/model.mk
+.DEFAULT_GOAL := all
 
 BUILD     ?= build
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')

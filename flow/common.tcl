@@ -273,9 +273,11 @@ proc check_macros {out} {
 }
 
 proc report_timing_summary {out} {
-  puts $out "worst setup slack [format %.1f [sta::worst_slack_cmd max]] ps"
-  puts $out "total negative setup slack [format %.1f [sta::total_negative_slack_cmd max]] ps"
-  puts $out "worst hold slack [format %.1f [sta::worst_slack_cmd min]] ps"
+  foreach {label side} {setup max hold min} {
+    set worst [sta::time_sta_ui [sta::worst_slack_cmd $side]]
+    set total [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]
+    puts $out [format "%s: worst slack %.1f ps, total negative slack %.1f ps" $label $worst $total]
+  }
 }
 
 proc write_report {name body} {
@@ -293,7 +295,7 @@ proc report_timing_paths {} {
   utl::redirectFileBegin $path
   report_wns
   report_tns
-  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1
-  report_checks -path_delay min -digits 1
+  report_checks -path_delay max -sort_by_slack -group_path_count 20 -format end
+  report_checks -path_delay max -sort_by_slack -group_path_count 5 -fields {slew cap fanout} -digits 1
   utl::redirectFileEnd
 }

@@ -53,7 +53,8 @@ SCAN_TO          = SDFHx1_ASAP7_75t_L
 SCAN_SKIP        = *u_*reset_sync.* *_sync.stage*
 
 # Placement and repair
-DONT_USE         = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*
+# RVT stays out of repair: only the cells that the RTL and the tap rule name use it
+DONT_USE         = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* *_ASAP7_75t_R
 PLACE_DENSITY    = 0.62
 SLVT_MAX_PCT     = 28
 SETUP_MARGIN     = 0

@@ -19,8 +19,8 @@ foreach line [split [read_file $::env(BUILD)/synth/sync_flops.txt] \n] {
   }
 }
 
-# SI takes the flop's own D net until the chains are stitched by location
-# after placement, which adds no wire and no false short path.
+# SI takes the flop's own QN until the chains are stitched by location after
+# placement, a short path like the one that stitching will make.
 set swapped 0
 set kept 0
 foreach inst [$block getInsts] {
@@ -41,7 +41,7 @@ foreach inst [$block getInsts] {
   foreach pin {D CLK QN} {
     [$scan findITerm $pin] connect [dict get $nets $pin]
   }
-  [$scan findITerm SI] connect [dict get $nets D]
+  [$scan findITerm SI] connect [dict get $nets QN]
   [$scan findITerm SE] connect $scan_enable
   incr swapped
 }
