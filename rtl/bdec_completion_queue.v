@@ -73,15 +73,14 @@ module bdec_completion_queue (
 
       bdec_clock_gate u_gate (
         .clk         (clk),
-        .enable      (take_first | take_second | reset),
+        .enable      (take_first | take_second),
         .test_enable (scan_en),
         .gated_clk   (entry_clk)
       );
 
+      // Records have no reset; count and the pointers say which are held
       always @(posedge entry_clk) begin
-        if (reset) begin
-          record <= 120'd0;
-        end else if (take_first) begin
+        if (take_first) begin
           record <= first_record;
         end else begin
           record <= response_record;
@@ -160,19 +159,16 @@ module bdec_completion_queue (
 
   bdec_clock_gate u_out_gate (
     .clk         (clk),
-    .enable      (advance | reset),
+    .enable      (advance),
     .test_enable (scan_en),
     .gated_clk   (out_clk)
   );
 
+  // Header and data have no reset and are unknown until the first record
+  // loads, while cpl_valid is low
   always @(posedge out_clk) begin
-    if (reset) begin
-      cpl_hdr <= 96'd0;
-      cpl_data <= 64'd0;
-    end else begin
-      cpl_hdr <= head_header;
-      cpl_data <= head_data;
-    end
+    cpl_hdr <= head_header;
+    cpl_data <= head_data;
   end
 
   always @(posedge clk) begin

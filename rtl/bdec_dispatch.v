@@ -192,21 +192,18 @@ module bdec_dispatch #(
   reg  [159:0] s10_payload;
   wire         s10_clk;
 
+  // Payload flops have no reset. Every reader is qualified by a decision flag
+  // below, and those keep their reset.
   bdec_clock_gate u_s10_gate (
     .clk         (clk),
-    .enable      (s9_valid | s9_slot | reset),
+    .enable      (s9_valid | s9_slot),
     .test_enable (scan_en),
     .gated_clk   (s10_clk)
   );
 
   always @(posedge s10_clk) begin
-    if (reset) begin
-      s10_function <= 12'd0;
-      s10_payload <= 160'd0;
-    end else begin
-      s10_function <= s9_function;
-      s10_payload <= new_payload;
-    end
+    s10_function <= s9_function;
+    s10_payload <= new_payload;
   end
 
   // Decisions, registered at edge 10
@@ -236,8 +233,6 @@ module bdec_dispatch #(
       s10_wait_completion <= 1'b0;
       s10_wait_index <= 4'd0;
       s10_alloc_valid <= 1'b0;
-      s10_alloc_write <= 1'b0;
-      s10_alloc_function <= 12'd0;
       s10_alloc_index <= 7'd0;
       bank_busy <= 4'd0;
       bubble_request <= 1'b0;
@@ -254,14 +249,18 @@ module bdec_dispatch #(
       s10_wait_completion <= wait_completion_go;
       s10_wait_index <= candidate_index;
       s10_alloc_valid <= allocate;
-      s10_alloc_write <= new_trap_go ? s9_write : candidate_write;
-      s10_alloc_function <= new_trap_go ? s9_function : candidate_function;
       s10_alloc_index <= free_index;
       bank_busy <= bank_busy_next;
       bubble_request <= candidate_valid & collision;
       count_unsupported <= new_unsupported;
       count_dropped <= new_unsupported & s9_write;
     end
+  end
+
+  // Allocation fields, read only with s10_alloc_valid
+  always @(posedge clk) begin
+    s10_alloc_write <= new_trap_go ? s9_write : candidate_write;
+    s10_alloc_function <= new_trap_go ? s9_function : candidate_function;
   end
 
   // S11: fields of the new request and of the waiting one that left
@@ -457,42 +456,34 @@ module bdec_dispatch #(
 
   bdec_clock_gate u_s11_gate (
     .clk         (clk),
-    .enable      (record_valid | reset),
+    .enable      (record_valid),
     .test_enable (scan_en),
     .gated_clk   (s11_clk)
   );
 
   bdec_clock_gate u_s12_gate (
     .clk         (clk),
-    .enable      (s11_valid | reset),
+    .enable      (s11_valid),
     .test_enable (scan_en),
     .gated_clk   (s12_clk)
   );
 
+  // Records without reset, qualified by s11_valid and s12_valid
   always @(posedge s11_clk) begin
-    if (reset) begin
-      s11_record <= 56'd0;
-    end else begin
-      s11_record <= {
-        record_handle,
-        record_lower_address,
-        record_tag,
-        record_requester,
-        record_function,
-        record_length == 10'd2,
-        record_kind
-      };
-    end
+    s11_record <= {
+      record_handle,
+      record_lower_address,
+      record_tag,
+      record_requester,
+      record_function,
+      record_length == 10'd2,
+      record_kind
+    };
   end
 
   always @(posedge s12_clk) begin
-    if (reset) begin
-      s12_record <= 56'd0;
-      s12_data <= 64'd0;
-    end else begin
-      s12_record <= s11_record;
-      s12_data <= (s11_record[1:0] == KIND_DATA) ? shadow_read_data : 64'd0;
-    end
+    s12_record <= s11_record;
+    s12_data <= (s11_record[1:0] == KIND_DATA) ? shadow_read_data : 64'd0;
   end
 
   // Record layout of the completion queue

@@ -45,22 +45,18 @@ module bdec_doorbell_link (
     end
   end
 
-  // Flit register
+  // Flit register, without reset: db_valid marks every flit
   wire flit_clk;
 
   bdec_clock_gate u_flit_gate (
     .clk         (clk),
-    .enable      (send | reset),
+    .enable      (send),
     .test_enable (scan_en),
     .gated_clk   (flit_clk)
   );
 
   always @(posedge flit_clk) begin
-    if (reset) begin
-      db_data <= 64'd0;
-    end else begin
-      db_data <= flit;
-    end
+    db_data <= flit;
   end
 
   always @(posedge clk) begin

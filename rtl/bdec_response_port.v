@@ -44,21 +44,23 @@ module bdec_response_port #(
   output reg          bad_response
 );
 
-  // Skid register: data, kind, unsupported flag, entry, generation
+  // Skid register: data, then kind, unsupported flag, entry and generation
   reg  [1:0]  count;
   reg         write_slot;
   reg         read_slot;
-  reg  [80:0] slot0;
-  reg  [80:0] slot1;
+  reg  [63:0] slot0_data;
+  reg  [63:0] slot1_data;
+  reg  [16:0] slot0_fields;
+  reg  [16:0] slot1_fields;
 
   wire        accept_in;
-  wire [80:0] incoming;
+  wire [16:0] incoming_fields;
   wire [80:0] head;
   wire        head_valid;
 
   assign accept_in = fwr_valid & fwr_ready;
-  assign incoming = {fwr_data[95:32], fwr_data[31], fwr_data[30], fwr_data[29:23], fwr_data[22:15]};
-  assign head = read_slot ? slot1 : slot0;
+  assign incoming_fields = {fwr_data[31], fwr_data[30], fwr_data[29:23], fwr_data[22:15]};
+  assign head = read_slot ? {slot1_data, slot1_fields} : {slot0_data, slot0_fields};
   assign head_valid = count != 2'd0;
 
   wire [63:0] head_data;
@@ -128,20 +130,30 @@ module bdec_response_port #(
     .gated_clk   (slot1_clk)
   );
 
+  // The entry fields keep their reset so that the tracker read port stays
+  // known while the skid is empty. Read data has none.
   always @(posedge slot0_clk) begin
     if (reset) begin
-      slot0 <= 81'd0;
+      slot0_fields <= 17'd0;
     end else begin
-      slot0 <= incoming;
+      slot0_fields <= incoming_fields;
     end
   end
 
   always @(posedge slot1_clk) begin
     if (reset) begin
-      slot1 <= 81'd0;
+      slot1_fields <= 17'd0;
     end else begin
-      slot1 <= incoming;
+      slot1_fields <= incoming_fields;
     end
+  end
+
+  always @(posedge slot0_clk) begin
+    slot0_data <= fwr_data[95:32];
+  end
+
+  always @(posedge slot1_clk) begin
+    slot1_data <= fwr_data[95:32];
   end
 
   // Accepted response, applied at the next edge
@@ -150,43 +162,43 @@ module bdec_response_port #(
       retire_valid <= 1'b0;
       retire_write <= 1'b0;
       retire_index <= 7'd0;
-      retire_function <= 12'd0;
       completion_valid <= 1'b0;
       bad_response <= 1'b0;
     end else begin
       retire_valid <= go & accept;
       retire_write <= head_write;
       retire_index <= head_index;
-      retire_function <= lookup_function;
       completion_valid <= go & accept & ~head_write;
       bad_response <= go & ~accept;
     end
   end
 
+  // Function of the retiring entry, used only with retire_valid
+  always @(posedge clk) begin
+    retire_function <= lookup_function;
+  end
+
+  // Completion record without reset, qualified by completion_valid
   wire record_clk;
 
   bdec_clock_gate u_record_gate (
     .clk         (clk),
-    .enable      ((go & accept & ~head_write) | reset),
+    .enable      (go & accept & ~head_write),
     .test_enable (scan_en),
     .gated_clk   (record_clk)
   );
 
   always @(posedge record_clk) begin
-    if (reset) begin
-      completion_record <= 120'd0;
-    end else begin
-      completion_record <= {
-        10'd0,
-        lookup_lower_address,
-        lookup_tag,
-        lookup_requester,
-        lookup_function,
-        lookup_two_dw,
-        head_unsupported ? 2'd1 : 2'd0,
-        head_unsupported ? 64'd0 : head_data
-      };
-    end
+    completion_record <= {
+      10'd0,
+      lookup_lower_address,
+      lookup_tag,
+      lookup_requester,
+      lookup_function,
+      lookup_two_dw,
+      head_unsupported ? 2'd1 : 2'd0,
+      head_unsupported ? 64'd0 : head_data
+    };
   end
 
   // Invariants

@@ -88,23 +88,19 @@ module bdec_shadow_bank (
     end
   end
 
+  // Buffered word and address without reset, read only with buffer_valid
   wire buffer_clk;
 
   bdec_clock_gate u_buffer_gate (
     .clk         (clk),
-    .enable      (merge_to_buffer | reset),
+    .enable      (merge_to_buffer),
     .test_enable (scan_en),
     .gated_clk   (buffer_clk)
   );
 
   always @(posedge buffer_clk) begin
-    if (reset) begin
-      buffer_address <= 8'd0;
-      buffer_data <= 64'd0;
-    end else begin
-      buffer_address <= last_address;
-      buffer_data <= merged;
-    end
+    buffer_address <= last_address;
+    buffer_data <= merged;
   end
 
   // Invariants

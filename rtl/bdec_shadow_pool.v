@@ -68,33 +68,25 @@ module bdec_shadow_pool (
     end
   end
 
+  // The held fields have no reset. A merge needs held_partial, and the read
+  // data is taken only for a shadow read in the completion path.
   wire held_clk;
 
   bdec_clock_gate u_held_gate (
     .clk         (clk),
-    .enable      (access_valid | reset),
+    .enable      (access_valid),
     .test_enable (scan_en),
     .gated_clk   (held_clk)
   );
 
   always @(posedge held_clk) begin
-    if (reset) begin
-      held_straddle <= 1'b0;
-      held_lower_bank <= 2'd0;
-      held_lower_address <= 8'd0;
-      held_upper_address <= 8'd0;
-      held_enables <= 8'd0;
-      held_upper <= 1'b0;
-      held_data <= 64'd0;
-    end else begin
-      held_straddle <= straddle;
-      held_lower_bank <= lower_bank;
-      held_lower_address <= lower_address;
-      held_upper_address <= upper_address;
-      held_enables <= {last_dw_enables, first_dw_enables};
-      held_upper <= access_upper;
-      held_data <= access_data;
-    end
+    held_straddle <= straddle;
+    held_lower_bank <= lower_bank;
+    held_lower_address <= lower_address;
+    held_upper_address <= upper_address;
+    held_enables <= {last_dw_enables, first_dw_enables};
+    held_upper <= access_upper;
+    held_data <= access_data;
   end
 
   // Lanes of the held access

@@ -105,34 +105,34 @@ module bdec_tracker #(
         .gated_clk   (state_clk)
       );
 
+      // Every generation restarts at 0 after a core reset
       always @(posedge state_clk) begin
         if (reset) begin
-          function_bits <= 12'd0;
-          kind_bit <= 1'b0;
           generation_bits <= 8'd0;
         end else begin
-          function_bits <= alloc_function;
-          kind_bit <= alloc_write;
           generation_bits <= alloc_generation;
         end
       end
 
-      // Completion fields, placed apart from the loop state
+      // Function and kind have no reset. The loop reads them only through
+      // pending_write_bit, and the response check only through pending_bit.
+      always @(posedge state_clk) begin
+        function_bits <= alloc_function;
+        kind_bit <= alloc_write;
+      end
+
+      // Completion fields, placed apart from the loop state, without reset
       wire completion_clk;
 
       bdec_clock_gate u_completion_gate (
         .clk         (clk),
-        .enable      (allocate | reset),
+        .enable      (allocate),
         .test_enable (scan_en),
         .gated_clk   (completion_clk)
       );
 
       always @(posedge completion_clk) begin
-        if (reset) begin
-          completion_bits <= 32'd0;
-        end else begin
-          completion_bits <= {alloc_requester, alloc_tag, alloc_lower_address, alloc_two_dw};
-        end
+        completion_bits <= {alloc_requester, alloc_tag, alloc_lower_address, alloc_two_dw};
       end
 
       assign pending[t] = pending_bit;

@@ -77,40 +77,33 @@ module bdec_trap_queue (
     end
   end
 
-  // Bypass copy of the last descriptor written
+  // Bypass copy of the last descriptor written, read only with head_fresh
   wire fresh_clk;
 
   bdec_clock_gate u_fresh_gate (
     .clk         (clk),
-    .enable      (write | reset),
+    .enable      (write),
     .test_enable (scan_en),
     .gated_clk   (fresh_clk)
   );
 
   always @(posedge fresh_clk) begin
-    if (reset) begin
-      fresh <= 192'd0;
-    end else begin
-      fresh <= descriptor;
-    end
+    fresh <= descriptor;
   end
 
-  // Output register
+  // Output register. The descriptor has no reset and is unknown until the
+  // first one loads, while trap_valid is low.
   wire out_clk;
 
   bdec_clock_gate u_out_gate (
     .clk         (clk),
-    .enable      (advance | reset),
+    .enable      (advance),
     .test_enable (scan_en),
     .gated_clk   (out_clk)
   );
 
   always @(posedge out_clk) begin
-    if (reset) begin
-      trap_desc <= 192'd0;
-    end else begin
-      trap_desc <= head;
-    end
+    trap_desc <= head;
   end
 
   always @(posedge clk) begin

@@ -167,50 +167,39 @@ module bdec_wait_queue (
         end
       end
 
-      // Loop fields
+      // Loop fields, without reset. Every reader goes through valid (hit,
+      // ready, pick) or reads the entry that left, except the retirement
+      // compare, which only clears a blocked bit that was set at a write.
       wire fields_clk;
 
       bdec_clock_gate u_fields_gate (
         .clk         (clk),
-        .enable      (write_here | reset),
+        .enable      (write_here),
         .test_enable (scan_en),
         .gated_clk   (fields_clk)
       );
 
       always @(posedge fields_clk) begin
-        if (reset) begin
-          function_bits <= 12'd0;
-          class_bits <= 2'd0;
-          write_bit <= 1'b0;
-          needs_bit <= 1'b0;
-          partial_bit <= 1'b0;
-          bank_bits <= 4'd0;
-        end else begin
-          function_bits <= new_function;
-          class_bits <= new_class;
-          write_bit <= new_write;
-          needs_bit <= new_needs_completion;
-          partial_bit <= new_partial;
-          bank_bits <= new_banks;
-        end
+        function_bits <= new_function;
+        class_bits <= new_class;
+        write_bit <= new_write;
+        needs_bit <= new_needs_completion;
+        partial_bit <= new_partial;
+        bank_bits <= new_banks;
       end
 
-      // Payload, placed apart from the loop fields
+      // Payload, placed apart from the loop fields, without reset
       wire payload_clk;
 
       bdec_clock_gate u_payload_gate (
         .clk         (clk),
-        .enable      (write_here | reset),
+        .enable      (write_here),
         .test_enable (scan_en),
         .gated_clk   (payload_clk)
       );
 
       always @(posedge payload_clk) begin
-        if (reset) begin
-          payload_bits <= 160'd0;
-        end else begin
-          payload_bits <= new_payload;
-        end
+        payload_bits <= new_payload;
       end
 
       assign functions[12*w +: 12] = function_bits;
