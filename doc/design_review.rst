@@ -9,8 +9,7 @@ interface specification, not by running anything.
 
 No run named in the last column exists yet. The testbench, the protocol models
 and the first placement are being written now, so every row waits for its run,
-and none is shown fixed by a result. Row C is open, and rows R1 to R3 have a
-proposed fix only.
+and none is shown fixed by a result. Row C is open.
 
 .. list-table::
    :header-rows: 1
@@ -168,10 +167,11 @@ proposed fix only.
        a ring write's slot to that word passes the held write. The interface
        specification promises program order on one word in both cases.
      - medium
-     - Proposed: hold a shadow access at S10 while an earlier waiting shadow
-       access, or a slot, touches either of its words, with slots counted at
-       the ingress. The other choice is to narrow the interface
-       specification's same-word rows to one function.
+     - The interface specification now states program order on one word
+       within a function only, and makes the other cases safe by a
+       configuration rule: ranges of different functions share no shadow word,
+       and firmware writes a shadow word through the ring only while its
+       function is quiet.
      - bench run "shadow", once extended with two functions on one word
    * - R2
      - A reset pin falls between edges while ``req_ready`` is high. The flop
@@ -181,7 +181,7 @@ proposed fix only.
      - medium
      - Every ready and valid output, and ``ring_out``, is ANDed with the
        inverse of its domain's reset synchronizer output, which asserts
-       asynchronously. Written into the plan, not yet in the RTL.
+       asynchronously. In the RTL at the top level.
      - bench runs with each reset alone in mid-traffic
    * - R3
      - A ring reset lowers the request while the core's slot for command X is
@@ -191,9 +191,9 @@ proposed fix only.
        answered with X's result and may never be done. Whether the ring node
        catches the acknowledge depends on the phase of the two clocks.
      - medium
-     - Proposed: the core raises the acknowledge only if its synchronized
-       request has stayed high since the copy. A withdrawn command is still
-       done from the copy, without acknowledge, and the ring master repeats
-       it.
+     - The core raises the acknowledge only if its synchronized request has
+       stayed high since the copy. A withdrawn command is still done from the
+       copy, without acknowledge, and the ring master repeats it. In the RTL
+       of the table port.
      - bench run with a ring reset during a slot and a ring command right
        after it ends

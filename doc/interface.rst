@@ -531,7 +531,8 @@ within one function. Between functions the order is free.
 * A trapped request needs a free tracker entry. Trapped traffic stalls only
   when all ``TRACKER_DEPTH`` entries are pending.
 * A request waits while its output cannot take it: no doorbell credit, the
-  completion queue full, or its shadow bank busy.
+  completion queue full, or, for a partial shadow write, its shadow bank busy
+  (the bank's write-back buffer holds another word).
 
 A waiting request is held in a 16-entry wait queue. Ingress stops
 (``req_ready`` low) while the wait queue could not hold every request already

@@ -228,8 +228,8 @@ when any of these holds:
 * it is a doorbell or shadow access and a trapped write for F is pending,
 * an earlier request for F is already waiting,
 * it is trapped and no tracker entry is free,
-* its output cannot take it now (no doorbell credit, completion queue full, or
-  its shadow bank busy).
+* its output cannot take it now (no doorbell credit, completion queue full, or,
+  for a partial shadow write, its shadow bank busy).
 
 The trap queue (128 entries) is as deep as the largest tracker, so it never
 holds a request back on its own.
@@ -284,13 +284,23 @@ The pool is four banks of 256 x 64 bits, interleaved on the 8-byte word (bank
   with its own byte enables, and both write-back buffers are checked. The
   access waits if either bank is busy.
 
-A request that finds its bank busy waits, so a stream of partial writes to one
-bank runs at half rate.
+Only a partial write can find its bank busy: when the buffer, or the write in
+the merge stage, holds another word of that bank. Reads, full writes and ring
+slots never wait for a bank, and a full write to the buffered word goes through
+the buffer. A bank writes its buffer back at any edge with no access on its
+port. A stream of partial writes to one bank therefore runs at half rate.
 
-Note that the wait queue orders requests only within a function. A later access
-of another function, or a ring write's slot, can therefore pass a waiting shadow
-write to the same word, although the interface specification promises program
-order on one word. This is open (design review, row R1).
+The wait queue orders requests only within a function. A later access of
+another function, or a ring write's slot, can therefore pass a waiting shadow
+write to the same word. The interface specification (section Ordering) states
+that order as free and makes it safe by a configuration rule: ranges of
+different functions never share shadow words, and firmware writes a shadow word
+through the ring only while its function is quiet (design review, row R1).
+
+The protocol models (see the models document) settled three more details. The
+registered tracker-full flag is loaded from the tracker's next state, at most
+one waiting request leaves per cycle, and the request in S10 blocks its output
+for the wait queue even when it goes to the wait queue itself.
 
 Unsupported requests
 ~~~~~~~~~~~~~~~~~~~~
