@@ -43,8 +43,9 @@ the table-write handshake and the command and result buses it guards (see
 `Configuration`_).
 
 Each reset pin is asserted asynchronously and released through a two-flop
-synchronizer in its own domain. Every other flop has a synchronous reset,
-because the ASAP7 scan flops have no reset pin. The synchronizer output clears
+synchronizer in its own domain. Every other control flop has a synchronous
+reset, because the ASAP7 scan flops have no reset pin. Payload flops that are
+only read behind a reset valid bit have none. The synchronizer output clears
 the flops at the first edge after the pin falls. Until that edge a flop-driven
 ready or valid would still show its old value, so every ready and valid output
 (``req_ready``, ``fwr_ready``, ``cpl_valid``, ``db_valid``, ``trap_valid``) and

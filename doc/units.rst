@@ -30,8 +30,10 @@ load at edge k.
        pool with write-back buffers, trap queue, firmware responses, completion
        queue and output registers
 
-Every flop except those of the synchronizers uses a synchronous, active-high
-``reset`` from the domain's reset synchronizer. Register banks wider than eight
+Every control flop (valid, state, pointer, counter, generation, ready) uses a
+synchronous, active-high ``reset`` from the domain's reset synchronizer.
+Payload flops that are read only behind a reset valid or state bit have no
+reset, nor have the L0 and L1 key flops and the ring command register. Register banks wider than eight
 bits with a load enable are clocked through ``bdec_clock_gate`` with
 ``test_enable`` on ``scan_en``. SRAMs are used only through the ``bdec_sram_*``
 and ``bdec_regfile_128x64`` wrappers, and crossings only through
