@@ -43,12 +43,29 @@
       "tb/models/fakeram7_2048x39.v",
       "tb/models/fakeram_256x64.v",
       "tb/models/fakeregfile_128x64.v",
+      "tb/bdec_bench_if.sv",
+      "tb/bdec_model.sv",
+      "tb/bdec_stimulus.sv",
+      "tb/bdec_ring_master.sv",
+      "tb/bdec_runs.sv",
       "tb/bdec_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=ordering",
+      "+test=tracker_full",
+      "+test=backpressure",
+      "+test=ecc",
+      "+test=table_writes",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=shadow",
+      "+test=responses",
+      "+test=unsupported"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/bdec_model.sv",
