@@ -36,28 +36,35 @@ foreach macro [macros] {
 # Pin access: every connected macro pin needs an access point
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
-pin_access -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
-foreach macro [macros] {
-  set pins 0
-  set blocked {}
-  foreach iterm [$macro getITerms] {
-    if {[$iterm getNet] eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
-      continue
-    }
-    incr pins
-    if {![llength [$iterm getPrefAccessPoints]]} {
-      lappend blocked [[$iterm getMTerm] getName]
-    }
+# pin_access stops with DRT-0073 when a pin has no access point, after
+# naming each such pin; those names are the faults
+utl::teeStringBegin
+set failed [catch {pin_access} message]
+set access_log [utl::teeStringEnd]
+foreach line [split $access_log \n] {
+  if {[regexp {DRT-0073\] No access point for (\S+)} $line -> pin]} {
+    lappend faults "no access point for $pin"
   }
-  puts $out [format "%-58s %-6s %4d pins, %d without access" [$macro getName] [$macro getOrient] $pins [llength $blocked]]
-  if {[llength $blocked]} {
-    lappend faults "[$macro getName]: no access to [lrange $blocked 0 5]"
+}
+if {$failed} {
+  lappend faults "pin_access: $message"
+} else {
+  foreach macro [macros] {
+    set pins 0
+    foreach iterm [$macro getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+        incr pins
+      }
+    }
+    puts $out [format "%-58s %-6s %4d signal pins with access" [$macro getName] [$macro getOrient] $pins]
   }
 }
 
 # Routing
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
-global_route -congestion_report_file [file join $stage_dir congestion.rpt] -verbose
+# The clock nets get their trees in the next stage, so nets above 1,000 pins
+# are left out here
+global_route -congestion_report_file [file join $stage_dir congestion.rpt] -skip_large_fanout_nets 1000 -verbose
 
 estimate_parasitics -global_routing
 report_timing_paths

@@ -8,6 +8,10 @@ estimate_parasitics -placement
 
 # Slew, capacitance and fanout with LVT only
 set_dont_use [concat $::env(DONT_USE) *_SL]
+
+# scan_en is held by case analysis, so it is not repaired while a port drives
+# its 17,000 loads; a buffer at the port gives repair_design a net to split
+insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net scan_en -buffer_name scan_en_root -net_name scan_en_tree
 repair_design
 
 # Setup, with SLVT allowed where LVT is not fast enough
