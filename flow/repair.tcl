@@ -9,10 +9,13 @@ estimate_parasitics -placement
 # Slew, capacitance and fanout with LVT only
 set_dont_use [concat $::env(DONT_USE) *_SL]
 
-# scan_en is held by case analysis, so it is not repaired while a port drives
-# its 17,000 loads; a buffer at the port gives repair_design a net to split
+# repair_design leaves alone a net that a port drives or that case analysis
+# holds, which would leave scan_en's 17,000 loads on one wire. It gets a
+# driver, and its case analysis is lifted while the tree is built.
 insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net scan_en -buffer_name scan_en_root -net_name scan_en_tree
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 
 # Setup, with SLVT allowed where LVT is not fast enough
 unset_dont_use *_SL
