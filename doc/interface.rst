@@ -534,6 +534,11 @@ within one function. Between functions the order is free.
   completion queue full, or, for a partial shadow write, its shadow bank busy
   (the bank's write-back buffer holds another word).
 
+Unsupported outcomes take no part in this order. A dropped write, its handle
+release and an unsupported-request completion may leave ahead of earlier
+requests of the same function, because they change no state that a later
+request can observe.
+
 A waiting request is held in a 16-entry wait queue. Ingress stops
 (``req_ready`` low) while the wait queue could not hold every request already
 in flight. An output that stays blocked, or one function whose trapped write is

@@ -26,7 +26,7 @@ SS_LIBS       = $(foreach vt,$(VT_MAIN) $(VT_EXTRA),$(call cell_libs,$(vt),SS))
 FF_LIBS       = $(foreach vt,$(VT_MAIN) $(VT_EXTRA),$(call cell_libs,$(vt),FF))
 
 # Synthesis
-TRACKER_DEPTH ?= 96
+TRACKER_DEPTH ?= 68
 SYNTH_DELAY_PS = 1000
 SYNTH_DFF      = DFFHQNx1_ASAP7_75t_L
 SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFHQNx2* DFFHQNx3* DFFL* DHL* DLL*

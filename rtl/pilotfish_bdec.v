@@ -1,6 +1,6 @@
 // Pilotfish-BDEC: host BAR decoder and register-window dispatcher
 module pilotfish_bdec #(
-  parameter TRACKER_DEPTH = 96
+  parameter TRACKER_DEPTH = 68
 ) (
   input  wire         core_clk,
   input  wire         core_rst_n,
