@@ -172,7 +172,7 @@ and none is shown fixed by a result. Row C is open.
        configuration rule: ranges of different functions share no shadow word,
        and firmware writes a shadow word through the ring only while its
        function is quiet.
-     - bench run "shadow", once extended with two functions on one word
+     - bench run "shadow", with two ranges of one function on the same words
    * - R2
      - A reset pin falls between edges while ``req_ready`` is high. The flop
        and the synchronous reset act only at the next edge, so the controller
