@@ -159,6 +159,7 @@ class Tracer:
     def __init__(self, netlist, outputs):
         self.netlist = netlist
         self.driver = {}
+        self.contended = set()
         unknown = set()
         for name, (cell, connections) in netlist.instances.items():
             pins = outputs.get(base_name(cell), outputs.get(cell))
@@ -167,6 +168,8 @@ class Tracer:
                 continue
             for pin, net in connections.items():
                 if pin in pins:
+                    if net in self.driver or net in netlist.assigns:
+                        self.contended.add(net)
                     self.driver[net] = (name, pin)
         if unknown:
             fail(f"cells without a model: {' '.join(sorted(unknown))}")
@@ -175,6 +178,8 @@ class Tracer:
         """Follow assigns and buffers back from a net: (net, driver, inversions)."""
         inversions = 0
         for _ in range(10000):
+            if net in self.contended:
+                return net, ("", "more than one driver"), inversions
             if net in self.netlist.assigns:
                 net = self.netlist.assigns[net]
                 continue
@@ -200,6 +205,8 @@ class Tracer:
             net, driver, _ = self.source(net)
             if driver is None:
                 return net if net in self.netlist.ports else f"undriven net {net}"
+            if not driver[0]:
+                return f"net {net} with {driver[1]}"
             cell, connections = self.netlist.instances[driver[0]]
             if not CLOCK_GATE.match(base_name(cell)):
                 return f"{cell} {driver[0]}"
@@ -218,6 +225,8 @@ class Tracer:
             if driver is None:
                 return flops[::-1], inversions, f"reaches {net}, driven by nothing"
             instance, pin = driver
+            if not instance:
+                return flops[::-1], inversions, f"reaches {net}, which has {pin}"
             cell, connections = self.netlist.instances[instance]
             if not (SCAN_FLOP.match(base_name(cell)) and pin == "QN"):
                 return flops[::-1], inversions, f"reaches {cell} {plain(instance)} pin {pin}"

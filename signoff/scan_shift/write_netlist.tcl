@@ -1,0 +1,3 @@
+# Gate-level netlist of a stitched database, for the scan shift simulation
+read_db $::env(SCAN_ODB)
+write_verilog $::env(SCAN_NETLIST)
