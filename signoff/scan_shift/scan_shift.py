@@ -238,6 +238,8 @@ class Tracer:
 
 
 def read_chain_file(path):
+    """One line per chain: its index, its clock port, then its scan flops by
+    instance name in shift order, from scan_in to scan_out."""
     chains = {}
     for line in open(path):
         fields = line.split()
@@ -283,7 +285,8 @@ def bench(netlist, chains, clocks, holds, out):
     connections = ",\n".join(f"    .{name}({name})" for name in sorted(ports))
     lines += ["", f"  {netlist.top} dut (", connections, "  );", ""]
 
-    # Shift clocks: every clock at 10 ns, in phase, so all chains shift together
+    # Shift clocks: every clock at 10 ns, in phase, so all chains shift together.
+    # Inputs change 4 ns before each rising edge and outputs are read 0.5 ns before it.
     lines.append("  always #5")
     lines.append("    {" + ", ".join(sorted(clocks)) + "} = ~{" + ", ".join(sorted(clocks)) + "};")
     lines.append("")
@@ -299,8 +302,8 @@ def bench(netlist, chains, clocks, holds, out):
         "",
         "  initial begin",
         f"    for (cycle = 0; cycle < {total}; cycle = cycle + 1) begin",
-        f"      #5 scan_in = {{{ports['scan_in'][1]}{{cycle < {count} ? pattern[cycle] : 1'b0}}}};",
-        "      #4;",
+        f"      #1 scan_in = {{{ports['scan_in'][1]}{{cycle < {count} ? pattern[cycle] : 1'b0}}}};",
+        "      #3.5;",
     ]
     for index, (length, parity) in sorted(chains.items()):
         lines += [
@@ -315,7 +318,7 @@ def bench(netlist, chains, clocks, holds, out):
             "      end",
         ]
     lines += [
-        "      #1;",
+        "      #5.5;",
         "    end",
         "    $display(\"%0d mismatches\", errors);",
         "    $finish;",
