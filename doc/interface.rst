@@ -501,7 +501,8 @@ completion port.
    * - 73:64
      - length in DWs (1 or 2; 0 without data)
    * - 63:48
-     - completer ID: function in bits 59:48, 0 for a miss
+     - completer ID: function in bits 59:48; 0 for a miss, and for a request
+       that is unsupported for its type, its length or a clear ``ENABLE``
    * - 47:44
      - 0
    * - 43:32

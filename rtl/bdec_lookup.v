@@ -641,7 +641,8 @@ module bdec_lookup (
 
   always @(posedge clk) begin
     s8_unsupported <= s7_payload[0] | ~hit;
-    s8_function <= hit ? range_function : 12'd0;
+    // Before ENABLE the tables may hold anything, so the completer ID is 0
+    s8_function <= (hit & ~s7_payload[0]) ? range_function : 12'd0;
     s8_bar <= range_bar;
     s8_shadow_base <= range_shadow_base;
     s8_offset <= s7_offset;
