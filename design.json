@@ -64,7 +64,8 @@
       "+test=ring_reset",
       "+test=shadow",
       "+test=responses",
-      "+test=unsupported"
+      "+test=unsupported",
+      "+test=range_tree"
     ]
   },
   "spec": "doc/interface.rst",
