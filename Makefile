@@ -142,3 +142,19 @@ clean:
 	  $(BUILD)/repair $(BUILD)/detail $(BUILD)/groute $(BUILD)/check
 
 FORCE:
+
+# ---------------------------------------------------------------------------
+# Back end: scan chains, clock tree, routing, GDS, hand-off views, sign-off
+# ---------------------------------------------------------------------------
+
+.PHONY: stitch
+export CORE_CHAINS
+
+# Scan chains by location
+$(BUILD)/stitch/inputs.sha: FORCE | $(BUILD)/detail/bdec.odb
+	$(call stamp,flow/scan_stitch.tcl $(COMMON_TCL) $(BUILD)/detail/bdec.odb $(BUILD)/synth/sync_flops.txt,$(LIB_VARS) DONT_USE CORE_CHAINS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER)
+
+$(BUILD)/stitch/bdec.odb: $(BUILD)/stitch/inputs.sha
+	$(call run_openroad,scan_stitch)
+
+stitch: $(BUILD)/stitch/bdec.odb

@@ -69,3 +69,6 @@ MACRO_TRAP       = u_dispatch.u_trap_queue.*
 
 # Floorplan check: utilization range in percent (cells, taps and macros over core)
 CHECK_UTILIZATION = 50 70
+
+# Scan chains
+CORE_CHAINS      = 15
