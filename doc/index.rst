@@ -10,5 +10,6 @@ the PCIe controller and the emulation cluster of the DPU.
    plan
    interface
    units
+   models
    design_review
    integration
