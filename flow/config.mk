@@ -56,6 +56,11 @@ SCAN_SKIP        = *u_*reset_sync.* *_sync.stage*
 # RVT stays out of repair: only the cells that the RTL and the tap rule name use it
 DONT_USE         = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* *_ASAP7_75t_R
 PLACE_DENSITY    = 0.62
+# West slice at global placement: ring node, crossing, ingress, L0 and L1 keys
+# and S1, with the logic that feeds only them, L2 or the S2 flops
+export WEST_CELLS = u_ring_node.* u_ring_reset_sync.* u_table_port.* u_lookup.u_ingress.* \
+                    u_lookup.l0_key* u_lookup.l1_key* u_lookup.s1_*
+export WEST_LOADS = u_lookup.u_l2.* u_lookup.s2_*
 SLVT_MAX_PCT     = 28
 SETUP_MARGIN     = 0
 
