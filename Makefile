@@ -85,7 +85,7 @@ scan: $(BUILD)/scan/bdec.odb
 
 # Global placement
 $(BUILD)/place/inputs.sha: FORCE | $(BUILD)/scan/bdec.odb
-	$(call stamp,flow/global_place.tcl $(COMMON_TCL) $(BUILD)/scan/bdec.odb,$(LIB_VARS) DONT_USE PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER)
+	$(call stamp,flow/global_place.tcl $(COMMON_TCL) $(BUILD)/scan/bdec.odb,$(LIB_VARS) DONT_USE PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER WEST_CELLS WEST_LOADS)
 
 $(BUILD)/place/bdec.odb: $(BUILD)/place/inputs.sha
 	$(call run_openroad,global_place)
@@ -135,7 +135,8 @@ print-check-env:
 early: $(BUILD)/place/bdec.odb
 	signoff run signoff/bdec.toml --early $< --out $(BUILD)/signoff/early
 
-# model, bench and signoff targets go below
+# Bench, own checks and CI
+include signoff/verify.mk
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/scan $(BUILD)/place \
