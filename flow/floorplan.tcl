@@ -105,6 +105,23 @@ proc track_shift {inst pins} {
   return $shift
 }
 
+# Vias for the pins of a turned macro
+# Turned, a macro's 24 nm M4 pin squares lie under its M4 obstruction with M4
+# running along the edge. The router takes no wrong-way M4 exit, since M4 is
+# RECTONLY, and VIA45's M4 bar reaches 11 nm along the edge on both sides,
+# onto the obstruction. These vias have both bars across the edge and the cut
+# 11 nm out from the origin, so that their M4 covers the pin and 22 nm in
+# front of it: _S for pins on a south edge, _N for a north edge. The router
+# keys the vias it tries by size, so _N's M4 bar is 1 nm longer outward to
+# keep the two apart.
+set tech [ord::get_db_tech]
+foreach {name cut m4_low m4_high} {VIA45_EDGE_S -11 -34 12 VIA45_EDGE_N 11 -12 35} {
+  set via [odb::dbVia_create $block $name]
+  odb::dbBox_create $via [$tech findLayer M4] -12 $m4_low 12 $m4_high
+  odb::dbBox_create $via [$tech findLayer V4] -12 [expr {$cut - 12}] 12 [expr {$cut + 12}]
+  odb::dbBox_create $via [$tech findLayer M5] -12 [expr {$cut - 23}] 12 [expr {$cut + 23}]
+}
+
 proc place_fixed {inst x y pins {toward_address ""}} {
   global dbu
   set orient [orient_macro $inst $pins $toward_address]

@@ -36,8 +36,9 @@ foreach macro [macros] {
 # Pin access: every connected macro pin needs an access point
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
-# pin_access stops with DRT-0073 when a pin has no access point, after
-# naming each such pin; those names are the faults
+# pin_access stops with DRT-0073 at the first pin without an access point
+# in each distinct master and orientation, so a fault names that pin only and
+# the pins after it may lack access too
 utl::teeStringBegin
 set failed [catch {pin_access} message]
 set access_log [utl::teeStringEnd]
