@@ -185,6 +185,46 @@ foreach chain $chains {
 }
 puts "scan_out drivers removed: [llength $removed] ([lsort -unique $removed])"
 
+# Port buffers: every port that switches gets a buffer of its own beside
+# it. repair_design leaves a net that has a port alone, so the port nets stay
+# short and the long runs behind them become inner nets that it buffers.
+# The clocks get their trees, and scan_en already has its root buffer.
+set port_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+lassign [core_box] x0 y0 x1 y1
+set buffered 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getName] in {core_clk ring_clk scan_en} || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set others [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}]
+  if {[llength $others] == 1 && [string match BUF* [lindex $others 0]]} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block $port_master port_buffer_$buffered]
+  set box [$bterm getBBox]
+  set x [expr {min(max([$box xMin], round($x0 * $dbu)), round($x1 * $dbu) - [$port_master getWidth])}]
+  set y [expr {min(max([$box yMin], round($y0 * $dbu)), round($y1 * $dbu) - [$port_master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set inner [odb::dbNet_create $block port_net_$buffered]
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  } else {
+    $bterm disconnect
+    $bterm connect $inner
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  }
+  incr buffered
+}
+puts "port buffers: $buffered"
+
 # Buffers on the long port wires, then legal places
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
