@@ -11,5 +11,6 @@ the PCIe controller and the emulation cluster of the DPU.
    interface
    units
    models
+   verification
    design_review
    integration

@@ -1,0 +1,115 @@
+Verification
+============
+
+The block is verified at three levels: two protocol models written before the
+ordering RTL, a self-checking top-level testbench written from the interface
+specification, and the sign-off command's function checks (bench, coverage and
+mutants), which CI runs on every change.
+
+Testbench
+---------
+
+The testbench (``tb/``) drives only the ports. A host driver offers requests,
+a ring master programs every table it uses through the register ring, and a
+firmware model answers descriptors, with delays, repeats and stale responses
+where a run asks for them. A transaction-level reference model, written from
+the interface specification, predicts every doorbell flit, descriptor,
+completion and handle release, and the counters read back through the ring.
+Each port has its own scoreboard, and a run stops at the first mismatch with the
+time, the port, the expected and the observed record. Every run has a
+watchdog.
+
+The bench keeps its own copy of ``TRACKER_DEPTH`` (68), because a bench may not
+read the design's parameters. It must follow the top level's default.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it checks
+   * - ``workload``
+     - sustained mixed traffic with every output ready; prints the throughput
+       and the worst doorbell, descriptor and shadow-read latencies
+   * - ``ordering``
+     - holds behind a pending trapped write and their release, other
+       functions passing, reads not blocking, a full wait queue
+   * - ``tracker_full``
+     - every tracker entry pending, trapped requests taken until then, two
+       trapped requests with one entry free
+   * - ``backpressure``
+     - no doorbell credits, ``cpl_ready`` and ``trap_ready`` low for stretches
+       and toggling every cycle under back-to-back traffic
+   * - ``ecc``
+     - single check-bit errors at all 39 positions of both range words, double
+       errors, the counters
+   * - ``table_writes``
+     - every table written during traffic, old contents before the write and
+       new after
+   * - ``core_reset``
+     - core reset alone in mid-traffic, mid-handshake and with every output
+       held off, and a request in the first cycle after it
+   * - ``ring_reset``
+     - ring reset alone in mid-packet and mid-handshake, and a command right
+       after it
+   * - ``shadow``
+     - partial writes and reads to one word, one bank and several banks, a full
+       write 0 to 2 cycles after a partial write, straddling accesses
+   * - ``responses``
+     - repeated, stale and unknown responses, a response held across a core
+       reset, a stale response replayed at the 1st, 254th and 255th reuse of its
+       entry
+   * - ``unsupported``
+     - every kind of miss, a clear ``ENABLE``, non-memory types, long reads,
+       handle releases
+   * - ``range_tree``
+     - a range under every L0 and L1 key across the 32-bit page space
+
+Each finding of the design review names the run that covers it (see the design
+review). The protocol models' counterexamples are directed checks in the
+``responses``, ``shadow`` and ``tracker_full`` runs.
+
+Results
+-------
+
+From ``make function`` (sign-off's design, bench, coverage and mutant checks) at
+commit ``84d8087``, which CI repeats:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - result
+   * - bench runs passing
+     - 12 of 12, about 4.5 s of simulation
+   * - ``headers_per_kcycle``
+     - 1000
+   * - ``dispatch_cycles`` (worst doorbell or descriptor)
+     - 12
+   * - ``completion_cycles`` (worst shadow read)
+     - 15
+   * - line and branch coverage
+     - 99.48% and 99.42%
+   * - mutants caught, all modules
+     - 29 of 30
+   * - mutants caught, control logic
+     - 20 of 20
+
+The worst shadow-read latency in the workload run is 15 cycles, against 13
+without contention, because the stretch mixes trapped reads and unsupported
+completions on the same completion port.
+
+Known gaps
+----------
+
+* Surviving mutant: the reset of the doorbell stage flag in the dispatch. It
+  changes only ``db_data`` while ``db_valid`` is low during a reset, which the
+  specification leaves undefined.
+* With another draw, a write enable of the trap queue's first bank stuck at 1
+  survives: the queue has 128 words behind a 68-entry tracker, so the extra
+  writes only land in free words.
+* Uncovered: the table port's wait for a slot grant (the ingress always grants
+  at once) and the default state of its handshake machine.
+* Not exercised: wrap of the 16-bit counters, and ring shadow writes racing
+  host accesses to the same word, which the specification forbids.
+* Gate-level simulation of the netlists is part of the full sign-off run and has
+  not been run yet.
