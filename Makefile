@@ -148,8 +148,10 @@ FORCE:
 # Back end: scan chains, clock tree, routing, GDS, hand-off views, sign-off
 # ---------------------------------------------------------------------------
 
-.PHONY: stitch
-export CORE_CHAINS
+.PHONY: stitch cts
+export CORE_CHAINS CTS_BUFFERS CTS_ROOT_BUFFER HOLD_MARGIN HOLD_BUFFERS
+BACKEND_TCL = $(COMMON_TCL) flow/corners.tcl
+ROUTE_VARS  = $(LIB_VARS) FF_LIBS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER
 
 # Scan chains by location
 $(BUILD)/stitch/inputs.sha: FORCE | $(BUILD)/detail/bdec.odb
@@ -159,3 +161,12 @@ $(BUILD)/stitch/bdec.odb: $(BUILD)/stitch/inputs.sha
 	$(call run_openroad,scan_stitch)
 
 stitch: $(BUILD)/stitch/bdec.odb
+
+# Clock trees, then setup and hold repair at both corners
+$(BUILD)/cts/inputs.sha: FORCE | $(BUILD)/stitch/bdec.odb
+	$(call stamp,flow/cts.tcl $(BACKEND_TCL) $(BUILD)/stitch/bdec.odb,$(ROUTE_VARS) DONT_USE SLVT_MAX_PCT CTS_BUFFERS CTS_ROOT_BUFFER HOLD_MARGIN HOLD_BUFFERS)
+
+$(BUILD)/cts/bdec.odb: $(BUILD)/cts/inputs.sha
+	$(call run_openroad,cts)
+
+cts: $(BUILD)/cts/bdec.odb

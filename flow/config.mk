@@ -77,3 +77,10 @@ CHECK_UTILIZATION = 50 70
 
 # Scan chains
 CORE_CHAINS      = 15
+
+# Clock tree: LVT buffers only, root at the port
+CTS_BUFFERS      = BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+CTS_ROOT_BUFFER  = BUFx12_ASAP7_75t_L
+# Hold margin over the SDC's 5 ps, so that B0's 10 ps uncertainty holds too
+HOLD_MARGIN      = 5
+HOLD_BUFFERS     = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L

@@ -1,0 +1,83 @@
+# SS and FF corners for the stages from the clock tree on
+
+# The SRAM views are typical only, so both corners read the same file
+proc read_corner_libraries {} {
+  source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+  define_corners ss ff
+  foreach lib [concat $::env(SS_LIBS) $::env(MACRO_LIBS)] {
+    read_liberty -corner ss $lib
+  }
+  foreach lib [concat $::env(FF_LIBS) $::env(MACRO_LIBS)] {
+    read_liberty -corner ff $lib
+  }
+}
+
+proc load_corners {odb} {
+  read_corner_libraries
+  read_db $odb
+  set ::clock_tree_built 1
+  read_constraints
+  set_parasitics
+}
+
+proc report_corner_timing {out} {
+  foreach corner {ss ff} {
+    set scene [sta::find_scene $corner]
+    foreach {label side} {setup max hold min} {
+      set worst [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
+      set total [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
+      puts $out [format "%s %s: worst slack %.1f ps, total negative slack %.1f ps" $corner $label $worst $total]
+    }
+  }
+}
+
+# Hold buffers by the name that repair_timing gives them
+proc report_hold_buffers {out} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set count 0
+  set area 0.0
+  set cells 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} {
+      continue
+    }
+    set size [expr {[$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+    set cells [expr {$cells + $size}]
+    if {[string match hold* [$inst getName]]} {
+      incr count
+      set area [expr {$area + $size}]
+    }
+  }
+  puts $out [format "hold buffers (hold*) %d, %.1f um2, %.2f%% of cell area" $count $area [expr {100.0 * $area / $cells}]]
+}
+
+# Clock tree figures: insertion and skew at each corner, and the worst
+# transition on any pin of a clock net
+proc report_clock_tree {path} {
+  utl::redirectFileBegin $path
+  foreach corner {ss ff} {
+    report_clock_latency -scenes $corner -digits 1
+    report_clock_skew -setup -scenes $corner -digits 1
+    report_clock_skew -hold -scenes $corner -digits 1
+  }
+  utl::redirectFileEnd
+  set worst 0.0
+  set worst_pin ""
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {$pin ne ""} {
+        set slew [get_property $pin slew_max]
+        if {$slew > $worst} {
+          set worst $slew
+          set worst_pin [get_full_name $pin]
+        }
+      }
+    }
+  }
+  return [list $worst $worst_pin]
+}
