@@ -207,6 +207,12 @@ foreach bterm [$block getBTerms] {
   set y [expr {min(max([$box yMin], round($y0 * $dbu)), round($y1 * $dbu) - [$port_master getHeight])}]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
+  # An output's driver net may carry the port's own name (a port driven
+  # straight from a top-level gate). It is renamed before the port moves to
+  # the new net, or the written netlist would tie both nets to the port.
+  if {[$bterm getIoType] ne "INPUT" && [$net getName] eq [$bterm getName]} {
+    $net rename "port_driver_$buffered"
+  }
   set inner [odb::dbNet_create $block port_net_$buffered]
   if {[$bterm getIoType] eq "INPUT"} {
     foreach iterm [$net getITerms] {
