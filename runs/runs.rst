@@ -1,0 +1,66 @@
+Runs
+====
+
+One row for each run that decided something. Timing is at SS (setup) and at SS
+and FF (hold) with 5% derates, 30 ps setup and 5 ps hold uncertainty, scan flops
+and clock gates in. Before the clock tree, clocks are ideal and parasitics are
+placement or global-route estimates. Figures that involve the SRAMs rest on
+their typical-only views and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - setup WNS / TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC markers
+     - cell area (um2)
+     - record
+   * - first synthesis at five depths
+     - ``053befe``
+     - synthesis
+     -
+     -
+     -
+     -
+     - 7,871 at depth 68
+     - synth-tracker-depth
+   * - placement without the west region
+     - ``f9fc186``
+     - detailed placement
+     - -17.1 / -55.7
+     - -2.0
+     -
+     -
+     - 10,271
+     - place-west-slice
+   * - placement with the west region
+     - ``cb1ae6f``
+     - detailed placement
+     - +2.1 / 0
+     - +7.4
+     -
+     -
+     - 10,398
+     - place-west-slice
+   * - global route, turned macros
+     - ``d1aa955``
+     - global route
+     - -54.3 / -1,090.9
+     - +6.1
+     - 0
+     -
+     - 10,398
+     - groute-turned-macros
+   * - scan chains and clock trees
+     - ``dcac3a7``
+     - clock tree, setup and hold repair
+     - -28.1 / -387.2
+     - SS +6.3, FF -40.3
+     -
+     -
+     - 12,098
+     - cts-first
