@@ -148,8 +148,8 @@ FORCE:
 # Back end: scan chains, clock tree, routing, GDS, hand-off views, sign-off
 # ---------------------------------------------------------------------------
 
-.PHONY: stitch cts
-export CORE_CHAINS CTS_BUFFERS CTS_ROOT_BUFFER HOLD_MARGIN HOLD_BUFFERS
+.PHONY: stitch cts route
+export CORE_CHAINS CTS_BUFFERS CTS_ROOT_BUFFER HOLD_MARGIN HOLD_BUFFERS ROUTE_THREADS ROUTE_ADJUSTMENT FILL_CELLS RCX_RULES
 BACKEND_TCL = $(COMMON_TCL) flow/corners.tcl
 ROUTE_VARS  = $(LIB_VARS) FF_LIBS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER
 
@@ -170,3 +170,12 @@ $(BUILD)/cts/bdec.odb: $(BUILD)/cts/inputs.sha
 	$(call run_openroad,cts)
 
 cts: $(BUILD)/cts/bdec.odb
+
+# Global and detailed routing, fill, extracted timing
+$(BUILD)/route/inputs.sha: FORCE | $(BUILD)/cts/bdec.odb
+	$(call stamp,flow/route.tcl $(BACKEND_TCL) $(BUILD)/cts/bdec.odb,$(ROUTE_VARS) ROUTE_THREADS ROUTE_ADJUSTMENT FILL_CELLS RCX_RULES)
+
+$(BUILD)/route/bdec.odb: $(BUILD)/route/inputs.sha
+	$(call run_openroad,route)
+
+route: $(BUILD)/route/bdec.odb

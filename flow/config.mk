@@ -84,3 +84,10 @@ CTS_ROOT_BUFFER  = BUFx12_ASAP7_75t_L
 # Hold margin over the SDC's 5 ps, so that B0's 10 ps uncertainty holds too
 HOLD_MARGIN      = 5
 HOLD_BUFFERS     = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+
+# Routing and fill
+ROUTE_THREADS    = 8
+ROUTE_ADJUSTMENT = 0.25
+# Fill in every flavour: the rows next to RVT cells (taps, clock gates) take RVT fill
+FILL_CELLS       = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
+RCX_RULES        = $(PLATFORM_DIR)/rcx_patterns.rules
