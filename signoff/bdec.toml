@@ -3,12 +3,13 @@ design = "design.json"
 patience = 4
 
 [vars]
+build = "build"
 stage = "route"
 
 [files]
-synth = "build/synth/bdec.v"
-odb = "build/$stage/bdec.odb"
-gds = "build/gds/bdec.gds"
+synth = "$build/synth/bdec.v"
+odb = "$build/$stage/bdec.odb"
+gds = "$build/gds/bdec.gds"
 
 [[mode]]
 name = "func"
