@@ -64,3 +64,12 @@ their typical-only views and are estimates.
      -
      - 12,098
      - cts-first
+   * - routing, fill and extraction
+     - ``25fcf41``
+     - routed, filled, GDS
+     - -64.2 / -3,198.0
+     - SS -11.2, FF -50.7
+     - 0
+     - 0 (router)
+     - 12,098 without fill
+     - route-first
