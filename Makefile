@@ -148,7 +148,7 @@ FORCE:
 # Back end: scan chains, clock tree, routing, GDS, hand-off views, sign-off
 # ---------------------------------------------------------------------------
 
-.PHONY: stitch cts route
+.PHONY: stitch cts droute route
 export CORE_CHAINS CTS_BUFFERS CTS_ROOT_BUFFER HOLD_MARGIN HOLD_BUFFERS ROUTE_THREADS ROUTE_ADJUSTMENT FILL_CELLS RCX_RULES
 BACKEND_TCL = $(COMMON_TCL) flow/corners.tcl
 ROUTE_VARS  = $(LIB_VARS) FF_LIBS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER
@@ -171,9 +171,18 @@ $(BUILD)/cts/bdec.odb: $(BUILD)/cts/inputs.sha
 
 cts: $(BUILD)/cts/bdec.odb
 
-# Global and detailed routing, fill, extracted timing
-$(BUILD)/route/inputs.sha: FORCE | $(BUILD)/cts/bdec.odb
-	$(call stamp,flow/route.tcl $(BACKEND_TCL) $(BUILD)/cts/bdec.odb,$(ROUTE_VARS) ROUTE_THREADS ROUTE_ADJUSTMENT FILL_CELLS RCX_RULES)
+# Global and detailed routing
+$(BUILD)/droute/inputs.sha: FORCE | $(BUILD)/cts/bdec.odb
+	$(call stamp,flow/droute.tcl $(BACKEND_TCL) $(BUILD)/cts/bdec.odb,$(ROUTE_VARS) ROUTE_THREADS ROUTE_ADJUSTMENT)
+
+$(BUILD)/droute/bdec.odb: $(BUILD)/droute/inputs.sha
+	$(call run_openroad,droute)
+
+droute: $(BUILD)/droute/bdec.odb
+
+# Fill, routed views, extracted timing
+$(BUILD)/route/inputs.sha: FORCE | $(BUILD)/droute/bdec.odb
+	$(call stamp,flow/route.tcl $(BACKEND_TCL) $(BUILD)/droute/bdec.odb,$(ROUTE_VARS) FILL_CELLS RCX_RULES)
 
 $(BUILD)/route/bdec.odb: $(BUILD)/route/inputs.sha
 	$(call run_openroad,route)
