@@ -148,8 +148,8 @@ FORCE:
 # Back end: scan chains, clock tree, routing, GDS, hand-off views, sign-off
 # ---------------------------------------------------------------------------
 
-.PHONY: stitch cts droute route
-export CORE_CHAINS CTS_BUFFERS CTS_ROOT_BUFFER HOLD_MARGIN HOLD_BUFFERS ROUTE_THREADS ROUTE_ADJUSTMENT FILL_CELLS RCX_RULES
+.PHONY: stitch cts droute route gds views signoff
+export CORE_CHAINS CTS_BUFFERS CTS_ROOT_BUFFER HOLD_MARGIN HOLD_BUFFERS ROUTE_THREADS ROUTE_ADJUSTMENT FILL_CELLS RCX_RULES CELL_GDS
 BACKEND_TCL = $(COMMON_TCL) flow/corners.tcl
 ROUTE_VARS  = $(LIB_VARS) FF_LIBS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER
 
@@ -188,3 +188,29 @@ $(BUILD)/route/bdec.odb: $(BUILD)/route/inputs.sha
 	$(call run_openroad,route)
 
 route: $(BUILD)/route/bdec.odb
+
+# GDS with KLayout, the kit's cells as instances
+$(BUILD)/gds/bdec.gds: flow/gds.py $(BUILD)/route/bdec.odb
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) flow/gds.py $(BUILD)/route/bdec.def $@ > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
+
+gds: $(BUILD)/gds/bdec.gds
+
+# Layout picture
+$(BUILD)/route/bdec.png: flow/render_layout.py $(BUILD)/route/bdec.odb
+	$(PYTHON_EXE) flow/render_layout.py $(BUILD)/route/bdec.def $@
+
+# Hand-off views: abstract, netlist, SDC and SPEF, and Liberty in one session a corner
+VIEWS = $(BUILD)/views
+
+$(VIEWS)/bdec.lef: flow/views.tcl $(BACKEND_TCL) $(BUILD)/route/bdec.odb
+	STAGE_DIR=$(@D) $(OPENROAD) flow/views.tcl > $(@D)/views.log 2>&1 || { tail -20 $(@D)/views.log; exit 1; }
+
+$(VIEWS)/bdec_%.lib: flow/views_liberty.tcl $(BACKEND_TCL) $(VIEWS)/bdec.lef
+	STAGE_DIR=$(@D) VIEW_CORNER=$* $(OPENROAD) flow/views_liberty.tcl > $(@D)/liberty_$*.log 2>&1 || { tail -20 $(@D)/liberty_$*.log; exit 1; }
+
+views: $(VIEWS)/bdec.lef $(VIEWS)/bdec_ss.lib $(VIEWS)/bdec_ff.lib $(BUILD)/gds/bdec.gds $(BUILD)/route/bdec.png
+
+# Full sign-off on the routed database and its GDS
+signoff: $(BUILD)/synth/bdec.v $(BUILD)/route/bdec.odb $(BUILD)/gds/bdec.gds views
+	signoff run signoff/bdec.toml -j 8

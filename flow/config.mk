@@ -91,3 +91,6 @@ ROUTE_ADJUSTMENT = 0.25
 # Fill in every flavour: the rows next to RVT cells (taps, clock gates) take RVT fill
 FILL_CELLS       = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 RCX_RULES        = $(PLATFORM_DIR)/rcx_patterns.rules
+
+# GDS
+CELL_GDS         = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
