@@ -20,7 +20,7 @@ flops.*
 
 ## Targets and results
 
-The design is **not signed off**. Figures are from the runs named; those that
+The design is **not signed off**: the first full sign-off run gave SIGNOFF FAIL. Figures are from the runs named; those that
 rest on the typical-only SRAM views are estimates.
 
 | target | limit | measured | run |
@@ -44,6 +44,14 @@ rest on the typical-only SRAM views are estimates.
 | SLVT share | at most 28% of cells | 0.4% | runs/own-checks-cts.rst |
 | utilization | 52% at the start | 54.5% placed, 58.0% after clock tree | runs/runs.rst |
 | global-route overflow | 0 | 0 | runs/groute-turned-macros.rst |
+| router markers | 0 | 0 | runs/route-first.rst |
+| setup at SS, routed | 0 | -64.2 ps, 164 endpoints (estimate) | runs/signoff-first.rst |
+| hold at FF, routed | 0 | -50.7 ps, 202 endpoints (estimate) | runs/signoff-first.rst |
+| max transition | 100 ps | 908 pins over at SS, worst 512 ps | runs/signoff-first.rst |
+| static IR drop | 2% per rail | 3.7% VDD, 4.4% VSS (estimate) | runs/signoff-first.rst |
+| DRC | none beyond a stock block's | 307 markers of M4.W.5 | runs/signoff-first.rst |
+| LVS | pass | pass | runs/signoff-first.rst |
+| full sign-off | SIGNOFF PASS | SIGNOFF FAIL, 22 checks passed, 7 failed | runs/signoff-first.rst |
 
 ## Status
 
@@ -64,9 +72,17 @@ Closed:
 
 Open:
 
-* Routing, GDS, hand-off views and the full sign-off run in both modes.
-* Setup at SS, hold at FF and the core clock's leaf transition after the clock
-  tree (see the table).
+* The first full sign-off run on the routed database failed slack (setup
+  -64 ps at SS, hold -51 ps at FF), electrical (slew at the north-east
+  output ports), clocks (one port register 0.7 ps outside the skew window),
+  constrained (no functional port delay on the scan ports), ir (3.7% and 4.4%
+  at the trap queue), drc (M4 width at the turned macros' edge vias) and record
+  (no recorded run yet). The own targets check missed the core clock's leaf
+  transition (101 ps against 75 ps).
+* The routed database in that run was built stage by stage in this
+  repository's flow; a single `make` from a clean checkout to GDS has not yet
+  been run.
+* Hand-off views have scripts (`make views`) but were not built yet.
 * A wait queue filled by one function's held requests stops every function
   (design review, row C).
 * B0 ECO.
