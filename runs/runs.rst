@@ -73,3 +73,12 @@ their typical-only views and are estimates.
      - 0 (router)
      - 12,098 without fill
      - route-first
+   * - first full sign-off
+     - ``e1fee27``
+     - sign-off, both modes, SS, TT and FF
+     - -64.2 / -3,169
+     - FF -50.7
+     - 0
+     - 307 (M4.W.5)
+     - 12,098 without fill
+     - signoff-first
