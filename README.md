@@ -20,38 +20,39 @@ flops.*
 
 ## Targets and results
 
-The design is **not signed off**: the first full sign-off run gave SIGNOFF FAIL. Figures are from the runs named; those that
-rest on the typical-only SRAM views are estimates.
+The design is **not signed off**: the first full sign-off run gave SIGNOFF
+FAIL. Figures are from the runs named; those that rest on the typical-only SRAM
+views are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| cells at first synthesis | about 50,000 | 49,611 at `TRACKER_DEPTH` 68 | `make synth`, runs/synth-tracker-depth.rst |
+| cells at first synthesis | about 50,000 | 49,611 at `TRACKER_DEPTH` 68 | `make synth`, record "First synthesis and tracker depth" |
 | throughput, sustained | 1,000 headers per 1,000 cycles | 1,000 | bench run `workload`, commit `3e33433` |
 | dispatch latency | at most 14 cycles | 12 | bench run `workload` |
 | shadow-read completion | at most 16 cycles | 15 | bench run `workload` |
 | bench runs | all pass | 12 of 12 | `make function`, commit `3e33433` |
 | coverage, lines and branches | 90% | 99.48% and 99.42% | `make function` |
 | mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | `make function` |
-| gate-level simulation, equivalence, RTL match, crossings, structure | pass | pass | runs/signoff-logic-cts.rst |
-| scan shift, 16 chains | every chain | 15,315 flops, 0 mismatches | runs/own-checks-cts.rst |
+| gate-level simulation, equivalence, RTL match, crossings, structure | pass | pass | record "Sign-off logic and gate-level checks on the clock-tree database" |
+| scan shift, 16 chains | every chain | 15,315 flops, 0 mismatches | record "Own checks on the clock-tree database" |
 | four-state reset simulation | no unknown control output | pass | `make xreset` |
-| setup at SS, placed | -50 ps or better | +2.1 ps (estimate) | runs/place-west-slice.rst |
-| setup at SS, global route | 0 | -54.3 ps (estimate) | runs/groute-turned-macros.rst |
-| setup at SS, after clock tree | 0 | -28.1 ps (estimate) | runs/cts-first.rst |
-| hold at FF, after clock tree | 0 | -40.3 ps (estimate) | runs/cts-first.rst |
-| hold buffers | under 8% of cell area | 7.80% | runs/own-checks-cts.rst |
-| clock-net transition | 75 ps | 101.3 ps (core_clk leaves) | runs/own-checks-cts.rst |
-| SLVT share | at most 28% of cells | 0.4% | runs/own-checks-cts.rst |
-| utilization | 52% at the start | 54.5% placed, 58.0% after clock tree | runs/runs.rst |
-| global-route overflow | 0 | 0 | runs/groute-turned-macros.rst |
-| router markers | 0 | 0 | runs/route-first.rst |
-| setup at SS, routed | 0 | -64.2 ps, 164 endpoints (estimate) | runs/signoff-first.rst |
-| hold at FF, routed | 0 | -50.7 ps, 202 endpoints (estimate) | runs/signoff-first.rst |
-| max transition | 100 ps | 908 pins over at SS, worst 512 ps | runs/signoff-first.rst |
-| static IR drop | 2% per rail | 3.7% VDD, 4.4% VSS (estimate) | runs/signoff-first.rst |
-| DRC | none beyond a stock block's | 307 markers of M4.W.5 | runs/signoff-first.rst |
-| LVS | pass | pass | runs/signoff-first.rst |
-| full sign-off | SIGNOFF PASS | SIGNOFF FAIL, 22 checks passed, 7 failed | runs/signoff-first.rst |
+| setup at SS, placed | 0, and -50 ps at placement | +2.1 ps (estimate) | record "Placement: the empty west slice" |
+| setup at SS, global route | 0 | -54.3 ps (estimate) | record "Global route: pin access of the turned macros" |
+| setup at SS, after clock tree | 0 | -28.1 ps (estimate) | record "Scan chains and clock trees" |
+| hold at FF, after clock tree | 0 | -40.3 ps (estimate) | record "Scan chains and clock trees" |
+| hold buffers | under 8% of cell area | 7.80% | record "Own checks on the clock-tree database" |
+| clock-net transition | 75 ps | 101.3 ps (core_clk leaves) | record "Own checks on the clock-tree database" |
+| SLVT share | at most 28% of cells | 0.4% | record "Own checks on the clock-tree database" |
+| utilization | 52% at the start | 54.5% placed, 58.0% after clock tree | the run table |
+| global-route overflow | 0 | 0 | record "Global route: pin access of the turned macros" |
+| router markers | 0 | 0 | record "First routed database" |
+| setup at SS, routed | 0 | -64.2 ps, 164 endpoints (estimate) | record "First full sign-off run" |
+| hold at FF, routed | 0 | -50.7 ps, 202 endpoints (estimate) | record "First full sign-off run" |
+| max transition | 100 ps | 908 pins over at SS, worst 512 ps | record "First full sign-off run" |
+| static IR drop | 2% per rail | 3.7% VDD, 4.4% VSS (estimate) | record "First full sign-off run" |
+| DRC | none beyond a stock block's | 307 markers of M4.W.5 | record "First full sign-off run" |
+| LVS | pass | pass | record "First full sign-off run" |
+| full sign-off | SIGNOFF PASS | SIGNOFF FAIL, 22 checks passed, 7 failed | record "First full sign-off run" |
 
 ## Status
 
@@ -67,8 +68,9 @@ Closed:
   specification with a reference model, passing under sign-off with coverage
   and mutants, which CI runs.
 * Own Yosys and OpenROAD flow through synthesis, floorplan, power grid, scan
-  flop swap, placement, repair, global route, scan stitching and clock trees,
-  with its floorplan check and the early sign-off in CI.
+  flop swap, placement, repair, global route, scan stitching, clock trees,
+  detailed routing, fill and GDS, with its floorplan check and the early
+  sign-off in CI.
 
 Open:
 
