@@ -40,3 +40,21 @@ limit, and the skew of 185 ps over the registers is large against a 1 ns
 period. Both point at the leaf clustering of the clock tree, which is the next
 change to the tree stage. Hold buffers take 7.8% of the cell area, just under
 the 8% limit, so the hold margin has little room for B0's 10 ps uncertainty.
+
+Targets on the routed database
+------------------------------
+
+The same check on the routed and filled database (``build/final/route``, the
+database of the first full sign-off run), with extracted parasitics, passes:
+
+.. code-block:: text
+
+   pass  core_clk transition 59.9 ps at clkbuf_sram_u_dispatch_u_trap_queue_bank_0__u_regfile_u_ram/Y over 21439 pins, limit 75 ps
+   info  core_clk insertion 275.1 to 426.2 ps, mean 344.6 ps, skew 151.1 ps over 14984 clock sinks (no limit)
+   pass  ring_clk transition 21.9 ps at clkbuf_0_u_ring_node.body_word\[1\].u_word_gate.gated_clk/A over 525 pins, limit 75 ps
+   targets PASS
+
+The 101 ps above came from the placement estimate of the clock wires before
+routing. The register skew of 151 ps is still large: the tree builder puts the
+clock gates on their own branches, so gated flops are clocked about 80 ps
+early, which is where most hold buffers come from.

@@ -41,7 +41,7 @@ views are estimates.
 | setup at SS, after clock tree | 0 | -28.1 ps (estimate) | record "Scan chains and clock trees" |
 | hold at FF, after clock tree | 0 | -40.3 ps (estimate) | record "Scan chains and clock trees" |
 | hold buffers | under 8% of cell area | 7.80% | record "Own checks on the clock-tree database" |
-| clock-net transition | 75 ps | 101.3 ps (core_clk leaves) | record "Own checks on the clock-tree database" |
+| clock-net transition | 75 ps | 59.9 ps routed, extracted (101.3 ps at the clock-tree stage's placement estimate) | record "Own checks on the clock-tree database" |
 | SLVT share | at most 28% of cells | 0.4% | record "Own checks on the clock-tree database" |
 | utilization | 52% at the start | 54.5% placed, 58.0% after clock tree | the run table |
 | global-route overflow | 0 | 0 | record "Global route: pin access of the turned macros" |
@@ -79,8 +79,7 @@ Open:
   output ports), clocks (one port register 0.7 ps outside the skew window),
   constrained (no functional port delay on the scan ports), ir (3.7% and 4.4%
   at the trap queue), drc (M4 width at the turned macros' edge vias) and record
-  (no recorded run yet). The own targets check missed the core clock's leaf
-  transition (101 ps against 75 ps).
+  (no recorded run yet). The own targets check passes on the routed database.
 * The routed database in that run was built stage by stage in this
   repository's flow; a single `make` from a clean checkout to GDS has not yet
   been run.
