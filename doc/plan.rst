@@ -664,8 +664,14 @@ Utilization counts cells, taps and macros over the core area. At 52%:
 
 We round to about 500 x 100 um. Every macro fits across the strip: the two
 range-check macros take 2 x 20.3 um of the 100 um height and leave a 59 um
-channel, and the L3 pair leaves 66 um. The first synthesis gives the real cell
-area, and the outline is recomputed from it by the same rule.
+channel, and the L3 pair leaves 66 um.
+
+The outline was fixed at RTL freeze by this rule on the synthesis of that
+RTL (9,060 um2 of cells with scan flops counted, 236 um2 of taps): a core of
+496.314 x 99.36 um, which is 9,191 sites by 368 rows, inside a 2.16 um margin.
+The die is 500.634 x 103.68 um, 51,905.7 um2, and the specification holds it
+to at most 51,906 um2. Later netlists keep this outline, and the floorplan
+stage prints their starting utilization against the 52% of the freeze.
 
 IR drop
 ~~~~~~~

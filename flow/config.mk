@@ -34,8 +34,11 @@ TIE_HI         = TIEHIx1_ASAP7_75t_L H
 TIE_LO         = TIELOx1_ASAP7_75t_L L
 
 # Floorplan
-CORE_UTILIZATION = 52
-CORE_ASPECT      = 5
+# Outline fixed at RTL freeze: 52% starting utilization at 5:1 on the
+# synthesis of the RTL frozen at commit 7468d9e. Rows of 0.27 um, sites of 0.054 um, and a
+# height in steps of 2.16 um keep macros flush with an edge on the M4 tracks.
+CORE_WIDTH       = 496.314
+CORE_HEIGHT      = 99.36
 CORE_MARGIN      = 2.16
 MACRO_HALO       = 2.16
 MACRO_CHANNEL    = 10.8

@@ -37,30 +37,21 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Rows are 0.27 um and the M4 tracks 0.048 um, so a core height in steps of
-# 2.16 um keeps every macro that sits flush with the north or south edge on
-# the M4 tracks.
-set row_height 0.27
-set site_width 0.054
-set height_step 2.16
-set tap_master [[ord::get_db] findMaster $::env(TAP_CELL)]
-set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set aspect $::env(CORE_ASPECT)
-set tap_area 0.0
-for {set pass 0} {$pass < 3} {incr pass} {
-  set core_area [expr {($cell_area + $macro_area + $tap_area) / $utilization}]
-  set height [expr {round(sqrt($core_area / $aspect) / $height_step) * $height_step}]
-  set width [expr {round($core_area / $height / $site_width) * $site_width}]
-  set rows [expr {round($height / $row_height)}]
-  set tap_area [expr {$rows * (ceil($width / $::env(TAP_DISTANCE)) + 2) * [area_um2 $tap_master]}]
-}
+# The outline is fixed. It was set at RTL freeze by the 52% rule on the
+# synthesis of that time, and later netlists are measured against it.
 set margin $::env(CORE_MARGIN)
+set width $::env(CORE_WIDTH)
+set height $::env(CORE_HEIGHT)
 set x0 $margin
 set y0 $margin
 set x1 [expr {$x0 + $width}]
 set y1 [expr {$y0 + $height}]
+set tap_master [[ord::get_db] findMaster $::env(TAP_CELL)]
+set rows [expr {round($height / 0.27)}]
+set tap_area [expr {$rows * (ceil($width / $::env(TAP_DISTANCE)) + 2) * [area_um2 $tap_master]}]
+set start [expr {100.0 * ($cell_area + $macro_area + $tap_area) / ($width * $height)}]
 puts [format "cells %.0f um2 (scan flops counted), macros %.0f um2, taps %.0f um2" $cell_area $macro_area $tap_area]
-puts [format "core %.3f x %.3f um at %.0f%%" $width $height [expr {100 * $utilization}]]
+puts [format "core %.3f x %.3f um, starting utilization %.1f%% (52%% at RTL freeze)" $width $height $start]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 [expr {$x1 + $margin}] [expr {$y1 + $margin}]] \
