@@ -219,9 +219,11 @@ $(BUILD)/gds/bdec.gds: flow/gds.py $(BUILD)/route/bdec.odb
 
 gds: $(BUILD)/gds/bdec.gds
 
-# Layout picture
-$(BUILD)/route/bdec.png: flow/render_layout.py $(BUILD)/route/bdec.odb
-	$(PYTHON_EXE) flow/render_layout.py $(BUILD)/route/bdec.def $@
+# Layout picture: macros, cells by kind and the clock tree, without fill
+$(BUILD)/route/bdec.png: flow/picture.tcl flow/render_layout.py $(BUILD)/route/bdec.odb
+	STAGE_DIR=$(@D) PICTURE_ODB=$(BUILD)/route/bdec.odb PICTURE_SHAPES=$(@D)/picture.txt $(OPENROAD) flow/picture.tcl > $(@D)/picture.log 2>&1 \
+	  || { tail -20 $(@D)/picture.log; exit 1; }
+	$(PYTHON_EXE) flow/render_layout.py $(@D)/picture.txt $@
 
 # Hand-off views: abstract, netlist, SDC and SPEF, and Liberty in one session a corner
 VIEWS = $(BUILD)/views

@@ -53,5 +53,5 @@ on SRAM write-data pins. The fill stage's utilization line counts the 608,855
 fill cells and reads 93.3%; the cell area without fill is in the clock-tree
 record.
 
-Pictures: ``runs/bdec_route.png`` (fill hides the cells) and
-``runs/bdec_cts.png`` (before fill).
+The pictures of this run (the routed block, where fill hid the cells, and the
+block before fill) were replaced by later builds' pictures, drawn without fill.
