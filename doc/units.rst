@@ -112,7 +112,9 @@ Table port and lookup
 The slot writes each table as it passes that table's stage: L0 and L1 keys at
 S1 and S2, L2 at its read stage, L3 at its read stage, both range-check words at
 their read stage, the classifier at its read stage. A write to table 7 (shadow)
-travels to S9 and leaves on ``s9_slot``.
+travels to S9 and leaves on ``s9_slot``. Its data bits 63:0 enter the request's
+data field at S0 and travel with the pipeline, because a path from the table
+port straight to the S9 flops would cross the strip in one cycle.
 
 Lookup and dispatch
 -------------------

@@ -131,9 +131,15 @@ module bdec_lookup (
   // Fields that ride along to S9, lowest first: the three header checks,
   // address bits 11:2 (folded into the offset at S6), write, length, byte
   // enables, requester, tag, data and handle
+  wire [63:0]             carried_data;
   wire [PAYLOAD_BITS-1:0] head_payload;
 
-  assign head_payload = {head_handle, head_data, head_tag, head_requester, head_byte_enables,
+  // A slot's low data bits enter the data field here, beside the table port,
+  // and ride to S9 with the pipeline. Taking them at S9 instead would need a
+  // wire across the strip within one cycle.
+  assign carried_data = slot_grant ? slot_data[63:0] : head_data;
+
+  assign head_payload = {head_handle, carried_data, head_tag, head_requester, head_byte_enables,
                          head_length, head_write, head_address[9:0],
                          head_doorbell_form, head_inline, head_unsupported};
 
@@ -675,7 +681,7 @@ module bdec_lookup (
     end
   end
 
-  // A shadow-table slot reuses the word and data fields
+  // A shadow-table slot leaves in the word and data fields
   always @(posedge clk) begin
     s9_outcome <= outcome;
     s9_write <= s8_payload[3];
@@ -687,7 +693,7 @@ module bdec_lookup (
     s9_requester <= s8_payload[37:22];
     s9_tag <= s8_payload[45:38];
     s9_handle <= s8_payload[119:110];
-    s9_data <= s8_slot ? slot_data[63:0] : s8_payload[109:46];
+    s9_data <= s8_payload[109:46];
     s9_shadow_word <= s8_slot ? slot_index[9:0] : shadow_word;
   end
 
