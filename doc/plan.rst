@@ -186,10 +186,12 @@ Range check
 The two 2048x39 macros are read at the range index. One holds the limit page.
 The other holds the function (12 bits), BAR (3), window profile (6), shadow base
 (10) and a valid bit. Each word is 32 data bits and seven SEC-DED check bits.
-S7 corrects a single-bit error and counts it. A double-bit error is counted and
-makes the request a miss. While ``RAW_CHECK`` is set, firmware writes the check
-bits itself, so the testbench can plant errors through the ring. The code is
-given bit by bit in the interface specification, section Range check.
+S7 corrects a single-bit error and registers the error flags of both words. A
+double-bit error makes the request a miss. S8 sums the flags into the error
+counts, so that the adder and the wire toward the counters at the west end do
+not sit behind a macro read. While ``RAW_CHECK`` is set, firmware writes the
+check bits itself, so the testbench can plant errors through the ring. The code
+is given bit by bit in the interface specification, section Range check.
 
 Window classifier
 ~~~~~~~~~~~~~~~~~

@@ -104,7 +104,8 @@ Table port and lookup
    * - ``count_corrected[1:0]``, ``count_uncorrectable[1:0]``
      - lookup
      - number of range words (0 to 2) with a corrected or an uncorrectable
-       error in this cycle; only for requests, not slots
+       error, registered at S8 for the request that left S7; only for
+       requests, not slots
    * - ``count_unsupported``, ``count_dropped``, ``count_bad_response``
      - dispatch
      - one-cycle count pulses

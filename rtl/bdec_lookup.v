@@ -554,18 +554,16 @@ module bdec_lookup (
     .double_error (attributes_double)
   );
 
-  // Errors count only for requests that reached a range
-  wire counted;
-
-  assign counted = s6_valid & s6_found;
-
   reg                    s7_valid;
   reg                    s7_slot;
   reg [31:0]             s7_page;
   reg [29:0]             s7_offset;
   reg [31:0]             s7_limit;
   reg [31:0]             s7_attributes;
-  reg                    s7_double;
+  reg                    s7_limit_single;
+  reg                    s7_limit_double;
+  reg                    s7_attributes_single;
+  reg                    s7_attributes_double;
   reg                    s7_found;
   reg [LATE_BITS-1:0]    s7_payload;
 
@@ -573,13 +571,9 @@ module bdec_lookup (
     if (reset) begin
       s7_valid <= 1'b0;
       s7_slot <= 1'b0;
-      count_corrected <= 2'd0;
-      count_uncorrectable <= 2'd0;
     end else begin
       s7_valid <= s6_valid;
       s7_slot <= s6_slot;
-      count_corrected <= {1'b0, counted & limit_single} + {1'b0, counted & attributes_single};
-      count_uncorrectable <= {1'b0, counted & limit_double} + {1'b0, counted & attributes_double};
     end
   end
 
@@ -588,9 +582,29 @@ module bdec_lookup (
     s7_offset <= s6_offset;
     s7_limit <= limit_data;
     s7_attributes <= attributes_data;
-    s7_double <= limit_double | attributes_double;
+    s7_limit_single <= limit_single;
+    s7_limit_double <= limit_double;
+    s7_attributes_single <= attributes_single;
+    s7_attributes_double <= attributes_double;
     s7_found <= s6_found;
     s7_payload <= s6_payload;
+  end
+
+  // Error counts for the table port, summed from the registered flags so that
+  // the adder and the wire toward the counters stay off the macro read path.
+  // Only requests that reached a range count.
+  wire counted;
+
+  assign counted = s7_valid & s7_found;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      count_corrected <= 2'd0;
+      count_uncorrectable <= 2'd0;
+    end else begin
+      count_corrected <= {1'b0, counted & s7_limit_single} + {1'b0, counted & s7_attributes_single};
+      count_uncorrectable <= {1'b0, counted & s7_limit_double} + {1'b0, counted & s7_attributes_double};
+    end
   end
 
   // S8: limit and BAR check, classifier read
@@ -606,7 +620,7 @@ module bdec_lookup (
   assign range_profile = s7_attributes[20:15];
   assign range_shadow_base = s7_attributes[30:21];
   assign range_valid = s7_attributes[31];
-  assign hit = s7_found & ~s7_double & range_valid & (range_bar <= 3'd5) & (s7_page <= s7_limit);
+  assign hit = s7_found & ~s7_limit_double & ~s7_attributes_double & range_valid & (range_bar <= 3'd5) & (s7_page <= s7_limit);
 
   wire         profile_enable;
   wire         profile_write;
