@@ -154,9 +154,10 @@ to the edge at which its output's valid rises:
      - 16
 
 The trap queue is written at edge 11 and could be read at edge 12 at the
-earliest, which would put ``trap_valid`` at edge 13. When the queue is empty the
-descriptor register loads straight from the S11 flops instead, at edge 12. The
-spare cycles allow exactly one extra transport flop ahead of S10, added only
+earliest, which would put ``trap_valid`` at edge 13. A descriptor written while
+the queue has nothing left to read is therefore also copied into a bypass
+register at edge 11, and the descriptor register loads from there at edge 12.
+The spare cycles allow exactly one extra transport flop ahead of S10, added only
 where placement shows the need. It moves every latency up by one and the credit
 round trip to 13 cycles, which the wait queue still covers.
 
@@ -610,6 +611,29 @@ Trap queue
 Three 128x64 two-port macros side by side give 128 descriptors of 192 bits.
 Every descriptor in the queue has a pending tracker entry, and the tracker has
 at most 128, so the queue cannot fill first.
+
+``trap_ready`` arrives with its whole 500 ps outside budget used, at 0 ps at the
+minimum, so it must not reach a macro pin. The register files' clock arrives
+late (about 130 ps after the mean) and asks for 50 ps of hold, which a
+combinational path from the port cannot give. We therefore read ahead from
+registered state into a two-entry output stage, the descriptor register and
+one spare, and ``trap_ready`` only drives flop inputs and clock-gate enables.
+
+* The read address and read enable are flops. One read is issued per cycle
+  while the queue holds a descriptor that is neither in the output stage nor
+  already being read, and its data arrives in the next cycle.
+* An arrival goes to the descriptor register if that is empty or being taken,
+  and otherwise to the spare. If both are full it is dropped, the read behind
+  it is cancelled, and the head is read again in the next cycle.
+* A descriptor written in a cycle with no read issued is the next one in order,
+  so it arrives from the bypass register instead of a read.
+
+With ``trap_ready`` held high the spare stays empty and one descriptor leaves
+per cycle. When ``trap_ready`` falls the spare takes the arrival in flight.
+After it rises again the spare covers the two cycles of the repeated read, so
+the rate is one per cycle again at once. The cost is 192 flops for the spare
+and a macro read repeated for every cycle that ``trap_ready`` stays low with
+both entries full.
 
 Outline
 ~~~~~~~

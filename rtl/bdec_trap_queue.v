@@ -1,11 +1,11 @@
 // Trap descriptor queue: three 128x64 register files as one 192-bit FIFO
 //
-// Descriptors are written at S11 and leave through the output register in
-// order. The register files read one edge after a write, so the descriptor
-// written last is also kept in a bypass register, and the output register
-// takes it from there when it is the head. trap_ready drives the output load
-// enable directly, and the read address is chosen from it in the same cycle so
-// that the next head is read while the current one is taken.
+// Descriptors are written at S11 and read ahead into a two-entry output stage
+// (the descriptor register and one spare). Reads are issued from registered
+// state one per cycle, so trap_ready only reaches flop inputs and clock-gate
+// enables, never a register-file pin. A read whose data finds the output stage
+// full is dropped and issued again, and a descriptor written while nothing is
+// left to read arrives through a bypass register in the next cycle.
 module bdec_trap_queue (
   input  wire         clk,
   input  wire         reset,
@@ -22,27 +22,45 @@ module bdec_trap_queue (
   output reg  [191:0] trap_desc
 );
 
+  // Storage holds count descriptors from head_pointer on. A read of
+  // read_address is issued in this cycle when read_valid is set, and its data
+  // (or the bypass copy) arrives in the next cycle with arrive_valid.
   reg  [6:0]   write_pointer;
-  reg  [6:0]   read_pointer;
+  reg  [6:0]   head_pointer;
   reg  [7:0]   count;
   reg  [7:0]   total;
-  reg          head_fresh;
+  reg          read_valid;
+  reg  [6:0]   read_address;
+  reg          arrive_valid;
+  reg          arrive_fresh;
+  reg          spare_valid;
+  reg  [191:0] spare;
   reg  [191:0] fresh;
 
-  wire         available;
-  wire         load;
-  wire         advance;
-  wire [6:0]   read_next;
-  wire         read_enable;
   wire [191:0] read_data;
-  wire [191:0] head;
+  wire [191:0] arrival;
+  wire         bypass;
+  wire         load;
+  wire         stage_room;
+  wire         capture;
+  wire         drop;
+  wire         to_output;
+  wire         to_spare;
+  wire         issued;
+  wire [6:0]   head_next;
+  wire [7:0]   count_next;
 
-  assign available = count != 8'd0;
+  assign arrival = arrive_fresh ? fresh : read_data;
+  assign bypass = write & ~read_valid;
   assign load = ~trap_valid | trap_ready;
-  assign advance = load & available;
-  assign read_next = advance ? read_pointer + 7'd1 : read_pointer;
-  assign read_enable = available | write;
-  assign head = head_fresh ? fresh : read_data;
+  assign stage_room = load | ~spare_valid;
+  assign capture = arrive_valid & stage_room;
+  assign drop = arrive_valid & ~stage_room;
+  assign to_output = capture & load & ~spare_valid;
+  assign to_spare = capture & ~to_output;
+  assign issued = (read_valid | bypass) & ~drop;
+  assign head_next = head_pointer + {6'd0, capture};
+  assign count_next = count + {7'd0, write} - {7'd0, capture};
 
   // Storage
   genvar part;
@@ -53,36 +71,49 @@ module bdec_trap_queue (
         .write         (write),
         .write_address (write_pointer),
         .write_data    (descriptor[64*part +: 64]),
-        .read          (read_enable),
-        .read_address  (read_next),
+        .read          (read_valid),
+        .read_address  (read_address),
         .read_data     (read_data[64*part +: 64])
       );
     end
   endgenerate
 
-  // Pointers
+  // Pointers and the read-ahead pipeline. A dropped arrival also cancels the
+  // read behind it, and the head is read again in the next cycle.
   always @(posedge clk) begin
     if (reset) begin
       write_pointer <= 7'd0;
-      read_pointer <= 7'd0;
+      head_pointer <= 7'd0;
       count <= 8'd0;
-      head_fresh <= 1'b0;
+      read_valid <= 1'b0;
+      read_address <= 7'd0;
+      arrive_valid <= 1'b0;
+      arrive_fresh <= 1'b0;
+      spare_valid <= 1'b0;
+      trap_valid <= 1'b0;
     end else begin
       if (write) begin
         write_pointer <= write_pointer + 7'd1;
       end
-      read_pointer <= read_next;
-      count <= count + {7'd0, write} - {7'd0, advance};
-      head_fresh <= write & (write_pointer == read_next);
+      head_pointer <= head_next;
+      count <= count_next;
+      arrive_valid <= issued;
+      arrive_fresh <= bypass & ~drop;
+      read_address <= head_next + {6'd0, issued};
+      read_valid <= count_next > {7'd0, issued};
+      if (load) begin
+        trap_valid <= spare_valid | capture;
+      end
+      spare_valid <= spare_valid ? (~load | capture) : to_spare;
     end
   end
 
-  // Bypass copy of the last descriptor written, read only with head_fresh
+  // Bypass copy of a descriptor written while nothing was left to read
   wire fresh_clk;
 
   bdec_clock_gate u_fresh_gate (
     .clk         (clk),
-    .enable      (write),
+    .enable      (bypass),
     .test_enable (scan_en),
     .gated_clk   (fresh_clk)
   );
@@ -91,27 +122,31 @@ module bdec_trap_queue (
     fresh <= descriptor;
   end
 
-  // Output register. The descriptor has no reset and is unknown until the
-  // first one loads, while trap_valid is low.
+  // Output stage. The descriptor and the spare have no reset and are read
+  // only behind trap_valid and spare_valid.
   wire out_clk;
+  wire spare_clk;
 
   bdec_clock_gate u_out_gate (
     .clk         (clk),
-    .enable      (advance),
+    .enable      (load & (spare_valid | arrive_valid)),
     .test_enable (scan_en),
     .gated_clk   (out_clk)
   );
 
   always @(posedge out_clk) begin
-    trap_desc <= head;
+    trap_desc <= spare_valid ? spare : arrival;
   end
 
-  always @(posedge clk) begin
-    if (reset) begin
-      trap_valid <= 1'b0;
-    end else if (load) begin
-      trap_valid <= available;
-    end
+  bdec_clock_gate u_spare_gate (
+    .clk         (clk),
+    .enable      (to_spare),
+    .test_enable (scan_en),
+    .gated_clk   (spare_clk)
+  );
+
+  always @(posedge spare_clk) begin
+    spare <= arrival;
   end
 
   // Room: descriptors written and not yet taken, plus the one dispatched at
@@ -138,6 +173,11 @@ module bdec_trap_queue (
     if (!reset) begin
       assert (!(write && count == 8'd128)) else $error("trap queue overflow");
       assert (!dispatch || room) else $error("trap dispatched without room");
+      assert (count >= {7'd0, arrive_valid}) else $error("trap queue arrival beyond its storage");
+      assert (read_valid == (count > {7'd0, arrive_valid})) else $error("trap queue read state out of step");
+      assert (read_address == head_pointer + {6'd0, arrive_valid}) else $error("trap queue read out of order");
+      assert (!spare_valid || trap_valid) else $error("trap queue spare without a descriptor");
+      assert (total == count + {7'd0, trap_valid} + {7'd0, spare_valid}) else $error("trap queue count mismatch");
     end
   end
 
