@@ -227,6 +227,152 @@ foreach bterm [$block getBTerms] {
 }
 puts "port buffers: $buffered"
 
+# Shift enable tree. repair_design leaves scan_en alone while case analysis
+# holds it, and the chain that the repair stage built is too deep, so the
+# old buffers go and a tree is built here by location: leaves of at most 20
+# enables, branches of at most 10 leaves, trunks of at most 4 branches, and a
+# spine of buffers every 25 um along the strip from the port buffer.
+set scan_root [[lindex [[$block findNet scan_en] getITerms] 0] getInst]
+set root_net [[$scan_root findITerm Y] getNet]
+set enables {}
+set old_buffers {}
+set pending [list $root_net]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      lappend old_buffers $inst
+      lappend pending [[$inst findITerm Y] getNet]
+    } elseif {[regexp {^(SDFH|ICG)} $master] && [[$iterm getMTerm] getName] eq "SE"} {
+      lappend enables $iterm
+    } else {
+      lappend faults "scan_en reaches [$inst getName] ($master)"
+    }
+  }
+}
+foreach inst $old_buffers {
+  set net [[$inst findITerm Y] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+}
+puts "scan_en: [llength $enables] enables, [llength $old_buffers] old buffers removed"
+
+# Clock gates go to the middle of their registers, where the clock tree
+# stage would put them. Placement leaves them beside their enable logic, and
+# a tree built to those places would leave long wires to every moved gate.
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {[llength $xs]} {
+    set master [$inst getMaster]
+    $inst setLocation [expr {round([mean $xs]) - [$master getWidth] / 2}] [expr {round([mean $ys]) - [$master getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+    incr moved
+  }
+}
+puts "clock gates moved to their registers: $moved"
+
+# Groups of at most size points {iterm x y}: upright strips, each cut from
+# south to north, with the strip count chosen for square groups
+proc cluster {points size} {
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + 1.0}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] + 1.0}]
+  set count [expr {int(ceil([llength $points] / double($size)))}]
+  set strips [expr {max(1, min($count, round(sqrt($count * $width / $height))))}]
+  set sorted [lsort -integer -index 1 $points]
+  set groups {}
+  set start 0
+  for {set strip 0} {$strip < $strips} {incr strip} {
+    set end [expr {([llength $sorted] * ($strip + 1)) / $strips}]
+    set column [lsort -integer -index 2 [lrange $sorted $start [expr {$end - 1}]]]
+    set start $end
+    set parts [expr {int(ceil([llength $column] / double($size)))}]
+    for {set part 0} {$part < $parts} {incr part} {
+      set first [expr {([llength $column] * $part) / $parts}]
+      set last [expr {([llength $column] * ($part + 1)) / $parts - 1}]
+      lappend groups [lrange $column $first $last]
+    }
+  }
+  return $groups
+}
+
+# A buffer of the given master at a point inside the core, driving the pins
+proc tree_buffer {name master x y iterms} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  lassign [core_box] x0 y0 x1 y1
+  set buffer [odb::dbInst_create $block $master $name]
+  set x [expr {min(max(round($x) - [$master getWidth] / 2, round($x0 * $dbu)), round($x1 * $dbu) - [$master getWidth])}]
+  set y [expr {min(max(round($y) - [$master getHeight] / 2, round($y0 * $dbu)), round($y1 * $dbu) - [$master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block "${name}_net"]
+  [$buffer findITerm Y] connect $net
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  return [list [$buffer findITerm A] $x $y]
+}
+
+proc centroid {points} {
+  return [list [mean [lmap point $points {lindex $point 1}]] [mean [lmap point $points {lindex $point 2}]]]
+}
+
+# Leaves, branches and trunks, each level clustered from the one below
+set db [ord::get_db]
+set points [lmap iterm $enables {list $iterm {*}[center [$iterm getInst]]}]
+foreach {level master size} {leaf BUFx12_ASAP7_75t_L 20 branch BUFx16f_ASAP7_75t_L 10 trunk BUFx24_ASAP7_75t_L 4} {
+  set drivers {}
+  foreach group [cluster $points $size] {
+    lappend drivers [tree_buffer scan_en_${level}_[llength $drivers] [$db findMaster $master] \
+                       {*}[centroid $group] [lmap point $group {lindex $point 0}]]
+  }
+  puts "scan_en $level buffers: [llength $drivers]"
+  set points $drivers
+}
+
+# Spine along the middle of the strip, west to east. Each spine buffer
+# drives the trunks in its 25 um of the strip and the next spine buffer.
+set step [expr {25 * $dbu}]
+set left [expr {round($x0 * $dbu)}]
+set middle [expr {round(($y0 + $y1) / 2 * $dbu)}]
+set segments {}
+foreach point $points {
+  dict lappend segments [expr {([lindex $point 1] - $left) / $step}] [lindex $point 0]
+}
+set next {}
+set spine [expr {[tcl::mathfunc::max {*}[dict keys $segments]] + 1}]
+for {set segment [expr {$spine - 1}]} {$segment >= 0} {incr segment -1} {
+  set loads $next
+  if {[dict exists $segments $segment]} {
+    lappend loads {*}[dict get $segments $segment]
+  }
+  set next [list [lindex [tree_buffer scan_en_spine_$segment [$db findMaster BUFx24_ASAP7_75t_L] \
+                            [expr {$left + ($segment + 0.5) * $step}] $middle $loads] 0]]
+}
+[lindex $next 0] connect $root_net
+puts "scan_en spine buffers: $spine"
+
 # Buffers on the long port wires, then legal places
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -270,6 +416,33 @@ write_report stitch.txt {
   puts $out "scan_out drivers removed: [llength $removed]"
   report_timing_summary $out
   report_utilization $out
+
+  # Shift enable tree: slew at each level's loads, and the insertion delay
+  # with the case analysis lifted for the moment
+  puts $out "scan_en level  buffers  fanout  worst slew (ps)"
+  foreach level {spine trunk branch leaf} {
+    set nets [get_nets scan_en_${level}_*_net]
+    set fanout 0
+    set worst 0.0
+    foreach net $nets {
+      set loads [get_pins -of_objects $net -filter "direction == input"]
+      set fanout [expr {max($fanout, [llength $loads])}]
+      foreach pin $loads {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+      }
+    }
+    puts $out [format "%-13s %7d %7d %10.1f" $level [llength $nets] $fanout $worst]
+    if {$worst > 75.0} {
+      lappend faults [format "scan_en %s slew %.1f ps is over 75 ps" $level $worst]
+    }
+  }
+  unset_case_analysis [get_ports scan_en]
+  set arrivals [lmap pin [get_pins -of_objects [get_nets scan_en_leaf_*_net] -filter "direction == input"] {
+    expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}
+  }]
+  set_case_analysis 0 [get_ports scan_en]
+  puts $out [format "scan_en insertion delay %.1f to %.1f ps" \
+               [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
   foreach fault $faults {
     puts $out "FAULT $fault"
   }
