@@ -364,6 +364,57 @@ Clock domains never share a chain. With about 18,000 flops a core chain holds
 about 1,200 flops, which shifts in 12 us at 100 MHz. Timing is judged with the
 scan flops from the first placement on.
 
+Shift enable distribution
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scan_en`` reaches 15,593 test enables: 15,315 scan flops and 278 clock gates.
+Both modes hold it constant by case analysis, so timing repair never buffers
+it, and the stitching script builds its tree on purpose once the chains are
+stitched. It first removes whatever buffers hang below the port buffer
+(``scan_en_root``) and moves every clock gate to the middle of its registers,
+which is where the clock tree stage puts the gates anyway. The enables are then
+clustered by location, and each level of the tree is clustered again from the
+buffers of the level below. A spine along the middle of the strip runs east
+from the port buffer, with one buffer every 25 um, and each spine buffer drives
+the trunks in its own 25 um and the next spine buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cell (LVT)
+     - fanout at most
+     - buffers
+   * - leaf
+     - BUFx12
+     - 20 enables
+     - 793
+   * - branch
+     - BUFx16f
+     - 10 leaves
+     - 80
+   * - trunk
+     - BUFx24
+     - 4 branches
+     - 20
+   * - spine
+     - BUFx24
+     - 5 (the trunks in its 25 um and the next spine buffer)
+     - 19
+
+The wire estimate charges about 32 ohm/um, so the spans are set by wire
+resistance more than by load. A 50 um spine step and trunks of six branches
+gave 67 and 72 ps at the far loads, which leaves too little room below the
+75 ps that B0 holds at every net. We keep the tree under 65 ps at SS with
+placement parasitics, and the stitching stage fails if any level's load sees
+more than 75 ps. The enables see at most 47 ps at SS and the tree's buffer
+inputs at most 60 ps.
+
+The insertion delay is 0.23 to 0.88 ns at SS and 0.14 to 0.53 ns at FF, with
+the east end latest. Shift paths do not see it, since ``scan_en`` is constant
+in both modes. Between shift and capture, ``scan_en`` needs that long to settle
+before the next clock edge, which is well inside one 10 ns shift period.
+
 Floorplan
 ---------
 

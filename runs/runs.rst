@@ -127,3 +127,12 @@ their typical-only views and are estimates.
      - 192 (M4.W.5, sampled)
      - 12,336 without fill
      - signoff-clean
+   * - shift enable tree
+     - ``d6aa386``
+     - scan stitching (trials at 4 threads)
+     - -31.6 / -276.0
+     - SS +31.2, FF -9.0
+     -
+     -
+     - 10,542
+     - scan-enable-tree
