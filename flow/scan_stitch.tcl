@@ -75,18 +75,6 @@ foreach inst [$block getInsts] {
   dict lappend domains $clock [list $inst {*}[center $inst]]
 }
 
-# Shift enable: every scan flop and every clock gate reaches scan_en without
-# inversion, so shift mode opens every gate
-foreach inst [$block getInsts] {
-  if {![regexp {^(SDFH|ICG)} [[$inst getMaster] getName]]} {
-    continue
-  }
-  lassign [source_port [$inst findITerm SE]] port inversions
-  if {$port ne "scan_en" || $inversions % 2} {
-    lappend faults "[$inst getName]/SE does not follow scan_en"
-  }
-}
-
 # Shift order in one region: columns west to east, alternately north to
 # south and back. The column width balances the hop along a column against
 # the hop across it.
@@ -372,6 +360,18 @@ for {set segment [expr {$spine - 1}]} {$segment >= 0} {incr segment -1} {
 }
 [lindex $next 0] connect $root_net
 puts "scan_en spine buffers: $spine"
+
+# Shift enable: every scan flop and every clock gate reaches scan_en without
+# inversion, so shift mode opens every gate
+foreach inst [$block getInsts] {
+  if {![regexp {^(SDFH|ICG)} [[$inst getMaster] getName]]} {
+    continue
+  }
+  lassign [source_port [$inst findITerm SE]] port inversions
+  if {$port ne "scan_en" || $inversions % 2} {
+    lappend faults "[$inst getName]/SE does not follow scan_en"
+  }
+}
 
 # Buffers on the long port wires, then legal places
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
