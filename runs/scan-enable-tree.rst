@@ -4,18 +4,25 @@ Shift enable tree
 Trials: ``flow/scan_stitch.tcl`` through ``make run-script`` at 4 threads on the
 detailed placement of the clean build, then ``flow/scan_modes.tcl`` on the
 stitched database of the clean build (before) and on the final trial (after),
-in both modes at SS and at FF. The stitch stage itself (``make stitch`` at 8
-threads) was not run here. Timing uses placement parasitics and ideal clocks.
+in both modes at SS and at FF. ``flow/cts.tcl`` then ran at 4 threads on the
+final trial. The stitch stage itself (``make stitch`` at 8 threads) was not run
+here. Timing uses placement parasitics, with ideal clocks before the clock tree.
 
 Cause
 -----
 
 Sign-off of the clean build found 320 pins over the 100 ps transition limit at
-SS, all of them test enables behind ``scan_en``:
+SS, the worst at a clock gate's test enable:
 
 .. code-block:: text
 
    fail slew/func/SS: 320 pins over; worst u_dispatch.u_s10_gate.u_icg/SE 0.273 ns (at most 0.1)
+   u_dispatch.u_wait_queue.entry[8].u_payload_gate.u_icg/SE    0.100000    0.186423   -0.086423 (VIOLATED)
+
+Its slew report (the same list in both modes) holds 73 test enables among the
+320 pins: 54 clock gates and 19 scan flops. The other 247 are functional and
+clock nets up to 159 ps (``u_record_gate.u_icg/ENA``, repair buffers, port
+buffers, clock leaves), which this change does not touch.
 
 Both SDCs hold ``scan_en`` by case analysis, so ``repair_design`` in the clock
 tree and ECO stages leaves every net below the port buffer alone. The only
@@ -41,7 +48,8 @@ leaves) and 20 trunks (BUFx24, 4 branches). A spine of 19 BUFx24, one every
 buffer. The plan gives the structure (section Clock gating and scan).
 
 The first trials were too weak or too long for the wire resistance of the
-estimate. Each stops the stage with the new slew check:
+estimate. The first stopped the stage with the new slew check, and the second
+passed with too little room:
 
 .. code-block:: text
 
@@ -75,7 +83,7 @@ Before and after
      - before
      - after
    * - SE pins over 100 ps at SS
-     - 320 (sign-off, routed ECO); 0 (stitched)
+     - 73 of sign-off's 320 (routed ECO); 0 (stitched)
      - 0 (stitched)
    * - worst slew at SE pins, SS / FF
      - 273 ps (sign-off); 45.7 / 39.8 ps (stitched)
@@ -106,6 +114,34 @@ Shift timing is the same before and after, because ``scan_en`` is a constant in
 that mode and the tree only adds cells beside the chains. The five FF hold
 misses were there before the tree, and the clock tree stage repairs hold.
 
+After the clock tree stage
+--------------------------
+
+The clock tree stage moves the 278 gates again, each back to the middle of its
+registers, and repairs everything else. On the trial its database still showed
+at most 47.0 ps at the enables and 60.4 ps at the tree's buffer inputs at SS,
+with none over 75 ps. Its own report, beside the clean build's at 8 threads
+(so not an exact comparison):
+
+.. code-block:: text
+
+   trial, 4 threads                                  clean build, 8 threads
+   ss setup: worst slack -12.2 ps, TNS -140.8 ps     -13.5 ps, -111.7 ps
+   ss hold: worst slack 5.1 ps                       -13.8 ps
+   ff hold: worst slack -31.4 ps, TNS -281.2 ps      -68.2 ps, -3778.5 ps
+   hold buffers 9532, 7.83% of cell area             9060, 7.47%
+   worst clock transition 155.1 ps                   146.2 ps
+
+The project's scan shift simulation (``signoff/scan_shift``, the same commands
+as ``make scan-shift``) passed on that database, with ``scan_en`` driven at the
+port through the new tree:
+
+.. code-block:: text
+
+   15315 scan flops, 15315 in chains
+   0 mismatches
+   PASS
+
 Misses and open points
 ----------------------
 
@@ -116,6 +152,12 @@ Misses and open points
   stage's setup repair runs after this stage.
 * OpenSTA passes no rising edge through an ICG whose SE is held at 1, so the
   shift figures above leave the gated registers untimed. Sign-off times them.
-* The slews rest on placement parasitics. The routed ECO database has not been
-  checked with the new tree, and the clock tree stage still moves the gates
-  again after legalization, by less than the legalizer's displacement.
+* The slews rest on placement parasitics. Routing, the ECO and sign-off have
+  not been run with the new tree.
+* The 247 other pins over 100 ps in the clean build's sign-off are outside the
+  ``scan_en`` tree and stay open.
+* The clock tree stage still moves the gates itself. If it ever puts them
+  somewhere else, the stitch stage must follow, or the gates' leaves stretch
+  again.
+* The clock tree trial used 7.83% of the cell area for hold buffers, close to
+  the 8% limit.
