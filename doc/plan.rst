@@ -364,6 +364,140 @@ Clock domains never share a chain. With about 18,000 flops a core chain holds
 about 1,200 flops, which shifts in 12 us at 100 MHz. Timing is judged with the
 scan flops from the first placement on.
 
+Clock tree
+----------
+
+Both clocks enter at their ports, ``core_clk`` in the gap in the middle of the
+south edge and ``ring_clk`` on the west edge. Each tree has two parts. At the
+bottom, every register hangs on a leaf buffer that drives a small cluster, and
+every leaf buffer is driven by a leaf driver: a clock gate, or a match buffer
+that stands in for one where the cluster is not gated. Above that, an H-tree
+runs from the port to the leaf drivers and to one buffer beside each SRAM. We
+call these inputs the taps. The clock-tree script builds the leaf level itself
+and has the tree builder build the H-tree over the taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sinks
+     - ``core_clk``
+     - ``ring_clk``
+   * - register clock pins
+     - 14,968
+     - 355
+   * - clock gates in the netlist
+     - 268
+     - 10
+   * - SRAM clock pins
+     - 16, on 13 macros
+     - none
+
+Leaf clusters
+~~~~~~~~~~~~~
+
+A leaf cluster holds at most 24 clock pins within a box whose width plus
+height is at most 60 um. The registers of each gate, and the ungated registers
+of each clock, are split by place: the set is halved across its longer side
+until every part fits. A scan flop's clock pin is 0.45 fF, and we count 1.5
+times the cluster's half perimeter as wire at 0.17 fF/um, so a full cluster of
+24 pins over 60 um comes to about 26 fF. Each cluster gets the smallest leaf
+buffer that its load allows, which keeps the leaf delay within about 10 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - load (fF)
+     - leaf buffer (LVT)
+     - delay and transition at SS at the largest load (ps)
+   * - up to 8
+     - BUFx3
+     - 38 and 37
+   * - 8 to 16
+     - BUFx4f
+     - 44 and 52
+   * - over 16, at most 26
+     - BUFx6f
+     - 46 and 56
+
+The figures are from the Liberty tables at 40 ps input transition. A leaf
+transition under 60 ps at SS leaves room under the 75 ps clock limit for the
+routed wire, and for the 60 ps that sign-off allows at TT.
+
+The ICGx1 (RVT) that the gate wrapper names drives 5.8 fF with 86 ps of output
+transition at SS, so a gate cannot drive a cluster itself. Each gate drives one
+leaf buffer placed beside it instead, which costs it about 31 ps. A gate whose
+registers fall into more than one cluster is copied once for every further
+cluster. Every copy has the same clock, enable and test enable as the original
+and drives a leaf buffer of its own, so the netlist changes only in structure
+and stays equivalent. For example, the payload gate of one wait-queue entry
+clocks 158 registers between x = 286 and 470 um, which become nine clusters and
+so nine gates. In all, the 278 gates become 795 after copying. The copies
+lengthen the enable and test-enable nets, so these are repaired once the
+copies are placed, before the H-tree is built.
+
+An ungated cluster gets a match buffer (BUFx3, LVT) ahead of its leaf buffer.
+Its delay into a leaf buffer is about that of a gate (26 ps against 31 ps), so
+gated and ungated registers side by side are clocked within a few
+picoseconds, and the H-tree sees every cluster at the same depth.
+
+H-tree
+~~~~~~
+
+The tree builder is given the two port nets only, so it builds from the port
+down to the taps and leaves the leaf level alone. Its insertion-delay handling
+is off, since it would put the gates and SRAM buffers on a separate tree.
+The tree builder groups the taps by eight (its cluster size of 8 and
+diameter of 40), which gives about 120 groups for ``core_clk``, and the H-tree
+over them first splits along the strip. Its last level can leave one buffer
+driving groups 170 um apart, so clock wires longer than 80 um get a buffer
+after the tree is built. Its buffers are LVT BUFx12 and BUFx8, and the upper
+half of its levels, the trunk, is routed with double spacing. Clock nets use M4 to M7 and are
+estimated as M5 wire (19 ohm and 0.17 fF per um), since M5 to M7 carry them
+over the macros.
+
+SRAM clocks
+~~~~~~~~~~~
+
+An SRAM clock pin is 25 fF. Each SRAM gets a BUFx12 (LVT) beside its clock pins
+(both pins of a register file), tapped from the H-tree like a leaf driver. The
+buffer drives its pin in about 45 ps at SS, against about 70 ps for a leaf
+driver and leaf buffer, and the longer wire to the pin takes up part of the
+difference. At SS the SRAM clock pins arrive between the registers' mean and
+35 ps after it (late arrival against the mean of early and late). This is the
+place that suits them:
+
+* Every SRAM input needs 50 ps of hold. With the SRAM at the registers'
+  latency, a flop's 35 to 45 ps from clock to output at FF leaves each input
+  about 15 ps short, one delay cell, as the hold budget below assumes. The
+  stock tree clocked the SRAMs 150 ps ahead of their registers, and a later
+  hookup from the nearest register leaf 40 to 130 ps after them, which cost
+  inputs and read paths alike.
+* Read data comes 218 ps after the clock (240 ps with sign-off's 10%), so the
+  read-and-compare stages need the SRAM no later than their registers.
+* Every input also needs 50 ps of setup. The tightest are the trap-queue read
+  addresses, which start at the ``trap_ready`` port.
+
+Targets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+     - limit
+   * - clock transition, gate inputs included
+     - 75 ps at SS, 60 ps at TT
+     - 75 ps (specification), 60 ps at TT (sign-off)
+   * - port registers, from the registers' mean arrival
+     - 30 ps
+     - 50 ps (5% of the period)
+   * - hold buffers
+     - under 4% of cell area
+     - under 8% (specification)
+
+The figures that the tree reaches at each stage are in the run records.
+
 Floorplan
 ---------
 

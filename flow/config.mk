@@ -81,6 +81,22 @@ CORE_CHAINS      = 15
 # Clock tree: LVT buffers only, root at the port
 CTS_BUFFERS      = BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 CTS_ROOT_BUFFER  = BUFx12_ASAP7_75t_L
+CTS_NDR          = half
+# Leaf clusters: sinks and span (width plus height, um) of one leaf buffer
+CTS_LEAF_SINKS   = 24
+CTS_LEAF_SPAN    = 60
+# Leaf buffer by estimated load (fF): up to 8, 16, any. A clock pin is
+# 0.45 fF and clock wire 0.17 fF/um.
+CTS_LEAF_BUFFERS = 8 BUFx3_ASAP7_75t_L 16 BUFx4f_ASAP7_75t_L 1000 BUFx6f_ASAP7_75t_L
+CTS_SINK_CAP     = 0.45
+CTS_WIRE_CAP     = 0.17
+# Clustering of the upper tree's taps
+CTS_TAP_CLUSTERS = -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 40 -balance_levels
+# Ahead of an ungated leaf, about the delay of a clock gate
+CTS_MATCH_BUFFER = BUFx3_ASAP7_75t_L
+CTS_SRAM_BUFFER  = BUFx12_ASAP7_75t_L
+# Longest clock wire between buffers (um)
+CTS_MAX_WIRE     = 80
 # Hold margin over the SDC's 5 ps, so that B0's 10 ps uncertainty holds too
 HOLD_MARGIN      = 5
 HOLD_BUFFERS     = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L

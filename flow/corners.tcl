@@ -81,3 +81,51 @@ proc report_clock_tree {path} {
   }
   return [list $worst $worst_pin]
 }
+
+# Clock arrival at the registers, midway between early and late as the port
+# budgets take it: the spread over all registers and over the port
+# registers against their mean, and the SRAM clock pins
+proc report_register_arrivals {out sram_pins} {
+  set inputs {}
+  foreach port [all_inputs] {
+    if {[get_name $port] ni {core_clk ring_clk scan_en}} {
+      lappend inputs $port
+    }
+  }
+  set boundary {}
+  foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] \
+                 [get_fanin -to [all_outputs] -startpoints_only -flat]] {
+    dict set boundary [get_full_name [$pin instance]] 1
+  }
+  foreach clock {core_clk ring_clk} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    dict for {corner mean} $means {
+      set mean [expr {$mean * 1e12}]
+      set all {}
+      set at_ports {}
+      set worst 0.0
+      set worst_pin ""
+      dict for {pin corners} $pins {
+        set time [expr {[dict get $corners $corner] * 1e12}]
+        lappend all $time
+        if {[dict exists $boundary [get_full_name [$pin instance]]]} {
+          lappend at_ports $time
+          if {abs($time - $mean) > $worst} {
+            set worst [expr {abs($time - $mean)}]
+            set worst_pin [get_full_name $pin]
+          }
+        }
+      }
+      puts $out [format "%s %s registers: arrival %.1f to %.1f ps, mean %.1f ps, over %d" $clock $corner \
+                   [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all] $mean [llength $all]]
+      if {[llength $at_ports]} {
+        puts $out [format "%s %s port registers: %.1f to %.1f ps, at most %.1f ps from the mean (%s), over %d" \
+                     $clock $corner [tcl::mathfunc::min {*}$at_ports] [tcl::mathfunc::max {*}$at_ports] \
+                     $worst $worst_pin [llength $at_ports]]
+      }
+    }
+  }
+  foreach name $sram_pins {
+    puts $out [format "%-64s clock arrival %.1f ps" $name [get_property [get_pins $name] arrival_max_rise]]
+  }
+}

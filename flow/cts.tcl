@@ -11,133 +11,171 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
-# Placement leaves many clock gates in clumps beside their enable logic,
-# away from their registers. Seventy gated nets then leave one spot (the
-# tracker's completion gates), which global routing cannot carry. Each gate
-# moves to the middle of its registers before the tree is built.
-set moved 0
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} {
-    continue
+# Leaf clusters
+# Every register hangs on a leaf buffer that drives a compact cluster of at
+# most CTS_LEAF_SINKS clock pins within CTS_LEAF_SPAN um (box width plus
+# height). The registers of one clock gate are split by place, and each part
+# gets a gate of its own, a copy with the same clock, enable and test enable.
+# A gated cluster is driven by gate and leaf buffer, an ungated one by a small
+# buffer of about the gate's delay and the same leaf buffer, so both arrive
+# one leaf stage after the tap of the upper tree.
+set match_buffer [[ord::get_db] findMaster $::env(CTS_MATCH_BUFFER)]
+set sram_buffer [[ord::get_db] findMaster $::env(CTS_SRAM_BUFFER)]
+set max_sinks $::env(CTS_LEAF_SINKS)
+set max_span [expr {round($::env(CTS_LEAF_SPAN) * $dbu)}]
+
+proc split_sinks {sinks max_sinks max_span} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] == 1 || ([llength $sinks] <= $max_sinks && $width + $height <= $max_span)} {
+    return [list $sinks]
   }
-  set xs {}
-  set ys {}
-  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-    if {[$iterm getInst] ne $inst} {
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $max_sinks $max_span] \
+            [split_sinks [lrange $sorted $half end] $max_sinks $max_span]]
+}
+
+proc sinks_of {net skip} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] ne $skip} {
       lassign [$iterm getAvgXY] found x y
-      lappend xs $x
-      lappend ys $y
+      lappend sinks [list $iterm $x $y]
     }
   }
-  if {[llength $xs]} {
-    set master [$inst getMaster]
-    $inst setLocation [expr {round([mean $xs]) - [$master getWidth] / 2}] [expr {round([mean $ys]) - [$master getHeight] / 2}]
-    $inst setPlacementStatus PLACED
-    incr moved
+  return $sinks
+}
+
+proc place_at {inst x y} {
+  set master [$inst getMaster]
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+}
+
+proc clock_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+# Leaf buffer at the middle of its cluster, fed from net. The load is the
+# clock pins and 1.5 times the cluster's half perimeter of wire, and the
+# smallest buffer that it allows keeps the leaf delay about even.
+proc add_leaf {cluster net} {
+  set index [incr ::leaf_count]
+  set xs [lmap sink $cluster {lindex $sink 1}]
+  set ys [lmap sink $cluster {lindex $sink 2}]
+  set x [expr {round([mean $xs])}]
+  set y [expr {round([mean $ys])}]
+  set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] \
+                    - [tcl::mathfunc::min {*}$ys]) / double($::dbu)}]
+  set load [expr {[llength $cluster] * $::env(CTS_SINK_CAP) + 1.5 * $span * $::env(CTS_WIRE_CAP)}]
+  foreach {limit master} $::env(CTS_LEAF_BUFFERS) {
+    if {$load <= $limit} {
+      break
+    }
+  }
+  set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] clkleaf_$index]
+  place_at $buffer $x $y
+  set leaf [clock_net clknet_leaf_$index]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $leaf
+  foreach sink $cluster {
+    set iterm [lindex $sink 0]
+    $iterm disconnect
+    $iterm connect $leaf
+  }
+  lappend ::leaf_sizes [llength $cluster]
+  return [list $x $y]
+}
+
+set leaf_count 0
+set leaf_sizes {}
+set clone_count 0
+set sram_clocks {}
+foreach root {core_clk ring_clk} {
+  set root_net [[$block findBTerm $root] getNet]
+  set registers {}
+  set gates {}
+  set srams {}
+  foreach sink [sinks_of $root_net ""] {
+    set inst [[lindex $sink 0] getInst]
+    if {[[$inst getMaster] isBlock]} {
+      dict lappend srams $inst [lindex $sink 0]
+    } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend gates $inst
+    } else {
+      lappend registers $sink
+    }
+  }
+
+  # Ungated registers
+  foreach cluster [split_sinks $registers $max_sinks $max_span] {
+    set match [odb::dbInst_create $block $match_buffer clkmatch_[expr {$leaf_count + 1}]]
+    set net [clock_net clknet_match_[expr {$leaf_count + 1}]]
+    [$match findITerm A] connect $root_net
+    [$match findITerm Y] connect $net
+    place_at $match {*}[add_leaf $cluster $net]
+  }
+
+  # Gated registers, a gate for each cluster
+  foreach gate $gates {
+    set gated_net [[$gate findITerm GCLK] getNet]
+    set clusters [split_sinks [sinks_of $gated_net $gate] $max_sinks $max_span]
+    place_at $gate {*}[add_leaf [lindex $clusters 0] $gated_net]
+    set copy 0
+    foreach cluster [lrange $clusters 1 end] {
+      set clone [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_clone[incr copy]"]
+      foreach pin {CLK ENA SE} {
+        [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [clock_net "[$gated_net getName]_clone$copy"]
+      [$clone findITerm GCLK] connect $net
+      place_at $clone {*}[add_leaf $cluster $net]
+      incr clone_count
+    }
+  }
+
+  # Each SRAM gets a buffer of its own beside its clock pins, tapped from the
+  # upper tree like a leaf driver. The SRAM then leads its registers by one
+  # gate or match delay, which its inputs' 50 ps hold needs more than its
+  # read paths need the time.
+  dict for {macro pins} $srams {
+    set name [string map {. _ \\ {} [ _ ] _} [$macro getName]]
+    set buffer [odb::dbInst_create $block $sram_buffer clkbuf_sram_$name]
+    lassign [[lindex $pins 0] getAvgXY] found x y
+    place_at $buffer $x $y
+    set net [clock_net clknet_sram_$name]
+    [$buffer findITerm A] connect $root_net
+    [$buffer findITerm Y] connect $net
+    foreach iterm $pins {
+      $iterm disconnect
+      $iterm connect $net
+      lappend sram_clocks [$macro getName]/[[$iterm getMTerm] getName]
+    }
   }
 }
-puts "clock gates moved to their registers: $moved"
+puts [format "leaf clusters %d, %d to %d sinks, mean %.1f; gate copies %d" $leaf_count \
+        [tcl::mathfunc::min {*}$leaf_sizes] [tcl::mathfunc::max {*}$leaf_sizes] [mean $leaf_sizes] $clone_count]
 
-# The enables now run to the moved gates
+# Enables and test enables now reach the gate copies
 set_dont_use [concat $::env(DONT_USE) *_SL]
 estimate_parasitics -placement
 repair_design
 detailed_placement
 
-# The tree builder would give the SRAMs a macro tree of their own, clocked
-# about 150 ps ahead of the registers, and hold repair at their inputs would
-# then explode. Their clock pins leave the net while the tree is built and
-# join the register tree afterwards.
-set sram_clocks {}
-foreach macro [macros] {
-  foreach iterm [$macro getITerms] {
-    if {[regexp {^[rw]?clk$} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
-      dict lappend sram_clocks $macro [list $iterm [$iterm getNet]]
-      $iterm disconnect
-    }
-  }
-}
-
-# The root sits at the port: core_clk in the gap in the middle of the south
-# edge, ring_clk on the west edge. The tree's nets get no double spacing:
-# about seventy gated trees of the tracker run side by side along the range
-# channel, and global routing would take the rule off them one at a time.
-clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
-  -sink_clustering_enable -apply_ndr none
-
-# Each SRAM gets a clock buffer of its own beside its clock pins, fed from
-# the register leaf net nearest to them. An SRAM clock pin is a heavy load,
-# so the buffer is the larger kind and the wire from it short. It arrives
-# about 40 ps after the registers around it.
-proc register_leaves {root} {
-  set leaves {}
-  set nets [list $root]
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    set registers 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[regexp {^BUF} $master]} {
-        set output [$inst findITerm Y]
-        if {[$output getNet] ne "NULL"} {
-          lappend nets [$output getNet]
-        }
-      } elseif {[regexp {^(SDF|DFF)} $master]} {
-        incr registers
-      }
-    }
-    if {$registers} {
-      lappend leaves $net
-    }
-  }
-  return $leaves
-}
-
-proc driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
-
-set sram_buffer [[ord::get_db] findMaster [lindex $::env(CTS_BUFFERS) end]]
-set sram_report {}
-foreach macro [dict keys $sram_clocks] {
-  set pins [dict get $sram_clocks $macro]
-  lassign [lindex $pins 0] first root
-  lassign [$first getAvgXY] found pin_x pin_y
-  set best ""
-  set best_distance 1e18
-  foreach leaf [register_leaves $root] {
-    lassign [[driver $leaf] getAvgXY] found x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
-    }
-  }
-  set name [string map {. _ \\ {} [ _ ] _} [$macro getName]]
-  set buffer [odb::dbInst_create $block $sram_buffer clkbuf_sram_$name]
-  $buffer setLocation [expr {$pin_x - [$sram_buffer getWidth] / 2}] [expr {$pin_y - [$sram_buffer getHeight] / 2}]
-  $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block clknet_sram_$name]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $best
-  [$buffer findITerm Y] connect $net
-  foreach entry $pins {
-    [lindex $entry 0] connect $net
-  }
-  lappend sram_report [format "%-58s from %s, leaf driver %.0f um away" [$macro getName] [$best getName] \
-                         [expr {$best_distance / double($dbu)}]]
-}
-global_connect
+# Upper tree
+# From the port (core_clk in the gap in the middle of the south edge,
+# ring_clk on the west edge) to the leaf drivers and the SRAM buffers. Only
+# the two port nets are named, so the leaf nets below keep the clusters built
+# above, and the insertion delay option stays off so that gates and SRAM
+# buffers are taps like the rest. The upper half of the levels, the trunk,
+# gets double spacing.
+clock_tree_synthesis -clk_nets {core_clk ring_clk} -root_buf $::env(CTS_ROOT_BUFFER) \
+  -buf_list $::env(CTS_BUFFERS) -no_insertion_delay -apply_ndr $::env(CTS_NDR) {*}$::env(CTS_TAP_CLUSTERS)
 
 # Port budgets follow the built tree: the SDC is read again with propagated
 # clocks and the ports' reference pins
@@ -145,9 +183,13 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 set_dont_use [concat $::env(DONT_USE) *_SL]
-repair_clock_nets
+
+# The H-tree's last level can leave a buffer driving taps 170 um apart, with
+# about 80 ps of transition at SS. Wires over CTS_MAX_WIRE um get a buffer.
+repair_clock_nets -max_wire_length $::env(CTS_MAX_WIRE)
 detailed_placement
 estimate_parasitics -placement
+
 write_report pre_repair.txt {
   report_corner_timing $out
 }
@@ -175,15 +217,9 @@ write_report cts.txt {
   report_hold_buffers $out
   puts $out [format "worst clock transition %.1f ps at %s" $clock_slew $clock_slew_pin]
   set slvt [report_utilization $out]
-  foreach line $sram_report {
-    puts $out $line
-  }
-  foreach macro [dict keys $sram_clocks] {
-    foreach entry [dict get $sram_clocks $macro] {
-      set pin [get_pins "[$macro getName]/[[[lindex $entry 0] getMTerm] getName]"]
-      puts $out [format "%-64s clock arrival %.1f ps" [get_full_name $pin] [get_property $pin arrival_max_rise]]
-    }
-  }
+  puts $out [format "leaf clusters %d, %d to %d sinks, mean %.1f; gate copies %d" $leaf_count \
+               [tcl::mathfunc::min {*}$leaf_sizes] [tcl::mathfunc::max {*}$leaf_sizes] [mean $leaf_sizes] $clone_count]
+  report_register_arrivals $out $sram_clocks
   if {$slvt > $::env(SLVT_MAX_PCT)} {
     error [format "SLVT share %.1f%% is above %s%%" $slvt $::env(SLVT_MAX_PCT)]
   }
