@@ -241,3 +241,52 @@ views: $(VIEWS)/bdec.lef $(VIEWS)/bdec_ss.lib $(VIEWS)/bdec_ff.lib $(BUILD)/gds/
 signoff: $(BUILD)/synth/bdec.v $(BUILD)/route/bdec.odb $(BUILD)/gds/bdec.gds views
 	status=0; signoff run signoff/bdec.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; exit $$status
+
+# ---------------------------------------------------------------------------
+# B0 stepping: an ECO script on A0's routed database, with its own views
+# ---------------------------------------------------------------------------
+
+.PHONY: b0 b0-gds b0-views b0-frozen b0-frozen-faults
+B0                ?= $(BUILD)/b0
+B0_FROM           ?= $(BUILD)/route
+B0_SDC             = constraints/func_b0.sdc
+B0_HOLD_MARGIN     = 2
+B0_CHANGE_MAX_PCT  = 4
+export B0_FROM B0_HOLD_MARGIN B0_CHANGE_MAX_PCT
+
+# B0's routed database sits in route/ of its own tree, as A0's does, so that
+# the view scripts read it with BUILD set to that tree
+$(B0)/route/inputs.sha: FORCE | $(B0_FROM)/bdec.odb
+	$(call stamp,eco/b0.tcl $(BACKEND_TCL) $(B0_SDC) $(B0_FROM)/bdec.odb $(B0_FROM)/bdec.spef $(B0_FROM)/scan_chains.txt,$(ROUTE_VARS) DONT_USE HOLD_BUFFERS ROUTE_ADJUSTMENT FILL_CELLS RCX_RULES B0_HOLD_MARGIN B0_CHANGE_MAX_PCT)
+
+$(B0)/route/bdec.odb: $(B0)/route/inputs.sha
+	STAGE_DIR=$(@D) SDC_FILES=$(B0_SDC) $(OPENROAD) eco/b0.tcl > $(@D)/b0.log 2>&1 || { tail -20 $(@D)/b0.log; exit 1; }
+
+b0: $(B0)/route/bdec.odb
+
+$(B0)/gds/bdec.gds: flow/gds.py $(B0)/route/bdec.odb
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) flow/gds.py $(B0)/route/bdec.def $@ > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
+
+b0-gds: $(B0)/gds/bdec.gds
+
+# Hand-off views of B0, from the same scripts as A0's
+$(B0)/views/bdec.lef: flow/views.tcl $(BACKEND_TCL) $(B0_SDC) $(B0)/route/bdec.odb
+	@mkdir -p $(@D)
+	BUILD=$(B0) SDC_FILES=$(B0_SDC) STAGE_DIR=$(@D) $(OPENROAD) flow/views.tcl > $(@D)/views.log 2>&1 || { tail -20 $(@D)/views.log; exit 1; }
+
+$(B0)/views/bdec_%.lib: flow/views_liberty.tcl $(BACKEND_TCL) $(B0_SDC) $(B0)/views/bdec.lef
+	BUILD=$(B0) SDC_FILES=$(B0_SDC) STAGE_DIR=$(@D) VIEW_CORNER=$* $(OPENROAD) flow/views_liberty.tcl > $(@D)/liberty_$*.log 2>&1 \
+	  || { tail -20 $(@D)/liberty_$*.log; exit 1; }
+
+b0-views: $(B0)/views/bdec.lef $(B0)/views/bdec_ss.lib $(B0)/views/bdec_ff.lib $(B0)/gds/bdec.gds
+
+# Macro places and the supply wiring against A0's, which [frozen] cannot name,
+# and the check's bad-input test
+b0-frozen: $(B0)/route/bdec.odb
+	mkdir -p $(B0)/frozen
+	FROZEN_FROM=$(B0_FROM)/bdec.odb FROZEN_TO=$< STAGE_DIR=$(B0)/frozen $(OPENROAD) signoff/frozen_b0.tcl \
+	  > $(B0)/frozen/frozen_b0.log 2>&1 || { tail -12 $(B0)/frozen/frozen_b0.log; exit 1; }
+
+b0-frozen-faults: $(B0_FROM)/bdec.odb
+	tests/cases/frozen_b0_changed/run.sh $< $(B0)/frozen_b0_changed

@@ -1,0 +1,338 @@
+# B0 stepping: hold and transition repair on A0's routed database
+source [file join [file dirname [info script]] .. flow common.tcl]
+source [file join [file dirname [info script]] .. flow corners.tcl]
+
+set a0 $::env(B0_FROM)
+load_corners [file join $a0 bdec.odb]
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# Instance classes
+proc is_fill_or_tap {inst} {
+  return [expr {[[$inst getMaster] getType] in {CORE_SPACER CORE_WELLTAP}}]
+}
+
+# Clock network: from the clock ports through buffers, inverters and the
+# clock pins of clock gates, with every net that the tree builder marked
+set clock_nets {}
+set pending {}
+foreach port {core_clk ring_clk} {
+  lappend pending [[$block findBTerm $port] getNet]
+}
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  if {[dict exists $clock_nets [$net getName]]} {
+    continue
+  }
+  dict set clock_nets [$net getName] 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {[$iterm isInputSignal] && ([regexp {^(BUF|INV|HB[0-9])} $master] || ([string match ICG* $master] && $pin eq "CLK"))} {
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend pending [$out getNet]
+        }
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    dict set clock_nets [$net getName] 1
+  }
+}
+set clock_cells {}
+foreach name [dict keys $clock_nets] {
+  foreach iterm [[$block findNet $name] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      dict set clock_cells [[$iterm getInst] getName] 1
+    }
+  }
+}
+
+# The scan enable tree: scan_en and the buffers behind it
+set scan_enable_nets {}
+set pending [list [[$block findBTerm scan_en] getNet]]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  dict set scan_enable_nets [$net getName] 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^(BUF|HB[0-9])} [[$inst getMaster] getName]]} {
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend pending [$out getNet]
+        }
+      }
+    }
+  }
+}
+
+proc net_class {name} {
+  if {[dict exists $::clock_nets $name]} {
+    return clock
+  } elseif {[dict exists $::scan_enable_nets $name]} {
+    return scan_enable
+  } elseif {[llength [[[ord::get_db_block] findNet $name] getBTerms]]} {
+    return port
+  }
+  return signal
+}
+
+# The clock tree stays as it is. The clock gates are left free, because a
+# dont_touch gate also refuses a buffer at its enable pins, and are checked
+# after the repair instead.
+foreach name [dict keys $clock_nets] {
+  [$block findNet $name] setDoNotTouch 1
+}
+set clock_cell_places {}
+foreach name [dict keys $clock_cells] {
+  set inst [$block findInst $name]
+  dict set clock_cell_places $name "[[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
+# Fill out, and the global router follows every change from here on
+remove_fillers
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_ADJUSTMENT)
+global_route -start_incremental
+
+# A0's extraction for every net, placement estimates for the nets that the
+# repair makes. Estimates from global routes fail on a routed database
+# (RSZ-0074).
+estimate_parasitics -placement
+foreach corner {ss ff} {
+  read_spef -corner $corner [file join $a0 bdec.spef]
+}
+
+# Hold endpoints and nets over the transition limit at one corner
+proc hold_failures {corner} {
+  set report [file join $::stage_dir hold_$corner.txt]
+  utl::redirectFileBegin $report
+  report_checks -path_delay min -scenes $corner -slack_max 0 -group_path_count 1000000 \
+    -endpoint_path_count 1 -format end
+  utl::redirectFileEnd
+  return [regexp -all -line {VIOLATED\)?\s*$} [read_file $report]]
+}
+
+proc slew_failures {corner} {
+  set report [file join $::stage_dir slew_$corner.txt]
+  utl::redirectFileBegin $report
+  report_check_types -max_slew -violators -scenes $corner
+  utl::redirectFileEnd
+  set worst {}
+  foreach line [split [read_file $report] \n] {
+    if {![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\(VIOLATED\)} $line -> name limit slew]} {
+      continue
+    }
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      error "slew report names an unknown pin $name"
+    }
+    # A port's pin has no net on the timer's side
+    set net [$pin net]
+    if {$net ne "NULL"} {
+      set key [[sta::sta_to_db_net $net] getName]
+    } elseif {[set bterm [[ord::get_db_block] findBTerm $name]] ne "NULL"} {
+      set key [[$bterm getNet] getName]
+    } else {
+      error "slew report names pin $name, which has no net"
+    }
+    if {![dict exists $worst $key] || [dict get $worst $key] < $slew} {
+      dict set worst $key $slew
+    }
+  }
+  return $worst
+}
+
+proc report_margins {out} {
+  report_corner_timing $out
+  foreach corner {ss ff} {
+    puts $out [format "%s hold endpoints under 0 ps: %d" $corner [hold_failures $corner]]
+    set counts [dict create]
+    dict for {name slew} [slew_failures $corner] {
+      set band [expr {$slew > 100.0 ? "over 100 ps" : "75 to 100 ps"}]
+      dict incr counts "[net_class $name] $band"
+    }
+    foreach class {clock scan_enable port signal} {
+      foreach band {{75 to 100 ps} {over 100 ps}} {
+        set count [expr {[dict exists $counts "$class $band"] ? [dict get $counts "$class $band"] : 0}]
+        puts $out [format "%s nets over 75 ps, %-11s %-12s %d" $corner $class $band $count]
+      }
+    }
+  }
+}
+
+write_report before.txt {
+  puts $out "A0 routed database, extracted, B0 constraints"
+  report_margins $out
+}
+puts [read_file [file join $stage_dir before.txt]]
+
+# What A0 had, for the count of changed instances
+set a0_master {}
+set a0_place {}
+set base 0
+foreach inst [$block getInsts] {
+  if {[is_fill_or_tap $inst]} {
+    continue
+  }
+  set name [$inst getName]
+  dict set a0_master $name [[$inst getMaster] getName]
+  dict set a0_place $name "[$inst getLocation] [$inst getOrient]"
+  incr base
+}
+
+# A net's pins with their masters and places, to find the nets that change
+proc net_signatures {} {
+  set signatures {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+set before [net_signatures]
+
+# Transition. scan_en is a constant in both modes' timing, so the repair
+# would pass over its tree: it is freed while the repair runs.
+unset_case_analysis [get_ports scan_en]
+set_dont_use [concat $::env(DONT_USE) *_SL]
+repair_design
+
+# Hold at both corners with the delay cells, setup kept. scan_en stays free
+# so that the scan paths of shift mode get their hold repair too.
+unset_dont_use $::env(HOLD_BUFFERS)
+repair_timing -hold -hold_margin $::env(B0_HOLD_MARGIN)
+set_dont_use $::env(HOLD_BUFFERS)
+set_case_analysis 0 [get_ports scan_en]
+
+# Only new and resized cells move: every other cell is locked while the
+# placer legalizes, and gets its own status back afterwards
+set statuses {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $a0_master $name] && [dict get $a0_master $name] eq [[$inst getMaster] getName]} {
+    dict set statuses $name [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+dict for {name status} $statuses {
+  [$block findInst $name] setPlacementStatus $status
+}
+check_placement -verbose
+
+# Count of changed instances against A0's instances without fill and taps
+set added 0
+set removed 0
+set resized 0
+set moved 0
+set resized_moved 0
+foreach inst [$block getInsts] {
+  if {[is_fill_or_tap $inst]} {
+    continue
+  }
+  set name [$inst getName]
+  if {![dict exists $a0_master $name]} {
+    incr added
+    continue
+  }
+  set place_changed [expr {[dict get $a0_place $name] ne "[$inst getLocation] [$inst getOrient]"}]
+  if {[dict get $a0_master $name] ne [[$inst getMaster] getName]} {
+    incr resized
+    incr resized_moved $place_changed
+  } elseif {$place_changed} {
+    incr moved
+  }
+}
+dict for {name master} $a0_master {
+  if {[$block findInst $name] eq "NULL"} {
+    incr removed
+  }
+}
+set changed [expr {$added + $removed + $resized + $moved}]
+set changed_pct [expr {100.0 * $changed / $base}]
+
+# Nets whose pins changed lose their wires and are routed again
+set after [net_signatures]
+set rerouted {}
+dict for {name pins} $after {
+  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend rerouted $name
+  }
+}
+puts "nets to route again: [llength $rerouted]"
+
+# The flags were for the repair only
+foreach name [dict keys $clock_nets] {
+  [$block findNet $name] setDoNotTouch 0
+}
+dict for {name place} $clock_cell_places {
+  set inst [$block findInst $name]
+  $inst setDoNotTouch 0
+  if {"[[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]" ne $place} {
+    error "clock cell $name changed: $place before"
+  }
+}
+
+global_route -end_incremental -congestion_report_file [file join $stage_dir congestion.rpt]
+detailed_route -output_drc [file join $stage_dir drc.rpt] -verbose 1
+set markers [regexp -all -line {^\s*violation type} [read_file [file join $stage_dir drc.rpt]]]
+
+# Fill and supplies, then the database, DEF and netlist ahead of extraction,
+# which drops the router's patches
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+global_connect
+write_stage
+write_def [file join $stage_dir bdec.def]
+write_verilog [file join $stage_dir bdec.v]
+file copy -force [file join $a0 scan_chains.txt] $stage_dir
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef [file join $stage_dir bdec.spef]
+write_spef $spef
+foreach corner {ss ff} {
+  read_spef -corner $corner $spef
+}
+report_timing_paths
+write_report b0.txt {
+  puts $out "B0 after the ECO, extracted"
+  puts $out [format "changed instances %d of %d (%.2f%%): added %d, removed %d, resized %d (%d of them moved), moved %d" \
+               $changed $base $changed_pct $added $removed $resized $resized_moved $moved]
+  puts $out "base: A0's instances without fill and tap cells (standard cells and macros)"
+  puts $out "nets routed again [llength $rerouted]"
+  puts $out "router DRC markers $markers"
+  report_margins $out
+  report_hold_buffers $out
+  report_utilization $out
+}
+puts [read_file [file join $stage_dir b0.txt]]
+
+if {$markers} {
+  error "$markers DRC markers after the B0 detailed route"
+}
+if {$changed_pct > $::env(B0_CHANGE_MAX_PCT)} {
+  error [format "%.2f%% of instances changed, above %s%%" $changed_pct $::env(B0_CHANGE_MAX_PCT)]
+}

@@ -1,0 +1,112 @@
+# B0 stepping: A0's limits with the aging margins, on the ECO's database
+include = "signoff/bdec.limits.toml"
+design = "design.json"
+patience = 4
+
+[vars]
+build = "build"
+b0 = "build/b0"
+
+# Equivalence is against A0's final netlist, and the frozen checks against
+# A0's routed database
+[files]
+synth = "$build/route/bdec.v"
+odb = "$b0/route/bdec.odb"
+gds = "$b0/gds/bdec.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func_b0.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift_b0.sdc"]
+
+# Hold uncertainty of B0, after the locked catch-all
+[[timing.clock]]
+name = "core_clk"
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name = "ring_clk"
+uncertainty_ns = [0.010, 0.030]
+
+[frozen]
+start = "$build/route/bdec.odb"
+keep = ["clock_tree", "logic", "ports", "pins", "pin_order", "outline"]
+layers = ["V7", "M8", "V8", "M9"]
+reason = "B0 keeps A0's clock tree, pins and power grid and may only add, resize or move cells; M8, M9 and the vias to them carry the supply mesh alone, and signoff/frozen_b0.tcl compares the macros and the rest of the grid"
+
+# Changed instances against A0's, fill and taps aside
+[[goal]]
+figure = "b0_changed_pct"
+value = "100.0 * (cells_added + cells_removed + cells_resized + cells_moved) / (placed_cells - cells_added + cells_removed)"
+max = 4.0
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["tb/models/fakeram7_2048x39.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.v"]
+
+# A0's final netlist has the chains already, so equivalence compares them too
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "synthesis"
+reason = "scan flops are swapped in and the chains stitched after placement in A0, and B0 keeps them"
+
+# Crossings between ring_clk and core_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.cmd_req", "u_table_port.cmd_ack"]
+reason = "four-phase request and acknowledge of the table-write handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.stage1", "u_ring_reset_sync.stage2"]
+reason = "ring reset pin, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2"]
+reason = "core reset pin, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.cmd_write", "u_ring_node.cmd_table", "u_ring_node.cmd_index", "u_ring_node.body_word[*].word"]
+reason = "ring command register, loaded only while request and acknowledge are low and copied by the core while the synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_table_port.cmd_result"]
+reason = "read result, loaded before the acknowledge rises and sampled by the ring node while the synchronized acknowledge is high"
+
+# Structure of the final netlist
+[[allow]]
+what = "constant_output"
+names = ["cpl_hdr[32]", "cpl_hdr[33]", "cpl_hdr[36]", "cpl_hdr[37]", "cpl_hdr[38]", "cpl_hdr[39]", "cpl_hdr[40]", "cpl_hdr[41]", "cpl_hdr[42]", "cpl_hdr[43]", "cpl_hdr[44]", "cpl_hdr[45]", "cpl_hdr[46]", "cpl_hdr[47]", "cpl_hdr[60]", "cpl_hdr[61]", "cpl_hdr[62]", "cpl_hdr[63]", "cpl_hdr[66]", "cpl_hdr[67]", "cpl_hdr[68]", "cpl_hdr[69]", "cpl_hdr[70]", "cpl_hdr[71]", "cpl_hdr[72]", "cpl_hdr[73]", "cpl_hdr[74]", "cpl_hdr[75]", "cpl_hdr[76]", "cpl_hdr[78]", "cpl_hdr[79]", "cpl_hdr[80]", "cpl_hdr[81]", "cpl_hdr[82]", "cpl_hdr[83]", "cpl_hdr[84]", "cpl_hdr[85]", "cpl_hdr[86]", "cpl_hdr[87]", "cpl_hdr[89]", "cpl_hdr[91]"]
+reason = "reserved and fixed bits of the completion record (zero fields, the upper bits of length and byte count, the completer ID's top nibble, and the two kind bits common to 0x4A, 0x0A and 0xFF), as the interface specification's Completion port table gives them"
+
+[[allow]]
+what = "unread_input"
+names = ["fwr_data[0]", "fwr_data[1]", "fwr_data[2]", "fwr_data[3]", "fwr_data[4]", "fwr_data[5]", "fwr_data[6]", "fwr_data[7]", "fwr_data[8]", "fwr_data[9]", "fwr_data[10]", "fwr_data[11]", "fwr_data[12]", "fwr_data[13]", "fwr_data[14]", "req_hdr[0]", "req_hdr[1]", "req_hdr[106]", "req_hdr[107]", "req_hdr[108]", "req_hdr[109]", "req_hdr[110]", "req_hdr[111]", "req_hdr[112]", "req_hdr[113]", "req_hdr[114]", "req_hdr[115]", "req_hdr[116]", "req_hdr[117]", "req_hdr[118]", "req_hdr[119]", "req_hdr[125]", "req_hdr[127]"]
+reason = "fields that the interface specification marks as ignored: firmware response bits 14:0, the header's reserved bits and the fmt bits other than the data bit"
