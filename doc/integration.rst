@@ -140,7 +140,8 @@ Hand-off views
 
 The views are build outputs of ``make views``, written from the routed
 database with the installed tools, each Liberty corner in a session of its
-own. They are not kept in the repository. The B0 views do not exist yet.
+own. They are not kept in the repository. B0 has the same set from ``make
+b0-views`` (section B0 stepping).
 
 .. list-table::
    :header-rows: 1
@@ -148,7 +149,7 @@ own. They are not kept in the repository. The B0 views do not exist yet.
    * - view
      - content
    * - GDS
-     - routed layout (A0; B0 will follow)
+     - routed layout
    * - LEF
      - abstract with pins, blockages and supply pins
    * - Liberty
@@ -160,3 +161,47 @@ own. They are not kept in the repository. The B0 views do not exist yet.
    * - SDC
      - functional-mode constraints as the timer holds them (the shift mode's
        are ``constraints/shift.sdc``)
+
+B0 stepping
+-----------
+
+B0 is A0's routed database with one ECO on top, for the aging margins of the
+reliability group: 10 ps of hold uncertainty instead of 5 ps, and a 75 ps
+transition limit on every net instead of 100 ps, both at SS and FF. The RTL,
+pins, clock tree, macros and power grid are A0's, so the sections above hold
+for B0 as they stand. Only the hold and transition figures and the cells that
+fix them differ.
+
+``make b0`` runs ``eco/b0.tcl`` on A0's routed database (``B0_FROM``, by
+default ``build/route``) and writes B0's database, DEF, netlist, SPEF and
+reports to ``build/b0/route``. ``make b0-views`` adds the GDS and the same
+views as A0's under ``build/b0``, with B0's constraints
+(``constraints/func_b0.sdc``, which reads A0's and tightens the two figures) in
+the SDC view. ``signoff/bdec_b0.toml`` signs B0 off with A0's locked limits,
+B0's two figures, a ``[frozen]`` table against A0's routed database and a goal
+on the share of changed instances.
+
+The script works in this order:
+
+1. It reads A0's extraction for every net and reports what B0's figures catch
+   on A0 (hold endpoints under 0 ps, nets over 75 ps by class).
+2. Each net over 75 ps at SS first tries a stronger cell of its driver's own
+   kind, since that is one change where a buffer tree is often several. The
+   resizer then buffers what is left, with the ``scan_en`` tree freed from its
+   case analysis so that it is repaired too.
+3. Hold is repaired at SS and FF with the HB delay cells.
+4. Every cell that A0 had and that kept its master is locked, and only the
+   new and resized cells are legalized, each with a free site on both sides.
+5. The nets whose pins changed lose their wires and are routed again. If the
+   router stops on a pin without an access point, every signal net is routed
+   again with all cells in place, and the report says so.
+6. Fill, the database, DEF and netlist, then extraction and the timing report.
+
+The clock nets and the clock buffers are dont_touch while the repair runs.
+The clock gates cannot be, because a dont_touch gate also refuses a buffer at
+its enable pins, so the script stops if any clock cell changed its master or
+place.
+
+The count of changed instances is against A0's instances without fill and
+tap cells, macros included. An instance counts once, as added, removed,
+resized (moved or not) or moved. The limit is 4%.

@@ -212,29 +212,125 @@ set before [net_signatures]
 # Transition. scan_en is a constant in both modes' timing, so the repair
 # would pass over its tree: it is freed while the repair runs.
 unset_case_analysis [get_ports scan_en]
-set_dont_use [concat $::env(DONT_USE) *_SL]
-repair_design
+set dont_use [concat $::env(DONT_USE) *_SL]
+set_dont_use $dont_use
 
-# Hold at both corners with the delay cells, setup kept. scan_en stays free
-# so that the scan paths of shift mode get their hold repair too.
+proc net_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {$pin ne ""} {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set worst [expr {max($worst, [get_property [sta::find_pin [$bterm getName]] slew_max])}]
+  }
+  return $worst
+}
+
+# Stronger cells of the driver's own kind and flavour, smallest first
+proc stronger_cells {master} {
+  if {![regexp {^(.+?)x[0-9p]+f?_ASAP7_75t_([A-Z]+)$} $master -> family flavour]} {
+    return {}
+  }
+  set area [get_property [lindex [get_lib_cells */$master] 0] area]
+  set found {}
+  foreach cell [get_lib_cells -quiet */${family}x*_ASAP7_75t_$flavour] {
+    set name [get_name $cell]
+    if {![regexp {^(.+?)x[0-9p]+f?_ASAP7_75t_} $name -> other] || $other ne $family || [dict exists $found $name]} {
+      continue
+    }
+    set usable 1
+    foreach pattern $::dont_use {
+      if {[string match $pattern $name]} {
+        set usable 0
+      }
+    }
+    if {$usable && [get_property $cell area] > $area} {
+      dict set found $name [get_property $cell area]
+    }
+  }
+  return [dict keys [lsort -stride 2 -index 1 -real $found]]
+}
+
+# A stronger driver is one change for a net, where a buffer tree is often
+# several, so each slow net first tries its driver's larger sizes. Flops,
+# clock gates and macros keep theirs.
+set slew_target [expr {75.0 - $::env(B0_SLEW_MARGIN)}]
+set upsized 0
+dict for {name slew} [slew_failures ss] {
+  if {[net_class $name] eq "clock"} {
+    continue
+  }
+  set net [$block findNet $name]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || [$driver isDoNotTouch] || [[$driver getMaster] isBlock]
+      || [regexp {^(SDF|DFF|ICG|DHL|DLL)} [[$driver getMaster] getName]]} {
+    continue
+  }
+  set original [[$driver getMaster] getName]
+  set sta_driver [get_cells [$driver getName]]
+  set fixed 0
+  foreach cell [stronger_cells $original] {
+    if {[replace_cell $sta_driver $cell] && [net_slew $net] <= $slew_target} {
+      set fixed 1
+      break
+    }
+  }
+  if {$fixed} {
+    incr upsized
+  } else {
+    replace_cell $sta_driver $original
+  }
+}
+puts "drivers upsized for slew: $upsized"
+
+# The resized drivers leave their nets' parasitics marked stale, which the
+# repair refuses (EST-0104). Their wires are unchanged, so the extraction is
+# read again over fresh estimates.
+estimate_parasitics -placement
+foreach corner {ss ff} {
+  read_spef -corner $corner [file join $a0 bdec.spef]
+}
+
+repair_design -slew_margin [expr {100.0 * $::env(B0_SLEW_MARGIN) / 75.0}]
+set_case_analysis 0 [get_ports scan_en]
+
+# Hold at both corners with the delay cells, setup kept. The scan inputs keep
+# their hold checks in functional mode, so shift mode is covered too.
 unset_dont_use $::env(HOLD_BUFFERS)
 repair_timing -hold -hold_margin $::env(B0_HOLD_MARGIN)
 set_dont_use $::env(HOLD_BUFFERS)
-set_case_analysis 0 [get_ports scan_en]
 
 # Only new and resized cells move: every other cell is locked while the
-# placer legalizes, and gets its own status back afterwards
+# placer legalizes, and gets its own status back afterwards. New and resized
+# cells keep a site free on each side, so that they do not take the access to
+# a neighbour's pins (the router stopped on such a pin, DRT-1231, in A0's ECO
+# stage).
 set statuses {}
+set padded {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $a0_master $name] && [dict get $a0_master $name] eq [[$inst getMaster] getName]} {
     dict set statuses $name [$inst getPlacementStatus]
     $inst setPlacementStatus LOCKED
+  } elseif {![is_fill_or_tap $inst]} {
+    dpl::set_padding_inst $inst 1 1
+    lappend padded $inst
   }
 }
 detailed_placement
 dict for {name status} $statuses {
   [$block findInst $name] setPlacementStatus $status
+}
+foreach inst $padded {
+  dpl::set_padding_inst $inst 0 0
 }
 check_placement -verbose
 
@@ -296,8 +392,23 @@ dict for {name place} $clock_cell_places {
 }
 
 global_route -end_incremental -congestion_report_file [file join $stage_dir congestion.rpt]
-detailed_route -output_drc [file join $stage_dir drc.rpt] -verbose 1
-set markers [regexp -all -line {^\s*violation type} [read_file [file join $stage_dir drc.rpt]]]
+set drc [file join $stage_dir drc.rpt]
+set route_scope "changed nets, [llength $rerouted]"
+if {[catch {detailed_route -output_drc $drc -verbose 1} message]} {
+  # A pin without an access point (DRT-1231) stops the incremental route.
+  # Every signal net is then routed again, as in A0's ECO stage, with all
+  # cells where they are.
+  puts "incremental detailed route stopped: $message"
+  set route_scope "every signal net, after the changed nets' route stopped: $message"
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -congestion_report_file [file join $stage_dir congestion.rpt]
+  detailed_route -output_drc $drc -verbose 1
+}
+set markers [regexp -all -line {^\s*violation type} [read_file $drc]]
 
 # Fill and supplies, then the database, DEF and netlist ahead of extraction,
 # which drops the router's patches
@@ -322,7 +433,7 @@ write_report b0.txt {
   puts $out [format "changed instances %d of %d (%.2f%%): added %d, removed %d, resized %d (%d of them moved), moved %d" \
                $changed $base $changed_pct $added $removed $resized $resized_moved $moved]
   puts $out "base: A0's instances without fill and tap cells (standard cells and macros)"
-  puts $out "nets routed again [llength $rerouted]"
+  puts $out "nets routed again: $route_scope"
   puts $out "router DRC markers $markers"
   report_margins $out
   report_hold_buffers $out

@@ -1,0 +1,140 @@
+B0 ECO on A0's routed database
+==============================
+
+Runs: ``make b0 THREADS=4 B0_FROM=<A0 route folder>`` on the routed database
+of the clean build of commit ``b26181d`` (the one behind record "Clean build and
+full sign-off"), with the script as it stood at each trial. A new A0 database
+follows, and the final B0 run is made on it.
+
+What B0's figures catch on A0
+-----------------------------
+
+The script's first report (``build/b0/route/before.txt``) reads A0's database
+with A0's extraction and B0's constraints. Hold moves by the 5 ps of extra
+uncertainty, and the 75 ps limit catches about 1,300 nets that A0's 100 ps
+limit let through.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - FF
+   * - setup, worst / total (ps)
+     - -32.3 / -437.1
+     - +177.3 / 0
+   * - hold, worst / total (ps)
+     - -3.6 / -10.3
+     - -14.7 / -485.8
+   * - hold endpoints under 0 ps
+     - 5
+     - 326
+   * - signal nets over 75 ps (of them over 100 ps)
+     - 1,240 (83)
+     - 101 (13)
+   * - port nets over 75 ps
+     - 57 (1)
+     - 0
+   * - ``scan_en`` tree nets over 75 ps
+     - 17 (11)
+     - 14 (11)
+   * - clock nets over 75 ps
+     - 9 (4)
+     - 8 (3)
+
+The clock nets are frozen, so B0 cannot touch them. They break the 75 ps
+clock limit in A0 too.
+
+Trials
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - what happened
+     - change
+   * - 1
+     - ``[ERROR EST-0104] inconsistent parasitics state`` at the first
+       ``repair_design``: fill was removed and the global router started after
+       the parasitics were read
+     - fill out and the incremental global route started before the
+       parasitics are read
+   * - 2
+     - ``[ERROR RSZ-3006] Failed to insert buffer before loads``: the clock
+       gates were dont_touch, and a dont_touch gate also refuses a buffer at
+       its ``SE`` pin
+     - clock nets and clock buffers stay dont_touch, the gates are checked
+       after the repair instead
+   * - 3
+     - repair and legalization ran: 3,284 instances changed (4.35%, over the
+       4% limit). The incremental global route ran. The detailed route went
+       over the whole block (14 min for the first iteration, 16,620
+       violations, then 913) and stopped in the third iteration with
+       ``[ERROR DRT-1231] Pin
+       u_dispatch.u_completion_queue.entry\[2\].record\[27\]$_DFF_P_/SI does not
+       have access point``, the trap that A0's ECO stage met
+     - drivers are upsized first; new and resized cells keep a free site on
+       each side; a stop of the incremental route falls back to routing every
+       signal net
+   * - 4
+     - ``EST-0104`` again, after the driver upsizing
+     - A0's extraction is read again over fresh estimates after it
+   * - 5
+     - repair and legalization ran: 2,993 instances changed (3.96%). The
+       detailed route again went over the whole block, with 17,211
+       violations after its first iteration, and the kernel stopped it for
+       memory in the second (28 GB resident at 4 threads, on a machine shared
+       with other runs)
+     - open
+
+In trial 3 the repair did this:
+
+.. code-block:: text
+
+   [INFO RSZ-0034] Found 1305 slew violations.
+   [INFO RSZ-0039] Resized 282 instances.
+   [INFO RSZ-0038] Inserted 1840 buffers in 1285 nets.
+   [INFO RSZ-0046] Found 1127 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 1148 hold buffers.
+   nets to route again: 5755
+
+In trial 5, with the drivers upsized first:
+
+.. code-block:: text
+
+   drivers upsized for slew: 892
+   [INFO RSZ-0034] Found 572 slew violations.
+   [INFO RSZ-0039] Resized 110 instances.
+   [INFO RSZ-0038] Inserted 820 buffers in 565 nets.
+   [INFO RSZ-0046] Found 1137 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 1156 hold buffers.
+   nets to route again: 5603
+
+The hold repair starts from -67.3 ps at ``u_lookup.u_l2.u_ram/wd_in[14]`` in
+both trials, against -14.7 ps on A0 before the slew repair. The buffered
+nets are timed on placement estimates until they are routed, and those are
+faster than the extraction, so part of these 1,137 endpoints may not fail
+once B0 is extracted.
+
+What is open
+------------
+
+No trial has reached a routed B0 database yet, so B0 has no sign-off figures
+and no GDS or views. Two things stand in the way.
+
+* The incremental route is not incremental in the detailed router. After
+  ``global_route -end_incremental`` every net has a guide, and
+  ``detailed_route`` works over the whole block for as long as A0's full
+  route did, and with more memory. It stopped once on a pin without an access
+  point (trial 3) and once for memory (trial 5). The fallback in the script,
+  every signal net routed again with all cells in place, has not been reached
+  in a trial.
+* The count is close to the limit (3.96% in trial 5), and over half of it is
+  hold buffers placed on estimates. A second round would be more exact: the
+  slew repair and its route first, then extraction in its own session, then
+  the hold repair on extracted parasitics and a second route.
+
+Not run: the sign-off command on a B0 database (timing, equivalence with A0's
+netlist, frozen, goals), ``signoff/frozen_b0.tcl`` on a B0 database (its
+bad-input test passes on A0), ``make b0-gds`` and ``make b0-views``.
