@@ -391,22 +391,32 @@ dict for {name place} $clock_cell_places {
   }
 }
 
+# Routing: the changed nets alone (B0_ROUTE changed), or every net but the
+# clock nets with all cells in place (B0_ROUTE every), much as A0's ECO stage
+# routes. The incremental detailed route still works over the whole block,
+# and it has stopped on a pin without an access point (DRT-1231) and for
+# memory.
 global_route -end_incremental -congestion_report_file [file join $stage_dir congestion.rpt]
-set drc [file join $stage_dir drc.rpt]
-set route_scope "changed nets, [llength $rerouted]"
-if {[catch {detailed_route -output_drc $drc -verbose 1} message]} {
-  # A pin without an access point (DRT-1231) stops the incremental route.
-  # Every signal net is then routed again, as in A0's ECO stage, with all
-  # cells where they are.
-  puts "incremental detailed route stopped: $message"
-  set route_scope "every signal net, after the changed nets' route stopped: $message"
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+proc route_every_net {drc} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && ![dict exists $::clock_nets [$net getName]] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  global_route -congestion_report_file [file join $stage_dir congestion.rpt]
+  global_route -congestion_report_file [file join $::stage_dir congestion.rpt]
   detailed_route -output_drc $drc -verbose 1
+}
+set drc [file join $stage_dir drc.rpt]
+if {$::env(B0_ROUTE) eq "every"} {
+  set route_scope "every signal net"
+  route_every_net $drc
+} else {
+  set route_scope "changed nets, [llength $rerouted]"
+  if {[catch {detailed_route -output_drc $drc -verbose 1} message]} {
+    puts "incremental detailed route stopped: $message"
+    set route_scope "every signal net, after the changed nets' route stopped: $message"
+    route_every_net $drc
+  }
 }
 set markers [regexp -all -line {^\s*violation type} [read_file $drc]]
 

@@ -45,6 +45,23 @@ limit let through.
 The clock nets are frozen, so B0 cannot touch them. They break the 75 ps
 clock limit in A0 too.
 
+The sign-off command reads the same on A0's database with B0's configuration
+(``signoff run signoff/bdec_b0.toml -D build=<A0 build> -D b0=<A0 build>
+--only slack,electrical -j 4``, 6.5 min), and adds TT:
+
+.. code-block:: text
+
+   fail slew/func/SS: 5394 pins over; worst u_dispatch.u_s10_gate.u_icg/SE 0.273 ns (at most 0.075)
+   fail slew/func/TT: 798 pins over
+   fail slew/func/FF: 614 pins over
+   fail setup/func/SS: -0.032296 ns (at least 0), u_table_port.slot_data[46]$_DFF_P_/QN to u_lookup.s9_data[46]$_DFF_P_/D; 49 of 32325 endpoints miss
+   fail hold/func/SS: -0.003575 ns (at least 0), ... to u_dispatch.u_tracker.entry[58].generation_bits[1]$_DFF_P_/SI; 4 of 32032 endpoints miss
+   fail hold/func/TT: -0.004353 ns (at least 0), ...; 22 of 32032 endpoints miss
+   fail hold/func/FF: -0.016495 ns (at least 0), trap_ready to u_dispatch.u_trap_queue.bank[2].u_regfile.u_ram/raddr_in[1]; 334 of 32032 endpoints miss
+
+Shift mode reads the same pins and nearly the same endpoints. The setup miss
+at SS is A0's own, and B0 has to keep it from growing.
+
 Trials
 ------
 
@@ -129,7 +146,11 @@ and no GDS or views. Two things stand in the way.
   route did, and with more memory. It stopped once on a pin without an access
   point (trial 3) and once for memory (trial 5). The fallback in the script,
   every signal net routed again with all cells in place, has not been reached
-  in a trial.
+  in a trial. Since the incremental route costs as long as a full one and
+  failed twice, the script's default is now to route every net but the clock
+  nets again (``B0_ROUTE=every``), which is how A0's ECO stage routes. That
+  is a wider re-route than the changed nets: the cells and the clock wiring
+  stay, the other signal wiring is new.
 * The count is close to the limit (3.96% in trial 5), and over half of it is
   hold buffers placed on estimates. A second round would be more exact: the
   slew repair and its route first, then extraction in its own session, then

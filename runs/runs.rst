@@ -127,3 +127,13 @@ their typical-only views and are estimates.
      - 192 (M4.W.5, sampled)
      - 12,336 without fill
      - signoff-clean
+   * - B0 ECO trials on the clean build's database
+     - ``cb938e0``, ``52b616e``
+     - repair and legalization (2,993 instances changed, 3.96%); detailed
+       route stopped (DRT-1231, then memory)
+     - -32.3 / -437.1 (A0 under B0's constraints)
+     - SS -3.6, FF -14.7 (A0 under B0's constraints)
+     -
+     - stopped
+     -
+     - b0-eco
