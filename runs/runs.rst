@@ -136,3 +136,13 @@ their typical-only views and are estimates.
      -
      - 10,542
      - scan-enable-tree
+   * - B0 ECO trials on the clean build's database
+     - ``cb938e0``, ``52b616e``
+     - repair and legalization (2,993 instances changed, 3.96%); detailed
+       route stopped (DRT-1231, then memory)
+     - -32.3 / -437.1 (A0 under B0's constraints)
+     - SS -3.6, FF -14.7 (A0 under B0's constraints)
+     -
+     - stopped
+     -
+     - b0-eco
