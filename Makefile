@@ -18,7 +18,7 @@ export DESIGN_NAME THREADS TRACKER_DEPTH SYNTH_DELAY_PS SYNTH_DONT_USE TIE_HI TI
 export TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS SS_LIBS FF_LIBS SDC_FILES PLATFORM_DIR
 export CORE_WIDTH CORE_HEIGHT CORE_MARGIN MACRO_HALO MACRO_CHANNEL PIN_LAYER_H PIN_LAYER_V
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER TAP_CELL TAP_DISTANCE
-export CHECK_UTILIZATION SCAN_FROM SCAN_TO DONT_USE PLACE_DENSITY SLVT_MAX_PCT SETUP_MARGIN
+export CHECK_UTILIZATION SCAN_FROM SCAN_TO DONT_USE PLACE_DENSITY SLVT_MAX_PCT SETUP_MARGIN SLEW_MARGIN
 export MACRO_L2 MACRO_L3 MACRO_RANGE MACRO_CLASSIFIER MACRO_SHADOW MACRO_TRAP
 export SYNTH_LIBS = $(call cell_libs,$(VT_MAIN),SS)
 export ICG_LIB    = $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
@@ -94,7 +94,7 @@ place: $(BUILD)/place/bdec.odb
 
 # Timing repair
 $(BUILD)/repair/inputs.sha: FORCE | $(BUILD)/place/bdec.odb
-	$(call stamp,flow/repair.tcl $(COMMON_TCL) $(BUILD)/place/bdec.odb,$(LIB_VARS) DONT_USE SLVT_MAX_PCT SETUP_MARGIN)
+	$(call stamp,flow/repair.tcl $(COMMON_TCL) $(BUILD)/place/bdec.odb,$(LIB_VARS) DONT_USE SLVT_MAX_PCT SETUP_MARGIN SLEW_MARGIN)
 
 $(BUILD)/repair/bdec.odb: $(BUILD)/repair/inputs.sha
 	$(call run_openroad,repair)
@@ -162,7 +162,7 @@ ROUTE_VARS  = $(LIB_VARS) FF_LIBS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_
 
 # Scan chains by location
 $(BUILD)/stitch/inputs.sha: FORCE | $(BUILD)/detail/bdec.odb
-	$(call stamp,flow/scan_stitch.tcl $(COMMON_TCL) $(BUILD)/detail/bdec.odb $(BUILD)/synth/sync_flops.txt,$(LIB_VARS) DONT_USE CORE_CHAINS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER)
+	$(call stamp,flow/scan_stitch.tcl $(COMMON_TCL) $(BUILD)/detail/bdec.odb $(BUILD)/synth/sync_flops.txt,$(LIB_VARS) DONT_USE SLEW_MARGIN CORE_CHAINS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER)
 
 $(BUILD)/stitch/bdec.odb: $(BUILD)/stitch/inputs.sha
 	$(call run_openroad,scan_stitch)
@@ -171,7 +171,7 @@ stitch: $(BUILD)/stitch/bdec.odb
 
 # Clock trees, then setup and hold repair at both corners
 $(BUILD)/cts/inputs.sha: FORCE | $(BUILD)/stitch/bdec.odb
-	$(call stamp,flow/cts.tcl $(BACKEND_TCL) $(BUILD)/stitch/bdec.odb,$(ROUTE_VARS) DONT_USE SLVT_MAX_PCT CTS_BUFFERS CTS_ROOT_BUFFER CTS_NDR CTS_LEAF_SINKS CTS_LEAF_SPAN CTS_LEAF_BUFFERS CTS_SINK_CAP CTS_WIRE_CAP CTS_TAP_CLUSTERS CTS_MATCH_BUFFER CTS_SRAM_BUFFER CTS_MAX_WIRE HOLD_MARGIN HOLD_BUFFERS)
+	$(call stamp,flow/cts.tcl $(BACKEND_TCL) $(BUILD)/stitch/bdec.odb,$(ROUTE_VARS) DONT_USE SLVT_MAX_PCT SLEW_MARGIN CTS_BUFFERS CTS_ROOT_BUFFER CTS_NDR CTS_LEAF_SINKS CTS_LEAF_SPAN CTS_LEAF_BUFFERS CTS_SINK_CAP CTS_WIRE_CAP CTS_TAP_CLUSTERS CTS_MATCH_BUFFER CTS_SRAM_BUFFER CTS_MAX_WIRE HOLD_MARGIN HOLD_BUFFERS)
 
 $(BUILD)/cts/bdec.odb: $(BUILD)/cts/inputs.sha
 	$(call run_openroad,cts)
@@ -190,7 +190,7 @@ droute: $(BUILD)/droute/bdec.odb
 # Timing ECO on the routed database: extraction in a session of its own,
 # then slew, setup and hold repair and incremental routing
 $(BUILD)/eco/inputs.sha: FORCE | $(BUILD)/droute/bdec.odb
-	$(call stamp,flow/eco.tcl flow/extract.tcl $(BACKEND_TCL) $(BUILD)/droute/bdec.odb,$(ROUTE_VARS) DONT_USE SLVT_MAX_PCT SETUP_MARGIN HOLD_MARGIN HOLD_BUFFERS ROUTE_THREADS ROUTE_ADJUSTMENT RCX_RULES)
+	$(call stamp,flow/eco.tcl flow/extract.tcl $(BACKEND_TCL) $(BUILD)/droute/bdec.odb,$(ROUTE_VARS) DONT_USE SLVT_MAX_PCT SETUP_MARGIN SLEW_MARGIN HOLD_MARGIN HOLD_BUFFERS ROUTE_THREADS ROUTE_ADJUSTMENT RCX_RULES)
 
 $(BUILD)/eco/bdec.odb: $(BUILD)/eco/inputs.sha
 	mkdir -p $(@D)

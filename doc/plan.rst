@@ -903,6 +903,21 @@ receiver returns each credit within 8 cycles of its flit, counted at our
 boundary registers. A slower receiver lowers the doorbell rate to 8 per credit
 loop, and doorbells then wait at S10.
 
+Repair margins for B0
+~~~~~~~~~~~~~~~~~~~~~
+
+B0 is an ECO on A0's routed database that may change at most 4% of its
+instances, about 3,000, and it holds every net to 75 ps and hold to 10 ps of
+uncertainty at SS and FF. A trial of the B0 script on the clean build, whose
+repair had aimed at the 100 ps limit, found about 1,240 signal nets over 75 ps
+and 334 hold misses at FF, and its repairs came to 3,000 to 3,300 instances,
+at the limit. So A0 repairs slew with a margin of 25% (to 75 ps) at every
+stage that runs ``repair_design``, and hold with 5 ps over its own 5 ps
+uncertainty. A0 is still signed off on its own figures. The slew margin costs
+some buffers and upsizing, and the hold margin about 1.7% of cell area in hold
+buffers on the designed clock tree (3,611 against 1,687 delay cells at the
+clock tree stage of the build at commit ``8b558ce``, with and without it).
+
 Risks
 -----
 

@@ -164,7 +164,7 @@ puts [format "leaf clusters %d, %d to %d sinks, mean %.1f; gate copies %d" $leaf
 # Enables and test enables now reach the gate copies
 set_dont_use [concat $::env(DONT_USE) *_SL]
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN)
 detailed_placement
 
 # Upper tree

@@ -43,7 +43,7 @@ write_report before.txt {
 
 # Slew and capacitance, then setup at SS with SLVT where LVT is not enough
 set_dont_use [concat $::env(DONT_USE) *_SL]
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN)
 unset_dont_use *_SL
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 

@@ -14,7 +14,7 @@ set_dont_use [concat $::env(DONT_USE) *_SL]
 # driver, and its case analysis is lifted while the tree is built.
 insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net scan_en -buffer_name scan_en_root -net_name scan_en_tree
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN)
 set_case_analysis 0 [get_ports scan_en]
 
 # Setup, with SLVT allowed where LVT is not fast enough
