@@ -237,12 +237,18 @@ $(VIEWS)/bdec_%.lib: flow/views_liberty.tcl $(BACKEND_TCL) $(VIEWS)/bdec.lef
 
 views: $(VIEWS)/bdec.lef $(VIEWS)/bdec_ss.lib $(VIEWS)/bdec_ff.lib $(BUILD)/gds/bdec.gds $(BUILD)/route/bdec.png
 
-# Full sign-off on the routed database and its GDS, then the own checks.
-# Both run, and either failing fails the target (SIGNOFF_FLAGS=--record
-# writes the run's figures).
-signoff: $(BUILD)/synth/bdec.v $(BUILD)/route/bdec.odb $(BUILD)/gds/bdec.gds views
-	status=0; signoff run signoff/bdec.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; exit $$status
+# Full sign-off of A0 and B0 on their routed databases and GDS, the two runs
+# side by side, then the own checks of both. Every part runs, and any failing
+# fails the target (SIGNOFF_FLAGS=--record writes the runs' figures).
+signoff: $(BUILD)/synth/bdec.v $(BUILD)/route/bdec.odb $(BUILD)/gds/bdec.gds views b0-views
+	mkdir -p $(BUILD)/signoff
+	status=0; \
+	signoff run signoff/bdec.toml -j 4 $(SIGNOFF_FLAGS) > $(BUILD)/signoff/bdec.log 2>&1 & a0=$$!; \
+	signoff run signoff/bdec_b0.toml -j 4 $(SIGNOFF_FLAGS) > $(BUILD)/signoff/bdec_b0.log 2>&1 & b0=$$!; \
+	wait $$a0 || status=1; wait $$b0 || status=1; \
+	tail -40 $(BUILD)/signoff/bdec.log $(BUILD)/signoff/bdec_b0.log; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory b0-frozen b0-frozen-faults || status=1; exit $$status
 
 # ---------------------------------------------------------------------------
 # B0 stepping: an ECO script on A0's routed database, with its own views
