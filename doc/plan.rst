@@ -207,65 +207,159 @@ Ordering and dispatch
 Tracker
 ~~~~~~~
 
-Every trapped request takes a tracker entry holding valid, write, function, an
-8-bit generation and the completion fields a read needs. The descriptor carries
-the entry and its generation, and the firmware response echoes both. A write's
-entry stays pending until firmware retires it, and a read's until its data is
-queued as a completion. A response whose entry is not pending, or whose
-generation or kind does not match, is dropped and counted.
+The tracker has ``TRACKER_DEPTH`` entries (68 in this build), and every entry
+is free, parked or pending. A trapped request takes an entry and becomes
+pending once its descriptor is queued for firmware. A doorbell or shadow access
+that the ordering rule holds back also takes an entry, but stays parked with
+its payload in the trap queue's storage until the requests ahead of it are out
+of the way (see `Parked requests`_). Each entry holds valid, parked, write,
+class, function and an 8-bit generation beside the completion fields of a read.
+
+The descriptor carries the entry and its generation, and the firmware response
+echoes both. A write's entry stays pending until firmware retires it, and a
+read's until its data is queued as a completion. A response is taken only for
+an entry that is pending, whose descriptor firmware has already taken, and whose
+generation and kind match. Any other response is dropped and counted. The
+"taken" condition matters because a response for a descriptor still in the
+queue would free the entry while its index waits in the firmware order, and
+the next use of the entry would then overwrite the queued descriptor.
 
 Free entries are reused longest-free first, and the generation counts up at
-each use. A late response can therefore only hit a reused entry if the entry
-has been used 256 times since, which is why firmware must deliver a response
-within 255 further uses of its entry. After a core reset every generation is 0
-again, so firmware discards every response it still holds before it sets
-``ENABLE``.
+each use, parked uses included. A late response can therefore only hit a
+reused entry if the entry has been used 256 times since, which is why firmware
+must deliver a response within 255 further uses of its entry. After a core
+reset every generation is 0 again, so firmware discards every response it still
+holds before it sets ``ENABLE``.
 
 S10 decision
 ~~~~~~~~~~~~
 
-At S10 a request for function F goes to the wait queue instead of its output
-when any of these holds:
+At S10 a request for function F has four possible fates: it goes to its output,
+it parks in a tracker entry, it goes to the wait queue, or, as an unsupported
+request, it completes or is dropped. The check reads two hit flags from the
+tracker, both from one compare of F against every entry:
 
-* it is a doorbell or shadow access and a trapped write for F is pending,
-* an earlier request for F is already waiting,
-* it is trapped and no tracker entry is free,
-* its output cannot take it now (no doorbell credit, completion queue full, or,
-  for a partial shadow write, its shadow bank busy).
+* ``write_hit``, some entry of F holds a pending trapped write,
+* ``park_hit``, some entry of F is parked.
 
-The trap queue (128 entries) is as deep as the largest tracker, so it never
-holds a request back on its own.
+It also reads ``function_hit`` (an earlier request of F is in the wait queue)
+and the registered flags of the outputs and of a full tracker. Then:
 
-The check compares the S9 function with every tracker entry and every waiting
-entry, and reads the tracker as registered at the previous edge. An allocation
-or retirement therefore takes effect one cycle later, and no bypass is needed
-because the next request's check uses the registered state. The trapped-write
-allocation depends only on the wait-queue match and a registered tracker-full
-flag, which keeps the 96-way function match off the allocation path. This loop
-is the critical path of the block (see `Timing budget`_).
+* An earlier waiting request of F always wins. With ``function_hit`` the
+  request goes to the wait queue, so that the requests of F leave it in order.
+* A doorbell or shadow access with ``write_hit`` or ``park_hit`` parks. A
+  trapped request with ``park_hit`` parks too, because it must not pass a
+  parked doorbell of its function on the way to firmware.
+* A trapped request without ``park_hit`` takes an entry and is queued for
+  firmware.
+* A request that should park or trap but finds the tracker full, and a request
+  whose output cannot take it now, goes to the wait queue.
+
+Parking a request needs no output, only a free entry, so a function whose
+trapped write is slow holds up its own later requests and nothing else.
+
+The check reads the tracker as registered at the previous edge. An allocation
+decided at S10 is written into its entry one edge later, and until then the
+check matches it from the allocation registers, so allocations are seen by the
+very next request. A retirement or a release becomes visible one cycle later,
+which only makes a request park when it no longer had to. Such a request finds
+nothing ahead of it and is released in the next cycle. The allocation itself
+depends on the hit flags only through the final select of a few registers (the
+free-list head, the full flag and the allocation registers). No per-entry write
+enable waits for the decision, so the 68-way match stays off the wide
+allocation path, as before. This loop is the critical path of the block (see
+`Timing budget`_).
+
+Parked requests
+~~~~~~~~~~~~~~~
+
+A parked request keeps its fields in the trap queue's storage word of its
+entry (see `Trap queue`_), written at S11 through the same write port as a
+descriptor. Its entry keeps the ordering state:
+
+* ``pred``, the youngest parked entry of F when it parked, with a valid bit,
+* ``last``, set while it is the youngest parked entry of F,
+* ``blocked``, set while a trapped write of F ahead of it is pending.
+
+At S10 the tracker finds the parked entry of F whose ``last`` is set and hands
+its index over as the new entry's ``pred``. A parked entry is ready when its
+``pred`` is clear and, for a doorbell or shadow access, ``blocked`` is clear.
+A parked trap does not wait for pending writes, because traps of one function
+reach firmware in order and firmware keeps their order itself.
+
+Parked requests leave one per cycle at most, in order within F because each
+one waits for its ``pred``. We call this a release.
+
+* A parked trap is released by appending its index to the firmware order. Its
+  descriptor is already in storage, so nothing is read or copied.
+* A parked doorbell or shadow access is read from storage into the release
+  register (one read cycle, then one load cycle) and then competes at S10 with
+  the new request and the waiting candidate for its output. It leaves in an S10
+  cycle in which neither of them takes that output, or that completion
+  reservation. If it loses, it stays in the release register and asks the
+  ingress for an empty cycle, as a waiting request does. Its entry is freed
+  at the edge after it leaves.
+
+Every release is reported to all entries at the edge at which it takes
+effect, with its index, its function and whether it is a trapped write. Each
+entry compares the index with its own ``pred``:
+
+* A follower whose ``pred`` is released clears ``pred``. The reuse of an entry
+  cannot then confuse its followers, because the pointer is gone before the
+  entry can be taken again, and no two entries can wait for each other.
+* If the released entry is a trapped write, it is pending from now on, and the
+  follower sets ``blocked``. The follower also takes over the released entry's
+  own ``blocked``, because a parked trap may leave while a write ahead of it is
+  still pending.
+
+``blocked`` is set at parking from ``write_hit`` and clears when a trapped
+write of F retires and no other trapped write of F is pending (the tracker's
+``retire_others``). An entry written at the same edge as a retirement or a
+release applies both at once, so an event in the cycle between the decision
+and the write is not lost.
+
+A parked request leaves before any younger request of F. Younger requests of F
+park behind it (``park_hit``), or wait in the wait queue behind an older
+waiting request of F, and a waiting request that finds a parked entry of F
+ahead of it also parks when it leaves, as described next. An older request of
+F is never still in the wait queue, because a request of F goes to the wait
+queue while F has a waiting request, and the wait queue lets F's requests leave
+in order.
 
 Wait queue
 ~~~~~~~~~~
 
-The wait queue has 16 entries in arrival order. Within a function, waiting
-requests leave in order. Across functions, the oldest one that is free leaves
-first. A waiting request is dispatched in an S10 cycle with no new request for
-the same output, and when none comes the wait queue asks the ingress for an
-empty cycle. While F has a waiting request no later request for F can allocate
-a trapped write, so a request that has become free stays free.
+The wait queue has 16 entries in arrival order and holds only requests in
+flight that cannot leave yet: those whose output is busy, those that need a
+tracker entry while none is free, and the later requests of a function that
+has one of those waiting. Within a function, waiting requests leave in order.
+Across functions, the oldest one that is free leaves first. A waiting request
+leaves in an S10 cycle with no new request for the same output (parking counts
+as an allocation, which the new request may use too), and when none comes the
+wait queue asks the ingress for an empty cycle.
+
+Each waiting entry keeps ``blocked`` (a pending trapped write of F is ahead of
+it), maintained as before, and ``pred``, the youngest parked entry of F when it
+entered, with the same release events as in the tracker. When an older waiting
+request of F leaves to park, its new entry becomes ``pred`` of the younger
+ones. A waiting doorbell or shadow access with ``blocked`` or ``pred`` set
+leaves by parking, and so does a waiting trap with ``pred`` set. Parking needs
+only a free tracker entry, and the parked entry takes the waiting entry's
+``pred`` and ``blocked``.
 
 Back-pressure works at the ingress, not through a stall wire. Any request in
-flight may end up waiting, so ``req_ready`` is a flop that is set only while the
-wait queue has a free entry for every request already taken. The tracker is not
-counted there, so trapped traffic stalls only when all tracker entries are
-pending.
+flight may still end up waiting, so ``req_ready`` is a flop that is set only
+while the wait queue has a free entry for every request already taken. A held
+request parks instead of waiting whenever an entry is free, so the wait queue
+fills only while an output stays blocked or the tracker is full. Ingress then
+stops for every function. A blocked output is contention on that output, and
+a full tracker is the one case in which the requirements let trapped traffic
+stall.
 
-This has one known weakness, which is open. A wait queue filled by one function
-stops every function. For example, a slow trapped write for F followed by 16
-doorbells for F fills the queue, ``req_ready`` falls, and a trapped write for G
-cannot enter although 95 of 96 tracker entries are free. With eight requests
-waiting, the rate also falls to 8 headers per 12 cycles. The interface
-specification, section Ordering, states this behaviour as it stands.
+For example, a slow trapped write for F followed by 16 doorbells for F parks
+the doorbells in 16 tracker entries, and a trapped write for G that follows is
+queued for firmware at once. The doorbells leave in order, one every four
+cycles or so, once firmware retires the write.
 
 Shadow pool
 ~~~~~~~~~~~
@@ -608,9 +702,28 @@ cell count nearest 50,000. That count is recorded in the runs table.
 Trap queue
 ~~~~~~~~~~
 
-Three 128x64 two-port macros side by side give 128 descriptors of 192 bits.
-Every descriptor in the queue has a pending tracker entry, and the tracker has
-at most 128, so the queue cannot fill first.
+Three 128x64 two-port macros side by side give 128 words of 192 bits. The
+first ``TRACKER_DEPTH`` words are indexed by tracker entry, and every entry
+owns its word while it is in use, so the storage can never fill. A trapped
+request's word holds its descriptor. A parked request's word holds the fields
+it needs to leave later (outcome, write, function, BAR, offset, length, byte
+enables, requester, tag, data, handle and shadow word, 174 bits). It uses the
+descriptor layout with the shadow word and the class in bits 14:0, which are 0
+in a descriptor.
+
+The order in which firmware sees descriptors is kept apart, in a FIFO of entry
+indices in flops (68 x 7 bits). An index is appended at S11 when a trap is
+queued, and when a parked trap is released, both in one cycle if need be (the
+released one first). The FIFO cannot overflow, because an entry is appended
+once per use and is only freed after firmware has taken its descriptor.
+
+The write port has one user. At most one entry is allocated per cycle, and its
+descriptor or parked fields are written at S11. The read port has two. The
+release of a parked doorbell or shadow access reads its word, and in that cycle
+the descriptor read-ahead (below) issues nothing. The cost is one descriptor
+slot per released access, a one-cycle gap in ``trap_valid`` when firmware keeps
+``trap_ready`` high, and nothing when the output stage is full. Both reads are
+decided at the edge before, from registered state.
 
 ``trap_ready`` arrives with its whole 500 ps outside budget used, at 0 ps at the
 minimum, so it must not reach a macro pin. The register files' clock arrives
@@ -620,13 +733,14 @@ registered state into a two-entry output stage, the descriptor register and
 one spare, and ``trap_ready`` only drives flop inputs and clock-gate enables.
 
 * The read address and read enable are flops. One read is issued per cycle
-  while the queue holds a descriptor that is neither in the output stage nor
-  already being read, and its data arrives in the next cycle.
+  while the FIFO holds an index whose descriptor is neither in the output stage
+  nor already being read, and its data arrives in the next cycle.
 * An arrival goes to the descriptor register if that is empty or being taken,
   and otherwise to the spare. If both are full it is dropped, the read behind
   it is cancelled, and the head is read again in the next cycle.
-* A descriptor written in a cycle with no read issued is the next one in order,
-  so it arrives from the bypass register instead of a read.
+* A descriptor written in a cycle with no read issued and no release appended
+  is the next one in order, so it arrives from the bypass register instead of a
+  read.
 
 With ``trap_ready`` held high the spare stays empty and one descriptor leaves
 per cycle. When ``trap_ready`` falls the spare takes the arrival in flight.
@@ -634,6 +748,17 @@ After it rises again the spare covers the two cycles of the repeated read, so
 the rate is one per cycle again at once. The cost is 192 flops for the spare
 and a macro read repeated for every cycle that ``trap_ready`` stays low with
 both entries full.
+
+Parking state
+~~~~~~~~~~~~~
+
+Parking adds to each tracker entry the parked, class, ``blocked``, ``last``,
+``pred`` and taken bits (14 flops), to each waiting entry a ``pred`` (8 flops),
+and a 174-bit release register and the 476-bit index FIFO. At 68 entries that
+is about 1,750 flops and some 3,000 cells more than before, which the next
+synthesis measures. The bits that the S10 loop reads (parked and ``last`` with
+valid, write and function) sit beside the classifier. The rest sits with the
+completion fields in the range-check channel.
 
 Outline
 ~~~~~~~
