@@ -1,12 +1,13 @@
 // Ordering and dispatch, S10 onwards
 //
-// At S10 the request from the lookup either takes its output or is held in the
-// wait queue: it is held behind a pending trapped write or a waiting request of
-// its function, when no tracker entry is free for a trap, or when its output
-// cannot take it. In the same cycle the oldest waiting request that is free to
-// go leaves, unless the new request takes its output. Decisions are registered
-// at edge 10 as one flag per output and source, and in S11 each output takes
-// its fields from the S10 register or from the wait-queue entry that left.
+// At S10 the request from the lookup takes its output, parks in a tracker
+// entry behind a pending trapped write or a parked request of its function, or
+// waits in the wait queue behind a waiting request of its function, for a free
+// tracker entry, or for its output. In the same cycle the oldest waiting
+// request that is free to go, and a released parked request, leave if the new
+// request does not take their output. Decisions are registered at edge 10 as
+// one flag per output and source, and in S11 each output takes its fields from
+// the S10 register, the wait-queue entry that left, or the release register.
 module bdec_dispatch #(
   parameter TRACKER_DEPTH = 96
 ) (
@@ -67,12 +68,8 @@ module bdec_dispatch #(
   wire       credit_ok;
   wire       completion_room;
   wire       response_room;
-  wire       trap_room;
   wire       tracker_full;
-  wire       trap_blocked;
   reg  [3:0] bank_busy;
-
-  assign trap_blocked = tracker_full | ~trap_room;
 
   // Request in S10
   wire        new_unsupported;
@@ -89,7 +86,6 @@ module bdec_dispatch #(
   wire        new_partial;
   wire [1:0]  new_upper_bank;
   wire [3:0]  new_banks;
-  wire [1:0]  new_output;
 
   assign new_unsupported = s9_valid & (s9_outcome == OUTCOME_UNSUPPORTED);
   assign new_doorbell = s9_valid & (s9_outcome == OUTCOME_DOORBELL);
@@ -105,63 +101,125 @@ module bdec_dispatch #(
   assign new_partial = new_shadow & s9_write & ~new_full;
   assign new_upper_bank = s9_shadow_word[1:0] + 2'd1;
   assign new_banks = (4'd1 << s9_shadow_word[1:0]) | ((new_shadow & new_straddle) ? (4'd1 << new_upper_bank) : 4'd0);
-  assign new_output = s9_slot ? OUTCOME_SHADOW : s9_outcome;
 
-  // Ordering check
-  wire write_hit;
-  wire write_hit_after;
-  wire function_hit;
-  wire new_busy;
-  wire new_wait;
-  wire new_go;
-  wire new_takes_output;
+  // Ordering check. A request held by a pending trapped write or a parked
+  // request of its function parks, unless an earlier one of its function
+  // waits, and the wait queue takes what can neither go nor park.
+  wire       write_hit;
+  wire       write_hit_after;
+  wire       park_hit;
+  wire       tail_valid;
+  wire [6:0] tail_index;
+  wire       function_hit;
+  wire       new_access;
+  wire       new_held;
+  wire       new_park;
+  wire       new_busy;
+  wire       new_output_ok;
+  wire       new_go;
+  wire       new_wait;
 
+  assign new_access = new_doorbell | new_shadow;
+  assign new_held = (new_access & (write_hit | park_hit)) | (new_trap & park_hit);
+  assign new_park = new_held & ~function_hit & ~tracker_full;
   assign new_busy = new_partial & (|(new_banks & bank_busy));
-  assign new_wait = (new_doorbell & (write_hit | function_hit | ~credit_ok))
-                  | (new_shadow & (write_hit | function_hit | new_busy | (~s9_write & ~completion_room)))
-                  | (new_trap & (function_hit | trap_blocked))
-                  | (new_completion & ~completion_room);
-  assign new_go = (new_ordered | new_completion) & ~new_wait;
-  assign new_takes_output = new_go | s9_slot;
+  assign new_output_ok = (new_doorbell & credit_ok)
+                       | (new_shadow & ~new_busy & (s9_write | completion_room))
+                       | (new_trap & ~tracker_full)
+                       | (new_completion & completion_room);
+  assign new_go = (new_ordered | new_completion) & ~function_hit & ~new_held & new_output_ok;
+  assign new_wait = (new_ordered | new_completion) & ~new_go & ~new_park;
 
   // Waiting request that may leave
   wire        candidate_valid;
-  wire [3:0]  candidate_index;
   wire [1:0]  candidate_class;
   wire        candidate_write;
   wire        candidate_needs_completion;
   wire        candidate_partial;
   wire [3:0]  candidate_banks;
   wire [11:0] candidate_function;
-  wire        collision;
-  wire        wait_go;
+  wire        candidate_park;
+  wire        candidate_blocked;
+  wire        candidate_pred_valid;
+  wire [6:0]  candidate_pred;
+  wire [15:0] candidate_pick;
+  wire        candidate_allocates;
+  wire        candidate_reserves;
 
-  // One request per output, and one completion reservation per cycle
-  assign collision = new_takes_output
-                   & ((candidate_class == new_output) | (candidate_needs_completion & new_needs_completion));
-  assign wait_go = candidate_valid & ~collision;
+  assign candidate_allocates = candidate_park | (candidate_class == OUTCOME_TRAP);
+  assign candidate_reserves = candidate_needs_completion & ~candidate_park;
 
-  // Resources used this cycle
-  wire       new_doorbell_go;
-  wire       new_shadow_go;
-  wire       new_trap_go;
-  wire       new_completion_go;
-  wire       wait_doorbell_go;
-  wire       wait_shadow_go;
-  wire       wait_trap_go;
-  wire       wait_completion_go;
-  wire       allocate;
-  wire [6:0] free_index;
+  // Resources used by the new request: one request per output, one
+  // allocation and one completion reservation per cycle
+  wire new_doorbell_go;
+  wire new_shadow_go;
+  wire new_trap_go;
+  wire new_completion_go;
+  wire new_allocates;
+  wire new_reserves;
 
   assign new_doorbell_go = new_doorbell & new_go;
   assign new_shadow_go = (new_shadow & new_go) | s9_slot;
   assign new_trap_go = new_trap & new_go;
   assign new_completion_go = new_completion & new_go;
-  assign wait_doorbell_go = wait_go & (candidate_class == OUTCOME_DOORBELL);
-  assign wait_shadow_go = wait_go & (candidate_class == OUTCOME_SHADOW);
-  assign wait_trap_go = wait_go & (candidate_class == OUTCOME_TRAP);
+  assign new_allocates = new_trap_go | new_park;
+  assign new_reserves = new_go & new_needs_completion;
+
+  wire collision;
+  wire wait_go;
+
+  assign collision = (candidate_allocates & new_allocates)
+                   | (~candidate_park & (candidate_class == OUTCOME_DOORBELL) & new_doorbell_go)
+                   | (~candidate_park & (candidate_class == OUTCOME_SHADOW) & new_shadow_go)
+                   | (candidate_reserves & new_reserves);
+  assign wait_go = candidate_valid & ~collision;
+
+  // Resources used by the waiting request
+  wire       wait_doorbell_go;
+  wire       wait_shadow_go;
+  wire       wait_alloc_go;
+  wire       wait_completion_go;
+  wire       wait_reserves;
+  wire       allocate;
+  wire [6:0] free_index;
+
+  assign wait_doorbell_go = wait_go & ~candidate_park & (candidate_class == OUTCOME_DOORBELL);
+  assign wait_shadow_go = wait_go & ~candidate_park & (candidate_class == OUTCOME_SHADOW);
+  assign wait_alloc_go = wait_go & candidate_allocates;
   assign wait_completion_go = wait_go & (candidate_class == OUTCOME_UNSUPPORTED);
-  assign allocate = new_trap_go | wait_trap_go;
+  assign wait_reserves = wait_go & candidate_reserves;
+  assign allocate = new_allocates | wait_alloc_go;
+
+  // Released parked access in the release register. It takes what the new
+  // request and the waiting one leave, and its fields were registered when
+  // it was read out. It yields to the waiting candidate whether or not that
+  // one leaves, which keeps wait_go off its path.
+  reg         release_valid;
+  reg  [1:0]  release_class;
+  reg         release_needs_completion;
+  reg         release_partial;
+  reg  [3:0]  release_banks;
+  wire        release_output_ok;
+  wire        release_collision;
+  wire        release_go;
+  wire        release_doorbell_go;
+  wire        release_shadow_go;
+
+  assign release_output_ok = ((release_class == OUTCOME_DOORBELL) & credit_ok)
+                           | ((release_class == OUTCOME_SHADOW)
+                              & (~release_needs_completion | completion_room)
+                              & ~(release_partial & (|(release_banks & bank_busy))));
+  wire candidate_doorbell;
+  wire candidate_shadow;
+
+  assign candidate_doorbell = candidate_valid & ~candidate_park & (candidate_class == OUTCOME_DOORBELL);
+  assign candidate_shadow = candidate_valid & ~candidate_park & (candidate_class == OUTCOME_SHADOW);
+  assign release_collision = ((release_class == OUTCOME_DOORBELL) & (new_doorbell_go | candidate_doorbell))
+                           | ((release_class == OUTCOME_SHADOW) & (new_shadow_go | candidate_shadow))
+                           | (release_needs_completion & (new_reserves | (candidate_valid & candidate_reserves)));
+  assign release_go = release_valid & release_output_ok & ~release_collision;
+  assign release_doorbell_go = release_go & (release_class == OUTCOME_DOORBELL);
+  assign release_shadow_go = release_go & (release_class == OUTCOME_SHADOW);
 
   // Banks that cannot take a partial write in the next cycle: the access
   // dispatched now uses them, and it is a partial write itself or they will
@@ -170,7 +228,8 @@ module bdec_dispatch #(
   wire [3:0] bank_busy_next;
 
   assign bank_busy_next = ({4{new_shadow_go}} & new_banks & ({4{new_partial}} | shadow_hold_next))
-                        | ({4{wait_shadow_go}} & candidate_banks & ({4{candidate_partial}} | shadow_hold_next));
+                        | ({4{wait_shadow_go}} & candidate_banks & ({4{candidate_partial}} | shadow_hold_next))
+                        | ({4{release_shadow_go}} & release_banks & ({4{release_partial}} | shadow_hold_next));
 
   // S10 register of the new request
   wire [159:0] new_payload;
@@ -213,13 +272,21 @@ module bdec_dispatch #(
   reg        s10_new_completion;
   reg        s10_wait_doorbell;
   reg        s10_wait_shadow;
-  reg        s10_wait_trap;
   reg        s10_wait_completion;
-  reg [3:0]  s10_wait_index;
+  reg        s10_wait_alloc;
+  reg [15:0] s10_wait_pick;
+  reg        s10_release_doorbell;
+  reg        s10_release_shadow;
+  reg        s10_release_done;
   reg        s10_alloc_valid;
   reg        s10_alloc_write;
   reg [11:0] s10_alloc_function;
   reg [6:0]  s10_alloc_index;
+  reg        s10_alloc_parked;
+  reg [1:0]  s10_alloc_class;
+  reg        s10_alloc_blocked;
+  reg        s10_alloc_pred_valid;
+  reg [6:0]  s10_alloc_pred;
 
   always @(posedge clk) begin
     if (reset) begin
@@ -229,9 +296,12 @@ module bdec_dispatch #(
       s10_new_completion <= 1'b0;
       s10_wait_doorbell <= 1'b0;
       s10_wait_shadow <= 1'b0;
-      s10_wait_trap <= 1'b0;
       s10_wait_completion <= 1'b0;
-      s10_wait_index <= 4'd0;
+      s10_wait_alloc <= 1'b0;
+      s10_wait_pick <= 16'd0;
+      s10_release_doorbell <= 1'b0;
+      s10_release_shadow <= 1'b0;
+      s10_release_done <= 1'b0;
       s10_alloc_valid <= 1'b0;
       s10_alloc_index <= 7'd0;
       bank_busy <= 4'd0;
@@ -245,22 +315,32 @@ module bdec_dispatch #(
       s10_new_completion <= new_completion_go;
       s10_wait_doorbell <= wait_doorbell_go;
       s10_wait_shadow <= wait_shadow_go;
-      s10_wait_trap <= wait_trap_go;
       s10_wait_completion <= wait_completion_go;
-      s10_wait_index <= candidate_index;
+      s10_wait_alloc <= wait_alloc_go;
+      s10_wait_pick <= candidate_pick;
+      s10_release_doorbell <= release_doorbell_go;
+      s10_release_shadow <= release_shadow_go;
+      s10_release_done <= release_go;
       s10_alloc_valid <= allocate;
       s10_alloc_index <= free_index;
       bank_busy <= bank_busy_next;
-      bubble_request <= candidate_valid & collision;
+      bubble_request <= (candidate_valid & collision) | (release_valid & release_output_ok & release_collision);
       count_unsupported <= new_unsupported;
       count_dropped <= new_unsupported & s9_write;
     end
   end
 
-  // Allocation fields, read only with s10_alloc_valid
+  // Allocation fields, read only with s10_alloc_valid. A new request that
+  // parks takes the youngest parked entry of its function as pred, and a
+  // waiting one brings its own pred and blocked bit.
   always @(posedge clk) begin
-    s10_alloc_write <= new_trap_go ? s9_write : candidate_write;
-    s10_alloc_function <= new_trap_go ? s9_function : candidate_function;
+    s10_alloc_write <= new_allocates ? s9_write : candidate_write;
+    s10_alloc_function <= new_allocates ? s9_function : candidate_function;
+    s10_alloc_parked <= new_allocates ? new_park : candidate_park;
+    s10_alloc_class <= new_allocates ? s9_outcome : candidate_class;
+    s10_alloc_blocked <= new_allocates ? write_hit_after : candidate_blocked;
+    s10_alloc_pred_valid <= new_allocates ? (new_park & tail_valid) : (candidate_park & candidate_pred_valid);
+    s10_alloc_pred <= new_allocates ? tail_index : candidate_pred;
   end
 
   // S11: fields of the new request and of the waiting one that left
@@ -311,14 +391,38 @@ module bdec_dispatch #(
   assign held_word = wait_payload[158:149];
   assign held_write = wait_payload[159];
 
+  reg  [159:0] release_payload;
+  reg  [11:0]  release_function;
+  wire [63:0]  release_data;
+  wire [9:0]   release_handle;
+  wire [29:0]  release_offset;
+  wire [9:0]   release_length;
+  wire [7:0]   release_enables;
+  wire [15:0]  release_requester;
+  wire [7:0]   release_tag;
+  wire [9:0]   release_word;
+  wire         release_write;
+
+  assign release_data = release_payload[63:0];
+  assign release_handle = release_payload[73:64];
+  assign release_offset = release_payload[106:77];
+  assign release_length = release_payload[116:107];
+  assign release_enables = release_payload[124:117];
+  assign release_requester = release_payload[140:125];
+  assign release_tag = release_payload[148:141];
+  assign release_word = release_payload[158:149];
+  assign release_write = release_payload[159];
+
   // Doorbell flit
   wire        doorbell_send;
   wire [63:0] new_flit;
   wire [63:0] held_flit;
+  wire [63:0] release_flit;
 
-  assign doorbell_send = s10_new_doorbell | s10_wait_doorbell;
+  assign doorbell_send = s10_new_doorbell | s10_wait_doorbell | s10_release_doorbell;
   assign new_flit = {s10_function, new_offset[21:2], new_data[31:0]};
   assign held_flit = {wait_function, held_offset[21:2], held_data[31:0]};
+  assign release_flit = {release_function, release_offset[21:2], release_data[31:0]};
 
   // Trap descriptor and the tracker entry's completion fields
   wire [63:0]  trap_data;
@@ -334,16 +438,19 @@ module bdec_dispatch #(
   wire [7:0]   alloc_generation;
   wire [191:0] descriptor;
 
-  assign trap_data = s10_wait_trap ? held_data : new_data;
-  assign trap_handle = s10_wait_trap ? held_handle : new_handle;
-  assign trap_function = s10_wait_trap ? wait_function : s10_function;
-  assign trap_bar = s10_wait_trap ? held_bar : new_bar;
-  assign trap_offset = s10_wait_trap ? held_offset : new_offset;
-  assign trap_length = s10_wait_trap ? held_length : new_length;
-  assign trap_enables = s10_wait_trap ? held_enables : new_enables;
-  assign trap_requester = s10_wait_trap ? held_requester : new_requester;
-  assign trap_tag = s10_wait_trap ? held_tag : new_tag;
-  assign trap_write = s10_wait_trap ? held_write : new_write;
+  wire [9:0]   trap_word;
+
+  assign trap_data = s10_wait_alloc ? held_data : new_data;
+  assign trap_handle = s10_wait_alloc ? held_handle : new_handle;
+  assign trap_function = s10_wait_alloc ? wait_function : s10_function;
+  assign trap_bar = s10_wait_alloc ? held_bar : new_bar;
+  assign trap_offset = s10_wait_alloc ? held_offset : new_offset;
+  assign trap_length = s10_wait_alloc ? held_length : new_length;
+  assign trap_enables = s10_wait_alloc ? held_enables : new_enables;
+  assign trap_requester = s10_wait_alloc ? held_requester : new_requester;
+  assign trap_tag = s10_wait_alloc ? held_tag : new_tag;
+  assign trap_write = s10_wait_alloc ? held_write : new_write;
+  assign trap_word = s10_wait_alloc ? held_word : new_word;
 
   assign descriptor = {
     trap_data,
@@ -358,11 +465,12 @@ module bdec_dispatch #(
     trap_write,
     s10_alloc_index,
     alloc_generation,
-    15'd0
+    (s10_alloc_class == OUTCOME_TRAP) ? 15'd0 : {trap_word, s10_alloc_class, 3'd0}
   };
 
   // Shadow access; a slot writes its whole word
   wire        shadow_from_wait;
+  wire        shadow_from_release;
   wire        shadow_valid;
   wire        shadow_write;
   wire [9:0]  shadow_word;
@@ -372,13 +480,26 @@ module bdec_dispatch #(
   wire [63:0] shadow_data;
 
   assign shadow_from_wait = s10_wait_shadow;
-  assign shadow_valid = s10_new_shadow | s10_wait_shadow;
-  assign shadow_write = shadow_from_wait ? held_write : (s10_slot | new_write);
-  assign shadow_word = shadow_from_wait ? held_word : new_word;
-  assign shadow_upper = shadow_from_wait ? held_offset[2] : (~s10_slot & new_offset[2]);
-  assign shadow_two_dw = shadow_from_wait ? (held_length == 10'd2) : (s10_slot | (new_length == 10'd2));
-  assign shadow_enables = shadow_from_wait ? held_enables : (s10_slot ? 8'hFF : new_enables);
-  assign shadow_data = shadow_from_wait ? held_data : new_data;
+  assign shadow_from_release = s10_release_shadow;
+  assign shadow_valid = s10_new_shadow | s10_wait_shadow | s10_release_shadow;
+  assign shadow_write = shadow_from_wait ? held_write
+                      : shadow_from_release ? release_write
+                      : (s10_slot | new_write);
+  assign shadow_word = shadow_from_wait ? held_word
+                     : shadow_from_release ? release_word
+                     : new_word;
+  assign shadow_upper = shadow_from_wait ? held_offset[2]
+                      : shadow_from_release ? release_offset[2]
+                      : (~s10_slot & new_offset[2]);
+  assign shadow_two_dw = shadow_from_wait ? (held_length == 10'd2)
+                       : shadow_from_release ? (release_length == 10'd2)
+                       : (s10_slot | (new_length == 10'd2));
+  assign shadow_enables = shadow_from_wait ? held_enables
+                        : shadow_from_release ? release_enables
+                        : (s10_slot ? 8'hFF : new_enables);
+  assign shadow_data = shadow_from_wait ? held_data
+                     : shadow_from_release ? release_data
+                     : new_data;
 
   // Completion record for a shadow read or an unsupported request
   wire        record_from_wait;
@@ -394,19 +515,24 @@ module bdec_dispatch #(
   wire [9:0]  record_handle;
   wire [1:0]  record_kind;
 
+  wire        record_from_release;
+
   assign record_from_wait = s10_wait_completion | (s10_wait_shadow & ~held_write);
+  assign record_from_release = s10_release_shadow & ~release_write;
   assign record_valid = s10_new_completion | s10_wait_completion
                       | (s10_new_shadow & ~s10_slot & ~new_write)
-                      | (s10_wait_shadow & ~held_write);
-  assign record_shadow = record_from_wait ? s10_wait_shadow : s10_new_shadow;
-  assign record_write = record_from_wait ? held_write : new_write;
-  assign record_function = record_from_wait ? wait_function : s10_function;
-  assign record_address = record_from_wait ? held_offset[6:2] : new_offset[6:2];
-  assign record_length = record_from_wait ? held_length : new_length;
-  assign record_first_enables = record_from_wait ? held_enables[3:0] : new_enables[3:0];
-  assign record_requester = record_from_wait ? held_requester : new_requester;
-  assign record_tag = record_from_wait ? held_tag : new_tag;
-  assign record_handle = record_from_wait ? held_handle : new_handle;
+                      | (s10_wait_shadow & ~held_write)
+                      | record_from_release;
+  assign record_shadow = record_from_wait ? s10_wait_shadow : (record_from_release | s10_new_shadow);
+  assign record_write = record_from_wait ? held_write : (record_from_release ? release_write : new_write);
+  assign record_function = record_from_wait ? wait_function : (record_from_release ? release_function : s10_function);
+  assign record_address = record_from_wait ? held_offset[6:2] : (record_from_release ? release_offset[6:2] : new_offset[6:2]);
+  assign record_length = record_from_wait ? held_length : (record_from_release ? release_length : new_length);
+  assign record_first_enables = record_from_wait ? held_enables[3:0]
+                              : (record_from_release ? release_enables[3:0] : new_enables[3:0]);
+  assign record_requester = record_from_wait ? held_requester : (record_from_release ? release_requester : new_requester);
+  assign record_tag = record_from_wait ? held_tag : (record_from_release ? release_tag : new_tag);
+  assign record_handle = record_from_wait ? held_handle : (record_from_release ? release_handle : new_handle);
   assign record_kind = record_shadow ? KIND_DATA : (record_write ? KIND_RELEASE : KIND_UNSUPPORTED);
 
   // Lower address: address bits 6:2 and the first enabled byte
@@ -515,6 +641,16 @@ module bdec_dispatch #(
   wire [7:0]  lookup_tag;
   wire [6:0]  lookup_lower_address;
   wire        lookup_two_dw;
+  wire        taken_valid;
+  wire [6:0]  taken_index;
+  wire        access_ready;
+  wire [6:0]  access_index;
+  wire        unpark_valid;
+  wire [6:0]  unpark_index;
+  wire        unpark_write;
+  wire        unpark_blocked;
+  wire        trap_release;
+  reg  [6:0]  release_entry;
 
   bdec_tracker #(
     .DEPTH (TRACKER_DEPTH)
@@ -525,6 +661,9 @@ module bdec_dispatch #(
     .check_function      (s9_function),
     .write_hit           (write_hit),
     .write_hit_after     (write_hit_after),
+    .park_hit            (park_hit),
+    .tail_valid          (tail_valid),
+    .tail_index          (tail_index),
     .take                (allocate),
     .free_index          (free_index),
     .full                (tracker_full),
@@ -532,6 +671,11 @@ module bdec_dispatch #(
     .alloc_index         (s10_alloc_index),
     .alloc_write         (s10_alloc_write),
     .alloc_function      (s10_alloc_function),
+    .alloc_parked        (s10_alloc_parked),
+    .alloc_trap          (s10_alloc_class == OUTCOME_TRAP),
+    .alloc_blocked       (s10_alloc_blocked),
+    .alloc_pred_valid    (s10_alloc_pred_valid),
+    .alloc_pred          (s10_alloc_pred),
     .alloc_requester     (trap_requester),
     .alloc_tag           (trap_tag),
     .alloc_lower_address (trap_lower_address),
@@ -542,6 +686,17 @@ module bdec_dispatch #(
     .retire_index        (retire_index),
     .retire_function     (retire_function),
     .retire_others       (retire_others),
+    .taken_valid         (taken_valid),
+    .taken_index         (taken_index),
+    .access_ready        (access_ready),
+    .access_index        (access_index),
+    .access_done         (s10_release_done),
+    .access_done_index   (release_entry),
+    .unpark_valid        (unpark_valid),
+    .unpark_index        (unpark_index),
+    .unpark_write        (unpark_write),
+    .unpark_blocked      (unpark_blocked),
+    .trap_release        (trap_release),
     .read_index          (lookup_index),
     .read_pending        (lookup_pending),
     .read_write          (lookup_write),
@@ -567,26 +722,37 @@ module bdec_dispatch #(
     .new_partial                (new_partial),
     .new_banks                  (new_banks),
     .new_tracker_blocked        (write_hit_after),
+    .new_pred_valid             (tail_valid & new_ordered),
+    .new_pred                   (tail_index),
     .new_payload                (new_payload),
     .function_hit               (function_hit),
     .insert                     (new_wait),
     .leave                      (wait_go),
     .credit_ok                  (credit_ok),
     .completion_room            (completion_room),
-    .trap_blocked               (trap_blocked),
+    .tracker_full               (tracker_full),
     .bank_busy                  (bank_busy),
+    .free_index                 (free_index),
     .retire_write               (retire_valid & retire_write),
     .retire_function            (retire_function),
     .retire_others              (retire_others),
+    .unpark_valid               (unpark_valid),
+    .unpark_index               (unpark_index),
+    .unpark_write               (unpark_write),
+    .unpark_blocked             (unpark_blocked),
     .candidate_valid            (candidate_valid),
-    .candidate_index            (candidate_index),
     .candidate_class            (candidate_class),
     .candidate_write            (candidate_write),
     .candidate_needs_completion (candidate_needs_completion),
     .candidate_partial          (candidate_partial),
     .candidate_banks            (candidate_banks),
     .candidate_function         (candidate_function),
-    .read_index                 (s10_wait_index),
+    .candidate_park             (candidate_park),
+    .candidate_blocked          (candidate_blocked),
+    .candidate_pred_valid       (candidate_pred_valid),
+    .candidate_pred             (candidate_pred),
+    .candidate_pick             (candidate_pick),
+    .read_pick                  (s10_wait_pick),
     .read_function              (wait_function),
     .read_payload               (wait_payload),
     .wait_free                  (wait_free)
@@ -598,26 +764,122 @@ module bdec_dispatch #(
     .reset     (reset),
     .scan_en   (scan_en),
     .db_credit (db_credit),
-    .consume   (new_doorbell_go | wait_doorbell_go),
+    .consume   (new_doorbell_go | wait_doorbell_go | release_doorbell_go),
     .credit_ok (credit_ok),
     .send      (doorbell_send),
-    .flit      (s10_wait_doorbell ? held_flit : new_flit),
+    .flit      (s10_wait_doorbell ? held_flit : (s10_release_doorbell ? release_flit : new_flit)),
     .db_valid  (db_valid),
     .db_data   (db_data)
   );
 
-  // Trap queue
-  bdec_trap_queue u_trap_queue (
-    .clk        (clk),
-    .reset      (reset),
-    .scan_en    (scan_en),
-    .dispatch   (allocate),
-    .room       (trap_room),
-    .write      (s10_alloc_valid),
-    .descriptor (descriptor),
-    .trap_valid (trap_valid),
-    .trap_ready (trap_ready),
-    .trap_desc  (trap_desc)
+  // Release of a parked access: the tracker offers the lowest ready entry,
+  // its word is read into the release register, and the entry is freed at
+  // the edge after it leaves at S10. One access is in the release path at a
+  // time.
+  reg          release_busy;
+  wire         fetch;
+  wire         fetch_valid;
+  wire [191:0] fetch_data;
+
+  assign fetch = access_ready & ~release_busy;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      release_busy <= 1'b0;
+      release_valid <= 1'b0;
+    end else begin
+      if (fetch) begin
+        release_busy <= 1'b1;
+      end else if (s10_release_done) begin
+        release_busy <= 1'b0;
+      end
+      if (fetch_valid) begin
+        release_valid <= 1'b1;
+      end else if (release_go) begin
+        release_valid <= 1'b0;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (fetch) begin
+      release_entry <= access_index;
+    end
+  end
+
+  // Release register, loaded from the word, read only with release_valid or
+  // the S10 flags of a release
+  wire [9:0]  fetch_word;
+  wire [1:0]  fetch_class;
+  wire        fetch_write;
+  wire [29:0] fetch_offset;
+  wire [9:0]  fetch_length;
+  wire [7:0]  fetch_enables;
+  wire        fetch_straddle;
+  wire        fetch_full;
+  wire [1:0]  fetch_upper_bank;
+  wire        release_clk;
+
+  assign fetch_word = fetch_data[14:5];
+  assign fetch_class = fetch_data[4:3];
+  assign fetch_write = fetch_data[30];
+  assign fetch_offset = fetch_data[102:73];
+  assign fetch_length = fetch_data[72:63];
+  assign fetch_enables = fetch_data[62:55];
+  assign fetch_straddle = (fetch_length == 10'd2) & fetch_offset[2];
+  assign fetch_full = (fetch_length == 10'd2) & ~fetch_offset[2] & (fetch_enables == 8'hFF);
+  assign fetch_upper_bank = fetch_word[1:0] + 2'd1;
+
+  bdec_clock_gate u_release_gate (
+    .clk         (clk),
+    .enable      (fetch_valid),
+    .test_enable (scan_en),
+    .gated_clk   (release_clk)
+  );
+
+  always @(posedge release_clk) begin
+    release_class <= fetch_class;
+    release_function <= fetch_data[117:106];
+    release_needs_completion <= (fetch_class == OUTCOME_SHADOW) & ~fetch_write;
+    release_partial <= (fetch_class == OUTCOME_SHADOW) & fetch_write & ~fetch_full;
+    release_banks <= (4'd1 << fetch_word[1:0])
+                   | (((fetch_class == OUTCOME_SHADOW) & fetch_straddle) ? (4'd1 << fetch_upper_bank) : 4'd0);
+    release_payload <= {
+      fetch_write,
+      fetch_word,
+      fetch_data[38:31],
+      fetch_data[54:39],
+      fetch_enables,
+      fetch_length,
+      fetch_offset,
+      3'd0,
+      fetch_data[127:118],
+      fetch_data[191:128]
+    };
+  end
+
+  // Trap storage and queue
+  bdec_trap_queue #(
+    .DEPTH (TRACKER_DEPTH)
+  ) u_trap_queue (
+    .clk           (clk),
+    .reset         (reset),
+    .scan_en       (scan_en),
+    .write         (s10_alloc_valid),
+    .write_index   (s10_alloc_index),
+    .word          (descriptor),
+    .push_new      (s10_alloc_valid & ~s10_alloc_parked),
+    .push_release  (trap_release),
+    .release_index (unpark_index),
+    .fetch         (fetch),
+    .fetch_index   (access_index),
+    .fetch_valid   (fetch_valid),
+    .fetch_data    (fetch_data),
+    .trap_valid    (trap_valid),
+    .trap_ready    (trap_ready),
+    .trap_desc     (trap_desc),
+    .taken_valid   (taken_valid),
+    .taken_index   (taken_index)
   );
 
   // Shadow pool
@@ -675,7 +937,7 @@ module bdec_dispatch #(
     .clk              (clk),
     .reset            (reset),
     .scan_en          (scan_en),
-    .reserve_dispatch ((new_go & new_needs_completion) | (wait_go & candidate_needs_completion)),
+    .reserve_dispatch (new_reserves | wait_reserves | (release_go & release_needs_completion)),
     .reserve_response (response_reserve),
     .dispatch_room    (completion_room),
     .response_room    (response_room),
@@ -693,11 +955,13 @@ module bdec_dispatch #(
   always @(posedge clk) begin
     if (!reset) begin
       assert (!(s9_valid && s9_slot)) else $error("request and slot in one S10 cycle");
-      assert (!(new_shadow_go && wait_shadow_go)) else $error("two shadow accesses in one cycle");
-      assert (!(new_doorbell_go && wait_doorbell_go)) else $error("two doorbells in one cycle");
-      assert (!(new_trap_go && wait_trap_go)) else $error("two traps in one cycle");
-      assert (!(new_go && new_needs_completion && wait_go && candidate_needs_completion)) else $error("two completion reservations in one cycle");
-      assert (!(allocate && trap_blocked)) else $error("trap dispatched while blocked");
+      assert ({1'b0, new_shadow_go} + {1'b0, wait_shadow_go} + {1'b0, release_shadow_go} <= 2'd1) else $error("two shadow accesses in one cycle");
+      assert ({1'b0, new_doorbell_go} + {1'b0, wait_doorbell_go} + {1'b0, release_doorbell_go} <= 2'd1) else $error("two doorbells in one cycle");
+      assert (!(new_allocates && wait_alloc_go)) else $error("two allocations in one cycle");
+      assert ({1'b0, new_reserves} + {1'b0, wait_reserves} + {1'b0, release_go & release_needs_completion} <= 2'd1) else $error("two completion reservations in one cycle");
+      assert (!(allocate && tracker_full)) else $error("tracker entry allocated while full");
+      assert (!(new_park && new_go)) else $error("request both parked and dispatched");
+      assert (!(fetch_valid && release_valid)) else $error("release register loaded while full");
     end
   end
 

@@ -1,11 +1,13 @@
-// Tracker of trapped requests
+// Tracker of trapped and parked requests
 //
-// Each entry holds the loop state that the S10 check reads (pending write and
-// function) beside the response check fields (pending, kind, generation), and
-// separately the completion fields of a read. Free entries sit in a FIFO of
-// indices, so they are reused longest-free first. An allocation decided at S10
-// is written one edge later, and until then the check matches it from the
-// allocation inputs, which keeps the decision off the 96 entry write enables.
+// Each entry is free, parked or pending. The loop state that the S10 check
+// reads (pending write, parked, last, function) sits beside the response check
+// fields and the parking state (pred, blocked), and separately from the
+// completion fields of a read. Free entries sit in a FIFO of indices, so they
+// are reused longest-free first. An allocation decided at S10 is written one
+// edge later, and until then the check matches it from the allocation inputs.
+// Parked entries leave one per edge at most, in order within their function,
+// and every entry whose pred names the one leaving follows it at that edge.
 module bdec_tracker #(
   parameter DEPTH = 96
 ) (
@@ -17,6 +19,9 @@ module bdec_tracker #(
   input  wire [11:0] check_function,
   output wire        write_hit,
   output wire        write_hit_after,
+  output wire        park_hit,
+  output wire        tail_valid,
+  output wire [6:0]  tail_index,
 
   // Free list
   input  wire        take,
@@ -28,6 +33,11 @@ module bdec_tracker #(
   input  wire [6:0]  alloc_index,
   input  wire        alloc_write,
   input  wire [11:0] alloc_function,
+  input  wire        alloc_parked,
+  input  wire        alloc_trap,
+  input  wire        alloc_blocked,
+  input  wire        alloc_pred_valid,
+  input  wire [6:0]  alloc_pred,
   input  wire [15:0] alloc_requester,
   input  wire [7:0]  alloc_tag,
   input  wire [6:0]  alloc_lower_address,
@@ -40,6 +50,25 @@ module bdec_tracker #(
   input  wire [6:0]  retire_index,
   input  wire [11:0] retire_function,
   output wire        retire_others,
+
+  // Descriptor taken by firmware at the last edge
+  input  wire        taken_valid,
+  input  wire [6:0]  taken_index,
+
+  // Parked doorbell or shadow access that is ready to be read out
+  output wire        access_ready,
+  output wire [6:0]  access_index,
+
+  // Parked access that left at S10 at the last edge, freed at this one
+  input  wire        access_done,
+  input  wire [6:0]  access_done_index,
+
+  // Release at this edge
+  output wire        unpark_valid,
+  output wire [6:0]  unpark_index,
+  output wire        unpark_write,
+  output wire        unpark_blocked,
+  output wire        trap_release,
 
   // Response check
   input  wire [6:0]  read_index,
@@ -54,44 +83,120 @@ module bdec_tracker #(
 );
 
   wire [DEPTH-1:0]    pending;
+  wire [DEPTH-1:0]    sent;
+  wire [DEPTH-1:0]    parked;
+  wire [DEPTH-1:0]    blocked_after;
   wire [DEPTH-1:0]    check_hit;
+  wire [DEPTH-1:0]    park_match;
+  wire [DEPTH-1:0]    tail_match;
   wire [DEPTH-1:0]    other_hit;
   wire [DEPTH-1:0]    retiring_write;
   wire [DEPTH-1:0]    alloc_select;
   wire [DEPTH-1:0]    read_select;
+  wire [DEPTH-1:0]    unpark_select;
+  wire [DEPTH-1:0]    trap_waiting;
+  wire [DEPTH-1:0]    access_waiting;
   wire [DEPTH*12-1:0] functions;
   wire [DEPTH*8-1:0]  generations;
   wire [DEPTH-1:0]    kinds;
   wire [DEPTH*32-1:0] completions;
+
+  // Release of the last edge, for an allocation that was decided before it
+  // and is written only now
+  reg        prior_unpark_valid;
+  reg  [6:0] prior_unpark_index;
+  reg        prior_unpark_inherit;
+
+  wire       alloc_follows_prior;
+  wire       alloc_follows_now;
+  wire       alloc_clear;
+
+  assign alloc_follows_prior = prior_unpark_valid & alloc_pred_valid & (prior_unpark_index == alloc_pred);
+  assign alloc_follows_now = unpark_valid & alloc_pred_valid & (unpark_index == alloc_pred);
+  assign alloc_clear = retire_valid & retire_write & ~retire_others & (alloc_function == retire_function);
 
   genvar t;
   generate
     for (t = 0; t < DEPTH; t = t + 1) begin : entry
       wire        allocate;
       wire        retire;
-      reg         pending_bit;
+      wire        freed;
+      wire        unpark;
+      wire        follows;
+      wire        clear;
+      reg         valid_bit;
       reg         pending_write_bit;
+      reg         parked_bit;
+      reg         sent_bit;
+      reg         last_bit;
+      reg         blocked_bit;
+      reg         pred_valid_bit;
+      reg  [6:0]  pred_bits;
       reg  [11:0] function_bits;
       reg         kind_bit;
+      reg         trap_bit;
       reg  [7:0]  generation_bits;
       reg  [31:0] completion_bits;
 
       assign alloc_select[t] = alloc_index == t;
       assign read_select[t] = read_index == t;
+      assign unpark_select[t] = unpark_index == t;
       assign allocate = alloc_valid & alloc_select[t];
       assign retire = retire_valid & (retire_index == t);
+      assign unpark = unpark_valid & unpark_select[t];
+      assign freed = retire | (access_done & (access_done_index == t));
+      assign follows = unpark_valid & pred_valid_bit & (pred_bits == unpark_index);
+      assign clear = retire_valid & retire_write & ~retire_others & (function_bits == retire_function);
 
       // Status
       always @(posedge clk) begin
         if (reset) begin
-          pending_bit <= 1'b0;
+          valid_bit <= 1'b0;
           pending_write_bit <= 1'b0;
+          parked_bit <= 1'b0;
+          sent_bit <= 1'b0;
         end else if (allocate) begin
-          pending_bit <= 1'b1;
-          pending_write_bit <= alloc_write;
-        end else if (retire) begin
-          pending_bit <= 1'b0;
-          pending_write_bit <= 1'b0;
+          valid_bit <= 1'b1;
+          pending_write_bit <= alloc_write & ~alloc_parked;
+          parked_bit <= alloc_parked;
+          sent_bit <= 1'b0;
+        end else begin
+          if (freed) begin
+            valid_bit <= 1'b0;
+            pending_write_bit <= 1'b0;
+          end else if (unpark & unpark_write) begin
+            pending_write_bit <= 1'b1;
+          end
+          if (unpark) begin
+            parked_bit <= 1'b0;
+          end
+          if (taken_valid & (taken_index == t)) begin
+            sent_bit <= 1'b1;
+          end
+        end
+      end
+
+      // Parking state. An entry written now also applies the release of the
+      // last edge, which its S10 decision could not see.
+      always @(posedge clk) begin
+        if (reset) begin
+          last_bit <= 1'b0;
+          blocked_bit <= 1'b0;
+          pred_valid_bit <= 1'b0;
+        end else if (allocate) begin
+          last_bit <= alloc_parked;
+          blocked_bit <= (alloc_blocked & ~alloc_clear)
+                       | (alloc_follows_prior & prior_unpark_inherit)
+                       | (alloc_follows_now & (unpark_write | unpark_blocked));
+          pred_valid_bit <= alloc_pred_valid & ~alloc_follows_prior & ~alloc_follows_now;
+        end else begin
+          if (alloc_valid & alloc_pred_valid & (alloc_pred == t)) begin
+            last_bit <= 1'b0;
+          end
+          blocked_bit <= (blocked_bit & ~clear) | (follows & (unpark_write | unpark_blocked));
+          if (follows) begin
+            pred_valid_bit <= 1'b0;
+          end
         end
       end
 
@@ -105,20 +210,24 @@ module bdec_tracker #(
         .gated_clk   (state_clk)
       );
 
-      // Every generation restarts at 0 after a core reset
+      // Every generation restarts at 0 after a core reset. A parked access
+      // never reaches firmware and keeps the generation as it was.
       always @(posedge state_clk) begin
         if (reset) begin
           generation_bits <= 8'd0;
-        end else begin
+        end else if (alloc_trap) begin
           generation_bits <= alloc_generation;
         end
       end
 
-      // Function and kind have no reset. The loop reads them only through
-      // pending_write_bit, and the response check only through pending_bit.
+      // Function, kind, class and pred have no reset. The loop reads them only
+      // through pending_write_bit and parked_bit, the response check only
+      // through valid_bit, and pred only with pred_valid_bit.
       always @(posedge state_clk) begin
         function_bits <= alloc_function;
         kind_bit <= alloc_write;
+        trap_bit <= alloc_trap;
+        pred_bits <= alloc_pred;
       end
 
       // Completion fields, placed apart from the loop state, without reset
@@ -135,28 +244,82 @@ module bdec_tracker #(
         completion_bits <= {alloc_requester, alloc_tag, alloc_lower_address, alloc_two_dw};
       end
 
-      assign pending[t] = pending_bit;
+      assign pending[t] = valid_bit;
+      assign sent[t] = sent_bit;
+      assign parked[t] = parked_bit;
+      assign blocked_after[t] = blocked_bit & ~clear;
       assign functions[12*t +: 12] = function_bits;
       assign kinds[t] = kind_bit;
       assign generations[8*t +: 8] = generation_bits;
       assign completions[32*t +: 32] = completion_bits;
 
       // One compare per entry for each of the two functions
-      assign check_hit[t] = pending_write_bit & (function_bits == check_function);
+      wire check_match;
+
+      assign check_match = function_bits == check_function;
+      assign check_hit[t] = pending_write_bit & check_match;
+      assign park_match[t] = parked_bit & check_match;
+      assign tail_match[t] = parked_bit & last_bit & check_match;
       assign other_hit[t] = pending_write_bit & (function_bits == retire_function) & ~(retire_index == t);
       assign retiring_write[t] = retire_valid & retire_write & (retire_index == t);
+
+      // Release candidates
+      assign trap_waiting[t] = parked_bit & trap_bit & ~pred_valid_bit;
+      assign access_waiting[t] = parked_bit & ~trap_bit & ~pred_valid_bit & ~blocked_bit;
     end
   endgenerate
 
-  // S10 check: the allocation in flight counts as pending
-  wire in_flight_hit;
+  // S10 check: the allocation in flight counts as pending or parked
+  wire in_flight_match;
+  wire in_flight_park;
 
-  assign in_flight_hit = alloc_valid & alloc_write & (alloc_function == check_function);
-  assign write_hit = (|check_hit) | in_flight_hit;
-  assign write_hit_after = (|(check_hit & ~retiring_write)) | in_flight_hit;
+  assign in_flight_match = alloc_valid & (alloc_function == check_function);
+  assign in_flight_park = in_flight_match & alloc_parked;
+  assign write_hit = (|check_hit) | (in_flight_match & alloc_write & ~alloc_parked);
+  assign write_hit_after = (|(check_hit & ~retiring_write)) | (in_flight_match & alloc_write & ~alloc_parked);
+  assign park_hit = (|park_match) | in_flight_park;
 
-  // Is the retiring write the last one of its function
-  assign retire_others = (|other_hit) | (alloc_valid & alloc_write & (alloc_function == retire_function));
+  // Youngest parked entry of the function, the pred of a request that parks
+  reg [6:0] tail_any;
+
+  integer i;
+
+  always @(*) begin
+    tail_any = 7'd0;
+    for (i = 0; i < DEPTH; i = i + 1) begin
+      tail_any = tail_any | (i[6:0] & {7{tail_match[i]}});
+    end
+  end
+
+  assign tail_valid = (|tail_match) | in_flight_park;
+  assign tail_index = in_flight_park ? alloc_index : tail_any;
+
+  // Is the retiring write the last pending one of its function
+  assign retire_others = (|other_hit) | (alloc_valid & alloc_write & ~alloc_parked & (alloc_function == retire_function));
+
+  // Release: a parked access that has left at S10 first, otherwise the lowest
+  // parked trap that waits for nothing
+  reg [6:0] trap_first;
+  reg [6:0] access_first;
+
+  always @(*) begin
+    trap_first = 7'd0;
+    access_first = 7'd0;
+    for (i = DEPTH - 1; i >= 0; i = i - 1) begin
+      if (trap_waiting[i]) begin
+        trap_first = i[6:0];
+      end
+      if (access_waiting[i]) begin
+        access_first = i[6:0];
+      end
+    end
+  end
+
+  assign access_ready = |access_waiting;
+  assign access_index = access_first;
+  assign trap_release = ~access_done & (|trap_waiting);
+  assign unpark_valid = access_done | trap_release;
+  assign unpark_index = access_done ? access_done_index : trap_first;
 
   // Read ports as AND-OR trees over decoded indices
   reg [7:0]  alloc_generation_old;
@@ -165,8 +328,8 @@ module bdec_tracker #(
   reg [7:0]  read_generation_any;
   reg [11:0] read_function_any;
   reg [31:0] read_completion_any;
-
-  integer i;
+  reg        unpark_kind_any;
+  reg        unpark_blocked_any;
 
   always @(*) begin
     alloc_generation_old = 8'd0;
@@ -175,13 +338,17 @@ module bdec_tracker #(
     read_generation_any = 8'd0;
     read_function_any = 12'd0;
     read_completion_any = 32'd0;
+    unpark_kind_any = 1'b0;
+    unpark_blocked_any = 1'b0;
     for (i = 0; i < DEPTH; i = i + 1) begin
       alloc_generation_old = alloc_generation_old | (generations[8*i +: 8] & {8{alloc_select[i]}});
-      read_pending_any = read_pending_any | (pending[i] & read_select[i]);
+      read_pending_any = read_pending_any | (pending[i] & sent[i] & read_select[i]);
       read_kind_any = read_kind_any | (kinds[i] & read_select[i]);
       read_generation_any = read_generation_any | (generations[8*i +: 8] & {8{read_select[i]}});
       read_function_any = read_function_any | (functions[12*i +: 12] & {12{read_select[i]}});
       read_completion_any = read_completion_any | (completions[32*i +: 32] & {32{read_select[i]}});
+      unpark_kind_any = unpark_kind_any | (kinds[i] & unpark_select[i]);
+      unpark_blocked_any = unpark_blocked_any | (blocked_after[i] & unpark_select[i]);
     end
   end
 
@@ -195,12 +362,43 @@ module bdec_tracker #(
   assign read_lower_address = read_completion_any[7:1];
   assign read_two_dw = read_completion_any[0];
 
-  // Free list of entry indices, all entries free after reset
+  // A released trap that is a write becomes pending, and its followers wait
+  // for it. Every follower also takes over the released entry's blocked bit.
+  assign unpark_write = trap_release & unpark_kind_any;
+  assign unpark_blocked = unpark_blocked_any;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      prior_unpark_valid <= 1'b0;
+    end else begin
+      prior_unpark_valid <= unpark_valid;
+    end
+  end
+
+  always @(posedge clk) begin
+    prior_unpark_index <= unpark_index;
+    prior_unpark_inherit <= unpark_write | unpark_blocked;
+  end
+
+  // Free list of entry indices, all entries free after reset. A retirement and
+  // a parked access that left can both free an entry at one edge.
   localparam [7:0] ALL_FREE = DEPTH;
 
   reg [6:0] head;
   reg [6:0] tail;
   reg [7:0] free_count;
+
+  wire       access_free;
+  wire [6:0] tail_second;
+  wire [6:0] head_next;
+  wire [6:0] tail_next;
+  wire [6:0] tail_after;
+
+  assign access_free = access_done;
+  assign head_next = (head == DEPTH - 1) ? 7'd0 : head + 7'd1;
+  assign tail_next = (tail == DEPTH - 1) ? 7'd0 : tail + 7'd1;
+  assign tail_after = (tail_next == DEPTH - 1) ? 7'd0 : tail_next + 7'd1;
+  assign tail_second = retire_valid ? tail_next : tail;
 
   wire [DEPTH*7-1:0] free_slots;
   wire [DEPTH-1:0]   head_select;
@@ -218,6 +416,8 @@ module bdec_tracker #(
           index_bits <= INDEX;
         end else if (retire_valid & (tail == t)) begin
           index_bits <= retire_index;
+        end else if (access_free & (tail_second == t)) begin
+          index_bits <= access_done_index;
         end
       end
 
@@ -236,12 +436,6 @@ module bdec_tracker #(
 
   assign free_index = free_index_any;
 
-  wire [6:0] head_next;
-  wire [6:0] tail_next;
-
-  assign head_next = (head == DEPTH - 1) ? 7'd0 : head + 7'd1;
-  assign tail_next = (tail == DEPTH - 1) ? 7'd0 : tail + 7'd1;
-
   // The take decision arrives late. The count leaves it out and takes the
   // allocation one edge later from alloc_valid, and only the full flag
   // depends on it, through a final select.
@@ -249,7 +443,7 @@ module bdec_tracker #(
   wire       full_if_taken;
   wire       full_if_kept;
 
-  assign count_next = free_count + {7'd0, retire_valid} - {7'd0, alloc_valid};
+  assign count_next = free_count + {7'd0, retire_valid} + {7'd0, access_free} - {7'd0, alloc_valid};
   assign full_if_taken = count_next == 8'd1;
   assign full_if_kept = count_next == 8'd0;
 
@@ -263,7 +457,9 @@ module bdec_tracker #(
       if (take) begin
         head <= head_next;
       end
-      if (retire_valid) begin
+      if (retire_valid & access_free) begin
+        tail <= tail_after;
+      end else if (retire_valid | access_free) begin
         tail <= tail_next;
       end
       free_count <= count_next;
@@ -276,9 +472,13 @@ module bdec_tracker #(
     if (!reset) begin
       assert (!take || !full) else $error("tracker entry taken while full");
       assert (!take || free_count != {7'd0, alloc_valid}) else $error("tracker free list underflow");
-      assert (!retire_valid || free_count != ALL_FREE) else $error("tracker free list overflow");
-      assert (!alloc_valid || !pending[alloc_index]) else $error("tracker allocates a pending entry");
-      assert (!retire_valid || pending[retire_index]) else $error("tracker retires an idle entry");
+      assert (!(retire_valid && access_free) || free_count <= ALL_FREE - 8'd2) else $error("tracker free list overflow");
+      assert (!(retire_valid || access_free) || free_count != ALL_FREE) else $error("tracker free list overflow");
+      assert (!alloc_valid || !pending[alloc_index]) else $error("tracker allocates an entry in use");
+      assert (!retire_valid || (pending[retire_index] && !parked[retire_index])) else $error("tracker retires an idle or parked entry");
+      assert (!access_done || parked[access_done_index]) else $error("tracker frees an access that is not parked");
+      assert (!(retire_valid && access_done && retire_index == access_done_index)) else $error("tracker frees one entry twice");
+      assert ((tail_match & (tail_match - 1'b1)) == {DEPTH{1'b0}}) else $error("two parked tails of one function");
     end
   end
 

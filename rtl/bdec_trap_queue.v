@@ -1,36 +1,55 @@
-// Trap descriptor queue: three 128x64 register files as one 192-bit FIFO
+// Trap storage and descriptor queue
 //
-// Descriptors are written at S11 and read ahead into a two-entry output stage
-// (the descriptor register and one spare). Reads are issued from registered
-// state one per cycle, so trap_ready only reaches flop inputs and clock-gate
-// enables, never a register-file pin. A read whose data finds the output stage
-// full is dropped and issued again, and a descriptor written while nothing is
-// left to read arrives through a bypass register in the next cycle.
-module bdec_trap_queue (
+// Three 128x64 register files hold one 192-bit word per tracker entry: the
+// descriptor of a trapped request or the fields of a parked one. The order in
+// which firmware sees descriptors is a FIFO of entry indices, and descriptors
+// are read ahead from registered state into a two-entry output stage (the
+// descriptor register and one spare), so trap_ready only reaches flop inputs
+// and clock-gate enables. A read whose data finds the output stage full is
+// dropped and issued again. The read port also serves the release of a parked
+// access, which takes priority for its cycle.
+module bdec_trap_queue #(
+  parameter DEPTH = 96
+) (
   input  wire         clk,
   input  wire         reset,
   input  wire         scan_en,
 
-  input  wire         dispatch,
-  output reg          room,
-
+  // Word written at S11, and its index appended for firmware if it is a trap
   input  wire         write,
-  input  wire [191:0] descriptor,
+  input  wire [6:0]   write_index,
+  input  wire [191:0] word,
+  input  wire         push_new,
+
+  // Parked trap released at this edge, appended ahead of push_new
+  input  wire         push_release,
+  input  wire [6:0]   release_index,
+
+  // Read of a parked word, decided now, data in the cycle after next
+  input  wire         fetch,
+  input  wire [6:0]   fetch_index,
+  output reg          fetch_valid,
+  output wire [191:0] fetch_data,
 
   output reg          trap_valid,
   input  wire         trap_ready,
-  output reg  [191:0] trap_desc
+  output reg  [191:0] trap_desc,
+
+  // Descriptor taken at the last edge
+  output reg          taken_valid,
+  output reg  [6:0]   taken_index
 );
 
-  // Storage holds count descriptors from head_pointer on. A read of
-  // read_address is issued in this cycle when read_valid is set, and its data
-  // (or the bypass copy) arrives in the next cycle with arrive_valid.
-  reg  [6:0]   write_pointer;
-  reg  [6:0]   head_pointer;
+  // The FIFO holds count indices from head on. A read-ahead is issued in this
+  // cycle when read_want is set and no fetch has the port, and its data (or
+  // the bypass copy) arrives in the next cycle with arrive_valid.
+  reg  [6:0]   head;
+  reg  [6:0]   tail;
   reg  [7:0]   count;
-  reg  [7:0]   total;
-  reg          read_valid;
-  reg  [6:0]   read_address;
+  reg          read_want;
+  reg          fetch_active;
+  reg          port_read;
+  reg  [6:0]   port_address;
   reg          arrive_valid;
   reg          arrive_fresh;
   reg          spare_valid;
@@ -47,20 +66,29 @@ module bdec_trap_queue (
   wire         to_output;
   wire         to_spare;
   wire         issued;
+  wire [1:0]   pushes;
+  wire [6:0]   first_value;
   wire [6:0]   head_next;
+  wire [6:0]   tail_next;
+  wire [6:0]   tail_after;
   wire [7:0]   count_next;
 
   assign arrival = arrive_fresh ? fresh : read_data;
-  assign bypass = write & ~read_valid;
+  assign fetch_data = read_data;
+  assign bypass = push_new & ~push_release & (count == {7'd0, arrive_valid});
   assign load = ~trap_valid | trap_ready;
   assign stage_room = load | ~spare_valid;
   assign capture = arrive_valid & stage_room;
   assign drop = arrive_valid & ~stage_room;
   assign to_output = capture & load & ~spare_valid;
   assign to_spare = capture & ~to_output;
-  assign issued = (read_valid | bypass) & ~drop;
-  assign head_next = head_pointer + {6'd0, capture};
-  assign count_next = count + {7'd0, write} - {7'd0, capture};
+  assign issued = ((read_want & ~fetch_active) | bypass) & ~drop;
+  assign pushes = {1'b0, push_new} + {1'b0, push_release};
+  assign first_value = push_release ? release_index : write_index;
+  assign head_next = capture ? ((head == DEPTH - 1) ? 7'd0 : head + 7'd1) : head;
+  assign tail_next = (tail == DEPTH - 1) ? 7'd0 : tail + 7'd1;
+  assign tail_after = (tail_next == DEPTH - 1) ? 7'd0 : tail_next + 7'd1;
+  assign count_next = count + {6'd0, pushes} - {7'd0, capture};
 
   // Storage
   genvar part;
@@ -69,43 +97,97 @@ module bdec_trap_queue (
       bdec_regfile_128x64 u_regfile (
         .clk           (clk),
         .write         (write),
-        .write_address (write_pointer),
-        .write_data    (descriptor[64*part +: 64]),
-        .read          (read_valid),
-        .read_address  (read_address),
+        .write_address (write_index),
+        .write_data    (word[64*part +: 64]),
+        .read          (port_read),
+        .read_address  (port_address),
         .read_data     (read_data[64*part +: 64])
       );
     end
   endgenerate
 
+  // Firmware order
+  wire [DEPTH*7-1:0] slots;
+
+  genvar s;
+  generate
+    for (s = 0; s < DEPTH; s = s + 1) begin : order
+      reg [6:0] index_bits;
+
+      always @(posedge clk) begin
+        if (pushes != 2'd0 && tail == s) begin
+          index_bits <= first_value;
+        end else if (pushes == 2'd2 && tail_next == s) begin
+          index_bits <= write_index;
+        end
+      end
+
+      assign slots[7*s +: 7] = index_bits;
+    end
+  endgenerate
+
+  // Index of the next read-ahead, with the indices appended at this edge
+  // forwarded
+  wire [6:0] position;
+  reg  [6:0] slot_value;
+  wire [6:0] next_index;
+
+  assign position = (issued && head_next == DEPTH - 1) ? 7'd0 : head_next + {6'd0, issued};
+
+  integer i;
+
+  always @(*) begin
+    slot_value = 7'd0;
+    for (i = 0; i < DEPTH; i = i + 1) begin
+      slot_value = slot_value | (slots[7*i +: 7] & {7{position == i}});
+    end
+  end
+
+  assign next_index = (pushes != 2'd0 && position == tail) ? first_value
+                    : (pushes == 2'd2 && position == tail_next) ? write_index
+                    : slot_value;
+
   // Pointers and the read-ahead pipeline. A dropped arrival also cancels the
   // read behind it, and the head is read again in the next cycle.
   always @(posedge clk) begin
     if (reset) begin
-      write_pointer <= 7'd0;
-      head_pointer <= 7'd0;
+      head <= 7'd0;
+      tail <= 7'd0;
       count <= 8'd0;
-      read_valid <= 1'b0;
-      read_address <= 7'd0;
+      read_want <= 1'b0;
+      fetch_active <= 1'b0;
+      fetch_valid <= 1'b0;
+      port_read <= 1'b0;
       arrive_valid <= 1'b0;
       arrive_fresh <= 1'b0;
       spare_valid <= 1'b0;
       trap_valid <= 1'b0;
+      taken_valid <= 1'b0;
     end else begin
-      if (write) begin
-        write_pointer <= write_pointer + 7'd1;
+      head <= head_next;
+      if (pushes == 2'd2) begin
+        tail <= tail_after;
+      end else if (pushes == 2'd1) begin
+        tail <= tail_next;
       end
-      head_pointer <= head_next;
       count <= count_next;
+      read_want <= count_next > {7'd0, issued};
+      fetch_active <= fetch;
+      fetch_valid <= fetch_active;
+      port_read <= fetch | (count_next > {7'd0, issued});
       arrive_valid <= issued;
       arrive_fresh <= bypass & ~drop;
-      read_address <= head_next + {6'd0, issued};
-      read_valid <= count_next > {7'd0, issued};
       if (load) begin
         trap_valid <= spare_valid | capture;
       end
       spare_valid <= spare_valid ? (~load | capture) : to_spare;
+      taken_valid <= trap_valid & trap_ready;
     end
+  end
+
+  // The read address has no reset and is used only with port_read
+  always @(posedge clk) begin
+    port_address <= fetch ? fetch_index : next_index;
   end
 
   // Bypass copy of a descriptor written while nothing was left to read
@@ -119,7 +201,7 @@ module bdec_trap_queue (
   );
 
   always @(posedge fresh_clk) begin
-    fresh <= descriptor;
+    fresh <= word;
   end
 
   // Output stage. The descriptor and the spare have no reset and are read
@@ -149,35 +231,21 @@ module bdec_trap_queue (
     spare <= arrival;
   end
 
-  // Room: descriptors written and not yet taken, plus the one dispatched at
-  // the last edge, at most 128. The dispatch decision comes late, so the count
-  // takes it one edge later from write, and it only selects the flag.
-  wire       taken;
-  wire [7:0] total_next;
-
-  assign taken = trap_valid & trap_ready;
-  assign total_next = total + {7'd0, write} - {7'd0, taken};
-
+  // Entry of the descriptor taken, read only with taken_valid
   always @(posedge clk) begin
-    if (reset) begin
-      total <= 8'd0;
-      room <= 1'b1;
-    end else begin
-      total <= total_next;
-      room <= dispatch ? (total_next < 8'd127) : (total_next < 8'd128);
-    end
+    taken_index <= trap_desc[29:23];
   end
 
   // Invariants
   always @(posedge clk) begin
     if (!reset) begin
-      assert (!(write && count == 8'd128)) else $error("trap queue overflow");
-      assert (!dispatch || room) else $error("trap dispatched without room");
-      assert (count >= {7'd0, arrive_valid}) else $error("trap queue arrival beyond its storage");
-      assert (read_valid == (count > {7'd0, arrive_valid})) else $error("trap queue read state out of step");
-      assert (read_address == head_pointer + {6'd0, arrive_valid}) else $error("trap queue read out of order");
+      assert (count_next <= DEPTH) else $error("trap order overflow");
+      assert (count >= {7'd0, arrive_valid}) else $error("trap queue arrival beyond its order");
+      assert (read_want == (count > {7'd0, arrive_valid})) else $error("trap queue read state out of step");
+      assert (!(push_new && !write)) else $error("trap appended without its descriptor");
+      assert (!(fetch && fetch_active)) else $error("parked reads back to back");
       assert (!spare_valid || trap_valid) else $error("trap queue spare without a descriptor");
-      assert (total == count + {7'd0, trap_valid} + {7'd0, spare_valid}) else $error("trap queue count mismatch");
+      assert (!(fetch_valid && arrive_valid && !arrive_fresh)) else $error("parked read and read-ahead arrive together");
     end
   end
 

@@ -1,12 +1,14 @@
-// Wait queue: 16 held requests with their ordering state
+// Wait queue: 16 requests in flight with their ordering state
 //
 // A request that cannot leave at S10 is written into a free entry. Each entry
 // records the older entries of its function that it must follow, its age
-// against every other entry, and whether a trapped write of its function is
-// still pending. The oldest entry that is free to go and whose output can take
-// it is offered as the candidate, from registered state only. The payload of
-// the request in S10 is written into the next free entry every cycle, and only
-// the valid bit waits for the late insert decision.
+// against every other entry, whether a trapped write of its function is still
+// pending, and the youngest parked tracker entry of its function (pred). The
+// oldest entry that is free to go, and whose output, or for an entry that has
+// to park a tracker entry, is available, is offered as the candidate from
+// registered state only. The payload of the request in S10 is written into the
+// next free entry every cycle, and only the valid bit waits for the late
+// insert decision.
 module bdec_wait_queue (
   input  wire         clk,
   input  wire         reset,
@@ -22,6 +24,8 @@ module bdec_wait_queue (
   input  wire         new_partial,
   input  wire [3:0]   new_banks,
   input  wire         new_tracker_blocked,
+  input  wire         new_pred_valid,
+  input  wire [6:0]   new_pred,
   input  wire [159:0] new_payload,
   output wire         function_hit,
 
@@ -32,26 +36,37 @@ module bdec_wait_queue (
   // Output state
   input  wire         credit_ok,
   input  wire         completion_room,
-  input  wire         trap_blocked,
+  input  wire         tracker_full,
   input  wire [3:0]   bank_busy,
+  input  wire [6:0]   free_index,
 
   // Retirement of a trapped write at this edge
   input  wire         retire_write,
   input  wire [11:0]  retire_function,
   input  wire         retire_others,
 
+  // Release of a parked entry at this edge
+  input  wire         unpark_valid,
+  input  wire [6:0]   unpark_index,
+  input  wire         unpark_write,
+  input  wire         unpark_blocked,
+
   // Candidate
   output wire         candidate_valid,
-  output wire [3:0]   candidate_index,
   output wire [1:0]   candidate_class,
   output wire         candidate_write,
   output wire         candidate_needs_completion,
   output wire         candidate_partial,
   output wire [3:0]   candidate_banks,
   output wire [11:0]  candidate_function,
+  output wire         candidate_park,
+  output wire         candidate_blocked,
+  output wire         candidate_pred_valid,
+  output wire [6:0]   candidate_pred,
+  output wire [15:0]  candidate_pick,
 
-  // Payload of the entry dispatched at the last edge
-  input  wire [3:0]   read_index,
+  // Payload of the entry dispatched at the last edge, as a one-hot select
+  input  wire [15:0]  read_pick,
   output wire [11:0]  read_function,
   output wire [159:0] read_payload,
 
@@ -76,6 +91,10 @@ module bdec_wait_queue (
   wire [ENTRIES-1:0]   pick;
   wire [ENTRIES-1:0]   leaving;
   wire [ENTRIES-1:0]   read_select;
+  wire [ENTRIES-1:0]   parks;
+  wire [ENTRIES-1:0]   blocks_after;
+  wire [ENTRIES-1:0]   pred_valids;
+  wire [ENTRIES*7-1:0] preds;
   wire [ENTRIES*12-1:0] functions;
   wire [ENTRIES*2-1:0]  classes;
   wire [ENTRIES-1:0]    writes;
@@ -85,14 +104,26 @@ module bdec_wait_queue (
   wire [ENTRIES*160-1:0] payloads;
 
   wire leave_trap_write;
+  wire leave_park;
+  wire new_follows_leaving;
+  wire new_follows_unpark;
   wire new_blocked;
+  wire new_pred_valid_eff;
+  wire [6:0] new_pred_eff;
 
+  // A trap that leaves for firmware as a write is pending from now on, and
+  // one that parks becomes the youngest parked entry of its function
   assign function_hit = new_ordered & (|hit);
   assign new_row = new_ordered ? hit : {ENTRIES{1'b0}};
   assign leaving = pick & {ENTRIES{leave}};
-  assign leave_trap_write = leave & (candidate_class == CLASS_TRAP) & candidate_write;
-  assign new_blocked = ((new_class == CLASS_DOORBELL) | (new_class == CLASS_SHADOW))
-                     & (new_tracker_blocked | (leave_trap_write & (|(new_row & pick))));
+  assign leave_park = leave & candidate_park;
+  assign leave_trap_write = leave & ~candidate_park & (candidate_class == CLASS_TRAP) & candidate_write;
+  assign new_follows_leaving = |(new_row & pick);
+  assign new_follows_unpark = unpark_valid & new_pred_valid & (new_pred == unpark_index);
+  assign new_blocked = (new_tracker_blocked | (leave_trap_write & new_follows_leaving))
+                     | (new_follows_unpark & (unpark_write | unpark_blocked));
+  assign new_pred_valid_eff = (leave_park & new_follows_leaving) | (new_pred_valid & ~new_follows_unpark);
+  assign new_pred_eff = (leave_park & new_follows_leaving) ? free_index : new_pred;
 
   genvar w;
   generate
@@ -100,9 +131,13 @@ module bdec_wait_queue (
       wire               write_here;
       wire               clear;
       wire               follows_leaving;
+      wire               follows_unpark;
+      wire               must_park;
       wire               output_ok;
       wire               order_ok;
       reg                blocked;
+      reg                pred_valid;
+      reg  [6:0]         pred;
       reg  [ENTRIES-1:0] depends;
       reg  [ENTRIES-1:0] older;
       reg  [11:0]        function_bits;
@@ -114,7 +149,7 @@ module bdec_wait_queue (
       reg  [159:0]       payload_bits;
 
       assign insert_select[w] = insert_slot == w;
-      assign read_select[w] = read_index == w;
+      assign read_select[w] = read_pick[w];
       assign write_here = new_valid & insert_select[w];
 
       // Ordering compare with the request in S10
@@ -123,15 +158,21 @@ module bdec_wait_queue (
       // A trapped write of this function has retired and no other is pending
       assign clear = retire_write & ~retire_others & (function_bits == retire_function);
       assign follows_leaving = |(depends & pick);
+      assign follows_unpark = unpark_valid & pred_valid & (pred == unpark_index);
 
-      // Readiness from registered state
+      // Readiness from registered state. A doorbell or shadow access behind a
+      // pending write or a parked entry, and a trap behind a parked entry,
+      // leave by parking, which needs only a free tracker entry.
+      assign must_park = (class_bits != CLASS_COMPLETION)
+                       & (pred_valid | (blocked & (class_bits != CLASS_TRAP)));
       assign order_ok = ~(|(depends & valid));
       assign output_ok = ((class_bits == CLASS_COMPLETION) & completion_room)
-                       | ((class_bits == CLASS_DOORBELL) & ~blocked & credit_ok)
-                       | ((class_bits == CLASS_SHADOW) & ~blocked
+                       | (must_park & ~tracker_full)
+                       | ((class_bits == CLASS_DOORBELL) & ~must_park & credit_ok)
+                       | ((class_bits == CLASS_SHADOW) & ~must_park
                           & (~needs_bit | completion_room)
                           & ~(partial_bit & (|(bank_bits & bank_busy))))
-                       | ((class_bits == CLASS_TRAP) & ~trap_blocked);
+                       | ((class_bits == CLASS_TRAP) & ~must_park & ~tracker_full);
       assign ready[w] = valid[w] & order_ok & output_ok;
       assign pick[w] = ready[w] & ~(|(ready & older));
 
@@ -140,13 +181,27 @@ module bdec_wait_queue (
         if (reset) begin
           valid[w] <= 1'b0;
           blocked <= 1'b0;
+          pred_valid <= 1'b0;
         end else begin
           valid[w] <= (valid[w] & ~leaving[w]) | (insert & insert_select[w]);
           if (write_here) begin
             blocked <= new_blocked;
+            pred_valid <= new_pred_valid_eff;
           end else begin
-            blocked <= (blocked & ~clear) | (leave_trap_write & follows_leaving);
+            blocked <= (blocked & ~clear)
+                     | (leave_trap_write & follows_leaving)
+                     | (follows_unpark & (unpark_write | unpark_blocked));
+            pred_valid <= (pred_valid & ~follows_unpark) | (leave_park & follows_leaving);
           end
+        end
+      end
+
+      // Pred has no reset and is read only with pred_valid
+      always @(posedge clk) begin
+        if (write_here) begin
+          pred <= new_pred_eff;
+        end else if (leave_park & follows_leaving) begin
+          pred <= free_index;
         end
       end
 
@@ -209,6 +264,10 @@ module bdec_wait_queue (
       assign partials[w] = partial_bit;
       assign banks[4*w +: 4] = bank_bits;
       assign payloads[160*w +: 160] = payload_bits;
+      assign parks[w] = must_park;
+      assign blocks_after[w] = blocked & ~clear;
+      assign pred_valids[w] = pred_valid;
+      assign preds[7*w +: 7] = pred;
     end
   endgenerate
 
@@ -220,6 +279,10 @@ module bdec_wait_queue (
   reg          candidate_partial_any;
   reg  [3:0]   candidate_banks_any;
   reg  [11:0]  candidate_function_any;
+  reg          candidate_park_any;
+  reg          candidate_blocked_any;
+  reg          candidate_pred_valid_any;
+  reg  [6:0]   candidate_pred_any;
   reg  [11:0]  read_function_any;
   reg  [159:0] read_payload_any;
 
@@ -233,6 +296,10 @@ module bdec_wait_queue (
     candidate_partial_any = 1'b0;
     candidate_banks_any = 4'd0;
     candidate_function_any = 12'd0;
+    candidate_park_any = 1'b0;
+    candidate_blocked_any = 1'b0;
+    candidate_pred_valid_any = 1'b0;
+    candidate_pred_any = 7'd0;
     read_function_any = 12'd0;
     read_payload_any = 160'd0;
     for (i = 0; i < ENTRIES; i = i + 1) begin
@@ -243,19 +310,27 @@ module bdec_wait_queue (
       candidate_partial_any = candidate_partial_any | (partials[i] & pick[i]);
       candidate_banks_any = candidate_banks_any | (banks[4*i +: 4] & {4{pick[i]}});
       candidate_function_any = candidate_function_any | (functions[12*i +: 12] & {12{pick[i]}});
+      candidate_park_any = candidate_park_any | (parks[i] & pick[i]);
+      candidate_blocked_any = candidate_blocked_any | (blocks_after[i] & pick[i]);
+      candidate_pred_valid_any = candidate_pred_valid_any | (pred_valids[i] & pick[i]);
+      candidate_pred_any = candidate_pred_any | (preds[7*i +: 7] & {7{pick[i]}});
       read_function_any = read_function_any | (functions[12*i +: 12] & {12{read_select[i]}});
       read_payload_any = read_payload_any | (payloads[160*i +: 160] & {160{read_select[i]}});
     end
   end
 
   assign candidate_valid = |ready;
-  assign candidate_index = candidate_index_any;
   assign candidate_class = candidate_class_any;
   assign candidate_write = candidate_write_any;
   assign candidate_needs_completion = candidate_needs_any;
   assign candidate_partial = candidate_partial_any;
   assign candidate_banks = candidate_banks_any;
   assign candidate_function = candidate_function_any;
+  assign candidate_park = candidate_park_any;
+  assign candidate_blocked = candidate_blocked_any;
+  assign candidate_pred_valid = candidate_pred_valid_any;
+  assign candidate_pred = candidate_pred_any;
+  assign candidate_pick = pick;
   assign read_function = read_function_any;
   assign read_payload = read_payload_any;
 
@@ -284,7 +359,7 @@ module bdec_wait_queue (
       if (|other_free) begin
         insert_slot <= lowest_free;
       end else if (leave) begin
-        insert_slot <= candidate_index;
+        insert_slot <= candidate_index_any;
       end
       if (insert & ~leave) begin
         wait_free <= wait_free - 5'd1;
@@ -311,6 +386,7 @@ module bdec_wait_queue (
       assert ((pick & (pick - 1'b1)) == {ENTRIES{1'b0}}) else $error("wait queue candidate not one-hot");
       assert (!leave || candidate_valid) else $error("wait queue leave without a candidate");
       assert (wait_free == 5'd16 - valid_count) else $error("wait queue free count differs from the valid entries");
+      assert ((read_pick & (read_pick - 1'b1)) == {ENTRIES{1'b0}}) else $error("wait queue read select not one-hot");
     end
   end
 
