@@ -177,7 +177,9 @@ module bdec_tracker #(
       end
 
       // Parking state. An entry written now also applies the release of the
-      // last edge, which its S10 decision could not see.
+      // last edge, which its S10 decision could not see. A retirement at this
+      // edge clears what it takes over from that release too, or the entry
+      // would wait for a write that is gone.
       always @(posedge clk) begin
         if (reset) begin
           last_bit <= 1'b0;
@@ -185,8 +187,7 @@ module bdec_tracker #(
           pred_valid_bit <= 1'b0;
         end else if (allocate) begin
           last_bit <= alloc_parked;
-          blocked_bit <= (alloc_blocked & ~alloc_clear)
-                       | (alloc_follows_prior & prior_unpark_inherit)
+          blocked_bit <= ((alloc_blocked | (alloc_follows_prior & prior_unpark_inherit)) & ~alloc_clear)
                        | (alloc_follows_now & (unpark_write | unpark_blocked));
           pred_valid_bit <= alloc_pred_valid & ~alloc_follows_prior & ~alloc_follows_now;
         end else begin
