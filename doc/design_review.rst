@@ -9,7 +9,8 @@ interface specification, not by running anything.
 
 No run named in the last column exists yet. The testbench, the protocol models
 and the first placement are being written now, so every row waits for its run,
-and none is shown fixed by a result. Row C is open.
+and none is shown fixed by a result. Row C is fixed in the plan by parking held
+requests in tracker entries. That change has not had its own review yet.
 
 .. list-table::
    :header-rows: 1
@@ -125,11 +126,14 @@ and none is shown fixed by a result. Row C is open.
        cannot enter with 95 of 96 entries free. With eight waiting, the rate
        falls to 8 per 12 cycles.
      - high
-     - Open, not fixed in this revision. The suggested fix gives each held
-       request a tracker entry, with its payload in that entry's trap-queue
-       word, and stops the ingress only when no entry is free. The interface
-       specification, section Ordering, states the behaviour as it is.
-     - none until fixed, listed as open and pending
+     - A request held by the ordering rule parks in a tracker entry of its
+       own, with its fields in that entry's trap-queue word, and is released
+       in order within its function once the writes ahead of it retire. The
+       wait queue keeps only requests in flight, so ingress stops only for a
+       blocked output or a full tracker (plan, sections Parked requests and
+       Wait queue).
+     - pipeline model (``make model``), and a bench run of this case, which
+       is not written yet
    * - D
      - Dropped writes longer than two DWs (misses, double-bit errors, writes
        before ``ENABLE``) never released their payload handle, and after

@@ -469,12 +469,16 @@ Firmware responses
      - ignored
 
 A response is accepted when its entry is below ``TRACKER_DEPTH``, the entry is
-pending, and the generation and the kind match the entry's. A write's entry is
+pending, firmware has taken the entry's descriptor at least one cycle before,
+and the generation and the kind match the entry's. A write's entry is
 then freed. A read's entry is freed when its completion is queued. Any other
 response is dropped and counted in ``BAD_RESPONSE``.
 
-Tracker entries are reused longest-free first, and an entry's 8-bit generation
-counts up at each use. A response must therefore reach the block before its entry
+Tracker entries are reused longest-free first. Parked requests take entries too
+(see `Ordering`_), and firmware never sees those uses, so the entries in its
+descriptors can skip ahead of the longest-free one it knows of. An entry's
+8-bit generation counts up at each trapped use and stays as it is over a
+parked use. A response must therefore reach the block before its entry
 has been used 255 more times. After a core reset every generation is 0 again, so
 firmware discards every response it still holds before it sets ``ENABLE``.
 
@@ -525,26 +529,47 @@ Ordering
 The block keeps every request's effects in the order in which they were taken,
 within one function. Between functions the order is free.
 
-* A doorbell or a shadow access for function F waits while a trapped write for F
-  is pending, that is, taken but not yet retired by firmware.
-* A request for F also waits while an earlier request for F waits, so requests
-  of one function leave in order.
-* A trapped request needs a free tracker entry. Trapped traffic stalls only
-  when all ``TRACKER_DEPTH`` entries are pending.
-* A request waits while its output cannot take it: no doorbell credit, the
+* A doorbell or a shadow access for function F is held while a trapped write
+  for F is pending, that is, taken but not yet retired by firmware.
+* A request for F is also held while an earlier request for F is held, so
+  requests of one function take effect in order. For a trapped request the
+  effect is its descriptor, so a trap for F never passes a held doorbell or
+  shadow access of F.
+* A request is held while its output cannot take it: no doorbell credit, the
   completion queue full, or, for a partial shadow write, its shadow bank busy
   (the bank's write-back buffer holds another word).
+
+A request held by the first two rules takes a tracker entry of its own and is
+said to be parked. A trapped request takes an entry in any case. An entry is in
+use from allocation until its request is done: retired by firmware, completed,
+or, for a parked doorbell or shadow access, sent to its output. Trapped
+requests and held requests of every function stall only when all
+``TRACKER_DEPTH`` entries are in use. A function whose trapped write is slow
+therefore delays only its own later requests, until those have used up the
+tracker.
 
 Unsupported outcomes take no part in this order. A dropped write, its handle
 release and an unsupported-request completion may leave ahead of earlier
 requests of the same function, because they change no state that a later
 request can observe.
 
-A waiting request is held in a 16-entry wait queue. Ingress stops
-(``req_ready`` low) while the wait queue could not hold every request already
-in flight. An output that stays blocked, or one function whose trapped write is
-not retired while its later requests keep coming, therefore stops ingress for
-every function once 16 requests wait.
+A request that cannot take its output, or needs a tracker entry while none is
+free, waits in a 16-entry wait queue, and so do the later requests of its
+function. Ingress stops (``req_ready`` low) while the wait queue could not hold
+every request already in flight. An output that stays blocked, or a full
+tracker, therefore stops ingress for every function once 16 requests wait.
+
+Parked requests of one function leave in the order taken, at most one parked
+request per cycle over all functions. A parked trap's descriptor joins the
+firmware order when every earlier parked request of its function has left. A
+parked doorbell or shadow access leaves when every earlier request of its
+function has taken effect and no trapped write of its function taken before it
+is pending. It then needs its output like any other request, and it yields the
+output to a new request and to a waiting one. With its output ready and no
+other traffic, ``db_valid`` of a parked doorbell rises 7 cycles after the edge
+at which the response that retires its trapped write is taken, and that of
+each further parked doorbell of the function 5 cycles after the one before.
+Other traffic for the same output can only make this later.
 
 Outcomes where requests meet:
 
@@ -559,7 +584,12 @@ Outcomes where requests meet:
    * - shadow accesses of different functions to one word
      - order free; ranges of different functions must not share shadow words
    * - shadow write after a trapped write of the same function
-     - held until firmware retires the trapped write
+     - held (parked) until firmware retires the trapped write
+   * - doorbells of F behind a pending trapped write of F, and requests of G
+     - F's doorbells park, G's requests go on at one per cycle; F's doorbells
+       leave in order after the write is retired
+   * - trapped request of F after a parked doorbell of F
+     - parked too; its descriptor follows the doorbell's flit
    * - shadow or doorbell after a trapped read of the same function
      - not held: reads do not block later requests
    * - trapped requests of one function

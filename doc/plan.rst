@@ -224,10 +224,15 @@ generation and kind match. Any other response is dropped and counted. The
 queue would free the entry while its index waits in the firmware order, and
 the next use of the entry would then overwrite the queued descriptor.
 
-Free entries are reused longest-free first, and the generation counts up at
-each use, parked uses included. A late response can therefore only hit a
-reused entry if the entry has been used 256 times since, which is why firmware
-must deliver a response within 255 further uses of its entry. After a core
+Free entries are reused longest-free first, by trapped and parked requests
+alike, so firmware sees the entries it is given skip those that parked requests
+hold. A retirement and a parked access that leaves can both free an entry at
+one edge, and the free list takes both. The generation counts up at each
+trapped use. A parked use never reaches firmware and leaves the generation
+alone, and a response for a parked entry is dropped because its descriptor was
+never taken. A late response can therefore only hit a reused entry if the
+entry has been used 256 times since, which is why firmware must deliver a
+response within 255 further uses of its entry. After a core
 reset every generation is 0 again, so firmware discards every response it still
 holds before it sets ``ENABLE``.
 
@@ -295,13 +300,16 @@ one waits for its ``pred``. We call this a release.
 * A parked doorbell or shadow access is read from storage into the release
   register (one read cycle, then one load cycle) and then competes at S10 with
   the new request and the waiting candidate for its output. It leaves in an S10
-  cycle in which neither of them takes that output, or that completion
-  reservation. If it loses, it stays in the release register and asks the
-  ingress for an empty cycle, as a waiting request does. Its entry is freed
-  at the edge after it leaves.
+  cycle in which the new request does not take that output, or that
+  completion reservation, and no waiting candidate wants it. The candidate
+  counts even when it does not leave, so that the release does not wait for
+  the candidate's decision. If it loses to the new request, it stays in the
+  release register and asks the ingress for an empty cycle, as a waiting
+  request does. Its entry is freed at the edge after it leaves.
 
 Every release is reported to all entries at the edge at which it takes
-effect, with its index, its function and whether it is a trapped write. Each
+effect, with its index, whether it is a trapped write, and its ``blocked``
+bit. Each
 entry compares the index with its own ``pred``:
 
 * A follower whose ``pred`` is released clears ``pred``. The reuse of an entry
@@ -358,8 +366,9 @@ stall.
 
 For example, a slow trapped write for F followed by 16 doorbells for F parks
 the doorbells in 16 tracker entries, and a trapped write for G that follows is
-queued for firmware at once. The doorbells leave in order, one every four
-cycles or so, once firmware retires the write.
+queued for firmware at once. Once firmware retires the write, the doorbells
+leave in order, one every five cycles (select, read, load, S10, and the edge at
+which the entry is freed and the next one becomes ready).
 
 Shadow pool
 ~~~~~~~~~~~

@@ -26,9 +26,10 @@ load at edge k.
        range-check and classifier SRAMs
    * - ``bdec_dispatch``
      - core
-     - S10 ordering check, tracker, wait queue, doorbell credit link, shadow
-       pool with write-back buffers, trap queue, firmware responses, completion
-       queue and output registers
+     - S10 ordering check, tracker with parked requests and their release
+       register, wait queue, doorbell credit link, shadow pool with write-back
+       buffers, trap storage and descriptor queue, firmware responses,
+       completion queue and output registers
 
 Every control flop (valid, state, pointer, counter, generation, ready) uses a
 synchronous, active-high ``reset`` from the domain's reset synchronizer.
@@ -146,8 +147,8 @@ The lookup's S9 flops feed the dispatch's S10 logic directly.
    * - ``wait_free[4:0]``
      - dispatch: free wait-queue entries, from a flop
    * - ``bubble_request``
-     - dispatch: the wait queue asks the ingress for one cycle with no new
-       request
+     - dispatch: the wait queue or the release register asks the ingress for
+       one cycle with no new request
 
 The ingress keeps ``req_ready`` a flop. It may take a request only while every
 request taken but not yet through the S10 decision (skid register up to the S9
