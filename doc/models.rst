@@ -4,13 +4,14 @@ Protocol models
 The trap path and the dispatch pipeline each have a Murphi model, checked by
 rumur (``apt-get install rumur``). ``make model`` generates each checker,
 compiles it with ``cc -O2 -mcx16 -pthread`` into ``build/model/`` and runs it
-with four threads and a limit of five minutes. It then runs five variants, each
+with four threads and a limit of five minutes. It then runs eight variants, each
 with one rule of the design removed, and requires every one of them to stop on
 its own assertion, so that we know each rule is needed and the checks can see
 its loss. The models run outside CI.
 
 Both models are at the smallest size at which requests collide: two functions,
-two tracker entries and a wait queue of two. Every field that holds no value is
+two tracker entries and a wait queue of two. The pipeline model treats the two
+functions as a symmetric set. Every field that holds no value is
 undefined, so idle entries do not multiply the states.
 
 Message model
@@ -52,41 +53,57 @@ so the specification's rule is safe with one use to spare.
 Pipeline model
 --------------
 
-``model/bdec_pipeline.m`` steps the S10 and S11 stages and the shadow merge
-stage cycle by cycle, one rule firing per clock edge. Each edge takes one
-request from S9 (or none) and at most one firmware response. The model holds:
+``model/bdec_pipeline.m`` steps the S10 and S11 stages, the release path of
+parked requests and the shadow merge stage cycle by cycle, one rule firing per
+clock edge. Each edge takes one request from S9 (or none) and at most one
+firmware response. The model holds:
 
-* the tracker with its free list and the registered tracker-full flag;
-* the wait queue, kept in arrival order, with the hold rule of the plan;
-* two shadow banks of two words, each word made of two halves (a half stands
-  for a DW), with one write-back buffer per bank;
-* the merge stage, in which the SRAM output of a partial write is merged into
-  its bank's buffer and the data of a read is formed.
+* the tracker with its free list, the registered tracker-full flag, the
+  allocation registers of S10 (written into the entry one edge later) and,
+  per entry, the parking state of the plan (parked, ``last``, ``blocked``,
+  ``pred``) and the stored request;
+* the release of the last edge, which an allocation written now applies;
+* the release path of a parked access (read, arrival, release register, and
+  the edge at which the entry is freed);
+* the wait queue, kept in arrival order, with ``blocked`` and ``pred`` per
+  entry;
+* one shadow bank of two words, each word made of two halves (a half stands
+  for a DW), with its write-back buffer and merge stage.
 
-S10 evaluates the hold rule on the registered tracker and wait queue. A new
-request that is free leaves at once. The oldest free waiting request also
-leaves, unless the request in S9 is for the same output. The S11 flops drive
+S10 works as the plan says. A new request goes to its output, parks or waits.
+The oldest waiting request that is free leaves, by parking if it has to,
+unless the new request takes its output or the allocation. The release
+register leaves when neither of them wants its output. At most one parked
+entry is released per edge, the access that left S10 at the last edge first,
+otherwise the lowest parked trap that waits for nothing. The S11 flops drive
 the bank port at the next edge, and the merge stage loads the buffer, or the
-read data, one edge later. A bank writes its buffer back at an edge that has
-no access on its port.
+read data, one edge later. A bank writes its buffer back at an edge that has no
+access on its port.
 
-Shadow data is checked against a reference memory updated in S10 dispatch
-order. Every write stores either 0 or, once per run, 1 in its halves, which by
-data independence finds every read that returns any write other than the
-latest. The model asserts:
+Shadow data is checked against a reference memory updated in S10 order. Every
+write stores either 0 or, once per run, 1 in its halves, which by data
+independence finds every read that returns any write other than the latest.
+Order is checked the same way: once per run one request is marked when it is
+taken, and every earlier request of its function must take effect before it,
+every later one after it. A trap takes effect when its descriptor joins the
+firmware order, an access when it leaves S10. The model asserts:
 
 * data: every enabled half of a read equals the latest write to it;
-* ownership: an entry is only allocated while free, only when one is free, and
-  a response only retires a pending entry;
-* order: no waiting request leaves ahead of an earlier waiting request of its
-  function, two requests of one function never leave in one cycle, and no
-  shadow access leaves while a trapped write of its function is pending;
+* ownership: every tracker entry is free, in use or being allocated, exactly
+  once; an entry is only allocated while free and only when one is free; a
+  release finds its entry parked, and a response retires only an entry
+  pending at firmware;
+* order: the marked request's rule above, no waiting request leaves ahead of
+  an earlier waiting request of its function, and no shadow access leaves
+  while a trapped write of its function is pending;
 * the write-back buffer is never loaded over a dirty word of another row;
 * deadlock: in a cycle with no new request, in which firmware retires the
-  lowest pending entry, the sum of waiting requests, pending entries, merges
-  and dirty buffers (weighted in that order) must fall until all are zero. This
-  ranking stands in for a liveness search, which rumur could not finish on this
-  model.
+  lowest entry pending at firmware, a ranking must fall until all is empty.
+  Its terms, most significant first, are the waiting requests, the allocation
+  in flight, the parked entries outside the release path, the steps left in
+  the release path, the entries pending at firmware, the merges and the dirty
+  buffers. This stands in for a liveness search, which rumur could not finish
+  on this model.
 
 Decisions
 ---------
@@ -119,8 +136,20 @@ take the choices below, and the design must take the same ones.
      - loaded from the tracker's next state, after this edge's allocation and
        retirement
    * - wait queue against a new request
-     - at most one waiting request leaves per cycle; the request in S9 blocks
-       its output even when it goes to the wait queue itself
+     - at most one waiting request leaves per cycle; the request in S9 takes
+       its output or the allocation first, and a waiting request that has to
+       park needs the allocation, not its output
+   * - release register against the others
+     - it leaves only when the new request does not take its output and no
+       waiting candidate wants that output, even one that does not leave
+   * - releases per edge
+     - one: a parked access that left S10 at the last edge first, otherwise
+       the lowest parked trap whose ``pred`` is clear
+   * - allocation written after a release
+     - an entry written one edge after its S10 decision applies the release of
+       the edge between (clears ``pred``, takes over ``blocked``) and any
+       retirement of the edge at which it is written, on everything it took
+       over
    * - message delivery
      - the response port takes every response at once outside reset; responses
        carry the function and tag of their read as data
@@ -128,7 +157,9 @@ take the choices below, and the design must take the same ones.
 Results
 -------
 
-Measured on this machine with four threads.
+The message model was measured with four threads and is unchanged since. The
+pipeline model and its variants were measured with one thread, after parking
+was added (``make model`` runs them with four).
 
 .. list-table::
    :header-rows: 1
@@ -149,12 +180,16 @@ Measured on this machine with four threads.
      - 8 s
      - no error, liveness proved
    * - pipeline
-     - 920,918
-     - 20,335,038
-     - 43 s
+     - 2,134,400
+     - 16,302,616
+     - 240 s
      - no error
 
-Every variant that ``make model`` runs stops within two seconds. Removing the
+The message variants and the three older pipeline variants stop within two
+seconds. The three parking variants stop after 181 s (``prior-release-unseen``,
+1,837,673 states), 191 s (``inherited-not-cleared``, 1,889,404 states) and
+210 s (``no-inherit``, 1,954,879 states) on one thread, because their
+counterexamples are about a dozen cycles deep. Removing the
 kind comparison from the response check changes nothing in the message model
 (the same 4,358,330 states, no error), so with the generation check and the
 firmware rule it is a second line of defence only.
@@ -240,6 +275,61 @@ Bench case: with every tracker entry but one pending, send two trapped requests
 in consecutive cycles. The second waits until firmware retires an entry and then
 takes that entry, and every response completes only its own request.
 
+Release between decision and write
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Variant ``bdec_pipeline-prior-release-unseen`` writes an allocation without
+the release of the edge between its S10 decision and its write. A shadow read D
+of function 1 parks behind a pending trapped write, which is then retired, and
+D leaves S10. In the cycle in which D's entry is freed, a trapped write of
+function 1 reaches S10, still sees D parked and parks with D as ``pred``. D's
+release has passed when the write's entry is written, so nothing clears that
+``pred``, and the write never reaches firmware.
+
+Bench case: hold a trapped write of F, send a doorbell of F (it parks), retire
+the write, and send a trapped write of F timed to reach S10 in each of the
+cycles around the doorbell's release (4 to 8 cycles after the response is
+taken). Every descriptor must come out, after the doorbell's flit.
+
+Blocked bit of a released trap
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Variant ``bdec_pipeline-no-inherit`` does not pass a released entry's
+``blocked`` on to its follower. A shadow read D of function 1 parks behind a
+pending trapped write W1, and a second trapped write W2 parks behind D. W1 is
+retired and D leaves. A trapped read T parks behind W2, and a shadow read A
+finds the tracker full and waits with T as ``pred``. W2 is released and is
+pending from then on, so T's ``blocked`` is set, but T is released at once,
+because a trap waits for no write. A's ``pred`` clears, and without T's
+``blocked`` bit A leaves while W2 is still pending.
+
+Bench case: hold a trapped write W1 of F, then send a doorbell of F, a trapped
+write W2 of F, a trapped read of F and a shadow read of F. Retire W1 and hold
+W2. The trapped read's descriptor comes out after W2's, and the shadow read
+must stay back until W2 is retired, however the trapped read is answered.
+
+Retirement at the edge of an inheriting write
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Variant ``bdec_pipeline-inherited-not-cleared`` lets a retirement clear only
+the ``blocked`` bit that an allocation brought from S10, not what it took over
+from the release of the edge before. A parked trapped write W2 of function 1
+is released and is pending from then on. In that cycle a shadow read of
+function 1 parks with W2 as ``pred``, and firmware retires W2 at the edge at
+which the read's entry is written. The read keeps ``blocked`` set for a write
+that is gone and never leaves. The model found this case in the first RTL of
+the tracker, which had the same fault. The RTL now applies the retirement to
+the whole bit. In the RTL a descriptor needs more than two cycles to reach
+firmware and come back, so the case arises there through a parked trap that
+is released late (one release per cycle over all functions, lowest entry
+first) while a trapped write ahead of it in its function is retired.
+
+Bench case: with many parked traps of other functions on lower entries, park
+a doorbell, a trapped write W and a trapped read of F behind a held trapped
+write of F, retire the held write, and retire W in each of the cycles around
+the trapped read's release while another doorbell of F reaches S10 in the
+cycle of that release. Every doorbell must leave once W is retired.
+
 What the models leave out
 -------------------------
 
@@ -250,14 +340,22 @@ by a run of new requests for that output is therefore not checked; the plan's
 bubble request is meant to end that run.
 
 The message model has no shadow banks, no doorbell credits and no completion
-port, and a core reset comes at most once per run. The liveness property is
+port, and a core reset comes at most once per run. It has no parked requests
+either: a held request waits in its queue, which gives the same order, and the
+parked uses of entries, which firmware never sees and which leave the
+generation alone, are not modelled. The liveness property is
 checked only after the reset, because the reset itself would empty every state.
 States before the reset have the same block state as states after it.
 
-The pipeline model has no trapped reads, no doorbells or credits, no trap
-queue (it is never full, because it has more entries than the tracker), no
-completion queue and no core reset. Firmware responses are always correct and
-may come in any cycle after allocation. Shadow accesses are a low-DW write, a
-full write, a straddling write or read, and a full read, over three of the four
-words; the fourth word (bank 1, row 1) is not used, so that the state count
-stays below a minute of checking.
+The pipeline model has no doorbells or credits, no trap storage or descriptor
+queue (a trap's effect is its place in the firmware order, which has room for
+every entry), no completion queue and no core reset. Firmware takes every
+descriptor at once, and its responses are always correct and may come in any
+cycle after that. Shadow accesses use one bank of two words: reads, low-DW and
+full writes of word 0, and a low-DW write of word 1 that only makes the bank
+busy. Straddling accesses and the second bank were checked by the earlier
+model of this pipeline, before parking, and are left out here, because with
+them the state count passes five minutes of checking. The ranking argument is
+only made for cycles without a new request, so a parked access kept from its
+output by a run of new requests for that output is not checked; the bubble
+request is meant to end that run.

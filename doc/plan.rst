@@ -322,9 +322,12 @@ entry compares the index with its own ``pred``:
 
 ``blocked`` is set at parking from ``write_hit`` and clears when a trapped
 write of F retires and no other trapped write of F is pending (the tracker's
-``retire_others``). An entry written at the same edge as a retirement or a
-release applies both at once, so an event in the cycle between the decision
-and the write is not lost.
+``retire_others``). An entry is written one edge after its S10 decision, so it
+could miss the release of the edge in between. The tracker keeps that release
+for one cycle, and the entry applies it when it is written, together with the
+release and the retirement of that edge. The retirement clears everything the
+entry takes over, or the entry would wait for a write that is gone (the
+pipeline model found this case).
 
 A parked request leaves before any younger request of F. Younger requests of F
 park behind it (``park_hit``), or wait in the wait queue behind an older

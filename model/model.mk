@@ -13,7 +13,10 @@ model: $(MODEL_BUILD)/bdec_messages.pass $(MODEL_BUILD)/bdec_pipeline.pass \
        $(MODEL_BUILD)/bdec_messages-no-discard.fail \
        $(MODEL_BUILD)/bdec_pipeline-full-write-direct.fail \
        $(MODEL_BUILD)/bdec_pipeline-busy-buffer-only.fail \
-       $(MODEL_BUILD)/bdec_pipeline-full-flag-late.fail
+       $(MODEL_BUILD)/bdec_pipeline-full-flag-late.fail \
+       $(MODEL_BUILD)/bdec_pipeline-prior-release-unseen.fail \
+       $(MODEL_BUILD)/bdec_pipeline-no-inherit.fail \
+       $(MODEL_BUILD)/bdec_pipeline-inherited-not-cleared.fail
 
 $(MODEL_BUILD)/%.m: model/%.m
 	mkdir -p $(MODEL_BUILD)
@@ -50,6 +53,24 @@ $(MODEL_BUILD)/bdec_pipeline-full-flag-late.m: model/bdec_pipeline.m
 $(MODEL_BUILD)/bdec_pipeline-full-flag-late.fail: \
   MODEL_EXPECT := allocation with no free entry
 
+$(MODEL_BUILD)/bdec_pipeline-prior-release-unseen.m: model/bdec_pipeline.m
+	mkdir -p $(MODEL_BUILD)
+	sed 's/^  PRIOR_RELEASE_SEEN: true;/  PRIOR_RELEASE_SEEN: false;/' $< > $@
+$(MODEL_BUILD)/bdec_pipeline-prior-release-unseen.fail: \
+  MODEL_EXPECT := no progress with the inputs quiet
+
+$(MODEL_BUILD)/bdec_pipeline-no-inherit.m: model/bdec_pipeline.m
+	mkdir -p $(MODEL_BUILD)
+	sed 's/^  INHERIT_BLOCKED: true;/  INHERIT_BLOCKED: false;/' $< > $@
+$(MODEL_BUILD)/bdec_pipeline-no-inherit.fail: \
+  MODEL_EXPECT := shadow access passed a pending trapped write
+
+$(MODEL_BUILD)/bdec_pipeline-inherited-not-cleared.m: model/bdec_pipeline.m
+	mkdir -p $(MODEL_BUILD)
+	sed 's/^  CLEAR_INHERITED: true;/  CLEAR_INHERITED: false;/' $< > $@
+$(MODEL_BUILD)/bdec_pipeline-inherited-not-cleared.fail: \
+  MODEL_EXPECT := no progress with the inputs quiet
+
 .PRECIOUS: $(MODEL_BUILD)/%.m $(MODEL_BUILD)/%.c $(MODEL_BUILD)/%.checker
 
 $(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m
@@ -66,6 +87,9 @@ $(MODEL_BUILD)/bdec_messages-no-discard.fail: | $(MODEL_BUILD)/bdec_messages-lat
 $(MODEL_BUILD)/bdec_pipeline-full-write-direct.fail: | $(MODEL_BUILD)/bdec_messages-no-discard.fail
 $(MODEL_BUILD)/bdec_pipeline-busy-buffer-only.fail: | $(MODEL_BUILD)/bdec_pipeline-full-write-direct.fail
 $(MODEL_BUILD)/bdec_pipeline-full-flag-late.fail: | $(MODEL_BUILD)/bdec_pipeline-busy-buffer-only.fail
+$(MODEL_BUILD)/bdec_pipeline-prior-release-unseen.fail: | $(MODEL_BUILD)/bdec_pipeline-full-flag-late.fail
+$(MODEL_BUILD)/bdec_pipeline-no-inherit.fail: | $(MODEL_BUILD)/bdec_pipeline-prior-release-unseen.fail
+$(MODEL_BUILD)/bdec_pipeline-inherited-not-cleared.fail: | $(MODEL_BUILD)/bdec_pipeline-no-inherit.fail
 
 $(MODEL_BUILD)/%.pass: $(MODEL_BUILD)/%.checker
 	rm -f $@
