@@ -178,12 +178,14 @@ module bdec_response_port #(
     retire_function <= lookup_function;
   end
 
-  // Completion record without reset, qualified by completion_valid
+  // Completion record without reset, qualified by completion_valid. It also
+  // loads for a read response that the entry check drops, which keeps the
+  // tracker lookup off the clock-gate enable.
   wire record_clk;
 
   bdec_clock_gate u_record_gate (
     .clk         (clk),
-    .enable      (go & accept & ~head_write),
+    .enable      (go & ~head_write),
     .test_enable (scan_en),
     .gated_clk   (record_clk)
   );
