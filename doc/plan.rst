@@ -766,11 +766,20 @@ Parking state
 
 Parking adds to each tracker entry the parked, class, ``blocked``, ``last``,
 ``pred`` and taken bits (14 flops), to each waiting entry a ``pred`` (8 flops),
-and a 174-bit release register and the 476-bit index FIFO. At 68 entries that
-is about 1,750 flops and some 3,000 cells more than before, which the next
-synthesis measures. The bits that the S10 loop reads (parked and ``last`` with
-valid, write and function) sit beside the classifier. The rest sits with the
-completion fields in the range-check channel.
+and a 171-bit release register, the 476-bit index FIFO and the 192-bit spare
+of the descriptor output stage. The bits that the S10 loop reads (parked and
+``last`` with valid, write and function) sit beside the classifier. The rest
+sits with the completion fields in the range-check channel.
+
+We expected about 1,750 flops and 3,000 cells more. Synthesis of the parking
+RTL at ``TRACKER_DEPTH`` 68 gives 60,503 cells and 17,239 flops, against 49,612
+and 15,323 before, so the flops came as expected but the logic grew by about
+9,000 cells. Synthesized alone, the tracker grew by 6,200 cells (per-entry
+compares of ``pred`` and of the released, taken and freed indices, two
+68-way priority selects and the free list's second port) and the trap queue by
+3,700 (the index FIFO's 68-way read and its two write ports, and the output
+stage). At depth 64, the smallest the requirements accept, the block has
+58,920 cells, so no depth brings it near 50,000 cells. This is open.
 
 Outline
 ~~~~~~~
