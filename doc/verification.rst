@@ -101,9 +101,19 @@ completions on the same completion port.
 Known gaps
 ----------
 
-* Surviving mutant: the reset of the doorbell stage flag in the dispatch. It
-  changes only ``db_data`` while ``db_valid`` is low during a reset, which the
-  specification leaves undefined.
+* Surviving mutant: the core reset cut from the S10 doorbell flag in the
+  dispatch. The flag then takes the S9 decision at the first edge in reset, so
+  a doorbell that the reset drops is loaded into the flit register at the
+  second edge. ``db_data`` shows that flit with ``db_valid`` low until the
+  next flit is sent. We built the mutation in a scratch copy of the RTL and
+  traced every output in every cycle of the ``core_reset`` run. It differed
+  from the RTL only in ``db_data``, after two of the nine resets that follow
+  power-on, for 1,160 and 1,120 cycles, always with ``db_valid`` low. The RTL
+  itself also loads a dropped doorbell's flit at the first edge in reset, so
+  even a hold of ``db_data`` while idle is not a property of the design. The
+  interface specification defines ``db_data`` only while ``db_valid`` is high,
+  so no check written from it can tell this mutant apart, and it stays a
+  survivor.
 * With another draw, a write enable of the trap queue's first bank stuck at 1
   survives: the queue has 128 words behind a 68-entry tracker, so the extra
   writes only land in free words.
