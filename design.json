@@ -56,7 +56,7 @@
     "plusargs": [
       "+test=workload",
       "+test=ordering",
-      "+test=tracker_full",
+      "+test=held",
       "+test=backpressure",
       "+test=ecc",
       "+test=table_writes",

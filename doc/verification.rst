@@ -22,6 +22,18 @@ watchdog.
 The bench keeps its own copy of ``TRACKER_DEPTH`` (68), because a bench may not
 read the design's parameters. It must follow the top level's default.
 
+A held request parks in a tracker entry, and no port shows which entry or when.
+It parks at S10, or later from the wait queue while the tracker is full. The
+entry and generation in a later descriptor depend on those parked uses, so the
+model checks them only as far as the ports allow. It counts every request that
+may park (a doorbell or shadow access behind a pending trapped write of its
+function, and any request behind one that may still be parked) and takes a
+request as gone once an output of a later request of its function is seen. The
+longest-free rule is then checked among the entries freed after the last such
+request has left, and a generation may run ahead of the descriptors seen by at
+most the number of such requests since the entry's last descriptor. Where no
+request can park, both checks are exact as before.
+
 .. list-table::
    :header-rows: 1
 
@@ -32,10 +44,15 @@ read the design's parameters. It must follow the top level's default.
        and the worst doorbell, descriptor and shadow-read latencies
    * - ``ordering``
      - holds behind a pending trapped write and their release, other
-       functions passing, reads not blocking, a full wait queue
-   * - ``tracker_full``
-     - every tracker entry pending, trapped requests taken until then, two
-       trapped requests with one entry free
+       functions passing, reads not blocking, a doorbell output without
+       credits filling the wait queue and stopping ingress for every function
+   * - ``held``
+     - 20 doorbells of one function parked behind its trapped write for 2 us
+       while another function's trapped writes and doorbells are taken at one
+       per cycle (prints the rate and that function's latencies), a second
+       trapped write parked behind the first, parked requests filling the
+       tracker until ingress stops, then every tracker entry pending with
+       trapped writes and two trapped requests with one entry free
    * - ``backpressure``
      - no doorbell credits, ``cpl_ready`` and ``trap_ready`` low for stretches
        and toggling every cycle under back-to-back traffic
@@ -66,7 +83,7 @@ read the design's parameters. It must follow the top level's default.
 
 Each finding of the design review names the run that covers it (see the design
 review). The protocol models' counterexamples are directed checks in the
-``responses``, ``shadow`` and ``tracker_full`` runs.
+``responses``, ``shadow`` and ``held`` runs.
 
 Results
 -------
@@ -114,6 +131,9 @@ Known gaps
   interface specification defines ``db_data`` only while ``db_valid`` is high,
   so no check written from it can tell this mutant apart, and it stays a
   survivor.
+* While requests may be parked, a descriptor's tracker entry and generation
+  are checked within bounds only (see Testbench), because the interface
+  specification makes them depend on parked uses that no port shows.
 * With another draw, a write enable of the trap queue's first bank stuck at 1
   survives: the queue has 128 words behind a 68-entry tracker, so the extra
   writes only land in free words.
