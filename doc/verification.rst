@@ -50,9 +50,12 @@ request can park, both checks are exact as before.
      - 20 doorbells of one function parked behind its trapped write for 2 us
        while another function's trapped writes and doorbells are taken at one
        per cycle (prints the rate and that function's latencies), a second
-       trapped write parked behind the first, parked requests filling the
-       tracker until ingress stops, then every tracker entry pending with
-       trapped writes and two trapped requests with one entry free
+       trapped write parked behind the first, parked single-DW partial shadow
+       writes released while another function's partial writes merge, a
+       trapped read parked between two trapped writes in each tracker entry in
+       turn, parked requests filling the tracker until ingress stops, then
+       every tracker entry pending with trapped writes and two trapped
+       requests with one entry free
    * - ``backpressure``
      - no doorbell credits, ``cpl_ready`` and ``trap_ready`` low for stretches
        and toggling every cycle under back-to-back traffic
