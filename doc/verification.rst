@@ -91,8 +91,8 @@ review). The protocol models' counterexamples are directed checks in the
 Results
 -------
 
-From ``make function`` (sign-off's design, bench, coverage and mutant checks) at
-commit ``84d8087``, which CI repeats:
+From sign-off's design, bench, coverage and mutant checks on this testbench
+with the parked-request RTL of commit ``46632fd``:
 
 .. list-table::
    :header-rows: 1
@@ -100,19 +100,28 @@ commit ``84d8087``, which CI repeats:
    * - figure
      - result
    * - bench runs passing
-     - 12 of 12, about 4.5 s of simulation
+     - 12 of 12, about 6 s of simulation
    * - ``headers_per_kcycle``
      - 1000
    * - ``dispatch_cycles`` (worst doorbell or descriptor)
      - 12
    * - ``completion_cycles`` (worst shadow read)
      - 15
+   * - ``held``: requests taken behind a pending trapped write
+     - 60 in 60 cycles, 20 of them parked
+   * - ``held``: worst latency of the other function
+     - 11 (24 doorbells), 12 (8 descriptors)
    * - line and branch coverage
-     - 99.48% and 99.42%
+     - 99.47% and 99.32%
    * - mutants caught, all modules
      - 29 of 30
    * - mutants caught, control logic
-     - 20 of 20
+     - 19 of 20
+
+On the RTL before parked requests (commit ``15feb07``) the same testbench
+passes 11 of 12 runs. ``held`` fails there at its rate check, with 16 of the
+60 requests taken in 100 cycles, because 16 held requests fill the wait queue
+and stop the ingress.
 
 The worst shadow-read latency in the workload run is 15 cycles, against 13
 without contention, because the stretch mixes trapped reads and unsupported
@@ -137,6 +146,14 @@ Known gaps
 * While requests may be parked, a descriptor's tracker entry and generation
   are checked within bounds only (see Testbench), because the interface
   specification makes them depend on parked uses that no port shows.
+* Surviving control mutant on the parked-request RTL: the two-index append of
+  the firmware order stuck on for one slot of the index FIFO. It writes the
+  slot after the tail, which holds a queued index only with 67 or more indices
+  queued. With both output-stage registers full at most 66 can be queued, so
+  only a cycle or two as ``trap_ready`` falls while the tracker fills could
+  show it, and no run aims at that. Its branch for a read-ahead of the second
+  of two indices appended in one cycle is the one trap-queue branch left
+  uncovered.
 * With another draw, a write enable of the trap queue's first bank stuck at 1
   survives: the queue has 128 words behind a 68-entry tracker, so the extra
   writes only land in free words.
@@ -144,5 +161,6 @@ Known gaps
   at once) and the default state of its handshake machine.
 * Not exercised: wrap of the 16-bit counters, and ring shadow writes racing
   host accesses to the same word, which the specification forbids.
-* Gate-level simulation of the netlists is part of the full sign-off run and has
-  not been run yet.
+* Gate-level simulation passed in the full sign-off of the clean build, with
+  the RTL and runs before parked requests. It has not been run with the
+  parked-request RTL and the ``held`` run.
