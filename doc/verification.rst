@@ -22,6 +22,18 @@ watchdog.
 The bench keeps its own copy of ``TRACKER_DEPTH`` (68), because a bench may not
 read the design's parameters. It must follow the top level's default.
 
+A held request parks in a tracker entry, and no port shows which entry or when.
+It parks at S10, or later from the wait queue while the tracker is full. The
+entry and generation in a later descriptor depend on those parked uses, so the
+model checks them only as far as the ports allow. It counts every request that
+may park (a doorbell or shadow access behind a pending trapped write of its
+function, and any request behind one that may still be parked) and takes a
+request as gone once an output of a later request of its function is seen. The
+longest-free rule is then checked among the entries freed after the last such
+request has left, and a generation may run ahead of the descriptors seen by at
+most the number of such requests since the entry's last descriptor. Where no
+request can park, both checks are exact as before.
+
 .. list-table::
    :header-rows: 1
 
@@ -32,10 +44,18 @@ read the design's parameters. It must follow the top level's default.
        and the worst doorbell, descriptor and shadow-read latencies
    * - ``ordering``
      - holds behind a pending trapped write and their release, other
-       functions passing, reads not blocking, a full wait queue
-   * - ``tracker_full``
-     - every tracker entry pending, trapped requests taken until then, two
-       trapped requests with one entry free
+       functions passing, reads not blocking, a doorbell output without
+       credits filling the wait queue and stopping ingress for every function
+   * - ``held``
+     - 20 doorbells of one function parked behind its trapped write for 2 us
+       while another function's trapped writes and doorbells are taken at one
+       per cycle (prints the rate and that function's latencies), a second
+       trapped write parked behind the first, parked single-DW partial shadow
+       writes released while another function's partial writes merge, a
+       trapped read parked between two trapped writes in each tracker entry in
+       turn, parked requests filling the tracker until ingress stops, then
+       every tracker entry pending with trapped writes and two trapped
+       requests with one entry free
    * - ``backpressure``
      - no doorbell credits, ``cpl_ready`` and ``trap_ready`` low for stretches
        and toggling every cycle under back-to-back traffic
@@ -66,13 +86,13 @@ read the design's parameters. It must follow the top level's default.
 
 Each finding of the design review names the run that covers it (see the design
 review). The protocol models' counterexamples are directed checks in the
-``responses``, ``shadow`` and ``tracker_full`` runs.
+``responses``, ``shadow`` and ``held`` runs.
 
 Results
 -------
 
-From ``make function`` (sign-off's design, bench, coverage and mutant checks) at
-commit ``84d8087``, which CI repeats:
+From sign-off's design, bench, coverage and mutant checks on this testbench
+with the parked-request RTL of commit ``46632fd``:
 
 .. list-table::
    :header-rows: 1
@@ -80,19 +100,28 @@ commit ``84d8087``, which CI repeats:
    * - figure
      - result
    * - bench runs passing
-     - 12 of 12, about 4.5 s of simulation
+     - 12 of 12, about 6 s of simulation
    * - ``headers_per_kcycle``
      - 1000
    * - ``dispatch_cycles`` (worst doorbell or descriptor)
      - 12
    * - ``completion_cycles`` (worst shadow read)
      - 15
+   * - ``held``: requests taken behind a pending trapped write
+     - 60 in 60 cycles, 20 of them parked
+   * - ``held``: worst latency of the other function
+     - 11 (24 doorbells), 12 (8 descriptors)
    * - line and branch coverage
-     - 99.48% and 99.42%
+     - 99.47% and 99.32%
    * - mutants caught, all modules
      - 29 of 30
    * - mutants caught, control logic
-     - 20 of 20
+     - 19 of 20
+
+On the RTL before parked requests (commit ``15feb07``) the same testbench
+passes 11 of 12 runs. ``held`` fails there at its rate check, with 16 of the
+60 requests taken in 100 cycles, because 16 held requests fill the wait queue
+and stop the ingress.
 
 The worst shadow-read latency in the workload run is 15 cycles, against 13
 without contention, because the stretch mixes trapped reads and unsupported
@@ -101,9 +130,30 @@ completions on the same completion port.
 Known gaps
 ----------
 
-* Surviving mutant: the reset of the doorbell stage flag in the dispatch. It
-  changes only ``db_data`` while ``db_valid`` is low during a reset, which the
-  specification leaves undefined.
+* Surviving mutant: the core reset cut from the S10 doorbell flag in the
+  dispatch. The flag then takes the S9 decision at the first edge in reset, so
+  a doorbell that the reset drops is loaded into the flit register at the
+  second edge. ``db_data`` shows that flit with ``db_valid`` low until the
+  next flit is sent. We built the mutation in a scratch copy of the RTL and
+  traced every output in every cycle of the ``core_reset`` run. It differed
+  from the RTL only in ``db_data``, after two of the nine resets that follow
+  power-on, for 1,160 and 1,120 cycles, always with ``db_valid`` low. The RTL
+  itself also loads a dropped doorbell's flit at the first edge in reset, so
+  even a hold of ``db_data`` while idle is not a property of the design. The
+  interface specification defines ``db_data`` only while ``db_valid`` is high,
+  so no check written from it can tell this mutant apart, and it stays a
+  survivor.
+* While requests may be parked, a descriptor's tracker entry and generation
+  are checked within bounds only (see Testbench), because the interface
+  specification makes them depend on parked uses that no port shows.
+* Surviving control mutant on the parked-request RTL: the two-index append of
+  the firmware order stuck on for one slot of the index FIFO. It writes the
+  slot after the tail, which holds a queued index only with 67 or more indices
+  queued. With both output-stage registers full at most 66 can be queued, so
+  only a cycle or two as ``trap_ready`` falls while the tracker fills could
+  show it, and no run aims at that. Its branch for a read-ahead of the second
+  of two indices appended in one cycle is the one trap-queue branch left
+  uncovered.
 * With another draw, a write enable of the trap queue's first bank stuck at 1
   survives: the queue has 128 words behind a 68-entry tracker, so the extra
   writes only land in free words.
@@ -111,5 +161,6 @@ Known gaps
   at once) and the default state of its handshake machine.
 * Not exercised: wrap of the 16-bit counters, and ring shadow writes racing
   host accesses to the same word, which the specification forbids.
-* Gate-level simulation of the netlists is part of the full sign-off run and has
-  not been run yet.
+* Gate-level simulation passed in the full sign-off of the clean build, with
+  the RTL and runs before parked requests. It has not been run with the
+  parked-request RTL and the ``held`` run.
