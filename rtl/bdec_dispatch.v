@@ -190,15 +190,17 @@ module bdec_dispatch #(
   assign wait_reserves = wait_go & candidate_reserves;
   assign allocate = new_allocates | wait_alloc_go;
 
-  // Released parked access in the release register. It takes what the new
-  // request and the waiting one leave, and its fields were registered when
-  // it was read out. It yields to the waiting candidate whether or not that
-  // one leaves, which keeps wait_go off its path.
-  reg         release_valid;
-  reg  [1:0]  release_class;
-  reg         release_needs_completion;
-  reg         release_partial;
-  reg  [3:0]  release_banks;
+  // Released parked access at the head of the release slots. It takes what
+  // the new request and the waiting one leave, and its fields were registered
+  // when it was read out. It yields to the waiting candidate whether or not
+  // that one leaves, which keeps wait_go off its path.
+  wire        release_valid;
+  wire [1:0]  release_class;
+  wire        release_needs_completion;
+  wire        release_partial;
+  wire [3:0]  release_banks;
+  wire        trap_waiting_any;
+  reg         s10_release_done;
   wire        release_output_ok;
   wire        release_collision;
   wire        release_go;
@@ -217,7 +219,12 @@ module bdec_dispatch #(
   assign release_collision = ((release_class == OUTCOME_DOORBELL) & (new_doorbell_go | candidate_doorbell))
                            | ((release_class == OUTCOME_SHADOW) & (new_shadow_go | candidate_shadow))
                            | (release_needs_completion & (new_reserves | (candidate_valid & candidate_reserves)));
-  assign release_go = release_valid & release_output_ok & ~release_collision;
+  // After an access has left, a parked trap that waits gets the next release
+  // edge, so a stream of accesses cannot hold traps back.
+  wire trap_turn;
+
+  assign trap_turn = s10_release_done & trap_waiting_any;
+  assign release_go = release_valid & release_output_ok & ~release_collision & ~trap_turn;
   assign release_doorbell_go = release_go & (release_class == OUTCOME_DOORBELL);
   assign release_shadow_go = release_go & (release_class == OUTCOME_SHADOW);
 
@@ -277,7 +284,6 @@ module bdec_dispatch #(
   reg [15:0] s10_wait_pick;
   reg        s10_release_doorbell;
   reg        s10_release_shadow;
-  reg        s10_release_done;
   reg        s10_alloc_valid;
   reg        s10_alloc_write;
   reg [11:0] s10_alloc_function;
@@ -391,8 +397,8 @@ module bdec_dispatch #(
   assign held_word = wait_payload[158:149];
   assign held_write = wait_payload[159];
 
-  reg  [159:0] release_payload;
-  reg  [11:0]  release_function;
+  wire [159:0] release_payload;
+  wire [11:0]  release_function;
   wire [63:0]  release_data;
   wire [9:0]   release_handle;
   wire [29:0]  release_offset;
@@ -650,7 +656,7 @@ module bdec_dispatch #(
   wire        unpark_write;
   wire        unpark_blocked;
   wire        trap_release;
-  reg  [6:0]  release_entry;
+  wire [6:0]  release_entry;
 
   bdec_tracker #(
     .DEPTH (TRACKER_DEPTH)
@@ -690,6 +696,8 @@ module bdec_dispatch #(
     .taken_index         (taken_index),
     .access_ready        (access_ready),
     .access_index        (access_index),
+    .fetch               (fetch),
+    .trap_waiting_any    (trap_waiting_any),
     .access_done         (s10_release_done),
     .access_done_index   (release_entry),
     .unpark_valid        (unpark_valid),
@@ -772,43 +780,50 @@ module bdec_dispatch #(
     .db_data   (db_data)
   );
 
-  // Release of a parked access: the tracker offers the lowest ready entry,
-  // its word is read into the release register, and the entry is freed at
-  // the edge after it leaves at S10. One access is in the release path at a
-  // time.
-  reg          release_busy;
+  // Release of a parked access. The tracker offers the lowest ready entry and
+  // its word is read into the next of four release slots, which leave at S10
+  // in the order they were read. An entry is freed at the edge after it leaves,
+  // the edge of its release event. Four slots let one access leave per cycle,
+  // because a read decided from registered state arrives three edges later.
+  localparam RELEASE_SLOTS = 4;
+
+  reg  [2:0]   release_used;
+  reg  [1:0]   select_slot;
+  reg  [1:0]   arrive_slot;
+  reg  [1:0]   head_slot;
+  reg  [1:0]   s10_release_slot;
+  wire         read_claim;
   wire         fetch;
   wire         fetch_valid;
   wire [191:0] fetch_data;
 
-  assign fetch = access_ready & ~release_busy;
+  assign fetch = access_ready & (release_used != RELEASE_SLOTS) & ~read_claim;
 
   always @(posedge clk) begin
     if (reset) begin
-      release_busy <= 1'b0;
-      release_valid <= 1'b0;
+      release_used <= 3'd0;
+      select_slot <= 2'd0;
+      arrive_slot <= 2'd0;
+      head_slot <= 2'd0;
     end else begin
+      release_used <= release_used + {2'd0, fetch} - {2'd0, release_go};
       if (fetch) begin
-        release_busy <= 1'b1;
-      end else if (s10_release_done) begin
-        release_busy <= 1'b0;
+        select_slot <= select_slot + 2'd1;
       end
       if (fetch_valid) begin
-        release_valid <= 1'b1;
-      end else if (release_go) begin
-        release_valid <= 1'b0;
+        arrive_slot <= arrive_slot + 2'd1;
+      end
+      if (release_go) begin
+        head_slot <= head_slot + 2'd1;
       end
     end
   end
 
   always @(posedge clk) begin
-    if (fetch) begin
-      release_entry <= access_index;
-    end
+    s10_release_slot <= head_slot;
   end
 
-  // Release register, loaded from the word, read only with release_valid or
-  // the S10 flags of a release
+  // Slot fields, loaded from the word
   wire [9:0]  fetch_word;
   wire [1:0]  fetch_class;
   wire        fetch_write;
@@ -818,7 +833,6 @@ module bdec_dispatch #(
   wire        fetch_straddle;
   wire        fetch_full;
   wire [1:0]  fetch_upper_bank;
-  wire        release_clk;
 
   assign fetch_word = fetch_data[14:5];
   assign fetch_class = fetch_data[4:3];
@@ -830,33 +844,97 @@ module bdec_dispatch #(
   assign fetch_full = (fetch_length == 10'd2) & ~fetch_offset[2] & (fetch_enables == 8'hFF);
   assign fetch_upper_bank = fetch_word[1:0] + 2'd1;
 
-  bdec_clock_gate u_release_gate (
-    .clk         (clk),
-    .enable      (fetch_valid),
-    .test_enable (scan_en),
-    .gated_clk   (release_clk)
-  );
+  wire [RELEASE_SLOTS-1:0]     slot_full;
+  wire [RELEASE_SLOTS*2-1:0]   slot_classes;
+  wire [RELEASE_SLOTS-1:0]     slot_needs;
+  wire [RELEASE_SLOTS-1:0]     slot_partials;
+  wire [RELEASE_SLOTS*4-1:0]   slot_banks;
+  wire [RELEASE_SLOTS*12-1:0]  slot_functions;
+  wire [RELEASE_SLOTS*160-1:0] slot_payloads;
+  wire [RELEASE_SLOTS*7-1:0]   slot_entries;
 
-  always @(posedge release_clk) begin
-    release_class <= fetch_class;
-    release_function <= fetch_data[117:106];
-    release_needs_completion <= (fetch_class == OUTCOME_SHADOW) & ~fetch_write;
-    release_partial <= (fetch_class == OUTCOME_SHADOW) & fetch_write & ~fetch_full;
-    release_banks <= (4'd1 << fetch_word[1:0])
+  genvar r;
+  generate
+    for (r = 0; r < RELEASE_SLOTS; r = r + 1) begin : slot
+      reg         full_bit;
+      reg  [1:0]  class_bits;
+      reg         needs_bit;
+      reg         partial_bit;
+      reg  [3:0]  bank_bits;
+      reg  [11:0] function_bits;
+      reg  [159:0] payload_bits;
+      reg  [6:0]  entry_bits;
+      wire        load;
+      wire        slot_clk;
+
+      assign load = fetch_valid & (arrive_slot == r);
+
+      always @(posedge clk) begin
+        if (reset) begin
+          full_bit <= 1'b0;
+        end else if (load) begin
+          full_bit <= 1'b1;
+        end else if (release_go & (head_slot == r)) begin
+          full_bit <= 1'b0;
+        end
+      end
+
+      // Entry index from the read decision, fields from the word. Neither has
+      // a reset, and both are read only with full_bit or the S10 flags.
+      always @(posedge clk) begin
+        if (fetch & (select_slot == r)) begin
+          entry_bits <= access_index;
+        end
+      end
+
+      bdec_clock_gate u_slot_gate (
+        .clk         (clk),
+        .enable      (load),
+        .test_enable (scan_en),
+        .gated_clk   (slot_clk)
+      );
+
+      always @(posedge slot_clk) begin
+        class_bits <= fetch_class;
+        function_bits <= fetch_data[117:106];
+        needs_bit <= (fetch_class == OUTCOME_SHADOW) & ~fetch_write;
+        partial_bit <= (fetch_class == OUTCOME_SHADOW) & fetch_write & ~fetch_full;
+        bank_bits <= (4'd1 << fetch_word[1:0])
                    | (((fetch_class == OUTCOME_SHADOW) & fetch_straddle) ? (4'd1 << fetch_upper_bank) : 4'd0);
-    release_payload <= {
-      fetch_write,
-      fetch_word,
-      fetch_data[38:31],
-      fetch_data[54:39],
-      fetch_enables,
-      fetch_length,
-      fetch_offset,
-      3'd0,
-      fetch_data[127:118],
-      fetch_data[191:128]
-    };
-  end
+        payload_bits <= {
+          fetch_write,
+          fetch_word,
+          fetch_data[38:31],
+          fetch_data[54:39],
+          fetch_enables,
+          fetch_length,
+          fetch_offset,
+          3'd0,
+          fetch_data[127:118],
+          fetch_data[191:128]
+        };
+      end
+
+      assign slot_full[r] = full_bit;
+      assign slot_classes[2*r +: 2] = class_bits;
+      assign slot_needs[r] = needs_bit;
+      assign slot_partials[r] = partial_bit;
+      assign slot_banks[4*r +: 4] = bank_bits;
+      assign slot_functions[12*r +: 12] = function_bits;
+      assign slot_payloads[160*r +: 160] = payload_bits;
+      assign slot_entries[7*r +: 7] = entry_bits;
+    end
+  endgenerate
+
+  // Head slot at S10, and the slot that left at the last edge in S11
+  assign release_valid = slot_full[head_slot];
+  assign release_class = slot_classes[2*head_slot +: 2];
+  assign release_needs_completion = slot_needs[head_slot];
+  assign release_partial = slot_partials[head_slot];
+  assign release_banks = slot_banks[4*head_slot +: 4];
+  assign release_function = slot_functions[12*s10_release_slot +: 12];
+  assign release_payload = slot_payloads[160*s10_release_slot +: 160];
+  assign release_entry = slot_entries[7*s10_release_slot +: 7];
 
   // Trap storage and queue
   bdec_trap_queue #(
@@ -875,6 +953,7 @@ module bdec_dispatch #(
     .fetch_index   (access_index),
     .fetch_valid   (fetch_valid),
     .fetch_data    (fetch_data),
+    .read_claim    (read_claim),
     .trap_valid    (trap_valid),
     .trap_ready    (trap_ready),
     .trap_desc     (trap_desc),
@@ -961,7 +1040,8 @@ module bdec_dispatch #(
       assert ({1'b0, new_reserves} + {1'b0, wait_reserves} + {1'b0, release_go & release_needs_completion} <= 2'd1) else $error("two completion reservations in one cycle");
       assert (!(allocate && tracker_full)) else $error("tracker entry allocated while full");
       assert (!(new_park && new_go)) else $error("request both parked and dispatched");
-      assert (!(fetch_valid && release_valid)) else $error("release register loaded while full");
+      assert (!(fetch_valid && slot_full[arrive_slot])) else $error("release slot loaded while full");
+      assert (release_used <= RELEASE_SLOTS) else $error("release slots overrun");
     end
   end
 

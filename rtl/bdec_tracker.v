@@ -8,6 +8,8 @@
 // edge later, and until then the check matches it from the allocation inputs.
 // Parked entries leave one per edge at most, in order within their function,
 // and every entry whose pred names the one leaving follows it at that edge.
+// A parked access may be read out while its pred, an access too, is still in
+// the release path, so a chain of accesses leaves at one per cycle.
 module bdec_tracker #(
   parameter DEPTH = 96
 ) (
@@ -55,9 +57,12 @@ module bdec_tracker #(
   input  wire        taken_valid,
   input  wire [6:0]  taken_index,
 
-  // Parked doorbell or shadow access that is ready to be read out
+  // Parked doorbell or shadow access that is ready to be read out, and the
+  // read decided now
   output wire        access_ready,
   output wire [6:0]  access_index,
+  input  wire        fetch,
+  output wire        trap_waiting_any,
 
   // Parked access that left at S10 at the last edge, freed at this one
   input  wire        access_done,
@@ -96,6 +101,10 @@ module bdec_tracker #(
   wire [DEPTH-1:0]    unpark_select;
   wire [DEPTH-1:0]    trap_waiting;
   wire [DEPTH-1:0]    access_waiting;
+  wire [DEPTH-1:0]    pred_valids;
+  wire [DEPTH*7-1:0]  preds;
+  wire [DEPTH-1:0]    heads;
+  wire [DEPTH-1:0]    pending_writes;
   wire [DEPTH*12-1:0] functions;
   wire [DEPTH*8-1:0]  generations;
   wire [DEPTH-1:0]    kinds;
@@ -115,6 +124,13 @@ module bdec_tracker #(
   assign alloc_follows_now = unpark_valid & alloc_pred_valid & (unpark_index == alloc_pred);
   assign alloc_clear = retire_valid & retire_write & ~retire_others & (alloc_function == retire_function);
 
+  // The pred of an allocation is in the release path already, or enters it
+  // at this edge
+  wire [DEPTH-1:0] fetched;
+  wire             alloc_pred_fetched;
+
+  assign alloc_pred_fetched = fetched[alloc_pred] | (fetch & (access_index == alloc_pred));
+
   genvar t;
   generate
     for (t = 0; t < DEPTH; t = t + 1) begin : entry
@@ -131,6 +147,8 @@ module bdec_tracker #(
       reg         last_bit;
       reg         blocked_bit;
       reg         pred_valid_bit;
+      reg         pred_fetched_bit;
+      reg         fetched_bit;
       reg  [6:0]  pred_bits;
       reg  [11:0] function_bits;
       reg         kind_bit;
@@ -201,6 +219,28 @@ module bdec_tracker #(
         end
       end
 
+      // Release path. An entry is marked when it is read out, and so are its
+      // followers' pred_fetched bits, so they can be read out right behind
+      // it. The release path keeps the order in which entries were read.
+      always @(posedge clk) begin
+        if (reset) begin
+          fetched_bit <= 1'b0;
+          pred_fetched_bit <= 1'b0;
+        end else if (allocate) begin
+          fetched_bit <= 1'b0;
+          pred_fetched_bit <= alloc_pred_fetched;
+        end else begin
+          if (freed) begin
+            fetched_bit <= 1'b0;
+          end else if (fetch & (access_index == t)) begin
+            fetched_bit <= 1'b1;
+          end
+          if (fetch & (access_index == pred_bits)) begin
+            pred_fetched_bit <= 1'b1;
+          end
+        end
+      end
+
       // Loop state and check fields
       wire state_clk;
 
@@ -259,6 +299,7 @@ module bdec_tracker #(
 
       assign check_match = function_bits == check_function;
       assign check_hit[t] = pending_write_bit & check_match;
+      assign pending_writes[t] = pending_write_bit;
       assign park_match[t] = parked_bit & check_match;
       assign tail_match[t] = parked_bit & last_bit & check_match;
       assign other_hit[t] = pending_write_bit & (function_bits == retire_function) & ~(retire_index == t);
@@ -266,7 +307,12 @@ module bdec_tracker #(
 
       // Release candidates
       assign trap_waiting[t] = parked_bit & trap_bit & ~pred_valid_bit;
-      assign access_waiting[t] = parked_bit & ~trap_bit & ~pred_valid_bit & ~blocked_bit;
+      assign access_waiting[t] = parked_bit & ~trap_bit & ~fetched_bit & ~blocked_bit
+                               & (~pred_valid_bit | pred_fetched_bit);
+      assign fetched[t] = fetched_bit;
+      assign pred_valids[t] = pred_valid_bit;
+      assign preds[7*t +: 7] = pred_bits;
+      assign heads[t] = parked_bit & ~pred_valid_bit;
     end
   endgenerate
 
@@ -317,6 +363,7 @@ module bdec_tracker #(
   end
 
   assign access_ready = |access_waiting;
+  assign trap_waiting_any = |trap_waiting;
   assign access_index = access_first;
   assign trap_release = ~access_done & (|trap_waiting);
   assign unpark_valid = access_done | trap_release;
@@ -468,9 +515,40 @@ module bdec_tracker #(
     end
   end
 
+  // Chain checks. An allocation that heads its function's chain finds no
+  // other head, one with a pred finds no other follower of that entry, and an
+  // access leaves with no trapped write of its function pending.
+  wire        alloc_pred_kept;
+  reg         alloc_head_other;
+  reg         alloc_pred_other;
+  reg  [11:0] done_function;
+  reg         done_write_pending;
+
+  assign alloc_pred_kept = alloc_pred_valid & ~alloc_follows_prior & ~alloc_follows_now;
+
+  always @(*) begin
+    alloc_head_other = 1'b0;
+    alloc_pred_other = 1'b0;
+    done_function = 12'd0;
+    done_write_pending = 1'b0;
+    for (i = 0; i < DEPTH; i = i + 1) begin
+      alloc_head_other = alloc_head_other
+                       | (heads[i] & (functions[12*i +: 12] == alloc_function) & ~(unpark_valid & (unpark_index == i)));
+      alloc_pred_other = alloc_pred_other | (parked[i] & pred_valids[i] & (preds[7*i +: 7] == alloc_pred));
+      done_function = done_function | (functions[12*i +: 12] & {12{access_done_index == i}});
+    end
+    for (i = 0; i < DEPTH; i = i + 1) begin
+      done_write_pending = done_write_pending | (pending_writes[i] & (functions[12*i +: 12] == done_function));
+    end
+  end
+
   // Invariants
   always @(posedge clk) begin
     if (!reset) begin
+      assert (!(alloc_valid && alloc_parked && !alloc_pred_kept && alloc_head_other)) else $error("two parked heads of one function");
+      assert (!(alloc_valid && alloc_parked && alloc_pred_kept && alloc_pred_other)) else $error("two parked entries follow one entry");
+      assert (!(access_done && done_write_pending)) else $error("parked access leaves with a trapped write of its function pending");
+      assert (!(fetch && !access_ready)) else $error("parked access read out while none is ready");
       assert (!take || !full) else $error("tracker entry taken while full");
       assert (!take || free_count != {7'd0, alloc_valid}) else $error("tracker free list underflow");
       assert (!(retire_valid && access_free) || free_count <= ALL_FREE - 8'd2) else $error("tracker free list overflow");

@@ -6,8 +6,9 @@
 // are read ahead from registered state into a two-entry output stage (the
 // descriptor register and one spare), so trap_ready only reaches flop inputs
 // and clock-gate enables. A read whose data finds the output stage full is
-// dropped and issued again. The read port also serves the release of a parked
-// access, which takes priority for its cycle.
+// dropped and issued again. The read port also serves the release of parked
+// accesses, which takes priority except in the cycle after one of its reads
+// while a descriptor waits to be read and the spare is free.
 module bdec_trap_queue #(
   parameter DEPTH = 96
 ) (
@@ -30,6 +31,7 @@ module bdec_trap_queue #(
   input  wire [6:0]   fetch_index,
   output reg          fetch_valid,
   output wire [191:0] fetch_data,
+  output wire         read_claim,
 
   output reg          trap_valid,
   input  wire         trap_ready,
@@ -75,6 +77,7 @@ module bdec_trap_queue #(
 
   assign arrival = arrive_fresh ? fresh : read_data;
   assign fetch_data = read_data;
+  assign read_claim = read_want & fetch_active & ~spare_valid;
   assign bypass = push_new & ~push_release & (count == {7'd0, arrive_valid});
   assign load = ~trap_valid | trap_ready;
   assign stage_room = load | ~spare_valid;
@@ -243,7 +246,7 @@ module bdec_trap_queue #(
       assert (count >= {7'd0, arrive_valid}) else $error("trap queue arrival beyond its order");
       assert (read_want == (count > {7'd0, arrive_valid})) else $error("trap queue read state out of step");
       assert (!(push_new && !write)) else $error("trap appended without its descriptor");
-      assert (!(fetch && fetch_active)) else $error("parked reads back to back");
+      assert (!(fetch && read_claim)) else $error("parked read in a cycle claimed by the read-ahead");
       assert (!spare_valid || trap_valid) else $error("trap queue spare without a descriptor");
       assert (!(fetch_valid && arrive_valid && !arrive_fresh)) else $error("parked read and read-ahead arrive together");
     end
