@@ -37,6 +37,7 @@ module bdec_tracker #(
   input  wire [11:0] alloc_function,
   input  wire        alloc_parked,
   input  wire        alloc_trap,
+  input  wire        alloc_doorbell,
   input  wire        alloc_blocked,
   input  wire        alloc_pred_valid,
   input  wire [6:0]  alloc_pred,
@@ -63,6 +64,8 @@ module bdec_tracker #(
   output wire [6:0]  access_index,
   input  wire        fetch,
   output wire        trap_waiting_any,
+  input  wire        doorbell_room,
+  input  wire        completion_room,
 
   // Parked access that left at S10 at the last edge, freed at this one
   input  wire        access_done,
@@ -152,6 +155,7 @@ module bdec_tracker #(
       reg  [6:0]  pred_bits;
       reg  [11:0] function_bits;
       reg         kind_bit;
+      reg         doorbell_bit;
       reg         trap_bit;
       reg  [7:0]  generation_bits;
       reg  [31:0] completion_bits;
@@ -268,6 +272,7 @@ module bdec_tracker #(
         function_bits <= alloc_function;
         kind_bit <= alloc_write;
         trap_bit <= alloc_trap;
+        doorbell_bit <= alloc_doorbell;
         pred_bits <= alloc_pred;
       end
 
@@ -307,8 +312,11 @@ module bdec_tracker #(
 
       // Release candidates
       assign trap_waiting[t] = parked_bit & trap_bit & ~pred_valid_bit;
+      // An access is read out only while its output can take it, so one that
+      // waits for its output rarely holds the release slots of others
       assign access_waiting[t] = parked_bit & ~trap_bit & ~fetched_bit & ~blocked_bit
-                               & (~pred_valid_bit | pred_fetched_bit);
+                               & (~pred_valid_bit | pred_fetched_bit)
+                               & (doorbell_bit ? doorbell_room : (kind_bit | completion_room));
       assign fetched[t] = fetched_bit;
       assign pred_valids[t] = pred_valid_bit;
       assign preds[7*t +: 7] = pred_bits;
