@@ -568,7 +568,7 @@ is pending. It then needs its output like any other request, and it yields the
 output to a new request and to a waiting one. With its output ready and no
 other traffic, ``db_valid`` of a parked doorbell rises 7 cycles after the edge
 at which the response that retires its trapped write is taken, and that of
-each further parked doorbell of the function 5 cycles after the one before.
+each further parked doorbell of the function one cycle after the one before.
 Other traffic for the same output can only make this later.
 
 Outcomes where requests meet:

@@ -297,15 +297,39 @@ one waits for its ``pred``. We call this a release.
 
 * A parked trap is released by appending its index to the firmware order. Its
   descriptor is already in storage, so nothing is read or copied.
-* A parked doorbell or shadow access is read from storage into the release
-  register (one read cycle, then one load cycle) and then competes at S10 with
-  the new request and the waiting candidate for its output. It leaves in an S10
-  cycle in which the new request does not take that output, or that
-  completion reservation, and no waiting candidate wants it. The candidate
-  counts even when it does not leave, so that the release does not wait for
-  the candidate's decision. If it loses to the new request, it stays in the
-  release register and asks the ingress for an empty cycle, as a waiting
-  request does. Its entry is freed at the edge after it leaves.
+* A parked doorbell or shadow access is read from storage into one of four
+  release slots (one read cycle, then one load cycle). The slots leave at S10
+  in the order they were read, and the head slot competes with the new request
+  and the waiting candidate for its output. It leaves in an S10 cycle in which
+  the new request does not take that output, or that completion reservation,
+  and no waiting candidate wants it. The candidate counts even when it does
+  not leave, so that the release does not wait for the candidate's decision.
+  If it loses to the new request, it stays at the head and asks the ingress
+  for an empty cycle, as a waiting request does.
+
+A parked access whose ``pred`` is an access already read into the release path
+is ready to be read too (the tracker marks such an entry when its ``pred`` is
+read), because the slots keep the read order. A chain of accesses of F
+therefore leaves at one per cycle, as fast as new requests of F can park
+behind it, so a function that keeps sending after its write retires holds a
+constant number of entries instead of filling the tracker. The read is decided
+from registered state and its data reaches S10 three edges later, which is why
+there are four slots. A parked trap behind an access waits until the access
+has left, and in the cycle after an access has left a waiting parked trap gets
+the release edge, so a stream of accesses cannot hold traps back.
+
+An access is read out only while its output could take it, that is with a free
+doorbell credit or, for a shadow read, with room in the completion queue. The
+slots therefore seldom hold an access that waits for its output. When the
+credits run out after doorbells were read, the slots behind them wait until
+the receiver returns credits for those doorbells, which is contention on the
+doorbell output.
+
+An access leaves S10 at one edge, and its release event happens at the next
+one. At that edge its entry is freed and leaves the parked state (so its
+``last`` no longer counts), and its followers clear ``pred``. The free and the
+event are one edge, so no new request can take the entry as ``pred`` after its
+event.
 
 Every release is reported to all entries at the edge at which it takes
 effect, with its index, whether it is a trapped write, and its ``blocked``
@@ -367,8 +391,8 @@ stall.
 For example, a slow trapped write for F followed by 16 doorbells for F parks
 the doorbells in 16 tracker entries, and a trapped write for G that follows is
 queued for firmware at once. Once firmware retires the write, the doorbells
-leave in order, one every five cycles (select, read, load, S10, and the edge at
-which the entry is freed and the next one becomes ready).
+leave in order, the first four cycles after the retirement (select, read,
+load, S10) and the others one per cycle behind it.
 
 Shadow pool
 ~~~~~~~~~~~
@@ -729,8 +753,10 @@ once per use and is only freed after firmware has taken its descriptor.
 The write port has one user. At most one entry is allocated per cycle, and its
 descriptor or parked fields are written at S11. The read port has two. The
 release of a parked doorbell or shadow access reads its word, and in that cycle
-the descriptor read-ahead (below) issues nothing. The cost is one descriptor
-slot per released access, a one-cycle gap in ``trap_valid`` when firmware keeps
+the descriptor read-ahead (below) issues nothing. In the cycle after such a
+read, the read-ahead has the port if it has an unread index and a free spare,
+so a stream of released accesses costs every second descriptor slot at most.
+The cost is a one-cycle gap in ``trap_valid`` when firmware keeps
 ``trap_ready`` high, and nothing when the output stage is full. Both reads are
 decided at the edge before, from registered state.
 
@@ -762,10 +788,11 @@ Parking state
 ~~~~~~~~~~~~~
 
 Parking adds to each tracker entry the parked, class, ``blocked``, ``last``,
-``pred`` and taken bits (14 flops), to each waiting entry a ``pred`` (8 flops),
-and a 174-bit release register and the 476-bit index FIFO. At 68 entries that
-is about 1,750 flops and some 3,000 cells more than before, which the next
-synthesis measures. The bits that the S10 loop reads (parked and ``last`` with
+``pred`` and taken bits and the two release-path marks (16 flops), to each
+waiting entry a ``pred`` (8 flops), four release slots of 187 bits with their
+entry index and the 476-bit index FIFO. At 68 entries that is about 2,450
+flops and some 4,000 cells more than before, which the next synthesis
+measures. The bits that the S10 loop reads (parked and ``last`` with
 valid, write and function) sit beside the classifier. The rest sits with the
 completion fields in the range-check channel.
 
