@@ -346,9 +346,15 @@ entry compares the index with its own ``pred``:
 
 ``blocked`` is set at parking from ``write_hit`` and clears when a trapped
 write of F retires and no other trapped write of F is pending (the tracker's
-``retire_others``). An entry written at the same edge as a retirement or a
-release applies both at once, so an event in the cycle between the decision
-and the write is not lost.
+``retire_others``, from registered state). When a retirement and a release
+meet at one edge, the follower's new ``blocked`` is the released entry being a
+trapped write, or the released entry's ``blocked`` after that edge's clear, or
+its own ``blocked`` after the clear. A write released at the edge at which the
+last other write of F retires therefore still blocks its follower, and a read
+released at that edge passes on no ``blocked``. Only the follower needs the
+set, because every later entry of F waits for it through ``pred``. An entry
+written at the same edge as a retirement or a release applies both at once,
+so an event in the cycle between the decision and the write is not lost.
 
 A parked request leaves before any younger request of F. Younger requests of F
 park behind it (``park_hit``), or wait in the wait queue behind an older
@@ -374,7 +380,8 @@ Each waiting entry keeps ``blocked`` (a pending trapped write of F is ahead of
 it), maintained as before, and ``pred``, the youngest parked entry of F when it
 entered, with the same release events as in the tracker. When an older waiting
 request of F leaves to park, its new entry becomes ``pred`` of the younger
-ones. A waiting doorbell or shadow access with ``blocked`` or ``pred`` set
+ones, and of a request of F that enters the wait queue in that cycle, which
+takes the new entry instead of the registered youngest parked entry. A waiting doorbell or shadow access with ``blocked`` or ``pred`` set
 leaves by parking, and so does a waiting trap with ``pred`` set. Parking needs
 only a free tracker entry, and the parked entry takes the waiting entry's
 ``pred`` and ``blocked``.
