@@ -391,9 +391,15 @@ flight may still end up waiting, so ``req_ready`` is a flop that is set only
 while the wait queue has a free entry for every request already taken. A held
 request parks instead of waiting whenever an entry is free, so the wait queue
 fills only while an output stays blocked or the tracker is full. Ingress then
-stops for every function. A blocked output is contention on that output, and
-a full tracker is the one case in which the requirements let trapped traffic
-stall.
+stops for every function. A blocked output is contention on that output. A
+parked request is a pending request that holds a tracker entry, so a tracker
+full of pending and parked entries is the case in which the requirements let
+trapped traffic stall (all entries pending), and ingress stops only when no
+entry is free. A function can hold every entry that the other functions'
+pending and parked requests leave free. With 68 entries and nothing else in
+use, a function whose trapped write stays pending can park 67 requests behind
+it. Its next request then waits, and so does every trapped or held request of
+the other functions, until an entry is freed.
 
 For example, a slow trapped write for F followed by 16 doorbells for F parks
 the doorbells in 16 tracker entries, and a trapped write for G that follows is
@@ -720,12 +726,15 @@ Wait queue
 
 A request taken at edge 0 has its S10 decision registered at edge 10. The wait
 queue's free count then passes a return register (edge 11) and sets the
-``req_ready`` flop (edge 12), so an entry reserved at the ingress is out for
-about 12 cycles. To sustain one header per cycle with every output ready, 12
-entries must be free at all times. Sixteen entries cover that with four to
-spare, and still cover 13 cycles if a transport flop is added. With k requests
-waiting the ingress takes 16 - k requests per round trip, so the rate stays at
-one per cycle up to four waiting requests.
+``req_ready`` flop (edge 12). That flop governs the transfer at edge 13, and
+the free count it saw includes requests taken up to edge 0, so the requests
+taken at edges 1 to 13 are not yet accounted for. To sustain one header per
+cycle with every output ready, 13 entries must be free at all times. Sixteen
+entries cover that with three to spare, and with two if a transport flop is
+added. The ingress counts every request in flight, including those in its
+two-entry skid register, so a request held there costs a spare entry too. With
+k requests waiting the rate stays at one per cycle up to three waiting
+requests (two with the transport flop).
 
 Tracker depth
 ~~~~~~~~~~~~~
