@@ -154,9 +154,10 @@ to the edge at which its output's valid rises:
      - 16
 
 The trap queue is written at edge 11 and could be read at edge 12 at the
-earliest, which would put ``trap_valid`` at edge 13. A descriptor written while
-the queue has nothing left to read is therefore also copied into a bypass
-register at edge 11, and the descriptor register loads from there at edge 12.
+earliest, which would put ``trap_valid`` at edge 13. A trap whose index is
+appended at edge 11 while the index FIFO holds no index that is still unread
+is therefore also copied into a bypass register at that edge, and the
+descriptor register loads from there at edge 12.
 The spare cycles allow exactly one extra transport flop ahead of S10, added only
 where placement shows the need. It moves every latency up by one and the credit
 round trip to 13 cycles, which the wait queue still covers.
@@ -786,12 +787,16 @@ one spare, and ``trap_ready`` only drives flop inputs and clock-gate enables.
 * The read address and read enable are flops. One read is issued per cycle
   while the FIFO holds an index whose descriptor is neither in the output stage
   nor already being read, and its data arrives in the next cycle.
-* An arrival goes to the descriptor register if that is empty or being taken,
-  and otherwise to the spare. If both are full it is dropped, the read behind
-  it is cancelled, and the head is read again in the next cycle.
-* A descriptor written in a cycle with no read issued and no release appended
-  is the next one in order, so it arrives from the bypass register instead of a
-  read.
+* When the descriptor register is empty or being taken, it loads the spare if
+  the spare is full, and the arrival goes to the spare. Otherwise it loads the
+  arrival. With the descriptor register held, an arrival goes to the spare if
+  that is empty. If both are full it is dropped, the read behind it is
+  cancelled, and the head is read again in the next cycle.
+* A trap's descriptor whose index is appended at S11 while the FIFO holds no
+  unread index (every index is in the output stage or being read) and no
+  release is appended is the next one in order, so it arrives from the bypass
+  register instead of a read. A parked trap's descriptor is written without an
+  index and never takes the bypass. Its index is appended once, at release.
 
 With ``trap_ready`` held high the spare stays empty and one descriptor leaves
 per cycle. When ``trap_ready`` falls the spare takes the arrival in flight.
