@@ -263,6 +263,9 @@ and the registered flags of the outputs and of a full tracker. Then:
 
 Parking a request needs no output, only a free entry, so a function whose
 trapped write is slow holds up its own later requests and nothing else.
+Unsupported requests take no part in the order (interface specification,
+section Ordering), so an unsupported read is never held behind an earlier
+request of its function, whether that one is parked or waiting.
 
 The check reads the tracker as registered at the previous edge. An allocation
 decided at S10 is written into its entry one edge later, and until then the
@@ -699,8 +702,9 @@ timing. A read-and-compare stage (S3, S5) then spends:
 A transport stage (S4, S6) carries a few bits up to about 170 um and has most of
 the cycle for it. The paths that need care are these:
 
-* the S10 loop (function fan-out to 112 comparators, a wide OR and the hold
-  decision), about 890 ps in RVT by hand, so it is built from LVT cells, the
+* the S10 loop (function fan-out to 84 comparators, 68 in the tracker and 16
+  in the wait queue, beside the allocation registers, then a wide OR and the
+  hold decision), about 890 ps in RVT by hand, so it is built from LVT cells, the
   working flavour, with SLVT for repair within the 28% limit,
 * the S2 node select ahead of eight compares and the L2 address, which also
   meets the macro's 50 ps input setup,
@@ -747,7 +751,12 @@ and 25,000 to 30,000 logic cells, roughly 45,000 to 50,000 cells after
 synthesis. One tracker entry is about 60 flops and, with its function compare,
 roughly 100 cells, so a step of 32 entries moves the total by about 3,000
 cells. ``TRACKER_DEPTH`` is set within 64 to 128 to bring the first synthesis's
-cell count nearest 50,000. That count is recorded in the runs table.
+cell count nearest 50,000. That count is recorded in the runs table, and it set
+the depth to 68. These figures are for 96 entries. At 68 entries the tracker
+holds about 4,100 flops before parking and about 5,200 with it, and parking with
+the release slots adds some 4,000 cells in all (see `Parking state`_), which
+puts the count near 54,000. The rule was applied once, at the first synthesis,
+so the depth stays at 68 and the next synthesis records the new count.
 
 Trap queue
 ~~~~~~~~~~
