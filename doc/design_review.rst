@@ -5,7 +5,9 @@ The plan was reviewed before design work by working concrete cases through it:
 ordinary traffic, limits, errors and mode changes, and the budgets. Rows 1 to 8
 are the findings of that review. Rows A to F come from a second review of the
 revised plan. Rows R1 to R3 were found later by reading the plan against the
-interface specification, not by running anything.
+interface specification, not by running anything. Rows P1 to P11 come from a
+review of the parked-request plan, whose cases were then checked against the
+RTL.
 
 No run named in the last column exists yet. The testbench, the protocol models
 and the first placement are being written now, so every row waits for its run,
@@ -201,3 +203,117 @@ requests in tracker entries. That change has not had its own review yet.
        of the table port.
      - bench run with a ring reset during a slot and a ring command right
        after it ends
+   * - P1
+     - After its trapped write retires, a function that keeps sending
+       doorbells at one per cycle parks each new one behind a chain that was
+       released at one per five cycles, with one access in the release path
+       for all functions. The chain grows until the tracker fills, and then
+       ingress runs at the release rate for every function. In the RTL, 400
+       doorbells of F offered from 30 cycles before the retirement were taken
+       302 in 1,227 cycles.
+     - high
+     - Four release slots that leave at S10 in read order. A parked access
+       whose ``pred`` is an access already in the release path is read
+       behind it, so a chain of accesses leaves at one per cycle. After an
+       access leaves, a waiting parked trap gets the next release edge, and
+       the descriptor read-ahead gets the read port in the cycle after a
+       parked read (plan, sections Parked requests and Trap queue).
+     - bench run "held" (its 20 doorbells leave in 20 cycles after the
+       retirement, seen in a trace, not checked by the run). The 400-doorbell
+       case, run on a scratch copy of "held", takes all 400 in 400 cycles,
+       and is not in the bench yet
+   * - P2
+     - A request of F enters the wait queue in the cycle in which an older
+       waiting request of F leaves to park. If it took F's registered
+       youngest parked entry as ``pred``, the two would follow one entry and
+       could leave in either order.
+     - high
+     - No fault in the RTL, where the entering request takes the new entry
+       as ``pred``, as the entries already waiting do. The plan now says so
+       (section Wait queue). RTL assertions check that every parked entry of
+       a function but one has a ``pred`` and that no two follow one entry.
+     - the two assertions, seen to fail on scratch mutants of the tail
+       select. A bench case for this cycle is not written, and a mutant that
+       drops the hand-over survives the bench
+   * - P3
+     - A retirement that clears ``blocked`` and a release that sets it meet
+       at one edge. If the clear won, a doorbell behind a write released at
+       that edge would leave while the write is pending. If the set won, a
+       follower of a released read would stay blocked for ever.
+     - high
+     - No fault in the RTL, where the follower is blocked exactly when the
+       released entry is a trapped write or stays blocked after the clear.
+       The plan now states that rule (section Parked requests). An RTL
+       assertion checks that no parked access leaves while a trapped write
+       of its function is pending.
+     - the assertion, seen to fail on a scratch mutant that ignores
+       ``blocked``. A bench case for the coincident edge is not written, and
+       a mutant in which the clear wins survives the bench
+   * - P4
+     - A function whose trapped write stays pending parks 67 requests and
+       fills the tracker with one entry pending, so another function's
+       trapped write waits although the requirements let trapped traffic
+       stall only when all entries are pending.
+     - high
+     - A parked request is a pending request that holds an entry, so the
+       requirement is met: ingress stops only when no entry is free. The plan
+       states this reading and that a function can hold every entry the
+       others leave free (section Wait queue).
+     - none needed beyond bench run "held"
+   * - P5
+     - The plan's bypass rule (a descriptor written with no read issued)
+       passes an unread descriptor, and sends a parked trap's descriptor to
+       firmware before its release.
+     - high
+     - No fault in the RTL, where only a trap whose index is appended at S11
+       with no unread index in the FIFO takes the bypass. The plan now says
+       so (sections Lookup pipeline and Trap queue).
+     - bench runs "held" and "workload"
+   * - P6
+     - The wait-queue margin was counted as 12 entries in the round trip
+       with four to spare, but 13 requests are not yet accounted for.
+     - medium
+     - The plan gives 13, three to spare and two with a transport flop. The
+       ingress counts every request in flight, the skid register included,
+       so the RTL was right.
+     - bench run "workload" (1,000 headers per 1,000 cycles)
+   * - P7
+     - A released doorbell that waits for credits in the single release
+       register holds a shadow release of another function.
+     - medium
+     - An access is read out only while its output could take it (a free
+       credit, or completion room for a shadow read). Doorbells read before
+       the credits ran out still hold the slots behind them until the
+       receiver returns credits, which is left open.
+     - bench runs "held" and "ordering". No run holds the credits while
+       releases of two functions wait
+   * - P8
+     - The plan's output-stage rule put a new arrival into the descriptor
+       register ahead of the descriptor in the spare.
+     - low
+     - No fault in the RTL, where the descriptor register loads the spare
+       first. The plan now says so (section Trap queue).
+     - bench run "backpressure"
+   * - P9
+     - The plan did not tie the free of a released access to its release
+       event, so a new request could take a freed entry's index as ``pred``.
+     - low
+     - No fault in the RTL, where both happen at one edge. The plan now says
+       so (section Parked requests).
+     - bench run "held"
+   * - P10
+     - Whether an unsupported read waits behind a held request of its
+       function seemed to depend on whether that request parked or waited.
+     - low
+     - No fault. Unsupported requests take no part in the order in either
+       case (interface specification, section Ordering), and the plan now
+       says so.
+     - bench run "unsupported"
+   * - P11
+     - The S10 loop's comparator count and the tracker's flop figures were
+       out of date.
+     - low
+     - Figures for 68 entries with parking, and the depth rule stated as
+       applied once at the first synthesis (plan, sections Timing budget and
+       Tracker depth). The cell count itself waits for the next synthesis.
+     - next synthesis
