@@ -147,7 +147,7 @@ The lookup's S9 flops feed the dispatch's S10 logic directly.
    * - ``wait_free[4:0]``
      - dispatch: free wait-queue entries, from a flop
    * - ``bubble_request``
-     - dispatch: the wait queue or the release register asks the ingress for
+     - dispatch: the wait queue or the head release slot asks the ingress for
        one cycle with no new request
 
 The ingress keeps ``req_ready`` a flop. It may take a request only while every
