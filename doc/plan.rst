@@ -316,9 +316,10 @@ is ready to be read too (the tracker marks such an entry when its ``pred`` is
 read), because the slots keep the read order. A chain of accesses of F
 therefore leaves at one per cycle, as fast as new requests of F can park
 behind it, so a function that keeps sending after its write retires holds a
-constant number of entries instead of filling the tracker. The read is decided
-from registered state and its data reaches S10 three edges later, which is why
-there are four slots. A parked trap behind an access waits until the access
+constant number of entries instead of filling the tracker. A read is decided
+from a registered count of slots in use, and an access holds its slot from
+that decision until it leaves S10 four edges later, which is why there are
+four slots. A parked trap behind an access waits until the access
 has left, and in the cycle after an access has left a waiting parked trap gets
 the release edge, so a stream of accesses cannot hold traps back.
 
