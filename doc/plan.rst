@@ -358,8 +358,12 @@ its own ``blocked`` after the clear. A write released at the edge at which the
 last other write of F retires therefore still blocks its follower, and a read
 released at that edge passes on no ``blocked``. Only the follower needs the
 set, because every later entry of F waits for it through ``pred``. An entry
-written at the same edge as a retirement or a release applies both at once,
-so an event in the cycle between the decision and the write is not lost.
+is written one edge after its S10 decision, so it could miss the release of
+the edge in between. The tracker keeps that release for one cycle, and the
+entry applies it when it is written, together with the release and the
+retirement of that edge. The retirement clears everything the entry takes
+over, or the entry would wait for a write that is gone (the pipeline model
+found this case).
 
 A parked request leaves before any younger request of F. Younger requests of F
 park behind it (``park_hit``), or wait in the wait queue behind an older
@@ -754,10 +758,9 @@ roughly 100 cells, so a step of 32 entries moves the total by about 3,000
 cells. ``TRACKER_DEPTH`` is set within 64 to 128 to bring the first synthesis's
 cell count nearest 50,000. That count is recorded in the runs table, and it set
 the depth to 68. These figures are for 96 entries. At 68 entries the tracker
-holds about 4,100 flops before parking and about 5,200 with it, and parking with
-the release slots adds some 4,000 cells in all (see `Parking state`_), which
-puts the count near 54,000. The rule was applied once, at the first synthesis,
-so the depth stays at 68 and the next synthesis records the new count.
+holds about 4,100 flops before parking and about 5,200 with it. The rule was
+applied once, at the first synthesis, and the count with parking is given in
+`Parking state`_.
 
 Trap queue
 ~~~~~~~~~~
@@ -819,13 +822,26 @@ Parking state
 ~~~~~~~~~~~~~
 
 Parking adds to each tracker entry the parked, class, ``blocked``, ``last``,
-``pred`` and taken bits and the two release-path marks (16 flops), to each
-waiting entry a ``pred`` (8 flops), four release slots of 187 bits with their
-entry index and the 476-bit index FIFO. At 68 entries that is about 2,450
-flops and some 4,000 cells more than before, which the next synthesis
-measures. The bits that the S10 loop reads (parked and ``last`` with
-valid, write and function) sit beside the classifier. The rest sits with the
-completion fields in the range-check channel.
+``pred`` and taken bits and three bits for the release path (17 flops), to
+each waiting entry a ``pred`` (8 flops), and four 188-bit release slots, the
+476-bit index FIFO and the 192-bit spare of the descriptor output stage. The
+bits that the S10 loop reads (parked and ``last`` with valid, write and
+function) sit beside the classifier. The rest sits with the completion fields
+in the range-check channel.
+
+We expected about 1,750 flops and 3,000 cells more. Synthesis of the parking
+RTL at ``TRACKER_DEPTH`` 68, with a single 171-bit release register, gives
+60,503 cells and 17,239 flops, against 49,612 and 15,323 before, so the flops
+came as expected but the logic grew by about 9,000 cells. Synthesized alone,
+the tracker grew by 6,200 cells (per-entry compares of ``pred`` and of the
+released, taken and freed indices, two 68-way priority selects and the free
+list's second port) and the trap queue by 3,700 (the index FIFO's 68-way read
+and its two write ports, and the output stage). At depth 64, the smallest the
+requirements accept, the block has 58,920 cells, so no depth brings it near
+50,000 cells. This is open. The four release slots replace that register and
+add about 780 flops (three bits per tracker entry and three more slots) and a
+per-entry compare of ``pred`` with the index being read, which no synthesis
+has measured yet.
 
 Outline
 ~~~~~~~
