@@ -657,6 +657,7 @@ module bdec_dispatch #(
   wire        unpark_blocked;
   wire        trap_release;
   wire [6:0]  release_entry;
+  wire        fetch;
 
   bdec_tracker #(
     .DEPTH (TRACKER_DEPTH)
@@ -796,7 +797,6 @@ module bdec_dispatch #(
   reg  [1:0]   head_slot;
   reg  [1:0]   s10_release_slot;
   wire         read_claim;
-  wire         fetch;
   wire         fetch_valid;
   wire [191:0] fetch_data;
 
