@@ -154,9 +154,10 @@ to the edge at which its output's valid rises:
      - 16
 
 The trap queue is written at edge 11 and could be read at edge 12 at the
-earliest, which would put ``trap_valid`` at edge 13. A descriptor written while
-the queue has nothing left to read is therefore also copied into a bypass
-register at edge 11, and the descriptor register loads from there at edge 12.
+earliest, which would put ``trap_valid`` at edge 13. A trap whose index is
+appended at edge 11 while the index FIFO holds no index that is still unread
+is therefore also copied into a bypass register at that edge, and the
+descriptor register loads from there at edge 12.
 The spare cycles allow exactly one extra transport flop ahead of S10, added only
 where placement shows the need. It moves every latency up by one and the credit
 round trip to 13 cycles, which the wait queue still covers.
@@ -264,6 +265,9 @@ and the registered flags of the outputs and of a full tracker. Then:
 
 Parking a request needs no output, only a free entry, so a function whose
 trapped write is slow holds up its own later requests and nothing else.
+Unsupported requests take no part in the order (interface specification,
+section Ordering), so an unsupported read is never held behind an earlier
+request of its function, whether that one is parked or waiting.
 
 The check reads the tracker as registered at the previous edge. An allocation
 decided at S10 is written into its entry one edge later, and until then the
@@ -299,15 +303,40 @@ one waits for its ``pred``. We call this a release.
 
 * A parked trap is released by appending its index to the firmware order. Its
   descriptor is already in storage, so nothing is read or copied.
-* A parked doorbell or shadow access is read from storage into the release
-  register (one read cycle, then one load cycle) and then competes at S10 with
-  the new request and the waiting candidate for its output. It leaves in an S10
-  cycle in which the new request does not take that output, or that
-  completion reservation, and no waiting candidate wants it. The candidate
-  counts even when it does not leave, so that the release does not wait for
-  the candidate's decision. If it loses to the new request, it stays in the
-  release register and asks the ingress for an empty cycle, as a waiting
-  request does. Its entry is freed at the edge after it leaves.
+* A parked doorbell or shadow access is read from storage into one of four
+  release slots (one read cycle, then one load cycle). The slots leave at S10
+  in the order they were read, and the head slot competes with the new request
+  and the waiting candidate for its output. It leaves in an S10 cycle in which
+  the new request does not take that output, or that completion reservation,
+  and no waiting candidate wants it. The candidate counts even when it does
+  not leave, so that the release does not wait for the candidate's decision.
+  If it loses to the new request, it stays at the head and asks the ingress
+  for an empty cycle, as a waiting request does.
+
+A parked access whose ``pred`` is an access already read into the release path
+is ready to be read too (the tracker marks such an entry when its ``pred`` is
+read), because the slots keep the read order. A chain of accesses of F
+therefore leaves at one per cycle, as fast as new requests of F can park
+behind it, so a function that keeps sending after its write retires holds a
+constant number of entries instead of filling the tracker. A read is decided
+from a registered count of slots in use, and an access holds its slot from
+that decision until it leaves S10 four edges later, which is why there are
+four slots. A parked trap behind an access waits until the access
+has left, and in the cycle after an access has left a waiting parked trap gets
+the release edge, so a stream of accesses cannot hold traps back.
+
+An access is read out only while its output could take it, that is with a free
+doorbell credit or, for a shadow read, with room in the completion queue. The
+slots therefore seldom hold an access that waits for its output. When the
+credits run out after doorbells were read, the slots behind them wait until
+the receiver returns credits for those doorbells, which is contention on the
+doorbell output.
+
+An access leaves S10 at one edge, and its release event happens at the next
+one. At that edge its entry is freed and leaves the parked state (so its
+``last`` no longer counts), and its followers clear ``pred``. The free and the
+event are one edge, so no new request can take the entry as ``pred`` after its
+event.
 
 Every release is reported to all entries at the edge at which it takes
 effect, with its index, whether it is a trapped write, and its ``blocked``
@@ -324,12 +353,19 @@ entry compares the index with its own ``pred``:
 
 ``blocked`` is set at parking from ``write_hit`` and clears when a trapped
 write of F retires and no other trapped write of F is pending (the tracker's
-``retire_others``). An entry is written one edge after its S10 decision, so it
-could miss the release of the edge in between. The tracker keeps that release
-for one cycle, and the entry applies it when it is written, together with the
-release and the retirement of that edge. The retirement clears everything the
-entry takes over, or the entry would wait for a write that is gone (the
-pipeline model found this case).
+``retire_others``, from registered state). When a retirement and a release
+meet at one edge, the follower's new ``blocked`` is the released entry being a
+trapped write, or the released entry's ``blocked`` after that edge's clear, or
+its own ``blocked`` after the clear. A write released at the edge at which the
+last other write of F retires therefore still blocks its follower, and a read
+released at that edge passes on no ``blocked``. Only the follower needs the
+set, because every later entry of F waits for it through ``pred``. An entry
+is written one edge after its S10 decision, so it could miss the release of
+the edge in between. The tracker keeps that release for one cycle, and the
+entry applies it when it is written, together with the release and the
+retirement of that edge. The retirement clears everything the entry takes
+over, or the entry would wait for a write that is gone (the pipeline model
+found this case).
 
 A parked request leaves before any younger request of F. Younger requests of F
 park behind it (``park_hit``), or wait in the wait queue behind an older
@@ -355,7 +391,8 @@ Each waiting entry keeps ``blocked`` (a pending trapped write of F is ahead of
 it), maintained as before, and ``pred``, the youngest parked entry of F when it
 entered, with the same release events as in the tracker. When an older waiting
 request of F leaves to park, its new entry becomes ``pred`` of the younger
-ones. A waiting doorbell or shadow access with ``blocked`` or ``pred`` set
+ones, and of a request of F that enters the wait queue in that cycle, which
+takes the new entry instead of the registered youngest parked entry. A waiting doorbell or shadow access with ``blocked`` or ``pred`` set
 leaves by parking, and so does a waiting trap with ``pred`` set. Parking needs
 only a free tracker entry, and the parked entry takes the waiting entry's
 ``pred`` and ``blocked``.
@@ -365,15 +402,21 @@ flight may still end up waiting, so ``req_ready`` is a flop that is set only
 while the wait queue has a free entry for every request already taken. A held
 request parks instead of waiting whenever an entry is free, so the wait queue
 fills only while an output stays blocked or the tracker is full. Ingress then
-stops for every function. A blocked output is contention on that output, and
-a full tracker is the one case in which the requirements let trapped traffic
-stall.
+stops for every function. A blocked output is contention on that output. A
+parked request is a pending request that holds a tracker entry, so a tracker
+full of pending and parked entries is the case in which the requirements let
+trapped traffic stall (all entries pending), and ingress stops only when no
+entry is free. A function can hold every entry that the other functions'
+pending and parked requests leave free. With 68 entries and nothing else in
+use, a function whose trapped write stays pending can park 67 requests behind
+it. Its next request then waits, and so does every trapped or held request of
+the other functions, until an entry is freed.
 
 For example, a slow trapped write for F followed by 16 doorbells for F parks
 the doorbells in 16 tracker entries, and a trapped write for G that follows is
 queued for firmware at once. Once firmware retires the write, the doorbells
-leave in order, one every five cycles (select, read, load, S10, and the edge at
-which the entry is freed and the next one becomes ready).
+leave in order, the first four cycles after the retirement (select, read,
+load, S10) and the others one per cycle behind it.
 
 Shadow pool
 ~~~~~~~~~~~
@@ -851,8 +894,9 @@ timing. A read-and-compare stage (S3, S5) then spends:
 A transport stage (S4, S6) carries a few bits up to about 170 um and has most of
 the cycle for it. The paths that need care are these:
 
-* the S10 loop (function fan-out to 112 comparators, a wide OR and the hold
-  decision), about 890 ps in RVT by hand, so it is built from LVT cells, the
+* the S10 loop (function fan-out to 84 comparators, 68 in the tracker and 16
+  in the wait queue, beside the allocation registers, then a wide OR and the
+  hold decision), about 890 ps in RVT by hand, so it is built from LVT cells, the
   working flavour, with SLVT for repair within the 28% limit,
 * the S2 node select ahead of eight compares and the L2 address, which also
   meets the macro's 50 ps input setup,
@@ -879,12 +923,15 @@ Wait queue
 
 A request taken at edge 0 has its S10 decision registered at edge 10. The wait
 queue's free count then passes a return register (edge 11) and sets the
-``req_ready`` flop (edge 12), so an entry reserved at the ingress is out for
-about 12 cycles. To sustain one header per cycle with every output ready, 12
-entries must be free at all times. Sixteen entries cover that with four to
-spare, and still cover 13 cycles if a transport flop is added. With k requests
-waiting the ingress takes 16 - k requests per round trip, so the rate stays at
-one per cycle up to four waiting requests.
+``req_ready`` flop (edge 12). That flop governs the transfer at edge 13, and
+the free count it saw includes requests taken up to edge 0, so the requests
+taken at edges 1 to 13 are not yet accounted for. To sustain one header per
+cycle with every output ready, 13 entries must be free at all times. Sixteen
+entries cover that with three to spare, and with two if a transport flop is
+added. The ingress counts every request in flight, including those in its
+two-entry skid register, so a request held there costs a spare entry too. With
+k requests waiting the rate stays at one per cycle up to three waiting
+requests (two with the transport flop).
 
 Tracker depth
 ~~~~~~~~~~~~~
@@ -896,7 +943,11 @@ and 25,000 to 30,000 logic cells, roughly 45,000 to 50,000 cells after
 synthesis. One tracker entry is about 60 flops and, with its function compare,
 roughly 100 cells, so a step of 32 entries moves the total by about 3,000
 cells. ``TRACKER_DEPTH`` is set within 64 to 128 to bring the first synthesis's
-cell count nearest 50,000. That count is recorded in the runs table.
+cell count nearest 50,000. That count is recorded in the runs table, and it set
+the depth to 68. These figures are for 96 entries. At 68 entries the tracker
+holds about 4,100 flops before parking and about 5,200 with it. The rule was
+applied once, at the first synthesis, and the count with parking is given in
+`Parking state`_.
 
 Trap queue
 ~~~~~~~~~~
@@ -919,8 +970,10 @@ once per use and is only freed after firmware has taken its descriptor.
 The write port has one user. At most one entry is allocated per cycle, and its
 descriptor or parked fields are written at S11. The read port has two. The
 release of a parked doorbell or shadow access reads its word, and in that cycle
-the descriptor read-ahead (below) issues nothing. The cost is one descriptor
-slot per released access, a one-cycle gap in ``trap_valid`` when firmware keeps
+the descriptor read-ahead (below) issues nothing. In the cycle after such a
+read, the read-ahead has the port if it has an unread index and a free spare,
+so a stream of released accesses costs every second descriptor slot at most.
+The cost is a one-cycle gap in ``trap_valid`` when firmware keeps
 ``trap_ready`` high, and nothing when the output stage is full. Both reads are
 decided at the edge before, from registered state.
 
@@ -934,12 +987,16 @@ one spare, and ``trap_ready`` only drives flop inputs and clock-gate enables.
 * The read address and read enable are flops. One read is issued per cycle
   while the FIFO holds an index whose descriptor is neither in the output stage
   nor already being read, and its data arrives in the next cycle.
-* An arrival goes to the descriptor register if that is empty or being taken,
-  and otherwise to the spare. If both are full it is dropped, the read behind
-  it is cancelled, and the head is read again in the next cycle.
-* A descriptor written in a cycle with no read issued and no release appended
-  is the next one in order, so it arrives from the bypass register instead of a
-  read.
+* When the descriptor register is empty or being taken, it loads the spare if
+  the spare is full, and the arrival goes to the spare. Otherwise it loads the
+  arrival. With the descriptor register held, an arrival goes to the spare if
+  that is empty. If both are full it is dropped, the read behind it is
+  cancelled, and the head is read again in the next cycle.
+* A trap's descriptor whose index is appended at S11 while the FIFO holds no
+  unread index (every index is in the output stage or being read) and no
+  release is appended is the next one in order, so it arrives from the bypass
+  register instead of a read. A parked trap's descriptor is written without an
+  index and never takes the bypass. Its index is appended once, at release.
 
 With ``trap_ready`` held high the spare stays empty and one descriptor leaves
 per cycle. When ``trap_ready`` falls the spare takes the arrival in flight.
@@ -952,21 +1009,26 @@ Parking state
 ~~~~~~~~~~~~~
 
 Parking adds to each tracker entry the parked, class, ``blocked``, ``last``,
-``pred`` and taken bits (14 flops), to each waiting entry a ``pred`` (8 flops),
-and a 171-bit release register, the 476-bit index FIFO and the 192-bit spare
-of the descriptor output stage. The bits that the S10 loop reads (parked and
-``last`` with valid, write and function) sit beside the classifier. The rest
-sits with the completion fields in the range-check channel.
+``pred`` and taken bits and three bits for the release path (17 flops), to
+each waiting entry a ``pred`` (8 flops), and four 188-bit release slots, the
+476-bit index FIFO and the 192-bit spare of the descriptor output stage. The
+bits that the S10 loop reads (parked and ``last`` with valid, write and
+function) sit beside the classifier. The rest sits with the completion fields
+in the range-check channel.
 
 We expected about 1,750 flops and 3,000 cells more. Synthesis of the parking
-RTL at ``TRACKER_DEPTH`` 68 gives 60,503 cells and 17,239 flops, against 49,612
-and 15,323 before, so the flops came as expected but the logic grew by about
-9,000 cells. Synthesized alone, the tracker grew by 6,200 cells (per-entry
-compares of ``pred`` and of the released, taken and freed indices, two
-68-way priority selects and the free list's second port) and the trap queue by
-3,700 (the index FIFO's 68-way read and its two write ports, and the output
-stage). At depth 64, the smallest the requirements accept, the block has
-58,920 cells, so no depth brings it near 50,000 cells. This is open.
+RTL at ``TRACKER_DEPTH`` 68, with a single 171-bit release register, gives
+60,503 cells and 17,239 flops, against 49,612 and 15,323 before, so the flops
+came as expected but the logic grew by about 9,000 cells. Synthesized alone,
+the tracker grew by 6,200 cells (per-entry compares of ``pred`` and of the
+released, taken and freed indices, two 68-way priority selects and the free
+list's second port) and the trap queue by 3,700 (the index FIFO's 68-way read
+and its two write ports, and the output stage). At depth 64, the smallest the
+requirements accept, the block has 58,920 cells, so no depth brings it near
+50,000 cells. This is open. The four release slots replace that register and
+add about 780 flops (three bits per tracker entry and three more slots) and a
+per-entry compare of ``pred`` with the index being read, which no synthesis
+has measured yet.
 
 Outline
 ~~~~~~~
