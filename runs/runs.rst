@@ -127,3 +127,12 @@ their typical-only views and are estimates.
      - 192 (M4.W.5, sampled)
      - 12,336 without fill
      - signoff-clean
+   * - designed clock tree
+     - ``dcb6116``
+     - clock tree, setup and hold repair; global route in a scratch session
+     - -28.0 / -92.0 (global route -68.2 / -2,103.4)
+     - SS +5.2, FF +4.7 (global route FF -9.5)
+     -
+     -
+     - 11,262
+     - cts-designed
