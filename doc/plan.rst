@@ -398,10 +398,11 @@ Leaf clusters
 A leaf cluster holds at most 24 clock pins within a box whose width plus
 height is at most 60 um. The registers of each gate, and the ungated registers
 of each clock, are split by place: the set is halved across its longer side
-until every part fits. A scan flop's clock pin is 0.45 fF, and we count 1.5
-times the cluster's half perimeter as wire at 0.17 fF/um, so a full cluster of
-24 pins over 60 um comes to about 26 fF. Each cluster gets the smallest leaf
-buffer that its load allows, which keeps the leaf delay within about 10 ps:
+until every part fits. A scan flop's clock pin is 0.45 fF. Clock wire is
+0.17 fF/um, and global routing gives a leaf net about three times its
+cluster's half perimeter, since every pin climbs to M4. A full cluster of 24
+pins over 60 um therefore comes to about 41 fF. Each cluster gets the smallest
+leaf buffer that its load allows:
 
 .. list-table::
    :header-rows: 1
@@ -413,11 +414,11 @@ buffer that its load allows, which keeps the leaf delay within about 10 ps:
      - BUFx3
      - 38 and 37
    * - 8 to 16
-     - BUFx4f
-     - 44 and 52
-   * - over 16, at most 26
      - BUFx6f
-     - 46 and 56
+     - 37 and 37
+   * - over 16, at most 41
+     - BUFx12
+     - 51 and 51
 
 The figures are from the Liberty tables at 40 ps input transition. A leaf
 transition under 60 ps at SS leaves room under the 75 ps clock limit for the
@@ -446,14 +447,16 @@ H-tree
 The tree builder is given the two port nets only, so it builds from the port
 down to the taps and leaves the leaf level alone. Its insertion-delay handling
 is off, since it would put the gates and SRAM buffers on a separate tree.
-The tree builder groups the taps by eight (its cluster size of 8 and
-diameter of 40), which gives about 120 groups for ``core_clk``, and the H-tree
-over them first splits along the strip. Its last level can leave one buffer
-driving groups 170 um apart, so clock wires longer than 80 um get a buffer
-after the tree is built. Its buffers are LVT BUFx12 and BUFx8, and the upper
-half of its levels, the trunk, is routed with double spacing. Clock nets use M4 to M7 and are
-estimated as M5 wire (19 ohm and 0.17 fF per um), since M5 to M7 carry them
-over the macros.
+The tree builder groups the taps by four within 20 um, which gives about 240
+groups for ``core_clk``, and the H-tree over them first splits along the
+strip. Groups of eight within 40 um left the H-tree's last level driving
+groups up to 170 um apart, with 80 to 90 ps of transition after global
+routing. Clock wires longer than 80 um still get a buffer after the tree is
+built, and the root buffer moves beside its port, because the tree builder
+puts it at the middle of the tree, up to 70 um from the port. Its buffers
+are LVT BUFx12 and BUFx8, and the upper half of its levels, the trunk, is
+routed with double spacing. Clock nets use M4 to M7 and are estimated as M5
+wire (19 ohm and 0.17 fF per um), since M5 to M7 carry them over the macros.
 
 SRAM clocks
 ~~~~~~~~~~~
@@ -462,9 +465,9 @@ An SRAM clock pin is 25 fF. Each SRAM gets a BUFx12 (LVT) beside its clock pins
 (both pins of a register file), tapped from the H-tree like a leaf driver. The
 buffer drives its pin in about 45 ps at SS, against about 70 ps for a leaf
 driver and leaf buffer, and the longer wire to the pin takes up part of the
-difference. At SS the SRAM clock pins arrive between the registers' mean and
-35 ps after it (late arrival against the mean of early and late). This is the
-place that suits them:
+difference. At SS the SRAM clock pins' late arrivals fall between 22 ps before
+and 47 ps after the registers' mean (a late arrival is about 20 ps above the
+mean of early and late at this latency). This is the place that suits them:
 
 * Every SRAM input needs 50 ps of hold. With the SRAM at the registers'
   latency, a flop's 35 to 45 ps from clock to output at FF leaves each input

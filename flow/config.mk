@@ -86,12 +86,14 @@ CTS_NDR          = half
 CTS_LEAF_SINKS   = 24
 CTS_LEAF_SPAN    = 60
 # Leaf buffer by estimated load (fF): up to 8, 16, any. A clock pin is
-# 0.45 fF and clock wire 0.17 fF/um.
-CTS_LEAF_BUFFERS = 8 BUFx3_ASAP7_75t_L 16 BUFx4f_ASAP7_75t_L 1000 BUFx6f_ASAP7_75t_L
+# 0.45 fF and clock wire 0.17 fF/um. Global routing gave leaf nets about three
+# times their half perimeter of wire, with vias up to M4.
+CTS_LEAF_BUFFERS = 8 BUFx3_ASAP7_75t_L 16 BUFx6f_ASAP7_75t_L 1000 BUFx12_ASAP7_75t_L
 CTS_SINK_CAP     = 0.45
 CTS_WIRE_CAP     = 0.17
+CTS_WIRE_FACTOR  = 3
 # Clustering of the upper tree's taps
-CTS_TAP_CLUSTERS = -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 40 -balance_levels
+CTS_TAP_CLUSTERS = -sink_clustering_enable -sink_clustering_size 4 -sink_clustering_max_diameter 20 -balance_levels
 # Ahead of an ungated leaf, about the delay of a clock gate
 CTS_MATCH_BUFFER = BUFx3_ASAP7_75t_L
 CTS_SRAM_BUFFER  = BUFx12_ASAP7_75t_L

@@ -62,8 +62,8 @@ proc clock_net {name} {
 }
 
 # Leaf buffer at the middle of its cluster, fed from net. The load is the
-# clock pins and 1.5 times the cluster's half perimeter of wire, and the
-# smallest buffer that it allows keeps the leaf delay about even.
+# clock pins and CTS_WIRE_FACTOR times the cluster's half perimeter of wire,
+# and the smallest buffer that it allows keeps the leaf delay about even.
 proc add_leaf {cluster net} {
   set index [incr ::leaf_count]
   set xs [lmap sink $cluster {lindex $sink 1}]
@@ -72,7 +72,7 @@ proc add_leaf {cluster net} {
   set y [expr {round([mean $ys])}]
   set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] \
                     - [tcl::mathfunc::min {*}$ys]) / double($::dbu)}]
-  set load [expr {[llength $cluster] * $::env(CTS_SINK_CAP) + 1.5 * $span * $::env(CTS_WIRE_CAP)}]
+  set load [expr {[llength $cluster] * $::env(CTS_SINK_CAP) + $::env(CTS_WIRE_FACTOR) * $span * $::env(CTS_WIRE_CAP)}]
   foreach {limit master} $::env(CTS_LEAF_BUFFERS) {
     if {$load <= $limit} {
       break
@@ -176,6 +176,15 @@ detailed_placement
 # gets double spacing.
 clock_tree_synthesis -clk_nets {core_clk ring_clk} -root_buf $::env(CTS_ROOT_BUFFER) \
   -buf_list $::env(CTS_BUFFERS) -no_insertion_delay -apply_ndr $::env(CTS_NDR) {*}$::env(CTS_TAP_CLUSTERS)
+
+# The tree builder puts the root buffer at the middle of the tree, up to 70 um
+# from the port, and the port's own driver then gives it 65 to 72 ps of
+# transition. The root buffer moves beside its port, and the stronger buffer
+# drives that wire instead.
+foreach root {core_clk ring_clk} {
+  set box [[$block findBTerm $root] getBBox]
+  place_at [$block findInst clkbuf_0_$root] [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
 
 # Port budgets follow the built tree: the SDC is read again with propagated
 # clocks and the ports' reference pins
