@@ -136,3 +136,12 @@ their typical-only views and are estimates.
      -
      - 11,262
      - cts-designed
+   * - designed clock tree, taps by four
+     - ``02ed03f``
+     - clock tree, setup and hold repair; global route in a scratch session
+     - -21.9 / -69.5 (global route -68.6 / -2,191.9)
+     - SS +9.5, FF +4.7 (global route FF -3.2)
+     -
+     -
+     - 11,328
+     - cts-designed
