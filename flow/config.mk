@@ -92,7 +92,7 @@ CTS_LEAF_BUFFERS = 8 BUFx3_ASAP7_75t_L 16 BUFx6f_ASAP7_75t_L 1000 BUFx12_ASAP7_7
 CTS_SINK_CAP     = 0.45
 CTS_WIRE_CAP     = 0.17
 CTS_WIRE_FACTOR  = 3
-# Clustering of the upper tree's taps
+# Grouping of the H-tree's taps by the tree builder
 CTS_TAP_CLUSTERS = -sink_clustering_enable -sink_clustering_size 4 -sink_clustering_max_diameter 20 -balance_levels
 # Ahead of an ungated leaf, about the delay of a clock gate
 CTS_MATCH_BUFFER = BUFx3_ASAP7_75t_L

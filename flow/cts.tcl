@@ -18,7 +18,7 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 # gets a gate of its own, a copy with the same clock, enable and test enable.
 # A gated cluster is driven by gate and leaf buffer, an ungated one by a small
 # buffer of about the gate's delay and the same leaf buffer, so both arrive
-# one leaf stage after the tap of the upper tree.
+# one leaf stage after their tap on the H-tree.
 set match_buffer [[ord::get_db] findMaster $::env(CTS_MATCH_BUFFER)]
 set sram_buffer [[ord::get_db] findMaster $::env(CTS_SRAM_BUFFER)]
 set max_sinks $::env(CTS_LEAF_SINKS)
@@ -140,9 +140,8 @@ foreach root {core_clk ring_clk} {
   }
 
   # Each SRAM gets a buffer of its own beside its clock pins, tapped from the
-  # upper tree like a leaf driver. The SRAM then leads its registers by one
-  # gate or match delay, which its inputs' 50 ps hold needs more than its
-  # read paths need the time.
+  # H-tree like a leaf driver, so that it is clocked at about its registers'
+  # latency. Its inputs' 50 ps hold and its read paths both need that.
   dict for {macro pins} $srams {
     set name [string map {. _ \\ {} [ _ ] _} [$macro getName]]
     set buffer [odb::dbInst_create $block $sram_buffer clkbuf_sram_$name]
@@ -167,7 +166,7 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 
-# Upper tree
+# H-tree
 # From the port (core_clk in the gap in the middle of the south edge,
 # ring_clk on the west edge) to the leaf drivers and the SRAM buffers. Only
 # the two port nets are named, so the leaf nets below keep the clusters built

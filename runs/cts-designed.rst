@@ -3,10 +3,11 @@ Designed clock tree
 
 Runs: ``flow/cts.tcl`` through ``make run-script`` on the stitched database of
 the clean build (stages of commit ``b26181d``), 3 threads for full stage runs
-and 1 or 2 threads for runs that stop after the tree. The committed tree is
-first committed in ``dcb6116`` (trial 5) and refined in ``02ed03f`` (trial 13). Timing is on placement estimates unless a row says
-global route. Arrivals are at SS, midway between early and late as the port
-budgets take them, and SRAM arrivals are late arrivals.
+and 1 or 2 threads for runs that stop after the tree. The tree was first
+committed in ``dcb6116`` (trial 5) and refined in ``02ed03f`` (trial 13).
+Timing is on placement estimates unless a row says global route. Arrivals
+are at SS, midway between early and late as the port budgets take them, and
+SRAM arrivals are late arrivals.
 
 Why
 ---
