@@ -475,8 +475,9 @@ mean of early and late at this latency). This is the place that suits them:
   stock tree clocked the SRAMs 150 ps ahead of their registers, and a later
   hookup from the nearest register leaf 40 to 130 ps after them, which cost
   inputs and read paths alike.
-* Read data comes 218 ps after the clock (240 ps with sign-off's 10%), so the
-  read-and-compare stages need the SRAM no later than their registers.
+* Read data comes 218 ps after the clock (240 ps with sign-off's 10%), and
+  every picosecond that an SRAM is clocked after its registers comes off a
+  read-and-compare stage.
 * Every input also needs 50 ps of setup. The tightest are the trap-queue read
   addresses, which start at the ``trap_ready`` port.
 
