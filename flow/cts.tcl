@@ -18,7 +18,7 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 # gets a gate of its own, a copy with the same clock, enable and test enable.
 # A gated cluster is driven by gate and leaf buffer, an ungated one by a small
 # buffer of about the gate's delay and the same leaf buffer, so both arrive
-# one leaf stage after the tap of the upper tree.
+# one leaf stage after their tap on the H-tree.
 set match_buffer [[ord::get_db] findMaster $::env(CTS_MATCH_BUFFER)]
 set sram_buffer [[ord::get_db] findMaster $::env(CTS_SRAM_BUFFER)]
 set max_sinks $::env(CTS_LEAF_SINKS)
@@ -62,8 +62,8 @@ proc clock_net {name} {
 }
 
 # Leaf buffer at the middle of its cluster, fed from net. The load is the
-# clock pins and 1.5 times the cluster's half perimeter of wire, and the
-# smallest buffer that it allows keeps the leaf delay about even.
+# clock pins and CTS_WIRE_FACTOR times the cluster's half perimeter of wire,
+# and the smallest buffer that it allows keeps the leaf delay about even.
 proc add_leaf {cluster net} {
   set index [incr ::leaf_count]
   set xs [lmap sink $cluster {lindex $sink 1}]
@@ -72,7 +72,7 @@ proc add_leaf {cluster net} {
   set y [expr {round([mean $ys])}]
   set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] \
                     - [tcl::mathfunc::min {*}$ys]) / double($::dbu)}]
-  set load [expr {[llength $cluster] * $::env(CTS_SINK_CAP) + 1.5 * $span * $::env(CTS_WIRE_CAP)}]
+  set load [expr {[llength $cluster] * $::env(CTS_SINK_CAP) + $::env(CTS_WIRE_FACTOR) * $span * $::env(CTS_WIRE_CAP)}]
   foreach {limit master} $::env(CTS_LEAF_BUFFERS) {
     if {$load <= $limit} {
       break
@@ -140,9 +140,8 @@ foreach root {core_clk ring_clk} {
   }
 
   # Each SRAM gets a buffer of its own beside its clock pins, tapped from the
-  # upper tree like a leaf driver. The SRAM then leads its registers by one
-  # gate or match delay, which its inputs' 50 ps hold needs more than its
-  # read paths need the time.
+  # H-tree like a leaf driver, so that it is clocked at about its registers'
+  # latency. Its inputs' 50 ps hold and its read paths both need that.
   dict for {macro pins} $srams {
     set name [string map {. _ \\ {} [ _ ] _} [$macro getName]]
     set buffer [odb::dbInst_create $block $sram_buffer clkbuf_sram_$name]
@@ -167,7 +166,7 @@ estimate_parasitics -placement
 repair_design -slew_margin $::env(SLEW_MARGIN)
 detailed_placement
 
-# Upper tree
+# H-tree
 # From the port (core_clk in the gap in the middle of the south edge,
 # ring_clk on the west edge) to the leaf drivers and the SRAM buffers. Only
 # the two port nets are named, so the leaf nets below keep the clusters built
@@ -176,6 +175,15 @@ detailed_placement
 # gets double spacing.
 clock_tree_synthesis -clk_nets {core_clk ring_clk} -root_buf $::env(CTS_ROOT_BUFFER) \
   -buf_list $::env(CTS_BUFFERS) -no_insertion_delay -apply_ndr $::env(CTS_NDR) {*}$::env(CTS_TAP_CLUSTERS)
+
+# The tree builder puts the root buffer at the middle of the tree, up to 70 um
+# from the port, and the port's own driver then gives it 65 to 72 ps of
+# transition. The root buffer moves beside its port, and the stronger buffer
+# drives that wire instead.
+foreach root {core_clk ring_clk} {
+  set box [[$block findBTerm $root] getBBox]
+  place_at [$block findInst clkbuf_0_$root] [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
 
 # Port budgets follow the built tree: the SDC is read again with propagated
 # clocks and the ports' reference pins
