@@ -154,9 +154,10 @@ to the edge at which its output's valid rises:
      - 16
 
 The trap queue is written at edge 11 and could be read at edge 12 at the
-earliest, which would put ``trap_valid`` at edge 13. A descriptor written while
-the queue has nothing left to read is therefore also copied into a bypass
-register at edge 11, and the descriptor register loads from there at edge 12.
+earliest, which would put ``trap_valid`` at edge 13. A trap whose index is
+appended at edge 11 while the index FIFO holds no index that is still unread
+is therefore also copied into a bypass register at that edge, and the
+descriptor register loads from there at edge 12.
 The spare cycles allow exactly one extra transport flop ahead of S10, added only
 where placement shows the need. It moves every latency up by one and the credit
 round trip to 13 cycles, which the wait queue still covers.
@@ -209,65 +210,213 @@ Ordering and dispatch
 Tracker
 ~~~~~~~
 
-Every trapped request takes a tracker entry holding valid, write, function, an
-8-bit generation and the completion fields a read needs. The descriptor carries
-the entry and its generation, and the firmware response echoes both. A write's
-entry stays pending until firmware retires it, and a read's until its data is
-queued as a completion. A response whose entry is not pending, or whose
-generation or kind does not match, is dropped and counted.
+The tracker has ``TRACKER_DEPTH`` entries (68 in this build), and every entry
+is free, parked or pending. A trapped request takes an entry and becomes
+pending once its descriptor is queued for firmware. A doorbell or shadow access
+that the ordering rule holds back also takes an entry, but stays parked with
+its payload in the trap queue's storage until the requests ahead of it are out
+of the way (see `Parked requests`_). Each entry holds valid, parked, write,
+class, function and an 8-bit generation beside the completion fields of a read.
 
-Free entries are reused longest-free first, and the generation counts up at
-each use. A late response can therefore only hit a reused entry if the entry
-has been used 256 times since, which is why firmware must deliver a response
-within 255 further uses of its entry. After a core reset every generation is 0
-again, so firmware discards every response it still holds before it sets
-``ENABLE``.
+The descriptor carries the entry and its generation, and the firmware response
+echoes both. A write's entry stays pending until firmware retires it, and a
+read's until its data is queued as a completion. A response is taken only for
+an entry that is pending, whose descriptor firmware has already taken, and whose
+generation and kind match. Any other response is dropped and counted. The
+"taken" condition matters because a response for a descriptor still in the
+queue would free the entry while its index waits in the firmware order, and
+the next use of the entry would then overwrite the queued descriptor.
+
+Free entries are reused longest-free first, by trapped and parked requests
+alike, so firmware sees the entries it is given skip those that parked requests
+hold. A retirement and a parked access that leaves can both free an entry at
+one edge, and the free list takes both. The generation counts up at each
+trapped use. A parked use never reaches firmware and leaves the generation
+alone, and a response for a parked entry is dropped because its descriptor was
+never taken. A late response can therefore only hit a reused entry if the
+entry has been used 256 times since, which is why firmware must deliver a
+response within 255 further uses of its entry. After a core
+reset every generation is 0 again, so firmware discards every response it still
+holds before it sets ``ENABLE``.
 
 S10 decision
 ~~~~~~~~~~~~
 
-At S10 a request for function F goes to the wait queue instead of its output
-when any of these holds:
+At S10 a request for function F has four possible fates: it goes to its output,
+it parks in a tracker entry, it goes to the wait queue, or, as an unsupported
+request, it completes or is dropped. The check reads two hit flags from the
+tracker, both from one compare of F against every entry:
 
-* it is a doorbell or shadow access and a trapped write for F is pending,
-* an earlier request for F is already waiting,
-* it is trapped and no tracker entry is free,
-* its output cannot take it now (no doorbell credit, completion queue full, or,
-  for a partial shadow write, its shadow bank busy).
+* ``write_hit``, some entry of F holds a pending trapped write,
+* ``park_hit``, some entry of F is parked.
 
-The trap queue (128 entries) is as deep as the largest tracker, so it never
-holds a request back on its own.
+It also reads ``function_hit`` (an earlier request of F is in the wait queue)
+and the registered flags of the outputs and of a full tracker. Then:
 
-The check compares the S9 function with every tracker entry and every waiting
-entry, and reads the tracker as registered at the previous edge. An allocation
-or retirement therefore takes effect one cycle later, and no bypass is needed
-because the next request's check uses the registered state. The trapped-write
-allocation depends only on the wait-queue match and a registered tracker-full
-flag, which keeps the 96-way function match off the allocation path. This loop
-is the critical path of the block (see `Timing budget`_).
+* An earlier waiting request of F always wins. With ``function_hit`` the
+  request goes to the wait queue, so that the requests of F leave it in order.
+* A doorbell or shadow access with ``write_hit`` or ``park_hit`` parks. A
+  trapped request with ``park_hit`` parks too, because it must not pass a
+  parked doorbell of its function on the way to firmware.
+* A trapped request without ``park_hit`` takes an entry and is queued for
+  firmware.
+* A request that should park or trap but finds the tracker full, and a request
+  whose output cannot take it now, goes to the wait queue.
+
+Parking a request needs no output, only a free entry, so a function whose
+trapped write is slow holds up its own later requests and nothing else.
+Unsupported requests take no part in the order (interface specification,
+section Ordering), so an unsupported read is never held behind an earlier
+request of its function, whether that one is parked or waiting.
+
+The check reads the tracker as registered at the previous edge. An allocation
+decided at S10 is written into its entry one edge later, and until then the
+check matches it from the allocation registers, so allocations are seen by the
+very next request. A retirement or a release becomes visible one cycle later,
+which only makes a request park when it no longer had to. Such a request finds
+nothing ahead of it and is released in the next cycle. The allocation itself
+depends on the hit flags only through the final select of a few registers (the
+free-list head, the full flag and the allocation registers). No per-entry write
+enable waits for the decision, so the 68-way match stays off the wide
+allocation path, as before. This loop is the critical path of the block (see
+`Timing budget`_).
+
+Parked requests
+~~~~~~~~~~~~~~~
+
+A parked request keeps its fields in the trap queue's storage word of its
+entry (see `Trap queue`_), written at S11 through the same write port as a
+descriptor. Its entry keeps the ordering state:
+
+* ``pred``, the youngest parked entry of F when it parked, with a valid bit,
+* ``last``, set while it is the youngest parked entry of F,
+* ``blocked``, set while a trapped write of F ahead of it is pending.
+
+At S10 the tracker finds the parked entry of F whose ``last`` is set and hands
+its index over as the new entry's ``pred``. A parked entry is ready when its
+``pred`` is clear and, for a doorbell or shadow access, ``blocked`` is clear.
+A parked trap does not wait for pending writes, because traps of one function
+reach firmware in order and firmware keeps their order itself.
+
+Parked requests leave one per cycle at most, in order within F because each
+one waits for its ``pred``. We call this a release.
+
+* A parked trap is released by appending its index to the firmware order. Its
+  descriptor is already in storage, so nothing is read or copied.
+* A parked doorbell or shadow access is read from storage into one of four
+  release slots (one read cycle, then one load cycle). The slots leave at S10
+  in the order they were read, and the head slot competes with the new request
+  and the waiting candidate for its output. It leaves in an S10 cycle in which
+  the new request does not take that output, or that completion reservation,
+  and no waiting candidate wants it. The candidate counts even when it does
+  not leave, so that the release does not wait for the candidate's decision.
+  If it loses to the new request, it stays at the head and asks the ingress
+  for an empty cycle, as a waiting request does.
+
+A parked access whose ``pred`` is an access already read into the release path
+is ready to be read too (the tracker marks such an entry when its ``pred`` is
+read), because the slots keep the read order. A chain of accesses of F
+therefore leaves at one per cycle, as fast as new requests of F can park
+behind it, so a function that keeps sending after its write retires holds a
+constant number of entries instead of filling the tracker. A read is decided
+from a registered count of slots in use, and an access holds its slot from
+that decision until it leaves S10 four edges later, which is why there are
+four slots. A parked trap behind an access waits until the access
+has left, and in the cycle after an access has left a waiting parked trap gets
+the release edge, so a stream of accesses cannot hold traps back.
+
+An access is read out only while its output could take it, that is with a free
+doorbell credit or, for a shadow read, with room in the completion queue. The
+slots therefore seldom hold an access that waits for its output. When the
+credits run out after doorbells were read, the slots behind them wait until
+the receiver returns credits for those doorbells, which is contention on the
+doorbell output.
+
+An access leaves S10 at one edge, and its release event happens at the next
+one. At that edge its entry is freed and leaves the parked state (so its
+``last`` no longer counts), and its followers clear ``pred``. The free and the
+event are one edge, so no new request can take the entry as ``pred`` after its
+event.
+
+Every release is reported to all entries at the edge at which it takes
+effect, with its index, whether it is a trapped write, and its ``blocked``
+bit. Each
+entry compares the index with its own ``pred``:
+
+* A follower whose ``pred`` is released clears ``pred``. The reuse of an entry
+  cannot then confuse its followers, because the pointer is gone before the
+  entry can be taken again, and no two entries can wait for each other.
+* If the released entry is a trapped write, it is pending from now on, and the
+  follower sets ``blocked``. The follower also takes over the released entry's
+  own ``blocked``, because a parked trap may leave while a write ahead of it is
+  still pending.
+
+``blocked`` is set at parking from ``write_hit`` and clears when a trapped
+write of F retires and no other trapped write of F is pending (the tracker's
+``retire_others``, from registered state). When a retirement and a release
+meet at one edge, the follower's new ``blocked`` is the released entry being a
+trapped write, or the released entry's ``blocked`` after that edge's clear, or
+its own ``blocked`` after the clear. A write released at the edge at which the
+last other write of F retires therefore still blocks its follower, and a read
+released at that edge passes on no ``blocked``. Only the follower needs the
+set, because every later entry of F waits for it through ``pred``. An entry
+is written one edge after its S10 decision, so it could miss the release of
+the edge in between. The tracker keeps that release for one cycle, and the
+entry applies it when it is written, together with the release and the
+retirement of that edge. The retirement clears everything the entry takes
+over, or the entry would wait for a write that is gone (the pipeline model
+found this case).
+
+A parked request leaves before any younger request of F. Younger requests of F
+park behind it (``park_hit``), or wait in the wait queue behind an older
+waiting request of F, and a waiting request that finds a parked entry of F
+ahead of it also parks when it leaves, as described next. An older request of
+F is never still in the wait queue, because a request of F goes to the wait
+queue while F has a waiting request, and the wait queue lets F's requests leave
+in order.
 
 Wait queue
 ~~~~~~~~~~
 
-The wait queue has 16 entries in arrival order. Within a function, waiting
-requests leave in order. Across functions, the oldest one that is free leaves
-first. A waiting request is dispatched in an S10 cycle with no new request for
-the same output, and when none comes the wait queue asks the ingress for an
-empty cycle. While F has a waiting request no later request for F can allocate
-a trapped write, so a request that has become free stays free.
+The wait queue has 16 entries in arrival order and holds only requests in
+flight that cannot leave yet: those whose output is busy, those that need a
+tracker entry while none is free, and the later requests of a function that
+has one of those waiting. Within a function, waiting requests leave in order.
+Across functions, the oldest one that is free leaves first. A waiting request
+leaves in an S10 cycle with no new request for the same output (parking counts
+as an allocation, which the new request may use too), and when none comes the
+wait queue asks the ingress for an empty cycle.
+
+Each waiting entry keeps ``blocked`` (a pending trapped write of F is ahead of
+it), maintained as before, and ``pred``, the youngest parked entry of F when it
+entered, with the same release events as in the tracker. When an older waiting
+request of F leaves to park, its new entry becomes ``pred`` of the younger
+ones, and of a request of F that enters the wait queue in that cycle, which
+takes the new entry instead of the registered youngest parked entry. A waiting doorbell or shadow access with ``blocked`` or ``pred`` set
+leaves by parking, and so does a waiting trap with ``pred`` set. Parking needs
+only a free tracker entry, and the parked entry takes the waiting entry's
+``pred`` and ``blocked``.
 
 Back-pressure works at the ingress, not through a stall wire. Any request in
-flight may end up waiting, so ``req_ready`` is a flop that is set only while the
-wait queue has a free entry for every request already taken. The tracker is not
-counted there, so trapped traffic stalls only when all tracker entries are
-pending.
+flight may still end up waiting, so ``req_ready`` is a flop that is set only
+while the wait queue has a free entry for every request already taken. A held
+request parks instead of waiting whenever an entry is free, so the wait queue
+fills only while an output stays blocked or the tracker is full. Ingress then
+stops for every function. A blocked output is contention on that output. A
+parked request is a pending request that holds a tracker entry, so a tracker
+full of pending and parked entries is the case in which the requirements let
+trapped traffic stall (all entries pending), and ingress stops only when no
+entry is free. A function can hold every entry that the other functions'
+pending and parked requests leave free. With 68 entries and nothing else in
+use, a function whose trapped write stays pending can park 67 requests behind
+it. Its next request then waits, and so does every trapped or held request of
+the other functions, until an entry is freed.
 
-This has one known weakness, which is open. A wait queue filled by one function
-stops every function. For example, a slow trapped write for F followed by 16
-doorbells for F fills the queue, ``req_ready`` falls, and a trapped write for G
-cannot enter although 95 of 96 tracker entries are free. With eight requests
-waiting, the rate also falls to 8 headers per 12 cycles. The interface
-specification, section Ordering, states this behaviour as it stands.
+For example, a slow trapped write for F followed by 16 doorbells for F parks
+the doorbells in 16 tracker entries, and a trapped write for G that follows is
+queued for firmware at once. Once firmware retires the write, the doorbells
+leave in order, the first four cycles after the retirement (select, read,
+load, S10) and the others one per cycle behind it.
 
 Shadow pool
 ~~~~~~~~~~~
@@ -452,10 +601,11 @@ Leaf clusters
 A leaf cluster holds at most 24 clock pins within a box whose width plus
 height is at most 60 um. The registers of each gate, and the ungated registers
 of each clock, are split by place: the set is halved across its longer side
-until every part fits. A scan flop's clock pin is 0.45 fF, and we count 1.5
-times the cluster's half perimeter as wire at 0.17 fF/um, so a full cluster of
-24 pins over 60 um comes to about 26 fF. Each cluster gets the smallest leaf
-buffer that its load allows, which keeps the leaf delay within about 10 ps:
+until every part fits. A scan flop's clock pin is 0.45 fF. Clock wire is
+0.17 fF/um, and global routing gives a leaf net about three times its
+cluster's half perimeter, since every pin climbs to M4. A full cluster of 24
+pins over 60 um therefore comes to about 41 fF. Each cluster gets the smallest
+leaf buffer that its load allows:
 
 .. list-table::
    :header-rows: 1
@@ -467,11 +617,11 @@ buffer that its load allows, which keeps the leaf delay within about 10 ps:
      - BUFx3
      - 38 and 37
    * - 8 to 16
-     - BUFx4f
-     - 44 and 52
-   * - over 16, at most 26
      - BUFx6f
-     - 46 and 56
+     - 37 and 37
+   * - over 16, at most 41
+     - BUFx12
+     - 51 and 51
 
 The figures are from the Liberty tables at 40 ps input transition. A leaf
 transition under 60 ps at SS leaves room under the 75 ps clock limit for the
@@ -500,14 +650,16 @@ H-tree
 The tree builder is given the two port nets only, so it builds from the port
 down to the taps and leaves the leaf level alone. Its insertion-delay handling
 is off, since it would put the gates and SRAM buffers on a separate tree.
-The tree builder groups the taps by eight (its cluster size of 8 and
-diameter of 40), which gives about 120 groups for ``core_clk``, and the H-tree
-over them first splits along the strip. Its last level can leave one buffer
-driving groups 170 um apart, so clock wires longer than 80 um get a buffer
-after the tree is built. Its buffers are LVT BUFx12 and BUFx8, and the upper
-half of its levels, the trunk, is routed with double spacing. Clock nets use M4 to M7 and are
-estimated as M5 wire (19 ohm and 0.17 fF per um), since M5 to M7 carry them
-over the macros.
+The tree builder groups the taps by four within 20 um, which gives about 240
+groups for ``core_clk``, and the H-tree over them first splits along the
+strip. Groups of eight within 40 um left the H-tree's last level driving
+groups up to 170 um apart, with 80 to 90 ps of transition after global
+routing. Clock wires longer than 80 um still get a buffer after the tree is
+built, and the root buffer moves beside its port, because the tree builder
+puts it at the middle of the tree, up to 70 um from the port. Its buffers
+are LVT BUFx12 and BUFx8, and the upper half of its levels, the trunk, is
+routed with double spacing. Clock nets use M4 to M7 and are estimated as M5
+wire (19 ohm and 0.17 fF per um), since M5 to M7 carry them over the macros.
 
 SRAM clocks
 ~~~~~~~~~~~
@@ -516,9 +668,9 @@ An SRAM clock pin is 25 fF. Each SRAM gets a BUFx12 (LVT) beside its clock pins
 (both pins of a register file), tapped from the H-tree like a leaf driver. The
 buffer drives its pin in about 45 ps at SS, against about 70 ps for a leaf
 driver and leaf buffer, and the longer wire to the pin takes up part of the
-difference. At SS the SRAM clock pins arrive between the registers' mean and
-35 ps after it (late arrival against the mean of early and late). This is the
-place that suits them:
+difference. At SS the SRAM clock pins' late arrivals fall between 22 ps before
+and 47 ps after the registers' mean (a late arrival is about 20 ps above the
+mean of early and late at this latency). This is the place that suits them:
 
 * Every SRAM input needs 50 ps of hold. With the SRAM at the registers'
   latency, a flop's 35 to 45 ps from clock to output at FF leaves each input
@@ -526,8 +678,9 @@ place that suits them:
   stock tree clocked the SRAMs 150 ps ahead of their registers, and a later
   hookup from the nearest register leaf 40 to 130 ps after them, which cost
   inputs and read paths alike.
-* Read data comes 218 ps after the clock (240 ps with sign-off's 10%), so the
-  read-and-compare stages need the SRAM no later than their registers.
+* Read data comes 218 ps after the clock (240 ps with sign-off's 10%), and
+  every picosecond that an SRAM is clocked after its registers comes off a
+  read-and-compare stage.
 * Every input also needs 50 ps of setup. The tightest are the trap-queue read
   addresses, which start at the ``trap_ready`` port.
 
@@ -745,8 +898,9 @@ timing. A read-and-compare stage (S3, S5) then spends:
 A transport stage (S4, S6) carries a few bits up to about 170 um and has most of
 the cycle for it. The paths that need care are these:
 
-* the S10 loop (function fan-out to 112 comparators, a wide OR and the hold
-  decision), about 890 ps in RVT by hand, so it is built from LVT cells, the
+* the S10 loop (function fan-out to 84 comparators, 68 in the tracker and 16
+  in the wait queue, beside the allocation registers, then a wide OR and the
+  hold decision), about 890 ps in RVT by hand, so it is built from LVT cells, the
   working flavour, with SLVT for repair within the 28% limit,
 * the S2 node select ahead of eight compares and the L2 address, which also
   meets the macro's 50 ps input setup,
@@ -773,12 +927,15 @@ Wait queue
 
 A request taken at edge 0 has its S10 decision registered at edge 10. The wait
 queue's free count then passes a return register (edge 11) and sets the
-``req_ready`` flop (edge 12), so an entry reserved at the ingress is out for
-about 12 cycles. To sustain one header per cycle with every output ready, 12
-entries must be free at all times. Sixteen entries cover that with four to
-spare, and still cover 13 cycles if a transport flop is added. With k requests
-waiting the ingress takes 16 - k requests per round trip, so the rate stays at
-one per cycle up to four waiting requests.
+``req_ready`` flop (edge 12). That flop governs the transfer at edge 13, and
+the free count it saw includes requests taken up to edge 0, so the requests
+taken at edges 1 to 13 are not yet accounted for. To sustain one header per
+cycle with every output ready, 13 entries must be free at all times. Sixteen
+entries cover that with three to spare, and with two if a transport flop is
+added. The ingress counts every request in flight, including those in its
+two-entry skid register, so a request held there costs a spare entry too. With
+k requests waiting the rate stays at one per cycle up to three waiting
+requests (two with the transport flop).
 
 Tracker depth
 ~~~~~~~~~~~~~
@@ -790,14 +947,39 @@ and 25,000 to 30,000 logic cells, roughly 45,000 to 50,000 cells after
 synthesis. One tracker entry is about 60 flops and, with its function compare,
 roughly 100 cells, so a step of 32 entries moves the total by about 3,000
 cells. ``TRACKER_DEPTH`` is set within 64 to 128 to bring the first synthesis's
-cell count nearest 50,000. That count is recorded in the runs table.
+cell count nearest 50,000. That count is recorded in the runs table, and it set
+the depth to 68. These figures are for 96 entries. At 68 entries the tracker
+holds about 4,100 flops before parking and about 5,200 with it. The rule was
+applied once, at the first synthesis, and the count with parking is given in
+`Parking state`_.
 
 Trap queue
 ~~~~~~~~~~
 
-Three 128x64 two-port macros side by side give 128 descriptors of 192 bits.
-Every descriptor in the queue has a pending tracker entry, and the tracker has
-at most 128, so the queue cannot fill first.
+Three 128x64 two-port macros side by side give 128 words of 192 bits. The
+first ``TRACKER_DEPTH`` words are indexed by tracker entry, and every entry
+owns its word while it is in use, so the storage can never fill. A trapped
+request's word holds its descriptor. A parked request's word holds the fields
+it needs to leave later (outcome, write, function, BAR, offset, length, byte
+enables, requester, tag, data, handle and shadow word, 174 bits). It uses the
+descriptor layout with the shadow word and the class in bits 14:0, which are 0
+in a descriptor.
+
+The order in which firmware sees descriptors is kept apart, in a FIFO of entry
+indices in flops (68 x 7 bits). An index is appended at S11 when a trap is
+queued, and when a parked trap is released, both in one cycle if need be (the
+released one first). The FIFO cannot overflow, because an entry is appended
+once per use and is only freed after firmware has taken its descriptor.
+
+The write port has one user. At most one entry is allocated per cycle, and its
+descriptor or parked fields are written at S11. The read port has two. The
+release of a parked doorbell or shadow access reads its word, and in that cycle
+the descriptor read-ahead (below) issues nothing. In the cycle after such a
+read, the read-ahead has the port if it has an unread index and a free spare,
+so a stream of released accesses costs every second descriptor slot at most.
+The cost is a one-cycle gap in ``trap_valid`` when firmware keeps
+``trap_ready`` high, and nothing when the output stage is full. Both reads are
+decided at the edge before, from registered state.
 
 ``trap_ready`` arrives with its whole 500 ps outside budget used, at 0 ps at the
 minimum, so it must not reach a macro pin. The register files' clock arrives
@@ -807,13 +989,18 @@ registered state into a two-entry output stage, the descriptor register and
 one spare, and ``trap_ready`` only drives flop inputs and clock-gate enables.
 
 * The read address and read enable are flops. One read is issued per cycle
-  while the queue holds a descriptor that is neither in the output stage nor
-  already being read, and its data arrives in the next cycle.
-* An arrival goes to the descriptor register if that is empty or being taken,
-  and otherwise to the spare. If both are full it is dropped, the read behind
-  it is cancelled, and the head is read again in the next cycle.
-* A descriptor written in a cycle with no read issued is the next one in order,
-  so it arrives from the bypass register instead of a read.
+  while the FIFO holds an index whose descriptor is neither in the output stage
+  nor already being read, and its data arrives in the next cycle.
+* When the descriptor register is empty or being taken, it loads the spare if
+  the spare is full, and the arrival goes to the spare. Otherwise it loads the
+  arrival. With the descriptor register held, an arrival goes to the spare if
+  that is empty. If both are full it is dropped, the read behind it is
+  cancelled, and the head is read again in the next cycle.
+* A trap's descriptor whose index is appended at S11 while the FIFO holds no
+  unread index (every index is in the output stage or being read) and no
+  release is appended is the next one in order, so it arrives from the bypass
+  register instead of a read. A parked trap's descriptor is written without an
+  index and never takes the bypass. Its index is appended once, at release.
 
 With ``trap_ready`` held high the spare stays empty and one descriptor leaves
 per cycle. When ``trap_ready`` falls the spare takes the arrival in flight.
@@ -821,6 +1008,31 @@ After it rises again the spare covers the two cycles of the repeated read, so
 the rate is one per cycle again at once. The cost is 192 flops for the spare
 and a macro read repeated for every cycle that ``trap_ready`` stays low with
 both entries full.
+
+Parking state
+~~~~~~~~~~~~~
+
+Parking adds to each tracker entry the parked, class, ``blocked``, ``last``,
+``pred`` and taken bits and three bits for the release path (17 flops), to
+each waiting entry a ``pred`` (8 flops), and four 188-bit release slots, the
+476-bit index FIFO and the 192-bit spare of the descriptor output stage. The
+bits that the S10 loop reads (parked and ``last`` with valid, write and
+function) sit beside the classifier. The rest sits with the completion fields
+in the range-check channel.
+
+We expected about 1,750 flops and 3,000 cells more. Synthesis of the parking
+RTL at ``TRACKER_DEPTH`` 68, with a single 171-bit release register, gives
+60,503 cells and 17,239 flops, against 49,612 and 15,323 before, so the flops
+came as expected but the logic grew by about 9,000 cells. Synthesized alone,
+the tracker grew by 6,200 cells (per-entry compares of ``pred`` and of the
+released, taken and freed indices, two 68-way priority selects and the free
+list's second port) and the trap queue by 3,700 (the index FIFO's 68-way read
+and its two write ports, and the output stage). At depth 64, the smallest the
+requirements accept, the block has 58,920 cells, so no depth brings it near
+50,000 cells. This is open. The four release slots replace that register and
+add about 780 flops (three bits per tracker entry and three more slots) and a
+per-entry compare of ``pred`` with the index being read, which no synthesis
+has measured yet.
 
 Outline
 ~~~~~~~
