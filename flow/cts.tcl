@@ -160,10 +160,14 @@ foreach root {core_clk ring_clk} {
 puts [format "leaf clusters %d, %d to %d sinks, mean %.1f; gate copies %d" $leaf_count \
         [tcl::mathfunc::min {*}$leaf_sizes] [tcl::mathfunc::max {*}$leaf_sizes] [mean $leaf_sizes] $clone_count]
 
-# Enables and test enables now reach the gate copies
+# Enables and test enables now reach the gate copies. The copies hang on the
+# scan_en leaves of their originals (one leaf took 144 enables), and repair
+# leaves scan_en alone under case analysis, so that is lifted here.
 set_dont_use [concat $::env(DONT_USE) *_SL]
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $::env(SLEW_MARGIN)
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 
 # H-tree
