@@ -45,7 +45,9 @@ request can park, both checks are exact as before.
    * - ``ordering``
      - holds behind a pending trapped write and their release, other
        functions passing, reads not blocking, a doorbell output without
-       credits filling the wait queue and stopping ingress for every function
+       credits filling the wait queue and stopping ingress for every function,
+       and a parked shadow access of one function released behind another
+       function's doorbells while no credits return (prints the delay)
    * - ``held``
      - 20 doorbells of one function parked behind its trapped write for 2 us
        while another function's trapped writes and doorbells are taken at one
@@ -53,9 +55,12 @@ request can park, both checks are exact as before.
        trapped write parked behind the first, parked single-DW partial shadow
        writes released while another function's partial writes merge, a
        trapped read parked between two trapped writes in each tracker entry in
-       turn, parked requests filling the tracker until ingress stops, then
-       every tracker entry pending with trapped writes and two trapped
-       requests with one entry free
+       turn, parked requests filling the tracker until ingress stops, 400
+       doorbells of one function offered back to back across the retirement
+       of its trapped write, the wait-queue hand-over with every entry in use,
+       retirements that meet a release (see below), then every tracker entry
+       pending with trapped writes and two trapped requests with one entry
+       free
    * - ``backpressure``
      - no doorbell credits, ``cpl_ready`` and ``trap_ready`` low for stretches
        and toggling every cycle under back-to-back traffic
@@ -83,6 +88,37 @@ request can park, both checks are exact as before.
        handle releases
    * - ``range_tree``
      - a range under every L0 and L1 key across the 32-bit page space
+
+Some ordering cases hinge on two internal events meeting at one clock edge,
+for example a retirement and the release of a parked request. The bench sees
+neither edge, so it sweeps the cycle of a firmware response, or of a request,
+over a window of about 20 cycles and checks the order in every round. The
+window is wide enough that some round meets the edge, and a scratch mutant of
+each case (below) shows that it does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case in ``held``
+     - setup and sweep
+     - check
+   * - release rate
+     - trapped write W of F pending, 400 doorbells of F offered back to back
+       from 60 cycles before W retires
+     - all 400 taken in 400 cycles, and flit k rises at most 7 + k cycles
+       after the edge at which W's response is taken
+   * - wait-queue hand-over
+     - every tracker entry in use, W of F pending, doorbell A of F in the wait
+       queue, then doorbell B of F; the response that retires one of H's
+       writes is swept over 20 cycles around B's S10 cycle
+     - A's flit before B's
+   * - retirement meets the release of a write
+     - D1, Wa, reads T1 to T6, Wb and D5 of F parked behind W0; after W0
+       retires, Wa's response is swept over 20 cycles
+     - D5 waits for Wb's retirement
+   * - retirement meets the release of a read
+     - as above without Wb
+     - D5 leaves once T6 has gone to firmware
 
 Each finding of the design review names the run that covers it (see the design
 review). The protocol models' counterexamples are directed checks in the
