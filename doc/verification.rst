@@ -113,12 +113,12 @@ each case (below) shows that it does.
        writes is swept over 20 cycles around B's S10 cycle
      - A's flit before B's
    * - retirement meets the release of a write
-     - D1, Wa, reads T1 to T6, Wb and D5 of F parked behind W0; after W0
-       retires, Wa's response is swept over 20 cycles
+     - D1, Wa, reads T1 to T10, Wb and D5 of F parked behind W0; after W0
+       retires, Wa's response is swept over 28 cycles
      - D5 waits for Wb's retirement
    * - retirement meets the release of a read
      - as above without Wb
-     - D5 leaves once T6 has gone to firmware
+     - D5 leaves once T10 has gone to firmware
 
 Each finding of the design review names the run that covers it (see the design
 review). The protocol models' counterexamples are directed checks in the
