@@ -128,7 +128,7 @@ Results
 -------
 
 From sign-off's design, bench, coverage and mutant checks on this testbench
-with the parked-request RTL of commit ``46632fd``:
+with the RTL of commit ``616696f`` (release slots and the review's fixes):
 
 .. list-table::
    :header-rows: 1
@@ -136,7 +136,7 @@ with the parked-request RTL of commit ``46632fd``:
    * - figure
      - result
    * - bench runs passing
-     - 12 of 12, about 6 s of simulation
+     - 12 of 12, 7.5 s of simulation
    * - ``headers_per_kcycle``
      - 1000
    * - ``dispatch_cycles`` (worst doorbell or descriptor)
@@ -147,12 +147,41 @@ with the parked-request RTL of commit ``46632fd``:
      - 60 in 60 cycles, 20 of them parked
    * - ``held``: worst latency of the other function
      - 11 (24 doorbells), 12 (8 descriptors)
+   * - ``held``: 400 doorbells across the retirement
+     - taken in 400 cycles, flits 7 to 406 cycles after the retirement
    * - line and branch coverage
-     - 99.47% and 99.32%
+     - 99.49% and 99.34%
    * - mutants caught, all modules
      - 29 of 30
    * - mutants caught, control logic
      - 19 of 20
+
+Each of the four cases in ``held`` above was also run on a scratch copy of the
+RTL with one change, which was never committed. Each change is one that the
+design review's fixes guard against.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change in the scratch copy
+     - failure in ``held``
+   * - a parked access is read only once its ``pred`` has left, not when
+       ``pred`` is already in the release path
+     - 400 doorbells taken in 1,647 cycles, 399 flits late by up to 1,596
+       cycles
+   * - a request entering the wait queue as an older one of its function
+       leaves to park keeps the registered youngest parked entry as ``pred``
+     - hand-over: B's flit where A's was expected
+   * - the clear wins when a retirement meets the release of a trapped write
+     - D5 sent before Wb retired (the doorbell scoreboard with the RTL
+       assertion on a pending write removed, that assertion otherwise)
+   * - the follower takes the released entry's ``blocked`` from before that
+       edge's clear
+     - D5 behind the reads never sent
+
+With six parked reads instead of ten, the last of them was released a cycle
+before the earliest retirement that the sweep could give, and the fourth change
+passed. Ten reads put the edge inside the sweep.
 
 On the RTL before parked requests (commit ``15feb07``) the same testbench
 passes 11 of 12 runs. ``held`` fails there at its rate check, with 16 of the
@@ -179,6 +208,18 @@ Known gaps
   interface specification defines ``db_data`` only while ``db_valid`` is high,
   so no check written from it can tell this mutant apart, and it stays a
   survivor.
+  The draw on commit ``616696f`` places the same stuck synchronizer output in
+  the reset of release slot 0's full bit in the dispatch instead. No run holds
+  a parked access in that slot across a core reset yet, and this survivor has
+  not been analysed.
+* The interface specification gives no bound for a parked shadow access of
+  one function that is released behind another function's doorbells while no
+  credits return. The plan says that such an access waits until the receiver
+  returns credits. In ``ordering``, G's shadow read behind its own parked
+  write completes 10 to 21 cycles after G's write retires with credits
+  returned at once, and 13 to 310 cycles with none returned for 300 cycles,
+  over 16 release offsets. The run prints these figures and checks only the
+  data and that every request completes.
 * While requests may be parked, a descriptor's tracker entry and generation
   are checked within bounds only (see Testbench), because the interface
   specification makes them depend on parked uses that no port shows.
