@@ -218,10 +218,10 @@ requests in tracker entries. That change has not had its own review yet.
        access leaves, a waiting parked trap gets the next release edge, and
        the descriptor read-ahead gets the read port in the cycle after a
        parked read (plan, sections Parked requests and Trap queue).
-     - bench run "held" (its 20 doorbells leave in 20 cycles after the
-       retirement, seen in a trace, not checked by the run). The 400-doorbell
-       case, run on a scratch copy of "held", takes all 400 in 400 cycles,
-       and is not in the bench yet
+     - bench run "held": 400 doorbells of F offered from 60 cycles before the
+       retirement are taken in 400 cycles, each flit within the interface
+       specification's 7 + k cycles of the response (fails on a scratch
+       mutant that drops the read behind a released access: 400 in 1,647)
    * - P2
      - A request of F enters the wait queue in the cycle in which an older
        waiting request of F leaves to park. If it took F's registered
@@ -233,8 +233,9 @@ requests in tracker entries. That change has not had its own review yet.
        (section Wait queue). RTL assertions check that every parked entry of
        a function but one has a ``pred`` and that no two follow one entry.
      - the two assertions, seen to fail on scratch mutants of the tail
-       select. A bench case for this cycle is not written, and a mutant that
-       drops the hand-over survives the bench
+       select, and bench run "held", which sweeps another function's
+       retirement over 20 cycles around B and fails on a scratch mutant that
+       drops the hand-over
    * - P3
      - A retirement that clears ``blocked`` and a release that sets it meet
        at one edge. If the clear won, a doorbell behind a write released at
@@ -247,8 +248,9 @@ requests in tracker entries. That change has not had its own review yet.
        assertion checks that no parked access leaves while a trapped write
        of its function is pending.
      - the assertion, seen to fail on a scratch mutant that ignores
-       ``blocked``. A bench case for the coincident edge is not written, and
-       a mutant in which the clear wins survives the bench
+       ``blocked``, and bench run "held", which sweeps Wa's retirement over
+       28 cycles around Wb's release (both cases fail on scratch mutants in
+       which the clear or the set wins)
    * - P4
      - A function whose trapped write stays pending parks 67 requests and
        fills the tracker with one entry pending, so another function's
@@ -285,8 +287,11 @@ requests in tracker entries. That change has not had its own review yet.
        credit, or completion room for a shadow read). Doorbells read before
        the credits ran out still hold the slots behind them until the
        receiver returns credits, which is left open.
-     - bench runs "held" and "ordering". No run holds the credits while
-       releases of two functions wait
+     - bench runs "held" and "ordering". "held" measures G's delay while F's
+       released doorbells wait for credits (10 to 21 cycles with credits
+       returned at once, up to 310 with none returned for 300 cycles). The
+       interface specification states no bound for it, so the run checks
+       data and completion only
    * - P8
      - The plan's output-stage rule put a new arrival into the descriptor
        register ahead of the descriptor in the spare.
