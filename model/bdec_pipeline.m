@@ -31,6 +31,21 @@ const
   -- from the last edge's release as well as its own blocked bit.
   CLEAR_INHERITED: true;
 
+  -- Release slots leave at S10 in the order in which they were read.
+  SLOTS_IN_ORDER: true;
+
+  -- A parked access whose pred is an access is read only once that pred is
+  -- in the release path.
+  CHAIN_NEEDS_READ: true;
+
+  -- The descriptor read-ahead has the register file's read port in the cycle
+  -- after a parked read, and no parked read is issued then.
+  READ_AHEAD_FIRST: true;
+
+  -- The plan has four release slots for its four-edge read loop. With two
+  -- tracker entries at most two accesses are ever in the release path.
+  SLOTS: 2;
+
 type
   FunctionId: scalarset(FUNCTIONS);
   EntryId: 0..ENTRIES-1;
@@ -45,7 +60,7 @@ type
   RequestKind: enum { NONE, TRAP_WRITE, TRAP_READ, SHADOW_READ, SHADOW_WRITE };
   Shape: enum { LOW, BOTH, STRADDLE };
   Operation: enum { IDLE, READ, MERGE, WRITE };
-  ReleaseStage: enum { FREE, FETCH, ARRIVE, LOADED, DONE };
+  PathStage: enum { READING, ARRIVING, LOADED };
 
   Request: record
     func: FunctionId;
@@ -102,6 +117,12 @@ type
     request: Request;
   end;
 
+  -- a parked access read into the release path, oldest read first
+  PathEntry: record
+    entry: EntryId;
+    stage: PathStage;
+  end;
+
   Unpark: record
     valid: boolean;
     index: EntryId;
@@ -121,9 +142,10 @@ var
   alloc: Allocation;
   prior: Unpark;
 
-  release_stage: ReleaseStage;
-  release_entry: EntryId;
-  release_request: Request;
+  path: array [0..SLOTS-1] of PathEntry;
+  path_count: 0..SLOTS;
+  done_valid: boolean;
+  done_entry: EntryId;
 
   wait_queue: array [0..WAIT_DEPTH-1] of WaitEntry;
   wait_count: 0..WAIT_DEPTH;
@@ -411,12 +433,24 @@ end;
 -- progress measure, most significant first: waiting requests, an allocation
 -- in flight, parked entries outside the release path, the release path's
 -- remaining steps, entries pending at firmware, merges, dirty buffers
-const MEASURE_BASE: 5;
+const MEASURE_BASE: 10;
 
-function progress_measure(): 0..100000;
+function in_path(e: EntryId): boolean;
+begin
+  for i := 0 to SLOTS-1 do
+    if i < path_count then
+      if path[i].entry = e then
+        return true;
+      end;
+    end;
+  end;
+  return done_valid & done_entry = e;
+end;
+
+function progress_measure(): 0..10000000;
 var parked: 0..ENTRIES;
 var pending: 0..ENTRIES;
-var steps: 0..4;
+var steps: 0..4 * SLOTS + 1;
 var merges: 0..BANKS;
 var dirty: 0..BANKS;
 var flight: 0..1;
@@ -426,7 +460,7 @@ begin
   for e: EntryId do
     if tracker[e].valid then
       if tracker[e].parked then
-        if release_stage = FREE | release_entry != e then
+        if !in_path(e) then
           parked := parked + 1;
         end;
       else
@@ -434,12 +468,18 @@ begin
       end;
     end;
   end;
-  switch release_stage
-  case FETCH: steps := 4;
-  case ARRIVE: steps := 3;
-  case LOADED: steps := 2;
-  case DONE: steps := 1;
-  else steps := 0;
+  steps := 0;
+  for i := 0 to SLOTS-1 do
+    if i < path_count then
+      switch path[i].stage
+      case READING: steps := steps + 4;
+      case ARRIVING: steps := steps + 3;
+      case LOADED: steps := steps + 2;
+      end;
+    end;
+  end;
+  if done_valid then
+    steps := steps + 1;
   end;
   flight := 0;
   if alloc.valid then
@@ -499,9 +539,10 @@ begin
   alloc.valid := false;
   undefine prior;
   prior.valid := false;
-  release_stage := FREE;
-  undefine release_entry;
-  undefine release_request;
+  undefine path;
+  path_count := 0;
+  done_valid := false;
+  undefine done_entry;
   undefine wait_queue;
   wait_count := 0;
   for f: FunctionId do
@@ -527,7 +568,7 @@ begin
   for e: EntryId do
     if tracker[e].valid then
       if tracker[e].parked & tracker[e].request.func = f
-         & !(release_stage = DONE & release_entry = e) then
+         & !(done_valid & done_entry = e) then
         count := count + 1;
       end;
     end;
@@ -563,6 +604,7 @@ begin
   elsif c = 7 then
     r.kind := SHADOW_WRITE;
     r.word := 1;
+
   else
     r.kind := SHADOW_WRITE;
     r.data := (c - 4) % 2;
@@ -580,9 +622,55 @@ begin
   return tracker[response].valid & !tracker[response].parked & tracker[response].sent;
 end;
 
--- one core clock edge: the request in S9 (kind NONE for none) and a firmware
--- response
-procedure cycle(r: Request; response: 0..ENTRIES);
+-- a parked doorbell or shadow access that may be read into the release path
+function fetch_ready(e: EntryId): boolean;
+var pred_read: boolean;
+begin
+  if !(tracker[e].valid & tracker[e].parked & is_access(tracker[e].request.kind)) then
+    return false;
+  end;
+  if in_path(e) | tracker[e].blocked then
+    return false;
+  end;
+  if tracker[e].pred_valid then
+    if CHAIN_NEEDS_READ then
+      pred_read := in_path(tracker[e].pred);
+    else
+      pred_read := is_access(tracker[tracker[e].pred].request.kind);
+    end;
+    if !pred_read then
+      return false;
+    end;
+  end;
+  return true;
+end;
+
+function trap_waiting(): boolean;
+begin
+  for e: EntryId do
+    if tracker[e].valid & tracker[e].parked & is_trap(tracker[e].request.kind) & !tracker[e].pred_valid then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+-- the register file's read port is busy with a parked read in this cycle
+function port_reading(): boolean;
+begin
+  for i := 0 to SLOTS-1 do
+    if i < path_count then
+      if path[i].stage = READING then
+        return true;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+-- one core clock edge: the request in S9 (kind NONE for none), a firmware
+-- response and a claim of the descriptor read-ahead on the read port
+procedure cycle(r: Request; response: 0..ENTRIES; claim: boolean);
   var f: FunctionId;
   var access: array [BankId] of BankAccess;
   var new_held: boolean;
@@ -597,7 +685,8 @@ procedure cycle(r: Request; response: 0..ENTRIES);
   var cand_allocates: boolean;
   var cand_shadow: boolean;
   var wait_go: boolean;
-  var release_go: boolean;
+  var trap_turn: boolean;
+  var leaving: 0..SLOTS;
   var unpark: Unpark;
   var unpark_blocked: boolean;
   var fetch: 0..ENTRIES;
@@ -606,11 +695,13 @@ procedure cycle(r: Request; response: 0..ENTRIES);
   var entry_next: array [EntryId] of TrackerEntry;
   var wait_next: array [0..WAIT_DEPTH-1] of WaitEntry;
   var count_next: 0..WAIT_DEPTH;
+  var path_next: array [0..SLOTS-1] of PathEntry;
+  var path_count_next: 0..SLOTS;
   var follows: boolean;
   var freed: boolean;
   var clear_now: boolean;
   var value: Bit;
-  var measure: 0..100000;
+  var measure: 0..10000000;
   var quiet: boolean;
   var full_before: boolean;
   begin
@@ -652,9 +743,9 @@ procedure cycle(r: Request; response: 0..ENTRIES);
     -- else the lowest parked trap that waits for nothing
     undefine unpark;
     unpark.valid := false;
-    if release_stage = DONE then
+    if done_valid then
       unpark.valid := true;
-      unpark.index := release_entry;
+      unpark.index := done_entry;
       unpark.write := false;
     else
       for e: EntryId do
@@ -674,16 +765,16 @@ procedure cycle(r: Request; response: 0..ENTRIES);
       assert tracker[unpark.index].valid & tracker[unpark.index].parked "release of an entry that is not parked";
     end;
 
-    -- Parked access that the release path reads next
+    -- Parked access read next, decided from registered state
     fetch := ENTRIES;
-    if release_stage = FREE then
+    if path_count < SLOTS & !(READ_AHEAD_FIRST & claim) then
       for e: EntryId do
-        if fetch = ENTRIES & tracker[e].valid & tracker[e].parked & is_access(tracker[e].request.kind)
-           & !tracker[e].pred_valid & !tracker[e].blocked then
+        if fetch = ENTRIES & fetch_ready(e) then
           fetch := e;
         end;
       end;
     end;
+    assert !(claim & fetch < ENTRIES) "two reads on the register-file port in a cycle";
 
     -- S10: the oldest waiting request that is free to go
     candidate := WAIT_DEPTH;
@@ -722,11 +813,19 @@ procedure cycle(r: Request; response: 0..ENTRIES);
              & !(cand_allocates & new_allocates)
              & !(cand_shadow & new_shadow_go);
 
-    -- the release yields to the new request and to a waiting shadow access
-    release_go := release_stage = LOADED
-                & !bank_busy(release_request)
-                & !new_shadow_go
-                & !(candidate < WAIT_DEPTH & cand_shadow);
+    -- The head slot yields to the new request and to a waiting candidate for
+    -- its output, even one that does not leave. After an access has left, a
+    -- waiting parked trap gets the next release edge.
+    trap_turn := done_valid & trap_waiting();
+    leaving := SLOTS;
+    for i := 0 to SLOTS-1 do
+      if leaving = SLOTS & i < path_count & (i = 0 | !SLOTS_IN_ORDER) then
+        if path[i].stage = LOADED & !bank_busy(tracker[path[i].entry].request)
+           & !new_shadow_go & !cand_shadow & !trap_turn then
+          leaving := i;
+        end;
+      end;
+    end;
 
     -- Allocation of this cycle, registered for the next edge
     undefine next_alloc;
@@ -772,10 +871,10 @@ procedure cycle(r: Request; response: 0..ENTRIES);
         dispatch(cand.request, access);
       end;
     end;
-    if release_go then
-      dispatch(release_request, access);
+    if leaving < SLOTS then
+      dispatch(tracker[path[leaving].entry].request, access);
     end;
-    if unpark.valid & release_stage != DONE then
+    if unpark.valid & !done_valid then
       take_effect(tracker[unpark.index].request);
     end;
 
@@ -817,7 +916,7 @@ procedure cycle(r: Request; response: 0..ENTRIES);
           end;
         end;
       elsif tracker[e].valid then
-        freed := response = e | (release_stage = DONE & release_entry = e);
+        freed := response = e | (done_valid & done_entry = e);
         if freed then
           if response = e & tracker[e].request.kind = TRAP_WRITE then
             writes_pending[tracker[e].request.func] := writes_pending[tracker[e].request.func] - 1;
@@ -856,8 +955,8 @@ procedure cycle(r: Request; response: 0..ENTRIES);
     if response < ENTRIES then
       give_free(response);
     end;
-    if release_stage = DONE then
-      give_free(release_entry);
+    if done_valid then
+      give_free(done_entry);
     end;
 
     -- Edge: wait queue
@@ -914,27 +1013,36 @@ procedure cycle(r: Request; response: 0..ENTRIES);
     wait_queue := wait_next;
     wait_count := count_next;
 
-    -- Edge: release path
-    switch release_stage
-    case FREE:
-      if fetch < ENTRIES then
-        release_stage := FETCH;
-        release_entry := fetch;
+    -- Edge: release path. The slot that left goes to the done register, the
+    -- others move on one stage, and a new read joins at the tail.
+    undefine path_next;
+    path_count_next := 0;
+    for i := 0 to SLOTS-1 do
+      if i < path_count & i != leaving then
+        path_next[path_count_next] := path[i];
+        if path[i].stage = READING then
+          path_next[path_count_next].stage := ARRIVING;
+        elsif path[i].stage = ARRIVING then
+          path_next[path_count_next].stage := LOADED;
+        end;
+        path_count_next := path_count_next + 1;
       end;
-    case FETCH:
-      release_stage := ARRIVE;
-    case ARRIVE:
-      release_stage := LOADED;
-      release_request := tracker[release_entry].request;
-    case LOADED:
-      if release_go then
-        release_stage := DONE;
-        undefine release_request;
-      end;
-    case DONE:
-      release_stage := FREE;
-      undefine release_entry;
     end;
+    if fetch < ENTRIES then
+      assert path_count_next < SLOTS "release slot taken twice";
+      path_next[path_count_next].entry := fetch;
+      path_next[path_count_next].stage := READING;
+      path_count_next := path_count_next + 1;
+    end;
+    if leaving < SLOTS then
+      done_valid := true;
+      done_entry := path[leaving].entry;
+    else
+      done_valid := false;
+      undefine done_entry;
+    end;
+    path := path_next;
+    path_count := path_count_next;
 
     -- Edge: merge results load the buffers, direct writes and write-backs
     -- use the bank port
@@ -996,24 +1104,26 @@ procedure cycle(r: Request; response: 0..ENTRIES);
     end;
   end;
 
-ruleset response: 0..ENTRIES do
+ruleset response: 0..ENTRIES; claim: boolean do
   rule "idle cycle"
     response_ok(response)
+    & (claim -> port_reading())
   ==>
   var r: Request;
   begin
     undefine r;
     r.kind := NONE;
-    cycle(r, response);
+    cycle(r, response, claim);
   end;
 end;
 
-ruleset f: FunctionId; c: 1..CHOICES-1; mark: boolean; response: 0..ENTRIES do
+ruleset f: FunctionId; c: 1..CHOICES-1; mark: boolean; response: 0..ENTRIES; claim: boolean do
   rule "request cycle"
     (c = 5 -> !marked)
     & (mark -> mark_state = UNMARKED)
     & wait_count < WAIT_DEPTH
     & response_ok(response)
+    & (claim -> port_reading())
   ==>
   var r: Request;
   begin
@@ -1024,7 +1134,7 @@ ruleset f: FunctionId; c: 1..CHOICES-1; mark: boolean; response: 0..ENTRIES do
       mark_func := f;
       earlier_open := open_requests(f);
     end;
-    cycle(r, response);
+    cycle(r, response, claim);
   end;
 end;
 

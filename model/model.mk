@@ -3,7 +3,7 @@
 MODEL_BUILD := build/model
 MODEL_TIME_LIMIT := 300
 RUMUR := rumur
-RUMUR_FLAGS := --threads 4 --deadlock-detection stuck --pack-state off
+RUMUR_FLAGS := --threads 3 --deadlock-detection stuck --pack-state off
 MODEL_CC := cc
 MODEL_CFLAGS := -O2 -mcx16 -pthread
 
@@ -16,7 +16,10 @@ model: $(MODEL_BUILD)/bdec_messages.pass $(MODEL_BUILD)/bdec_pipeline.pass \
        $(MODEL_BUILD)/bdec_pipeline-full-flag-late.fail \
        $(MODEL_BUILD)/bdec_pipeline-prior-release-unseen.fail \
        $(MODEL_BUILD)/bdec_pipeline-no-inherit.fail \
-       $(MODEL_BUILD)/bdec_pipeline-inherited-not-cleared.fail
+       $(MODEL_BUILD)/bdec_pipeline-inherited-not-cleared.fail \
+       $(MODEL_BUILD)/bdec_pipeline-slots-out-of-order.fail \
+       $(MODEL_BUILD)/bdec_pipeline-chain-unread.fail \
+       $(MODEL_BUILD)/bdec_pipeline-read-ahead-late.fail
 
 $(MODEL_BUILD)/%.m: model/%.m
 	mkdir -p $(MODEL_BUILD)
@@ -71,6 +74,24 @@ $(MODEL_BUILD)/bdec_pipeline-inherited-not-cleared.m: model/bdec_pipeline.m
 $(MODEL_BUILD)/bdec_pipeline-inherited-not-cleared.fail: \
   MODEL_EXPECT := no progress with the inputs quiet
 
+$(MODEL_BUILD)/bdec_pipeline-slots-out-of-order.m: model/bdec_pipeline.m
+	mkdir -p $(MODEL_BUILD)
+	sed 's/^  SLOTS_IN_ORDER: true;/  SLOTS_IN_ORDER: false;/' $< > $@
+$(MODEL_BUILD)/bdec_pipeline-slots-out-of-order.fail: \
+  MODEL_EXPECT := request of a function took effect out of order
+
+$(MODEL_BUILD)/bdec_pipeline-chain-unread.m: model/bdec_pipeline.m
+	mkdir -p $(MODEL_BUILD)
+	sed 's/^  CHAIN_NEEDS_READ: true;/  CHAIN_NEEDS_READ: false;/' $< > $@
+$(MODEL_BUILD)/bdec_pipeline-chain-unread.fail: \
+  MODEL_EXPECT := request of a function took effect out of order
+
+$(MODEL_BUILD)/bdec_pipeline-read-ahead-late.m: model/bdec_pipeline.m
+	mkdir -p $(MODEL_BUILD)
+	sed 's/^  READ_AHEAD_FIRST: true;/  READ_AHEAD_FIRST: false;/' $< > $@
+$(MODEL_BUILD)/bdec_pipeline-read-ahead-late.fail: \
+  MODEL_EXPECT := two reads on the register-file port in a cycle
+
 .PRECIOUS: $(MODEL_BUILD)/%.m $(MODEL_BUILD)/%.c $(MODEL_BUILD)/%.checker
 
 $(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m
@@ -80,7 +101,7 @@ $(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m
 $(MODEL_BUILD)/%.checker: $(MODEL_BUILD)/%.c
 	$(MODEL_CC) $(MODEL_CFLAGS) -o $@ $<
 
-# The checkers run one at a time because each one takes four threads
+# The checkers run one at a time because each one takes three threads
 $(MODEL_BUILD)/bdec_pipeline.pass: | $(MODEL_BUILD)/bdec_messages.pass
 $(MODEL_BUILD)/bdec_messages-late-response.fail: | $(MODEL_BUILD)/bdec_pipeline.pass
 $(MODEL_BUILD)/bdec_messages-no-discard.fail: | $(MODEL_BUILD)/bdec_messages-late-response.fail
@@ -90,6 +111,9 @@ $(MODEL_BUILD)/bdec_pipeline-full-flag-late.fail: | $(MODEL_BUILD)/bdec_pipeline
 $(MODEL_BUILD)/bdec_pipeline-prior-release-unseen.fail: | $(MODEL_BUILD)/bdec_pipeline-full-flag-late.fail
 $(MODEL_BUILD)/bdec_pipeline-no-inherit.fail: | $(MODEL_BUILD)/bdec_pipeline-prior-release-unseen.fail
 $(MODEL_BUILD)/bdec_pipeline-inherited-not-cleared.fail: | $(MODEL_BUILD)/bdec_pipeline-no-inherit.fail
+$(MODEL_BUILD)/bdec_pipeline-slots-out-of-order.fail: | $(MODEL_BUILD)/bdec_pipeline-inherited-not-cleared.fail
+$(MODEL_BUILD)/bdec_pipeline-chain-unread.fail: | $(MODEL_BUILD)/bdec_pipeline-slots-out-of-order.fail
+$(MODEL_BUILD)/bdec_pipeline-read-ahead-late.fail: | $(MODEL_BUILD)/bdec_pipeline-chain-unread.fail
 
 $(MODEL_BUILD)/%.pass: $(MODEL_BUILD)/%.checker
 	rm -f $@
