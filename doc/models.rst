@@ -4,10 +4,10 @@ Protocol models
 The trap path and the dispatch pipeline each have a Murphi model, checked by
 rumur (``apt-get install rumur``). ``make model`` generates each checker,
 compiles it with ``cc -O2 -mcx16 -pthread`` into ``build/model/`` and runs it
-with four threads and a limit of five minutes. It then runs eight variants, each
-with one rule of the design removed, and requires every one of them to stop on
-its own assertion, so that we know each rule is needed and the checks can see
-its loss. The models run outside CI.
+with three threads and a limit of five minutes. It then runs ten variants,
+each with one rule of the design removed, and requires every one of them to
+stop on its own assertion, so that we know each rule is needed and the checks
+can see its loss. The models run outside CI.
 
 Both models are at the smallest size at which requests collide: two functions,
 two tracker entries and a wait queue of two. The pipeline model treats the two
@@ -55,16 +55,18 @@ Pipeline model
 
 ``model/bdec_pipeline.m`` steps the S10 and S11 stages, the release path of
 parked requests and the shadow merge stage cycle by cycle, one rule firing per
-clock edge. Each edge takes one request from S9 (or none) and at most one
-firmware response. The model holds:
+clock edge. Each edge takes one request from S9 (or none), at most one
+firmware response and, in the cycle after a parked read, possibly a claim of
+the descriptor read-ahead on the trap queue's read port. The model holds:
 
 * the tracker with its free list, the registered tracker-full flag, the
   allocation registers of S10 (written into the entry one edge later) and,
   per entry, the parking state of the plan (parked, ``last``, ``blocked``,
   ``pred``) and the stored request;
 * the release of the last edge, which an allocation written now applies;
-* the release path of a parked access (read, arrival, release register, and
-  the edge at which the entry is freed);
+* the release path of parked accesses in read order, each one reading,
+  arriving or loaded in its slot, and the done register of the access that
+  left S10 at the last edge, whose entry is freed at this one;
 * the wait queue, kept in arrival order, with ``blocked`` and ``pred`` per
   entry;
 * one shadow bank of two words, each word made of two halves (a half stands
@@ -72,13 +74,23 @@ firmware response. The model holds:
 
 S10 works as the plan says. A new request goes to its output, parks or waits.
 The oldest waiting request that is free leaves, by parking if it has to,
-unless the new request takes its output or the allocation. The release
-register leaves when neither of them wants its output. At most one parked
-entry is released per edge, the access that left S10 at the last edge first,
-otherwise the lowest parked trap that waits for nothing. The S11 flops drive
+unless the new request takes its output or the allocation. The head slot
+leaves when neither of them wants its output and no parked trap has its turn.
+At most one parked entry is released per edge, the access that left S10 at
+the last edge first, otherwise the lowest parked trap that waits for nothing.
+In a cycle in which the done register holds an access and a parked trap waits,
+the head slot stays, so the trap is released at the next edge. The S11 flops drive
 the bank port at the next edge, and the merge stage loads the buffer, or the
 read data, one edge later. A bank writes its buffer back at an edge that has no
 access on its port.
+
+The lowest parked access that is ready is read when a slot is free and the
+read-ahead does not claim the port. An access is ready when ``blocked`` is
+clear and its ``pred`` is clear or names an access already in the release path
+(the done register counts). It is read at the next edge, arrives one edge
+later, is loaded into its slot the edge after that, and can leave S10 in the
+cycle that follows. The slot count is taken from the registered path, so a
+slot is held from the read decision until the access leaves S10.
 
 Shadow data is checked against a reference memory updated in S10 order. Every
 write stores either 0 or, once per run, 1 in its halves, which by data
@@ -96,13 +108,16 @@ firmware order, an access when it leaves S10. The model asserts:
 * order: the marked request's rule above, no waiting request leaves ahead of
   an earlier waiting request of its function, and no shadow access leaves
   while a trapped write of its function is pending;
+* the trap queue's read port serves one read per cycle;
 * the write-back buffer is never loaded over a dirty word of another row;
 * deadlock: in a cycle with no new request, in which firmware retires the
   lowest entry pending at firmware, a ranking must fall until all is empty.
   Its terms, most significant first, are the waiting requests, the allocation
   in flight, the parked entries outside the release path, the steps left in
-  the release path, the entries pending at firmware, the merges and the dirty
-  buffers. This stands in for a liveness search, which rumur could not finish
+  the release path (four for an access being read, down to one for the done
+  register, summed over the slots), the entries pending at firmware, the
+  merges and the dirty buffers. The read-ahead may claim the port in these
+  cycles. This stands in for a liveness search, which rumur could not finish
   on this model.
 
 Decisions
@@ -139,12 +154,23 @@ take the choices below, and the design must take the same ones.
      - at most one waiting request leaves per cycle; the request in S9 takes
        its output or the allocation first, and a waiting request that has to
        park needs the allocation, not its output
-   * - release register against the others
+   * - head slot against the others
      - it leaves only when the new request does not take its output and no
-       waiting candidate wants that output, even one that does not leave
+       waiting candidate wants that output, even one that does not leave;
+       a slot behind the head never leaves first
    * - releases per edge
      - one: a parked access that left S10 at the last edge first, otherwise
        the lowest parked trap whose ``pred`` is clear
+   * - head slot against a waiting parked trap
+     - the head stays in a cycle in which an access left S10 at the last edge
+       and a parked trap with ``pred`` clear waits, judged from registered
+       state, so the trap is released at the next edge
+   * - parked read against the read-ahead
+     - the read-ahead may claim the port in the cycle after a parked read, and
+       no parked read is decided in that cycle
+   * - which parked access is read
+     - the lowest ready entry, one per cycle, decided from the registered slot
+       count and tracker state
    * - allocation written after a release
      - an entry written one edge after its S10 decision applies the release of
        the edge between (clears ``pred``, takes over ``blocked``) and any
@@ -158,8 +184,8 @@ Results
 -------
 
 The message model was measured with four threads and is unchanged since. The
-pipeline model and its variants were measured with one thread, after parking
-was added (``make model`` runs them with four).
+pipeline model and all its variants were measured with three threads, after
+the release slots were added.
 
 .. list-table::
    :header-rows: 1
@@ -180,19 +206,62 @@ was added (``make model`` runs them with four).
      - 8 s
      - no error, liveness proved
    * - pipeline
-     - 2,134,400
-     - 16,302,616
-     - 240 s
+     - 3,330,922
+     - 27,951,640
+     - 193 s
      - no error
 
-The message variants and the three older pipeline variants stop within two
-seconds. The three parking variants stop after 181 s (``prior-release-unseen``,
-1,837,673 states), 191 s (``inherited-not-cleared``, 1,889,404 states) and
-210 s (``no-inherit``, 1,954,879 states) on one thread, because their
-counterexamples are about a dozen cycles deep. Removing the
-kind comparison from the response check changes nothing in the message model
-(the same 4,358,330 states, no error), so with the generation check and the
-firmware rule it is a second line of defence only.
+The pipeline model with the single release register of the earlier plan had
+2,134,400 states (87 s with three threads). Every pipeline variant stops on
+its own assertion:
+
+.. list-table::
+   :header-rows: 1
+
+   * - variant
+     - assertion
+     - states
+     - time
+   * - ``full-write-direct``
+     - read missed the latest write to a half
+     - 26,242
+     - 0 s
+   * - ``busy-buffer-only``
+     - write-back buffer overwritten while dirty
+     - 164
+     - 0 s
+   * - ``full-flag-late``
+     - allocation with no free entry
+     - 138
+     - 0 s
+   * - ``prior-release-unseen``
+     - no progress with the inputs quiet
+     - 3,136,113
+     - 149 s
+   * - ``no-inherit``
+     - shadow access passed a pending trapped write
+     - 2,449,937
+     - 83 s
+   * - ``inherited-not-cleared``
+     - no progress with the inputs quiet
+     - 3,117,158
+     - 156 s
+   * - ``slots-out-of-order``
+     - request of a function took effect out of order
+     - 2,276,492
+     - 86 s
+   * - ``read-ahead-late``
+     - two reads on the register-file port in a cycle
+     - 179,754
+     - 3 s
+
+The message variants stop within two seconds. Removing the kind comparison
+from the response check changes nothing in the message model (the same
+4,358,330 states, no error), so with the generation check and the firmware
+rule it is a second line of defence only.
+
+No counterexample was found against the plan's rules for the release slots,
+chained reads, the trap's release turn or the read-ahead's claim on the port.
 
 Counterexamples
 ---------------
@@ -308,6 +377,38 @@ write W2 of F, a trapped read of F and a shadow read of F. Retire W1 and hold
 W2. The trapped read's descriptor comes out after W2's, and the shadow read
 must stay back until W2 is retired, however the trapped read is answered.
 
+Release slots out of read order
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Variant ``bdec_pipeline-slots-out-of-order`` lets a later slot leave S10 when
+the head slot cannot. A trapped write W of function 0 is pending. A low write
+of word 0 for function 0 parks in the cycle in which W retires, so it is not
+blocked, and a shadow read of word 0 for function 0 parks behind it. Both are
+read into the release path one behind the other. Function 1 then sends a low
+write of word 1, which goes straight to the bank and leaves the merge stage
+holding another row. The head slot (the partial write) finds its bank busy,
+the read in the second slot leaves ahead of it and returns a value the write
+has not reached yet.
+
+Bench case: hold a trapped write of F and park a partial write and then a read
+of one shadow word of F behind it. Retire the write, and send a partial write
+of another function to another word of the same bank, timed to leave S10 one
+or two cycles before the parked write reaches the head slot. The read must
+complete with the parked write's data, and the write must leave first.
+
+Parked read against the read-ahead
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Variant ``bdec_pipeline-read-ahead-late`` decides a parked read in the cycle in
+which the descriptor read-ahead claims the port. It stops after three seconds
+with two reads on the trap queue's read port in one cycle. The RTL has the same
+check as an assertion in the trap queue.
+
+Bench case: with a descriptor waiting for firmware and ``trap_ready`` low, so
+that the read-ahead wants the port, release a chain of parked doorbells of one
+function. Every descriptor and every doorbell must come out, and in order
+within its function.
+
 Retirement at the edge of an inheriting write
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -349,7 +450,28 @@ States before the reset have the same block state as states after it.
 
 The pipeline model has no doorbells or credits, no trap storage or descriptor
 queue (a trap's effect is its place in the firmware order, which has room for
-every entry), no completion queue and no core reset. Firmware takes every
+every entry), no completion queue and no core reset. The read-ahead is an
+input that may claim the read port in any cycle after a parked read. Because
+every output is always ready, the rule that a parked doorbell or shadow read
+is read out only while a credit or completion room is free always holds in the
+model, and a slot that waits for its output is not modelled. An earlier
+version with doorbells, a credit input and a completion-room input ran past
+five minutes (4.4 million states after 267 s with the queue still growing) and
+was cut down to this one.
+
+The release path has two slots where the design has four. With two tracker
+entries no more than two accesses can be in the path, so the stall on full
+slots is never reached, and two slots already let a chain leave one per cycle
+in read order. For the same reason the rule that a follower is read only once
+its ``pred`` is in the release path has no variant. With two entries the
+``pred`` is always ready before its follower is written, and it is read first
+at once, so a model that ignores the rule finds no fault at this size. The
+trap's release turn is modelled but never taken. It needs the done register,
+a waiting parked trap and a loaded slot at once, which is three entries. A
+probe assertion that the turn never holds a loaded head passed over the whole
+state space (3,330,922 states). A probe that no access is read while its
+``pred`` is still in the path failed after two seconds, so chained reads are
+reached. Firmware takes every
 descriptor at once, and its responses are always correct and may come in any
 cycle after that. Shadow accesses use one bank of two words: reads, low-DW and
 full writes of word 0, and a low-DW write of word 1 that only makes the bank

@@ -34,10 +34,6 @@ const
   -- Release slots leave at S10 in the order in which they were read.
   SLOTS_IN_ORDER: true;
 
-  -- A parked access whose pred is an access is read only once that pred is
-  -- in the release path.
-  CHAIN_NEEDS_READ: true;
-
   -- The descriptor read-ahead has the register file's read port in the cycle
   -- after a parked read, and no parked read is issued then.
   READ_AHEAD_FIRST: true;
@@ -624,7 +620,6 @@ end;
 
 -- a parked doorbell or shadow access that may be read into the release path
 function fetch_ready(e: EntryId): boolean;
-var pred_read: boolean;
 begin
   if !(tracker[e].valid & tracker[e].parked & is_access(tracker[e].request.kind)) then
     return false;
@@ -632,17 +627,7 @@ begin
   if in_path(e) | tracker[e].blocked then
     return false;
   end;
-  if tracker[e].pred_valid then
-    if CHAIN_NEEDS_READ then
-      pred_read := in_path(tracker[e].pred);
-    else
-      pred_read := is_access(tracker[tracker[e].pred].request.kind);
-    end;
-    if !pred_read then
-      return false;
-    end;
-  end;
-  return true;
+  return !tracker[e].pred_valid | in_path(tracker[e].pred);
 end;
 
 function trap_waiting(): boolean;

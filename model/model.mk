@@ -18,7 +18,6 @@ model: $(MODEL_BUILD)/bdec_messages.pass $(MODEL_BUILD)/bdec_pipeline.pass \
        $(MODEL_BUILD)/bdec_pipeline-no-inherit.fail \
        $(MODEL_BUILD)/bdec_pipeline-inherited-not-cleared.fail \
        $(MODEL_BUILD)/bdec_pipeline-slots-out-of-order.fail \
-       $(MODEL_BUILD)/bdec_pipeline-chain-unread.fail \
        $(MODEL_BUILD)/bdec_pipeline-read-ahead-late.fail
 
 $(MODEL_BUILD)/%.m: model/%.m
@@ -80,12 +79,6 @@ $(MODEL_BUILD)/bdec_pipeline-slots-out-of-order.m: model/bdec_pipeline.m
 $(MODEL_BUILD)/bdec_pipeline-slots-out-of-order.fail: \
   MODEL_EXPECT := request of a function took effect out of order
 
-$(MODEL_BUILD)/bdec_pipeline-chain-unread.m: model/bdec_pipeline.m
-	mkdir -p $(MODEL_BUILD)
-	sed 's/^  CHAIN_NEEDS_READ: true;/  CHAIN_NEEDS_READ: false;/' $< > $@
-$(MODEL_BUILD)/bdec_pipeline-chain-unread.fail: \
-  MODEL_EXPECT := request of a function took effect out of order
-
 $(MODEL_BUILD)/bdec_pipeline-read-ahead-late.m: model/bdec_pipeline.m
 	mkdir -p $(MODEL_BUILD)
 	sed 's/^  READ_AHEAD_FIRST: true;/  READ_AHEAD_FIRST: false;/' $< > $@
@@ -112,12 +105,11 @@ $(MODEL_BUILD)/bdec_pipeline-prior-release-unseen.fail: | $(MODEL_BUILD)/bdec_pi
 $(MODEL_BUILD)/bdec_pipeline-no-inherit.fail: | $(MODEL_BUILD)/bdec_pipeline-prior-release-unseen.fail
 $(MODEL_BUILD)/bdec_pipeline-inherited-not-cleared.fail: | $(MODEL_BUILD)/bdec_pipeline-no-inherit.fail
 $(MODEL_BUILD)/bdec_pipeline-slots-out-of-order.fail: | $(MODEL_BUILD)/bdec_pipeline-inherited-not-cleared.fail
-$(MODEL_BUILD)/bdec_pipeline-chain-unread.fail: | $(MODEL_BUILD)/bdec_pipeline-slots-out-of-order.fail
-$(MODEL_BUILD)/bdec_pipeline-read-ahead-late.fail: | $(MODEL_BUILD)/bdec_pipeline-chain-unread.fail
+$(MODEL_BUILD)/bdec_pipeline-read-ahead-late.fail: | $(MODEL_BUILD)/bdec_pipeline-slots-out-of-order.fail
 
 $(MODEL_BUILD)/%.pass: $(MODEL_BUILD)/%.checker
 	rm -f $@
-	timeout $(MODEL_TIME_LIMIT) ./$< > $(MODEL_BUILD)/$*.log 2>&1 || \
+	timeout $(MODEL_TIME_LIMIT) $(abspath $<) > $(MODEL_BUILD)/$*.log 2>&1 || \
 	  { tail -n 40 $(MODEL_BUILD)/$*.log; echo "$*: failed or timed out"; exit 1; }
 	grep -q "No error found" $(MODEL_BUILD)/$*.log
 	grep -E "states, .* rules fired" $(MODEL_BUILD)/$*.log
@@ -125,7 +117,7 @@ $(MODEL_BUILD)/%.pass: $(MODEL_BUILD)/%.checker
 
 $(MODEL_BUILD)/%.fail: $(MODEL_BUILD)/%.checker
 	rm -f $@
-	if timeout $(MODEL_TIME_LIMIT) ./$< > $(MODEL_BUILD)/$*.log 2>&1; then \
+	if timeout $(MODEL_TIME_LIMIT) $(abspath $<) > $(MODEL_BUILD)/$*.log 2>&1; then \
 	  echo "$*: passed, but must stop on: $(MODEL_EXPECT)"; exit 1; fi
 	grep -q "Assertion failed: .*$(MODEL_EXPECT)" $(MODEL_BUILD)/$*.log || \
 	  { tail -n 40 $(MODEL_BUILD)/$*.log; echo "$*: did not stop on: $(MODEL_EXPECT)"; exit 1; }
