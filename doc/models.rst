@@ -183,9 +183,10 @@ take the choices below, and the design must take the same ones.
 Results
 -------
 
-The message model was measured with four threads and is unchanged since. The
-pipeline model and all its variants were measured with three threads, after
-the release slots were added.
+All figures are from runs with three threads, the pipeline model's after the
+release slots were added. The message model is unchanged. Its variant of the
+specification's firmware rule is not part of ``make model`` and was measured
+earlier with four threads.
 
 .. list-table::
    :header-rows: 1
@@ -198,7 +199,7 @@ the release slots were added.
    * - messages
      - 4,358,330
      - 31,529,719
-     - 72 s
+     - 86 s
      - no error, liveness proved
    * - messages, firmware rule of the specification (``AGE_LIMIT`` one less)
      - 464,106
@@ -208,12 +209,14 @@ the release slots were added.
    * - pipeline
      - 3,330,922
      - 27,951,640
-     - 193 s
+     - 197 s
      - no error
 
 The pipeline model with the single release register of the earlier plan had
 2,134,400 states (87 s with three threads). Every pipeline variant stops on
-its own assertion:
+its own assertion. The states explored before it stops differ from run to run
+with three threads (by up to a third between our two runs), and the table
+gives the figures of one ``make model`` run.
 
 .. list-table::
    :header-rows: 1
@@ -224,36 +227,36 @@ its own assertion:
      - time
    * - ``full-write-direct``
      - read missed the latest write to a half
-     - 26,242
-     - 0 s
+     - 26,706
+     - 1 s
    * - ``busy-buffer-only``
      - write-back buffer overwritten while dirty
-     - 164
+     - 271
      - 0 s
    * - ``full-flag-late``
      - allocation with no free entry
-     - 138
+     - 143
      - 0 s
    * - ``prior-release-unseen``
      - no progress with the inputs quiet
-     - 3,136,113
-     - 149 s
+     - 3,017,553
+     - 135 s
    * - ``no-inherit``
      - shadow access passed a pending trapped write
-     - 2,449,937
-     - 83 s
+     - 3,196,346
+     - 177 s
    * - ``inherited-not-cleared``
      - no progress with the inputs quiet
-     - 3,117,158
-     - 156 s
+     - 3,008,597
+     - 133 s
    * - ``slots-out-of-order``
      - request of a function took effect out of order
-     - 2,276,492
-     - 86 s
+     - 2,033,107
+     - 67 s
    * - ``read-ahead-late``
      - two reads on the register-file port in a cycle
-     - 179,754
-     - 3 s
+     - 204,880
+     - 5 s
 
 The message variants stop within two seconds. Removing the kind comparison
 from the response check changes nothing in the message model (the same
@@ -400,7 +403,7 @@ Parked read against the read-ahead
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Variant ``bdec_pipeline-read-ahead-late`` decides a parked read in the cycle in
-which the descriptor read-ahead claims the port. It stops after three seconds
+which the descriptor read-ahead claims the port. It stops within seconds
 with two reads on the trap queue's read port in one cycle. The RTL has the same
 check as an assertion in the trap queue.
 

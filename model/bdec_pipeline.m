@@ -600,7 +600,6 @@ begin
   elsif c = 7 then
     r.kind := SHADOW_WRITE;
     r.word := 1;
-
   else
     r.kind := SHADOW_WRITE;
     r.data := (c - 4) % 2;
@@ -618,7 +617,7 @@ begin
   return tracker[response].valid & !tracker[response].parked & tracker[response].sent;
 end;
 
--- a parked doorbell or shadow access that may be read into the release path
+-- a parked shadow access that may be read into the release path
 function fetch_ready(e: EntryId): boolean;
 begin
   if !(tracker[e].valid & tracker[e].parked & is_access(tracker[e].request.kind)) then
