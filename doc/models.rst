@@ -453,34 +453,38 @@ States before the reset have the same block state as states after it.
 
 The pipeline model has no doorbells or credits, no trap storage or descriptor
 queue (a trap's effect is its place in the firmware order, which has room for
-every entry), no completion queue and no core reset. The read-ahead is an
-input that may claim the read port in any cycle after a parked read. Because
-every output is always ready, the rule that a parked doorbell or shadow read
-is read out only while a credit or completion room is free always holds in the
-model, and a slot that waits for its output is not modelled. An earlier
-version with doorbells, a credit input and a completion-room input ran past
-five minutes (4.4 million states after 267 s with the queue still growing) and
-was cut down to this one.
+every entry), no completion queue and no core reset. Firmware takes every
+descriptor at once, and its responses are always correct and may come in any
+cycle after that. The read-ahead is an input that may claim the read port in
+any cycle after a parked read. Shadow accesses use one bank of two words:
+reads, low-DW and full writes of word 0, and a low-DW write of word 1 that only
+makes the bank busy. Straddling accesses and the second bank were checked by
+the earlier model of this pipeline, before parking, and are left out here,
+because with them the state count passes five minutes of checking.
+
+Because every output is always ready, the rule that a parked doorbell or
+shadow read is read out only while a credit or completion room is free always
+holds in the model, and a slot that waits for its output is not modelled. A
+version with doorbells and one input for credit and completion room ran past
+five minutes (4.4 million states after 267 s, with the queue still growing),
+and so did the same version without doorbells (2 million states after 120 s,
+queue growing), so both were cut.
 
 The release path has two slots where the design has four. With two tracker
 entries no more than two accesses can be in the path, so the stall on full
 slots is never reached, and two slots already let a chain leave one per cycle
-in read order. For the same reason the rule that a follower is read only once
-its ``pred`` is in the release path has no variant. With two entries the
-``pred`` is always ready before its follower is written, and it is read first
-at once, so a model that ignores the rule finds no fault at this size. The
-trap's release turn is modelled but never taken. It needs the done register,
-a waiting parked trap and a loaded slot at once, which is three entries. A
-probe assertion that the turn never holds a loaded head passed over the whole
-state space (3,330,922 states). A probe that no access is read while its
-``pred`` is still in the path failed after two seconds, so chained reads are
-reached. Firmware takes every
-descriptor at once, and its responses are always correct and may come in any
-cycle after that. Shadow accesses use one bank of two words: reads, low-DW and
-full writes of word 0, and a low-DW write of word 1 that only makes the bank
-busy. Straddling accesses and the second bank were checked by the earlier
-model of this pipeline, before parking, and are left out here, because with
-them the state count passes five minutes of checking. The ranking argument is
-only made for cycles without a new request, so a parked access kept from its
-output by a run of new requests for that output is not checked; the bubble
-request is meant to end that run.
+in read order. A probe assertion that no access is read while its ``pred`` is
+still in the path failed after two seconds, so chained reads are reached. The
+rule that a follower is read only once its ``pred`` is in the path has no
+variant, though. With two entries a ``pred`` is always ready, and read at
+once, before its follower is written, so a variant that ignores the rule
+cannot fail at this size. The trap's release turn is modelled but never taken.
+It needs the done register, a waiting parked trap and a loaded slot at once,
+which is three entries. A probe assertion that the turn never holds a loaded
+head passed over the whole state space (3,330,922 states).
+
+The ranking argument is only made for cycles without a new request, so a
+parked access kept from its output by a run of new requests for that output is
+not checked, and neither is a parked trap kept back by a stream of accesses.
+The bubble request is meant to end the first, and the trap's release turn the
+second.
