@@ -138,29 +138,80 @@ pins adds to this and must be budgeted out of the chip's limit.
 Hand-off views
 --------------
 
-The views are build outputs of ``make views``, written from the routed
-database with the installed tools, each Liberty corner in a session of its
-own. They are not kept in the repository. B0 has the same set from ``make
-b0-views`` (section B0 stepping).
+The views are build outputs, written from the routed database with the
+installed tools. They are not kept in the repository, so chip integration
+rebuilds them from a checkout with ``make views`` (A0) and ``make b0-views``
+(B0), which run every stage before them that is not up to date. Each Liberty
+corner is written in an OpenROAD session of its own, since with both corners
+loaded the fast view would take the slow clock-to-output and hide hold misses
+at the top. The port drivers of the block's SDC are left out of the Liberty
+views, because the top brings its own drivers.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - content
+     - A0 file
+     - B0 file
+     - how to read it
    * - GDS
-     - routed layout
+     - ``build/gds/bdec.gds``
+     - ``build/b0/gds/bdec.gds``
+     - the kit's cells as instances, top cell ``pilotfish_bdec``
    * - LEF
-     - abstract with pins, blockages and supply pins
+     - ``build/views/bdec.lef``
+     - ``build/b0/views/bdec.lef``
+     - abstract with pins, blockages on M1 to M7 and the M8/M9 supply pins
    * - Liberty
-     - timing model at SS and FF
+     - ``build/views/bdec_ss.lib``, ``bdec_ff.lib``
+     - ``build/b0/views/bdec_ss.lib``, ``bdec_ff.lib``
+     - timing model at SS and FF, one corner a file; load both, one for each
+       corner of the top
    * - netlist
-     - routed Verilog netlist
+     - ``build/views/bdec.v``
+     - ``build/b0/views/bdec.v``
+     - routed Verilog netlist with scan chains, clock tree, taps and fill cells
    * - SPEF
-     - extracted parasitics
+     - ``build/views/bdec_ss.spef``, ``bdec_ff.spef``
+     - ``build/b0/views/bdec_ss.spef``, ``bdec_ff.spef``
+     - extracted parasitics (ASAP7 has one extraction rule set, so the two
+       files differ only in the corner they were written for); read with
+       ``read_spef -corner`` for flat timing
    * - SDC
-     - functional-mode constraints as the timer holds them (the shift mode's
-       are ``constraints/shift.sdc``)
+     - ``build/views/bdec.sdc``
+     - ``build/b0/views/bdec.sdc``
+     - functional-mode constraints as the timer holds them; the shift mode's
+       are ``constraints/shift.sdc`` (B0: ``constraints/shift_b0.sdc``)
+
+For flat timing of the top, read both netlists and the block's SPEF for each
+corner. Hold inside a block read 4 to 6 ps worse in flat timing than alone in
+earlier work with this kit, which is one reason the block keeps 5 ps of hold
+margin over its own SDC.
+
+Estimates from the SRAM models
+------------------------------
+
+The SRAM and register-file views of the kit are typical only, with no slow or
+fast corner. Sign-off derates them by 10% at every corner, and the flow reads
+the same tables at SS and FF. Every figure that runs through an SRAM is
+therefore an estimate: the read paths of the lookup stages (S2 to S9), the
+trap queue's descriptor read-ahead, the shadow pool's read data, the 50 ps of
+setup and hold at every SRAM input, and the Liberty arcs of the views that
+pass through an SRAM. The SRAM clock pins sit on the clock tree at about the
+registers' mean latency (plan, section Clock tree), so a change of their
+clock-to-output in real models moves the read paths one for one.
+
+Open misses
+-----------
+
+The block is not signed off. The misses that chip integration should know of
+are listed with their figures in the README and in ``signoff/pending``. In
+short, for the last routed build: setup at SS misses by a few tens of
+picoseconds on the lookup's L0 to L2 address path; hold at FF misses by a few
+picoseconds; the clock-pin transition and the port-register skew are close to
+their limits; the turned SRAMs' edge vias break the M4 minimum width; and the
+ordering logic that removes review case C is in the RTL but does not yet fit
+one cycle, so the routed build still has the old ordering logic.
 
 B0 stepping
 -----------

@@ -1,0 +1,74 @@
+Build of the parked-request RTL
+===============================
+
+Run: a fresh clone of commit ``32975f2`` (the ordering redesign for review
+case C with the fixes of its review), an empty build folder, ``make route gds
+views`` at 8 threads, stopped on purpose before detailed routing once the
+placed timing was read. The flow scripts are those of the build of commit
+``8b558ce`` (record "Build of commit 8b558ce") plus the slew margin and the
+clock-tree stage's scan_en repair.
+
+What it showed
+--------------
+
+The new RTL is functionally where the requirements want it (bench, coverage,
+mutants and the pipeline model pass, and one function's held requests no
+longer stop the others), but its dispatch logic does not fit one cycle.
+Synthesis gives 63,692 cells against 50,790 for the RTL before the redesign,
+and the fixed outline starts at 56.4% instead of 52%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - before the redesign (``8b558ce``)
+     - parked requests (``32975f2``)
+   * - cells after synthesis
+     - 50,790
+     - 63,692
+   * - setup at SS, global placement (ps)
+     - -105.3 / -773.5
+     - -955.0 / -449,783
+   * - setup at SS, after repair (ps)
+     - +0.1 / 0
+     - -492.5 / -298,654
+   * - setup at SS, detailed placement (ps)
+     - -7.4 / -21.9
+     - -486.7 / -294,297
+   * - utilization at detailed placement
+     - 54.9%
+     - 60.7%
+
+The worst paths at global placement, one line for each group of startpoints
+(slack in ps, number of endpoints under -150 ps):
+
+.. code-block:: text
+
+   -955 u_dispatch.u_tracker.entry[66].parked_bit -> entry[24].pending_write_bit   375
+   -494 u_dispatch.u_doorbell_link.credit_ok -> u_wait_queue.wait_free[4]           188
+   -436 trap_ready -> u_dispatch.u_trap_queue.port_address[5]                         6
+   -376 u_dispatch.u_tracker.entry[67].pred_valid_bit -> entry[37].pred_fetched_bit 319
+   -232 u_lookup.s9_function[2] -> u_dispatch.s10_alloc_class[1]                     16
+   -213 u_dispatch.s10_alloc_index[5] -> u_trap_queue.bank[0] register file wdata   404
+   -129 u_lookup.s1_l0_select[4] -> u_lookup.u_l2.u_ram/addr_in[0]                    6
+   -120 u_lookup.s8_offset[6] -> u_lookup.s9_outcome[0]                               2
+    -98 u_completion_queue.dispatch_room -> u_dispatch.slot[0].entry_bits[1]         27
+
+The first is a chain of 34 AO32 and AO21 cells. The release pick in the
+tracker is written as a loop that keeps the lowest waiting entry, which
+synthesis maps to a priority chain over all 68 entries, and the pick then
+feeds the S10 decision and the allocation in the same cycle. The others are
+of the same kind: picks and counts over all entries or slots that drive a
+decision in the cycle they are formed, and ``trap_ready`` through the read-ahead
+decision to the read address register.
+
+What follows
+------------
+
+The fix is in the RTL (log-depth picks, picks registered and checked again a
+cycle later, decisions registered before their wide fan-outs), and it changes
+no port behaviour that the interface specification states. Until it is in, the
+routed results of this session come from the build of commit ``8b558ce``,
+which has the old ordering logic, and review case C stays open in the built
+design. Nothing of this build was routed, so it has no routed, sign-off or B0
+figures.

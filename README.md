@@ -12,13 +12,14 @@ the SS corner.
 
 ![Routed layout](runs/bdec_route.png)
 
-*The routed block, 496 x 99 um, after the timing ECO (clean build of commit
-`b26181d`; picture by `flow/picture.tcl` and `flow/render_layout.py`, redrawn
-from that build's routed database). Fill is left out. Flops are blue, logic
-grey, hold buffers green, clock gates orange, clock buffers red, and the clock
-nets are drawn from driver to sink (dark red to buffers and gates, light red to
-registers and SRAMs). The 13 SRAMs sit on the long edges with their pins toward
-the middle channel, the trap queue's three register files at the east end.*
+*The routed block, 496 x 99 um, after the timing ECO (build of commit
+`8b558ce`, record "Build of commit 8b558ce"; picture by `flow/picture.tcl` and
+`flow/render_layout.py`). Fill is left out. Flops are blue, logic grey, hold
+buffers green, clock gates orange, clock buffers red, and the clock nets are
+drawn from driver to sink (dark red to buffers and gates, light red to
+registers and SRAMs). The 13 SRAMs sit on the long edges with their pins
+toward the middle channel, the trap queue's three register files at the east
+end.*
 
 ## Targets and results
 
