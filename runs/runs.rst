@@ -164,3 +164,31 @@ their typical-only views and are estimates.
      -
      - 11,328
      - cts-designed
+   * - build of commit 8b558ce
+     - ``8b558ce``
+     - routed, ECO, fill, GDS and views (first detailed route killed for
+       memory, run again)
+     - -28.6 / -445.3 (before the ECO -58.9 / -1,344.2)
+     - SS -2.6, FF -3.6
+     - 0
+     - 0
+     - 11,568
+     - build-8b558ce
+   * - clock tree stage without hold margin
+     - ``8b558ce``
+     - clock tree, setup and hold repair (``HOLD_MARGIN=0``)
+     - -0.1 / -0.1
+     - SS -12.1, FF -3.8; 1,687 hold buffers against 3,611
+     -
+     -
+     -
+     - build-8b558ce
+   * - build of the parked-request RTL
+     - ``32975f2``
+     - detailed placement, stopped before routing
+     - -486.7 / -294,297 (global placement -955.0)
+     - +11.5
+     -
+     -
+     - 12,609 at global placement
+     - parking-timing
