@@ -313,6 +313,16 @@ one waits for its ``pred``. We call this a release.
   If it loses to the new request, it stays at the head and asks the ingress
   for an empty cycle, as a waiting request does.
 
+Both releases take the lowest ready entry through a binary tree of seven
+levels. The trap pick is made from registered state and registered one edge
+ahead of its release, and it leaves out the trap released at that edge. A
+parked trap is therefore released two edges after it becomes ready, and a chain
+of parked traps of one function leaves at one per two cycles. A picked trap
+stays ready until it is released, because only its own release clears its
+parked bit and only an allocation sets ``pred``, so the pick is not checked
+again (an assertion covers it). The release edge itself is unchanged, so the
+S10 check still sees every release one cycle later.
+
 A parked access whose ``pred`` is an access already read into the release path
 is ready to be read too (the tracker marks such an entry when its ``pred`` is
 read), because the slots keep the read order. A chain of accesses of F

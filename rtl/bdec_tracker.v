@@ -102,6 +102,7 @@ module bdec_tracker #(
   wire [DEPTH-1:0]    alloc_select;
   wire [DEPTH-1:0]    read_select;
   wire [DEPTH-1:0]    unpark_select;
+  wire [DEPTH-1:0]    trap_pick_select;
   wire [DEPTH-1:0]    trap_waiting;
   wire [DEPTH-1:0]    access_waiting;
   wire [DEPTH-1:0]    pred_valids;
@@ -118,6 +119,10 @@ module bdec_tracker #(
   reg        prior_unpark_valid;
   reg  [6:0] prior_unpark_index;
   reg        prior_unpark_inherit;
+
+  // Parked trap picked at the last edge
+  reg        trap_pick_valid;
+  reg  [6:0] trap_pick;
 
   wire       alloc_follows_prior;
   wire       alloc_follows_now;
@@ -163,6 +168,7 @@ module bdec_tracker #(
       assign alloc_select[t] = alloc_index == t;
       assign read_select[t] = read_index == t;
       assign unpark_select[t] = unpark_index == t;
+      assign trap_pick_select[t] = trap_pick == t;
       assign allocate = alloc_valid & alloc_select[t];
       assign retire = retire_valid & (retire_index == t);
       assign unpark = unpark_valid & unpark_select[t];
@@ -352,30 +358,68 @@ module bdec_tracker #(
   // Is the retiring write the last pending one of its function
   assign retire_others = (|other_hit) | (alloc_valid & alloc_write & ~alloc_parked & (alloc_function == retire_function));
 
-  // Release: a parked access that has left at S10 first, otherwise the lowest
-  // parked trap that waits for nothing
-  reg [6:0] trap_first;
-  reg [6:0] access_first;
+  // Release picks as binary trees, lowest index first. The trap pick is
+  // registered one edge ahead of its release and leaves out the trap released
+  // at that edge. A picked trap stays ready until it is released, because only
+  // its own release clears parked and only an allocation sets pred.
+  localparam PICK_LEAVES = 128;
 
-  always @(*) begin
-    trap_first = 7'd0;
-    access_first = 7'd0;
-    for (i = DEPTH - 1; i >= 0; i = i - 1) begin
-      if (trap_waiting[i]) begin
-        trap_first = i[6:0];
+  wire [2*PICK_LEAVES-1:0] trap_node_valid;
+  wire [14*PICK_LEAVES-1:0] trap_node_index;
+  wire [2*PICK_LEAVES-1:0] access_node_valid;
+  wire [14*PICK_LEAVES-1:0] access_node_index;
+  wire [DEPTH-1:0] trap_candidates;
+
+  generate
+    for (t = 0; t < PICK_LEAVES; t = t + 1) begin : pick_leaf
+      localparam [6:0] LEAF = t;
+
+      if (t < DEPTH) begin : used
+        assign trap_node_valid[PICK_LEAVES + t] = trap_candidates[t];
+        assign access_node_valid[PICK_LEAVES + t] = access_waiting[t];
+      end else begin : unused
+        assign trap_node_valid[PICK_LEAVES + t] = 1'b0;
+        assign access_node_valid[PICK_LEAVES + t] = 1'b0;
       end
-      if (access_waiting[i]) begin
-        access_first = i[6:0];
-      end
+      assign trap_node_index[7*(PICK_LEAVES + t) +: 7] = LEAF;
+      assign access_node_index[7*(PICK_LEAVES + t) +: 7] = LEAF;
+    end
+
+    for (t = 1; t < PICK_LEAVES; t = t + 1) begin : pick_node
+      assign trap_node_valid[t] = trap_node_valid[2*t] | trap_node_valid[2*t + 1];
+      assign trap_node_index[7*t +: 7] = trap_node_valid[2*t] ? trap_node_index[14*t +: 7] : trap_node_index[14*t + 7 +: 7];
+      assign access_node_valid[t] = access_node_valid[2*t] | access_node_valid[2*t + 1];
+      assign access_node_index[7*t +: 7] = access_node_valid[2*t] ? access_node_index[14*t +: 7] : access_node_index[14*t + 7 +: 7];
+    end
+  endgenerate
+
+  assign trap_node_valid[0] = 1'b0;
+  assign trap_node_index[6:0] = 7'd0;
+  assign access_node_valid[0] = 1'b0;
+  assign access_node_index[6:0] = 7'd0;
+
+  assign trap_candidates = trap_waiting & ~({DEPTH{trap_release}} & trap_pick_select);
+
+  always @(posedge clk) begin
+    if (reset) begin
+      trap_pick_valid <= 1'b0;
+    end else begin
+      trap_pick_valid <= trap_node_valid[1];
     end
   end
 
-  assign access_ready = |access_waiting;
-  assign trap_waiting_any = |trap_waiting;
-  assign access_index = access_first;
-  assign trap_release = ~access_done & (|trap_waiting);
+  always @(posedge clk) begin
+    trap_pick <= trap_node_index[13:7];
+  end
+
+  // Release: a parked access that has left at S10 first, otherwise the
+  // picked trap
+  assign access_ready = access_node_valid[1];
+  assign trap_waiting_any = trap_pick_valid;
+  assign access_index = access_node_index[13:7];
+  assign trap_release = ~access_done & trap_pick_valid;
   assign unpark_valid = access_done | trap_release;
-  assign unpark_index = access_done ? access_done_index : trap_first;
+  assign unpark_index = access_done ? access_done_index : trap_pick;
 
   // Read ports as AND-OR trees over decoded indices
   reg [7:0]  alloc_generation_old;
@@ -566,6 +610,7 @@ module bdec_tracker #(
       assert (!access_done || parked[access_done_index]) else $error("tracker frees an access that is not parked");
       assert (!(retire_valid && access_done && retire_index == access_done_index)) else $error("tracker frees one entry twice");
       assert ((tail_match & (tail_match - 1'b1)) == {DEPTH{1'b0}}) else $error("two parked tails of one function");
+      assert (!trap_pick_valid || trap_waiting[trap_pick]) else $error("picked parked trap no longer ready");
     end
   end
 
