@@ -397,6 +397,18 @@ leaves in an S10 cycle with no new request for the same output (parking counts
 as an allocation, which the new request may use too), and when none comes the
 wait queue asks the ingress for an empty cycle.
 
+The candidate is picked one edge ahead, from registered state, and checked
+again in the S10 cycle against the valid bit, the order and the output state
+of that cycle, so the credits, the completion room and the S10 loop do not sit
+behind the age compare. A request that enters the wait queue can therefore
+leave two edges later at the earliest, one edge later than an immediate pick.
+When the candidate leaves, the pick for the next cycle treats it as gone, so
+the waiting requests of one function still leave at one per cycle. The pick
+leaves a busy bank out, because a bank is busy for one cycle after a partial
+write, and a pick that saw it busy would come one cycle late for the free one.
+A waiting partial write to a busy bank can therefore hold the candidate for a
+cycle in which a younger request of another function could have left.
+
 Each waiting entry keeps ``blocked`` (a pending trapped write of F is ahead of
 it), maintained as before, and ``pred``, the youngest parked entry of F when it
 entered, with the same release events as in the tracker. When an older waiting

@@ -5,8 +5,8 @@
 // against every other entry, whether a trapped write of its function is still
 // pending, and the youngest parked tracker entry of its function (pred). The
 // oldest entry that is free to go, and whose output, or for an entry that has
-// to park a tracker entry, is available, is offered as the candidate from
-// registered state only. The payload of the request in S10 is written into the
+// to park a tracker entry, is available, is picked from registered state one
+// edge ahead and offered as the candidate if it is still ready. The payload of the request in S10 is written into the
 // next free entry every cycle, and only the valid bit waits for the late
 // insert decision.
 module bdec_wait_queue (
@@ -88,7 +88,11 @@ module bdec_wait_queue (
   wire [ENTRIES-1:0]   hit;
   wire [ENTRIES-1:0]   new_row;
   wire [ENTRIES-1:0]   ready;
-  wire [ENTRIES-1:0]   pick;
+  wire [ENTRIES-1:0]   ready_other;
+  wire [ENTRIES-1:0]   pick_ready;
+  wire [ENTRIES-1:0]   pick_keep;
+  wire [ENTRIES-1:0]   pick_other;
+  reg  [ENTRIES-1:0]   pick;
   wire [ENTRIES-1:0]   leaving;
   wire [ENTRIES-1:0]   read_select;
   wire [ENTRIES-1:0]   parks;
@@ -134,7 +138,9 @@ module bdec_wait_queue (
       wire               follows_unpark;
       wire               must_park;
       wire               output_ok;
+      wire               output_pick_ok;
       wire               order_ok;
+      wire               order_other_ok;
       reg                blocked;
       reg                pred_valid;
       reg  [6:0]         pred;
@@ -166,6 +172,7 @@ module bdec_wait_queue (
       assign must_park = (class_bits != CLASS_COMPLETION)
                        & (pred_valid | (blocked & (class_bits != CLASS_TRAP)));
       assign order_ok = ~(|(depends & valid));
+      assign order_other_ok = ~(|(depends & valid & ~pick));
       assign output_ok = ((class_bits == CLASS_COMPLETION) & completion_room)
                        | (must_park & ~tracker_full)
                        | ((class_bits == CLASS_DOORBELL) & ~must_park & credit_ok)
@@ -173,8 +180,19 @@ module bdec_wait_queue (
                           & (~needs_bit | completion_room)
                           & ~(partial_bit & (|(bank_bits & bank_busy))))
                        | ((class_bits == CLASS_TRAP) & ~must_park & ~tracker_full);
+      // The pick leaves out a busy bank. A bank is busy for a cycle after a
+      // partial write, so a pick that waited for it would halve the rate of
+      // partial writes to one bank again.
+      assign output_pick_ok = ((class_bits == CLASS_COMPLETION) & completion_room)
+                            | (must_park & ~tracker_full)
+                            | ((class_bits == CLASS_DOORBELL) & ~must_park & credit_ok)
+                            | ((class_bits == CLASS_SHADOW) & ~must_park & (~needs_bit | completion_room))
+                            | ((class_bits == CLASS_TRAP) & ~must_park & ~tracker_full);
       assign ready[w] = valid[w] & order_ok & output_ok;
-      assign pick[w] = ready[w] & ~(|(ready & older));
+      assign pick_ready[w] = valid[w] & order_ok & output_pick_ok;
+      assign ready_other[w] = valid[w] & ~pick[w] & order_other_ok & output_pick_ok;
+      assign pick_keep[w] = pick_ready[w] & ~(|(pick_ready & older));
+      assign pick_other[w] = ready_other[w] & ~(|(ready_other & older));
 
       // Valid and ordering state
       always @(posedge clk) begin
@@ -319,7 +337,7 @@ module bdec_wait_queue (
     end
   end
 
-  assign candidate_valid = |ready;
+  assign candidate_valid = |(pick & ready);
   assign candidate_class = candidate_class_any;
   assign candidate_write = candidate_write_any;
   assign candidate_needs_completion = candidate_needs_any;
@@ -333,6 +351,19 @@ module bdec_wait_queue (
   assign candidate_pick = pick;
   assign read_function = read_function_any;
   assign read_payload = read_payload_any;
+
+  // Pick for the next cycle. If the candidate leaves now, its followers in
+  // the queue count as free of it, so a function's waiting requests still
+  // leave one per cycle. The pick is checked again against the state of the
+  // next cycle, because credits, room and the parking state change at this
+  // edge.
+  always @(posedge clk) begin
+    if (reset) begin
+      pick <= {ENTRIES{1'b0}};
+    end else begin
+      pick <= leave ? pick_other : pick_keep;
+    end
+  end
 
   // Next insert slot: the lowest free entry other than the current one, from
   // registered state only. When none is left, the entry leaving now is used,
