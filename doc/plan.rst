@@ -1013,6 +1013,8 @@ one spare, and ``trap_ready`` only drives flop inputs and clock-gate enables.
 * The read address and read enable are flops. One read is issued per cycle
   while the FIFO holds an index whose descriptor is neither in the output stage
   nor already being read, and its data arrives in the next cycle.
+  The next read address is formed for both values of ``trap_ready``, and the
+  port only selects between the two at the address flops.
 * When the descriptor register is empty or being taken, it loads the spare if
   the spare is full, and the arrival goes to the spare. Otherwise it loads the
   arrival. With the descriptor register held, an arrival goes to the spare if

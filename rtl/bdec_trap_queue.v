@@ -130,25 +130,58 @@ module bdec_trap_queue #(
   endgenerate
 
   // Index of the next read-ahead, with the indices appended at this edge
-  // forwarded
-  wire [6:0] position;
-  reg  [6:0] slot_value;
+  // forwarded. It is formed for either value of trap_ready and selected by the
+  // port at the end, because the port arrives with its cycle used up outside.
+  wire       held_room;
+  wire       held_capture;
+  wire       held_issued;
+  wire       taken_issued;
+  wire [6:0] head_after;
+  wire [6:0] held_head;
+  wire [6:0] taken_head;
+  wire [6:0] held_position;
+  wire [6:0] taken_position;
+  wire [6:0] held_index;
+  wire [6:0] taken_index_next;
   wire [6:0] next_index;
 
-  assign position = (issued && head_next == DEPTH - 1) ? 7'd0 : head_next + {6'd0, issued};
+  assign held_room = ~trap_valid | ~spare_valid;
+  assign held_capture = arrive_valid & held_room;
+  assign held_issued = ((read_want & ~fetch_active) | bypass) & ~(arrive_valid & ~held_room);
+  assign taken_issued = (read_want & ~fetch_active) | bypass;
+  assign head_after = (head == DEPTH - 1) ? 7'd0 : head + 7'd1;
+  assign held_head = held_capture ? head_after : head;
+  assign taken_head = arrive_valid ? head_after : head;
+  assign held_position = (held_issued && held_head == DEPTH - 1) ? 7'd0 : held_head + {6'd0, held_issued};
+  assign taken_position = (taken_issued && taken_head == DEPTH - 1) ? 7'd0 : taken_head + {6'd0, taken_issued};
+  assign held_index = order_at(held_position, slots, pushes, tail, tail_next, first_value, write_index);
+  assign taken_index_next = order_at(taken_position, slots, pushes, tail, tail_next, first_value, write_index);
+  assign next_index = trap_ready ? taken_index_next : held_index;
 
-  integer i;
-
-  always @(*) begin
-    slot_value = 7'd0;
-    for (i = 0; i < DEPTH; i = i + 1) begin
-      slot_value = slot_value | (slots[7*i +: 7] & {7{position == i}});
+  function [6:0] order_at;
+    input [6:0]         position;
+    input [DEPTH*7-1:0] order;
+    input [1:0]         count_in;
+    input [6:0]         tail_now;
+    input [6:0]         tail_second;
+    input [6:0]         first;
+    input [6:0]         second;
+    integer             k;
+    reg   [6:0]         value;
+    begin
+      value = 7'd0;
+      for (k = 0; k < DEPTH; k = k + 1) begin
+        value = value | (order[7*k +: 7] & {7{position == k}});
+      end
+      if (count_in != 2'd0 && position == tail_now) begin
+        order_at = first;
+      end else if (count_in == 2'd2 && position == tail_second) begin
+        order_at = second;
+      end else begin
+        order_at = value;
+      end
     end
-  end
-
-  assign next_index = (pushes != 2'd0 && position == tail) ? first_value
-                    : (pushes == 2'd2 && position == tail_next) ? write_index
-                    : slot_value;
+  endfunction
 
   // Pointers and the read-ahead pipeline. A dropped arrival also cancels the
   // read behind it, and the head is read again in the next cycle.
@@ -239,9 +272,15 @@ module bdec_trap_queue #(
     taken_index <= trap_desc[29:23];
   end
 
-  // Invariants
+  // Invariants. The read-ahead index matches the one formed after the
+  // output stage decision.
+  wire [6:0] position;
+
+  assign position = (issued && head_next == DEPTH - 1) ? 7'd0 : head_next + {6'd0, issued};
+
   always @(posedge clk) begin
     if (!reset) begin
+      assert (next_index == order_at(position, slots, pushes, tail, tail_next, first_value, write_index)) else $error("trap queue read-ahead index differs");
       assert (count_next <= DEPTH) else $error("trap order overflow");
       assert (count >= {7'd0, arrive_valid}) else $error("trap queue arrival beyond its order");
       assert (read_want == (count > {7'd0, arrive_valid})) else $error("trap queue read state out of step");
