@@ -233,7 +233,9 @@ hold. A retirement and a parked access that leaves can both free an entry at
 one edge, and the free list takes both. The generation counts up at each
 trapped use. A parked use never reaches firmware and leaves the generation
 alone, and a response for a parked entry is dropped because its descriptor was
-never taken. A late response can therefore only hit a reused entry if the
+never taken. The generation of the next use is read at S10 from the entry at the
+free-list head and registered with the allocation, so the descriptor written
+at S11 does not wait for a 68-way read. A late response can therefore only hit a reused entry if the
 entry has been used 256 times since, which is why firmware must deliver a
 response within 255 further uses of its entry. After a core
 reset every generation is 0 again, so firmware discards every response it still

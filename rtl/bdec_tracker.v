@@ -452,7 +452,6 @@ module bdec_tracker #(
     end
   end
 
-  assign alloc_generation = alloc_generation_old + 8'd1;
   assign read_pending = read_pending_any;
   assign read_write = read_kind_any;
   assign read_generation = read_generation_any;
@@ -536,6 +535,26 @@ module bdec_tracker #(
 
   assign free_index = free_index_any;
 
+  // Generation of the next use, read at S10 from the free-list head and
+  // registered with the allocation, so that the descriptor written at S11
+  // does not wait for a 68-way read. A free entry keeps its generation until
+  // it is allocated again.
+  reg [7:0] free_generation;
+  reg [7:0] next_generation;
+
+  always @(*) begin
+    free_generation = 8'd0;
+    for (i = 0; i < DEPTH; i = i + 1) begin
+      free_generation = free_generation | (generations[8*i +: 8] & {8{free_index == i}});
+    end
+  end
+
+  always @(posedge clk) begin
+    next_generation <= free_generation + 8'd1;
+  end
+
+  assign alloc_generation = next_generation;
+
   // The take decision arrives late. The count leaves it out and takes the
   // allocation one edge later from alloc_valid, and only the full flag
   // depends on it, through a final select.
@@ -611,6 +630,7 @@ module bdec_tracker #(
       assert (!(retire_valid && access_done && retire_index == access_done_index)) else $error("tracker frees one entry twice");
       assert ((tail_match & (tail_match - 1'b1)) == {DEPTH{1'b0}}) else $error("two parked tails of one function");
       assert (!trap_pick_valid || trap_waiting[trap_pick]) else $error("picked parked trap no longer ready");
+      assert (!(alloc_valid && alloc_trap) || alloc_generation == alloc_generation_old + 8'd1) else $error("tracker generation read at S10 differs from its entry");
     end
   end
 
