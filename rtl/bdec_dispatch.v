@@ -162,7 +162,9 @@ module bdec_dispatch #(
   assign new_shadow_go = (new_shadow & new_go) | s9_slot;
   assign new_trap_go = new_trap & new_go;
   assign new_completion_go = new_completion & new_go;
-  assign new_allocates = new_trap_go | new_park;
+  // Same as a trap that goes or any request that parks, written so that the
+  // hit flags pass one AND-OR on their way to the allocation select
+  assign new_allocates = ~function_hit & ~tracker_full & (new_trap | (new_access & (write_hit | park_hit)));
   assign new_reserves = new_go & new_needs_completion;
 
   wire collision;
@@ -1043,6 +1045,7 @@ module bdec_dispatch #(
       assert ({1'b0, new_reserves} + {1'b0, wait_reserves} + {1'b0, release_go & release_needs_completion} <= 2'd1) else $error("two completion reservations in one cycle");
       assert (!(allocate && tracker_full)) else $error("tracker entry allocated while full");
       assert (!(new_park && new_go)) else $error("request both parked and dispatched");
+      assert (new_allocates == (new_trap_go | new_park)) else $error("allocation select differs from the decision");
       assert (!(fetch_valid && slot_full[arrive_slot])) else $error("release slot loaded while full");
       assert (release_used <= RELEASE_SLOTS) else $error("release slots overrun");
     end
