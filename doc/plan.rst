@@ -931,6 +931,20 @@ the cycle for it. The paths that need care are these:
   meets the macro's 50 ps input setup,
 * the S7 correction after a macro read.
 
+The ordering logic around the S10 loop is kept off it. The parked-trap pick,
+the wait-queue candidate and the generation of the next tracker use are made
+from registered state one edge ahead, the entry of a release slot is
+registered with the S10 decision, and the counters behind the decision (the
+completion reservations, the credits and the wait queue's free count) have
+both outcomes prepared, so the decision only selects. The first placement of
+the parked-request RTL, with 68-entry priority loops in the release picks,
+missed setup by 955 ps on a 34-stage ripple through the trap pick.
+With the changes above, global placement misses by about 135 ps, on the S10
+decision into the free-list head, the wait queue's free count and the
+completion reservations. The hit flags arrive about 550 ps into the cycle,
+behind the fan-out of the S9 function register to 84 compares, and this is
+open.
+
 Timing is judged at SS with scan flops, clock gates, 5% OCV and 30 ps setup
 uncertainty from the first placement on.
 
