@@ -233,7 +233,9 @@ hold. A retirement and a parked access that leaves can both free an entry at
 one edge, and the free list takes both. The generation counts up at each
 trapped use. A parked use never reaches firmware and leaves the generation
 alone, and a response for a parked entry is dropped because its descriptor was
-never taken. A late response can therefore only hit a reused entry if the
+never taken. The generation of the next use is read at S10 from the entry at the
+free-list head and registered with the allocation, so the descriptor written
+at S11 does not wait for a 68-way read. A late response can therefore only hit a reused entry if the
 entry has been used 256 times since, which is why firmware must deliver a
 response within 255 further uses of its entry. After a core
 reset every generation is 0 again, so firmware discards every response it still
@@ -313,6 +315,16 @@ one waits for its ``pred``. We call this a release.
   If it loses to the new request, it stays at the head and asks the ingress
   for an empty cycle, as a waiting request does.
 
+Both releases take the lowest ready entry through a binary tree of seven
+levels. The trap pick is made from registered state and registered one edge
+ahead of its release, and it leaves out the trap released at that edge. A
+parked trap is therefore released two edges after it becomes ready, and a chain
+of parked traps of one function leaves at one per two cycles. A picked trap
+stays ready until it is released, because only its own release clears its
+parked bit and only an allocation sets ``pred``, so the pick is not checked
+again (an assertion covers it). The release edge itself is unchanged, so the
+S10 check still sees every release one cycle later.
+
 A parked access whose ``pred`` is an access already read into the release path
 is ready to be read too (the tracker marks such an entry when its ``pred`` is
 read), because the slots keep the read order. A chain of accesses of F
@@ -386,6 +398,19 @@ Across functions, the oldest one that is free leaves first. A waiting request
 leaves in an S10 cycle with no new request for the same output (parking counts
 as an allocation, which the new request may use too), and when none comes the
 wait queue asks the ingress for an empty cycle.
+
+The candidate is picked one edge ahead, from registered state, and checked
+again in the S10 cycle against the valid bit, the order and the output state
+of that cycle, so the credits, the completion room and the S10 loop do not sit
+behind the age compare. A request that enters the wait queue can therefore
+leave two edges later at the earliest, one edge later than an immediate pick.
+Two picks are registered, one with the candidate and one that treats it as
+gone, and the registered leave decision selects between them after the edge,
+so the waiting requests of one function still leave at one per cycle. The pick
+leaves a busy bank out, because a bank is busy for one cycle after a partial
+write, and a pick that saw it busy would come one cycle late for the free one.
+A waiting partial write to a busy bank can therefore hold the candidate for a
+cycle in which a younger request of another function could have left.
 
 Each waiting entry keeps ``blocked`` (a pending trapped write of F is ahead of
 it), maintained as before, and ``pred``, the youngest parked entry of F when it
@@ -906,6 +931,20 @@ the cycle for it. The paths that need care are these:
   meets the macro's 50 ps input setup,
 * the S7 correction after a macro read.
 
+The ordering logic around the S10 loop is kept off it. The parked-trap pick,
+the wait-queue candidate and the generation of the next tracker use are made
+from registered state one edge ahead, the entry of a release slot is
+registered with the S10 decision, and the counters behind the decision (the
+completion reservations, the credits and the wait queue's free count) have
+both outcomes prepared, so the decision only selects. The first placement of
+the parked-request RTL, with 68-entry priority loops in the release picks,
+missed setup by 955 ps on a 34-stage ripple through the trap pick.
+With the changes above, global placement misses by about 135 ps, on the S10
+decision into the free-list head, the wait queue's free count and the
+completion reservations. The hit flags arrive about 550 ps into the cycle,
+behind the fan-out of the S9 function register to 84 compares, and this is
+open.
+
 Timing is judged at SS with scan flops, clock gates, 5% OCV and 30 ps setup
 uncertainty from the first placement on.
 
@@ -991,6 +1030,8 @@ one spare, and ``trap_ready`` only drives flop inputs and clock-gate enables.
 * The read address and read enable are flops. One read is issued per cycle
   while the FIFO holds an index whose descriptor is neither in the output stage
   nor already being read, and its data arrives in the next cycle.
+  The next read address is formed for both values of ``trap_ready``, and the
+  port only selects between the two at the address flops.
 * When the descriptor register is empty or being taken, it loads the spare if
   the spare is full, and the arrival goes to the spare. Otherwise it loads the
   arrival. With the descriptor register held, an arrival goes to the spare if
