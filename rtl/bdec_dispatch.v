@@ -931,15 +931,6 @@ module bdec_dispatch #(
     end
   endgenerate
 
-  // The entry of the head slot is registered with the S10 decision, so the
-  // release event of the next edge starts from a flop. A slot's entry is not
-  // loaded again while the slot is in use.
-  reg [6:0] s10_release_entry;
-
-  always @(posedge clk) begin
-    s10_release_entry <= slot_entries[7*head_slot +: 7];
-  end
-
   // Head slot at S10, and the slot that left at the last edge in S11
   assign release_valid = slot_full[head_slot];
   assign release_class = slot_classes[2*head_slot +: 2];
@@ -948,7 +939,7 @@ module bdec_dispatch #(
   assign release_banks = slot_banks[4*head_slot +: 4];
   assign release_function = slot_functions[12*s10_release_slot +: 12];
   assign release_payload = slot_payloads[160*s10_release_slot +: 160];
-  assign release_entry = s10_release_entry;
+  assign release_entry = slot_entries[7*s10_release_slot +: 7];
 
   // Trap storage and queue
   bdec_trap_queue #(
