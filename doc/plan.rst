@@ -404,9 +404,8 @@ again in the S10 cycle against the valid bit, the order and the output state
 of that cycle, so the credits, the completion room and the S10 loop do not sit
 behind the age compare. A request that enters the wait queue can therefore
 leave two edges later at the earliest, one edge later than an immediate pick.
-Two picks are registered, one with the candidate and one that treats it as
-gone, and the registered leave decision selects between them after the edge,
-so the waiting requests of one function still leave at one per cycle. The pick
+When the candidate leaves, the pick for the next cycle treats it as gone, so
+the waiting requests of one function still leave at one per cycle. The pick
 leaves a busy bank out, because a bank is busy for one cycle after a partial
 write, and a pick that saw it busy would come one cycle late for the free one.
 A waiting partial write to a busy bank can therefore hold the candidate for a

@@ -352,38 +352,18 @@ module bdec_wait_queue (
   assign read_function = read_function_any;
   assign read_payload = read_payload_any;
 
-  // Picks for the next cycle. If the candidate leaves now, its followers in
+  // Pick for the next cycle. If the candidate leaves now, its followers in
   // the queue count as free of it, so a function's waiting requests still
-  // leave one per cycle. Both picks are registered and the leave decision
-  // selects between them after the edge, which keeps it off the pick flops.
-  // The pick is checked again against the state of the next cycle, because
-  // credits, room and the parking state change at this edge.
-  reg [ENTRIES-1:0] kept_pick;
-  reg [ENTRIES-1:0] other_pick;
-  reg               left;
-
+  // leave one per cycle. The pick is checked again against the state of the
+  // next cycle, because credits, room and the parking state change at this
+  // edge.
   always @(posedge clk) begin
     if (reset) begin
-      kept_pick <= {ENTRIES{1'b0}};
-      other_pick <= {ENTRIES{1'b0}};
-      left <= 1'b0;
+      pick <= {ENTRIES{1'b0}};
     end else begin
-      kept_pick <= pick_keep;
-      other_pick <= pick_other;
-      left <= leave;
+      pick <= leave ? pick_other : pick_keep;
     end
   end
-
-  always @(*) begin
-    pick = left ? other_pick : kept_pick;
-  end
-
-  // Free count, both steps prepared ahead of the late decisions
-  wire [4:0] free_less;
-  wire [4:0] free_more;
-
-  assign free_less = wait_free - 5'd1;
-  assign free_more = wait_free + 5'd1;
 
   // Next insert slot: the lowest free entry other than the current one, from
   // registered state only. When none is left, the entry leaving now is used,
@@ -412,7 +392,11 @@ module bdec_wait_queue (
       end else if (leave) begin
         insert_slot <= candidate_index_any;
       end
-      wait_free <= insert ? (leave ? wait_free : free_less) : (leave ? free_more : wait_free);
+      if (insert & ~leave) begin
+        wait_free <= wait_free - 5'd1;
+      end else if (leave & ~insert) begin
+        wait_free <= wait_free + 5'd1;
+      end
     end
   end
 
