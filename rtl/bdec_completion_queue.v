@@ -186,39 +186,31 @@ module bdec_completion_queue (
   wire [3:0] used_up;
   wire [3:0] used_down;
   wire       taken;
-  wire [3:0] reserved_used;
-  wire       reserved_dispatch_room;
-  wire       reserved_response_room;
-  wire [3:0] kept_used;
-  wire       kept_dispatch_room;
-  wire       kept_response_room;
+  wire       change;
 
   assign taken = cpl_valid & cpl_ready;
   assign used_base = used + {3'd0, reserve_response};
   assign used_up = used_base + 4'd1;
   assign used_down = used_base - 4'd1;
-
-  // Outcome with and without a dispatch reservation, cpl_ready applied
-  assign reserved_used = taken ? used_base : used_up;
-  assign reserved_dispatch_room = taken ? (used_base < CAPACITY - 1) : (used_base < CAPACITY - 2);
-  assign reserved_response_room = taken ? (used_base < CAPACITY) : (used_base < CAPACITY - 1);
-  assign kept_used = taken ? used_down : used_base;
-  assign kept_dispatch_room = taken ? (used_base < CAPACITY) : (used_base < CAPACITY - 1);
-  assign kept_response_room = taken ? (used_base < CAPACITY + 1) : (used_base < CAPACITY);
+  assign change = reserve_dispatch ^ taken;
 
   always @(posedge clk) begin
     if (reset) begin
       used <= 4'd0;
       dispatch_room <= 1'b1;
       response_room <= 1'b1;
-    end else if (reserve_dispatch) begin
-      used <= reserved_used;
-      dispatch_room <= reserved_dispatch_room;
-      response_room <= reserved_response_room;
+    end else if (change & reserve_dispatch) begin
+      used <= used_up;
+      dispatch_room <= used_base < CAPACITY - 2;
+      response_room <= used_base < CAPACITY - 1;
+    end else if (change) begin
+      used <= used_down;
+      dispatch_room <= used_base < CAPACITY;
+      response_room <= used_base < CAPACITY + 1;
     end else begin
-      used <= kept_used;
-      dispatch_room <= kept_dispatch_room;
-      response_room <= kept_response_room;
+      used <= used_base;
+      dispatch_room <= used_base < CAPACITY - 1;
+      response_room <= used_base < CAPACITY;
     end
   end
 
