@@ -932,16 +932,17 @@ the cycle for it. The paths that need care are these:
 
 The ordering logic around the S10 loop is kept off it. The parked-trap pick,
 the wait-queue candidate and the generation of the next tracker use are made
-from registered state one edge ahead, the entry of a release slot is
-registered with the S10 decision, and the counters behind the decision (the
-completion reservations, the credits and the wait queue's free count) have
-both outcomes prepared, so the decision only selects. The first placement of
-the parked-request RTL, with 68-entry priority loops in the release picks,
-missed setup by 955 ps on a 34-stage ripple through the trap pick.
-With the changes above, global placement misses by about 135 ps, on the S10
-decision into the free-list head, the wait queue's free count and the
-completion reservations. The hit flags arrive about 550 ps into the cycle,
-behind the fan-out of the S9 function register to 84 compares, and this is
+from registered state one edge ahead, and the allocation select is one AND-OR
+of the hit flags. The first placement of the parked-request RTL, with 68-entry
+priority loops in the release picks, missed setup by 955 ps on a 34-stage
+ripple through the trap pick. With the changes above, global placement misses
+by about 105 ps (104.8 ps, TNS 11,512 ps, 4 threads), on the S10 decision into
+the completion reservations, the free-list head and the wait queue's free
+count. The hit flags arrive about 550 ps into the cycle, behind the fan-out of
+the S9 function register to 84 compares. Registering the counters' two
+outcomes and the release slot's entry ahead of the decision did not help (135
+ps), because synthesis rebuilt the adders behind the late select. Comparing
+against the function one stage earlier, in S9, is the next step, and this is
 open.
 
 Timing is judged at SS with scan flops, clock gates, 5% OCV and 30 ps setup
