@@ -159,3 +159,57 @@ and no GDS or views. Two things stand in the way.
 Not run: the sign-off command on a B0 database (timing, equivalence with A0's
 netlist, frozen, goals), ``signoff/frozen_b0.tcl`` on a B0 database (its
 bad-input test passes on A0), ``make b0-gds`` and ``make b0-views``.
+
+Run on the build of commit 8b558ce
+----------------------------------
+
+Run: ``make b0 b0-gds b0-views THREADS=8`` with ``B0_FROM`` set to the routed
+database of the build of commit ``8b558ce`` (record "Build of commit
+8b558ce"), the B0 files of commit ``32975f2`` laid over that commit's
+checkout. That A0 was built before the 25% slew margin, so it shows what B0
+meets when A0 repairs slew to the 100 ps limit only.
+
+What B0's figures caught on that A0 (the script's first report, A0's
+extraction, B0's constraints):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - FF
+   * - setup, worst / total (ps)
+     - -28.6 / -445.3
+     - +171.9 / 0
+   * - hold, worst / total (ps)
+     - -7.6 / -16.4
+     - -8.6 / -435.9
+   * - hold endpoints under 0 ps
+     - 6
+     - 283
+   * - signal nets 75 to 100 ps (over 100 ps)
+     - 1,116 (74)
+     - 91 (7)
+   * - port nets 75 to 100 ps (over 100 ps)
+     - 52 (0)
+     - 0 (0)
+   * - ``scan_en`` nets 75 to 100 ps (over 100 ps)
+     - 11 (6)
+     - 4 (4)
+   * - clock nets 75 to 100 ps (over 100 ps)
+     - 5 (1)
+     - 1 (0)
+
+The repair then upsized 885 drivers, resized 30 cells and inserted 907
+buffers in 527 nets for slew, and inserted 933 hold buffers (13 more cells
+resized), about 2,770 changed instances before legalization. Against the
+69,514 cells and macros of that A0 (fill and taps aside) that is 3.98%, at
+the 4% limit, so the A0 flow now repairs slew to 75 ps (plan, section Repair
+margins for B0). The legalization moved only the 2,755 new and resized cells.
+
+The detailed route (every signal net again, cells and clock wiring kept)
+reached 40% of its second iteration with 23,400 markers and 36 GB after 50
+minutes at 8 threads, and was stopped there to keep memory for the sign-off
+run of A0 beside it. So this run, too, has no routed B0 database, no count
+from the script's own report, no sign-off figures and no GDS or views. The
+clock nets over 75 ps are frozen with the tree and cannot be repaired by B0.

@@ -192,3 +192,13 @@ their typical-only views and are estimates.
      -
      - 12,609 at global placement
      - parking-timing
+   * - B0 ECO on the build of commit 8b558ce
+     - ``32975f2`` on ``8b558ce``
+     - repair and legalization (about 2,770 instances, 3.98%); detailed route
+       stopped at 40% of its second iteration (memory, time)
+     - -28.6 / -445.3 (A0 under B0's constraints)
+     - SS -7.6, FF -8.6 (A0 under B0's constraints)
+     -
+     - stopped
+     -
+     - b0-eco
