@@ -202,3 +202,12 @@ their typical-only views and are estimates.
      - stopped
      -
      - b0-eco
+   * - sign-off of the build of commit 8b558ce
+     - ``8b558ce``
+     - full sign-off and own checks
+     - -28.6 / -479.5
+     - SS -2.6, FF -3.6
+     - 0
+     - 183 (M4.W.5, sampled)
+     - 11,568
+     - signoff-8b558ce

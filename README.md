@@ -23,86 +23,125 @@ end.*
 
 ## Targets and results
 
-The design is **not signed off**: the full sign-off run on the clean build gave
-SIGNOFF FAIL. Figures are from the clean build (a fresh clone, an empty build
-folder, `make route gds views` at 8 threads with the stages of commit
-`b26181d`, then the sign-off command with `--record`; record "Clean build and
-full sign-off") unless another run is named. Figures that
-rest on the typical-only SRAM views are estimates.
+The design is **not signed off**, and release 1.0 has not been made. The RTL
+at the head of the repository removes review case C (one function's held
+requests stopping every function) by parking held requests in tracker entries,
+but that ordering logic still misses setup by about 105 ps at global placement
+and has not been routed. The routed results below therefore come from the
+build of commit `8b558ce` (record "Build of commit 8b558ce"), which has the
+designed clock tree, the scan-enable tree, the trap queue's registered read
+address and the lookup fixes, but the old ordering logic. Its full sign-off
+run (`signoff run signoff/bdec.toml -j 4 --record` on that build, record
+"Sign-off of the build of commit 8b558ce") gave SIGNOFF FAIL. Figures that rest
+on the typical-only SRAM views are estimates.
+
+### A0
 
 | target | limit | measured | run |
 |---|---|---|---|
-| cells at first synthesis | about 50,000 | 49,612 at `TRACKER_DEPTH` 68 | clean build |
-| throughput, sustained | 1,000 headers per 1,000 cycles | 1,000 | bench run `workload`, commit `3e33433` |
+| cells at synthesis | about 50,000 | 50,790 (`8b558ce`); 63,692, then 64,953 with the timing fixes, for the parked-request RTL | build of `8b558ce`; record "Build of the parked-request RTL" |
+| starting utilization in the fixed outline | 52% (outline 51,905.7 um2 at most 51,906) | 52.3% (`8b558ce`), 56.4% (parked-request RTL) | floorplan stage |
+| throughput, sustained | 1,000 headers per 1,000 cycles | 1,000 | bench run `workload`, head of the repository |
 | dispatch latency | at most 14 cycles | 12 | bench run `workload` |
 | shadow-read completion | at most 16 cycles | 15 | bench run `workload` |
-| bench runs | all pass | 12 of 12 (16 of 16 sign-off items) | clean build |
-| coverage, lines and branches | 90% | 99.48% and 99.42% | `make function`, commit `3e33433` |
-| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | `make function`, commit `3e33433` |
-| gate-level simulation, equivalence, crossings, structure | pass | pass | clean build |
-| scan shift, 16 chains | every chain | 15,315 flops, 0 mismatches | clean build, `make own-checks` |
-| four-state reset simulation | no unknown control output | pass | clean build, `make own-checks` |
-| setup at SS, placed | 0, and -50 ps at placement | +0.4 ps (estimate) | clean build |
-| setup at SS, global route | 0 | -67.6 ps (estimate) | clean build |
-| setup at SS, after clock tree | 0 | -13.5 ps (estimate) | clean build |
-| hold at FF, after clock tree | 0 | -68.2 ps (estimate) | clean build |
-| setup at SS, routed, before and after the ECO | 0 | -47.9 ps, then -32.3 ps, 49 endpoints | clean build, record "Timing ECO on the routed database" |
-| hold at FF, routed, before and after the ECO | 0 | -68.9 ps, then -11.5 ps, 14 endpoints | clean build |
-| hold buffers | under 8% of cell area | 8.71% (10,714 cells) | clean build, `make own-checks` |
-| clock-net transition | 75 ps | 147.2 ps at clock-gate inputs | clean build, `make own-checks` |
-| SLVT share | at most 28% of cells | 0.7% | clean build |
-| utilization | 52% at the start | 54.5% placed, 58.5% routed | clean build |
-| router markers | 0 | 0 | clean build |
-| max transition | 100 ps | 320 pins over at SS, worst 273 ps | clean build |
-| static IR drop | 2% per rail | 0.96% VDD, 1.16% VSS (estimate) | clean build |
-| DRC | none beyond a stock block's | 192 markers of M4.W.5 in the sampled windows (the turned SRAMs' edge vias) | clean build |
-| LVS | pass | pass | clean build |
-| full sign-off | SIGNOFF PASS | SIGNOFF FAIL: 23 checks passed; slack, electrical and drc open (listed); clocks failed, and is open in the re-run of the timing and layout checks with its rows listed | clean build |
+| one function's held requests, others' rate | one header per cycle | 60 requests in 60 cycles with 20 of F's doorbells held; 400 of F's in 400 cycles after release | bench run `held`, head of the repository |
+| bench runs | all pass | 12 of 12 (16 of 16 sign-off items) | head of the repository and build of `8b558ce` |
+| coverage, lines and branches | 90% | 99.49% and 99.34% | sign-off on the RTL at `616696f` with the bench of `24b53e2` |
+| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | same run |
+| protocol models | no error, each under five minutes | messages 86 s, pipeline 197 s, every variant stops on its assertion | `make model`, 3 threads |
+| gate-level simulation, equivalence, crossings, structure, RTL | pass | pass | sign-off of the build of `8b558ce` |
+| scan shift through every chain | every chain | 16 chains, 15,520 flops, 0 mismatches | `make own-checks`, build of `8b558ce` |
+| four-state reset simulation | no unknown control output | pass | `make own-checks`, build of `8b558ce` |
+| clock-net transition (own targets check) | 75 ps at SS | 110.7 ps at a clock-gate copy's clock input (ring_clk 54.4 ps) | `make own-checks`, build of `8b558ce` |
+| setup at SS, global placement | -50 ps at most | -105.3 ps (`8b558ce`); -104.8 ps (parked-request RTL, 4 threads) | stage reports |
+| setup at SS, routed, before and after the ECO | 0 | -58.9 ps, then -28.6 ps (39 endpoints) | build of `8b558ce` |
+| hold at SS and FF, after the ECO | 0 | -2.6 ps (1 endpoint) and -3.6 ps (8 endpoints) | sign-off of the build of `8b558ce` |
+| hold buffers | under 8% of cell area | 3.71% (4,206 cells); 8.71% in the clean build before the designed tree | build of `8b558ce` |
+| clock-pin transition | 75 ps at SS; sign-off 60 ps at TT | 69.1 ps at TT at 13 pins | sign-off of the build of `8b558ce` |
+| port registers from their mean | 50 ps (sign-off) | pass in every corner | sign-off of the build of `8b558ce` |
+| max transition | 100 ps | 370 pins over at SS, worst 301 ps at clock-gate copies' test enables | sign-off of the build of `8b558ce` |
+| SLVT share | at most 28% of cells | 0.6% | build of `8b558ce` |
+| static IR drop | 2% per rail | pass | sign-off of the build of `8b558ce` |
+| router markers | 0 | 0 | build of `8b558ce` |
+| DRC | none beyond a stock block's | 183 markers of M4.W.5 in the sampled windows (the turned SRAMs' edge vias) | sign-off of the build of `8b558ce` |
+| LVS | pass | pass | sign-off of the build of `8b558ce` |
+| full sign-off | SIGNOFF PASS | SIGNOFF FAIL: 22 checks passed; clocks failed, routing crashed (a tile run killed for memory); slack, electrical and drc open with their misses listed | sign-off of the build of `8b558ce` |
+
+### B0
+
+B0 is the ECO script `eco/b0.tcl` on A0's routed database (`make b0`, views by
+`make b0-views`, sign-off configuration `signoff/bdec_b0.toml`). It was run
+once on the build of commit `8b558ce`, record "B0 ECO on the build of commit
+8b558ce". Its sign-off has not been run.
+
+| target | limit | measured | run |
+|---|---|---|---|
+| A0 under B0's figures: hold endpoints under 0 at SS and FF | | 6 and 283 (10 ps uncertainty) | B0 script's first report |
+| A0 under B0's figures: nets between 75 and 100 ps at SS and FF | | 1,184 and 96 (over 100 ps: 81 and 11) | B0 script's first report |
+| changed instances | at most 4% | about 2,770 of 69,514 (3.98%) before routing; the route was stopped unfinished | B0 run on the build of `8b558ce` |
+| setup at SS with A0's 30 ps | met | not measured (A0 itself misses by 28.6 ps) | |
+| equivalence to A0's netlist, sign-off | pass | not run | |
+
+B0's sign-off configuration freezes A0's clock tree, ports, pins, outline and
+the M8/M9 supply mesh through its `[frozen]` table. The macro places and the
+supply wiring below M8 are compared with A0's routed database by
+`signoff/frozen_b0.tcl` (`make b0-frozen`), whose bad-input test is
+`tests/cases/frozen_b0_changed`.
 
 ## Status
 
-RTL freeze is declared at commit `7468d9e`. Later RTL changes need a reason
-from a report, a review or a failing test.
+RTL freeze is restated at commit `ea085ec`: the parked-request ordering
+logic, its review fixes and its timing changes. Later RTL changes need a
+reason from a report, a review or a failing test.
 
 Closed:
 
-* Specification, interface, unit interfaces, design review, integration and
-  verification notes in `doc/`.
+* Specification, interface, unit interfaces, design review (with the review of
+  the parked-request redesign, rows P1 to P11), integration and verification
+  notes in `doc/`.
 * Two protocol models (`make model`), each under five minutes.
 * Full RTL at `TRACKER_DEPTH` 68 and a self-checking bench from the
   specification with a reference model, passing under sign-off with coverage
   and mutants, which CI runs.
 * Own Yosys and OpenROAD flow from synthesis to GDS and hand-off views, built
-  by `make` from a clean checkout: floorplan, power grid, scan flop swap,
-  placement, repair, scan stitching, clock trees, routing, a timing ECO on the
-  routed database, fill, GDS, LEF, Liberty at SS and FF, netlist, SDC and SPEF.
-* Full sign-off run in both modes at SS, TT and FF, every miss in
-  `signoff/pending`.
+  by `make`: floorplan in a fixed outline, power grid, scan flop swap,
+  placement, repair, scan stitching with a designed scan-enable tree, a
+  designed clock tree (leaf clusters with copied gates, an H-tree over their
+  drivers, SRAM taps), routing, a timing ECO on the routed database, fill, GDS,
+  LEF, Liberty at SS and FF, netlist, SDC and SPEF.
+* The B0 ECO script, its constraints, sign-off configuration and frozen check.
 
-Open:
+Open (every sign-off miss is a row of `signoff/pending`):
 
-* Setup misses by 32 ps at SS after the ECO (49 endpoints, the enables of
-  clock gates that sit early on the tree and the lookup's error counters), and
-  hold by 11.5 ps at FF at the trap-queue register files' read address.
-* The clock tree: the tree builder puts the clock gates on a tree of their
-  own with leaf nets up to a few hundred microns long, so a gate's clock input
-  sees 147 ps of transition and register arrivals spread over 211 ps. That
-  spread drives the hold buffers past 8% of the cell area.
-* Slew at the clock gates' test enables (the scan_en fan-out), 320 pins over
-  100 ps at SS.
-* Edge vias of the turned SRAMs break the M4 minimum width (record
-  "Edge vias of the turned SRAMs: M4 minimum width"); only a floorplan
-  without turned SRAMs removes the markers.
-* A wait queue filled by one function's held requests stops every function
-  (design review, row C).
-* One mutant survives the bench: the core reset synchronizer's output stuck
-  at 1 in the doorbell path of the dispatch. No run tells it apart yet.
-* The targets check timed routed databases without their extraction until
-  the clean build showed it; its earlier pass of the clock transition on the
-  first routed database (59.9 ps) was wrong.
-* B0 ECO.
+* The parked-request ordering logic misses setup by about 105 ps at global
+  placement, on the S10 decision behind the 84 function compares (record
+  "Build of the parked-request RTL", plan section Timing budget). Until it
+  fits, the routed design has the old ordering logic, and review case C is
+  open in it. The redesign also grew the block to about 65,000 cells.
+* Setup at SS misses by 28.6 ps after the ECO, on the L0 to L2 address path
+  whose macro clock is 40 ps early, and hold by up to 3.6 ps at FF on scan-in
+  pins. The ECO repairs to +0.008 ps and then routes every net again, which
+  loses the margin.
+* Slew at the clock-gate copies' test enables (301 ps); the clock tree stage
+  repairs these leaves since commit `32975f2`, not yet routed.
+* Clock-pin transition at TT, 69 ps against 60 ps at 13 pins.
+* Edge vias of the turned SRAMs break the M4 minimum width (record "Edge vias
+  of the turned SRAMs: M4 minimum width"); only a floorplan without turned
+  SRAMs removes the markers.
+* Mutants: the core reset cut from the S10 doorbell flag changes `db_data`
+  only while `db_valid` is low, which the interface specification leaves
+  undefined, so no check from the specification can tell it apart; a second
+  survivor of the same reset sits in release slot 0's full bit.
+* B0: one ECO run on the build of `8b558ce`, no sign-off run.
 
-Open items are listed in `signoff/pending`.
+## Release
+
+Release 1.0 is not made. It needs one `make signoff` from a clean checkout
+that rebuilds A0 and B0 to GDS and gives SIGNOFF PASS on both (or only the
+misses that the requirements let stand) with the own checks passing. The
+target exists (`make signoff` runs both configurations side by side, then the
+own checks and B0's frozen check), but it has not been run on the head of the
+repository.
 
 ## Build and test
 
@@ -119,7 +158,9 @@ check's bad-input test.
 | `make model` | protocol models (needs the Debian package `rumur`) |
 | `make synth`, `floorplan`, `pdn`, `scan`, `place`, `repair`, `detail`, `groute` | flow stages, each a checkpoint in `build/STAGE/bdec.odb` |
 | `make stitch`, `cts`, `droute`, `eco`, `route`, `gds`, `views` | scan chains, clock trees, routing, the timing ECO on the routed database, fill and extraction, GDS and hand-off views (`ROUTE_FROM=droute` leaves the ECO out) |
-| `make signoff` | the full sign-off run, then the own checks (`make own-checks`: scan shift, reset simulation, targets); `SIGNOFF_FLAGS=--record` records the run |
+| `make b0`, `b0-gds`, `b0-views` | the B0 ECO on A0's routed database (`B0_FROM`, default `build/route`), its GDS and hand-off views under `build/b0/` |
+| `make b0-frozen` | B0's own check of macro places and supply wiring against A0 (`make b0-frozen-faults` runs its bad-input test) |
+| `make signoff` | sign-off of A0 and B0 side by side, then the own checks (`make own-checks`: scan shift, reset simulation, targets) and B0's frozen check; `SIGNOFF_FLAGS=--record` records the runs |
 
 A stage runs again only when the content of its inputs changes. Thread count
 is a setting (`THREADS`, default 8) and is part of each stage's inputs, since
