@@ -46,8 +46,8 @@ on the typical-only SRAM views are estimates.
 | shadow-read completion | at most 16 cycles | 15 | bench run `workload` |
 | one function's held requests, others' rate | one header per cycle | 60 requests in 60 cycles with 20 of F's doorbells held; 400 of F's in 400 cycles after release | bench run `held`, head of the repository |
 | bench runs | all pass | 12 of 12 (16 of 16 sign-off items) | head of the repository and build of `8b558ce` |
-| coverage, lines and branches | 90% | 99.49% and 99.34% | sign-off on the RTL at `616696f` with the bench of `24b53e2` |
-| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | same run |
+| coverage, lines and branches | 90% | 99.40% and 99.37% | `signoff run --only design,bench,coverage,mutants`, head of the repository (`aeff259`) |
+| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (survivors: release slot 0's full-bit reset, the trap queue's two-index append) | same run |
 | protocol models | no error, each under five minutes | messages 86 s, pipeline 197 s, every variant stops on its assertion | `make model`, 3 threads |
 | gate-level simulation, equivalence, crossings, structure, RTL | pass | pass | sign-off of the build of `8b558ce` |
 | scan shift through every chain | every chain | 16 chains, 15,520 flops, 0 mismatches | `make own-checks`, build of `8b558ce` |
@@ -128,10 +128,12 @@ Open (every sign-off miss is a row of `signoff/pending`):
 * Edge vias of the turned SRAMs break the M4 minimum width (record "Edge vias
   of the turned SRAMs: M4 minimum width"); only a floorplan without turned
   SRAMs removes the markers.
-* Mutants: the core reset cut from the S10 doorbell flag changes `db_data`
-  only while `db_valid` is low, which the interface specification leaves
-  undefined, so no check from the specification can tell it apart; a second
-  survivor of the same reset sits in release slot 0's full bit.
+* Mutants: the core reset cut from the S10 doorbell flag (an earlier draw)
+  changes `db_data` only while `db_valid` is low, which the interface
+  specification leaves undefined, so no check from the specification can tell
+  it apart. In the last draw the same reset cut from release slot 0's full bit
+  survives (not analysed), and the trap queue's two-index append survives
+  because the output stage never lets 67 indices queue.
 * B0: one ECO run on the build of `8b558ce`, no sign-off run.
 
 ## Release
