@@ -36,8 +36,9 @@ clocks. Open with their misses listed: slack, electrical, drc.
      - 192
    * - routing
      - error: one of the tile runs (OpenROAD) was killed by the kernel for
-       memory, with the B0 ECO's detailed route (36 GB) running beside it;
-       run again alone, below
+       memory, with the B0 ECO's detailed route (36 GB) running beside it.
+       Run again alone on the same database (``--only routing`` with its own
+       ``--out``, 13 minutes): PASS, 5 of 5 items
      - pass
    * - ir, grid, power, lvs, placement, macros, equiv, rtl, gatesim,
        crossings, structure, constrained, exceptions, sdc, corners,

@@ -65,7 +65,7 @@ on the typical-only SRAM views are estimates.
 | router markers | 0 | 0 | build of `8b558ce` |
 | DRC | none beyond a stock block's | 183 markers of M4.W.5 in the sampled windows (the turned SRAMs' edge vias) | sign-off of the build of `8b558ce` |
 | LVS | pass | pass | sign-off of the build of `8b558ce` |
-| full sign-off | SIGNOFF PASS | SIGNOFF FAIL: 22 checks passed; clocks failed, routing crashed (a tile run killed for memory); slack, electrical and drc open with their misses listed | sign-off of the build of `8b558ce` |
+| full sign-off | SIGNOFF PASS | SIGNOFF FAIL: 22 checks passed; clocks failed; routing crashed (a tile run killed for memory) and passed when run again alone; slack, electrical and drc open with their misses listed | sign-off of the build of `8b558ce` |
 
 ### B0
 
