@@ -72,3 +72,38 @@ routed results of this session come from the build of commit ``8b558ce``,
 which has the old ordering logic, and review case C stays open in the built
 design. Nothing of this build was routed, so it has no routed, sign-off or B0
 figures.
+
+After the timing changes
+------------------------
+
+The picks and selects were then restructured (plan, section Timing budget):
+log-depth release picks, the parked-trap pick and the wait-queue candidate
+made one edge ahead from registered state, the read-ahead address formed for
+both values of ``trap_ready``, the next tracker generation read at S10 and
+registered, and the allocation select as one AND-OR of the hit flags. A fresh
+clone of commit ``8611bde`` (same RTL as ``ea085ec``), ``make detail`` at 8
+threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup at SS, WNS / TNS (ps)
+     - hold (ps)
+   * - synthesis
+     - 64,953 cells
+     -
+   * - global placement
+     - -104.8 / -11,511.9
+     - +8.8
+   * - repair
+     - +0.6 / 0
+     - +8.8
+   * - detailed placement
+     - -2.2 / -4.5 (utilization 60.3%)
+     - +8.9
+
+That is as close as the build of commit ``8b558ce`` came at the same stages
+(-105.3, +0.1 and -7.4 ps). The stages from scan stitching on were not run
+for this RTL in this session, so it has no clock tree, routed or sign-off
+figures.

@@ -211,3 +211,12 @@ their typical-only views and are estimates.
      - 183 (M4.W.5, sampled)
      - 11,568
      - signoff-8b558ce
+   * - parked-request RTL after its timing changes
+     - ``8611bde``
+     - detailed placement
+     - -2.2 / -4.5 (global placement -104.8 / -11,511.9)
+     - +8.9
+     -
+     -
+     - 13,226
+     - parking-timing
