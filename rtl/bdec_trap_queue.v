@@ -273,14 +273,16 @@ module bdec_trap_queue #(
   end
 
   // Invariants. The read-ahead index matches the one formed after the
-  // output stage decision.
+  // output stage decision. Order slots that hold no entry are not reset, so
+  // both sides may be unknown there: the index check compares bit for bit,
+  // unknowns included, so that an unknown on one side only still fails it.
   wire [6:0] position;
 
   assign position = (issued && head_next == DEPTH - 1) ? 7'd0 : head_next + {6'd0, issued};
 
   always @(posedge clk) begin
     if (!reset) begin
-      assert (next_index == order_at(position, slots, pushes, tail, tail_next, first_value, write_index)) else $error("trap queue read-ahead index differs");
+      assert (next_index === order_at(position, slots, pushes, tail, tail_next, first_value, write_index)) else $error("trap queue read-ahead index differs");
       assert (count_next <= DEPTH) else $error("trap order overflow");
       assert (count >= {7'd0, arrive_valid}) else $error("trap queue arrival beyond its order");
       assert (read_want == (count > {7'd0, arrive_valid})) else $error("trap queue read state out of step");
