@@ -113,40 +113,29 @@ module bdec_response_port #(
     end
   end
 
+  // Read data is clock gated by registered state only, so that no input port
+  // reaches a gate's enable: a slot's gate is open while it is the next to be
+  // written and free. A free slot's data is read by nobody, so it may take
+  // the bus in cycles without a response.
   wire slot0_clk;
   wire slot1_clk;
+  wire not_full;
+
+  assign not_full = count != 2'd2;
 
   bdec_clock_gate u_slot0_gate (
     .clk         (clk),
-    .enable      ((accept_in & ~write_slot) | reset),
+    .enable      (~write_slot & not_full),
     .test_enable (scan_en),
     .gated_clk   (slot0_clk)
   );
 
   bdec_clock_gate u_slot1_gate (
     .clk         (clk),
-    .enable      ((accept_in & write_slot) | reset),
+    .enable      (write_slot & not_full),
     .test_enable (scan_en),
     .gated_clk   (slot1_clk)
   );
-
-  // The entry fields keep their reset so that the tracker read port stays
-  // known while the skid is empty. Read data has none.
-  always @(posedge slot0_clk) begin
-    if (reset) begin
-      slot0_fields <= 17'd0;
-    end else begin
-      slot0_fields <= incoming_fields;
-    end
-  end
-
-  always @(posedge slot1_clk) begin
-    if (reset) begin
-      slot1_fields <= 17'd0;
-    end else begin
-      slot1_fields <= incoming_fields;
-    end
-  end
 
   always @(posedge slot0_clk) begin
     slot0_data <= fwr_data[95:32];
@@ -154,6 +143,21 @@ module bdec_response_port #(
 
   always @(posedge slot1_clk) begin
     slot1_data <= fwr_data[95:32];
+  end
+
+  // The entry fields load only with an accepted response and keep their
+  // reset, so that the tracker read port stays known while the skid is empty
+  always @(posedge clk) begin
+    if (reset) begin
+      slot0_fields <= 17'd0;
+      slot1_fields <= 17'd0;
+    end else if (accept_in) begin
+      if (write_slot) begin
+        slot1_fields <= incoming_fields;
+      end else begin
+        slot0_fields <= incoming_fields;
+      end
+    end
   end
 
   // Accepted response, applied at the next edge
