@@ -18,7 +18,7 @@ export DESIGN_NAME THREADS TRACKER_DEPTH SYNTH_DELAY_PS SYNTH_DONT_USE TIE_HI TI
 export TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS SS_LIBS FF_LIBS SDC_FILES PLATFORM_DIR
 export CORE_WIDTH CORE_HEIGHT CORE_MARGIN MACRO_HALO MACRO_CHANNEL PIN_LAYER_H PIN_LAYER_V
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER TAP_CELL TAP_DISTANCE
-export CHECK_UTILIZATION SCAN_FROM SCAN_TO DONT_USE PLACE_DENSITY SLVT_MAX_PCT SETUP_MARGIN SLEW_MARGIN
+export CHECK_UTILIZATION SCAN_FROM SCAN_TO DONT_USE PLACE_DENSITY SLVT_MAX_PCT SETUP_MARGIN ECO_SETUP_MARGIN SLEW_MARGIN
 export MACRO_L2 MACRO_L3 MACRO_RANGE MACRO_CLASSIFIER MACRO_SHADOW MACRO_TRAP
 export SYNTH_LIBS = $(call cell_libs,$(VT_MAIN),SS)
 export ICG_LIB    = $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
@@ -190,7 +190,7 @@ droute: $(BUILD)/droute/bdec.odb
 # Timing ECO on the routed database: extraction in a session of its own,
 # then slew, setup and hold repair and incremental routing
 $(BUILD)/eco/inputs.sha: FORCE | $(BUILD)/droute/bdec.odb
-	$(call stamp,flow/eco.tcl flow/extract.tcl $(BACKEND_TCL) $(BUILD)/droute/bdec.odb,$(ROUTE_VARS) DONT_USE SLVT_MAX_PCT SETUP_MARGIN SLEW_MARGIN HOLD_MARGIN HOLD_BUFFERS ROUTE_THREADS ROUTE_ADJUSTMENT RCX_RULES)
+	$(call stamp,flow/eco.tcl flow/eco_common.tcl flow/extract.tcl $(BACKEND_TCL) $(BUILD)/droute/bdec.odb,$(ROUTE_VARS) DONT_USE SLVT_MAX_PCT ECO_SETUP_MARGIN SLEW_MARGIN HOLD_MARGIN HOLD_BUFFERS ROUTE_THREADS ROUTE_ADJUSTMENT RCX_RULES)
 
 $(BUILD)/eco/bdec.odb: $(BUILD)/eco/inputs.sha
 	mkdir -p $(@D)
@@ -205,7 +205,7 @@ ROUTE_FROM ?= eco
 export ROUTE_FROM
 
 $(BUILD)/route/inputs.sha: FORCE | $(BUILD)/$(ROUTE_FROM)/bdec.odb
-	$(call stamp,flow/route.tcl $(BACKEND_TCL) $(BUILD)/$(ROUTE_FROM)/bdec.odb,$(ROUTE_VARS) FILL_CELLS RCX_RULES ROUTE_FROM)
+	$(call stamp,flow/route.tcl flow/eco_common.tcl $(BACKEND_TCL) $(BUILD)/$(ROUTE_FROM)/bdec.odb,$(ROUTE_VARS) FILL_CELLS RCX_RULES ROUTE_FROM)
 
 $(BUILD)/route/bdec.odb: $(BUILD)/route/inputs.sha
 	$(call run_openroad,route)
@@ -267,7 +267,7 @@ export B0_FROM B0_SLEW_MARGIN B0_HOLD_MARGIN B0_CHANGE_MAX_PCT B0_ROUTE
 # B0's routed database sits in route/ of its own tree, as A0's does, so that
 # the view scripts read it with BUILD set to that tree
 $(B0)/route/inputs.sha: FORCE | $(B0_FROM)/bdec.odb
-	$(call stamp,eco/b0.tcl $(BACKEND_TCL) $(B0_SDC) $(B0_FROM)/bdec.odb $(B0_FROM)/bdec.spef $(B0_FROM)/scan_chains.txt,$(ROUTE_VARS) DONT_USE HOLD_BUFFERS ROUTE_ADJUSTMENT FILL_CELLS RCX_RULES B0_SLEW_MARGIN B0_HOLD_MARGIN B0_CHANGE_MAX_PCT B0_ROUTE)
+	$(call stamp,eco/b0.tcl flow/eco_common.tcl $(BACKEND_TCL) $(B0_SDC) $(B0_FROM)/bdec.odb $(B0_FROM)/bdec.spef $(B0_FROM)/scan_chains.txt,$(ROUTE_VARS) DONT_USE HOLD_BUFFERS ROUTE_ADJUSTMENT FILL_CELLS RCX_RULES B0_SLEW_MARGIN B0_HOLD_MARGIN B0_CHANGE_MAX_PCT B0_ROUTE)
 
 $(B0)/route/bdec.odb: $(B0)/route/inputs.sha
 	STAGE_DIR=$(@D) SDC_FILES=$(B0_SDC) $(OPENROAD) eco/b0.tcl > $(@D)/b0.log 2>&1 || { tail -20 $(@D)/b0.log; exit 1; }

@@ -531,6 +531,18 @@ Every register bank wider than eight bits with a load enable is clocked through
 In shift mode every gate is therefore open. Macros, clock gates and
 synchronizers sit behind wrappers, so the flow finds them by module.
 
+A gate's enable has about 200 ps less than a flop's data input: the gate is
+clocked one leaf stage (about 100 ps) ahead of its registers, and its setup
+is about 75 ps at SS. An input port, whose budget leaves 450 to 500 ps inside
+the block, therefore does not drive a gate enable across the strip. The
+response port's two read-data slots are gated by registered state alone
+(the slot that is next to be written, while the skid is not full), since a
+free slot's data is read by nobody; their 17-bit entry fields, which the
+tracker read port sees while the skid is empty, load with an accepted
+response as enable flops. The first clock tree of the parked-request RTL
+missed setup by 170 ps at SS from ``fwr_valid`` to those gates' copies, 140 um
+away (record "Build of the parked-request RTL").
+
 All flops except those of the synchronizers are scanned. Synthesis maps to a
 flop that has a scan twin, and our own odb script swaps the scan flops in after
 placement and stitches the chains by location. There are 15 chains on

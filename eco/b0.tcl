@@ -1,6 +1,7 @@
 # B0 stepping: hold and transition repair on A0's routed database
 source [file join [file dirname [info script]] .. flow common.tcl]
 source [file join [file dirname [info script]] .. flow corners.tcl]
+source [file join [file dirname [info script]] .. flow eco_common.tcl]
 
 set a0 $::env(B0_FROM)
 load_corners [file join $a0 bdec.odb]
@@ -191,22 +192,6 @@ foreach inst [$block getInsts] {
   incr base
 }
 
-# A net's pins with their masters and places, to find the nets that change
-proc net_signatures {} {
-  set signatures {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set pins {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
-    }
-    dict set signatures [$net getName] [lsort $pins]
-  }
-  return $signatures
-}
 set before [net_signatures]
 
 # Transition. scan_en is a constant in both modes' timing, so the repair
@@ -302,10 +287,13 @@ foreach corner {ss ff} {
 repair_design -slew_margin [expr {100.0 * $::env(B0_SLEW_MARGIN) / 75.0}]
 set_case_analysis 0 [get_ports scan_en]
 
-# Hold at both corners with the delay cells, setup kept. The scan inputs keep
-# their hold checks in functional mode, so shift mode is covered too.
+# Hold at both corners with the delay cells, setup kept, and a delay cell of
+# its own for each endpoint that the repair leaves under the margin. The scan
+# inputs keep their hold checks in functional mode, so shift mode is covered
+# too.
 unset_dont_use $::env(HOLD_BUFFERS)
 repair_timing -hold -hold_margin $::env(B0_HOLD_MARGIN)
+set mended [mend_hold $::env(B0_HOLD_MARGIN) $::env(HOLD_BUFFERS)]
 set_dont_use $::env(HOLD_BUFFERS)
 
 # Only new and resized cells move: every other cell is locked while the
@@ -365,16 +353,12 @@ dict for {name master} $a0_master {
 set changed [expr {$added + $removed + $resized + $moved}]
 set changed_pct [expr {100.0 * $changed / $base}]
 
-# Nets whose pins changed lose their wires and are routed again
-set after [net_signatures]
-set rerouted {}
-dict for {name pins} $after {
-  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    lappend rerouted $name
+# Nets whose pins changed lose their wires and get new guides
+set rerouted [changed_nets $before [net_signatures]]
+foreach name $rerouted {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
 }
 puts "nets to route again: [llength $rerouted]"
@@ -391,34 +375,25 @@ dict for {name place} $clock_cell_places {
   }
 }
 
-# Routing: the changed nets alone (B0_ROUTE changed), or every net but the
-# clock nets with all cells in place (B0_ROUTE every), much as A0's ECO stage
-# routes. The incremental detailed route still works over the whole block,
-# and it has stopped on a pin without an access point (DRT-1231) and for
-# memory.
+# Routing: the changed nets alone (B0_ROUTE changed), or every signal net
+# but the clock nets along its guides (B0_ROUTE every), as A0's ECO stage
+# routes. The changed nets' route still works over the whole block, and it
+# has stopped on a pin without an access point (DRT-1231) and for memory.
 global_route -end_incremental -congestion_report_file [file join $stage_dir congestion.rpt]
-proc route_every_net {drc} {
-  foreach net [[ord::get_db_block] getNets] {
-    if {![$net isSpecial] && ![dict exists $::clock_nets [$net getName]] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -congestion_report_file [file join $::stage_dir congestion.rpt]
-  detailed_route -output_drc $drc -verbose 1
-}
 set drc [file join $stage_dir drc.rpt]
 if {$::env(B0_ROUTE) eq "every"} {
-  set route_scope "every signal net"
-  route_every_net $drc
+  set route_scope "every signal net but the clock nets, along its guides"
+  set markers [route_along_guides $drc $clock_nets]
 } else {
   set route_scope "changed nets, [llength $rerouted]"
   if {[catch {detailed_route -output_drc $drc -verbose 1} message]} {
     puts "incremental detailed route stopped: $message"
-    set route_scope "every signal net, after the changed nets' route stopped: $message"
-    route_every_net $drc
+    set route_scope "every signal net but the clock nets along its guides, after the changed nets' route stopped: $message"
+    set markers [route_along_guides $drc $clock_nets]
+  } else {
+    set markers [regexp -all -line {^\s*violation type} [read_file $drc]]
   }
 }
-set markers [regexp -all -line {^\s*violation type} [read_file $drc]]
 
 # Fill and supplies, then the database, DEF and netlist ahead of extraction,
 # which drops the router's patches
@@ -430,13 +405,7 @@ write_def [file join $stage_dir bdec.def]
 write_verilog [file join $stage_dir bdec.v]
 file copy -force [file join $a0 scan_chains.txt] $stage_dir
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef [file join $stage_dir bdec.spef]
-write_spef $spef
-foreach corner {ss ff} {
-  read_spef -corner $corner $spef
-}
+extract_corners [file join $stage_dir bdec.spef]
 report_timing_paths
 write_report b0.txt {
   puts $out "B0 after the ECO, extracted"
@@ -445,6 +414,7 @@ write_report b0.txt {
   puts $out "base: A0's instances without fill and tap cells (standard cells and macros)"
   puts $out "nets routed again: $route_scope"
   puts $out "router DRC markers $markers"
+  puts $out "endpoints mended with a delay cell of their own: $mended"
   report_margins $out
   report_hold_buffers $out
   report_utilization $out

@@ -66,6 +66,10 @@ export WEST_CELLS = u_ring_node.* u_ring_reset_sync.* u_table_port.* u_lookup.u_
 export WEST_LOADS = u_lookup.u_l2.* u_lookup.s2_*
 SLVT_MAX_PCT     = 28
 SETUP_MARGIN     = 0
+# The timing ECO on the routed database repairs setup to 10 ps above the
+# limit: routing every net again along its guides moves wires a little, and
+# the margin keeps the extracted result at or above zero
+ECO_SETUP_MARGIN = 10
 # Slew is repaired to 75 ps against the 100 ps limit, so that B0's 75 ps
 # limit finds few nets to change within its 4% of instances
 SLEW_MARGIN      = 25

@@ -1,26 +1,11 @@
 # Timing ECO on the routed database: slew, setup and hold on extracted parasitics
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] eco_common.tcl]
 
 load_corners $::env(BUILD)/droute/bdec.odb
 set block [ord::get_db_block]
 
-# A net's pins, masters and places, to find the nets that the repair touches
-proc net_signatures {} {
-  set signatures {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set pins {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
-    }
-    dict set signatures [$net getName] [lsort $pins]
-  }
-  return $signatures
-}
 set before [net_signatures]
 set masters {}
 foreach inst [$block getInsts] {
@@ -29,9 +14,7 @@ foreach inst [$block getInsts] {
 
 # Nets that the repair changes are estimated from their placement. The
 # extracted parasitics, from a session of their own, are read over the
-# estimates for every other net. Global routing in this session comes after
-# the repair: estimates from it and incremental updates of it both fail on a
-# routed database (RSZ-0074, GRT-0703).
+# estimates for every other net.
 estimate_parasitics -placement
 foreach corner {ss ff} {
   read_spef -corner $corner [file join $stage_dir routed.spef]
@@ -41,15 +24,27 @@ write_report before.txt {
   report_corner_timing $out
 }
 
-# Slew and capacitance, then setup at SS with SLVT where LVT is not enough
+# The global route's guides of the first route stay in the database, and
+# the global router follows the changes from here, so that only the changed
+# nets get new guides
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_ADJUSTMENT)
+global_route -start_incremental
+
+# Slew and capacitance, then setup at SS with SLVT where LVT is not enough.
+# The setup repair removes no buffers: merging two routed nets stops the
+# incremental global route (GRT-0703).
 set_dont_use [concat $::env(DONT_USE) *_SL]
 repair_design -slew_margin $::env(SLEW_MARGIN)
 unset_dont_use *_SL
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal
 
-# Hold at both corners, with the stage's margin for B0
+# Hold at both corners, with the stage's margin for B0, and a delay cell of
+# its own for each endpoint that the repair leaves under the margin
 unset_dont_use $::env(HOLD_BUFFERS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+set mended [mend_hold $::env(HOLD_MARGIN) $::env(HOLD_BUFFERS)]
 set_dont_use $::env(HOLD_BUFFERS)
 
 # Only new and resized cells move: the others are locked while the placer
@@ -70,49 +65,30 @@ foreach inst $locked {
 check_placement -verbose
 global_connect
 
-# Nets whose pins changed, for the report
-set after [net_signatures]
-set rerouted 0
-dict for {name pins} $after {
-  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-    incr rerouted
-  }
-}
-puts "nets changed: $rerouted"
-
-# Every signal net is routed again. Routing only the changed nets and their
-# neighbours stopped in the second iteration on a pin without an access
-# point (DRT-1231) that its own rerouted net could not reach.
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+# Changed nets lose their wires and get new guides from the incremental
+# global route; then every signal net is routed again along its guides
+set changed [changed_nets $before [net_signatures]]
+foreach name $changed {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_ADJUSTMENT)
-global_route -congestion_report_file [file join $stage_dir congestion.rpt]
-set_thread_count $::env(ROUTE_THREADS)
-detailed_route -output_drc [file join $stage_dir drc.rpt] -verbose 1
-set markers [regexp -all -line {^\s*violation type} [read_file [file join $stage_dir drc.rpt]]]
+puts "nets changed: [llength $changed]"
+global_route -end_incremental -congestion_report_file [file join $stage_dir congestion.rpt]
+set markers [route_along_guides [file join $stage_dir drc.rpt] {}]
 
 write_stage
 file copy -force [file join $::env(BUILD) droute scan_chains.txt] $stage_dir
 
-# Extracted timing after the ECO. Extraction drops the router's patches, so
-# it comes after the database is written.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef [file join $stage_dir eco.spef]
-write_spef $spef
-foreach corner {ss ff} {
-  read_spef -corner $corner $spef
-}
+# Extracted timing after the ECO
+extract_corners [file join $stage_dir eco.spef]
 report_timing_paths
 write_report eco.txt {
   puts $out "after the ECO, extracted"
-  puts $out "nets changed $rerouted"
+  puts $out "nets changed [llength $changed], every signal net routed again along its guides"
   puts $out "router DRC markers $markers"
+  puts $out "endpoints mended with a delay cell of their own: $mended"
   report_corner_timing $out
   report_hold_buffers $out
   set slvt [report_utilization $out]

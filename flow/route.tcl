@@ -1,6 +1,7 @@
 # Fill, the routed views, and timing on extracted parasitics
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] eco_common.tcl]
 
 load_corners $::env(BUILD)/$::env(ROUTE_FROM)/bdec.odb
 
@@ -16,15 +17,8 @@ write_def [file join $stage_dir bdec.def]
 write_verilog [file join $stage_dir bdec.v]
 file copy -force [file join $::env(BUILD) $::env(ROUTE_FROM) scan_chains.txt] $stage_dir
 
-# Timing on extracted parasitics. ASAP7 has one rule set, so both corners
-# read the same SPEF.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef [file join $stage_dir bdec.spef]
-write_spef $spef
-foreach corner {ss ff} {
-  read_spef -corner $corner $spef
-}
+# Timing on extracted parasitics
+extract_corners [file join $stage_dir bdec.spef]
 report_timing_paths
 write_report route.txt {
   puts $out "detailed route, extracted"

@@ -105,5 +105,35 @@ threads:
 
 That is as close as the build of commit ``8b558ce`` came at the same stages
 (-105.3, +0.1 and -7.4 ps). The stages from scan stitching on were not run
-for this RTL in this session, so it has no clock tree, routed or sign-off
-figures.
+for this RTL in that session.
+
+Clock tree of the same database
+-------------------------------
+
+The next session ran ``make stitch`` and ``make cts`` on that clone (commit
+``70e17e0``, whose RTL change is an assertion only, so synthesis wrote the same
+netlist and the stages through detailed placement were kept). Stitching read
+-77.3 ps at SS on placement estimates. The clock tree stage gave:
+
+.. code-block:: text
+
+   ss setup: worst slack -331.2 ps before repair
+   ss setup: worst slack -169.8 ps, total negative slack -1405.7 ps
+   ss hold: worst slack 9.2 ps, total negative slack 0.0 ps
+   ff hold: worst slack 4.9 ps, total negative slack 0.0 ps
+   hold buffers (hold*) 2953, 301.4 um2, 2.10% of cell area
+   worst clock transition 65.7 ps at clkbuf_leaf_102_core_clk/A
+   leaf clusters 1249, 1 to 24 sinks, mean 14.4; gate copies 704
+
+Seventeen of the 20 worst endpoints were the enables of the response port's
+two slot gates and their copies (-169.8 to -12.1 ps); the rest missed by
+under 5 ps. The path runs from ``fwr_valid`` (500 ps input budget) through
+the accept logic and ten wire buffers to a gate copy at x = 160 um, 140 um
+from the port, whose clock arrives at 292 ps against the budget's 422 ps
+reference and which asks for 76.5 ps of setup. The slot registers spread from
+x = 160 to 370 um towards their loads. The response port's RTL had not
+changed since the build of ``8b558ce``, where these paths passed; the larger
+netlist placed the registers further from the port. Commit ``e2b0a5d``
+gates the slots' read data by registered state only and loads their entry
+fields with enable flops (plan section "Clock gating and scan"). Detailed
+routing of this database was stopped, since its setup miss was structural.
