@@ -71,8 +71,9 @@ request can park, both checks are exact as before.
      - every table written during traffic, old contents before the write and
        new after
    * - ``core_reset``
-     - core reset alone in mid-traffic, mid-handshake and with every output
-       held off, and a request in the first cycle after it
+     - core reset alone in mid-traffic, mid-handshake, with every output held
+       off and with parked doorbells waiting in the release path for a
+       credit, and a request in the first cycle after it
    * - ``ring_reset``
      - ring reset alone in mid-packet and mid-handshake, and a command right
        after it
@@ -209,9 +210,23 @@ Known gaps
   so no check written from it can tell this mutant apart, and it stays a
   survivor.
   The draw on commit ``616696f`` places the same stuck synchronizer output in
-  the reset of release slot 0's full bit in the dispatch instead. No run holds
-  a parked access in that slot across a core reset yet, and this survivor has
-  not been analysed.
+  the reset of release slot 0's full bit in the dispatch instead. The
+  ``core_reset`` run now holds parked doorbells in the release slots across a
+  core reset, in four rounds that spend 0 to 3 credits first so that they
+  wait in different slots, and slot 0 is full at three of the four resets.
+  The mutant still passes, because slot 0 is the head slot after reset and
+  empties itself inside the reset. After the first edge in reset the credit
+  count is 8, the completion queue has room, no bank is busy and nothing is
+  at S9 or in the wait queue, so a doorbell or shadow access in slot 0 is
+  released at the second edge, which clears its full bit. Every register
+  that this release drives is still in reset at that edge. Only a slot whose
+  class is neither doorbell nor shadow would stay full, and no read-out
+  loads such a class. Sign-off's proof cuts out the register files, whose
+  read data can then carry any class, so it cannot replace this mutant, and
+  it stays a survivor. The same cut in slot 1 or 2 now fails ``core_reset``
+  at the doorbell scoreboard, and in slot 3 at the dispatch assertion that
+  no release slot is loaded while full. Before this case none of the four
+  failed any run.
 * The interface specification gives no bound for a parked shadow access of
   one function that is released behind another function's doorbells while no
   credits return. The plan says that such an access waits until the receiver
