@@ -241,11 +241,21 @@ Known gaps
 * Surviving control mutant on the parked-request RTL: the two-index append of
   the firmware order stuck on for one slot of the index FIFO. It writes the
   slot after the tail, which holds a queued index only with 67 or more indices
-  queued. With both output-stage registers full at most 66 can be queued, so
-  only a cycle or two as ``trap_ready`` falls while the tracker fills could
-  show it, and no run aims at that. Its branch for a read-ahead of the second
-  of two indices appended in one cycle is the one trap-queue branch left
-  uncovered.
+  queued, and no reachable state has that many. Each queued index and each
+  full output-stage register holds its own tracker entry whose descriptor
+  firmware has not taken, so they add up to 68 at most. While more than a few
+  indices are queued, the output stage is short of full only in the cycles
+  just after a descriptor is taken or after a parked access's read has held
+  the read port, since the read-ahead claims the port in the cycle after such
+  a read. Each of these events keeps one more entry out of the queue for
+  longer. A taken entry retires at the third edge after it was taken at the
+  earliest, and a read-out access is freed at the fifth edge after its read. A
+  one-register stage therefore leaves at most 66 queued, and an empty stage
+  follows both a take and a port held by an access read, which also leaves 66.
+  A scratch run that fills every tracker entry with traps while ``trap_ready``
+  is low reached 66 queued indices, and passed on a scratch copy of the RTL
+  with this mutation. Its branch for a read-ahead of the second of two indices
+  appended in one cycle is the one trap-queue branch left uncovered.
 * With another draw, a write enable of the trap queue's first bank stuck at 1
   survives: the queue has 128 words behind a 68-entry tracker, so the extra
   writes only land in free words.
