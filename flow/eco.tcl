@@ -38,7 +38,7 @@ global_route -start_incremental
 set_dont_use [concat $::env(DONT_USE) *_SL]
 repair_design -slew_margin $::env(SLEW_MARGIN)
 unset_dont_use *_SL
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS) -skip_buffer_removal
 
 # Hold at both corners, with the stage's margin for B0, and a delay cell of
 # its own for each endpoint that the repair leaves under the margin
