@@ -70,11 +70,10 @@ SETUP_MARGIN     = 0
 # limit: routing every net again along its guides moves wires a little, and
 # the margin keeps the extracted result at or above zero
 ECO_SETUP_MARGIN = 10
-# Setup repair after the clock tree and on the routed database works on the
-# worst tenth of the failing endpoints. With propagated clocks each move
-# recomputes required times over the whole block, and with all 353 failing
-# endpoints the clock tree stage's repair ran 75 minutes without finishing
-# its first pass.
+# Setup repair on the routed database works on the worst tenth of the
+# failing endpoints. With propagated clocks each move recomputes required
+# times over the whole block, and on the parked-request RTL the clock tree
+# stage's repair of all 353 failing endpoints took 80 minutes.
 REPAIR_TNS       = 10
 # Slew is repaired to 75 ps against the 100 ps limit, so that B0's 75 ps
 # limit finds few nets to change within its 4% of instances

@@ -208,7 +208,7 @@ write_report pre_repair.txt {
 
 # Setup at SS, with SLVT where LVT is not fast enough
 unset_dont_use *_SL
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS)
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 
 # Hold at both corners. The margin over the SDC's 5 ps keeps B0's 10 ps
 # within reach, and the delay cells give the most delay for their area.
