@@ -241,6 +241,13 @@ response within 255 further uses of its entry. After a core
 reset every generation is 0 again, so firmware discards every response it still
 holds before it sets ``ENABLE``.
 
+The free list takes an allocation one edge after it is decided, from the
+allocation register, so the late S10 decision never has to cross it. Its head
+lags by that allocation, as its count does. At S10 the free entry is then the
+slot at the head, or the slot after it when the last cycle allocated, and the
+full flag is chosen the same way from two registered flags (no entry free, one
+entry free). Both reads use registered selects.
+
 S10 decision
 ~~~~~~~~~~~~
 
@@ -277,11 +284,10 @@ check matches it from the allocation registers, so allocations are seen by the
 very next request. A retirement or a release becomes visible one cycle later,
 which only makes a request park when it no longer had to. Such a request finds
 nothing ahead of it and is released in the next cycle. The allocation itself
-depends on the hit flags only through the final select of a few registers (the
-free-list head, the full flag and the allocation registers). No per-entry write
-enable waits for the decision, so the 68-way match stays off the wide
-allocation path, as before. This loop is the critical path of the block (see
-`Timing budget`_).
+depends on the hit flags only through the final select of the allocation
+registers. Neither the free list nor any per-entry write enable waits for the
+decision, so the 68-way match stays off the wide allocation path. This loop is
+the critical path of the block (see `Timing budget`_).
 
 Parked requests
 ~~~~~~~~~~~~~~~
@@ -475,9 +481,10 @@ different functions never share shadow words, and firmware writes a shadow word
 through the ring only while its function is quiet (design review, row R1).
 
 The protocol models (see the models document) settled three more details. The
-registered tracker-full flag is loaded from the tracker's next state, at most
-one waiting request leaves per cycle, and the request in S10 blocks its output
-for the wait queue even when it goes to the wait queue itself.
+tracker-full flag that S10 reads counts the allocation decided in the cycle
+before, at most one waiting request leaves per cycle, and the request in S10
+blocks its output for the wait queue even when it goes to the wait queue
+itself.
 
 Unsupported requests
 ~~~~~~~~~~~~~~~~~~~~

@@ -148,7 +148,7 @@ The lookup's S9 flops feed the dispatch's S10 logic directly.
    * - ``s9_shadow_word``
      - ``(shadow base + offset[12:3]) mod 1024``
    * - ``wait_free[4:0]``
-     - dispatch: free wait-queue entries, from a flop
+     - dispatch: free wait-queue entries, from flops through an incrementer
    * - ``bubble_request``
      - dispatch: the wait queue or the head release slot asks the ingress for
        one cycle with no new request

@@ -673,7 +673,6 @@ module bdec_dispatch #(
     .park_hit            (park_hit),
     .tail_valid          (tail_valid),
     .tail_index          (tail_index),
-    .take                (allocate),
     .free_index          (free_index),
     .full                (tracker_full),
     .alloc_valid         (s10_alloc_valid),

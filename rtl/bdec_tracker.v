@@ -5,7 +5,8 @@
 // fields and the parking state (pred, blocked), and separately from the
 // completion fields of a read. Free entries sit in a FIFO of indices, so they
 // are reused longest-free first. An allocation decided at S10 is written one
-// edge later, and until then the check matches it from the allocation inputs.
+// edge later, and until then the check matches it from the allocation inputs
+// and the free list skips its entry.
 // Parked entries leave one per edge at most, in order within their function,
 // and every entry whose pred names the one leaving follows it at that edge.
 // A parked access may be read out while its pred, an access too, is still in
@@ -26,9 +27,8 @@ module bdec_tracker #(
   output wire [6:0]  tail_index,
 
   // Free list
-  input  wire        take,
   output wire [6:0]  free_index,
-  output reg         full,
+  output wire        full,
 
   // Allocation decided at the last edge, written at this one
   input  wire        alloc_valid,
@@ -481,11 +481,18 @@ module bdec_tracker #(
 
   // Free list of entry indices, all entries free after reset. A retirement and
   // a parked access that left can both free an entry at one edge.
+  //
+  // The S10 decision arrives too late to cross the free list, so head, count
+  // and full flags follow the allocation one edge later, from alloc_valid. The
+  // free index and the full flag seen at S10 skip the allocation still in
+  // flight with a final select on alloc_valid.
   localparam [7:0] ALL_FREE = DEPTH;
 
   reg [6:0] head;
   reg [6:0] tail;
   reg [7:0] free_count;
+  reg       free_none;
+  reg       free_one;
 
   wire       access_free;
   wire [6:0] tail_second;
@@ -501,14 +508,17 @@ module bdec_tracker #(
 
   wire [DEPTH*7-1:0] free_slots;
   wire [DEPTH-1:0]   head_select;
+  wire [DEPTH-1:0]   head_next_select;
 
   generate
     for (t = 0; t < DEPTH; t = t + 1) begin : slot
       localparam [6:0] INDEX = t;
+      localparam       BEFORE = (t == 0) ? DEPTH - 1 : t - 1;
 
       reg [6:0] index_bits;
 
       assign head_select[t] = head == t;
+      assign head_next_select[t] = head_select[BEFORE];
 
       always @(posedge clk) begin
         if (reset) begin
@@ -524,16 +534,20 @@ module bdec_tracker #(
     end
   endgenerate
 
-  reg [6:0] free_index_any;
+  // Slot at the head and the next one, both from registered selects
+  reg [6:0] head_index;
+  reg [6:0] head_next_index;
 
   always @(*) begin
-    free_index_any = 7'd0;
+    head_index = 7'd0;
+    head_next_index = 7'd0;
     for (i = 0; i < DEPTH; i = i + 1) begin
-      free_index_any = free_index_any | (free_slots[7*i +: 7] & {7{head_select[i]}});
+      head_index = head_index | (free_slots[7*i +: 7] & {7{head_select[i]}});
+      head_next_index = head_next_index | (free_slots[7*i +: 7] & {7{head_next_select[i]}});
     end
   end
 
-  assign free_index = free_index_any;
+  assign free_index = alloc_valid ? head_next_index : head_index;
 
   // Generation of the next use, read at S10 from the free-list head and
   // registered with the allocation, so that the descriptor written at S11
@@ -555,25 +569,20 @@ module bdec_tracker #(
 
   assign alloc_generation = next_generation;
 
-  // The take decision arrives late. The count leaves it out and takes the
-  // allocation one edge later from alloc_valid, and only the full flag
-  // depends on it, through a final select.
+  // Head, count and flags
   wire [7:0] count_next;
-  wire       full_if_taken;
-  wire       full_if_kept;
 
   assign count_next = free_count + {7'd0, retire_valid} + {7'd0, access_free} - {7'd0, alloc_valid};
-  assign full_if_taken = count_next == 8'd1;
-  assign full_if_kept = count_next == 8'd0;
 
   always @(posedge clk) begin
     if (reset) begin
       head <= 7'd0;
       tail <= 7'd0;
       free_count <= ALL_FREE;
-      full <= 1'b0;
+      free_none <= 1'b0;
+      free_one <= 1'b0;
     end else begin
-      if (take) begin
+      if (alloc_valid) begin
         head <= head_next;
       end
       if (retire_valid & access_free) begin
@@ -582,9 +591,12 @@ module bdec_tracker #(
         tail <= tail_next;
       end
       free_count <= count_next;
-      full <= take ? full_if_taken : full_if_kept;
+      free_none <= count_next == 8'd0;
+      free_one <= count_next == 8'd1;
     end
   end
+
+  assign full = alloc_valid ? free_one : free_none;
 
   // Chain checks. An allocation that heads its function's chain finds no
   // other head, one with a pred finds no other follower of that entry, and an
@@ -613,15 +625,21 @@ module bdec_tracker #(
     end
   end
 
-  // Invariants
+  // Invariants. The head lags by the allocation in flight, as the count
+  // does, so the slots from head to tail hold exactly the counted entries.
+  wire [7:0] free_distance;
+
+  assign free_distance = (tail >= head) ? {1'b0, tail} - {1'b0, head} : {1'b0, tail} + ALL_FREE - {1'b0, head};
+
   always @(posedge clk) begin
     if (!reset) begin
       assert (!(alloc_valid && alloc_parked && !alloc_pred_kept && alloc_head_other)) else $error("two parked heads of one function");
       assert (!(alloc_valid && alloc_parked && alloc_pred_kept && alloc_pred_other)) else $error("two parked entries follow one entry");
       assert (!(access_done && done_write_pending)) else $error("parked access leaves with a trapped write of its function pending");
       assert (!(fetch && !access_ready)) else $error("parked access read out while none is ready");
-      assert (!take || !full) else $error("tracker entry taken while full");
-      assert (!take || free_count != {7'd0, alloc_valid}) else $error("tracker free list underflow");
+      assert (full == (free_count == {7'd0, alloc_valid})) else $error("tracker full flag differs from the free count");
+      assert (!alloc_valid || alloc_index == head_index) else $error("tracker allocation is not the free-list head");
+      assert (free_distance == ((free_count == ALL_FREE) ? 8'd0 : free_count)) else $error("tracker free-list head and tail differ from the free count");
       assert (!(retire_valid && access_free) || free_count <= ALL_FREE - 8'd2) else $error("tracker free list overflow");
       assert (!(retire_valid || access_free) || free_count != ALL_FREE) else $error("tracker free list overflow");
       assert (!alloc_valid || !pending[alloc_index]) else $error("tracker allocates an entry in use");

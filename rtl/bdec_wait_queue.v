@@ -70,7 +70,7 @@ module bdec_wait_queue (
   output wire [11:0]  read_function,
   output wire [159:0] read_payload,
 
-  output reg  [4:0]   wait_free
+  output wire [4:0]   wait_free
 );
 
   localparam ENTRIES = 16;
@@ -385,18 +385,33 @@ module bdec_wait_queue (
   always @(posedge clk) begin
     if (reset) begin
       insert_slot <= 4'd0;
-      wait_free <= 5'd16;
     end else begin
       if (|other_free) begin
         insert_slot <= lowest_free;
       end else if (leave) begin
         insert_slot <= candidate_index_any;
       end
-      if (insert & ~leave) begin
-        wait_free <= wait_free - 5'd1;
-      end else if (leave & ~insert) begin
-        wait_free <= wait_free + 5'd1;
-      end
+    end
+  end
+
+  // Free entries. The count lags by one edge and adds the last edge's insert
+  // and leave from their flops, which keeps the late decisions off the adder
+  // while wait_free keeps its timing.
+  reg [4:0] free_settled;
+  reg       inserted;
+  reg       left;
+
+  assign wait_free = free_settled - {4'd0, inserted} + {4'd0, left};
+
+  always @(posedge clk) begin
+    if (reset) begin
+      free_settled <= 5'd16;
+      inserted <= 1'b0;
+      left <= 1'b0;
+    end else begin
+      free_settled <= wait_free;
+      inserted <= insert;
+      left <= leave;
     end
   end
 
