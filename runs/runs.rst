@@ -220,3 +220,30 @@ their typical-only views and are estimates.
      -
      - 13,226
      - parking-timing
+   * - clock tree of the parked-request RTL
+     - ``70e17e0``
+     - clock tree, setup and hold repair; detailed route stopped
+     - -169.8 / -1,405.7 (response port's gate enables)
+     - SS +9.2, FF +4.9
+     -
+     -
+     -
+     - parking-timing
+   * - build of commit 9c741f6
+     - ``9c741f6``
+     - global route; detailed route stopped in its second iteration
+     - -206.8 / -2,997.5 at global route (clock tree -168.8 / -1,509.6)
+     - SS +3.9, FF -8.1 at global route
+     - 0
+     - 36,503 after the first iteration
+     - 14,490 at the clock tree
+     - build-9c741f6
+   * - tracker free list one edge later
+     - ``bc6a36b``
+     - clock tree, setup and hold repair
+     - -39.4 / -88.6 (detailed placement -2.5 / -5.7)
+     - SS +7.0, FF +4.9
+     -
+     -
+     - 14,552
+     - tracker-free-list

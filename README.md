@@ -23,62 +23,65 @@ end.*
 
 ## Targets and results
 
-The design is **not signed off**, and release 1.0 has not been made. The RTL
-at the head of the repository removes review case C (one function's held
-requests stopping every function) by parking held requests in tracker entries,
-and after its timing changes it meets setup at placement after repair (-2.2 ps
-at detailed placement), but it has not been routed. The routed results below therefore come from the
-build of commit `8b558ce` (record "Build of commit 8b558ce"), which has the
-designed clock tree, the scan-enable tree, the trap queue's registered read
-address and the lookup fixes, but the old ordering logic. Its full sign-off
-run (`signoff run signoff/bdec.toml -j 4 --record` on that build, record
-"Sign-off of the build of commit 8b558ce") gave SIGNOFF FAIL. Figures that rest
-on the typical-only SRAM views are estimates.
+The design is **not signed off**, and release 1.0 has not been made. The head
+of the repository (RTL at commit `bc6a36b`) removes review case C by parking
+held requests in tracker entries and takes the tracker's free list one edge
+after the S10 decision. It has been built through the clock tree, where it
+misses setup by 39.4 ps at SS on four endpoints and meets hold, the clock
+transition target and the port-register skew limit (record "Tracker free list
+one edge later"). Its detailed route and sign-off have not been run. The last
+routed and signed-off results are those of the build of commit `8b558ce`
+(records "Build of commit 8b558ce" and "Sign-off of the build of commit
+8b558ce"), which has the old ordering logic. Figures that rest on the
+typical-only SRAM views are estimates.
 
 ### A0
 
 | target | limit | measured | run |
 |---|---|---|---|
-| cells at synthesis | about 50,000 | 50,790 (`8b558ce`); 63,692, then 64,953 with the timing fixes, for the parked-request RTL | build of `8b558ce`; record "Build of the parked-request RTL" |
-| starting utilization in the fixed outline | 52% (outline 51,905.7 um2 at most 51,906) | 52.3% (`8b558ce`), 56.4% (parked-request RTL) | floorplan stage |
-| throughput, sustained | 1,000 headers per 1,000 cycles | 1,000 | bench run `workload`, head of the repository |
-| dispatch latency | at most 14 cycles | 12 | bench run `workload` |
-| shadow-read completion | at most 16 cycles | 15 | bench run `workload` |
-| one function's held requests, others' rate | one header per cycle | 60 requests in 60 cycles with 20 of F's doorbells held; 400 of F's in 400 cycles after release | bench run `held`, head of the repository |
-| bench runs | all pass | 12 of 12 (16 of 16 sign-off items) | head of the repository and build of `8b558ce` |
-| coverage, lines and branches | 90% | 99.40% and 99.37% | `signoff run --only design,bench,coverage,mutants`, head of the repository (`aeff259`) |
-| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (survivors: release slot 0's full-bit reset, the trap queue's two-index append) | same run |
-| protocol models | no error, each under five minutes | messages 86 s, pipeline 197 s, every variant stops on its assertion | `make model`, 3 threads |
-| gate-level simulation, equivalence, crossings, structure, RTL | pass | pass | sign-off of the build of `8b558ce` |
-| scan shift through every chain | every chain | 16 chains, 15,520 flops, 0 mismatches | `make own-checks`, build of `8b558ce` |
-| four-state reset simulation | no unknown control output | pass | `make own-checks`, build of `8b558ce` |
-| clock-net transition (own targets check) | 75 ps at SS | 110.7 ps at a clock-gate copy's clock input (ring_clk 54.4 ps) | `make own-checks`, build of `8b558ce` |
-| setup at SS, global placement | -50 ps at most | -105.3 ps (`8b558ce`); -104.8 ps (parked-request RTL) | stage reports |
-| setup at SS, detailed placement | 0 | -7.4 ps (`8b558ce`); -2.2 ps (parked-request RTL, `8611bde`) | stage reports, record "Build of the parked-request RTL" |
-| setup at SS, routed, before and after the ECO | 0 | -58.9 ps, then -28.6 ps (39 endpoints) | build of `8b558ce` |
-| hold at SS and FF, after the ECO | 0 | -2.6 ps (1 endpoint) and -3.6 ps (8 endpoints) | sign-off of the build of `8b558ce` |
-| hold buffers | under 8% of cell area | 3.71% (4,206 cells); 8.71% in the clean build before the designed tree | build of `8b558ce` |
-| clock-pin transition | 75 ps at SS; sign-off 60 ps at TT | 69.1 ps at TT at 13 pins | sign-off of the build of `8b558ce` |
-| port registers from their mean | 50 ps (sign-off) | pass in every corner | sign-off of the build of `8b558ce` |
-| max transition | 100 ps | 370 pins over at SS, worst 301 ps at clock-gate copies' test enables | sign-off of the build of `8b558ce` |
-| SLVT share | at most 28% of cells | 0.6% | build of `8b558ce` |
-| static IR drop | 2% per rail | pass | sign-off of the build of `8b558ce` |
+| cells at synthesis | about 50,000 | 65,778 (the parked-request logic added about 15,000) | `bc6a36b`, record "Tracker free list one edge later" |
+| starting utilization in the fixed outline | 52% (outline 51,905.7 um2 at most 51,906) | 54.0% | `bc6a36b`, floorplan stage |
+| throughput, sustained | 1,000 headers per 1,000 cycles | 1,000 | bench run `workload`, `bc6a36b` |
+| dispatch latency | at most 14 cycles | 12 | bench run `workload`, `bc6a36b` |
+| shadow-read completion | at most 16 cycles | 15 | bench run `workload`, `bc6a36b` |
+| one function's held requests, others' rate | one header per cycle | 60 requests in 60 cycles with 20 of F's doorbells held; 400 of F's in 400 cycles after release | bench run `held`, `bc6a36b` |
+| bench runs | all pass | 12 of 12 (16 of 16 sign-off items) | `bc6a36b` |
+| coverage, lines and branches | 90% | 99.41% and 99.37% | `signoff run --only lock,design,bench,coverage,mutants`, `bc6a36b` |
+| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (survivors: release slot 0's full-bit reset, the trap queue's order slot 58, both shown unreachable in the verification notes) | same run |
+| protocol models | no error, each under five minutes | messages 86 s, pipeline 197 s, every variant stops on its assertion | `make model`, 3 threads, before `bc6a36b` (not run again: the full flag's value in each cycle is unchanged) |
+| four-state reset simulation | no unknown control output | pass | `make xreset`, `bc6a36b` |
+| setup at SS, global placement | -50 ps at most | -161.3 ps | `bc6a36b` |
+| setup at SS, detailed placement | 0 | -2.5 ps (5 endpoints: the L2 address and the tracker's generation read) | `bc6a36b` |
+| setup at SS, clock tree | 0 | -39.4 ps (4 endpoints: `trap_ready` to the trap queue's read decision) | `bc6a36b` |
+| hold at SS and FF, clock tree | 0 | +7.0 and +4.9 ps | `bc6a36b` |
+| hold buffers | under 8% of cell area | 2.10% (2,997 cells) at the clock tree; 3.71% routed (`8b558ce`) | `bc6a36b`; build of `8b558ce` |
+| clock transition | 75 ps at SS | 64.9 ps at the clock tree; 110.7 ps routed at a gate copy (`8b558ce`) | `bc6a36b`; own checks on `8b558ce` |
+| port registers from their mean | 30 ps target, 50 ps sign-off limit | 30.6 ps at SS (0.6 ps over the target), 19.6 ps at FF at the clock tree; pass in every corner routed (`8b558ce`) | `bc6a36b`; sign-off of `8b558ce` |
+| SLVT share | at most 28% of cells | 1.2% at the clock tree | `bc6a36b` |
+| setup at SS, routed, after the ECO | 0 | -28.6 ps (39 endpoints) | sign-off of `8b558ce` |
+| hold at SS and FF, routed, after the ECO | 0 | -2.6 ps (1 endpoint) and -3.6 ps (8 endpoints) | sign-off of `8b558ce` |
+| clock-pin transition | 60 ps at TT (sign-off) | 69.1 ps at 13 pins | sign-off of `8b558ce` |
+| max transition | 100 ps | 370 pins over at SS, worst 301 ps at clock-gate copies' test enables (repaired in the clock tree stage since) | sign-off of `8b558ce` |
+| static IR drop | 2% per rail | pass | sign-off of `8b558ce` |
 | router markers | 0 | 0 | build of `8b558ce` |
-| DRC | none beyond a stock block's | 183 markers of M4.W.5 in the sampled windows (the turned SRAMs' edge vias) | sign-off of the build of `8b558ce` |
-| LVS | pass | pass | sign-off of the build of `8b558ce` |
-| full sign-off | SIGNOFF PASS | SIGNOFF FAIL: 22 checks passed; clocks failed; routing crashed (a tile run killed for memory) and passed when run again alone; slack, electrical and drc open with their misses listed | sign-off of the build of `8b558ce` |
+| DRC | none beyond a stock block's | 183 markers of M4.W.5 in the sampled windows (the turned SRAMs' edge vias) | sign-off of `8b558ce` |
+| LVS, equivalence, gate-level simulation, crossings, structure, RTL | pass | pass | sign-off of `8b558ce` |
+| scan shift through every chain | every chain | 16 chains, 15,520 flops, 0 mismatches | own checks on `8b558ce` |
+| full sign-off | SIGNOFF PASS | SIGNOFF FAIL (22 checks passed; clocks failed; slack, electrical and drc open) | sign-off of `8b558ce` |
 
 ### B0
 
 B0 is the ECO script `eco/b0.tcl` on A0's routed database (`make b0`, views by
 `make b0-views`, sign-off configuration `signoff/bdec_b0.toml`). It was run
-once on the build of commit `8b558ce`, record "B0 ECO on the build of commit
-8b558ce". Its sign-off has not been run.
+once, on the build of commit `8b558ce` (record "B0 ECO on the build of commit
+8b558ce"), with the script of that time. Its sign-off has not been run, and
+the script's present form (routing along the guides, shared with A0's ECO
+stage) has not been run to the end.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| A0 under B0's figures: hold endpoints under 0 at SS and FF | | 6 and 283 (10 ps uncertainty) | B0 script's first report |
-| A0 under B0's figures: nets between 75 and 100 ps at SS and FF | | 1,184 and 96 (over 100 ps: 81 and 11) | B0 script's first report |
+| A0 under B0's figures: hold endpoints under 0 at SS and FF | | 6 and 283 (10 ps uncertainty) | B0 script's first report, `8b558ce` |
+| A0 under B0's figures: nets between 75 and 100 ps at SS and FF | | 1,184 and 96 (over 100 ps: 81 and 11) | same |
 | changed instances | at most 4% | about 2,770 of 69,514 (3.98%) before routing; the route was stopped unfinished | B0 run on the build of `8b558ce` |
 | setup at SS with A0's 30 ps | met | not measured (A0 itself misses by 28.6 ps) | |
 | equivalence to A0's netlist, sign-off | pass | not run | |
@@ -91,9 +94,10 @@ supply wiring below M8 are compared with A0's routed database by
 
 ## Status
 
-RTL freeze is restated at commit `ea085ec`: the parked-request ordering
-logic, its review fixes and its timing changes. Later RTL changes need a
-reason from a report, a review or a failing test.
+RTL freeze is restated at commit `bc6a36b`: the parked-request ordering
+logic, its review fixes and timing changes, and the tracker's free list one
+edge after the S10 decision. Later RTL changes need a reason from a report, a
+review or a failing test.
 
 Closed:
 
@@ -114,28 +118,37 @@ Closed:
 
 Open (every sign-off miss is a row of `signoff/pending`):
 
-* The parked-request ordering logic has not been routed. It misses setup by
-  105 ps at global placement and -2.2 ps after repair and detailed placement
-  (record "Build of the parked-request RTL"), so the clock tree, routing and
-  sign-off of the head RTL are the next run. Until then the routed design has
-  the old ordering logic, and review case C is open in it. The redesign also
-  grew the block to about 65,000 cells (56.4% starting utilization).
-* Setup at SS misses by 28.6 ps after the ECO, on the L0 to L2 address path
-  whose macro clock is 40 ps early, and hold by up to 3.6 ps at FF on scan-in
-  pins. The ECO repairs to +0.008 ps and then routes every net again, which
-  loses the margin.
-* Slew at the clock-gate copies' test enables (301 ps); the clock tree stage
-  repairs these leaves since commit `32975f2`, not yet routed.
-* Clock-pin transition at TT, 69 ps against 60 ps at 13 pins.
+* The head RTL has not been routed. Its clock tree misses setup by 39.4 ps on
+  `trap_ready` into the trap queue's read decision, whose capturing flop is
+  clocked 86 ps ahead of the input budget's reference pin (338 against 424 ps
+  at SS, with the registers' mean at 392 ps), under 380 ps of logic. The routed and signed-off
+  figures above are those of the build of `8b558ce`, whose ordering logic
+  still lets one function's held requests stop every function (review case
+  C).
+* Scan stitching loses 80 to 180 ps of setup against detailed placement in
+  both recent builds (-2.5 to -84.0 ps for the head RTL). Its slew repair adds
+  about 1,060 buffers and legalizes again, and which step moves the cells has
+  not been found.
+* Detailed routing of the parked-request netlist is harder than before: the
+  build of `9c741f6` ended its first iteration with 36,503 violations after 39
+  minutes (28,884 in the block's first route) and was stopped in its second.
+* The timing ECO on the routed database now routes along the first route's
+  guides, and B0 does the same. A probe on the database of `8b558ce` got as
+  far as the incremental global route (5,920 changed nets, none without
+  guides, +9.7 ps estimated); neither script has been run to the end in this
+  form.
+* Setup at SS misses by 28.6 ps and hold by up to 3.6 ps at FF after the ECO
+  of the build of `8b558ce`; clock-pin transition at TT 69 ps against 60 ps at
+  13 pins; slew at the clock-gate copies' test enables (301 ps), repaired in
+  the clock tree stage since commit `32975f2`, not yet routed.
 * Edge vias of the turned SRAMs break the M4 minimum width (record "Edge vias
   of the turned SRAMs: M4 minimum width"); only a floorplan without turned
   SRAMs removes the markers.
-* Mutants: the core reset cut from the S10 doorbell flag (an earlier draw)
-  changes `db_data` only while `db_valid` is low, which the interface
-  specification leaves undefined, so no check from the specification can tell
-  it apart. In the last draw the same reset cut from release slot 0's full bit
-  survives (not analysed), and the trap queue's two-index append survives
-  because the output stage never lets 67 indices queue.
+* Mutants: two survivors, both shown unreachable in the verification notes
+  (release slot 0 empties itself inside a core reset, and the trap queue
+  never holds the 67 indices that order slot 58 needs). The core reset run
+  now holds parked doorbells in the release slots across a reset, which
+  catches the same cut on slots 1 to 3.
 * B0: one ECO run on the build of `8b558ce`, no sign-off run.
 
 ## Release
