@@ -206,12 +206,17 @@ Open misses
 
 The block is not signed off. The misses that chip integration should know of
 are listed with their figures in the README and in ``signoff/pending``. In
-short, for the last routed build: setup at SS misses by a few tens of
-picoseconds on the lookup's L0 to L2 address path; hold at FF misses by a few
-picoseconds; the clock-pin transition and the port-register skew are close to
-their limits; the turned SRAMs' edge vias break the M4 minimum width; and the
-ordering logic that removes review case C is in the RTL but does not yet fit
-one cycle, so the routed build still has the old ordering logic.
+short:
+
+* The RTL at the head of the repository has been built through the clock
+  tree only. There it misses setup by about 40 ps at SS on ``trap_ready``
+  into the trap queue's read decision, so the north edge's input budget for
+  ``trap_ready`` is not yet met inside the block.
+* The last routed build has the old ordering logic. After its ECO it missed
+  setup at SS by a few tens of picoseconds on the lookup's L0 to L2 address
+  path and hold at FF by a few picoseconds, and its clock-pin transition at
+  TT was 9 ps over the limit.
+* The turned SRAMs' edge vias break the M4 minimum width.
 
 B0 stepping
 -----------
