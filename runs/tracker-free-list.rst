@@ -75,6 +75,15 @@ A fresh clone of commit ``bc6a36b``, ``make cts`` at 8 threads:
    * - setup repair after the clock tree
      - 80 minutes
      - 15 minutes
+   * - global route, setup at SS (ps)
+     - -206.8 / -2,997.5
+     - -44.1 / -4,341.8
+   * - global route, hold at SS / FF (ps)
+     - +3.9 / -8.1
+     - -13.1 / -9.7
+   * - global route overflow, wirelength
+     - 0, 1,144,548 um
+     - 0, 1,151,027 um
 
 The clock tree stage's setup repair now finishes in 15 minutes. What is left
 after it is ``trap_ready`` into the trap queue's read decision (``port_read``
@@ -99,7 +108,10 @@ The constraints are read before the stage's clock-net repair and hold
 buffering, so the reference may have moved off the mean; sign-off picks its
 own on the final database. Either that flop joins a later leaf of
 the tree or the logic after ``trap_ready`` gets shorter; the detailed route
-of this database was started to see what routing does to the rest.
+of this database was started to see what routing does to the rest. At
+global route the setup miss grows to -44.1 ps with the total at -4,342 ps,
+and hold misses by 13.1 ps at SS and 9.7 ps at FF (the ECO stage's hold
+repair is meant for these).
 
 Every S10 decision endpoint meets setup after detailed placement
 (``s10_alloc_valid`` +74 ps), and the free list's own flops
