@@ -240,9 +240,18 @@ their typical-only views and are estimates.
      - build-9c741f6
    * - tracker free list one edge later
      - ``bc6a36b``
+     - global route; detailed route stopped in its second iteration
+     - -44.1 / -4,341.8 at global route (clock tree -39.4 / -88.6)
+     - SS -13.1, FF -9.7 at global route (clock tree +7.0, +4.9)
+     - 0
+     - 38,627 after the first iteration
+     - 14,552 at the clock tree
+     - tracker-free-list
+   * - constraints read again after the clock-net repair
+     - ``bc6a36b``, trial copy of the clock tree stage
      - clock tree, setup and hold repair
-     - -39.4 / -88.6 (detailed placement -2.5 / -5.7)
-     - SS +7.0, FF +4.9
+     - -36.6 / -80.5 (input reference 420.9 ps)
+     - SS +7.0, FF +4.5
      -
      -
      - 14,552

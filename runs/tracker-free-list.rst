@@ -101,17 +101,44 @@ entry (-0.1 ps):
                                 -39.4   slack (VIOLATED)
 
 The port's 500 ps budget counts from the clock at the reference pin that the
-constraints picked when the stage read them (423.6 ps, while the registers'
-mean at the end of the stage is 391.5 ps), the capturing flop is clocked 86 ps
-earlier than that, and about 380 ps of read-ahead logic lies between them.
-The constraints are read before the stage's clock-net repair and hold
-buffering, so the reference may have moved off the mean; sign-off picks its
-own on the final database. Either that flop joins a later leaf of
-the tree or the logic after ``trap_ready`` gets shorter; the detailed route
+constraints pick (423.6 ps, while the flow's report puts the registers' mean
+at 391.5 ps), the capturing flop is clocked 86 ps earlier than that, and
+about 380 ps of read-ahead logic lies between them. A trial that read the
+constraints again after the stage's clock-net repair (a copy of the stage
+script, run by ``make run-script`` at 6 threads) gave a reference of
+420.9 ps and -36.6 ps, so the reference is not stale: the miss is the early
+capture clock and the logic depth. Either the trap queue's read-decision
+flops join a later leaf of the tree or the logic after ``trap_ready`` gets
+shorter. The detailed route
 of this database was started to see what routing does to the rest. At
 global route the setup miss grows to -44.1 ps with the total at -4,342 ps,
 and hold misses by 13.1 ps at SS and 9.7 ps at FF (the ECO stage's hold
 repair is meant for these).
+
+Detailed routing
+----------------
+
+The first iteration of detailed routing ended with 38,627 violations after
+40 minutes (peak 36 GB; 36,503 for the build of ``9c741f6``). Most are on M2
+and M3, where the wires are:
+
+.. code-block:: text
+
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4
+   Metal Spacing      118      0    935      0   1988      0    478
+   Recheck             19      0   4833      0   3512      0    963
+   Short                0      1   3937    135   1017     59    703
+   eolKeepOut           0      0  12120      0   1613      0   1509
+   Total wire length = 974901 um (M2 209,353, M3 274,826, M4 278,206, M5 62,596,
+                                M6 142,497, M7 7,420)
+
+The route was stopped in its second iteration at the end of the session, so
+this RTL has no routed, ECO, sign-off or B0 figures yet. The block's first
+route (record "First routed database") had 28,884 after its first iteration
+and converged in five. The netlist is now about 30% larger in the same
+outline, and M5 and M7 carry little of the signal wire, so the global
+route's layer adjustments are the first thing to look at before the next
+detailed route.
 
 Every S10 decision endpoint meets setup after detailed placement
 (``s10_alloc_valid`` +74 ps), and the free list's own flops

@@ -29,7 +29,8 @@ held requests in tracker entries and takes the tracker's free list one edge
 after the S10 decision. It has been built through the clock tree, where it
 misses setup by 39.4 ps at SS on four endpoints and meets hold, the clock
 transition target and the port-register skew limit (record "Tracker free list
-one edge later"). Its detailed route and sign-off have not been run. The last
+one edge later"). Its detailed route was stopped unfinished, and its ECO and
+sign-off have not been run. The last
 routed and signed-off results are those of the build of commit `8b558ce`
 (records "Build of commit 8b558ce" and "Sign-off of the build of commit
 8b558ce"), which has the old ordering logic. Figures that rest on the
@@ -129,9 +130,12 @@ Open (every sign-off miss is a row of `signoff/pending`):
   both recent builds (-2.5 to -84.0 ps for the head RTL). Its slew repair adds
   about 1,060 buffers and legalizes again, and which step moves the cells has
   not been found.
-* Detailed routing of the parked-request netlist is harder than before: the
-  build of `9c741f6` ended its first iteration with 36,503 violations after 39
-  minutes (28,884 in the block's first route) and was stopped in its second.
+* Detailed routing of the parked-request netlist is harder than before. Its
+  first iteration ends with 36,503 violations (build of `9c741f6`) and 38,627
+  (head RTL), mostly on M2 and M3, against 28,884 in the block's first route;
+  both routes were stopped in their second iteration. The head RTL's global
+  route reads -44.1 ps of setup and -13.1 / -9.7 ps of hold at SS / FF, with
+  no overflow.
 * The timing ECO on the routed database now routes along the first route's
   guides, and B0 does the same. A probe on the database of `8b558ce` got as
   far as the incremental global route (5,920 changed nets, none without
