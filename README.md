@@ -30,8 +30,7 @@ after the S10 decision. It has been built through the clock tree, where it
 misses setup by 39.4 ps at SS on four endpoints and meets hold, the clock
 transition target and the port-register skew limit (record "Tracker free list
 one edge later"). Its detailed route was stopped unfinished, and its ECO and
-sign-off have not been run. The last
-routed and signed-off results are those of the build of commit `8b558ce`
+sign-off have not been run. The last routed and signed-off results are those of the build of commit `8b558ce`
 (records "Build of commit 8b558ce" and "Sign-off of the build of commit
 8b558ce"), which has the old ordering logic. Figures that rest on the
 typical-only SRAM views are estimates.
@@ -119,15 +118,15 @@ Closed:
 
 Open (every sign-off miss is a row of `signoff/pending`):
 
-* The head RTL has not been routed. Its clock tree misses setup by 39.4 ps on
+* The head RTL has not been routed to the end. Its clock tree misses setup by 39.4 ps on
   `trap_ready` into the trap queue's read decision, whose capturing flop is
   clocked 86 ps ahead of the input budget's reference pin (338 against 424 ps
-  at SS, with the registers' mean at 392 ps), under 380 ps of logic. The routed and signed-off
-  figures above are those of the build of `8b558ce`, whose ordering logic
+  at SS, with the registers' mean at 392 ps), under 380 ps of logic. The
+  routed and signed-off figures above are those of the build of `8b558ce`, whose ordering logic
   still lets one function's held requests stop every function (review case
   C).
 * Scan stitching loses 80 to 180 ps of setup against detailed placement in
-  both recent builds (-2.5 to -84.0 ps for the head RTL). Its slew repair adds
+  both recent builds (from -2.5 to -84.0 ps for the head RTL). Its slew repair adds
   about 1,060 buffers and legalizes again, and which step moves the cells has
   not been found.
 * Detailed routing of the parked-request netlist is harder than before. Its
