@@ -132,8 +132,9 @@ and M3, where the wires are:
    Total wire length = 974901 um (M2 209,353, M3 274,826, M4 278,206, M5 62,596,
                                 M6 142,497, M7 7,420)
 
-The route was stopped in its second iteration at the end of the session, so
-this RTL has no routed, ECO, sign-off or B0 figures yet. The block's first
+The second iteration read 29,661 at 40%, after 11 more minutes, and the
+route was stopped there at the end of the session, so this RTL has no
+routed, ECO, sign-off or B0 figures yet. The block's first
 route (record "First routed database") had 28,884 after its first iteration
 and converged in five. The netlist is now about 30% larger in the same
 outline, and M5 and M7 carry little of the signal wire, so the global
