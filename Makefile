@@ -112,7 +112,7 @@ detail: $(BUILD)/detail/bdec.odb
 
 # Global route: pin access of the rotated macros, grid reach, overflow
 $(BUILD)/groute/inputs.sha: FORCE | $(BUILD)/detail/bdec.odb
-	$(call stamp,flow/groute.tcl $(COMMON_TCL) $(BUILD)/detail/bdec.odb,$(LIB_VARS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER)
+	$(call stamp,flow/groute.tcl $(COMMON_TCL) $(BUILD)/detail/bdec.odb,$(LIB_VARS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER ROUTE_ADJUSTMENT)
 
 $(BUILD)/groute/bdec.odb: $(BUILD)/groute/inputs.sha
 	$(call run_openroad,groute)

@@ -120,7 +120,10 @@ HOLD_BUFFERS     = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L H
 
 # Routing and fill
 ROUTE_THREADS    = 8
-ROUTE_ADJUSTMENT = 0.25
+# Global-route capacity held back on each layer: more on M2 and M3, where
+# pin access crowds the detailed router, less above (record "Global-route
+# layer adjustments")
+ROUTE_ADJUSTMENT = M2 0.65 M3 0.5 M4 0.15 M5 0.15 M6 0.15 M7 0.15
 # Fill in every flavour: the rows next to RVT cells (taps, clock gates) take RVT fill
 FILL_CELLS       = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 RCX_RULES        = $(PLATFORM_DIR)/rcx_patterns.rules

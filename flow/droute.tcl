@@ -8,7 +8,9 @@ set out [open [file join $stage_dir droute.txt] w]
 # Global route. The supply mesh has M8 and M9, so signals stop at M7.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_ADJUSTMENT)
+foreach {layer adjustment} $::env(ROUTE_ADJUSTMENT) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 if {[catch {global_route -congestion_report_file [file join $stage_dir congestion.rpt] -verbose} message]} {
   puts $out "global route: $message"
   close $out

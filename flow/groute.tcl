@@ -62,7 +62,9 @@ if {$failed} {
 }
 
 # Routing
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+foreach {layer adjustment} $::env(ROUTE_ADJUSTMENT) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 # The clock nets get their trees in the next stage, so nets above 1,000 pins
 # are left out here
 global_route -congestion_report_file [file join $stage_dir congestion.rpt] -skip_large_fanout_nets 1000 -verbose
