@@ -387,14 +387,7 @@ if {$::env(B0_ROUTE) eq "every"} {
   set route_scope "every signal net but the clock nets, along its guides"
   set markers [route_along_guides $drc $clock_nets]
 } else {
-  set route_scope "changed nets, [llength $rerouted]"
-  if {[catch {detailed_route -output_drc $drc -verbose 1} message]} {
-    puts "incremental detailed route stopped: $message"
-    set route_scope "every signal net but the clock nets along its guides, after the changed nets' route stopped: $message"
-    set markers [route_along_guides $drc $clock_nets]
-  } else {
-    set markers [regexp -all -line {^\s*violation type} [read_file $drc]]
-  }
+  lassign [route_changed_first $drc $clock_nets [llength $rerouted]] route_scope markers
 }
 
 # Fill and supplies, then the database, DEF and netlist ahead of extraction,

@@ -124,6 +124,9 @@ ROUTE_THREADS    = 8
 # pin access crowds the detailed router, less above (record "Global-route
 # layer adjustments")
 ROUTE_ADJUSTMENT = M2 0.65 M3 0.5 M4 0.15 M5 0.15 M6 0.15 M7 0.15
+# The ECO's detailed route: the changed nets over the others' wires, or
+# every signal net again along its guides (changed or every)
+ECO_ROUTE        = changed
 # Fill in every flavour: the rows next to RVT cells (taps, clock gates) take RVT fill
 FILL_CELLS       = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 RCX_RULES        = $(PLATFORM_DIR)/rcx_patterns.rules

@@ -68,7 +68,9 @@ check_placement -verbose
 global_connect
 
 # Changed nets lose their wires and get new guides from the incremental
-# global route; then every signal net is routed again along its guides
+# global route. ECO_ROUTE changed routes them over the others' wires (every
+# net along its guides if that route stops); ECO_ROUTE every routes every
+# signal net again along its guides.
 set changed [changed_nets $before [net_signatures]]
 foreach name $changed {
   set net [$block findNet $name]
@@ -78,7 +80,12 @@ foreach name $changed {
 }
 puts "nets changed: [llength $changed]"
 global_route -end_incremental -congestion_report_file [file join $stage_dir congestion.rpt]
-set markers [route_along_guides [file join $stage_dir drc.rpt] {}]
+if {$::env(ECO_ROUTE) eq "every"} {
+  set route_scope "every signal net, along its guides"
+  set markers [route_along_guides [file join $stage_dir drc.rpt] {}]
+} else {
+  lassign [route_changed_first [file join $stage_dir drc.rpt] {} [llength $changed]] route_scope markers
+}
 
 write_stage
 file copy -force [file join $::env(BUILD) droute scan_chains.txt] $stage_dir
@@ -88,7 +95,7 @@ extract_corners [file join $stage_dir eco.spef]
 report_timing_paths
 write_report eco.txt {
   puts $out "after the ECO, extracted"
-  puts $out "nets changed [llength $changed], every signal net routed again along its guides"
+  puts $out "nets changed [llength $changed]; routed: $route_scope"
   puts $out "router DRC markers $markers"
   puts $out "endpoints mended with a delay cell of their own: $mended"
   report_corner_timing $out

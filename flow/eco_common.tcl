@@ -58,6 +58,21 @@ proc route_along_guides {drc keep} {
   return [regexp -all -line {^\s*violation type} [read_file $drc]]
 }
 
+# The nets without wires (the changed ones) are routed first, over the wires
+# of the others. That route still works over the whole block and has stopped
+# on a pin without an access point (DRT-1231); then every signal net but
+# those in keep is routed again along its guides. Returns the scope and the
+# router's marker count.
+proc route_changed_first {drc keep changed} {
+  set_thread_count $::env(ROUTE_THREADS)
+  if {[catch {detailed_route -output_drc $drc -verbose 1} message]} {
+    puts "incremental detailed route stopped: $message"
+    return [list "every signal net along its guides, after the changed nets' route stopped: $message" \
+              [route_along_guides $drc $keep]]
+  }
+  return [list "changed nets, $changed" [regexp -all -line {^\s*violation type} [read_file $drc]]]
+}
+
 # Extraction into spef, read for both corners (ASAP7 has one rule set).
 # Extraction drops the router's patches, so it comes after the database is
 # written.
