@@ -60,17 +60,46 @@ proc route_along_guides {drc keep} {
 
 # The nets without wires (the changed ones) are routed first, over the wires
 # of the others. That route still works over the whole block and has stopped
-# on a pin without an access point (DRT-1231); then every signal net but
-# those in keep is routed again along its guides. Returns the scope and the
-# router's marker count.
+# on a pin without an access point (DRT-1231). If the pin's net still has its
+# wires, they are removed and the route runs again (up to three times);
+# otherwise every signal net but those in keep is routed again along its
+# guides. Returns the scope and the router's marker count.
 proc route_changed_first {drc keep changed} {
+  set block [ord::get_db_block]
   set_thread_count $::env(ROUTE_THREADS)
-  if {[catch {detailed_route -output_drc $drc -verbose 1} message]} {
+  set cleared {}
+  for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    # The router's log is kept to find the pin: the error's own message may
+    # hold the code alone
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $drc -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      set scope "changed nets, $changed"
+      if {[llength $cleared]} {
+        append scope ", and again after removing the wires of [join $cleared {, }] (DRT-1231)"
+      }
+      return [list $scope [regexp -all -line {^\s*violation type} [read_file $drc]]]
+    }
     puts "incremental detailed route stopped: $message"
-    return [list "every signal net along its guides, after the changed nets' route stopped: $message" \
-              [route_along_guides $drc $keep]]
+    set net NULL
+    if {[regexp {Pin (\S+) does not have access point} "$message\n$log" -> pin]} {
+      foreach name [list $pin [string map {\\ {}} $pin]] {
+        set iterm [$block findITerm $name]
+        if {$iterm ne "NULL"} {
+          set net [$iterm getNet]
+          break
+        }
+      }
+    }
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      break
+    }
+    lappend cleared [$net getName]
+    odb::dbWire_destroy [$net getWire]
   }
-  return [list "changed nets, $changed" [regexp -all -line {^\s*violation type} [read_file $drc]]]
+  return [list "every signal net along its guides, after the changed nets' route stopped: $message" \
+            [route_along_guides $drc $keep]]
 }
 
 # Extraction into spef, read for both corners (ASAP7 has one rule set).
