@@ -162,7 +162,7 @@ ROUTE_VARS  = $(LIB_VARS) FF_LIBS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_
 
 # Scan chains by location
 $(BUILD)/stitch/inputs.sha: FORCE | $(BUILD)/detail/bdec.odb
-	$(call stamp,flow/scan_stitch.tcl $(COMMON_TCL) $(BUILD)/detail/bdec.odb $(BUILD)/synth/sync_flops.txt,$(LIB_VARS) DONT_USE SLEW_MARGIN CORE_CHAINS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER)
+	$(call stamp,flow/scan_stitch.tcl $(COMMON_TCL) $(BUILD)/detail/bdec.odb $(BUILD)/synth/sync_flops.txt,$(LIB_VARS) DONT_USE SLEW_MARGIN SETUP_MARGIN CORE_CHAINS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER)
 
 $(BUILD)/stitch/bdec.odb: $(BUILD)/stitch/inputs.sha
 	$(call run_openroad,scan_stitch)

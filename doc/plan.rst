@@ -559,6 +559,11 @@ Clock domains never share a chain. With about 18,000 flops a core chain holds
 about 1,200 flops, which shifts in 12 us at 100 MHz. Timing is judged with the
 scan flops from the first placement on.
 
+The stitching stage ends with a slew repair (LVT only), then a setup repair
+with SLVT allowed that removes no buffers, and a legalization. Without the
+setup repair the slew repair's wire buffers cost up to 80 ps on the worst
+paths (record "Setup lost in scan stitching").
+
 Shift enable distribution
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -380,6 +380,14 @@ set_dont_use [concat $::env(DONT_USE) *_SL]
 estimate_parasitics -placement
 repair_design -slew_margin $::env(SLEW_MARGIN)
 detailed_placement
+
+# The slew repair's wire buffers and LVT drivers cost up to 80 ps on the
+# worst paths, so setup is repaired again with SLVT allowed. Removing
+# buffers would undo the slew repair.
+unset_dont_use *_SL
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_buffer_removal
+detailed_placement
 check_placement -verbose
 global_connect
 

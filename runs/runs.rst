@@ -256,3 +256,31 @@ their typical-only views and are estimates.
      -
      - 14,552
      - tracker-free-list
+   * - global-route layer adjustments, three sets
+     - ``bc6a36b``, trial global routes on its clock-tree database
+     - global route
+     - -107.7 / -9,224.3 with the chosen set (0.25 flat: -44.1 / -4,341.8)
+     - SS -17.3, FF -18.4 with the chosen set
+     - 0
+     -
+     - 14,552 at the clock tree
+     - groute-layers
+   * - detailed route with per-layer adjustments
+     - ``18e9d71`` on the clock-tree database of ``bc6a36b``
+     - detailed route
+     - -107.7 / -9,224.3 at global route
+     - SS -17.3, FF -18.4 at global route
+     - 0
+     - 0 (27,363 after the first iteration)
+     - 14,552 at the clock tree
+     - groute-layers
+   * - scan stitching steps one at a time, and the stitching fix
+     - ``bc6a36b``, trial stage scripts
+     - clock tree, setup and hold repair
+     - -37.2 / -81.2 (stitching 0.0 / 0, against -84.0 / -1,406.9)
+     - SS +7.1, FF +4.9
+     -
+     -
+     - 14,557
+     - stitch-loss
+
