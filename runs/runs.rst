@@ -283,4 +283,23 @@ their typical-only views and are estimates.
      -
      - 14,557
      - stitch-loss
+   * - routed-database ECO of the head RTL
+     - ``3f8ff16`` on the detailed route of ``bc6a36b``
+     - ECO repair; its detailed route stopped in the first iteration
+     - -116.6 / -10,158.8 extracted before it; -22.4 / -22.4 on estimates
+       after the repair
+     - SS -16.6, FF -19.9 before it; +3.9 after the repair
+     -
+     - 5,684 at 30% of the first iteration
+     -
+     - eco-head
+   * - sign-off of the head RTL without the ECO
+     - ``3f8ff16`` flow, RTL ``bc6a36b``, ``ROUTE_FROM=droute``
+     - routed, fill, GDS, views, sign-off, own checks
+     - -116.6 / -10,170 (325 endpoints)
+     - SS -9.3, TT -11.4, FF -15.1
+     - 0
+     - 0 router markers
+     - 14,552 cells, 2.10% hold buffers
+     - signoff-head
 
