@@ -208,14 +208,15 @@ The block is not signed off. The misses that chip integration should know of
 are listed with their figures in the README and in ``signoff/pending``. In
 short:
 
-* The RTL at the head of the repository has been built through the clock
-  tree only. There it misses setup by about 40 ps at SS on ``trap_ready``
-  into the trap queue's read decision, so the north edge's input budget for
+* The RTL at the head of the repository has been routed, but the timing ECO
+  on the routed database did not finish, so the routed database misses setup
+  at SS by about 117 ps and hold at FF by about 15 ps, and 309 pins break the
+  100 ps transition limit at SS. The ECO's repair had brought setup to about
+  -22 ps on its estimates.
+* The remaining setup miss after that repair is ``trap_ready`` into the trap
+  queue's read decision, so the north edge's input budget for
   ``trap_ready`` is not yet met inside the block.
-* The last routed build has the old ordering logic. After its ECO it missed
-  setup at SS by a few tens of picoseconds on the lookup's L0 to L2 address
-  path and hold at FF by a few picoseconds, and its clock-pin transition at
-  TT was 9 ps over the limit.
+* The clock-pin transition at TT is 2.6 ps over the limit at five pins.
 * The turned SRAMs' edge vias break the M4 minimum width.
 
 B0 stepping

@@ -12,9 +12,10 @@ the SS corner.
 
 ![Routed layout](runs/bdec_route.png)
 
-*The routed block, 496 x 99 um, after the timing ECO (build of commit
-`8b558ce`, record "Build of commit 8b558ce"; picture by `flow/picture.tcl` and
-`flow/render_layout.py`). Fill is left out. Flops are blue, logic grey, hold
+*The routed block, 496 x 99 um: the head RTL (commit `bc6a36b`) after
+detailed routing, without the timing ECO (flow of commit `3f8ff16`, record
+"Sign-off of the head RTL without the ECO"; picture by `flow/picture.tcl`
+and `flow/render_layout.py`). Fill is left out. Flops are blue, logic grey, hold
 buffers green, clock gates orange, clock buffers red, and the clock nets are
 drawn from driver to sink (dark red to buffers and gates, light red to
 registers and SRAMs). The 13 SRAMs sit on the long edges with their pins
@@ -24,15 +25,18 @@ end.*
 ## Targets and results
 
 The design is **not signed off**, and release 1.0 has not been made. The head
-of the repository (RTL at commit `bc6a36b`) removes review case C by parking
-held requests in tracker entries and takes the tracker's free list one edge
-after the S10 decision. It has been built through the clock tree, where it
-misses setup by 39.4 ps at SS on four endpoints and meets hold, the clock
-transition target and the port-register skew limit (record "Tracker free list
-one edge later"). Its detailed route was stopped unfinished, and its ECO and
-sign-off have not been run. The last routed and signed-off results are those of the build of commit `8b558ce`
-(records "Build of commit 8b558ce" and "Sign-off of the build of commit
-8b558ce"), which has the old ordering logic. Figures that rest on the
+RTL (commit `bc6a36b`) removes review case C by parking held requests in
+tracker entries and takes the tracker's free list one edge after the S10
+decision. It has been routed with no router markers (flow of commit
+`3f8ff16`) and signed off without the timing ECO on the routed database,
+whose route did not finish in time: SIGNOFF FAIL with setup -116.6 ps at SS,
+hold -15.1 ps at FF, 309 slew pins over 100 ps and clock-pin slew 62.6 ps at
+TT, and every other check passing but DRC (record "Sign-off of the head RTL
+without the ECO"). The ECO's repair had reached -22.4 ps of setup on four
+endpoints before its route was stopped (record "Routed-database ECO of the
+head RTL, stopped"). The flow at the head of the repository has since changed
+in scan stitching (record "Setup lost in scan stitching") and has been run
+through the stitching stage in CI, not yet routed. Figures that rest on the
 typical-only SRAM views are estimates.
 
 ### A0
@@ -48,26 +52,26 @@ typical-only SRAM views are estimates.
 | bench runs | all pass | 12 of 12 (16 of 16 sign-off items) | `bc6a36b` |
 | coverage, lines and branches | 90% | 99.41% and 99.37% | `signoff run --only lock,design,bench,coverage,mutants`, `bc6a36b` |
 | mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (survivors: release slot 0's full-bit reset, the trap queue's order slot 58, both shown unreachable in the verification notes) | same run |
-| protocol models | no error, each under five minutes | messages 86 s, pipeline 197 s, every variant stops on its assertion | `make model`, 3 threads, before `bc6a36b` (not run again: the full flag's value in each cycle is unchanged) |
+| protocol models | no error, each under five minutes | messages and pipeline no error (pipeline 3,330,922 states in 211 s), every variant stops on its assertion | `make model`, 3 threads, commit `18e9d71` (RTL `bc6a36b`) |
 | four-state reset simulation | no unknown control output | pass | `make xreset`, `bc6a36b` |
 | setup at SS, global placement | -50 ps at most | -161.3 ps | `bc6a36b` |
 | setup at SS, detailed placement | 0 | -2.5 ps (5 endpoints: the L2 address and the tracker's generation read) | `bc6a36b` |
 | setup at SS, clock tree | 0 | -39.4 ps (4 endpoints: `trap_ready` to the trap queue's read decision) | `bc6a36b` |
 | hold at SS and FF, clock tree | 0 | +7.0 and +4.9 ps | `bc6a36b` |
-| hold buffers | under 8% of cell area | 2.10% (2,997 cells) at the clock tree; 3.71% routed (`8b558ce`) | `bc6a36b`; build of `8b558ce` |
-| clock transition | 75 ps at SS | 64.9 ps at the clock tree; 110.7 ps routed at a gate copy (`8b558ce`) | `bc6a36b`; own checks on `8b558ce` |
-| port registers from their mean | 30 ps target, 50 ps sign-off limit | 30.6 ps at SS (0.6 ps over the target), 19.6 ps at FF at the clock tree; pass in every corner routed (`8b558ce`) | `bc6a36b`; sign-off of `8b558ce` |
-| SLVT share | at most 28% of cells | 1.2% at the clock tree | `bc6a36b` |
-| setup at SS, routed, after the ECO | 0 | -28.6 ps (39 endpoints) | sign-off of `8b558ce` |
-| hold at SS and FF, routed, after the ECO | 0 | -2.6 ps (1 endpoint) and -3.6 ps (8 endpoints) | sign-off of `8b558ce` |
-| clock-pin transition | 60 ps at TT (sign-off) | 69.1 ps at 13 pins | sign-off of `8b558ce` |
-| max transition | 100 ps | 370 pins over at SS, worst 301 ps at clock-gate copies' test enables (repaired in the clock tree stage since) | sign-off of `8b558ce` |
-| static IR drop | 2% per rail | pass | sign-off of `8b558ce` |
-| router markers | 0 | 0 | build of `8b558ce` |
-| DRC | none beyond a stock block's | 183 markers of M4.W.5 in the sampled windows (the turned SRAMs' edge vias) | sign-off of `8b558ce` |
-| LVS, equivalence, gate-level simulation, crossings, structure, RTL | pass | pass | sign-off of `8b558ce` |
-| scan shift through every chain | every chain | 16 chains, 15,520 flops, 0 mismatches | own checks on `8b558ce` |
-| full sign-off | SIGNOFF PASS | SIGNOFF FAIL (22 checks passed; clocks failed; slack, electrical and drc open) | sign-off of `8b558ce` |
+| hold buffers | under 8% of cell area | 2.10% (2,997 cells), routed without the ECO | own checks on the head RTL |
+| clock transition | 75 ps at SS | 69.1 ps routed and extracted (64.9 ps at the clock tree) | own checks on the head RTL |
+| port registers from their mean | 30 ps target, 50 ps sign-off limit | 30.6 ps at SS (0.6 ps over the target), 19.6 ps at FF at the clock tree; routed, the sign-off items pass at every corner | `bc6a36b`; sign-off of the head RTL without the ECO |
+| SLVT share | at most 28% of cells | 1.2% routed | own checks on the head RTL |
+| setup at SS, routed | 0 | -116.6 ps (325 endpoints) without the ECO; the ECO's repair reached -22.4 ps (4 endpoints) on estimates before its route was stopped; output `fwr_ready` -2.9 ps | sign-off of the head RTL without the ECO |
+| hold at SS and FF, routed | 0 | -9.3 ps (30 endpoints) and -15.1 ps (153) without the ECO | sign-off of the head RTL without the ECO |
+| clock-pin transition | 60 ps at TT (sign-off) | 62.6 ps at 5 pins | sign-off of the head RTL without the ECO |
+| max transition | 100 ps | 309 pins over at SS, worst 229 ps on the doorbell credits' long net (the ECO's slew repair is left out) | sign-off of the head RTL without the ECO |
+| static IR drop | 2% per rail | pass | sign-off of the head RTL without the ECO |
+| router markers | 0 | 0 (27,363 after the first iteration, 2 h at 8 threads) | detailed route of the head RTL |
+| DRC | none beyond a stock block's | 434 markers of M4.W.5 in the sampled windows (the turned SRAMs' edge vias) | sign-off of the head RTL without the ECO |
+| LVS, equivalence, gate-level simulation, crossings, structure, RTL | pass | pass (mutants and coverage too) | sign-off of the head RTL without the ECO |
+| scan shift through every chain | every chain | 16 chains, 18,004 flops, 0 mismatches | own checks on the head RTL |
+| full sign-off | SIGNOFF PASS | SIGNOFF FAIL (23 checks passed; slack failed on an unlisted 2.9 ps output miss; drc, clocks and electrical open) | sign-off of the head RTL without the ECO |
 
 ### B0
 
@@ -75,8 +79,8 @@ B0 is the ECO script `eco/b0.tcl` on A0's routed database (`make b0`, views by
 `make b0-views`, sign-off configuration `signoff/bdec_b0.toml`). It was run
 once, on the build of commit `8b558ce` (record "B0 ECO on the build of commit
 8b558ce"), with the script of that time. Its sign-off has not been run, and
-the script's present form (routing along the guides, shared with A0's ECO
-stage) has not been run to the end.
+the script's present form (the changed nets routed first over the other
+wires, shared with A0's ECO stage) has not been run.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -118,32 +122,27 @@ Closed:
 
 Open (every sign-off miss is a row of `signoff/pending`):
 
-* The head RTL has not been routed to the end. Its clock tree misses setup by 39.4 ps on
-  `trap_ready` into the trap queue's read decision, whose capturing flop is
-  clocked 86 ps ahead of the input budget's reference pin (338 against 424 ps
-  at SS, with the registers' mean at 392 ps), under 380 ps of logic. The
-  routed and signed-off figures above are those of the build of `8b558ce`, whose ordering logic
-  still lets one function's held requests stop every function (review case
-  C).
-* Scan stitching loses 80 to 180 ps of setup against detailed placement in
-  both recent builds (from -2.5 to -84.0 ps for the head RTL). Its slew repair adds
-  about 1,060 buffers and legalizes again, and which step moves the cells has
-  not been found.
-* Detailed routing of the parked-request netlist is harder than before. Its
-  first iteration ends with 36,503 violations (build of `9c741f6`) and 38,627
-  (head RTL), mostly on M2 and M3, against 28,884 in the block's first route;
-  both routes were stopped in their second iteration. The head RTL's global
-  route reads -44.1 ps of setup and -13.1 / -9.7 ps of hold at SS / FF, with
-  no overflow.
-* The timing ECO on the routed database now routes along the first route's
-  guides, and B0 does the same. A probe on the database of `8b558ce` got as
-  far as the incremental global route (5,920 changed nets, none without
-  guides, +9.7 ps estimated); neither script has been run to the end in this
-  form.
-* Setup at SS misses by 28.6 ps and hold by up to 3.6 ps at FF after the ECO
-  of the build of `8b558ce`; clock-pin transition at TT 69 ps against 60 ps at
-  13 pins; slew at the clock-gate copies' test enables (301 ps), repaired in
-  the clock tree stage since commit `32975f2`, not yet routed.
+* The routed-database ECO of the head RTL did not finish. Its repair reached
+  -22.4 ps of setup (four endpoints) and +3.9 ps of hold on its estimates,
+  but routing its 6,945 changed nets over the other wires took as long as a
+  fresh route (two hours at 8 threads), so it was stopped and the sign-off
+  ran on the route without it. Leaving the wires of cells that only changed
+  threshold (933 of 1,173 resized) is the next thing to try.
+* `trap_ready` into the trap queue's read decision misses setup by 22 to
+  39 ps in every stage from the clock tree on. Its capturing flop is clocked
+  86 ps ahead of the input budget's reference pin under 380 ps of logic, so
+  either the flop moves to a later leaf of the tree or the logic gets
+  shorter.
+* The per-layer global-route adjustments cut the detailed route's first
+  iteration from 38,627 to 27,363 violations and let it finish, but they
+  lengthen some long nets: setup at global route went from -44.1 to
+  -107.7 ps (record "Global-route layer adjustments").
+* Scan stitching lost 80 ps of setup to its slew repair. The stitching stage
+  now repairs setup after it, which takes the stage to 0.0 ps and the clock
+  tree stage's start from -140.4 to -80.5 ps; after the clock tree's repair
+  the gain is 2 ps. That flow is in CI and not yet routed.
+* Clock-pin transition at TT is 62.6 ps against 60 ps at 5 pins, the H-tree's
+  last level over long leaf wires.
 * Edge vias of the turned SRAMs break the M4 minimum width (record "Edge vias
   of the turned SRAMs: M4 minimum width"); only a floorplan without turned
   SRAMs removes the markers.
@@ -152,7 +151,8 @@ Open (every sign-off miss is a row of `signoff/pending`):
   never holds the 67 indices that order slot 58 needs). The core reset run
   now holds parked doorbells in the release slots across a reset, which
   catches the same cut on slots 1 to 3.
-* B0: one ECO run on the build of `8b558ce`, no sign-off run.
+* B0: one ECO run on the build of `8b558ce`, none on the head RTL, no sign-off
+  run.
 
 ## Release
 
