@@ -28,9 +28,9 @@ The design is **not signed off**, and release 1.0 has not been made. The head
 RTL (commit `bc6a36b`) removes review case C by parking held requests in
 tracker entries and takes the tracker's free list one edge after the S10
 decision. It has been routed with no router markers (flow of commit
-`3f8ff16`) and signed off without the timing ECO on the routed database,
-whose route did not finish in time: SIGNOFF FAIL with setup -116.6 ps at SS,
-hold -15.1 ps at FF, 309 slew pins over 100 ps and clock-pin slew 62.6 ps at
+`3f8ff16`) and run through sign-off without the timing ECO on the routed
+database, whose route did not finish in time: SIGNOFF FAIL with setup
+-116.6 ps at SS (and 2.9 ps at the `fwr_ready` output), hold -15.1 ps at FF, 309 slew pins over 100 ps and clock-pin slew 62.6 ps at
 TT, and every other check passing but DRC (record "Sign-off of the head RTL
 without the ECO"). The ECO's repair had reached -22.4 ps of setup on four
 endpoints before its route was stopped (record "Routed-database ECO of the
