@@ -43,12 +43,42 @@ fill, extraction, GDS, views and sign-off on the detailed route without the
 ECO (``ROUTE_FROM=droute``, record "Sign-off of the head RTL without the
 ECO").
 
+Probe: the router's cost with few changed nets
+----------------------------------------------
+
+To see whether the route's cost follows the number of changed nets, we
+removed the wires of 220 signal nets (every 400th) from the routed database
+and ran the detailed router on it alone (8 threads, stopped at 40% of the
+first iteration):
+
+.. list-table::
+   :header-rows: 1
+
+   * - first iteration
+     - fresh route
+     - ECO, 6,945 nets without wires
+     - probe, 220 nets without wires
+   * - 20%
+     - 4.0 min, 0 violations
+     - 6.5 min, 0
+     - 4.6 min, 0
+   * - 30%
+     - 7.2 min, 6,326
+     - 9.3 min, 5,684
+     - 6.7 min, 106
+
+Pin access took 9.6 minutes before that in every run. So the first
+iteration visits the whole block at the same cost however few nets changed,
+and what the number of changed nets decides is how many violations the later
+iterations must clear. An ECO that changes few nets should therefore route
+in about 45 minutes (pin access, one full first iteration and short later
+ones), and one with thousands of changed nets takes as long as a fresh route.
+
 Open
 ----
 
 * 933 of the 1,173 resized cells are threshold swaps, which keep the
   footprint and the pins. Leaving their nets' wires in place would cut the
-  changed nets by up to half. Whether the router then works only where wires
-  are missing is not known: the router's first iteration took as long here
-  as on an empty block.
+  changed nets by up to half, and with them the violations that the later
+  iterations must clear.
 * The slew repair costs 50 ps of setup before the setup repair takes it back.
