@@ -155,8 +155,8 @@ FORCE:
 # Back end: scan chains, clock tree, routing, GDS, hand-off views, sign-off
 # ---------------------------------------------------------------------------
 
-.PHONY: stitch cts droute eco route gds views signoff
-export CORE_CHAINS CTS_BUFFERS CTS_ROOT_BUFFER CTS_NDR CTS_LEAF_SINKS CTS_LEAF_SPAN CTS_LEAF_BUFFERS CTS_SINK_CAP CTS_WIRE_CAP CTS_WIRE_FACTOR CTS_TAP_CLUSTERS CTS_MATCH_BUFFER CTS_SRAM_BUFFER CTS_MAX_WIRE HOLD_MARGIN HOLD_BUFFERS ROUTE_THREADS ROUTE_ADJUSTMENT ECO_ROUTE FILL_CELLS RCX_RULES CELL_GDS
+.PHONY: stitch cts global droute eco route gds views signoff
+export CORE_CHAINS CTS_LATE_PORTS CTS_LATE_SLACK CTS_LATE_KEEP CTS_LATE_BUFFERS CTS_BUFFERS CTS_ROOT_BUFFER CTS_NDR CTS_LEAF_SINKS CTS_LEAF_SPAN CTS_LEAF_BUFFERS CTS_SINK_CAP CTS_WIRE_CAP CTS_WIRE_FACTOR CTS_TAP_CLUSTERS CTS_MATCH_BUFFER CTS_SRAM_BUFFER CTS_MAX_WIRE HOLD_MARGIN HOLD_BUFFERS ROUTE_THREADS ROUTE_ADJUSTMENT ROUTE_CRITICAL_NETS ECO_ROUTE FILL_CELLS RCX_RULES CELL_GDS
 BACKEND_TCL = $(COMMON_TCL) flow/corners.tcl
 ROUTE_VARS  = $(LIB_VARS) FF_LIBS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER
 
@@ -171,16 +171,25 @@ stitch: $(BUILD)/stitch/bdec.odb
 
 # Clock trees, then setup and hold repair at both corners
 $(BUILD)/cts/inputs.sha: FORCE | $(BUILD)/stitch/bdec.odb
-	$(call stamp,flow/cts.tcl $(BACKEND_TCL) $(BUILD)/stitch/bdec.odb,$(ROUTE_VARS) DONT_USE SLVT_MAX_PCT SLEW_MARGIN CTS_BUFFERS CTS_ROOT_BUFFER CTS_NDR CTS_LEAF_SINKS CTS_LEAF_SPAN CTS_LEAF_BUFFERS CTS_SINK_CAP CTS_WIRE_CAP CTS_WIRE_FACTOR CTS_TAP_CLUSTERS CTS_MATCH_BUFFER CTS_SRAM_BUFFER CTS_MAX_WIRE HOLD_MARGIN HOLD_BUFFERS)
+	$(call stamp,flow/cts.tcl flow/useful_skew.tcl $(BACKEND_TCL) $(BUILD)/stitch/bdec.odb,$(ROUTE_VARS) DONT_USE SLVT_MAX_PCT SLEW_MARGIN CTS_LATE_PORTS CTS_LATE_SLACK CTS_LATE_KEEP CTS_LATE_BUFFERS CTS_BUFFERS CTS_ROOT_BUFFER CTS_NDR CTS_LEAF_SINKS CTS_LEAF_SPAN CTS_LEAF_BUFFERS CTS_SINK_CAP CTS_WIRE_CAP CTS_WIRE_FACTOR CTS_TAP_CLUSTERS CTS_MATCH_BUFFER CTS_SRAM_BUFFER CTS_MAX_WIRE HOLD_MARGIN HOLD_BUFFERS)
 
 $(BUILD)/cts/bdec.odb: $(BUILD)/cts/inputs.sha
 	$(call run_openroad,cts)
 
 cts: $(BUILD)/cts/bdec.odb
 
-# Global and detailed routing
-$(BUILD)/droute/inputs.sha: FORCE | $(BUILD)/cts/bdec.odb
-	$(call stamp,flow/droute.tcl $(BACKEND_TCL) $(BUILD)/cts/bdec.odb,$(ROUTE_VARS) ROUTE_THREADS ROUTE_ADJUSTMENT)
+# Timing-driven global route
+$(BUILD)/global/inputs.sha: FORCE | $(BUILD)/cts/bdec.odb
+	$(call stamp,flow/global.tcl $(BACKEND_TCL) $(BUILD)/cts/bdec.odb,$(ROUTE_VARS) ROUTE_ADJUSTMENT ROUTE_CRITICAL_NETS)
+
+$(BUILD)/global/bdec.odb: $(BUILD)/global/inputs.sha
+	$(call run_openroad,global)
+
+global: $(BUILD)/global/bdec.odb
+
+# Detailed route along the global route's guides
+$(BUILD)/droute/inputs.sha: FORCE | $(BUILD)/global/bdec.odb
+	$(call stamp,flow/droute.tcl $(BACKEND_TCL) $(BUILD)/global/bdec.odb,$(ROUTE_VARS) ROUTE_THREADS)
 
 $(BUILD)/droute/bdec.odb: $(BUILD)/droute/inputs.sha
 	$(call run_openroad,droute)
@@ -190,7 +199,7 @@ droute: $(BUILD)/droute/bdec.odb
 # Timing ECO on the routed database: extraction in a session of its own,
 # then slew, setup and hold repair and incremental routing
 $(BUILD)/eco/inputs.sha: FORCE | $(BUILD)/droute/bdec.odb
-	$(call stamp,flow/eco.tcl flow/eco_common.tcl flow/extract.tcl $(BACKEND_TCL) $(BUILD)/droute/bdec.odb,$(ROUTE_VARS) DONT_USE SLVT_MAX_PCT ECO_SETUP_MARGIN REPAIR_TNS SLEW_MARGIN HOLD_MARGIN HOLD_BUFFERS ROUTE_THREADS ROUTE_ADJUSTMENT ECO_ROUTE RCX_RULES)
+	$(call stamp,flow/eco.tcl flow/eco_common.tcl flow/extract.tcl $(BACKEND_TCL) $(BUILD)/droute/bdec.odb,$(ROUTE_VARS) DONT_USE SLVT_MAX_PCT ECO_SETUP_MARGIN REPAIR_TNS SLEW_MARGIN HOLD_MARGIN HOLD_BUFFERS ROUTE_THREADS ROUTE_ADJUSTMENT ROUTE_CRITICAL_NETS ECO_ROUTE RCX_RULES)
 
 $(BUILD)/eco/bdec.odb: $(BUILD)/eco/inputs.sha
 	mkdir -p $(@D)
@@ -267,7 +276,7 @@ export B0_FROM B0_SLEW_MARGIN B0_HOLD_MARGIN B0_CHANGE_MAX_PCT B0_ROUTE
 # B0's routed database sits in route/ of its own tree, as A0's does, so that
 # the view scripts read it with BUILD set to that tree
 $(B0)/route/inputs.sha: FORCE | $(B0_FROM)/bdec.odb
-	$(call stamp,eco/b0.tcl flow/eco_common.tcl $(BACKEND_TCL) $(B0_SDC) $(B0_FROM)/bdec.odb $(B0_FROM)/bdec.spef $(B0_FROM)/scan_chains.txt,$(ROUTE_VARS) DONT_USE HOLD_BUFFERS ROUTE_ADJUSTMENT FILL_CELLS RCX_RULES B0_SLEW_MARGIN B0_HOLD_MARGIN B0_CHANGE_MAX_PCT B0_ROUTE)
+	$(call stamp,eco/b0.tcl flow/eco_common.tcl $(BACKEND_TCL) $(B0_SDC) $(B0_FROM)/bdec.odb $(B0_FROM)/bdec.spef $(B0_FROM)/scan_chains.txt,$(ROUTE_VARS) DONT_USE HOLD_BUFFERS ROUTE_ADJUSTMENT ROUTE_CRITICAL_NETS FILL_CELLS RCX_RULES B0_SLEW_MARGIN B0_HOLD_MARGIN B0_CHANGE_MAX_PCT B0_ROUTE)
 
 $(B0)/route/bdec.odb: $(B0)/route/inputs.sha
 	STAGE_DIR=$(@D) SDC_FILES=$(B0_SDC) $(OPENROAD) eco/b0.tcl > $(@D)/b0.log 2>&1 || { tail -20 $(@D)/b0.log; exit 1; }

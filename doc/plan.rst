@@ -647,12 +647,16 @@ Leaf clusters
 ~~~~~~~~~~~~~
 
 A leaf cluster holds at most 24 clock pins within a box whose width plus
-height is at most 60 um. The registers of each gate, and the ungated registers
+height is at most 48 um. The registers of each gate, and the ungated registers
 of each clock, are split by place: the set is halved across its longer side
 until every part fits. A scan flop's clock pin is 0.45 fF. Clock wire is
 0.17 fF/um, and global routing gives a leaf net about three times its
 cluster's half perimeter, since every pin climbs to M4. A full cluster of 24
-pins over 60 um therefore comes to about 41 fF. Each cluster gets the smallest
+pins over 48 um therefore comes to about 35 fF. The span was 60 um (41 fF)
+until the routed head RTL showed the leaf wire of a full cluster taking its
+far pin from 38 ps at the buffer to 69 ps at SS and 62.6 ps at TT, over the
+60 ps that sign-off allows there; wire delay and its transition grow with the
+square of the length, so 48 um takes about a third of that off. Each cluster gets the smallest
 leaf buffer that its load allows:
 
 .. list-table::
@@ -667,9 +671,9 @@ leaf buffer that its load allows:
    * - 8 to 16
      - BUFx6f
      - 37 and 37
-   * - over 16, at most 41
+   * - over 16 (at most 35 at 48 um)
      - BUFx12
-     - 51 and 51
+     - 51 and 51 at 41 fF
 
 The figures are from the Liberty tables at 40 ps input transition. A leaf
 transition under 60 ps at SS leaves room under the 75 ps clock limit for the
@@ -691,6 +695,23 @@ An ungated cluster gets a match buffer (BUFx3, LVT) ahead of its leaf buffer.
 Its delay into a leaf buffer is about that of a gate (26 ps against 31 ps), so
 gated and ungated registers side by side are clocked within a few
 picoseconds, and the H-tree sees every cluster at the same depth.
+
+Late leaves behind trap_ready
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``trap_ready`` arrives at half the cycle and reaches the trap queue's read
+decision (``port_read``, ``read_want`` and the entry count) through about 15
+levels of logic, so those registers are the one place where the tree's
+spread between leaves decides setup: their leaves came out 35 to 50 ps ahead
+of the registers' mean, and they missed by 11 to 39 ps from the clock tree
+on, while the paths they launch had 120 ps or more. Once the tree is built,
+every register behind ``trap_ready`` that fails setup gets a leaf of its
+own: two BUFx3 (LVT) fed from its old leaf net, about 40 ps later at SS,
+provided the paths it launches keep 100 ps of slack. Hold at these registers
+is repaired with the rest. The registers that move are listed in the clock
+tree stage's report; in the first build with this step they were
+``port_read``, ``read_want`` and count bits 3 to 7 (record "Useful skew
+behind trap_ready").
 
 H-tree
 ~~~~~~

@@ -298,8 +298,9 @@ repair_timing -hold -hold_margin $::env(B0_HOLD_MARGIN)
 set mended [mend_hold $::env(B0_HOLD_MARGIN) $::env(HOLD_BUFFERS)]
 set_dont_use $::env(HOLD_BUFFERS)
 
-# Only new and resized cells move: every other cell is locked while the
-# placer legalizes, and gets its own status back afterwards. New and resized
+# Only new cells and cells of a new size move: every other cell, threshold
+# swaps among them, is locked while the placer legalizes, and gets its own
+# status back afterwards. New and resized
 # cells keep a site free on each side, so that they do not take the access to
 # a neighbour's pins (the router stopped on such a pin, DRT-1231, in A0's ECO
 # stage).
@@ -307,7 +308,7 @@ set statuses {}
 set padded {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $a0_master $name] && [dict get $a0_master $name] eq [[$inst getMaster] getName]} {
+  if {[dict exists $a0_master $name] && [footprint [dict get $a0_master $name]] eq [footprint [[$inst getMaster] getName]]} {
     dict set statuses $name [$inst getPlacementStatus]
     $inst setPlacementStatus LOCKED
   } elseif {![is_fill_or_tap $inst]} {
@@ -381,7 +382,7 @@ dict for {name place} $clock_cell_places {
 # but the clock nets along its guides (B0_ROUTE every), as A0's ECO stage
 # routes. The changed nets' route still works over the whole block, and it
 # has stopped on a pin without an access point (DRT-1231) and for memory.
-global_route -end_incremental -congestion_report_file [file join $stage_dir congestion.rpt]
+global_route -end_incremental -congestion_report_file [file join $stage_dir congestion.rpt] {*}[global_route_options]
 set drc [file join $stage_dir drc.rpt]
 if {$::env(B0_ROUTE) eq "every"} {
   set route_scope "every signal net but the clock nets, along its guides"

@@ -99,7 +99,10 @@ CTS_ROOT_BUFFER  = BUFx12_ASAP7_75t_L
 CTS_NDR          = half
 # Leaf clusters: sinks and span (width plus height, um) of one leaf buffer
 CTS_LEAF_SINKS   = 24
-CTS_LEAF_SPAN    = 60
+# 48 um: at 60 um the routed leaf wire took the far pin of a full cluster
+# from 38 to 69 ps at SS and 62.6 ps at TT (record "Useful skew behind
+# trap_ready", clock-pin slew)
+CTS_LEAF_SPAN    = 48
 # Leaf buffer by estimated load (fF): up to 8, 16, any. A clock pin is
 # 0.45 fF and clock wire 0.17 fF/um. Global routing gave leaf nets about three
 # times their half perimeter of wire, with vias up to M4.
@@ -114,6 +117,14 @@ CTS_MATCH_BUFFER = BUFx3_ASAP7_75t_L
 CTS_SRAM_BUFFER  = BUFx12_ASAP7_75t_L
 # Longest clock wire between buffers (um)
 CTS_MAX_WIRE     = 80
+# Useful skew: registers behind these input ports that fail setup once the
+# tree is built (slack below CTS_LATE_SLACK ps) get a leaf of their own
+# behind these buffers, about 40 ps later at SS, if the paths they launch
+# keep CTS_LATE_KEEP ps of slack
+CTS_LATE_PORTS   = trap_ready
+CTS_LATE_SLACK   = 0
+CTS_LATE_KEEP    = 100
+CTS_LATE_BUFFERS = BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_L
 # Hold margin over the SDC's 5 ps, so that B0's 10 ps uncertainty holds too
 HOLD_MARGIN      = 5
 HOLD_BUFFERS     = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
@@ -124,6 +135,9 @@ ROUTE_THREADS    = 8
 # pin access crowds the detailed router, less above (record "Global-route
 # layer adjustments")
 ROUTE_ADJUSTMENT = M2 0.65 M3 0.5 M4 0.15 M5 0.15 M6 0.15 M7 0.15
+# Global route: the worst nets by slack, in percent, get preference while
+# congestion is resolved and are steered to the upper layers
+ROUTE_CRITICAL_NETS = 10
 # The ECO's detailed route: the changed nets over the others' wires, or
 # every signal net again along its guides (changed or every)
 ECO_ROUTE        = changed

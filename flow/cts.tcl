@@ -1,6 +1,7 @@
 # Clock trees for core_clk and ring_clk, then setup and hold repair at SS and FF
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] useful_skew.tcl]
 
 read_corner_libraries
 read_db $::env(BUILD)/stitch/bdec.odb
@@ -202,6 +203,19 @@ repair_clock_nets -max_wire_length $::env(CTS_MAX_WIRE)
 detailed_placement
 estimate_parasitics -placement
 
+# Useful skew behind CTS_LATE_PORTS. trap_ready arrives at half the cycle
+# and reaches the trap queue's read decision (port_read, read_want, count)
+# through about 15 levels of logic, and that decision's leaf arrived 35 to
+# 50 ps before the registers' mean: after the clock tree's repair it missed
+# by 11 to 28 ps and after routing by up to 39 ps, while the paths these
+# registers launch had 137 ps or more (record "Useful skew behind
+# trap_ready"). Registers behind these ports that fail here get a leaf of
+# their own behind CTS_LATE_BUFFERS if their launched paths keep
+# CTS_LATE_KEEP ps; hold at their inputs is repaired below with the rest.
+set late_moved [late_leaves $::env(CTS_LATE_PORTS) $::env(CTS_LATE_SLACK) $::env(CTS_LATE_KEEP) $::env(CTS_LATE_BUFFERS)]
+detailed_placement
+estimate_parasitics -placement
+
 write_report pre_repair.txt {
   report_corner_timing $out
 }
@@ -231,6 +245,10 @@ write_report cts.txt {
   set slvt [report_utilization $out]
   puts $out [format "leaf clusters %d, %d to %d sinks, mean %.1f; gate copies %d" $leaf_count \
                [tcl::mathfunc::min {*}$leaf_sizes] [tcl::mathfunc::max {*}$leaf_sizes] [mean $leaf_sizes] $clone_count]
+  puts $out "registers on a late leaf (useful skew): [llength $late_moved]"
+  foreach line $late_moved {
+    puts $out "  $line"
+  }
   report_register_arrivals $out $sram_clocks
   if {$slvt > $::env(SLVT_MAX_PCT)} {
     error [format "SLVT share %.1f%% is above %s%%" $slvt $::env(SLVT_MAX_PCT)]

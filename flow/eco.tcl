@@ -9,7 +9,7 @@ set block [ord::get_db_block]
 set before [net_signatures]
 set masters {}
 foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
+  dict set masters [$inst getName] [footprint [[$inst getMaster] getName]]
 }
 
 # Nets that the repair changes are estimated from their placement. The
@@ -49,13 +49,14 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 set mended [mend_hold $::env(HOLD_MARGIN) $::env(HOLD_BUFFERS)]
 set_dont_use $::env(HOLD_BUFFERS)
 
-# Only new and resized cells move: the others are locked while the placer
-# legalizes, and get their status back afterwards
+# Only new cells and cells of a new size move: the others, threshold swaps
+# among them, are locked while the placer legalizes, and get their status
+# back afterwards
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
-      && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+      && [dict get $masters $name] eq [footprint [[$inst getMaster] getName]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -79,7 +80,7 @@ foreach name $changed {
   }
 }
 puts "nets changed: [llength $changed]"
-global_route -end_incremental -congestion_report_file [file join $stage_dir congestion.rpt]
+global_route -end_incremental -congestion_report_file [file join $stage_dir congestion.rpt] {*}[global_route_options]
 if {$::env(ECO_ROUTE) eq "every"} {
   set route_scope "every signal net, along its guides"
   set markers [route_along_guides [file join $stage_dir drc.rpt] {}]

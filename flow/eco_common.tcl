@@ -2,7 +2,17 @@
 # the B0 ECO): the nets that a repair changes, routing along the guides, and
 # timing on extracted parasitics
 
-# A net's pins with their masters and places, to find the nets that change
+# A cell's footprint: its master without the threshold flavour. The kit's
+# L, R and SL variants of a cell have the same size, pins and obstructions
+# in their abstracts and differ only in the implant layers, so a threshold
+# swap leaves the cell's wires legal and its nets keep them.
+proc footprint {master} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $master {} base
+  return $base
+}
+
+# A net's pins with their cells' footprints and places, to find the nets
+# that change
 proc net_signatures {} {
   set signatures {}
   foreach net [[ord::get_db_block] getNets] {
@@ -12,11 +22,17 @@ proc net_signatures {} {
     set pins {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [footprint [[$inst getMaster] getName]] [$inst getLocation] [$inst getOrient]"
     }
     dict set signatures [$net getName] [lsort $pins]
   }
   return $signatures
+}
+
+# Options of the incremental global route, as in the global-route stage:
+# critical nets first and on the less resistive layers
+proc global_route_options {} {
+  return [list -critical_nets_percentage $::env(ROUTE_CRITICAL_NETS) -resistance_aware]
 }
 
 # Names of the nets whose pins differ between two signatures, new nets too
