@@ -126,36 +126,6 @@ proc hold_failures {corner} {
   return [regexp -all -line {VIOLATED\)?\s*$} [read_file $report]]
 }
 
-proc slew_failures {corner} {
-  set report [file join $::stage_dir slew_$corner.txt]
-  utl::redirectFileBegin $report
-  report_check_types -max_slew -violators -scenes $corner
-  utl::redirectFileEnd
-  set worst {}
-  foreach line [split [read_file $report] \n] {
-    if {![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\(VIOLATED\)} $line -> name limit slew]} {
-      continue
-    }
-    set pin [sta::find_pin $name]
-    if {$pin eq "NULL" || $pin eq ""} {
-      error "slew report names an unknown pin $name"
-    }
-    # A port's pin has no net on the timer's side
-    set net [$pin net]
-    if {$net ne "NULL"} {
-      set key [[sta::sta_to_db_net $net] getName]
-    } elseif {[set bterm [[ord::get_db_block] findBTerm $name]] ne "NULL"} {
-      set key [[$bterm getNet] getName]
-    } else {
-      error "slew report names pin $name, which has no net"
-    }
-    if {![dict exists $worst $key] || [dict get $worst $key] < $slew} {
-      dict set worst $key $slew
-    }
-  }
-  return $worst
-}
-
 proc report_margins {out} {
   report_corner_timing $out
   foreach corner {ss ff} {
@@ -202,80 +172,9 @@ unset_case_analysis [get_ports scan_en]
 set dont_use [concat $::env(DONT_USE) *_SL]
 set_dont_use $dont_use
 
-proc net_slew {net} {
-  set worst 0.0
-  foreach iterm [$net getITerms] {
-    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    if {$pin ne ""} {
-      set worst [expr {max($worst, [get_property $pin slew_max])}]
-    }
-  }
-  foreach bterm [$net getBTerms] {
-    set worst [expr {max($worst, [get_property [sta::find_pin [$bterm getName]] slew_max])}]
-  }
-  return $worst
-}
-
-# Stronger cells of the driver's own kind and flavour, smallest first
-proc stronger_cells {master} {
-  if {![regexp {^(.+?)x[0-9p]+f?_ASAP7_75t_([A-Z]+)$} $master -> family flavour]} {
-    return {}
-  }
-  set area [get_property [lindex [get_lib_cells */$master] 0] area]
-  set found {}
-  foreach cell [get_lib_cells -quiet */${family}x*_ASAP7_75t_$flavour] {
-    set name [get_name $cell]
-    if {![regexp {^(.+?)x[0-9p]+f?_ASAP7_75t_} $name -> other] || $other ne $family || [dict exists $found $name]} {
-      continue
-    }
-    set usable 1
-    foreach pattern $::dont_use {
-      if {[string match $pattern $name]} {
-        set usable 0
-      }
-    }
-    if {$usable && [get_property $cell area] > $area} {
-      dict set found $name [get_property $cell area]
-    }
-  }
-  return [dict keys [lsort -stride 2 -index 1 -real $found]]
-}
-
 # A stronger driver is one change for a net, where a buffer tree is often
-# several, so each slow net first tries its driver's larger sizes. Flops,
-# clock gates and macros keep theirs.
-set slew_target [expr {75.0 - $::env(B0_SLEW_MARGIN)}]
-set upsized 0
-dict for {name slew} [slew_failures ss] {
-  if {[net_class $name] eq "clock"} {
-    continue
-  }
-  set net [$block findNet $name]
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    }
-  }
-  if {$driver eq "" || [$driver isDoNotTouch] || [[$driver getMaster] isBlock]
-      || [regexp {^(SDF|DFF|ICG|DHL|DLL)} [[$driver getMaster] getName]]} {
-    continue
-  }
-  set original [[$driver getMaster] getName]
-  set sta_driver [get_cells [$driver getName]]
-  set fixed 0
-  foreach cell [stronger_cells $original] {
-    if {[replace_cell $sta_driver $cell] && [net_slew $net] <= $slew_target} {
-      set fixed 1
-      break
-    }
-  }
-  if {$fixed} {
-    incr upsized
-  } else {
-    replace_cell $sta_driver $original
-  }
-}
+# several, so each slow net first tries its driver's larger sizes
+set upsized [upsize_slow_drivers ss [expr {75.0 - $::env(B0_SLEW_MARGIN)}] $clock_nets $dont_use]
 puts "drivers upsized for slew: $upsized"
 
 # The resized drivers leave their nets' parasitics marked stale, which the
@@ -285,6 +184,10 @@ estimate_parasitics -placement
 foreach corner {ss ff} {
   read_spef -corner $corner [file join $a0 bdec.spef]
 }
+
+# Nets still slow get one strong buffer each, as in A0's ECO
+set buffered [buffer_slow_nets ss [expr {75.0 - $::env(B0_SLEW_MARGIN)}] $clock_nets $::env(SLEW_BUFFERS)]
+puts "nets given one buffer for slew: $buffered"
 
 repair_design -slew_margin [expr {100.0 * $::env(B0_SLEW_MARGIN) / 75.0}]
 set_case_analysis 0 [get_ports scan_en]

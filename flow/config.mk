@@ -78,6 +78,12 @@ REPAIR_TNS       = 10
 # Slew is repaired to 75 ps against the 100 ps limit, so that B0's 75 ps
 # limit finds few nets to change within its 4% of instances
 SLEW_MARGIN      = 25
+# The SDC's transition limit for data (constraints, "Transition limits"),
+# which the ECO tightens by SLEW_MARGIN while it upsizes slow drivers
+SLEW_LIMIT       = 100
+# One buffer for a slow net in the ECO stages, tried in this order beside
+# the driver, the last one also halfway to the loads
+SLEW_BUFFERS     = BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 
 # Macro instances, by master and flat instance name
 MACRO_L2         = u_lookup.u_l2.*

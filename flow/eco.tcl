@@ -34,11 +34,42 @@ foreach {layer adjustment} $::env(ROUTE_ADJUSTMENT) {
 }
 global_route -start_incremental
 
-# Slew and capacitance, then setup at SS with SLVT where LVT is not enough.
+# Slew, then setup at SS with SLVT where LVT is not enough.
 # The setup repair removes no buffers: merging two routed nets stops the
 # incremental global route (GRT-0703).
-set_dont_use [concat $::env(DONT_USE) *_SL]
-repair_design -slew_margin $::env(SLEW_MARGIN)
+set dont_use [concat $::env(DONT_USE) *_SL]
+set_dont_use $dont_use
+# Slow nets' drivers first get a stronger cell of their own kind, then the
+# nets still slow get one strong buffer each, both under a limit tightened
+# by the margin (the SDC's limit comes back after them). The resizer's
+# repair_design is not run here: it judges the nets it visits on placement
+# estimates, which make a long net on M6 or M7 look slow, and puts chains of
+# wire buffers on it. On the routed head RTL of commit 3f8ff16 it alone took
+# setup from -116.6 to -168 ps; the two steps here took it to -72.9 ps, and
+# repair_design after them put chains on 16 nets and took it to -90.4 ps
+# (record "Routed-database ECO with timing-driven routing"). Nets still over
+# the target are listed in the stage's report.
+set clock_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    dict set clock_nets [$net getName] 1
+  }
+}
+set slew_target [expr {$::env(SLEW_LIMIT) - $::env(SLEW_MARGIN)}]
+set_max_transition $slew_target [current_design]
+set upsized [upsize_slow_drivers ss $slew_target $clock_nets $dont_use]
+puts "drivers upsized for slew: $upsized"
+# The resized drivers leave their nets' parasitics marked stale, which the
+# repair refuses (EST-0104); their wires are unchanged, so the extraction is
+# read again over fresh estimates
+estimate_parasitics -placement
+foreach corner {ss ff} {
+  read_spef -corner $corner [file join $stage_dir routed.spef]
+}
+set buffered [buffer_slow_nets ss $slew_target $clock_nets $::env(SLEW_BUFFERS)]
+puts "nets given one buffer for slew: $buffered"
+set slew_left [dict size [slew_failures ss]]
+set_max_transition $::env(SLEW_LIMIT) [current_design]
 unset_dont_use *_SL
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS) -skip_buffer_removal
 
@@ -96,6 +127,7 @@ extract_corners [file join $stage_dir eco.spef]
 report_timing_paths
 write_report eco.txt {
   puts $out "after the ECO, extracted"
+  puts $out "drivers upsized for slew: $upsized; nets given one buffer for slew: $buffered; nets left over [expr {$::env(SLEW_LIMIT) - $::env(SLEW_MARGIN)}] ps at SS: $slew_left"
   puts $out "nets changed [llength $changed]; routed: $route_scope"
   puts $out "router DRC markers $markers"
   puts $out "endpoints mended with a delay cell of their own: $mended"

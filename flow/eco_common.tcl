@@ -118,6 +118,213 @@ proc route_changed_first {drc keep changed} {
             [route_along_guides $drc $keep]]
 }
 
+# Nets over the transition limit at one corner, each with its worst pin's
+# transition (ps), from the timer's violator report
+proc slew_failures {corner} {
+  set report [file join $::stage_dir slew_$corner.txt]
+  utl::redirectFileBegin $report
+  report_check_types -max_slew -violators -scenes $corner
+  utl::redirectFileEnd
+  set worst {}
+  foreach line [split [read_file $report] \n] {
+    if {![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\(VIOLATED\)} $line -> name limit slew]} {
+      continue
+    }
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      error "slew report names an unknown pin $name"
+    }
+    # A port's pin has no net on the timer's side
+    set net [$pin net]
+    if {$net ne "NULL"} {
+      set key [[sta::sta_to_db_net $net] getName]
+    } elseif {[set bterm [[ord::get_db_block] findBTerm $name]] ne "NULL"} {
+      set key [[$bterm getNet] getName]
+    } else {
+      error "slew report names pin $name, which has no net"
+    }
+    if {![dict exists $worst $key] || [dict get $worst $key] < $slew} {
+      dict set worst $key $slew
+    }
+  }
+  return $worst
+}
+
+# A net's worst transition (ps) over its pins and ports
+proc net_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {$pin ne ""} {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set worst [expr {max($worst, [get_property [sta::find_pin [$bterm getName]] slew_max])}]
+  }
+  return $worst
+}
+
+# Stronger cells of the driver's own kind and flavour, smallest first
+proc stronger_cells {master dont_use} {
+  if {![regexp {^(.+?)x[0-9p]+f?_ASAP7_75t_([A-Z]+)$} $master -> family flavour]} {
+    return {}
+  }
+  set area [get_property [lindex [get_lib_cells */$master] 0] area]
+  set found {}
+  foreach cell [get_lib_cells -quiet */${family}x*_ASAP7_75t_$flavour] {
+    set name [get_name $cell]
+    if {![regexp {^(.+?)x[0-9p]+f?_ASAP7_75t_} $name -> other] || $other ne $family || [dict exists $found $name]} {
+      continue
+    }
+    set usable 1
+    foreach pattern $dont_use {
+      if {[string match $pattern $name]} {
+        set usable 0
+      }
+    }
+    if {$usable && [get_property $cell area] > $area} {
+      dict set found $name [get_property $cell area]
+    }
+  }
+  return [dict keys [lsort -stride 2 -index 1 -real $found]]
+}
+
+# Each net over target ps at the corner, but those in skip (a dict by name),
+# gets the smallest stronger cell of its driver's kind and flavour that
+# brings it to the target; flops, clock gates, macros and dont-touch cells
+# keep theirs. A stronger driver is one change for a net, where a buffer
+# tree is often several, and it adds no delay to a long critical net, where
+# the repair's wire buffers added about 35 ps each (record "Timing-driven
+# global route"). Returns the count of drivers changed.
+proc upsize_slow_drivers {corner target skip dont_use} {
+  set block [ord::get_db_block]
+  set upsized 0
+  dict for {name slew} [slew_failures $corner] {
+    if {[dict exists $skip $name]} {
+      continue
+    }
+    set net [$block findNet $name]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [$driver isDoNotTouch] || [[$driver getMaster] isBlock]
+        || [regexp {^(SDF|DFF|ICG|DHL|DLL)} [[$driver getMaster] getName]]} {
+      continue
+    }
+    set original [[$driver getMaster] getName]
+    set sta_driver [get_cells [$driver getName]]
+    set fixed 0
+    foreach cell [stronger_cells $original $dont_use] {
+      if {[replace_cell $sta_driver $cell] && [net_slew $net] <= $target} {
+        set fixed 1
+        break
+      }
+    }
+    if {$fixed} {
+      incr upsized
+    } else {
+      replace_cell $sta_driver $original
+    }
+  }
+  return $upsized
+}
+
+# Each net still over target ps at the corner, but those in skip, gets one
+# strong buffer for all its loads: the first of cells beside its driver, or
+# the last of them halfway to the loads, that brings both nets to the
+# target, or none. One buffer costs about 20 ps
+# where the repair's chain of wire buffers along a long net cost about
+# 100 ps (record "Routed-database ECO with timing-driven routing"). Nets
+# driven from a port are left alone. Returns the count of buffers.
+set slew_buffer_index 0
+proc buffer_slow_nets {corner target skip cells} {
+  set block [ord::get_db_block]
+  set count 0
+  dict for {name slew} [slew_failures $corner] {
+    if {[dict exists $skip $name]} {
+      continue
+    }
+    set net [$block findNet $name]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [$driver isDoNotTouch]} {
+      continue
+    }
+    # Beside the driver, or halfway to the loads' centre for a long net
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set box [$driver getBBox]
+    set x0 [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y0 [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend xs [expr {$x / double($dbu)}]
+        lappend ys [expr {$y / double($dbu)}]
+      }
+    }
+    set tries {}
+    foreach cell $cells {
+      lappend tries $cell [list $x0 $y0]
+    }
+    if {[llength $xs]} {
+      lappend tries [lindex $cells end] [list [expr {($x0 + [mean $xs]) / 2}] [expr {($y0 + [mean $ys]) / 2}]]
+    }
+    foreach {cell location} $tries {
+      set loads {}
+      foreach iterm [$net getITerms] {
+        dict set loads [[$iterm getInst] getName] 1
+      }
+      set buffer_name "slew_buffer_[incr ::slew_buffer_index]"
+      insert_buffer -buffer_cell $cell -net [get_nets $name] -location $location \
+        -buffer_name $buffer_name -net_name ${buffer_name}_net
+      # The new buffer is the one instance on the net that was not there
+      set inst ""
+      foreach iterm [$net getITerms] {
+        if {![dict exists $loads [[$iterm getInst] getName]]} {
+          set inst [$iterm getInst]
+        }
+      }
+      if {$inst eq ""} {
+        error "insert_buffer left no $cell on $name"
+      }
+      # The buffer may take either side's name, so the net that keeps the
+      # original name ($net) and the other one are told apart by object
+      set in [[$inst findITerm A] getNet]
+      set out [[$inst findITerm Y] getNet]
+      if {[net_slew $in] <= $target && [net_slew $out] <= $target} {
+        incr count
+        break
+      }
+      # Undone by hand, keeping the original net: remove_buffers keeps the
+      # buffer's output net, whose name may be the new one
+      set other [expr {$in eq $net ? $out : $in}]
+      [$inst findITerm A] disconnect
+      [$inst findITerm Y] disconnect
+      foreach iterm [$other getITerms] {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      foreach bterm [$other getBTerms] {
+        $bterm disconnect
+        $bterm connect $net
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $other
+    }
+  }
+  return $count
+}
+
 # Extraction into spef, read for both corners (ASAP7 has one rule set).
 # Extraction drops the router's patches, so it comes after the database is
 # written.

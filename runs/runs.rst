@@ -303,3 +303,48 @@ their typical-only views and are estimates.
      - 14,552 cells, 2.10% hold buffers
      - signoff-head
 
+   * - timing-driven global route (probe on the routed head RTL's clock tree)
+     - ``3f8ff16`` flow, RTL ``bc6a36b``, probe script
+     - global route
+     - -25.1 / -605.5 (-107.7 / -9,224.3 without the options)
+     - SS -10.3, FF -8.0
+     - 0
+     -
+     -
+     - groute-timing
+   * - slew repair on the global route's parasitics (probe)
+     - ``3f8ff16`` flow, RTL ``bc6a36b``, probe script
+     - global route, ``repair_design``
+     - -136.6 after the repair, -129.2 after the incremental route
+     -
+     -
+     -
+     - 821 buffers added
+     - groute-timing
+   * - late leaves behind ``trap_ready`` (probe)
+     - ``3f8ff16`` flow, RTL ``bc6a36b``, probe script
+     - clock tree
+     - -0.1 (-39.4 before)
+     - ``port_read`` input +51.5
+     -
+     -
+     -
+     - useful-skew
+   * - clock tree with late leaves and 48 um leaf span
+     - ``9db04ce``
+     - clock tree, setup and hold repair
+     - +0.1 / 0 (-66.9 / -11,600.4 before the repair)
+     - SS +9.1, FF +4.4
+     -
+     -
+     - 14,591 cells, 1.96% hold buffers
+     - useful-skew
+   * - timing-driven global route, build
+     - ``9db04ce``
+     - global route
+     - -25.6 / -371.8
+     - SS +3.0, FF -2.9
+     - 0
+     -
+     - 14,591 cells
+     - groute-timing
