@@ -150,6 +150,27 @@ proc slew_failures {corner} {
   return $worst
 }
 
+# The nets over the limit at the corner, but those in skip (a dict by
+# name), each with its driving instance ("" when a port drives it)
+proc slow_nets {corner skip} {
+  set block [ord::get_db_block]
+  set found {}
+  dict for {name slew} [slew_failures $corner] {
+    if {[dict exists $skip $name]} {
+      continue
+    }
+    set net [$block findNet $name]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    lappend found $net $driver
+  }
+  return $found
+}
+
 # A net's worst transition (ps) over its pins and ports
 proc net_slew {net} {
   set worst 0.0
@@ -200,17 +221,7 @@ proc stronger_cells {master dont_use} {
 proc upsize_slow_drivers {corner target skip dont_use} {
   set block [ord::get_db_block]
   set upsized 0
-  dict for {name slew} [slew_failures $corner] {
-    if {[dict exists $skip $name]} {
-      continue
-    }
-    set net [$block findNet $name]
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
+  foreach {net driver} [slow_nets $corner $skip] {
     if {$driver eq "" || [$driver isDoNotTouch] || [[$driver getMaster] isBlock]
         || [regexp {^(SDF|DFF|ICG|DHL|DLL)} [[$driver getMaster] getName]]} {
       continue
@@ -244,17 +255,7 @@ set slew_buffer_index 0
 proc buffer_slow_nets {corner target skip cells} {
   set block [ord::get_db_block]
   set count 0
-  dict for {name slew} [slew_failures $corner] {
-    if {[dict exists $skip $name]} {
-      continue
-    }
-    set net [$block findNet $name]
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
+  foreach {net driver} [slow_nets $corner $skip] {
     if {$driver eq "" || [$driver isDoNotTouch]} {
       continue
     }
@@ -285,7 +286,7 @@ proc buffer_slow_nets {corner target skip cells} {
         dict set loads [[$iterm getInst] getName] 1
       }
       set buffer_name "slew_buffer_[incr ::slew_buffer_index]"
-      insert_buffer -buffer_cell $cell -net [get_nets $name] -location $location \
+      insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] -location $location \
         -buffer_name $buffer_name -net_name ${buffer_name}_net
       # The new buffer is the one instance on the net that was not there
       set inst ""
@@ -295,7 +296,7 @@ proc buffer_slow_nets {corner target skip cells} {
         }
       }
       if {$inst eq ""} {
-        error "insert_buffer left no $cell on $name"
+        error "insert_buffer left no $cell on [$net getName]"
       }
       # The buffer may take either side's name, so the net that keeps the
       # original name ($net) and the other one are told apart by object

@@ -54,4 +54,5 @@ function compare's ``AO221x2`` toward the doorbell credits.
 
 The stage now resizes, then buffers once (output-port nets included), and
 does not run ``repair_design``; nets left over the target are counted in
-its report.
+its report. With output-port nets included the same probe buffered 258
+nets, ended at -72.9 ps and left one net over 75 ps.
