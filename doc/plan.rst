@@ -1211,7 +1211,11 @@ repair had aimed at the 100 ps limit, found about 1,240 signal nets over 75 ps
 and 334 hold misses at FF, and its repairs came to 3,000 to 3,300 instances,
 at the limit. So A0 repairs slew with a margin of 25% (to 75 ps) at every
 stage that runs ``repair_design``, and hold with 5 ps over its own 5 ps
-uncertainty. A0 is still signed off on its own figures. The slew margin costs
+uncertainty. On the routed database the ECO stage holds the same 75 ps
+without ``repair_design``, whose chains of wire buffers on long nets cost
+setup there: it gives each slow net's driver the smallest stronger cell of
+its kind that brings it under 75 ps, and otherwise one strong buffer (record
+"Routed-database ECO with timing-driven routing"). A0 is still signed off on its own figures. The slew margin costs
 some buffers and upsizing, and the hold margin about 1.7% of cell area in hold
 buffers on the designed clock tree (3,611 against 1,687 delay cells at the
 clock tree stage of the build at commit ``8b558ce``, with and without it).
