@@ -56,3 +56,22 @@ The stage now resizes, then buffers once (output-port nets included), and
 does not run ``repair_design``; nets left over the target are counted in
 its report. With output-port nets included the same probe buffered 258
 nets, ended at -72.9 ps and left one net over 75 ps.
+
+The build at commit ``c2aa923``
+-------------------------------
+
+The flow of this commit (stages of ``9db04ce`` through the detailed route:
+late leaves behind ``trap_ready``, 48 um leaves, timing-driven global route)
+routed the head RTL with no router markers in 2 h 10 min at 8 threads
+(29,491 violations after the first iteration, then 4,680, 3,369, and 0
+after the last). Extracted, before the ECO: setup -41.3 / -2,463.5 ps at SS
+(against -116.6 / -10,158.8 ps on the flow of ``3f8ff16``), hold -9.7 ps at
+SS and -14.9 ps at FF.
+
+The ECO stage (``make eco``, 8 threads) resized 672 slow drivers and gave
+248 nets one buffer; its setup repair on the worst tenth of 291 failing
+endpoints ended with every endpoint above its 10 ps margin on its
+estimates (741 cells resized, 667 of them threshold swaps, one buffer, one
+clone, 45 pin swaps), and the hold repair put in 609 hold buffers for 624
+endpoints and reached +5.0 ps. 3,545 nets changed (6,945 in the stopped
+ECO); the cells that only changed threshold kept their places and wires.

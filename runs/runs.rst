@@ -348,3 +348,21 @@ their typical-only views and are estimates.
      -
      - 14,591 cells
      - groute-timing
+   * - detailed route with the timing-driven global route
+     - ``c2aa923`` (stages of ``9db04ce``)
+     - detailed route, extracted in the ECO stage
+     - -41.3 / -2,463.5
+     - SS -9.7, FF -14.9
+     -
+     - 0 (29,491 after the first iteration)
+     - 14,591 cells
+     - eco-timing-driven
+   * - routed-database ECO, build of ``c2aa923``
+     - ``c2aa923``
+     - ECO repair; its detailed route running at the time of writing
+     - every endpoint above the 10 ps margin on estimates
+     - +5.0 on estimates (609 hold buffers)
+     -
+     - 12,184 at 90% of the first iteration
+     -
+     - eco-timing-driven

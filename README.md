@@ -27,16 +27,23 @@ end.*
 The design is **not signed off**, and release 1.0 has not been made. The head
 RTL (commit `bc6a36b`) removes review case C by parking held requests in
 tracker entries and takes the tracker's free list one edge after the S10
-decision. It has been routed with no router markers (flow of commit
-`3f8ff16`) and run through sign-off without the timing ECO on the routed
-database, whose route did not finish in time: SIGNOFF FAIL with setup
--116.6 ps at SS (and 2.9 ps at the `fwr_ready` output), hold -15.1 ps at FF, 309 slew pins over 100 ps and clock-pin slew 62.6 ps at
-TT, and every other check passing but DRC (record "Sign-off of the head RTL
-without the ECO"). The ECO's repair had reached -22.4 ps of setup on four
-endpoints before its route was stopped (record "Routed-database ECO of the
-head RTL, stopped"). The flow at the head of the repository has since changed
-in scan stitching (record "Setup lost in scan stitching") and has been run
-through the stitching stage in CI, not yet routed. Figures that rest on the
+decision. Its last full sign-off ran on the route of the flow of commit
+`3f8ff16` without the timing ECO on the routed database: SIGNOFF FAIL with
+setup -116.6 ps at SS (and 2.9 ps at the `fwr_ready` output), hold -15.1 ps at
+FF, 309 slew pins over 100 ps and clock-pin slew 62.6 ps at TT, and every
+other check passing but DRC (record "Sign-off of the head RTL without the
+ECO"). The flow has since changed at the clock tree (later leaves for the
+registers behind `trap_ready`, 48 um leaves), at global route (a stage of its
+own, timing-driven) and in the ECO (slow drivers resized and one buffer per
+slow net instead of the resizer's wire-buffer chains; cells that only change
+threshold keep their wires). Built with it (commit `c2aa923`), the head RTL
+reaches 0.0 ps after the clock tree's repair, -25.6 ps at global route and
+-41.3 ps extracted after the detailed route (0 router markers), and the
+ECO's repair reaches its 10 ps setup margin and +5.0 ps of hold on its
+estimates with 3,545 changed nets (records "Useful skew behind
+trap_ready", "Timing-driven global route", "Routed-database ECO with
+timing-driven routing"). That ECO's detailed route, and the sign-off of its
+result, had not finished when this was written. Figures that rest on the
 typical-only SRAM views are estimates.
 
 ### A0
@@ -56,18 +63,19 @@ typical-only SRAM views are estimates.
 | four-state reset simulation | no unknown control output | pass | `make xreset`, `bc6a36b` |
 | setup at SS, global placement | -50 ps at most | -161.3 ps | `bc6a36b` |
 | setup at SS, detailed placement | 0 | -2.5 ps (5 endpoints: the L2 address and the tracker's generation read) | `bc6a36b` |
-| setup at SS, clock tree | 0 | -39.4 ps (4 endpoints: `trap_ready` to the trap queue's read decision) | `bc6a36b` |
-| hold at SS and FF, clock tree | 0 | +7.0 and +4.9 ps | `bc6a36b` |
+| setup at SS, clock tree | 0 | +0.1 ps (the seven registers behind `trap_ready` on late leaves); -39.4 ps on the flow of `3f8ff16` | build of `c2aa923`, record "Useful skew behind trap_ready" |
+| hold at SS and FF, clock tree | 0 | +9.1 and +4.4 ps | build of `c2aa923` |
 | hold buffers | under 8% of cell area | 2.10% (2,997 cells), routed without the ECO | own checks on the head RTL |
 | clock transition | 75 ps at SS | 69.1 ps routed and extracted (64.9 ps at the clock tree) | own checks on the head RTL |
-| port registers from their mean | 30 ps target, 50 ps sign-off limit | 30.6 ps at SS (0.6 ps over the target), 19.6 ps at FF at the clock tree; routed, the sign-off items pass at every corner | `bc6a36b`; sign-off of the head RTL without the ECO |
+| port registers from their mean | 30 ps target, 50 ps sign-off limit | 30.3 ps at SS (0.3 ps over the target), 19.2 ps at FF at the clock tree (build of `c2aa923`); routed on the flow of `3f8ff16`, the sign-off items pass at every corner | `c2aa923`; sign-off of the head RTL without the ECO |
 | SLVT share | at most 28% of cells | 1.2% routed | own checks on the head RTL |
-| setup at SS, routed | 0 | -116.6 ps (325 endpoints) without the ECO; the ECO's repair reached -22.4 ps (4 endpoints) on estimates before its route was stopped; output `fwr_ready` -2.9 ps | sign-off of the head RTL without the ECO |
+| setup at SS, global route | 0 | -25.6 ps (timing-driven; -107.7 ps on the flow of `3f8ff16`) | build of `c2aa923`, record "Timing-driven global route" |
+| setup at SS, routed | 0 | -41.3 ps extracted before the ECO (build of `c2aa923`), ECO's repair to its 10 ps margin on estimates, its route not finished; on the flow of `3f8ff16`: -116.6 ps (325 endpoints) without the ECO; the ECO's repair reached -22.4 ps (4 endpoints) on estimates before its route was stopped; output `fwr_ready` -2.9 ps | sign-off of the head RTL without the ECO |
 | hold at SS and FF, routed | 0 | -9.3 ps (30 endpoints) and -15.1 ps (153) without the ECO | sign-off of the head RTL without the ECO |
 | clock-pin transition | 60 ps at TT (sign-off) | 62.6 ps at 5 pins | sign-off of the head RTL without the ECO |
 | max transition | 100 ps | 309 pins over at SS, worst 229 ps on the doorbell credits' long net (the ECO's slew repair is left out) | sign-off of the head RTL without the ECO |
 | static IR drop | 2% per rail | pass | sign-off of the head RTL without the ECO |
-| router markers | 0 | 0 (27,363 after the first iteration, 2 h at 8 threads) | detailed route of the head RTL |
+| router markers | 0 | 0 (29,491 after the first iteration, 2 h 10 min at 8 threads) | detailed route of the build of `c2aa923` |
 | DRC | none beyond a stock block's | 434 markers of M4.W.5 in the sampled windows (the turned SRAMs' edge vias) | sign-off of the head RTL without the ECO |
 | LVS, equivalence, gate-level simulation, crossings, structure, RTL | pass | pass (mutants and coverage too) | sign-off of the head RTL without the ECO |
 | scan shift through every chain | every chain | 16 chains, 18,004 flops, 0 mismatches | own checks on the head RTL |
@@ -116,33 +124,24 @@ Closed:
   by `make`: floorplan in a fixed outline, power grid, scan flop swap,
   placement, repair, scan stitching with a designed scan-enable tree, a
   designed clock tree (leaf clusters with copied gates, an H-tree over their
-  drivers, SRAM taps), routing, a timing ECO on the routed database, fill, GDS,
+  drivers, SRAM taps, late leaves behind `trap_ready`), a timing-driven global route, detailed routing, a timing ECO on the routed database, fill, GDS,
   LEF, Liberty at SS and FF, netlist, SDC and SPEF.
 * The B0 ECO script, its constraints, sign-off configuration and frozen check.
 
 Open (every sign-off miss is a row of `signoff/pending`):
 
-* The routed-database ECO of the head RTL did not finish. Its repair reached
-  -22.4 ps of setup (four endpoints) and +3.9 ps of hold on its estimates,
-  but routing its 6,945 changed nets over the other wires took as long as a
-  fresh route (two hours at 8 threads), so it was stopped and the sign-off
-  ran on the route without it. Leaving the wires of cells that only changed
-  threshold (933 of 1,173 resized) is the next thing to try.
-* `trap_ready` into the trap queue's read decision misses setup by 22 to
-  39 ps in every stage from the clock tree on. Its capturing flop is clocked
-  86 ps ahead of the input budget's reference pin under 380 ps of logic, so
-  either the flop moves to a later leaf of the tree or the logic gets
-  shorter.
-* The per-layer global-route adjustments cut the detailed route's first
-  iteration from 38,627 to 27,363 violations and let it finish, but they
-  lengthen some long nets: setup at global route went from -44.1 to
-  -107.7 ps (record "Global-route layer adjustments").
-* Scan stitching lost 80 ps of setup to its slew repair. The stitching stage
-  now repairs setup after it, which takes the stage to 0.0 ps and the clock
-  tree stage's start from -140.4 to -80.5 ps; after the clock tree's repair
-  the gain is 2 ps. That flow is in CI and not yet routed.
-* Clock-pin transition at TT is 62.6 ps against 60 ps at 5 pins, the H-tree's
-  last level over long leaf wires.
+* The routed-database ECO of the build of `c2aa923` had repaired setup to
+  its margin and hold to +5.0 ps on its estimates, and its detailed route of
+  the 3,545 changed nets over the other wires was running when this was
+  written (12,184 violations at 90% of its first iteration, about as slow
+  as a fresh route's iterations). Its extracted result and the sign-off of
+  the ECO'd database are not in.
+* Until that sign-off, every row of `signoff/pending` stands as measured on
+  the route of the flow of `3f8ff16` without the ECO. The `trap_ready` paths
+  (now on late leaves), the setup lost at global route (now timing-driven)
+  and at scan stitching (now repaired there) were the causes of most of its
+  setup miss; the clock-pin transition at TT (now 48 um leaves) has not been
+  measured since.
 * Edge vias of the turned SRAMs break the M4 minimum width (record "Edge vias
   of the turned SRAMs: M4 minimum width"); only a floorplan without turned
   SRAMs removes the markers.
