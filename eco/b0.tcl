@@ -201,31 +201,9 @@ repair_timing -hold -hold_margin $::env(B0_HOLD_MARGIN)
 set mended [mend_hold $::env(B0_HOLD_MARGIN) $::env(HOLD_BUFFERS)]
 set_dont_use $::env(HOLD_BUFFERS)
 
-# Only new cells and cells of a new size move: every other cell, threshold
-# swaps among them, is locked while the placer legalizes, and gets its own
-# status back afterwards. New and resized
-# cells keep a site free on each side, so that they do not take the access to
-# a neighbour's pins (the router stopped on such a pin, DRT-1231, in A0's ECO
-# stage).
-set statuses {}
-set padded {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $a0_master $name] && [footprint [dict get $a0_master $name]] eq [footprint [[$inst getMaster] getName]]} {
-    dict set statuses $name [$inst getPlacementStatus]
-    $inst setPlacementStatus LOCKED
-  } elseif {![is_fill_or_tap $inst]} {
-    dpl::set_padding_inst $inst 1 1
-    lappend padded $inst
-  }
-}
-detailed_placement
-dict for {name status} $statuses {
-  [$block findInst $name] setPlacementStatus $status
-}
-foreach inst $padded {
-  dpl::set_padding_inst $inst 0 0
-}
+# Only new cells and cells of a new size move, each with a site free on
+# either side
+place_changed_cells $a0_master
 check_placement -verbose
 
 # Count of changed instances against A0's instances without fill and taps

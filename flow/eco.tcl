@@ -9,7 +9,7 @@ set block [ord::get_db_block]
 set before [net_signatures]
 set masters {}
 foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [footprint [[$inst getMaster] getName]]
+  dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
 # Nets that the repair changes are estimated from their placement. The
@@ -80,22 +80,9 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 set mended [mend_hold $::env(HOLD_MARGIN) $::env(HOLD_BUFFERS)]
 set_dont_use $::env(HOLD_BUFFERS)
 
-# Only new cells and cells of a new size move: the others, threshold swaps
-# among them, are locked while the placer legalizes, and get their status
-# back afterwards
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
-      && [dict get $masters $name] eq [footprint [[$inst getMaster] getName]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+# Only new cells and cells of a new size move, each with a site free on
+# either side
+place_changed_cells $masters
 check_placement -verbose
 global_connect
 

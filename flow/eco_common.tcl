@@ -326,6 +326,38 @@ proc buffer_slow_nets {corner target skip cells} {
   return $count
 }
 
+# Legalizes the cells that an ECO adds or gives a new size. Every cell of
+# masters (a dict of instance name to its master before the ECO) that keeps
+# its footprint, threshold swaps among them, is locked while the placer
+# runs and gets its own status back afterwards. New and resized cells keep
+# a site free on each side, so that they do not take the access to a
+# neighbour's pins: the router stopped on such a pin (DRT-1231) in B0's
+# first run and in A0's ECO stage of the build of commit c2aa923, where the
+# retry started the route over.
+proc place_changed_cells {masters} {
+  set block [ord::get_db_block]
+  set statuses {}
+  set padded {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set type [[$inst getMaster] getType]
+    if {[dict exists $masters $name] && [footprint [dict get $masters $name]] eq [footprint [[$inst getMaster] getName]]} {
+      dict set statuses $name [$inst getPlacementStatus]
+      $inst setPlacementStatus LOCKED
+    } elseif {$type ni {CORE_SPACER CORE_WELLTAP} && ![[$inst getMaster] isBlock]} {
+      dpl::set_padding_inst $inst 1 1
+      lappend padded $inst
+    }
+  }
+  detailed_placement
+  dict for {name status} $statuses {
+    [$block findInst $name] setPlacementStatus $status
+  }
+  foreach inst $padded {
+    dpl::set_padding_inst $inst 0 0
+  }
+}
+
 # Extraction into spef, read for both corners (ASAP7 has one rule set).
 # Extraction drops the router's patches, so it comes after the database is
 # written.

@@ -75,3 +75,18 @@ estimates (741 cells resized, 667 of them threshold swaps, one buffer, one
 clone, 45 pin swaps), and the hold repair put in 609 hold buffers for 624
 endpoints and reached +5.0 ps. 3,545 nets changed (6,945 in the stopped
 ECO); the cells that only changed threshold kept their places and wires.
+
+Its detailed route of the changed nets over the other wires took pin access
+and a first iteration over the whole block (15,420 violations after it, in
+about 35 minutes), then 622 violations after the second. In the third it
+stopped on a pin without an access point (DRT-1231), the scan input of
+``u_lookup.l1_key[54].stored.key[2]``, a flop beside which the ECO had placed
+new cells. The stage removed that net's wires and started the route again,
+which begins with a first iteration over the whole block; that restart was
+running when this record was written, so the ECO'd database, its extracted
+timing and its sign-off are not in.
+
+The B0 script already kept a free site on each side of every new and
+resized cell for this reason. The A0 stage now does the same, through the
+same procedure in ``flow/eco_common.tcl`` (``place_changed_cells``); this
+has not been run yet.

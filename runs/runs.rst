@@ -359,10 +359,11 @@ their typical-only views and are estimates.
      - eco-timing-driven
    * - routed-database ECO, build of ``c2aa923``
      - ``c2aa923``
-     - ECO repair; its detailed route running at the time of writing
+     - ECO repair; its detailed route stopped on DRT-1231 in the third
+       iteration and was routing again at the time of writing
      - every endpoint above the 10 ps margin on estimates
      - +5.0 on estimates (609 hold buffers)
      -
-     - 12,184 at 90% of the first iteration
+     - 15,420 after the first iteration, 622 after the second
      -
      - eco-timing-driven
