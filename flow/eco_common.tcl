@@ -77,9 +77,13 @@ proc route_along_guides {drc keep} {
 # The nets without wires (the changed ones) are routed first, over the wires
 # of the others. That route still works over the whole block and has stopped
 # on a pin without an access point (DRT-1231). If the pin's net still has its
-# wires, they are removed and the route runs again (up to three times);
-# otherwise every signal net but those in keep is routed again along its
-# guides. Returns the scope and the router's marker count.
+# wires, they are removed; if it is a changed net (no wires of its own), the
+# wires of every net with a pin on a cell within 1.5 um of the pin's
+# cell are removed, since those wires then block the pin (the route of A0's
+# ECO on the build of commit c2aa923 stopped so on a scan input whose net it
+# was routing). The route then runs again, up to three times; after that
+# every signal net but those in keep is routed again along its guides.
+# Returns the scope and the router's marker count.
 proc route_changed_first {drc keep changed} {
   set block [ord::get_db_block]
   set_thread_count $::env(ROUTE_THREADS)
@@ -108,14 +112,51 @@ proc route_changed_first {drc keep changed} {
         }
       }
     }
-    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+    if {$net eq "NULL"} {
       break
     }
-    lappend cleared [$net getName]
-    odb::dbWire_destroy [$net getWire]
+    if {[$net getWire] ne "NULL"} {
+      lappend cleared [$net getName]
+      odb::dbWire_destroy [$net getWire]
+      continue
+    }
+    set around [nets_near [$iterm getInst] 1.5]
+    if {![llength $around]} {
+      break
+    }
+    lappend cleared "[llength $around] nets around [$net getName]"
   }
   return [list "every signal net along its guides, after the changed nets' route stopped: $message" \
             [route_along_guides $drc $keep]]
+}
+
+# Removes the wires of the signal nets that have a pin on a cell within
+# margin um of inst (inst included), and returns their names
+proc nets_near {inst margin} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set box [$inst getBBox]
+  set d [expr {round($margin * $dbu)}]
+  set x1 [expr {[$box xMin] - $d}]
+  set y1 [expr {[$box yMin] - $d}]
+  set x2 [expr {[$box xMax] + $d}]
+  set y2 [expr {[$box yMax] + $d}]
+  set names {}
+  foreach other [$block getInsts] {
+    set b [$other getBBox]
+    if {[$b xMax] < $x1 || [$b xMin] > $x2 || [$b yMax] < $y1 || [$b yMin] > $y2} {
+      continue
+    }
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} {
+        continue
+      }
+      lappend names [$net getName]
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  return $names
 }
 
 # Nets over the transition limit at one corner, each with its worst pin's
