@@ -268,7 +268,10 @@ B0                ?= $(BUILD)/b0
 B0_FROM           ?= $(BUILD)/route
 B0_SDC             = constraints/func_b0.sdc
 B0_SLEW_MARGIN     = 1
-B0_ROUTE          ?= every
+B0_ROUTE          ?= changed
+# B0's detailed route runs at 4 threads (about 28 GB), so that A0's sign-off
+# fits beside it in memory
+B0_ROUTE_THREADS   = 4
 B0_HOLD_MARGIN     = 2
 B0_CHANGE_MAX_PCT  = 4
 export B0_FROM B0_SLEW_MARGIN B0_HOLD_MARGIN B0_CHANGE_MAX_PCT B0_ROUTE
@@ -276,10 +279,10 @@ export B0_FROM B0_SLEW_MARGIN B0_HOLD_MARGIN B0_CHANGE_MAX_PCT B0_ROUTE
 # B0's routed database sits in route/ of its own tree, as A0's does, so that
 # the view scripts read it with BUILD set to that tree
 $(B0)/route/inputs.sha: FORCE | $(B0_FROM)/bdec.odb
-	$(call stamp,eco/b0.tcl flow/eco_common.tcl $(BACKEND_TCL) $(B0_SDC) $(B0_FROM)/bdec.odb $(B0_FROM)/bdec.spef $(B0_FROM)/scan_chains.txt,$(ROUTE_VARS) DONT_USE HOLD_BUFFERS ROUTE_ADJUSTMENT ROUTE_CRITICAL_NETS SLEW_BUFFERS FILL_CELLS RCX_RULES B0_SLEW_MARGIN B0_HOLD_MARGIN B0_CHANGE_MAX_PCT B0_ROUTE)
+	$(call stamp,eco/b0.tcl flow/eco_common.tcl $(BACKEND_TCL) $(B0_SDC) $(B0_FROM)/bdec.odb $(B0_FROM)/bdec.spef $(B0_FROM)/scan_chains.txt,$(ROUTE_VARS) DONT_USE HOLD_BUFFERS ROUTE_ADJUSTMENT ROUTE_CRITICAL_NETS SLEW_BUFFERS FILL_CELLS RCX_RULES B0_SLEW_MARGIN B0_HOLD_MARGIN B0_CHANGE_MAX_PCT B0_ROUTE B0_ROUTE_THREADS)
 
 $(B0)/route/bdec.odb: $(B0)/route/inputs.sha
-	STAGE_DIR=$(@D) SDC_FILES=$(B0_SDC) $(OPENROAD) eco/b0.tcl > $(@D)/b0.log 2>&1 || { tail -20 $(@D)/b0.log; exit 1; }
+	STAGE_DIR=$(@D) SDC_FILES=$(B0_SDC) ROUTE_THREADS=$(B0_ROUTE_THREADS) $(OPENROAD) eco/b0.tcl > $(@D)/b0.log 2>&1 || { tail -20 $(@D)/b0.log; exit 1; }
 
 b0: $(B0)/route/bdec.odb
 
