@@ -268,10 +268,11 @@ B0                ?= $(BUILD)/b0
 B0_FROM           ?= $(BUILD)/route
 B0_SDC             = constraints/func_b0.sdc
 B0_SLEW_MARGIN     = 1
-B0_ROUTE          ?= changed
-# B0's detailed route runs at 4 threads (about 28 GB), so that A0's sign-off
-# fits beside it in memory
-B0_ROUTE_THREADS   = 4
+# Every signal net but the clock nets is routed again along its guides: the
+# route of the changed nets alone stopped with DRT-1231 in B0's first run and
+# in each attempt of A0's ECO on the build of commit c2aa923
+B0_ROUTE          ?= every
+B0_ROUTE_THREADS   = 8
 B0_HOLD_MARGIN     = 2
 B0_CHANGE_MAX_PCT  = 4
 export B0_FROM B0_SLEW_MARGIN B0_HOLD_MARGIN B0_CHANGE_MAX_PCT B0_ROUTE

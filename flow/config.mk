@@ -145,8 +145,11 @@ ROUTE_ADJUSTMENT = M2 0.65 M3 0.5 M4 0.15 M5 0.15 M6 0.15 M7 0.15
 # congestion is resolved and are steered to the upper layers
 ROUTE_CRITICAL_NETS = 10
 # The ECO's detailed route: the changed nets over the others' wires, or
-# every signal net again along its guides (changed or every)
-ECO_ROUTE        = changed
+# every signal net again along its guides (changed or every). The first
+# stopped with DRT-1231 on scan pins in its third iteration in each of its
+# three attempts on the build of commit c2aa923 (record "Routed-database ECO
+# with timing-driven routing"), so every net is routed again.
+ECO_ROUTE        = every
 # Fill in every flavour: the rows next to RVT cells (taps, clock gates) take RVT fill
 FILL_CELLS       = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 RCX_RULES        = $(PLATFORM_DIR)/rcx_patterns.rules

@@ -81,12 +81,54 @@ and a first iteration over the whole block (15,420 violations after it, in
 about 35 minutes), then 622 violations after the second. In the third it
 stopped on a pin without an access point (DRT-1231), the scan input of
 ``u_lookup.l1_key[54].stored.key[2]``, a flop beside which the ECO had placed
-new cells. The stage removed that net's wires and started the route again,
-which begins with a first iteration over the whole block; that restart was
-running when this record was written, so the ECO'd database, its extracted
-timing and its sign-off are not in.
+new cells. That pin's net was one of the changed nets, so it had no wires
+to remove, and the stage fell back to routing every signal net along its
+guides, which begins with a first iteration over the whole block. That
+route was stopped unfinished at the end of the session, so this ECO'd
+database, its extracted timing and its sign-off are not in.
 
 The B0 script already kept a free site on each side of every new and
 resized cell for this reason. The A0 stage now does the same, through the
 same procedure in ``flow/eco_common.tcl`` (``place_changed_cells``); this
 has not been run yet.
+
+The ECO with free sites beside new cells
+----------------------------------------
+
+``make eco`` ran again on the same detailed route with the stage of commit
+``da54a78``: new and resized cells keep a free site on each side, and a
+DRT-1231 stop on a changed net's pin removes the wires of every net with a
+pin on a cell within 1.5 um of the pin's cell before the route runs again.
+The repair gave the same figures as above (672 drivers resized, 248 nets
+buffered, 741 cells resized by the setup repair, 609 hold buffers, 3,545
+changed nets).
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - violations after iterations 0 and 1
+     - stop in iteration 2
+   * - 1, the changed nets over the others' wires
+     - 16,386; 642
+     - DRT-1231 on the scan input of
+       ``u_lookup.l1_key[54].stored.key[2]`` again, a changed net (its
+       driver is a hold buffer of the first route, ``hold52796``)
+   * - 2, after removing the wires around that flop
+     - 17,033; 1,283
+     - DRT-1231 on the scan enables of
+       ``u_dispatch.u_tracker.entry[34].completion_bits[21]`` and
+       ``u_dispatch.u_completion_queue.entry[6].record[95]``
+
+Each attempt costs about an hour before it stops, and the stop came in the
+third iteration every time, on a scan flop's SI or SE pin (B0's first run
+stopped the same way, on ``u_dispatch.u_completion_queue.entry[2].record[27]``
+SI). The free sites did not prevent it, and clearing the neighbourhood moved
+it to other pins. On the first route the same pin has one access point,
+which pin access found again in every attempt (no pin without an access
+point in its summary), so the stop comes from the router's later
+iterations, not from a blocked pin; the cause inside the router was not
+found. The third attempt was stopped at its start, and the stage now routes
+every signal net again along its guides (``ECO_ROUTE = every``, and
+``B0_ROUTE = every`` for B0), the way that routed the ECO of the build of
+commit ``8b558ce`` to 0 markers.
