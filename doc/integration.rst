@@ -209,13 +209,17 @@ are listed with their figures in the README and in ``signoff/pending``. In
 short:
 
 * The RTL at the head of the repository has been routed, but the timing ECO
-  on the routed database did not finish, so the routed database misses setup
-  at SS by about 117 ps and hold at FF by about 15 ps, and 309 pins break the
-  100 ps transition limit at SS. The ECO's repair had brought setup to about
-  -22 ps on its estimates.
-* The remaining setup miss after that repair is ``trap_ready`` into the trap
-  queue's read decision, so the north edge's input budget for
-  ``trap_ready`` is not yet met inside the block.
+  on the routed database has not finished a detailed route. The last signed
+  route (flow of commit ``3f8ff16``, no ECO) misses setup at SS by about
+  117 ps and hold at FF by about 15 ps, and 309 pins break the 100 ps
+  transition limit at SS. The present flow's route, extracted before its
+  ECO, misses setup at SS by 41.3 ps and hold by 9.7 ps (SS) and 14.9 ps
+  (FF); its ECO's repair reaches the 10 ps setup margin and +5.0 ps of hold
+  on its estimates.
+* The ``trap_ready`` paths into the trap queue's read decision were the
+  worst setup miss of the last signed route; the registers behind
+  ``trap_ready`` now sit on later clock leaves, which met setup at the clock
+  tree, but this has not been signed off routed.
 * The clock-pin transition at TT is 2.6 ps over the limit at five pins.
 * The turned SRAMs' edge vias break the M4 minimum width.
 

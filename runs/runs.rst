@@ -360,10 +360,34 @@ their typical-only views and are estimates.
    * - routed-database ECO, build of ``c2aa923``
      - ``c2aa923``
      - ECO repair; its detailed route stopped on DRT-1231 in the third
-       iteration and was routing again at the time of writing
+       iteration, and its fallback route of every net was stopped unfinished
+       at the end of the session
      - every endpoint above the 10 ps margin on estimates
      - +5.0 on estimates (609 hold buffers)
      -
      - 15,420 after the first iteration, 622 after the second
+     -
+     - eco-timing-driven
+   * - routed-database ECO with free sites beside new cells, build of
+       ``c2aa923``
+     - ``da54a78``
+     - ECO repair (same figures as the row above); its route of the changed
+       nets stopped on DRT-1231 in the third iteration twice (scan SI, then
+       two scan SE pins after the first pin's neighbourhood was cleared)
+     - every endpoint above the 10 ps margin on estimates
+     - +5.0 on estimates
+     -
+     - 16,386 then 642; 17,033 then 1,283
+     -
+     - eco-timing-driven
+   * - routed-database ECO routing every signal net along its guides, build
+       of ``c2aa923``
+     - ``41665dc``
+     - ECO repair, then the route of every signal net; stopped unfinished at
+       the end of the session, in its second iteration
+     - every endpoint above the 10 ps margin on estimates
+     - +5.0 on estimates
+     -
+     - 32,203 after the first iteration
      -
      - eco-timing-driven

@@ -42,9 +42,12 @@ reaches 0.0 ps after the clock tree's repair, -25.6 ps at global route and
 ECO's repair reaches its 10 ps setup margin and +5.0 ps of hold on its
 estimates with 3,545 changed nets (records "Useful skew behind
 trap_ready", "Timing-driven global route", "Routed-database ECO with
-timing-driven routing"). That ECO's detailed route stopped on a pin without
-an access point and was routing again when this was written, so the ECO'd
-database has not been signed off. Figures that rest on the
+timing-driven routing"). That ECO's route of the changed nets stopped on pins
+without an access point (DRT-1231) in its third iteration in all three
+attempts, on scan inputs and enables; the stage now routes every signal net
+again along its guides, a run of about 2 h 40 min that was stopped
+unfinished, so no ECO'd database of this build exists and none has been
+signed off. Figures that rest on the
 typical-only SRAM views are estimates.
 
 ### A0
@@ -71,7 +74,7 @@ typical-only SRAM views are estimates.
 | port registers from their mean | 30 ps target, 50 ps sign-off limit | 30.3 ps at SS (0.3 ps over the target), 19.2 ps at FF at the clock tree (build of `c2aa923`); routed on the flow of `3f8ff16`, the sign-off items pass at every corner | `c2aa923`; sign-off of the head RTL without the ECO |
 | SLVT share | at most 28% of cells | 1.2% routed | own checks on the head RTL |
 | setup at SS, global route | 0 | -25.6 ps (timing-driven; -107.7 ps on the flow of `3f8ff16`) | build of `c2aa923`, record "Timing-driven global route" |
-| setup at SS, routed | 0 | -41.3 ps extracted before the ECO (build of `c2aa923`), ECO's repair to its 10 ps margin on estimates, its route restarted after DRT-1231 and not finished; on the flow of `3f8ff16`: -116.6 ps (325 endpoints) without the ECO; the ECO's repair reached -22.4 ps (4 endpoints) on estimates before its route was stopped; output `fwr_ready` -2.9 ps | sign-off of the head RTL without the ECO |
+| setup at SS, routed | 0 | -41.3 ps extracted before the ECO (build of `c2aa923`), ECO's repair to its 10 ps margin on estimates, its route not finished (the route of the changed nets stopped with DRT-1231 three times; the route of every net was stopped unfinished); on the flow of `3f8ff16`: -116.6 ps (325 endpoints) without the ECO; the ECO's repair reached -22.4 ps (4 endpoints) on estimates before its route was stopped; output `fwr_ready` -2.9 ps | sign-off of the head RTL without the ECO |
 | hold at SS and FF, routed | 0 | -9.3 ps (30 endpoints) and -15.1 ps (153) without the ECO | sign-off of the head RTL without the ECO |
 | clock-pin transition | 60 ps at TT (sign-off) | 62.6 ps at 5 pins | sign-off of the head RTL without the ECO |
 | max transition | 100 ps | 309 pins over at SS, worst 229 ps on the doorbell credits' long net (the ECO's slew repair is left out) | sign-off of the head RTL without the ECO |
@@ -133,12 +136,13 @@ Open (every sign-off miss is a row of `signoff/pending`):
 
 * The routed-database ECO of the build of `c2aa923` repaired setup to its
   margin and hold to +5.0 ps on its estimates with 3,545 changed nets. Its
-  detailed route came to 622 violations after two iterations, then stopped
-  on a scan pin without an access point (DRT-1231) beside the ECO's new
-  cells, and its retry starts the route over; that was running when this
-  was written, so the ECO'd database and its sign-off are not in. New and
-  resized cells in A0's ECO now keep a free site on each side, as B0's do
-  (not yet run).
+  route of the changed nets over the other wires stopped with DRT-1231 on
+  scan pins in the third iteration three times (once before and twice after
+  new cells were given free sites and the failing pin's neighbourhood was
+  cleared), so the ECO stage and B0 now route every signal net again along
+  its guides (`ECO_ROUTE = every`, `B0_ROUTE = every`). That route takes
+  about as long as the first detailed route (2 h 10 min) and has not
+  finished yet; the ECO'd database and its sign-off are not in.
 * Until that sign-off, every row of `signoff/pending` stands as measured on
   the route of the flow of `3f8ff16` without the ECO. The `trap_ready` paths
   (now on late leaves), the setup lost at global route (now timing-driven)
