@@ -136,9 +136,11 @@ commit ``8b558ce`` to 0 markers.
 The run with ``ECO_ROUTE = every`` (commit ``41665dc``) repeated the repair
 with the same figures and began the route of every signal net along its
 guides about 25 minutes in. After pin access, its first iteration left
-32,203 violations (the first detailed route of this build: 29,491), and
-its second iteration had reached 90% (10,083 violations) about 1 h 25 min
-into the route; the run was stopped unfinished when the work was landed. The fresh
+32,203 violations (the first detailed route of this build: 29,491), its
+second 4,316 (the first route: 4,680), and its third iteration ran past the
+point where the routes of the changed nets had stopped, without a DRT-1231
+stop, about 1 h 45 min into the route. The run was stopped unfinished
+there, when the work was landed. The fresh
 detailed route of the same build needed 2 h 10 min in all, so this route
 would need about that again, and the ECO stage about 2 h 40 min from its
 start. No ECO'd database of this build exists yet.

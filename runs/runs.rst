@@ -384,10 +384,10 @@ their typical-only views and are estimates.
        of ``c2aa923``
      - ``41665dc``
      - ECO repair, then the route of every signal net; stopped unfinished at
-       the end of the session, in its second iteration
+       the end of the session, in its third iteration (no DRT-1231 stop)
      - every endpoint above the 10 ps margin on estimates
      - +5.0 on estimates
      -
-     - 32,203 after the first iteration
+     - 32,203 after the first iteration, 4,316 after the second
      -
      - eco-timing-driven
