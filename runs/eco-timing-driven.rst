@@ -139,8 +139,12 @@ guides about 25 minutes in. After pin access, its first iteration left
 32,203 violations (the first detailed route of this build: 29,491), its
 second 4,316 (the first route: 4,680), and its third iteration ran past the
 point where the routes of the changed nets had stopped, without a DRT-1231
-stop, about 1 h 45 min into the route. The run was stopped unfinished
-there, when the work was landed. The fresh
+stop, about 1 h 45 min into the route, and the route ended with 0
+markers. The stage's report (``build/eco/eco.txt``, extracted after the
+ECO): setup at SS -22.6 / -43.0 ps, hold +13.1 ps at SS and +1.5 ps at
+FF, no net over 75 ps at SS, 3,406 hold buffers (2.36% of cell area),
+utilization 63.3%, SLVT 1.8%. Setup still misses at SS by 22.6 ps; the
+route stage, views and sign-off of this database were not run. The fresh
 detailed route of the same build needed 2 h 10 min in all, so this route
 would need about that again, and the ECO stage about 2 h 40 min from its
 start. No ECO'd database of this build exists yet.

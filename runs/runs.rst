@@ -383,11 +383,11 @@ their typical-only views and are estimates.
    * - routed-database ECO routing every signal net along its guides, build
        of ``c2aa923``
      - ``41665dc``
-     - ECO repair, then the route of every signal net; stopped unfinished at
-       the end of the session, in its third iteration (no DRT-1231 stop)
-     - every endpoint above the 10 ps margin on estimates
-     - +5.0 on estimates
+     - ECO repair, then the route of every signal net (0 markers),
+       extracted in the stage
+     - -22.6 / -43.0
+     - SS +13.1, FF +1.5
      -
-     - 32,203 after the first iteration, 4,316 after the second
+     - 0 (32,203 after the first iteration, 4,316 after the second)
      -
      - eco-timing-driven

@@ -45,9 +45,10 @@ trap_ready", "Timing-driven global route", "Routed-database ECO with
 timing-driven routing"). That ECO's route of the changed nets stopped on pins
 without an access point (DRT-1231) in its third iteration in all three
 attempts, on scan inputs and enables; the stage now routes every signal net
-again along its guides, a run of about 2 h 40 min that was stopped
-unfinished, so no ECO'd database of this build exists and none has been
-signed off. Figures that rest on the
+again along its guides. That run routed with 0 markers: extracted after
+the ECO, setup -22.6 ps at SS, hold +13.1 ps (SS) and +1.5 ps (FF), no net
+over 75 ps at SS. The ECO'd database has not been through the route stage,
+views or sign-off. Figures that rest on the
 typical-only SRAM views are estimates.
 
 ### A0
