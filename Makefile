@@ -155,8 +155,8 @@ FORCE:
 # Back end: scan chains, clock tree, routing, GDS, hand-off views, sign-off
 # ---------------------------------------------------------------------------
 
-.PHONY: stitch cts global droute eco route gds views signoff
-export CORE_CHAINS CTS_LATE_PORTS CTS_LATE_SLACK CTS_LATE_KEEP CTS_LATE_BUFFERS CTS_BUFFERS CTS_ROOT_BUFFER CTS_NDR CTS_LEAF_SINKS CTS_LEAF_SPAN CTS_LEAF_BUFFERS CTS_SINK_CAP CTS_WIRE_CAP CTS_WIRE_FACTOR CTS_TAP_CLUSTERS CTS_MATCH_BUFFER CTS_SRAM_BUFFER CTS_MAX_WIRE HOLD_MARGIN HOLD_BUFFERS ROUTE_THREADS ROUTE_ADJUSTMENT ROUTE_CRITICAL_NETS ECO_ROUTE FILL_CELLS RCX_RULES CELL_GDS
+.PHONY: stitch cts global droute eco final route gds views signoff
+export CORE_CHAINS CTS_LATE_PORTS CTS_LATE_SLACK CTS_LATE_KEEP CTS_LATE_BUFFERS CTS_BUFFERS CTS_ROOT_BUFFER CTS_NDR CTS_LEAF_SINKS CTS_LEAF_SPAN CTS_LEAF_BUFFERS CTS_SINK_CAP CTS_WIRE_CAP CTS_WIRE_FACTOR CTS_TAP_CLUSTERS CTS_MATCH_BUFFER CTS_SRAM_BUFFER CTS_MAX_WIRE HOLD_MARGIN HOLD_BUFFERS ROUTE_THREADS ROUTE_ADJUSTMENT ROUTE_CRITICAL_NETS ECO_ROUTE FINAL_SETUP_MARGIN FINAL_MAX_PASSES FILL_CELLS RCX_RULES CELL_GDS
 BACKEND_TCL = $(COMMON_TCL) flow/corners.tcl
 ROUTE_VARS  = $(LIB_VARS) FF_LIBS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER
 
@@ -209,8 +209,20 @@ $(BUILD)/eco/bdec.odb: $(BUILD)/eco/inputs.sha
 
 eco: $(BUILD)/eco/bdec.odb
 
-# Fill, routed views, extracted timing. ROUTE_FROM=droute leaves the ECO out.
-ROUTE_FROM ?= eco
+# Last setup misses by threshold swap on the ECO's routed database and its
+# extraction: the swapped cells keep their wires, so nothing is routed again
+$(BUILD)/final/inputs.sha: FORCE | $(BUILD)/eco/bdec.odb
+	$(call stamp,flow/final.tcl flow/eco_common.tcl $(BACKEND_TCL) $(BUILD)/eco/bdec.odb $(BUILD)/eco/eco.spef,$(ROUTE_VARS) FINAL_SETUP_MARGIN FINAL_MAX_PASSES HOLD_MARGIN SLVT_MAX_PCT)
+
+$(BUILD)/final/bdec.odb: $(BUILD)/final/inputs.sha
+	STAGE_DIR=$(@D) FINAL_ODB=$(BUILD)/eco/bdec.odb FINAL_SPEF=$(BUILD)/eco/eco.spef $(OPENROAD) flow/final.tcl \
+	  > $(@D)/final.log 2>&1 || { tail -20 $(@D)/final.log; exit 1; }
+
+final: $(BUILD)/final/bdec.odb
+
+# Fill, routed views, extracted timing. ROUTE_FROM=droute leaves both ECO
+# stages out, ROUTE_FROM=eco the threshold swaps.
+ROUTE_FROM ?= final
 export ROUTE_FROM
 
 $(BUILD)/route/inputs.sha: FORCE | $(BUILD)/$(ROUTE_FROM)/bdec.odb

@@ -150,6 +150,12 @@ ROUTE_CRITICAL_NETS = 10
 # three attempts on the build of commit c2aa923 (record "Routed-database ECO
 # with timing-driven routing"), so every net is routed again.
 ECO_ROUTE        = every
+# Last setup misses after the ECO's route: LVT cells on the failing paths at
+# SS become SLVT until each endpoint has this slack (ps), in at most this
+# many passes of one cell per endpoint. The route stage extracts again after
+# fill, which changes no signal wire, so a few ps cover the difference.
+FINAL_SETUP_MARGIN = 3
+FINAL_MAX_PASSES   = 40
 # Fill in every flavour: the rows next to RVT cells (taps, clock gates) take RVT fill
 FILL_CELLS       = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 RCX_RULES        = $(PLATFORM_DIR)/rcx_patterns.rules

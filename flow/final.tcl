@@ -1,0 +1,194 @@
+# Last setup misses on the routed database, by threshold swap only.
+#
+# The ECO stage repairs on extracted parasitics and then routes every signal
+# net again, which moves wires and leaves a few endpoints short at SS. Here
+# LVT cells on those paths become their SLVT twins. The kit's L and SL
+# variants have the same size, pins and obstructions (see footprint in the
+# ECO steps), so every wire stays as it is, the ECO's extraction still holds,
+# and no routing is needed. The stage stops if any net's pins changed.
+#
+# Not swapped: registers, clock gates and latches (their clock-to-output and
+# hold), cells on clock nets, hold buffers and delay cells, macros. A swap
+# that takes a hold endpoint at SS or FF below HOLD_MARGIN (or below its
+# slack before the stage, where that was lower) is undone.
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] eco_common.tcl]
+
+load_corners $::env(FINAL_ODB)
+foreach corner {ss ff} {
+  read_spef -corner $corner $::env(FINAL_SPEF)
+}
+set block [ord::get_db_block]
+set db [ord::get_db]
+set margin $::env(FINAL_SETUP_MARGIN)
+set hold_margin $::env(HOLD_MARGIN)
+set before [net_signatures]
+
+write_report before.txt {
+  puts $out "routed and extracted, before the threshold swaps"
+  report_corner_timing $out
+}
+
+# Hold slack of every endpoint under the hold margin before the swaps, by
+# corner, so that a swap is judged against where the endpoint stood
+proc hold_endpoints {margin} {
+  set slacks {}
+  foreach corner {ss ff} {
+    foreach path [find_timing_paths -path_delay min -scenes $corner -slack_max $margin \
+                    -group_path_count 100000 -endpoint_path_count 1] {
+      dict set slacks $corner [get_full_name [get_property $path endpoint]] [get_property $path slack]
+    }
+  }
+  return $slacks
+}
+set hold_before [hold_endpoints $hold_margin]
+
+# The SLVT twin of a cell that may be swapped, or ""
+proc swap_target {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match hold* [$inst getName]]} {
+    return ""
+  }
+  if {![regexp {^(.*)_ASAP7_75t_L$} [$master getName] -> base] \
+        || [regexp {^(HB|ICG|DFF|SDF|DHL|DLL|ASYNC)} $base]} {
+    return ""
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return ""
+    }
+  }
+  set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+  return [expr {$twin eq "NULL" ? "" : $twin}]
+}
+
+# The cell whose output pin a path point is, or "" for a port or an input
+proc point_cell {point} {
+  set iterm [[ord::get_db_block] findITerm [get_full_name [get_property $point pin]]]
+  if {$iterm eq "NULL" || [$iterm getIoType] ne "OUTPUT"} {
+    return ""
+  }
+  return [$iterm getInst]
+}
+
+# Cells of a path that may be swapped, with the delay of their stage (ps),
+# slowest first
+proc path_candidates {path} {
+  set candidates {}
+  set previous ""
+  foreach point [get_property $path points] {
+    set arrival [get_property $point arrival]
+    set inst [point_cell $point]
+    if {$previous ne "" && $inst ne "" && [swap_target $inst] ne ""} {
+      lappend candidates [list [$inst getName] [expr {$arrival - $previous}]]
+    }
+    set previous $arrival
+  }
+  return [lsort -real -decreasing -index 1 $candidates]
+}
+
+proc setup_failures {margin} {
+  return [find_timing_paths -path_delay max -scenes ss -slack_max $margin \
+            -group_path_count 100000 -endpoint_path_count 1]
+}
+
+# Each pass swaps the slowest candidate of each endpoint's worst path
+set swapped {}
+set passes 0
+while {$passes < $::env(FINAL_MAX_PASSES)} {
+  set paths [setup_failures $margin]
+  if {![llength $paths]} {
+    break
+  }
+  set picks {}
+  foreach path $paths {
+    foreach candidate [path_candidates $path] {
+      set name [lindex $candidate 0]
+      if {![dict exists $picks $name]} {
+        dict set picks $name 1
+        break
+      }
+    }
+  }
+  if {![dict size $picks]} {
+    break
+  }
+  incr passes
+  foreach name [dict keys $picks] {
+    set inst [$block findInst $name]
+    dict set swapped $name [[$inst getMaster] getName]
+    $inst swapMaster [swap_target $inst]
+  }
+  puts [format "pass %d: %d endpoints under %s ps, %d cells swapped" $passes [llength $paths] $margin [dict size $picks]]
+}
+
+# Hold: a swapped cell on a hold path that fell under its limit goes back.
+# Returns the hold endpoints under their limit and the swapped cells on
+# their paths. Paths are read before the next search, which frees them.
+proc hold_losses {hold_before margin swapped} {
+  set endpoints 0
+  set back {}
+  foreach corner {ss ff} {
+    foreach path [find_timing_paths -path_delay min -scenes $corner -slack_max $margin \
+                    -group_path_count 100000 -endpoint_path_count 1] {
+      set endpoint [get_full_name [get_property $path endpoint]]
+      set limit $margin
+      if {[dict exists $hold_before $corner $endpoint]} {
+        set limit [expr {min($margin, [dict get $hold_before $corner $endpoint])}]
+      }
+      if {[get_property $path slack] >= $limit - 0.05} {
+        continue
+      }
+      incr endpoints
+      foreach point [get_property $path points] {
+        set inst [point_cell $point]
+        if {$inst ne "" && [dict exists $swapped [$inst getName]]} {
+          dict set back [$inst getName] 1
+        }
+      }
+    }
+  }
+  return [list $endpoints [dict keys $back]]
+}
+set undone 0
+for {set round 0} {$round < 10} {incr round} {
+  lassign [hold_losses $hold_before $hold_margin $swapped] endpoints back
+  if {![llength $back]} {
+    break
+  }
+  foreach name $back {
+    set inst [$block findInst $name]
+    $inst swapMaster [$db findMaster [dict get $swapped $name]]
+    dict unset swapped $name
+    incr undone
+  }
+  puts "hold round [expr {$round + 1}]: $endpoints endpoints under their limit, [llength $back] swaps undone"
+}
+
+# Every net keeps its pins, cells and places: the wires stand
+set moved [changed_nets $before [net_signatures]]
+if {[llength $moved]} {
+  error "threshold swaps changed [llength $moved] nets, first [lindex $moved 0]"
+}
+
+write_stage
+file copy -force [file join [file dirname $::env(FINAL_ODB)] scan_chains.txt] $stage_dir
+report_timing_paths
+write_report final.txt {
+  puts $out "threshold swaps on the routed database, on the ECO's extraction"
+  puts $out "setup target: $margin ps at SS; passes $passes; cells swapped to SLVT [dict size $swapped]; swaps undone for hold $undone"
+  puts $out "endpoints at SS still under the target: [llength [setup_failures $margin]]"
+  set left [lindex [hold_losses $hold_before $hold_margin $swapped] 0]
+  puts $out "hold endpoints at SS or FF under their limit after the swaps: $left"
+  report_corner_timing $out
+  set slvt [report_utilization $out]
+  foreach name [lsort [dict keys $swapped]] {
+    puts $out "swapped $name [dict get $swapped $name]"
+  }
+}
+puts [read_file [file join $stage_dir final.txt]]
+if {$slvt > $::env(SLVT_MAX_PCT)} {
+  error [format "SLVT share %.1f%% is above %s%%" $slvt $::env(SLVT_MAX_PCT)]
+}
