@@ -1215,7 +1215,13 @@ uncertainty. On the routed database the ECO stage holds the same 75 ps
 without ``repair_design``, whose chains of wire buffers on long nets cost
 setup there: it gives each slow net's driver the smallest stronger cell of
 its kind that brings it under 75 ps, and otherwise one strong buffer (record
-"Routed-database ECO with timing-driven routing"). A0 is still signed off on its own figures. The slew margin costs
+"Routed-database ECO with timing-driven routing"). Routing every net again
+after that repair moves wires and takes back part of its setup gain, so a last
+stage on the routed database swaps LVT cells on the paths still short at SS
+for their SLVT twins, which have the same abstract: no wire changes, the
+ECO's extraction still holds, and a swap that takes a hold endpoint under its
+limit is undone (record "Threshold swaps after the ECO's route"). A0 is still
+signed off on its own figures. The slew margin costs
 some buffers and upsizing, and the hold margin about 1.7% of cell area in hold
 buffers on the designed clock tree (3,611 against 1,687 delay cells at the
 clock tree stage of the build at commit ``8b558ce``, with and without it).

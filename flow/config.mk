@@ -155,7 +155,7 @@ ECO_ROUTE        = every
 # many passes of one cell per endpoint. The route stage extracts again after
 # fill, which changes no signal wire, so a few ps cover the difference.
 FINAL_SETUP_MARGIN = 3
-FINAL_MAX_PASSES   = 40
+FINAL_MAX_PASSES   = 80
 # Fill in every flavour: the rows next to RVT cells (taps, clock gates) take RVT fill
 FILL_CELLS       = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 RCX_RULES        = $(PLATFORM_DIR)/rcx_patterns.rules
