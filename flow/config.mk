@@ -154,7 +154,7 @@ ECO_ROUTE        = every
 # SS become SLVT until each endpoint has this slack (ps), in at most this
 # many passes of one cell per endpoint. The route stage extracts again after
 # fill, which changes no signal wire, so a few ps cover the difference.
-FINAL_SETUP_MARGIN = 3
+FINAL_SETUP_MARGIN = 8
 FINAL_MAX_PASSES   = 80
 # Fill in every flavour: the rows next to RVT cells (taps, clock gates) take RVT fill
 FILL_CELLS       = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))

@@ -7,18 +7,29 @@
 # ECO steps), so every wire stays as it is, the ECO's extraction still holds,
 # and no routing is needed. The stage stops if any net's pins changed.
 #
-# Not swapped: registers, clock gates and latches (their clock-to-output and
-# hold), cells on clock nets, hold buffers and delay cells, macros. A swap
+# Not swapped: registers (but an endpoint's own register, once no cell of
+# its path is left), clock gates and latches, cells on clock nets, hold
+# buffers and delay cells, macros. A swap
 # that takes a hold endpoint at SS or FF below HOLD_MARGIN (or below its
 # slack before the stage, where that was lower) is undone.
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] eco_common.tcl]
 
-load_corners $::env(FINAL_ODB)
+# The extraction is read ahead of the SDC. The port budgets count from the
+# register whose clock arrival lies nearest the registers' mean (constraints,
+# "Port budgets"), and that register is chosen on the parasitics loaded when
+# the SDC is read: on placement estimates the choice differs from the
+# sign-off's, which judged trap_ready's path 8 ps harder than the flow did
+# (record "Sign-off of the ECO'd head RTL").
+read_corner_libraries
+read_db $::env(FINAL_ODB)
+set ::clock_tree_built 1
+set_parasitics
 foreach corner {ss ff} {
   read_spef -corner $corner $::env(FINAL_SPEF)
 }
+read_constraints
 set block [ord::get_db_block]
 set db [ord::get_db]
 set margin $::env(FINAL_SETUP_MARGIN)
@@ -89,6 +100,24 @@ proc path_candidates {path} {
   return [lsort -real -decreasing -index 1 $candidates]
 }
 
+# An endpoint's register, when no cell on its path is left: its SLVT twin
+# has a shorter setup time. Paths that the register launches get faster too,
+# which the hold guard below judges like any other swap.
+proc register_target {path} {
+  set iterm [[ord::get_db_block] findITerm [get_full_name [get_property $path endpoint]]]
+  if {$iterm eq "NULL"} {
+    return ""
+  }
+  set inst [$iterm getInst]
+  if {![regexp {^((SDF|DFF)[A-Za-z0-9]*)_ASAP7_75t_L$} [[$inst getMaster] getName] -> base]} {
+    return ""
+  }
+  if {[[ord::get_db] findMaster ${base}_ASAP7_75t_SL] eq "NULL"} {
+    return ""
+  }
+  return [$inst getName]
+}
+
 proc setup_failures {margin} {
   return [find_timing_paths -path_delay max -scenes ss -slack_max $margin \
             -group_path_count 100000 -endpoint_path_count 1]
@@ -104,11 +133,19 @@ while {$passes < $::env(FINAL_MAX_PASSES)} {
   }
   set picks {}
   foreach path $paths {
+    set picked 0
     foreach candidate [path_candidates $path] {
       set name [lindex $candidate 0]
       if {![dict exists $picks $name]} {
         dict set picks $name 1
+        set picked 1
         break
+      }
+    }
+    if {!$picked} {
+      set name [register_target $path]
+      if {$name ne ""} {
+        dict set picks $name 1
       }
     }
   }
@@ -119,7 +156,8 @@ while {$passes < $::env(FINAL_MAX_PASSES)} {
   foreach name [dict keys $picks] {
     set inst [$block findInst $name]
     dict set swapped $name [[$inst getMaster] getName]
-    $inst swapMaster [swap_target $inst]
+    regexp {^(.*)_ASAP7_75t_L$} [[$inst getMaster] getName] -> base
+    $inst swapMaster [$db findMaster ${base}_ASAP7_75t_SL]
   }
   puts [format "pass %d: %d endpoints under %s ps, %d cells swapped" $passes [llength $paths] $margin [dict size $picks]]
 }
