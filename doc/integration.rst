@@ -208,19 +208,18 @@ The block is not signed off. The misses that chip integration should know of
 are listed with their figures in the README and in ``signoff/pending``. In
 short:
 
-* The RTL at the head of the repository has been routed, but the timing ECO
-  on the routed database has not finished a detailed route. The last signed
-  route (flow of commit ``3f8ff16``, no ECO) misses setup at SS by about
-  117 ps and hold at FF by about 15 ps, and 309 pins break the 100 ps
-  transition limit at SS. The present flow's route, extracted before its
-  ECO, misses setup at SS by 41.3 ps and hold by 9.7 ps (SS) and 14.9 ps
-  (FF); its ECO's repair reaches the 10 ps setup margin and +5.0 ps of hold
-  on its estimates.
-* The ``trap_ready`` paths into the trap queue's read decision were the
-  worst setup miss of the last signed route; the registers behind
-  ``trap_ready`` now sit on later clock leaves, which met setup at the clock
-  tree, but this has not been signed off routed.
-* The clock-pin transition at TT is 2.6 ps over the limit at five pins.
+* The head RTL's routed database after the timing ECO and the final stage's
+  threshold swaps (flow of commit ``e679ab0``) meets setup and hold in both
+  modes at SS, TT and FF in sign-off (hold +1.5 ps at FF at the least), and
+  clock-pin slew (43.5 ps at TT), port skew and IR drop pass.
+* 43 pins break the 100 ps transition limit at SS (25 at TT, 22 at FF): the
+  17 loads of one placement buffer's 146 um net (257 ps), a NOR3x2 over
+  97 um (175 ps), clock-gate SE pins behind the scan-enable tree (up to
+  125 ps; ``scan_en`` is a constant in functional timing) and two
+  completion-header outputs (111 and 105 ps at the port). The ECO brought
+  them under 75 ps on its estimates; its route of every net lengthened them.
+* The port registers' clock arrivals spread 38.4 ps from their mean at SS,
+  inside the 50 ps limit but over the specification's 30 ps target.
 * The turned SRAMs' edge vias break the M4 minimum width.
 
 B0 stepping

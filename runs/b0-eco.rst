@@ -213,3 +213,55 @@ minutes at 8 threads, and was stopped there to keep memory for the sign-off
 run of A0 beside it. So this run, too, has no routed B0 database, no count
 from the script's own report, no sign-off figures and no GDS or views. The
 clock nets over 75 ps are frozen with the tree and cannot be repaired by B0.
+
+Headroom on the A0 of the build of commit 451a1c4
+-------------------------------------------------
+
+A0's route after the ECO and the threshold swaps at their first 3 ps target
+(record "Threshold swaps after the ECO's route"; setup +3.0 ps at SS, hold
++13.1 / +1.5 ps at SS / FF under A0's constraints; the A0 that sign-off later
+passed on timing has 62 more swaps and no other change) was read by the B0 script under B0's constraints, and
+the script ran through its repair, legalization and count of changed
+instances. It was stopped there, before routing, by a probe that ends the
+session at that point (``make run-script`` with ``eco/b0.tcl``, 4 threads,
+about 5 minutes). The figures are the script's own (``before.txt`` and its
+count):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - FF
+   * - setup, worst / total (ps)
+     - +3.0 / 0
+     - +187.8 / 0
+   * - hold with 10 ps uncertainty, worst / total (ps)
+     - +8.1 / 0
+     - -3.5 / -69.1
+   * - hold endpoints under 0 ps
+     - 0
+     - 101
+   * - signal nets 75 to 100 ps (over 100 ps)
+     - 174 (4)
+     - 10 (3)
+   * - port nets 75 to 100 ps (over 100 ps)
+     - 16 (2)
+     - 2 (0)
+   * - ``scan_en`` nets 75 to 100 ps (over 100 ps)
+     - 10 (5)
+     - 9 (1)
+   * - clock nets 75 to 100 ps (over 100 ps)
+     - 0 (0)
+     - 0 (0)
+
+The repair upsized 151 drivers and gave 63 nets one buffer for slew,
+inserted 111 buffers in 81 nets (the resizer's slew repair), and 1,219 hold
+buffers for 1,226 endpoints under B0's 2 ps hold margin. Changed instances:
+1,393 added, 152 resized (88 of them also moved), none removed or only
+moved: 1,545 of A0's 90,816 instances without fill and taps, 1.70% against
+the 4% limit; 3,068 nets would be routed again. The A0 repair margins (75 ps
+slew, 5 ps over the hold uncertainty) leave B0 well inside its limit, and no
+clock net is over 75 ps, which B0 could not have changed. The nets over 75 ps
+here were under 75 ps on the ECO's estimates before its route; the route of
+every net moved them.

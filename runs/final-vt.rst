@@ -40,9 +40,10 @@ The build at commit ``451a1c4``
 
 A fresh build folder, ``make eco`` then ``make final route gds`` (8 threads;
 the flow's stages are those of commit ``c2aa923`` with the final stage added,
-``FINAL_MAX_PASSES`` 80). Synthesis to the clock tree took 32 minutes, the
+``FINAL_MAX_PASSES`` 80). Synthesis to the clock tree took 34 minutes, the
 global route 10, the first detailed route 57 (0 markers) and the ECO stage
-91, of which about 75 in its route of every signal net. Every figure up to the ECO
+96 (its extraction included), of which about 80 in its route of every
+signal net. Every figure up to the ECO
 repeated the previous build's: clock tree +0.0 / +9.1 / +4.4 ps, global route
 -25.6 ps, first route extracted -41.3 / -2,463.5 ps, the ECO's repair (672
 drivers upsized, 248 nets buffered, 741 cells resized, 609 hold buffers,

@@ -391,3 +391,33 @@ their typical-only views and are estimates.
      - 0 (32,203 after the first iteration, 4,316 after the second)
      -
      - eco-timing-driven
+   * - fresh build of the head RTL with the ECO and the final stage
+       (``FINAL_SETUP_MARGIN`` 3)
+     - ``451a1c4``
+     - ECO (same figures as the row above), threshold swaps, route stage
+     - +3.0 / 0 in the flow; sign-off -0.1 on one ``trap_ready`` path
+     - SS +13.1, FF +1.5 (sign-off: SS +13.1, TT +6.7, FF +1.5)
+     -
+     - 0 router markers; 396 of M4.W.5 in sign-off's sample
+     - 14,717 (utilization 63.3%)
+     - final-vt, signoff-eco
+   * - final stage at an 8 ps target
+     - ``451a1c4`` with ``FINAL_SETUP_MARGIN`` 8
+     - threshold swaps, route stage, sign-off
+     - +8.3 / 0 in the flow; sign-off the same -0.1
+     - unchanged
+     -
+     -
+     - 14,717
+     - signoff-eco
+   * - final stage with the SDC read on the extraction, and the endpoint's
+       register as a last swap
+     - ``e679ab0``
+     - threshold swaps, route stage, sign-off
+     - flow -22.6 / -44.7 before, +1.3 / 0 after (96 swaps); sign-off
+       +2.8 at SS, SIGNOFF OPEN (electrical, drc)
+     - sign-off SS +13.1, TT +6.7, FF +1.5
+     -
+     -
+     - 14,717
+     - signoff-eco

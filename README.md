@@ -13,43 +13,33 @@ the SS corner.
 ![Routed layout](runs/bdec_route.png)
 
 *The routed block, 496 x 99 um: the head RTL (commit `bc6a36b`) after
-detailed routing, without the timing ECO (flow of commit `3f8ff16`, record
-"Sign-off of the head RTL without the ECO"; picture by `flow/picture.tcl`
-and `flow/render_layout.py`). Fill is left out. Flops are blue, logic grey, hold
-buffers green, clock gates orange, clock buffers red, and the clock nets are
-drawn from driver to sink (dark red to buffers and gates, light red to
-registers and SRAMs). The 13 SRAMs sit on the long edges with their pins
-toward the middle channel, the trap queue's three register files at the east
-end.*
+detailed routing, the timing ECO on the routed database and the final
+threshold swaps (flow of commit `e679ab0`, record "Sign-off of the ECO'd head
+RTL"; picture by `flow/picture.tcl` and `flow/render_layout.py`). Fill is
+left out. Flops are blue, logic grey, hold buffers green, clock gates orange,
+clock buffers red, and the clock nets are drawn from driver to sink (dark red
+to buffers and gates, light red to registers and SRAMs). The 13 SRAMs sit on
+the long edges with their pins toward the middle channel, the trap queue's
+three register files at the east end.*
 
 ## Targets and results
 
 The design is **not signed off**, and release 1.0 has not been made. The head
 RTL (commit `bc6a36b`) removes review case C by parking held requests in
 tracker entries and takes the tracker's free list one edge after the S10
-decision. Its last full sign-off ran on the route of the flow of commit
-`3f8ff16` without the timing ECO on the routed database: SIGNOFF FAIL with
-setup -116.6 ps at SS (and 2.9 ps at the `fwr_ready` output), hold -15.1 ps at
-FF, 309 slew pins over 100 ps and clock-pin slew 62.6 ps at TT, and every
-other check passing but DRC (record "Sign-off of the head RTL without the
-ECO"). The flow has since changed at the clock tree (later leaves for the
-registers behind `trap_ready`, 48 um leaves), at global route (a stage of its
-own, timing-driven) and in the ECO (slow drivers resized and one buffer per
-slow net instead of the resizer's wire-buffer chains; cells that only change
-threshold keep their wires). Built with it (commit `c2aa923`), the head RTL
-reaches 0.0 ps after the clock tree's repair, -25.6 ps at global route and
--41.3 ps extracted after the detailed route (0 router markers), and the
-ECO's repair reaches its 10 ps setup margin and +5.0 ps of hold on its
-estimates with 3,545 changed nets (records "Useful skew behind
-trap_ready", "Timing-driven global route", "Routed-database ECO with
-timing-driven routing"). That ECO's route of the changed nets stopped on pins
-without an access point (DRT-1231) in its third iteration in all three
-attempts, on scan inputs and enables; the stage now routes every signal net
-again along its guides. That run routed with 0 markers: extracted after
-the ECO, setup -22.6 ps at SS, hold +13.1 ps (SS) and +1.5 ps (FF), no net
-over 75 ps at SS. The ECO'd database has not been through the route stage,
-views or sign-off. Figures that rest on the
-typical-only SRAM views are estimates.
+decision. Its last full sign-off ran on a fresh build with the flow of commit
+`e679ab0`: detailed route, the timing ECO on the routed database (its route
+of every signal net along its guides, 0 markers), the final stage's
+threshold swaps (96 cells to SLVT, no wire changed) and fill. Setup and hold
+pass in both modes at SS, TT and FF, and so do clock-pin slew (43.5 ps at TT),
+port skew, capacitance, IR drop, LVS, equivalence, gate-level simulation and
+the function checks. Two checks stay open with their misses listed in
+`signoff/pending`: electrical (43 pins over the 100 ps transition limit at
+SS, on nets that the ECO's route of every net lengthened after its repair)
+and DRC (M4.W.5 at the turned SRAMs' edge vias). The run gives SIGNOFF
+OPEN, 26 checks passed (setup +2.8 ps at SS on `trap_ready`'s path, hold
++1.5 ps at FF; record "Sign-off of the ECO'd head RTL"). Figures
+that rest on the typical-only SRAM views are estimates.
 
 ### A0
 
@@ -70,37 +60,39 @@ typical-only SRAM views are estimates.
 | setup at SS, detailed placement | 0 | -2.5 ps (5 endpoints: the L2 address and the tracker's generation read) | `bc6a36b` |
 | setup at SS, clock tree | 0 | +0.1 ps (the seven registers behind `trap_ready` on late leaves); -39.4 ps on the flow of `3f8ff16` | build of `c2aa923`, record "Useful skew behind trap_ready" |
 | hold at SS and FF, clock tree | 0 | +9.1 and +4.4 ps | build of `c2aa923` |
-| hold buffers | under 8% of cell area | 2.10% (2,997 cells), routed without the ECO | own checks on the head RTL |
-| clock transition | 75 ps at SS | 69.1 ps routed and extracted (64.9 ps at the clock tree) | own checks on the head RTL |
-| port registers from their mean | 30 ps target, 50 ps sign-off limit | 30.3 ps at SS (0.3 ps over the target), 19.2 ps at FF at the clock tree (build of `c2aa923`); routed on the flow of `3f8ff16`, the sign-off items pass at every corner | `c2aa923`; sign-off of the head RTL without the ECO |
-| SLVT share | at most 28% of cells | 1.2% routed | own checks on the head RTL |
+| hold buffers | under 8% of cell area | 2.36% (3,406 cells), routed with the ECO | own checks, flow of `e679ab0` |
+| clock transition | 75 ps at SS | 73.8 ps routed and extracted, at a leaf buffer's input | own checks, flow of `e679ab0` |
+| port registers from their mean | 30 ps target, 50 ps sign-off limit | 38.4 ps at SS (8.4 ps over the target), 29.4 ps at TT, 24.3 ps at FF; the sign-off items pass | sign-off, flow of `e679ab0` |
+| SLVT share | at most 28% of cells | 1.9% routed (1,722 cells) | own checks, flow of `e679ab0` |
 | setup at SS, global route | 0 | -25.6 ps (timing-driven; -107.7 ps on the flow of `3f8ff16`) | build of `c2aa923`, record "Timing-driven global route" |
-| setup at SS, routed | 0 | -41.3 ps extracted before the ECO (build of `c2aa923`), ECO's repair to its 10 ps margin on estimates, its route not finished (the route of the changed nets stopped with DRT-1231 three times; the route of every net was stopped unfinished); on the flow of `3f8ff16`: -116.6 ps (325 endpoints) without the ECO; the ECO's repair reached -22.4 ps (4 endpoints) on estimates before its route was stopped; output `fwr_ready` -2.9 ps | sign-off of the head RTL without the ECO |
-| hold at SS and FF, routed | 0 | -9.3 ps (30 endpoints) and -15.1 ps (153) without the ECO | sign-off of the head RTL without the ECO |
-| clock-pin transition | 60 ps at TT (sign-off) | 62.6 ps at 5 pins | sign-off of the head RTL without the ECO |
-| max transition | 100 ps | 309 pins over at SS, worst 229 ps on the doorbell credits' long net (the ECO's slew repair is left out) | sign-off of the head RTL without the ECO |
-| static IR drop | 2% per rail | pass | sign-off of the head RTL without the ECO |
-| router markers | 0 | 0 (29,491 after the first iteration, 2 h 10 min at 8 threads) | detailed route of the build of `c2aa923` |
-| DRC | none beyond a stock block's | 434 markers of M4.W.5 in the sampled windows (the turned SRAMs' edge vias) | sign-off of the head RTL without the ECO |
-| LVS, equivalence, gate-level simulation, crossings, structure, RTL | pass | pass (mutants and coverage too) | sign-off of the head RTL without the ECO |
-| scan shift through every chain | every chain | 16 chains, 18,004 flops, 0 mismatches | own checks on the head RTL |
-| full sign-off | SIGNOFF PASS | SIGNOFF FAIL (23 checks passed; slack failed on an unlisted 2.9 ps output miss; drc, clocks and electrical open) | sign-off of the head RTL without the ECO |
+| setup at SS, routed | 0 | -41.3 ps extracted before the ECO, -22.6 ps after its route, +1.3 ps after the final stage's threshold swaps (flow); sign-off passes setup in both modes at SS, TT and FF, output setup too | build of `451a1c4` (stages) with the final stage of `e679ab0`; record "Sign-off of the ECO'd head RTL" |
+| hold at SS and FF, routed | 0 | +13.1 ps at SS, +6.7 ps at TT, +1.5 ps at FF (sign-off, both modes) | sign-off, flow of `e679ab0` |
+| clock-pin transition | 60 ps at TT (sign-off) | 43.5 ps | sign-off, flow of `e679ab0` |
+| max transition | 100 ps | 43 pins over at SS (25 at TT, 22 at FF), worst 257 ps on the 17 loads of a placement buffer's 146 um net; 22 of them are clock-gate SE pins of the scan-enable tree up to 125 ps | sign-off, flow of `e679ab0` |
+| static IR drop | 2% per rail | 0.92% on VDD, 1.70% on VSS | sign-off, flow of `e679ab0` |
+| router markers | 0 | 0 after the first route (57 min at 8 threads) and after the ECO's route of every net (about 80 min) | build of `451a1c4` |
+| DRC | none beyond a stock block's | 396 markers of M4.W.5 in the sampled windows (the turned SRAMs' edge vias) | sign-off, flow of `e679ab0` |
+| LVS, equivalence, gate-level simulation, crossings, structure, RTL | pass | pass (mutants and coverage too) | sign-off, flow of `e679ab0` |
+| scan shift through every chain | every chain | 16 chains, 18,004 flops, 0 mismatches | own checks, flow of `e679ab0` |
+| full sign-off | SIGNOFF PASS | SIGNOFF OPEN (26 checks passed; electrical and drc open with their misses listed; setup +2.8 ps at SS, hold +1.5 ps at FF) | sign-off, flow of `e679ab0` |
 
 ### B0
 
 B0 is the ECO script `eco/b0.tcl` on A0's routed database (`make b0`, views by
 `make b0-views`, sign-off configuration `signoff/bdec_b0.toml`). It was run
 once, on the build of commit `8b558ce` (record "B0 ECO on the build of commit
-8b558ce"), with the script of that time. Its sign-off has not been run, and
-the script's present form (the changed nets routed first over the other
-wires, shared with A0's ECO stage) has not been run.
+8b558ce"), with the script of that time. On the ECO'd A0 of the build of
+commit `451a1c4` (final stage at its first 3 ps target, 62 swaps fewer than
+the signed A0) it ran through its repair and count of changed instances and
+was stopped before routing (record "B0 ECO on A0's routed database", section
+Headroom). No routed B0 database and no B0 sign-off exist for the head RTL.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| A0 under B0's figures: hold endpoints under 0 at SS and FF | | 6 and 283 (10 ps uncertainty) | B0 script's first report, `8b558ce` |
-| A0 under B0's figures: nets between 75 and 100 ps at SS and FF | | 1,184 and 96 (over 100 ps: 81 and 11) | same |
-| changed instances | at most 4% | about 2,770 of 69,514 (3.98%) before routing; the route was stopped unfinished | B0 run on the build of `8b558ce` |
-| setup at SS with A0's 30 ps | met | not measured (A0 itself misses by 28.6 ps) | |
+| A0 under B0's figures: hold endpoints under 0 at SS and FF | | 0 and 101 (10 ps uncertainty; worst -3.5 ps at FF) | B0 script on the build of `451a1c4`, stopped before routing |
+| A0 under B0's figures: nets between 75 and 100 ps at SS and FF | | 200 and 21 (over 100 ps: 11 and 4); no clock net over 75 ps | same |
+| changed instances | at most 4% | 1,545 of 90,816 (1.70%: 1,393 added, 152 resized) before routing | same |
+| setup at SS with A0's 30 ps | met | not measured routed (A0 itself +3.0 ps in the flow before B0's repair) | |
 | equivalence to A0's netlist, sign-off | pass | not run | |
 
 B0's sign-off configuration freezes A0's clock tree, ports, pins, outline and
@@ -129,27 +121,24 @@ Closed:
   by `make`: floorplan in a fixed outline, power grid, scan flop swap,
   placement, repair, scan stitching with a designed scan-enable tree, a
   designed clock tree (leaf clusters with copied gates, an H-tree over their
-  drivers, SRAM taps, late leaves behind `trap_ready`), a timing-driven global route, detailed routing, a timing ECO on the routed database, fill, GDS,
+  drivers, SRAM taps, late leaves behind `trap_ready`), a timing-driven global route, detailed routing, a timing ECO on the
+  routed database, threshold swaps for the last setup misses, fill, GDS,
   LEF, Liberty at SS and FF, netlist, SDC and SPEF.
+* Timing of the head RTL's routed database: setup and hold pass in sign-off
+  in both modes at SS, TT and FF, with clock-pin slew and port skew (record
+  "Sign-off of the ECO'd head RTL").
 * The B0 ECO script, its constraints, sign-off configuration and frozen check.
 
 Open (every sign-off miss is a row of `signoff/pending`):
 
-* The routed-database ECO of the build of `c2aa923` repaired setup to its
-  margin and hold to +5.0 ps on its estimates with 3,545 changed nets. Its
-  route of the changed nets over the other wires stopped with DRT-1231 on
-  scan pins in the third iteration three times (once before and twice after
-  new cells were given free sites and the failing pin's neighbourhood was
-  cleared), so the ECO stage and B0 now route every signal net again along
-  its guides (`ECO_ROUTE = every`, `B0_ROUTE = every`). That route takes
-  about as long as the first detailed route (2 h 10 min) and has not
-  finished yet; the ECO'd database and its sign-off are not in.
-* Until that sign-off, every row of `signoff/pending` stands as measured on
-  the route of the flow of `3f8ff16` without the ECO. The `trap_ready` paths
-  (now on late leaves), the setup lost at global route (now timing-driven)
-  and at scan stitching (now repaired there) were the causes of most of its
-  setup miss; the clock-pin transition at TT (now 48 um leaves) has not been
-  measured since.
+* Transition: 43 pins over 100 ps at SS in sign-off (record "Sign-off of
+  the ECO'd head RTL"). The ECO repairs slew on its estimates and then routes
+  every signal net again along its guides (its route of the changed nets
+  alone stopped with DRT-1231 in each attempt), which lengthened these nets;
+  the final stage changes no wire. They need a buffer each and a route of the
+  changed nets, which has not been run.
+* Port registers spread 38.4 ps from their mean at SS: inside the 50 ps
+  sign-off limit, over the specification's 30 ps target.
 * Edge vias of the turned SRAMs break the M4 minimum width (record "Edge vias
   of the turned SRAMs: M4 minimum width"); only a floorplan without turned
   SRAMs removes the markers.
@@ -158,8 +147,9 @@ Open (every sign-off miss is a row of `signoff/pending`):
   never holds the 67 indices that order slot 58 needs). The core reset run
   now holds parked doorbells in the release slots across a reset, which
   catches the same cut on slots 1 to 3.
-* B0: one ECO run on the build of `8b558ce`, none on the head RTL, no sign-off
-  run.
+* B0: one ECO run on the build of `8b558ce`; on the present A0 its script
+  ran to its count of changed instances (1,545, 1.70%) and was stopped
+  before routing; no routed B0 database and no B0 sign-off.
 
 ## Release
 
