@@ -155,8 +155,8 @@ FORCE:
 # Back end: scan chains, clock tree, routing, GDS, hand-off views, sign-off
 # ---------------------------------------------------------------------------
 
-.PHONY: stitch cts global droute eco final route gds views signoff
-export CORE_CHAINS CTS_LATE_PORTS CTS_LATE_SLACK CTS_LATE_KEEP CTS_LATE_BUFFERS CTS_BUFFERS CTS_ROOT_BUFFER CTS_NDR CTS_LEAF_SINKS CTS_LEAF_SPAN CTS_LEAF_BUFFERS CTS_SINK_CAP CTS_WIRE_CAP CTS_WIRE_FACTOR CTS_TAP_CLUSTERS CTS_MATCH_BUFFER CTS_SRAM_BUFFER CTS_MAX_WIRE HOLD_MARGIN HOLD_BUFFERS ROUTE_THREADS ROUTE_ADJUSTMENT ROUTE_CRITICAL_NETS ECO_ROUTE FINAL_SETUP_MARGIN FINAL_MAX_PASSES FILL_CELLS RCX_RULES CELL_GDS
+.PHONY: stitch cts global droute eco slew final route gds views signoff
+export CORE_CHAINS CTS_LATE_PORTS CTS_LATE_SLACK CTS_LATE_KEEP CTS_LATE_BUFFERS CTS_BUFFERS CTS_ROOT_BUFFER CTS_NDR CTS_LEAF_SINKS CTS_LEAF_SPAN CTS_LEAF_BUFFERS CTS_SINK_CAP CTS_WIRE_CAP CTS_WIRE_FACTOR CTS_TAP_CLUSTERS CTS_MATCH_BUFFER CTS_SRAM_BUFFER CTS_MAX_WIRE HOLD_MARGIN HOLD_BUFFERS ROUTE_THREADS ROUTE_ADJUSTMENT ROUTE_CRITICAL_NETS ECO_ROUTE SLEW_SELECT SLEW_SPLIT_RADIUS SLEW_SPLIT_SPACING FINAL_SETUP_MARGIN FINAL_MAX_PASSES FILL_CELLS RCX_RULES CELL_GDS
 BACKEND_TCL = $(COMMON_TCL) flow/corners.tcl
 ROUTE_VARS  = $(LIB_VARS) FF_LIBS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER
 
@@ -209,19 +209,32 @@ $(BUILD)/eco/bdec.odb: $(BUILD)/eco/inputs.sha
 
 eco: $(BUILD)/eco/bdec.odb
 
-# Last setup misses by threshold swap on the ECO's routed database and its
-# extraction: the swapped cells keep their wires, so nothing is routed again
-$(BUILD)/final/inputs.sha: FORCE | $(BUILD)/eco/bdec.odb
-	$(call stamp,flow/final.tcl flow/eco_common.tcl $(BACKEND_TCL) $(BUILD)/eco/bdec.odb $(BUILD)/eco/eco.spef,$(ROUTE_VARS) FINAL_SETUP_MARGIN FINAL_MAX_PASSES HOLD_MARGIN SLVT_MAX_PCT)
+# Nets that the ECO's route left over the transition limit: a stronger
+# driver or a small buffer tree each, and a route of the changed nets only
+$(BUILD)/slew/inputs.sha: FORCE | $(BUILD)/eco/bdec.odb
+	$(call stamp,flow/slew.tcl flow/eco_common.tcl $(BACKEND_TCL) $(BUILD)/eco/bdec.odb $(BUILD)/eco/eco.spef,$(ROUTE_VARS) DONT_USE SLEW_LIMIT SLEW_MARGIN SLEW_SELECT SLEW_BUFFERS SLEW_SPLIT_RADIUS SLEW_SPLIT_SPACING ROUTE_THREADS ROUTE_ADJUSTMENT ROUTE_CRITICAL_NETS RCX_RULES)
+
+$(BUILD)/slew/bdec.odb: $(BUILD)/slew/inputs.sha
+	STAGE_DIR=$(@D) SLEW_ODB=$(BUILD)/eco/bdec.odb SLEW_SPEF=$(BUILD)/eco/eco.spef $(OPENROAD) flow/slew.tcl \
+	  > $(@D)/slew.log 2>&1 || { tail -20 $(@D)/slew.log; exit 1; }
+
+slew: $(BUILD)/slew/bdec.odb
+
+# Last setup misses by threshold swap on the routed database and the slew
+# stage's extraction: the swapped cells keep their wires, so nothing is
+# routed again
+$(BUILD)/final/inputs.sha: FORCE | $(BUILD)/slew/bdec.odb
+	$(call stamp,flow/final.tcl flow/eco_common.tcl $(BACKEND_TCL) $(BUILD)/slew/bdec.odb $(BUILD)/slew/slew.spef,$(ROUTE_VARS) FINAL_SETUP_MARGIN FINAL_MAX_PASSES HOLD_MARGIN SLVT_MAX_PCT)
 
 $(BUILD)/final/bdec.odb: $(BUILD)/final/inputs.sha
-	STAGE_DIR=$(@D) FINAL_ODB=$(BUILD)/eco/bdec.odb FINAL_SPEF=$(BUILD)/eco/eco.spef $(OPENROAD) flow/final.tcl \
+	STAGE_DIR=$(@D) FINAL_ODB=$(BUILD)/slew/bdec.odb FINAL_SPEF=$(BUILD)/slew/slew.spef $(OPENROAD) flow/final.tcl \
 	  > $(@D)/final.log 2>&1 || { tail -20 $(@D)/final.log; exit 1; }
 
 final: $(BUILD)/final/bdec.odb
 
-# Fill, routed views, extracted timing. ROUTE_FROM=droute leaves both ECO
-# stages out, ROUTE_FROM=eco the threshold swaps.
+# Fill, routed views, extracted timing. ROUTE_FROM=droute leaves the ECO
+# stages out, ROUTE_FROM=eco the slew stage and the threshold swaps,
+# ROUTE_FROM=slew the threshold swaps.
 ROUTE_FROM ?= final
 export ROUTE_FROM
 
@@ -280,10 +293,14 @@ B0                ?= $(BUILD)/b0
 B0_FROM           ?= $(BUILD)/route
 B0_SDC             = constraints/func_b0.sdc
 B0_SLEW_MARGIN     = 1
-# Every signal net but the clock nets is routed again along its guides: the
-# route of the changed nets alone stopped with DRT-1231 in B0's first run and
-# in each attempt of A0's ECO on the build of commit c2aa923
-B0_ROUTE          ?= every
+# The changed nets alone are routed again, over the other nets' wires. That
+# route stopped with DRT-1231 in B0's first run and in each attempt of A0's
+# ECO on the build of commit c2aa923; since then a stop clears the pin's
+# neighbours' wires and tries again, which routed the slew stage's changed
+# nets on its second attempt, and after three stops every signal net but
+# the clock nets is routed again along its guides (B0_ROUTE=every does
+# that at once).
+B0_ROUTE          ?= changed
 B0_ROUTE_THREADS   = 8
 B0_HOLD_MARGIN     = 2
 B0_CHANGE_MAX_PCT  = 4

@@ -1216,8 +1216,13 @@ without ``repair_design``, whose chains of wire buffers on long nets cost
 setup there: it gives each slow net's driver the smallest stronger cell of
 its kind that brings it under 75 ps, and otherwise one strong buffer (record
 "Routed-database ECO with timing-driven routing"). Routing every net again
-after that repair moves wires and takes back part of its setup gain, so a last
-stage on the routed database swaps LVT cells on the paths still short at SS
+after that repair moves wires and takes back part of its setup gain, and it
+made a few long nets far longer than their estimates, mostly on the lower
+layers, so that they broke the 100 ps limit. A slew stage then gives the nets
+over 90 ps at SS a small buffer tree from their places (clusters of 15 um,
+repeaters at most 50 um apart) and routes only the changed nets again
+(record "Slew stage after the ECO's route"). A last stage on the routed
+database swaps LVT cells on the paths still short at SS
 for their SLVT twins, which have the same abstract: no wire changes, the
 ECO's extraction still holds, and a swap that takes a hold endpoint under its
 limit is undone (record "Threshold swaps after the ECO's route"). A0 is still

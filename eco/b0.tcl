@@ -101,12 +101,7 @@ foreach name [dict keys $clock_cells] {
 
 # Fill out, and the global router follows every change from here on
 remove_fillers
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
-foreach {layer adjustment} $::env(ROUTE_ADJUSTMENT) {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -start_incremental
+start_incremental_route
 
 # A0's extraction for every net, placement estimates for the nets that the
 # repair makes. Estimates from global routes fail on a routed database
@@ -238,13 +233,7 @@ set changed [expr {$added + $removed + $resized + $moved}]
 set changed_pct [expr {100.0 * $changed / $base}]
 
 # Nets whose pins changed lose their wires and get new guides
-set rerouted [changed_nets $before [net_signatures]]
-foreach name $rerouted {
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
+set rerouted [unroute_changed $before]
 puts "nets to route again: [llength $rerouted]"
 
 # The flags were for the repair only

@@ -150,6 +150,15 @@ ROUTE_CRITICAL_NETS = 10
 # three attempts on the build of commit c2aa923 (record "Routed-database ECO
 # with timing-driven routing"), so every net is routed again.
 ECO_ROUTE        = every
+# Slew after the ECO's route: nets over SLEW_SELECT ps at SS on its
+# extraction (the limit less the difference seen between the flow's
+# extraction and the sign-off's) get a stronger driver or a buffer tree of
+# clusters of SLEW_SPLIT_RADIUS um with repeaters at most SLEW_SPLIT_SPACING
+# um apart. A BUFx12f drove 95 um of routed wire to one pin at 101 ps, so
+# half that length leaves the target of 75 ps with room for a detour.
+SLEW_SELECT        = 90
+SLEW_SPLIT_RADIUS  = 15
+SLEW_SPLIT_SPACING = 50
 # Last setup misses after the ECO's route: LVT cells on the failing paths at
 # SS become SLVT until each endpoint has this slack (ps), in at most this
 # many passes of one cell per endpoint. The route stage extracts again after

@@ -27,12 +27,7 @@ write_report before.txt {
 # The global route's guides of the first route stay in the database, and
 # the global router follows the changes from here, so that only the changed
 # nets get new guides
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
-foreach {layer adjustment} $::env(ROUTE_ADJUSTMENT) {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -start_incremental
+start_incremental_route
 
 # Slew, then setup at SS with SLVT where LVT is not enough.
 # The setup repair removes no buffers: merging two routed nets stops the
@@ -90,13 +85,7 @@ global_connect
 # global route. ECO_ROUTE changed routes them over the others' wires (every
 # net along its guides if that route stops); ECO_ROUTE every routes every
 # signal net again along its guides.
-set changed [changed_nets $before [net_signatures]]
-foreach name $changed {
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
+set changed [unroute_changed $before]
 puts "nets changed: [llength $changed]"
 global_route -end_incremental -congestion_report_file [file join $stage_dir congestion.rpt] {*}[global_route_options]
 if {$::env(ECO_ROUTE) eq "every"} {

@@ -46,6 +46,34 @@ proc changed_nets {before after} {
   return $changed
 }
 
+# The layers and adjustments of the global-route stage, and the start of
+# the incremental global route: the guides in the database stay, and the
+# global router follows the changes from here, so that only the changed
+# nets get new guides
+proc start_incremental_route {} {
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+  foreach {layer adjustment} $::env(ROUTE_ADJUSTMENT) {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -start_incremental
+}
+
+# The nets whose pins differ from the signatures before an edit lose their
+# wires, so that the incremental global route gives them new guides.
+# Returns their names.
+proc unroute_changed {before} {
+  set block [ord::get_db_block]
+  set changed [changed_nets $before [net_signatures]]
+  foreach name $changed {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  return $changed
+}
+
 # Every signal net but those in keep (a dict by name) loses its wires, and
 # the detailed router routes them again along the guides in the database.
 # Unchanged nets keep the first route's guides, so their wires keep their
