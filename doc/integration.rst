@@ -208,16 +208,12 @@ The block is not signed off. The misses that chip integration should know of
 are listed with their figures in the README and in ``signoff/pending``. In
 short:
 
-* The head RTL's routed database after the timing ECO and the final stage's
-  threshold swaps (flow of commit ``e679ab0``) meets setup and hold in both
-  modes at SS, TT and FF in sign-off (hold +1.5 ps at FF at the least), and
-  clock-pin slew (43.5 ps at TT), port skew and IR drop pass.
-* 43 pins break the 100 ps transition limit at SS (25 at TT, 22 at FF): the
-  17 loads of one placement buffer's 146 um net (257 ps), a NOR3x2 over
-  97 um (175 ps), clock-gate SE pins behind the scan-enable tree (up to
-  125 ps; ``scan_en`` is a constant in functional timing) and two
-  completion-header outputs (111 and 105 ps at the port). The ECO brought
-  them under 75 ps on its estimates; its route of every net lengthened them.
+* The head RTL's routed database after the timing ECO, the slew stage and
+  the final stage's threshold swaps (flow of commit ``26e74e8``) meets setup,
+  hold and transition in both modes at SS, TT and FF in sign-off (hold
+  +1.5 ps at FF and setup +2.4 ps at SS at the least; worst transition
+  89.2 ps at SS), and clock-pin slew (43.5 ps at TT), port skew and IR drop
+  pass.
 * The port registers' clock arrivals spread 38.4 ps from their mean at SS,
   inside the 50 ps limit but over the specification's 30 ps target.
 * The turned SRAMs' edge vias break the M4 minimum width.

@@ -4,7 +4,8 @@
 # net again, which moves wires and leaves a few endpoints short at SS. Here
 # LVT cells on those paths become their SLVT twins. The kit's L and SL
 # variants have the same size, pins and obstructions (see footprint in the
-# ECO steps), so every wire stays as it is, the ECO's extraction still holds,
+# ECO steps), so every wire stays as it is, the extraction it reads (the slew
+# stage's, which follows the ECO) still holds,
 # and no routing is needed. The stage stops if any net's pins changed.
 #
 # Not swapped: registers (but an endpoint's own register, once no cell of
@@ -215,7 +216,7 @@ write_stage
 file copy -force [file join [file dirname $::env(FINAL_ODB)] scan_chains.txt] $stage_dir
 report_timing_paths
 write_report final.txt {
-  puts $out "threshold swaps on the routed database, on the ECO's extraction"
+  puts $out "threshold swaps on the routed database, on the extraction of $::env(FINAL_ODB)"
   puts $out "setup target: $margin ps at SS; passes $passes; cells swapped to SLVT [dict size $swapped]; swaps undone for hold $undone"
   puts $out "endpoints at SS still under the target: [llength [setup_failures $margin]]"
   set left [lindex [hold_losses $hold_before $hold_margin $swapped] 0]

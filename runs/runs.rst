@@ -421,3 +421,25 @@ their typical-only views and are estimates.
      -
      - 14,717
      - signoff-eco
+   * - slew stage, run 1 (no repeater for a lone far load)
+     - ``26e74e8`` without the lone-load rule, on the build of ``451a1c4``
+     - slew stage (route of 58 changed nets, second attempt after one
+       DRT-1231 stop); final stage as a probe
+     - -22.7 / -728.8 in the stage; +1.0 after the probe's 184 swaps
+     - SS +13.1, FF +1.5
+     -
+     - 0
+     - 14,723
+     - slew-stage
+   * - slew stage, run 2, with the final and route stages and sign-off
+     - ``26e74e8``, on the build of ``451a1c4``
+     - slew stage (44 cells, 64 nets routed, 0 markers), threshold swaps,
+       route stage, sign-off
+     - stage -22.8 / -685.5, final +1.0 / 0 (182 swaps), route stage +2.8;
+       sign-off +2.4 at SS, SIGNOFF FAIL on the stale slew pending row only
+       (0 slew pins over), drc open
+     - sign-off SS +13.1, TT +6.7, FF +1.5
+     -
+     - 0 router markers; 396 of M4.W.5 in sign-off's sample
+     - 14,724 (utilization 63.3%)
+     - slew-stage

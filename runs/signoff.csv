@@ -2,17 +2,17 @@ name,figure,value
 bdec,bench_completion_cycles,15
 bdec,bench_dispatch_cycles,12
 bdec,bench_headers_per_kcycle,1000
-bdec,cell_area_um2,14717.1
+bdec,cell_area_um2,14724.1
 bdec,core_area_um2,49313.8
 bdec,die_area_um2,51905.7
 bdec,excepted_endpoints,13132
 bdec,exceptions,17
-bdec,hold_slack_ns,0.001518
+bdec,hold_slack_ns,0.001491
 bdec,max_delays_ns,5
 bdec,multicycles,3
 bdec,period_ns,1
-bdec,power_mw,106.859
-bdec,setup_slack_ns,0.002802
+bdec,power_mw,106.862
+bdec,setup_slack_ns,0.00236
 bdec,synth_cells,65765
 bdec,timed_endpoints,78114
-bdec,wire_length_um,980350
+bdec,wire_length_um,980409

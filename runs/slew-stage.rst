@@ -106,3 +106,49 @@ to -20.1 ps. The final stage takes them back with threshold swaps: on run
 1's database (a probe, ``make run-script`` with ``flow/final.tcl``, 4
 threads) it reached +1.0 ps at SS in 12 passes and 184 swaps, none undone
 for hold, with one endpoint still under its 8 ps target.
+
+Final stage, route and sign-off on run 2
+----------------------------------------
+
+``make -o build/eco/bdec.odb final route gds`` (8 threads), then ``signoff
+run signoff/bdec.toml -j 8 --record`` (23 minutes), ``make views`` and
+``make own-checks`` on the routed database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup at SS, WNS / TNS (ps)
+     - hold at SS / FF (ps)
+     - other
+   * - slew stage, extracted
+     - -22.8 / -685.5
+     - +13.1 / +1.5
+     - 0 nets over 90 ps at SS and FF
+   * - final: threshold swaps at an 8 ps target
+     - +1.0 / 0 (one endpoint under the target:
+       ``trap_ready`` to ``u_dispatch.u_trap_queue.port_read``)
+     - +13.1 / +1.5
+     - 182 cells swapped in 11 passes, none undone for hold
+   * - route: fill, extracted again
+     - +2.8 / 0
+     - +13.1 / +1.5
+     - 3,406 hold buffers (2.36% of cell area), utilization 63.3%
+   * - sign-off
+     - +2.4 at SS on the same path (+130.4 at TT, +197.5 at FF); output
+       setup +14.5 at SS
+     - +13.1 / +6.7 / +1.5 at SS / TT / FF, both modes
+     - see below
+
+Sign-off gave SIGNOFF FAIL, 26 checks passed; failed: electrical; open:
+drc. Every slew item passes in both modes at SS, TT and FF (0 pins over; worst
+``wire50945/A``, 89.2 ps at SS, 86.4 at TT, 88.3 at FF). The one failing item
+is the pending row for slew, which the sign-off command asks to remove since
+nothing fails under it any more; the row is removed. DRC is unchanged (396
+M4.W.5 markers in the sample, listed). Clock-pin slew 43.5 ps at TT, port
+skew 38.4 ps at SS (limit 50), IR drop 0.92% / 1.70%, power 106.9 mW.
+
+Own checks on the same database: scan shift through the 16 chains (18,004
+flops, 0 mismatches), four-state reset simulation, utilization 63.3%, SLVT
+2.0% (1,808 cells), hold buffers 2.36%, ``core_clk`` transition 73.8 ps at
+SS (target 75), ``ring_clk`` 61.0 ps. All pass.

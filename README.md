@@ -13,9 +13,9 @@ the SS corner.
 ![Routed layout](runs/bdec_route.png)
 
 *The routed block, 496 x 99 um: the head RTL (commit `bc6a36b`) after
-detailed routing, the timing ECO on the routed database and the final
-threshold swaps (flow of commit `e679ab0`, record "Sign-off of the ECO'd head
-RTL"; picture by `flow/picture.tcl` and `flow/render_layout.py`). Fill is
+detailed routing, the timing ECO on the routed database, the slew stage and
+the final threshold swaps (flow of commit `26e74e8`, record "Slew stage after
+the ECO's route"; picture by `flow/picture.tcl` and `flow/render_layout.py`). Fill is
 left out. Flops are blue, logic grey, hold buffers green, clock gates orange,
 clock buffers red, and the clock nets are drawn from driver to sink (dark red
 to buffers and gates, light red to registers and SRAMs). The 13 SRAMs sit on
@@ -27,19 +27,20 @@ three register files at the east end.*
 The design is **not signed off**, and release 1.0 has not been made. The head
 RTL (commit `bc6a36b`) removes review case C by parking held requests in
 tracker entries and takes the tracker's free list one edge after the S10
-decision. Its last full sign-off ran on a fresh build with the flow of commit
-`e679ab0`: detailed route, the timing ECO on the routed database (its route
-of every signal net along its guides, 0 markers), the final stage's
-threshold swaps (96 cells to SLVT, no wire changed) and fill. Setup and hold
-pass in both modes at SS, TT and FF, and so do clock-pin slew (43.5 ps at TT),
-port skew, capacitance, IR drop, LVS, equivalence, gate-level simulation and
-the function checks. Two checks stay open with their misses listed in
-`signoff/pending`: electrical (43 pins over the 100 ps transition limit at
-SS, on nets that the ECO's route of every net lengthened after its repair)
-and DRC (M4.W.5 at the turned SRAMs' edge vias). The run gives SIGNOFF
-OPEN, 26 checks passed (setup +2.8 ps at SS on `trap_ready`'s path, hold
-+1.5 ps at FF; record "Sign-off of the ECO'd head RTL"). Figures
-that rest on the typical-only SRAM views are estimates.
+decision. Its last full sign-off ran on the build of commit `451a1c4` up to
+the timing ECO (detailed route, the ECO on the routed database with its route
+of every signal net, 0 markers), followed by the stages of commit `26e74e8`:
+the slew stage (44 cells on 16 slow nets, a route of the 64 changed nets, 0
+markers), the final stage's threshold swaps (182 cells to SLVT, no wire
+changed) and fill. Setup and hold pass in both modes at SS, TT and FF, and so
+do transition on every pin (worst 89.2 ps at SS against 100), clock-pin slew
+(43.5 ps at TT), port skew, capacitance, IR drop, LVS, equivalence, gate-level
+simulation and the function checks. DRC stays open with M4.W.5 at the turned
+SRAMs' edge vias, listed in `signoff/pending`. That run gave SIGNOFF FAIL, 26
+checks passed, with one failing item: the pending row for slew, under which
+nothing failed any more and which is now removed (record "Slew stage after
+the ECO's route"; setup +2.4 ps at SS on `trap_ready`'s path, hold +1.5 ps
+at FF). Figures that rest on the typical-only SRAM views are estimates.
 
 ### A0
 
@@ -60,21 +61,21 @@ that rest on the typical-only SRAM views are estimates.
 | setup at SS, detailed placement | 0 | -2.5 ps (5 endpoints: the L2 address and the tracker's generation read) | `bc6a36b` |
 | setup at SS, clock tree | 0 | +0.1 ps (the seven registers behind `trap_ready` on late leaves); -39.4 ps on the flow of `3f8ff16` | build of `c2aa923`, record "Useful skew behind trap_ready" |
 | hold at SS and FF, clock tree | 0 | +9.1 and +4.4 ps | build of `c2aa923` |
-| hold buffers | under 8% of cell area | 2.36% (3,406 cells), routed with the ECO | own checks, flow of `e679ab0` |
-| clock transition | 75 ps at SS | 73.8 ps routed and extracted, at a leaf buffer's input | own checks, flow of `e679ab0` |
-| port registers from their mean | 30 ps target, 50 ps sign-off limit | 38.4 ps at SS (8.4 ps over the target), 29.4 ps at TT, 24.3 ps at FF; the sign-off items pass | sign-off, flow of `e679ab0` |
-| SLVT share | at most 28% of cells | 1.9% routed (1,722 cells) | own checks, flow of `e679ab0` |
+| hold buffers | under 8% of cell area | 2.36% (3,406 cells), routed with the ECO | own checks, flow of `26e74e8` |
+| clock transition | 75 ps at SS | 73.8 ps routed and extracted, at a leaf buffer's input | own checks, flow of `26e74e8` |
+| port registers from their mean | 30 ps target, 50 ps sign-off limit | 38.4 ps at SS (8.4 ps over the target), 29.4 ps at TT, 24.3 ps at FF; the sign-off items pass | sign-off, flow of `26e74e8` |
+| SLVT share | at most 28% of cells | 2.0% routed (1,808 cells) | own checks, flow of `26e74e8` |
 | setup at SS, global route | 0 | -25.6 ps (timing-driven; -107.7 ps on the flow of `3f8ff16`) | build of `c2aa923`, record "Timing-driven global route" |
-| setup at SS, routed | 0 | -41.3 ps extracted before the ECO, -22.6 ps after its route, +1.3 ps after the final stage's threshold swaps (flow); sign-off passes setup in both modes at SS, TT and FF, output setup too | build of `451a1c4` (stages) with the final stage of `e679ab0`; record "Sign-off of the ECO'd head RTL" |
-| hold at SS and FF, routed | 0 | +13.1 ps at SS, +6.7 ps at TT, +1.5 ps at FF (sign-off, both modes) | sign-off, flow of `e679ab0` |
-| clock-pin transition | 60 ps at TT (sign-off) | 43.5 ps | sign-off, flow of `e679ab0` |
-| max transition | 100 ps | 43 pins over at SS (25 at TT, 22 at FF), worst 257 ps on the 17 loads of a placement buffer's 146 um net; 22 of them are clock-gate SE pins of the scan-enable tree up to 125 ps | sign-off, flow of `e679ab0` |
-| static IR drop | 2% per rail | 0.92% on VDD, 1.70% on VSS | sign-off, flow of `e679ab0` |
-| router markers | 0 | 0 after the first route (57 min at 8 threads) and after the ECO's route of every net (about 80 min) | build of `451a1c4` |
-| DRC | none beyond a stock block's | 396 markers of M4.W.5 in the sampled windows (the turned SRAMs' edge vias) | sign-off, flow of `e679ab0` |
-| LVS, equivalence, gate-level simulation, crossings, structure, RTL | pass | pass (mutants and coverage too) | sign-off, flow of `e679ab0` |
-| scan shift through every chain | every chain | 16 chains, 18,004 flops, 0 mismatches | own checks, flow of `e679ab0` |
-| full sign-off | SIGNOFF PASS | SIGNOFF OPEN (26 checks passed; electrical and drc open with their misses listed; setup +2.8 ps at SS, hold +1.5 ps at FF) | sign-off, flow of `e679ab0` |
+| setup at SS, routed | 0 | -41.3 ps extracted before the ECO, -22.6 ps after its route, -22.8 ps after the slew stage, +1.0 ps after the final stage's threshold swaps, +2.8 ps in the route stage (flow); sign-off +2.4 ps at SS, passing in both modes at SS, TT and FF, output setup too | build of `451a1c4` (stages to the ECO) with the stages of `26e74e8`; record "Slew stage after the ECO's route" |
+| hold at SS and FF, routed | 0 | +13.1 ps at SS, +6.7 ps at TT, +1.5 ps at FF (sign-off, both modes) | sign-off, flow of `26e74e8` |
+| clock-pin transition | 60 ps at TT (sign-off) | 43.5 ps | sign-off, flow of `26e74e8` |
+| max transition | 100 ps | 0 pins over in both modes; worst 89.2 ps at SS, 86.4 at TT, 88.3 at FF (43 pins over at SS before the slew stage, worst 257 ps) | sign-off, flow of `26e74e8` |
+| static IR drop | 2% per rail | 0.92% on VDD, 1.70% on VSS | sign-off, flow of `26e74e8` |
+| router markers | 0 | 0 after the first route (57 min at 8 threads), after the ECO's route of every net (about 80 min) and after the slew stage's route of its 64 nets (second attempt, after one DRT-1231 stop) | build of `451a1c4` with the stages of `26e74e8` |
+| DRC | none beyond a stock block's | 396 markers of M4.W.5 in the sampled windows (the turned SRAMs' edge vias) | sign-off, flow of `26e74e8` |
+| LVS, equivalence, gate-level simulation, crossings, structure, RTL | pass | pass (mutants and coverage too) | sign-off, flow of `26e74e8` |
+| scan shift through every chain | every chain | 16 chains, 18,004 flops, 0 mismatches | own checks, flow of `26e74e8` |
+| full sign-off | SIGNOFF PASS | SIGNOFF FAIL (26 checks passed; electrical failed only on the stale pending row for slew, now removed; drc open with M4.W.5 listed; setup +2.4 ps at SS, hold +1.5 ps at FF) | sign-off, flow of `26e74e8` |
 
 ### B0
 
@@ -122,21 +123,16 @@ Closed:
   placement, repair, scan stitching with a designed scan-enable tree, a
   designed clock tree (leaf clusters with copied gates, an H-tree over their
   drivers, SRAM taps, late leaves behind `trap_ready`), a timing-driven global route, detailed routing, a timing ECO on the
-  routed database, threshold swaps for the last setup misses, fill, GDS,
+  routed database, a slew stage for the nets that its route left slow,
+  threshold swaps for the last setup misses, fill, GDS,
   LEF, Liberty at SS and FF, netlist, SDC and SPEF.
-* Timing of the head RTL's routed database: setup and hold pass in sign-off
-  in both modes at SS, TT and FF, with clock-pin slew and port skew (record
-  "Sign-off of the ECO'd head RTL").
+* Timing of the head RTL's routed database: setup, hold and transition pass
+  in sign-off in both modes at SS, TT and FF, with clock-pin slew and port
+  skew (record "Slew stage after the ECO's route").
 * The B0 ECO script, its constraints, sign-off configuration and frozen check.
 
 Open (every sign-off miss is a row of `signoff/pending`):
 
-* Transition: 43 pins over 100 ps at SS in sign-off (record "Sign-off of
-  the ECO'd head RTL"). The ECO repairs slew on its estimates and then routes
-  every signal net again along its guides (its route of the changed nets
-  alone stopped with DRT-1231 in each attempt), which lengthened these nets;
-  the final stage changes no wire. They need a buffer each and a route of the
-  changed nets, which has not been run.
 * Port registers spread 38.4 ps from their mean at SS: inside the 50 ps
   sign-off limit, over the specification's 30 ps target.
 * Edge vias of the turned SRAMs break the M4 minimum width (record "Edge vias
