@@ -104,8 +104,8 @@ proc route_along_guides {drc keep} {
 
 # The nets without wires (the changed ones) are routed first, over the wires
 # of the others. That route still works over the whole block and has stopped
-# on a pin without an access point (DRT-1231). If the pin's net still has its
-# wires, they are removed; if it is a changed net (no wires of its own), the
+# on a pin without an access point (DRT-1231). For each pin that the router
+# names: if the pin's net still has its wires, they are removed; if it is a changed net (no wires of its own), the
 # wires of every net with a pin on a cell within 1.5 um of the pin's
 # cell are removed, since those wires then block the pin (the route of A0's
 # ECO on the build of commit c2aa923 stopped so on a scan input whose net it
@@ -130,29 +130,38 @@ proc route_changed_first {drc keep changed} {
       return [list $scope [regexp -all -line {^\s*violation type} [read_file $drc]]]
     }
     puts "incremental detailed route stopped: $message"
-    set net NULL
-    if {[regexp {Pin (\S+) does not have access point} "$message\n$log" -> pin]} {
+    # Every pin that the router names is cleared before the next attempt:
+    # B0's route on the A0 of commit 26e74e8 named two pins in one stop
+    set pins [lsort -unique [regexp -all -inline {Pin \S+ does not have access point} "$message\n$log"]]
+    set found 0
+    foreach text $pins {
+      regexp {Pin (\S+) does not} $text -> pin
+      set iterm NULL
       foreach name [list $pin [string map {\\ {}} $pin]] {
         set iterm [$block findITerm $name]
         if {$iterm ne "NULL"} {
-          set net [$iterm getNet]
           break
         }
       }
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {[$net getWire] ne "NULL"} {
+        lappend cleared [$net getName]
+        odb::dbWire_destroy [$net getWire]
+        incr found
+        continue
+      }
+      set around [nets_near [$iterm getInst] 1.5]
+      if {[llength $around]} {
+        lappend cleared "[llength $around] nets around [$net getName]"
+        incr found
+      }
     }
-    if {$net eq "NULL"} {
+    if {!$found} {
       break
     }
-    if {[$net getWire] ne "NULL"} {
-      lappend cleared [$net getName]
-      odb::dbWire_destroy [$net getWire]
-      continue
-    }
-    set around [nets_near [$iterm getInst] 1.5]
-    if {![llength $around]} {
-      break
-    }
-    lappend cleared "[llength $around] nets around [$net getName]"
   }
   return [list "every signal net along its guides, after the changed nets' route stopped: $message" \
             [route_along_guides $drc $keep]]

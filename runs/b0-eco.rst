@@ -265,3 +265,54 @@ slew, 5 ps over the hold uncertainty) leave B0 well inside its limit, and no
 clock net is over 75 ps, which B0 could not have changed. The nets over 75 ps
 here were under 75 ps on the ECO's estimates before its route; the route of
 every net moved them.
+
+Run on the A0 after the slew stage
+----------------------------------
+
+Run: ``make -o build/route/bdec.odb b0`` (8 threads, ``B0_ROUTE`` changed,
+script of commit ``26e74e8``) on A0's routed database of the build behind
+record "Slew stage after the ECO's route" (the A0 that sign-off passed on
+timing and transition). What B0's figures caught on that A0 (the script's
+first report, A0's extraction, B0's constraints):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - FF
+   * - setup, worst / total (ps)
+     - +2.8 / 0
+     - +187.6 / 0
+   * - hold with 10 ps uncertainty, worst / total (ps)
+     - +8.1 / 0
+     - -3.5 / -69.5
+   * - hold endpoints under 0 ps
+     - 0
+     - 102
+   * - signal nets 75 to 100 ps (over 100 ps)
+     - 168 (0)
+     - 5 (0)
+   * - port nets 75 to 100 ps (over 100 ps)
+     - 15 (0)
+     - 0 (0)
+   * - ``scan_en`` nets 75 to 100 ps (over 100 ps)
+     - 9 (0)
+     - 2 (0)
+   * - clock nets 75 to 100 ps (over 100 ps)
+     - 0 (0)
+     - 0 (0)
+
+The repair upsized 149 drivers and gave 48 nets one buffer for slew, the
+resizer's slew repair inserted 108 buffers in 85 nets, and the hold repair
+1,220 buffers for 1,227 endpoints under B0's 2 ps margin. The legalization
+moved the 1,525 new and resized cells only, and 3,036 nets lost their wires.
+The detailed route of those nets (over the others' wires) went over the whole
+block: 5,222 violations after its first iteration (about 20 minutes, 38 GB).
+In the second iteration, about 35 minutes in, it stopped with DRT-1231 on two
+scan-enable pins at once
+(``u_dispatch.u_completion_queue.entry[6].record[95]/SE`` and
+``u_dispatch.u_wait_queue.entry[15].payload_bits[150]/SE``). The retry
+cleared the first pin's net only, which would have stopped the next attempt
+on the second pin, so the run was stopped, the retry now clears every pin
+that the router names, and B0 was started again.
