@@ -248,10 +248,12 @@ The script works in this order:
 3. Hold is repaired at SS and FF with the HB delay cells.
 4. Every cell that A0 had and that kept its master is locked, and only the
    new and resized cells are legalized, each with a free site on both sides.
-5. Every net but the clock nets is routed again with all cells in place
-   (``B0_ROUTE=every``, the default). With ``B0_ROUTE=changed`` only the nets
-   whose pins changed lose their wires, and the script falls back to the
-   first way if the router stops. The report says which was done.
+5. Only the nets whose pins changed lose their wires and are routed again
+   over the others' (``B0_ROUTE=changed``, the default); a stop on a pin
+   without an access point clears the named pins' nets and tries again, and
+   after three stops every net but the clock nets is routed again with all
+   cells in place, which ``B0_ROUTE=every`` does at once. The report says
+   which was done.
 6. Fill, the database, DEF and netlist, then extraction and the timing report.
 
 The clock nets and the clock buffers are dont_touch while the repair runs.

@@ -316,3 +316,58 @@ scan-enable pins at once
 cleared the first pin's net only, which would have stopped the next attempt
 on the second pin, so the run was stopped, the retry now clears every pin
 that the router names, and B0 was started again.
+
+The second start (retry of commit ``cfd9675``) repeated the repair exactly
+and stopped on the same two pins about 35 minutes into its route. The retry
+then removed the wires of both pins' nets (``scan_en_leaf_625_net`` and
+``scan_en_leaf_677_net``, unchanged leaf nets of the scan-enable tree) and
+routed the changed nets again: 5,368 violations after the first iteration,
+129 after the third, and the later iterations cleared none of them (the
+router ends at 129: shorts on M2, M3, M4, M6 and M7, end-of-line keep-out and
+spacing on M2, M4 and M6, cut spacing at V3 to V6). The script wrote its DEF,
+netlist, SPEF and report and then stopped on the markers, as it should, and
+make removed the database it had written (its rule deletes a target whose
+recipe fails). The stage took about 80 minutes.
+
+The script's report (``build/b0/route/b0.txt``), B0's constraints, B0's
+extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - B0
+     - limit
+   * - changed instances
+     - 1,525 of 90,860 (1.68%): 1,376 added, 149 resized (86 of them also
+       moved), none removed or only moved
+     - 4%
+   * - router markers
+     - 129
+     - 0
+   * - setup at SS, worst / total (ps)
+     - -16.4 / -193.2 (19 endpoints, the wait queue's ``blocked`` bits and
+       the tracker's ``trap_pick_valid`` at the worst)
+     - 0
+   * - hold at SS / FF with 10 ps uncertainty (ps)
+     - +9.0 / +1.6, 0 endpoints under 0
+     - 0
+   * - nets over 75 ps at SS (over 100 ps)
+     - signal 20 (1), port 2 (0), ``scan_en`` 3 (2), clock 0
+     - 0
+   * - nets over 75 ps at FF (over 100 ps)
+     - signal 1 (1), ``scan_en`` 3 (1), clock 0
+     - 0
+   * - hold buffers
+     - 4,626 cells, 3.17% of cell area
+     - under 8%
+
+So B0 meets hold with its 10 ps and its count, and misses setup at SS by
+16.4 ps, transition on 28 nets at SS and 129 router markers. The setup loss
+comes with the hold and slew buffers on the wait queue's paths, which B0's
+script does not repair for setup after its route, as A0's flow does with its
+final stage. What B0 needs next: the threshold swaps of A0's final stage on
+B0's routed database, the slew stage's buffer trees for the nets still over
+75 ps, and a route that clears the 129 markers (the markers' nets routed
+again from their guides, or ``B0_ROUTE=every``). No B0 sign-off, GDS, views
+or frozen check has run on it.

@@ -443,3 +443,13 @@ their typical-only views and are estimates.
      - 0 router markers; 396 of M4.W.5 in sign-off's sample
      - 14,724 (utilization 63.3%)
      - slew-stage
+   * - B0 on the A0 after the slew stage
+     - ``cfd9675`` (``B0_ROUTE`` changed), on the A0 of ``26e74e8``
+     - B0 repair (1.68% changed), route of 3,036 changed nets (second
+       attempt after a DRT-1231 stop on two pins)
+     - -16.4 / -193.2 under B0's constraints
+     - SS +9.0, FF +1.6 with 10 ps
+     -
+     - 129 (the router stopped improving)
+     -
+     - b0-eco

@@ -80,20 +80,22 @@ at FF). Figures that rest on the typical-only SRAM views are estimates.
 ### B0
 
 B0 is the ECO script `eco/b0.tcl` on A0's routed database (`make b0`, views by
-`make b0-views`, sign-off configuration `signoff/bdec_b0.toml`). It was run
-once, on the build of commit `8b558ce` (record "B0 ECO on the build of commit
-8b558ce"), with the script of that time. On the ECO'd A0 of the build of
-commit `451a1c4` (final stage at its first 3 ps target, 62 swaps fewer than
-the signed A0) it ran through its repair and count of changed instances and
-was stopped before routing (record "B0 ECO on A0's routed database", section
-Headroom). No routed B0 database and no B0 sign-off exist for the head RTL.
+`make b0-views`, sign-off configuration `signoff/bdec_b0.toml`). On the A0
+above (flow of commit `26e74e8`) it ran through its repair and its route of
+the 3,036 changed nets (script of commit `cfd9675`; record "B0 ECO on A0's
+routed database", section Run on the A0 after the slew stage): hold and the
+count are met, but setup at SS, transition and the route are not, so B0 has
+no routed database without markers, no sign-off, GDS or views.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| A0 under B0's figures: hold endpoints under 0 at SS and FF | | 0 and 101 (10 ps uncertainty; worst -3.5 ps at FF) | B0 script on the build of `451a1c4`, stopped before routing |
-| A0 under B0's figures: nets between 75 and 100 ps at SS and FF | | 200 and 21 (over 100 ps: 11 and 4); no clock net over 75 ps | same |
-| changed instances | at most 4% | 1,545 of 90,816 (1.70%: 1,393 added, 152 resized) before routing | same |
-| setup at SS with A0's 30 ps | met | not measured routed (A0 itself +3.0 ps in the flow before B0's repair) | |
+| A0 under B0's figures: hold endpoints under 0 at SS and FF | | 0 and 102 (10 ps uncertainty; worst -3.5 ps at FF) | B0 script on the A0 of `26e74e8` |
+| A0 under B0's figures: nets between 75 and 100 ps at SS and FF | | 192 and 7 (none over 100 ps); no clock net over 75 ps | same |
+| changed instances | at most 4% | 1,525 of 90,860 (1.68%: 1,376 added, 149 resized) | same |
+| hold at SS and FF, 10 ps uncertainty | 0 | +9.0 and +1.6 ps (script's extraction) | same |
+| setup at SS with A0's 30 ps | met | -16.4 ps, 19 endpoints (the wait queue's blocked bits) | same |
+| max transition | 75 ps on every net | 28 nets over at SS (3 over 100 ps), 5 at FF | same |
+| router markers | 0 | 129 after the route of the changed nets (DRT-1231 stop cleared on the second attempt) | same |
 | equivalence to A0's netlist, sign-off | pass | not run | |
 
 B0's sign-off configuration freezes A0's clock tree, ports, pins, outline and
@@ -143,9 +145,10 @@ Open (every sign-off miss is a row of `signoff/pending`):
   never holds the 67 indices that order slot 58 needs). The core reset run
   now holds parked doorbells in the release slots across a reset, which
   catches the same cut on slots 1 to 3.
-* B0: one ECO run on the build of `8b558ce`; on the present A0 its script
-  ran to its count of changed instances (1,545, 1.70%) and was stopped
-  before routing; no routed B0 database and no B0 sign-off.
+* B0: on the present A0 the script ran to the end of its route (1.68% of
+  instances changed, hold met with 10 ps), with setup -16.4 ps at SS, 28 nets
+  over 75 ps and 129 router markers left; it has no setup repair after its
+  route, no B0 sign-off has run, and there are no B0 GDS or views.
 
 ## Release
 
