@@ -437,7 +437,8 @@ their typical-only views and are estimates.
        route stage, sign-off
      - stage -22.8 / -685.5, final +1.0 / 0 (182 swaps), route stage +2.8;
        sign-off +2.4 at SS, SIGNOFF FAIL on the stale slew pending row only
-       (0 slew pins over), drc open
+       (0 slew pins over), drc open; again with the row removed: SIGNOFF
+       OPEN, 27 passed, drc open
      - sign-off SS +13.1, TT +6.7, FF +1.5
      -
      - 0 router markers; 396 of M4.W.5 in sign-off's sample

@@ -144,7 +144,9 @@ Sign-off gave SIGNOFF FAIL, 26 checks passed; failed: electrical; open:
 drc. Every slew item passes in both modes at SS, TT and FF (0 pins over; worst
 ``wire50945/A``, 89.2 ps at SS, 86.4 at TT, 88.3 at FF). The one failing item
 is the pending row for slew, which the sign-off command asks to remove since
-nothing fails under it any more; the row is removed. DRC is unchanged (396
+nothing fails under it any more; the row is removed. The same command run
+again on the same database with the row removed (``--record``, 8 threads)
+gives SIGNOFF OPEN, 27 checks passed, open: drc, with the same figures. DRC is unchanged (396
 M4.W.5 markers in the sample, listed). Clock-pin slew 43.5 ps at TT, port
 skew 38.4 ps at SS (limit 50), IR drop 0.92% / 1.70%, power 106.9 mW.
 

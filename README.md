@@ -36,11 +36,11 @@ changed) and fill. Setup and hold pass in both modes at SS, TT and FF, and so
 do transition on every pin (worst 89.2 ps at SS against 100), clock-pin slew
 (43.5 ps at TT), port skew, capacitance, IR drop, LVS, equivalence, gate-level
 simulation and the function checks. DRC stays open with M4.W.5 at the turned
-SRAMs' edge vias, listed in `signoff/pending`. That run gave SIGNOFF FAIL, 26
-checks passed, with one failing item: the pending row for slew, under which
-nothing failed any more and which is now removed (record "Slew stage after
-the ECO's route"; setup +2.4 ps at SS on `trap_ready`'s path, hold +1.5 ps
-at FF). Figures that rest on the typical-only SRAM views are estimates.
+SRAMs' edge vias, listed in `signoff/pending`. A first run gave SIGNOFF
+FAIL only on the pending row for slew, under which nothing failed any more;
+with the row removed, the run again gives **SIGNOFF OPEN, 27 checks passed,
+open: drc** (record "Slew stage after the ECO's route"; setup +2.4 ps at SS on
+`trap_ready`'s path, hold +1.5 ps at FF). Figures that rest on the typical-only SRAM views are estimates.
 
 ### A0
 
@@ -75,7 +75,7 @@ at FF). Figures that rest on the typical-only SRAM views are estimates.
 | DRC | none beyond a stock block's | 396 markers of M4.W.5 in the sampled windows (the turned SRAMs' edge vias) | sign-off, flow of `26e74e8` |
 | LVS, equivalence, gate-level simulation, crossings, structure, RTL | pass | pass (mutants and coverage too) | sign-off, flow of `26e74e8` |
 | scan shift through every chain | every chain | 16 chains, 18,004 flops, 0 mismatches | own checks, flow of `26e74e8` |
-| full sign-off | SIGNOFF PASS | SIGNOFF FAIL (26 checks passed; electrical failed only on the stale pending row for slew, now removed; drc open with M4.W.5 listed; setup +2.4 ps at SS, hold +1.5 ps at FF) | sign-off, flow of `26e74e8` |
+| full sign-off | SIGNOFF PASS | SIGNOFF OPEN (27 checks passed; drc open with M4.W.5 listed; setup +2.4 ps at SS, hold +1.5 ps at FF); the run before the slew row's removal failed on that row alone | sign-off, flow of `26e74e8` |
 
 ### B0
 
