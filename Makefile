@@ -274,7 +274,7 @@ views: $(VIEWS)/bdec.lef $(VIEWS)/bdec_ss.lib $(VIEWS)/bdec_ff.lib $(BUILD)/gds/
 # Full sign-off of A0 and B0 on their routed databases and GDS, the two runs
 # side by side, then the own checks of both. Every part runs, and any failing
 # fails the target (SIGNOFF_FLAGS=--record writes the runs' figures).
-signoff: $(BUILD)/synth/bdec.v $(BUILD)/route/bdec.odb $(BUILD)/gds/bdec.gds views b0-views
+signoff: $(BUILD)/synth/bdec.v $(BUILD)/route/bdec.odb $(BUILD)/gds/bdec.gds views b0 b0-views
 	mkdir -p $(BUILD)/signoff
 	status=0; \
 	signoff run signoff/bdec.toml -j 4 $(SIGNOFF_FLAGS) > $(BUILD)/signoff/bdec.log 2>&1 & a0=$$!; \
@@ -293,28 +293,69 @@ B0                ?= $(BUILD)/b0
 B0_FROM           ?= $(BUILD)/route
 B0_SDC             = constraints/func_b0.sdc
 B0_SLEW_MARGIN     = 1
-# The changed nets alone are routed again, over the other nets' wires. That
-# route stopped with DRT-1231 in B0's first run and in each attempt of A0's
-# ECO on the build of commit c2aa923; since then a stop clears the pin's
-# neighbours' wires and tries again, which routed the slew stage's changed
-# nets on its second attempt, and after three stops every signal net but
-# the clock nets is routed again along its guides (B0_ROUTE=every does
-# that at once).
-B0_ROUTE          ?= changed
+# Every signal net but the clock nets is routed again along its guides, as
+# in A0's ECO stage. Routing the changed nets alone over the other nets'
+# wires (B0_ROUTE=changed) stopped with DRT-1231 in B0's first run, and on
+# the A0 of commit 26e74e8 it ended with 129 markers that the router left
+# unchanged through 60 further iterations (record "B0 ECO").
+B0_ROUTE          ?= every
 B0_ROUTE_THREADS   = 8
 B0_HOLD_MARGIN     = 2
 B0_CHANGE_MAX_PCT  = 4
+# The slew stage on B0's extraction: nets over 70 ps at SS get a stronger
+# driver or a buffer tree to 65 ps, for the 75 ps limit; repeaters at most
+# 40 um apart, for the lower target than A0's
+B0_SLEW_LIMIT      = 75
+B0_SLEW_SELECT     = 70
+B0_SLEW_STAGE_MARGIN = 10
+B0_SLEW_SPLIT_SPACING = 40
 export B0_FROM B0_SLEW_MARGIN B0_HOLD_MARGIN B0_CHANGE_MAX_PCT B0_ROUTE
 
-# B0's routed database sits in route/ of its own tree, as A0's does, so that
-# the view scripts read it with BUILD set to that tree
-$(B0)/route/inputs.sha: FORCE | $(B0_FROM)/bdec.odb
-	$(call stamp,eco/b0.tcl flow/eco_common.tcl $(BACKEND_TCL) $(B0_SDC) $(B0_FROM)/bdec.odb $(B0_FROM)/bdec.spef $(B0_FROM)/scan_chains.txt,$(ROUTE_VARS) DONT_USE HOLD_BUFFERS ROUTE_ADJUSTMENT ROUTE_CRITICAL_NETS SLEW_BUFFERS FILL_CELLS RCX_RULES B0_SLEW_MARGIN B0_HOLD_MARGIN B0_CHANGE_MAX_PCT B0_ROUTE B0_ROUTE_THREADS)
+# Stages of B0 in a tree of their own: the repair and its route (eco), the
+# slew stage, the threshold swaps (final) and the route stage (fill,
+# extraction), the last three from A0's scripts under B0's constraints and
+# margins. B0's routed database sits in route/ of its own tree, as A0's
+# does, so that the view scripts read it with BUILD set to that tree.
+B0_ENV = BUILD=$(B0) SDC_FILES=$(B0_SDC) ROUTE_THREADS=$(B0_ROUTE_THREADS) SLEW_LIMIT=$(B0_SLEW_LIMIT) \
+         SLEW_SELECT=$(B0_SLEW_SELECT) SLEW_MARGIN=$(B0_SLEW_STAGE_MARGIN) SLEW_SPLIT_SPACING=$(B0_SLEW_SPLIT_SPACING) \
+         HOLD_MARGIN=$(B0_HOLD_MARGIN) ROUTE_FROM=final
+B0_VARS = $(ROUTE_VARS) DONT_USE HOLD_BUFFERS SLEW_BUFFERS ROUTE_ADJUSTMENT ROUTE_CRITICAL_NETS RCX_RULES \
+          B0_SLEW_MARGIN B0_HOLD_MARGIN B0_ROUTE B0_ROUTE_THREADS B0_SLEW_LIMIT B0_SLEW_SELECT B0_SLEW_STAGE_MARGIN \
+          B0_SLEW_SPLIT_SPACING SLEW_SPLIT_RADIUS FINAL_SETUP_MARGIN FINAL_MAX_PASSES SLVT_MAX_PCT FILL_CELLS B0_CHANGE_MAX_PCT
+
+$(B0)/eco/inputs.sha: FORCE | $(B0_FROM)/bdec.odb
+	$(call stamp,eco/b0.tcl eco/b0_common.tcl flow/eco_common.tcl $(BACKEND_TCL) $(B0_SDC) $(B0_FROM)/bdec.odb $(B0_FROM)/bdec.spef $(B0_FROM)/scan_chains.txt,$(B0_VARS))
+
+$(B0)/eco/bdec.odb: $(B0)/eco/inputs.sha
+	STAGE_DIR=$(@D) $(B0_ENV) $(OPENROAD) eco/b0.tcl > $(@D)/b0.log 2>&1 || { tail -20 $(@D)/b0.log; exit 1; }
+
+$(B0)/slew/inputs.sha: FORCE | $(B0)/eco/bdec.odb
+	$(call stamp,flow/slew.tcl flow/eco_common.tcl $(BACKEND_TCL) $(B0_SDC) $(B0)/eco/bdec.odb $(B0)/eco/eco.spef,$(B0_VARS))
+
+$(B0)/slew/bdec.odb: $(B0)/slew/inputs.sha
+	STAGE_DIR=$(@D) $(B0_ENV) SLEW_ODB=$(B0)/eco/bdec.odb SLEW_SPEF=$(B0)/eco/eco.spef $(OPENROAD) flow/slew.tcl \
+	  > $(@D)/slew.log 2>&1 || { tail -20 $(@D)/slew.log; exit 1; }
+
+$(B0)/final/inputs.sha: FORCE | $(B0)/slew/bdec.odb
+	$(call stamp,flow/final.tcl flow/eco_common.tcl $(BACKEND_TCL) $(B0_SDC) $(B0)/slew/bdec.odb $(B0)/slew/slew.spef,$(B0_VARS))
+
+$(B0)/final/bdec.odb: $(B0)/final/inputs.sha
+	STAGE_DIR=$(@D) $(B0_ENV) FINAL_ODB=$(B0)/slew/bdec.odb FINAL_SPEF=$(B0)/slew/slew.spef $(OPENROAD) flow/final.tcl \
+	  > $(@D)/final.log 2>&1 || { tail -20 $(@D)/final.log; exit 1; }
+
+$(B0)/route/inputs.sha: FORCE | $(B0)/final/bdec.odb
+	$(call stamp,flow/route.tcl flow/eco_common.tcl $(BACKEND_TCL) $(B0_SDC) $(B0)/final/bdec.odb,$(B0_VARS))
 
 $(B0)/route/bdec.odb: $(B0)/route/inputs.sha
-	STAGE_DIR=$(@D) SDC_FILES=$(B0_SDC) ROUTE_THREADS=$(B0_ROUTE_THREADS) $(OPENROAD) eco/b0.tcl > $(@D)/b0.log 2>&1 || { tail -20 $(@D)/b0.log; exit 1; }
+	STAGE_DIR=$(@D) $(B0_ENV) $(OPENROAD) flow/route.tcl > $(@D)/route.log 2>&1 || { tail -20 $(@D)/route.log; exit 1; }
 
-b0: $(B0)/route/bdec.odb
+# Count of changed instances against A0's and B0's margins by class on the
+# finished database; stops above B0_CHANGE_MAX_PCT
+$(B0)/route/b0.txt: eco/b0_report.tcl eco/b0_common.tcl flow/eco_common.tcl $(BACKEND_TCL) $(B0_SDC) $(B0)/route/bdec.odb
+	STAGE_DIR=$(@D) $(B0_ENV) B0_CELLS=$(B0)/eco/a0_cells.txt $(OPENROAD) eco/b0_report.tcl > $(@D)/b0_report.log 2>&1 \
+	  || { tail -20 $(@D)/b0_report.log; exit 1; }
+
+b0: $(B0)/route/b0.txt
 
 $(B0)/gds/bdec.gds: flow/gds.py $(B0)/route/bdec.odb
 	@mkdir -p $(@D)

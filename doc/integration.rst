@@ -228,33 +228,48 @@ pins, clock tree, macros and power grid are A0's, so the sections above hold
 for B0 as they stand. Only the hold and transition figures and the cells that
 fix them differ.
 
-``make b0`` runs ``eco/b0.tcl`` on A0's routed database (``B0_FROM``, by
-default ``build/route``) and writes B0's database, DEF, netlist, SPEF and
-reports to ``build/b0/route``. ``make b0-views`` adds the GDS and the same
-views as A0's under ``build/b0``, with B0's constraints
-(``constraints/func_b0.sdc``, which reads A0's and tightens the two figures) in
-the SDC view. ``signoff/bdec_b0.toml`` signs B0 off with A0's locked limits,
-B0's two figures, a ``[frozen]`` table against A0's routed database and a goal
-on the share of changed instances.
+``make b0`` runs B0's stages on A0's routed database (``B0_FROM``, by
+default ``build/route``), each in a folder of its own under ``build/b0``:
+``eco`` (``eco/b0.tcl``: repair and route), ``slew`` and ``final`` (A0's
+slew stage and threshold swaps, ``flow/slew.tcl`` and ``flow/final.tcl``,
+under B0's constraints and margins), ``route`` (A0's route stage
+``flow/route.tcl``: fill, database, DEF, netlist and SPEF), and B0's report
+(``eco/b0_report.tcl``, ``build/b0/route/b0.txt``), which counts the changed
+instances on the finished database and stops above 4%. ``make b0-views``
+adds the GDS and the same views as A0's under ``build/b0``, with B0's
+constraints (``constraints/func_b0.sdc``, which reads A0's and tightens the
+two figures) in the SDC view. ``signoff/bdec_b0.toml`` signs B0 off with
+A0's locked limits, B0's two figures, a ``[frozen]`` table against A0's
+routed database and a goal on the share of changed instances.
 
-The script works in this order:
+The stages work in this order:
 
-1. It reads A0's extraction for every net and reports what B0's figures catch
-   on A0 (hold endpoints under 0 ps, nets over 75 ps by class).
-2. Each net over 75 ps at SS first tries a stronger cell of its driver's own
+1. ``eco/b0.tcl`` reads A0's extraction for every net and reports what B0's
+   figures catch on A0 (hold endpoints under 0 ps, nets over 75 ps by class).
+2. Each net over 74 ps at SS first tries a stronger cell of its driver's own
    kind, since that is one change where a buffer tree is often several. The
    resizer then buffers what is left, with the ``scan_en`` tree freed from its
    case analysis so that it is repaired too.
-3. Hold is repaired at SS and FF with the HB delay cells.
+3. Hold is repaired at SS and FF with the HB delay cells, to 2 ps over B0's
+   10 ps uncertainty.
 4. Every cell that A0 had and that kept its master is locked, and only the
    new and resized cells are legalized, each with a free site on both sides.
-5. Only the nets whose pins changed lose their wires and are routed again
-   over the others' (``B0_ROUTE=changed``, the default); a stop on a pin
-   without an access point clears the named pins' nets and tries again, and
-   after three stops every net but the clock nets is routed again with all
-   cells in place, which ``B0_ROUTE=every`` does at once. The report says
-   which was done.
-6. Fill, the database, DEF and netlist, then extraction and the timing report.
+5. Every signal net but the clock nets loses its wires and is routed again
+   along its guides (``B0_ROUTE=every``, the default); the changed nets keep
+   the incremental global route's new guides, the others A0's. The stage
+   stops on any router marker and keeps its database as
+   ``bdec_markers.odb``. ``B0_ROUTE=changed`` routes only the nets whose pins
+   changed, over the others' wires; on A0's database of the flow of commit
+   ``26e74e8`` that left 129 markers which the router did not reduce in 60
+   further iterations, so it is not the default.
+6. The slew stage takes the nets over 70 ps at SS on that extraction to
+   65 ps, by a stronger driver or a small buffer tree, and routes the changed
+   nets alone.
+7. The final stage swaps LVT cells on the paths under 8 ps of setup slack at
+   SS to their SLVT twins, which keeps every wire, and undoes a swap that
+   takes a hold endpoint under 2 ps.
+8. The route stage places fill, connects the supplies, writes the database,
+   DEF and netlist, and extracts.
 
 The clock nets and the clock buffers are dont_touch while the repair runs.
 The clock gates cannot be, because a dont_touch gate also refuses a buffer at

@@ -1,4 +1,7 @@
-# B0 stepping: hold and transition repair on A0's routed database
+# B0 stepping, first stage: hold and transition repair on A0's routed
+# database and the route of the result. The slew stage, the threshold swaps
+# and the route stage (fill, extraction) follow with A0's scripts under B0's
+# constraints, and eco/b0_report.tcl counts the changes on the end result.
 source [file join [file dirname [info script]] .. flow common.tcl]
 source [file join [file dirname [info script]] .. flow corners.tcl]
 source [file join [file dirname [info script]] .. flow eco_common.tcl]
@@ -8,81 +11,12 @@ load_corners [file join $a0 bdec.odb]
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
-# Instance classes
-proc is_fill_or_tap {inst} {
-  return [expr {[[$inst getMaster] getType] in {CORE_SPACER CORE_WELLTAP}}]
-}
+source [file join [file dirname [info script]] b0_common.tcl]
 
-# Clock network: from the clock ports through buffers, inverters and the
-# clock pins of clock gates, with every net that the tree builder marked
-set clock_nets {}
-set pending {}
-foreach port {core_clk ring_clk} {
-  lappend pending [[$block findBTerm $port] getNet]
-}
-while {[llength $pending]} {
-  set net [lindex $pending 0]
-  set pending [lrange $pending 1 end]
-  if {[dict exists $clock_nets [$net getName]]} {
-    continue
-  }
-  dict set clock_nets [$net getName] 1
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    set pin [[$iterm getMTerm] getName]
-    if {[$iterm isInputSignal] && ([regexp {^(BUF|INV|HB[0-9])} $master] || ([string match ICG* $master] && $pin eq "CLK"))} {
-      foreach out [$inst getITerms] {
-        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-          lappend pending [$out getNet]
-        }
-      }
-    }
-  }
-}
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "CLOCK"} {
-    dict set clock_nets [$net getName] 1
-  }
-}
-set clock_cells {}
-foreach name [dict keys $clock_nets] {
-  foreach iterm [[$block findNet $name] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      dict set clock_cells [[$iterm getInst] getName] 1
-    }
-  }
-}
-
-# The scan enable tree: scan_en and the buffers behind it
-set scan_enable_nets {}
-set pending [list [[$block findBTerm scan_en] getNet]]
-while {[llength $pending]} {
-  set net [lindex $pending 0]
-  set pending [lrange $pending 1 end]
-  dict set scan_enable_nets [$net getName] 1
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [regexp {^(BUF|HB[0-9])} [[$inst getMaster] getName]]} {
-      foreach out [$inst getITerms] {
-        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-          lappend pending [$out getNet]
-        }
-      }
-    }
-  }
-}
-
-proc net_class {name} {
-  if {[dict exists $::clock_nets $name]} {
-    return clock
-  } elseif {[dict exists $::scan_enable_nets $name]} {
-    return scan_enable
-  } elseif {[llength [[[ord::get_db_block] findNet $name] getBTerms]]} {
-    return port
-  }
-  return signal
-}
+trace_clock_network
+trace_scan_enable
+set clock_nets $::clock_nets
+set clock_cells $::clock_cells
 
 # The clock tree stays as it is. The clock gates are left free, because a
 # dont_touch gate also refuses a buffer at its enable pins, and are checked
@@ -111,52 +45,18 @@ foreach corner {ss ff} {
   read_spef -corner $corner [file join $a0 bdec.spef]
 }
 
-# Hold endpoints and nets over the transition limit at one corner
-proc hold_failures {corner} {
-  set report [file join $::stage_dir hold_$corner.txt]
-  utl::redirectFileBegin $report
-  report_checks -path_delay min -scenes $corner -slack_max 0 -group_path_count 1000000 \
-    -endpoint_path_count 1 -format end
-  utl::redirectFileEnd
-  return [regexp -all -line {VIOLATED\)?\s*$} [read_file $report]]
-}
-
-proc report_margins {out} {
-  report_corner_timing $out
-  foreach corner {ss ff} {
-    puts $out [format "%s hold endpoints under 0 ps: %d" $corner [hold_failures $corner]]
-    set counts [dict create]
-    dict for {name slew} [slew_failures $corner] {
-      set band [expr {$slew > 100.0 ? "over 100 ps" : "75 to 100 ps"}]
-      dict incr counts "[net_class $name] $band"
-    }
-    foreach class {clock scan_enable port signal} {
-      foreach band {{75 to 100 ps} {over 100 ps}} {
-        set count [expr {[dict exists $counts "$class $band"] ? [dict get $counts "$class $band"] : 0}]
-        puts $out [format "%s nets over 75 ps, %-11s %-12s %d" $corner $class $band $count]
-      }
-    }
-  }
-}
-
 write_report before.txt {
   puts $out "A0 routed database, extracted, B0 constraints"
   report_margins $out
 }
 puts [read_file [file join $stage_dir before.txt]]
 
-# What A0 had, for the count of changed instances
+# What A0 had, for the count of changed instances in this stage and in
+# B0's report on the finished database
+write_cell_list [file join $stage_dir a0_cells.txt]
 set a0_master {}
-set a0_place {}
-set base 0
 foreach inst [$block getInsts] {
-  if {[is_fill_or_tap $inst]} {
-    continue
-  }
-  set name [$inst getName]
-  dict set a0_master $name [[$inst getMaster] getName]
-  dict set a0_place $name "[$inst getLocation] [$inst getOrient]"
-  incr base
+  dict set a0_master [$inst getName] [[$inst getMaster] getName]
 }
 
 set before [net_signatures]
@@ -202,35 +102,7 @@ place_changed_cells $a0_master
 check_placement -verbose
 
 # Count of changed instances against A0's instances without fill and taps
-set added 0
-set removed 0
-set resized 0
-set moved 0
-set resized_moved 0
-foreach inst [$block getInsts] {
-  if {[is_fill_or_tap $inst]} {
-    continue
-  }
-  set name [$inst getName]
-  if {![dict exists $a0_master $name]} {
-    incr added
-    continue
-  }
-  set place_changed [expr {[dict get $a0_place $name] ne "[$inst getLocation] [$inst getOrient]"}]
-  if {[dict get $a0_master $name] ne [[$inst getMaster] getName]} {
-    incr resized
-    incr resized_moved $place_changed
-  } elseif {$place_changed} {
-    incr moved
-  }
-}
-dict for {name master} $a0_master {
-  if {[$block findInst $name] eq "NULL"} {
-    incr removed
-  }
-}
-set changed [expr {$added + $removed + $resized + $moved}]
-set changed_pct [expr {100.0 * $changed / $base}]
+set counts [count_changes [file join $stage_dir a0_cells.txt]]
 
 # Nets whose pins changed lose their wires and get new guides
 set rerouted [unroute_changed $before]
@@ -261,22 +133,17 @@ if {$::env(B0_ROUTE) eq "every"} {
   lassign [route_changed_first $drc $clock_nets [llength $rerouted]] route_scope markers
 }
 
-# Fill and supplies, then the database, DEF and netlist ahead of extraction,
-# which drops the router's patches
-filler_placement $::env(FILL_CELLS)
-check_placement -verbose
+# The database ahead of extraction, which drops the router's patches. Fill
+# comes in the route stage, after the slew stage and the threshold swaps.
 global_connect
 write_stage
-write_def [file join $stage_dir bdec.def]
-write_verilog [file join $stage_dir bdec.v]
 file copy -force [file join $a0 scan_chains.txt] $stage_dir
 
-extract_corners [file join $stage_dir bdec.spef]
+extract_corners [file join $stage_dir eco.spef]
 report_timing_paths
-write_report b0.txt {
-  puts $out "B0 after the ECO, extracted"
-  puts $out [format "changed instances %d of %d (%.2f%%): added %d, removed %d, resized %d (%d of them moved), moved %d" \
-               $changed $base $changed_pct $added $removed $resized $resized_moved $moved]
+write_report eco.txt {
+  puts $out "B0's repair and route on A0's routed database, extracted"
+  puts $out [format_changes $counts]
   puts $out "base: A0's instances without fill and tap cells (standard cells and macros)"
   puts $out "nets routed again: $route_scope"
   puts $out "router DRC markers $markers"
@@ -285,11 +152,9 @@ write_report b0.txt {
   report_hold_buffers $out
   report_utilization $out
 }
-puts [read_file [file join $stage_dir b0.txt]]
+puts [read_file [file join $stage_dir eco.txt]]
 
-if {$markers} {
-  error "$markers DRC markers after the B0 detailed route"
-}
-if {$changed_pct > $::env(B0_CHANGE_MAX_PCT)} {
-  error [format "%.2f%% of instances changed, above %s%%" $changed_pct $::env(B0_CHANGE_MAX_PCT)]
+stop_on_markers $markers "B0's detailed route"
+if {[dict get $counts pct] > $::env(B0_CHANGE_MAX_PCT)} {
+  error [format "%.2f%% of instances changed, above %s%%" [dict get $counts pct] $::env(B0_CHANGE_MAX_PCT)]
 }

@@ -502,3 +502,15 @@ proc hold_slack_ps {pin} {
   }
   return $worst
 }
+
+# A stage whose route left markers keeps its database under another name,
+# out of make's reach, for diagnosis, and stops
+proc stop_on_markers {markers what} {
+  if {$markers} {
+    set odb [file join $::stage_dir bdec.odb]
+    if {[file exists $odb]} {
+      file rename -force $odb [file join $::stage_dir bdec_markers.odb]
+    }
+    error "$markers DRC markers after $what (database kept as bdec_markers.odb)"
+  }
+}

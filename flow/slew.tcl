@@ -268,6 +268,4 @@ write_report slew.txt {
   set slvt [report_utilization $out]
 }
 puts [read_file [file join $stage_dir slew.txt]]
-if {$markers} {
-  error "$markers DRC markers after the slew stage's detailed route"
-}
+stop_on_markers $markers "the slew stage's detailed route"

@@ -174,7 +174,7 @@ check's bad-input test.
 | `make model` | protocol models (needs the Debian package `rumur`) |
 | `make synth`, `floorplan`, `pdn`, `scan`, `place`, `repair`, `detail`, `groute` | flow stages, each a checkpoint in `build/STAGE/bdec.odb` |
 | `make stitch`, `cts`, `global`, `droute`, `eco`, `slew`, `final`, `route`, `gds`, `views` | scan chains, clock trees, timing-driven global route, detailed route, the timing ECO on the routed database, the nets that its route left over the transition limit (buffer trees and a route of the changed nets), the last setup misses by threshold swap (no wire changes), fill and extraction, GDS and hand-off views (`ROUTE_FROM=slew` leaves the threshold swaps out, `ROUTE_FROM=eco` the slew stage too, `ROUTE_FROM=droute` every stage after the first route) |
-| `make b0`, `b0-gds`, `b0-views` | the B0 ECO on A0's routed database (`B0_FROM`, default `build/route`), its GDS and hand-off views under `build/b0/` |
+| `make b0`, `b0-gds`, `b0-views` | the B0 ECO on A0's routed database (`B0_FROM`, default `build/route`): repair and route (`eco/b0.tcl`), A0's slew stage, threshold swaps and route stage under B0's constraints, and B0's report of changed instances (`eco/b0_report.tcl`); its GDS and hand-off views under `build/b0/` |
 | `make b0-frozen` | B0's own check of macro places and supply wiring against A0 (`make b0-frozen-faults` runs its bad-input test) |
 | `make signoff` | sign-off of A0 and B0 side by side, then the own checks (`make own-checks`: scan shift, reset simulation, targets) and B0's frozen check; `SIGNOFF_FLAGS=--record` records the runs |
 
