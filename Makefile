@@ -156,7 +156,7 @@ FORCE:
 # ---------------------------------------------------------------------------
 
 .PHONY: stitch cts global droute eco slew final route gds views signoff
-export CORE_CHAINS CTS_LATE_PORTS CTS_LATE_SLACK CTS_LATE_KEEP CTS_LATE_BUFFERS CTS_BUFFERS CTS_ROOT_BUFFER CTS_NDR CTS_LEAF_SINKS CTS_LEAF_SPAN CTS_LEAF_BUFFERS CTS_SINK_CAP CTS_WIRE_CAP CTS_WIRE_FACTOR CTS_TAP_CLUSTERS CTS_MATCH_BUFFER CTS_SRAM_BUFFER CTS_MAX_WIRE HOLD_MARGIN HOLD_BUFFERS ROUTE_THREADS ROUTE_ADJUSTMENT ROUTE_CRITICAL_NETS ECO_ROUTE SLEW_SELECT SLEW_SPLIT_RADIUS SLEW_SPLIT_SPACING FINAL_SETUP_MARGIN FINAL_MAX_PASSES FILL_CELLS RCX_RULES CELL_GDS
+export CORE_CHAINS CTS_LATE_PORTS CTS_LATE_SLACK CTS_LATE_KEEP CTS_LATE_BUFFERS CTS_BUFFERS CTS_ROOT_BUFFER CTS_NDR CTS_LEAF_SINKS CTS_LEAF_SPAN CTS_LEAF_BUFFERS CTS_SINK_CAP CTS_WIRE_CAP CTS_WIRE_FACTOR CTS_TAP_CLUSTERS CTS_MATCH_BUFFER CTS_SRAM_BUFFER CTS_MAX_WIRE HOLD_MARGIN HOLD_BUFFERS ROUTE_THREADS ROUTE_ADJUSTMENT ROUTE_CRITICAL_NETS ECO_ROUTE SLEW_SELECT SLEW_SPLIT_RADIUS SLEW_SPLIT_SPACING SLEW_BUFFER_REST SLEW_MEND_HOLD SLEW_MEND_SETUP_FLOOR FINAL_SETUP_MARGIN FINAL_MAX_PASSES FILL_CELLS RCX_RULES CELL_GDS
 BACKEND_TCL = $(COMMON_TCL) flow/corners.tcl
 ROUTE_VARS  = $(LIB_VARS) FF_LIBS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER
 
@@ -212,7 +212,7 @@ eco: $(BUILD)/eco/bdec.odb
 # Nets that the ECO's route left over the transition limit: a stronger
 # driver or a small buffer tree each, and a route of the changed nets only
 $(BUILD)/slew/inputs.sha: FORCE | $(BUILD)/eco/bdec.odb
-	$(call stamp,flow/slew.tcl flow/eco_common.tcl $(BACKEND_TCL) $(BUILD)/eco/bdec.odb $(BUILD)/eco/eco.spef,$(ROUTE_VARS) DONT_USE SLEW_LIMIT SLEW_MARGIN SLEW_SELECT SLEW_BUFFERS SLEW_SPLIT_RADIUS SLEW_SPLIT_SPACING ROUTE_THREADS ROUTE_ADJUSTMENT ROUTE_CRITICAL_NETS RCX_RULES)
+	$(call stamp,flow/slew.tcl flow/eco_common.tcl $(BACKEND_TCL) $(BUILD)/eco/bdec.odb $(BUILD)/eco/eco.spef,$(ROUTE_VARS) DONT_USE SLEW_LIMIT SLEW_MARGIN SLEW_SELECT SLEW_BUFFERS SLEW_SPLIT_RADIUS SLEW_SPLIT_SPACING SLEW_BUFFER_REST SLEW_MEND_HOLD SLEW_MEND_SETUP_FLOOR HOLD_MARGIN HOLD_BUFFERS ROUTE_THREADS ROUTE_ADJUSTMENT ROUTE_CRITICAL_NETS RCX_RULES)
 
 $(BUILD)/slew/bdec.odb: $(BUILD)/slew/inputs.sha
 	STAGE_DIR=$(@D) SLEW_ODB=$(BUILD)/eco/bdec.odb SLEW_SPEF=$(BUILD)/eco/eco.spef $(OPENROAD) flow/slew.tcl \
@@ -302,13 +302,16 @@ B0_ROUTE          ?= every
 B0_ROUTE_THREADS   = 8
 B0_HOLD_MARGIN     = 2
 B0_CHANGE_MAX_PCT  = 4
-# The slew stage on B0's extraction: nets over 70 ps at SS get a stronger
-# driver or a buffer tree to 65 ps, for the 75 ps limit; repeaters at most
-# 40 um apart, for the lower target than A0's
+# The slew stage on B0's extraction: nets over B0's 75 ps limit at SS get a
+# stronger driver, a buffer tree or one buffer beside the driver, to 70 ps,
+# and hold endpoints under B0's 2 ps margin a delay cell. A first run
+# selected every net over 70 ps (633 nets, 1,106 routed again) with
+# repeaters 40 um apart, and the repeater chains it put on nets of 70 to
+# 75 ps cost 50 ps of setup on the doorbell link's credit paths; unchanged
+# nets keep their wires, so nets under the limit stay under it.
 B0_SLEW_LIMIT      = 75
-B0_SLEW_SELECT     = 70
-B0_SLEW_STAGE_MARGIN = 10
-B0_SLEW_SPLIT_SPACING = 40
+B0_SLEW_SELECT     = 75
+B0_SLEW_STAGE_MARGIN = 5
 export B0_FROM B0_SLEW_MARGIN B0_HOLD_MARGIN B0_CHANGE_MAX_PCT B0_ROUTE
 
 # Stages of B0 in a tree of their own: the repair and its route (eco), the
@@ -317,11 +320,11 @@ export B0_FROM B0_SLEW_MARGIN B0_HOLD_MARGIN B0_CHANGE_MAX_PCT B0_ROUTE
 # margins. B0's routed database sits in route/ of its own tree, as A0's
 # does, so that the view scripts read it with BUILD set to that tree.
 B0_ENV = BUILD=$(B0) SDC_FILES=$(B0_SDC) ROUTE_THREADS=$(B0_ROUTE_THREADS) SLEW_LIMIT=$(B0_SLEW_LIMIT) \
-         SLEW_SELECT=$(B0_SLEW_SELECT) SLEW_MARGIN=$(B0_SLEW_STAGE_MARGIN) SLEW_SPLIT_SPACING=$(B0_SLEW_SPLIT_SPACING) \
+         SLEW_SELECT=$(B0_SLEW_SELECT) SLEW_MARGIN=$(B0_SLEW_STAGE_MARGIN) SLEW_BUFFER_REST=1 SLEW_MEND_HOLD=1 \
          HOLD_MARGIN=$(B0_HOLD_MARGIN) ROUTE_FROM=final
 B0_VARS = $(ROUTE_VARS) DONT_USE HOLD_BUFFERS SLEW_BUFFERS ROUTE_ADJUSTMENT ROUTE_CRITICAL_NETS RCX_RULES \
           B0_SLEW_MARGIN B0_HOLD_MARGIN B0_ROUTE B0_ROUTE_THREADS B0_SLEW_LIMIT B0_SLEW_SELECT B0_SLEW_STAGE_MARGIN \
-          B0_SLEW_SPLIT_SPACING SLEW_SPLIT_RADIUS FINAL_SETUP_MARGIN FINAL_MAX_PASSES SLVT_MAX_PCT FILL_CELLS B0_CHANGE_MAX_PCT
+          SLEW_SPLIT_SPACING SLEW_SPLIT_RADIUS SLEW_MEND_SETUP_FLOOR FINAL_SETUP_MARGIN FINAL_MAX_PASSES SLVT_MAX_PCT FILL_CELLS B0_CHANGE_MAX_PCT
 
 $(B0)/eco/inputs.sha: FORCE | $(B0_FROM)/bdec.odb
 	$(call stamp,eco/b0.tcl eco/b0_common.tcl flow/eco_common.tcl $(BACKEND_TCL) $(B0_SDC) $(B0_FROM)/bdec.odb $(B0_FROM)/bdec.spef $(B0_FROM)/scan_chains.txt,$(B0_VARS))
@@ -336,11 +339,21 @@ $(B0)/slew/bdec.odb: $(B0)/slew/inputs.sha
 	STAGE_DIR=$(@D) $(B0_ENV) SLEW_ODB=$(B0)/eco/bdec.odb SLEW_SPEF=$(B0)/eco/eco.spef $(OPENROAD) flow/slew.tcl \
 	  > $(@D)/slew.log 2>&1 || { tail -20 $(@D)/slew.log; exit 1; }
 
-$(B0)/final/inputs.sha: FORCE | $(B0)/slew/bdec.odb
-	$(call stamp,flow/final.tcl flow/eco_common.tcl $(BACKEND_TCL) $(B0_SDC) $(B0)/slew/bdec.odb $(B0)/slew/slew.spef,$(B0_VARS))
+# A second pass of the slew stage on the first's extraction: the first
+# judges its new nets on estimates, and on the A0 of commit 26e74e8 eight of
+# them came out of its route over 75 ps
+$(B0)/slew2/inputs.sha: FORCE | $(B0)/slew/bdec.odb
+	$(call stamp,flow/slew.tcl flow/eco_common.tcl $(BACKEND_TCL) $(B0_SDC) $(B0)/slew/bdec.odb $(B0)/slew/slew.spef,$(B0_VARS))
+
+$(B0)/slew2/bdec.odb: $(B0)/slew2/inputs.sha
+	STAGE_DIR=$(@D) $(B0_ENV) SLEW_ODB=$(B0)/slew/bdec.odb SLEW_SPEF=$(B0)/slew/slew.spef $(OPENROAD) flow/slew.tcl \
+	  > $(@D)/slew.log 2>&1 || { tail -20 $(@D)/slew.log; exit 1; }
+
+$(B0)/final/inputs.sha: FORCE | $(B0)/slew2/bdec.odb
+	$(call stamp,flow/final.tcl flow/eco_common.tcl $(BACKEND_TCL) $(B0_SDC) $(B0)/slew2/bdec.odb $(B0)/slew2/slew.spef,$(B0_VARS))
 
 $(B0)/final/bdec.odb: $(B0)/final/inputs.sha
-	STAGE_DIR=$(@D) $(B0_ENV) FINAL_ODB=$(B0)/slew/bdec.odb FINAL_SPEF=$(B0)/slew/slew.spef $(OPENROAD) flow/final.tcl \
+	STAGE_DIR=$(@D) $(B0_ENV) FINAL_ODB=$(B0)/slew2/bdec.odb FINAL_SPEF=$(B0)/slew2/slew.spef $(OPENROAD) flow/final.tcl \
 	  > $(@D)/final.log 2>&1 || { tail -20 $(@D)/final.log; exit 1; }
 
 $(B0)/route/inputs.sha: FORCE | $(B0)/final/bdec.odb

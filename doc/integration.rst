@@ -262,9 +262,12 @@ The stages work in this order:
    changed, over the others' wires; on A0's database of the flow of commit
    ``26e74e8`` that left 129 markers which the router did not reduce in 60
    further iterations, so it is not the default.
-6. The slew stage takes the nets over 70 ps at SS on that extraction to
-   65 ps, by a stronger driver or a small buffer tree, and routes the changed
-   nets alone.
+6. The slew stage, twice (``slew``, then ``slew2`` on the first pass's
+   extraction), takes the nets over 75 ps at SS to 70 ps, by a stronger
+   driver, a small buffer tree or one buffer beside the driver, gives each
+   hold endpoint under 2 ps at SS or FF a delay cell of its own (unless its
+   setup slack at SS is under 30 ps), and routes the changed nets alone.
+   Unchanged nets keep their wires, so a net under the limit stays under it.
 7. The final stage swaps LVT cells on the paths under 8 ps of setup slack at
    SS to their SLVT twins, which keeps every wire, and undoes a swap that
    takes a hold endpoint under 2 ps.

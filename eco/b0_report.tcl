@@ -15,7 +15,7 @@ trace_scan_enable
 
 set counts [count_changes $::env(B0_CELLS)]
 set stages {}
-foreach {stage report} {eco eco.txt slew slew.txt final final.txt} {
+foreach {stage report} {eco eco.txt slew slew.txt slew2 slew.txt final final.txt} {
   set path [file join $::env(BUILD) $stage $report]
   if {![file exists $path]} {
     error "B0 stage report $path is missing"
@@ -28,7 +28,7 @@ write_report b0.txt {
   puts $out "base: A0's instances without fill and tap cells (standard cells and macros)"
   foreach {stage path} $stages {
     foreach line [split [read_file $path] \n] {
-      if {[regexp {^(changed instances|nets routed again|router DRC markers|nets selected|nets changed|setup target|endpoints at SS|hold endpoints at SS)} $line]} {
+      if {[regexp {^(changed instances|nets routed again|router DRC markers|nets selected|nets changed|hold endpoints mended|setup target|endpoints at SS|hold endpoints at SS)} $line]} {
         puts $out "$stage: $line"
       }
     }

@@ -159,6 +159,13 @@ ECO_ROUTE        = every
 SLEW_SELECT        = 90
 SLEW_SPLIT_RADIUS  = 15
 SLEW_SPLIT_SPACING = 50
+# B0 sets these two: a buffer beside the driver for nets that neither a
+# stronger driver nor a split brings under the selection, and a delay cell
+# for each hold endpoint under HOLD_MARGIN whose setup slack at SS is at
+# least SLEW_MEND_SETUP_FLOOR ps. A0's slew stage runs without them.
+SLEW_BUFFER_REST      = 0
+SLEW_MEND_HOLD        = 0
+SLEW_MEND_SETUP_FLOOR = 30
 # Last setup misses after the ECO's route: LVT cells on the failing paths at
 # SS become SLVT until each endpoint has this slack (ps), in at most this
 # many passes of one cell per endpoint. The route stage extracts again after

@@ -451,22 +451,46 @@ proc extract_corners {spef} {
 # Hold endpoints that repair_timing leaves under the margin (RSZ-0064) get a
 # delay cell of their own in front of the endpoint pin: the smallest of the
 # given cells that brings the endpoint over the margin at both corners, or
-# the largest. Returns the number of cells inserted.
-proc mend_hold {margin cells} {
+# the largest. With setup_floor (ps), an endpoint whose setup slack at SS is
+# under it keeps its path as it is, since the cell's delay would go to setup
+# too; those are listed in ::hold_mend_skipped. Returns the number of cells
+# inserted.
+proc mend_hold {margin cells {setup_floor ""}} {
   set block [ord::get_db_block]
+  set ::hold_mend_skipped {}
+  # The endpoints as the timer's pin objects: the timer's names drop the
+  # database's escapes before brackets, so a name alone finds no
+  # terminal of a register in an array (every such endpoint was passed over
+  # before, in B0's first slew stage 132 of them)
   set pins {}
   foreach corner {ss ff} {
     foreach path [find_timing_paths -path_delay min -scenes $corner -slack_max $margin \
                     -group_path_count 1000 -endpoint_path_count 1] {
-      dict set pins [get_full_name [get_property $path endpoint]] 1
+      set pin [get_property $path endpoint]
+      dict set pins [get_full_name $pin] $pin
     }
   }
   set inserted 0
-  foreach name [dict keys $pins] {
-    set pin [get_pins $name]
-    set iterm [$block findITerm $name]
-    if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} {
+  dict for {name pin} $pins {
+    if {[get_property $pin is_port]} {
       continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} {
+      error "no database terminal for the hold endpoint $name"
+    }
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    if {$setup_floor ne ""} {
+      set setup 1e30
+      foreach path [find_timing_paths -path_delay max -scenes ss -to $pin] {
+        set setup [expr {min($setup, [get_property $path slack])}]
+      }
+      if {$setup < $setup_floor} {
+        lappend ::hold_mend_skipped [format "%s (setup %.1f ps, hold %.1f ps)" $name $setup [hold_slack_ps $pin]]
+        continue
+      }
     }
     insert_buffer -buffer_cell [get_lib_cells [lindex $cells 0]] -net [get_nets -of_objects $pin] -load_pins $pin \
       -buffer_name hold_mend_[incr inserted] -net_name hold_mend_net_$inserted

@@ -78,8 +78,13 @@ proc swap_target {inst} {
 
 # The cell whose output pin a path point is, or "" for a port or an input
 proc point_cell {point} {
-  set iterm [[ord::get_db_block] findITerm [get_full_name [get_property $point pin]]]
-  if {$iterm eq "NULL" || [$iterm getIoType] ne "OUTPUT"} {
+  set pin [get_property $point pin]
+  if {[get_property $pin is_port]} {
+    return ""
+  }
+  # By object: the timer's names drop the database's escapes before brackets
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "" || $iterm eq "NULL" || [$iterm getIoType] ne "OUTPUT"} {
     return ""
   }
   return [$iterm getInst]
@@ -105,8 +110,12 @@ proc path_candidates {path} {
 # has a shorter setup time. Paths that the register launches get faster too,
 # which the hold guard below judges like any other swap.
 proc register_target {path} {
-  set iterm [[ord::get_db_block] findITerm [get_full_name [get_property $path endpoint]]]
-  if {$iterm eq "NULL"} {
+  set pin [get_property $path endpoint]
+  if {[get_property $pin is_port]} {
+    return ""
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "" || $iterm eq "NULL"} {
     return ""
   }
   set inst [$iterm getInst]

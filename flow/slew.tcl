@@ -222,8 +222,27 @@ puts "drivers upsized for slew: $upsized"
 # are unchanged, so the extraction is read again
 read_extraction
 set split [split_slow_nets ss $clock_nets [lindex $::env(SLEW_BUFFERS) 0] $::env(SLEW_SPLIT_RADIUS) $::env(SLEW_SPLIT_SPACING)]
+# With SLEW_BUFFER_REST, a net still over the selection after both steps
+# (a flop's output, which keeps its size for the frozen clock tree's load,
+# or loads too close to the driver to split) gets one strong buffer beside
+# its driver, as in the ECO stage
+set buffered 0
+if {$::env(SLEW_BUFFER_REST)} {
+  set buffered [buffer_slow_nets ss $target $clock_nets $::env(SLEW_BUFFERS)]
+}
 set_max_transition $::env(SLEW_LIMIT) [current_design]
 unset_dont_use *_SL
+
+# With SLEW_MEND_HOLD, hold endpoints under HOLD_MARGIN at SS or FF on the
+# extraction (and on estimates for the changed nets) get a delay cell of
+# their own, unless their setup slack at SS is under SLEW_MEND_SETUP_FLOOR
+set mended 0
+set ::hold_mend_skipped {}
+if {$::env(SLEW_MEND_HOLD)} {
+  unset_dont_use $::env(HOLD_BUFFERS)
+  set mended [mend_hold $::env(HOLD_MARGIN) $::env(HOLD_BUFFERS) $::env(SLEW_MEND_SETUP_FLOOR)]
+  set_dont_use $::env(HOLD_BUFFERS)
+}
 
 # The changed nets on estimates at their insertion places, before the
 # route: those still over the target are listed in the report
@@ -253,7 +272,8 @@ extract_corners [file join $stage_dir slew.spef]
 report_timing_paths
 write_report slew.txt {
   puts $out "slew stage, extracted"
-  puts $out "nets selected over $::env(SLEW_SELECT) ps at SS: [dict size $selected]; drivers upsized: $upsized; nets split: [expr {[llength $split] / 3}]"
+  puts $out "nets selected over $::env(SLEW_SELECT) ps at SS: [dict size $selected]; drivers upsized: $upsized; nets split: [expr {[llength $split] / 3}]; nets given one buffer: $buffered"
+  puts $out "hold endpoints mended with a delay cell: $mended; left for their setup slack: [llength $::hold_mend_skipped] $::hold_mend_skipped"
   foreach {name slew cells} $split {
     puts $out "split $name: $slew ps before, $cells cells added"
   }

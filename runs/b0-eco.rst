@@ -371,3 +371,89 @@ B0's routed database, the slew stage's buffer trees for the nets still over
 75 ps, and a route that clears the 129 markers (the markers' nets routed
 again from their guides, or ``B0_ROUTE=every``). No B0 sign-off, GDS, views
 or frozen check has run on it.
+
+B0 in stages on the A0 after the slew stage
+-------------------------------------------
+
+The run above left B0 with setup -16.4 ps at SS, 28 nets over 75 ps and 129
+router markers that its route of the changed nets did not reduce through 60
+more iterations (each took under a second: the router found nothing to work
+on). B0 is now a chain of stages, each with its own database under
+``build/b0`` (commit ``2fa4ae6``):
+
+* ``eco``: ``eco/b0.tcl``, the repair as before, then every signal net but
+  the clock nets routed again along its guides (``B0_ROUTE=every``, the way
+  A0's ECO stage routes, which ended with 0 markers on this A0), extraction;
+* ``slew`` and ``final``: A0's slew stage and threshold swaps under B0's
+  constraints and margins;
+* ``route``: A0's route stage (fill, database, DEF, netlist, extraction);
+* ``eco/b0_report.tcl``: the count of changed instances on the finished
+  database against A0's list of instances, which the ``eco`` stage writes,
+  and B0's margins by class.
+
+A stage whose route ends with markers now keeps its database as
+``bdec_markers.odb`` before it stops, out of reach of make's rule that
+deletes a failed target.
+
+Run 1: ``make -o build/route/bdec.odb b0`` (8 threads), on the same A0 as
+above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - what it did
+     - setup at SS, WNS / TNS (ps)
+     - hold at SS / FF (ps)
+     - nets over 75 ps at SS / FF
+   * - eco
+     - the same repair as above (1,525 instances, 1.68%); route of every
+       signal net along its guides: 37,646 violations after the first
+       iteration, 0 after the sixth; 67 minutes for the stage, 56 of them
+       in the route
+     - -16.5 / -189.6
+     - +8.5 / 0.0
+     - 77 / 7 (633 over 70 ps at SS)
+   * - slew (nets over 70 ps, target 65 ps, repeaters 40 um apart)
+     - 417 drivers upsized, 62 nets split; 1,106 changed nets routed over
+       the others' wires, 0 markers (26 minutes of route)
+     - -66.1 / -661.8
+     - +8.7 / -0.6
+     - 32 / 2
+   * - final (threshold swaps to 8 ps)
+     - 123 cells to SLVT in 28 passes, none undone; 4 endpoints left
+     - -13.8 / -35.8
+     - +8.7 / -0.6
+     - 32 / 2
+   * - route, report
+     - fill, extraction; 2,146 of 90,860 instances changed (2.36%: 1,489
+       added, 657 resized)
+     - -13.8 / -36.5
+     - +8.7 / -0.6 (one endpoint under 0 at FF)
+     - 32 / 2
+
+The slew stage's selection at 70 ps took in 633 nets where 77 were over the
+limit, and its repeater chains went onto nets of 70 to 75 ps on critical
+paths: the worst path after the stage, ``u_dispatch.s10_alloc_valid`` to
+``u_dispatch.u_doorbell_link.credits[1]``, runs through two chains of three
+``BUFx6f`` each (``slew_split_61`` to ``63`` behind a ``BUFx24`` on a net of
+73.1 ps, ``slew_split_86`` to ``88`` behind a ``BUFx24`` on a net of 71.9
+ps), about 90 ps a chain. Unchanged nets keep their wires in that stage, so
+a net under the limit stays under it and need not be selected. Of the 32
+nets still over 75 ps after it, a probe on the route stage's database
+(``openroad`` with the flow's procedures, 8 threads) found three kinds:
+nets driven by a scan flop (``SDFHx1``; the stage keeps flops at their size,
+since a larger flop loads the frozen clock tree), ``AND3x1`` drivers with
+eight loads within 5 um (no larger ``AND3`` reached the 65 ps target, and
+the loads are too close to split), and nets whose upsized driver moved in
+legalization and was routed longer. It also found 145 hold endpoints at FF
+under B0's 2 ps margin on the extraction, against 0 under the margin on the
+repair's estimates.
+
+So for run 2 the slew stage selects the nets over B0's 75 ps limit only
+(target 70 ps, A0's 50 um repeater spacing), gives a net that is still over
+after the stronger driver and the split one buffer beside its driver, and
+gives each hold endpoint under 2 ps at SS or FF a delay cell of its own
+unless its setup slack at SS is under 30 ps. These two steps are switched on
+for B0 only (``SLEW_BUFFER_REST``, ``SLEW_MEND_HOLD``), so A0's slew stage
+runs as before.
