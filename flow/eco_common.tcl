@@ -492,7 +492,7 @@ proc mend_hold {margin cells {setup_floor ""}} {
         continue
       }
     }
-    insert_buffer -buffer_cell [get_lib_cells [lindex $cells 0]] -net [get_nets -of_objects $pin] -load_pins $pin \
+    insert_buffer -buffer_cell [lindex $cells 0] -net [get_nets -of_objects $pin] -load_pins $pin \
       -buffer_name hold_mend_[incr inserted] -net_name hold_mend_net_$inserted
     # The cell now drives the endpoint's net; a larger one is swapped in while
     # the endpoint stays under the margin
@@ -502,8 +502,13 @@ proc mend_hold {margin cells {setup_floor ""}} {
         set buffer [$driver getInst]
       }
     }
-    if {$buffer eq "" || ![string match hold_mend_* [$buffer getName]]} {
+    # insert_buffer does not keep the given name when it has one load, so
+    # the cell is known by its master and named here
+    if {$buffer eq "" || [[$buffer getMaster] getName] ne [lindex $cells 0]} {
       error "no delay cell in front of $name after insert_buffer"
+    }
+    if {[$buffer getName] ne "hold_mend_$inserted"} {
+      $buffer rename hold_mend_$inserted
     }
     foreach cell [lrange $cells 1 end] {
       if {[hold_slack_ps $pin] >= $margin} {

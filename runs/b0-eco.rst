@@ -457,3 +457,94 @@ gives each hold endpoint under 2 ps at SS or FF a delay cell of its own
 unless its setup slack at SS is under 30 ps. These two steps are switched on
 for B0 only (``SLEW_BUFFER_REST``, ``SLEW_MEND_HOLD``), so A0's slew stage
 runs as before.
+
+Run 2: the slew stage at the limit (commit ``100eed0``'s settings, one pass,
+before the fix below), from run 1's ``eco`` database
+(``make -o build/route/bdec.odb -o build/b0/eco/bdec.odb b0``, 8 threads).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - what it did
+     - setup at SS, WNS / TNS (ps)
+     - hold at SS / FF (ps)
+     - nets over 75 ps at SS / FF
+   * - slew (nets over 75 ps, target 70 ps, repeaters 50 um apart, one
+       buffer beside the driver for the rest)
+     - 77 nets selected: 53 drivers upsized, 16 nets split, 8 nets given
+       one buffer; 184 changed nets routed, 0 markers; 0 hold endpoints
+       mended (see below)
+     - -16.0 / -179.6
+     - +8.3 / +0.6
+     - 8 / 0
+   * - final
+     - 19 cells to SLVT in 2 passes, none undone; 1 endpoint left under the
+       8 ps target
+     - +0.7 / 0
+     - +8.3 / +0.6
+     - 8 / 0
+   * - route, report
+     - fill, extraction; 1,636 of 90,860 instances changed (1.80%: 1,421
+       added, 215 resized)
+     - -3.2 / -3.2 (``fwr_ready``, an output whose budget counts from the
+       register chosen when the SDC is read, which this stage does ahead of
+       its extraction)
+     - +8.3 / +0.4
+     - 8 / 0
+
+The eight nets left over 75 ps (75.1 to 81.5 ps at SS) are nets that this
+stage built or re-routed, judged on estimates before their route, and the
+``fwr_ready`` path lost its margin to the stage's one repeater on
+``net13624`` (75.4 ps before). The hold step mended nothing although 132
+endpoints at FF lay under 2 ps: the timer names an endpoint without the
+database's escapes before brackets (``entry[11]`` for ``entry\[11\]``), so
+the step found no terminal for any register in an array and passed over it
+without a word. The final stage's search for a path's cells and an
+endpoint's register had the same fault. Both now go from the timer's pin
+object to the database terminal, and in the hold step a terminal that is
+not found stops the stage. A probe of the fixed step on run 2's slew database (``openroad``
+with the flow's procedures, 8 threads) mended 131 endpoints with one
+``HB1xp67`` each (hold at FF from +0.6 to +1.9 ps), none left for its setup
+slack. A second pass of the slew stage (``slew2``) on the first pass's
+extraction now follows, for the nets that the first pass built.
+
+Run 3: the fixed hold step and the second pass (commit of this record),
+from run 2's ``slew`` database
+(``make -o build/route/bdec.odb -o build/b0/eco/bdec.odb -o
+build/b0/slew/bdec.odb b0``, 8 threads). The ``eco`` and ``slew`` databases
+were kept, so the first pass is run 2's, without a hold step that worked; a
+clean build runs it with the fixed step. The first start of ``slew2`` stopped
+at its hold step on ``[ERROR STA-0116] -buffer_cell must be a single lib
+cell`` (with two corners loaded, the cell's name gives two Liberty cells;
+the step now passes the name), and the fix was checked by the probe above
+before the stage ran again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - what it did
+     - setup at SS, WNS / TNS (ps)
+     - hold at SS / FF (ps)
+     - nets over 75 ps at SS / FF
+   * - slew2
+     - 8 nets selected: 6 drivers upsized, 2 nets split; 131 hold endpoints
+       mended, none left for setup; 278 changed nets routed, 0 markers (about
+       37 minutes)
+     - -16.4 / -186.3
+     - +9.7 / +1.9
+     - 0 / 0 (558 between 70 and 75 ps at SS)
+   * - final
+     - 23 cells to SLVT in 2 passes, none undone; 1 endpoint left under the
+       8 ps target
+     - +1.7 / 0
+     - +9.7 / +1.9
+     - 0 / 0
+   * - route, report
+     - fill, extraction; 1,777 of 90,860 instances changed (1.96%: 1,554
+       added, 223 resized, 115 of them also moved; none removed or only
+       moved); 4,757 hold buffers, 3.22% of cell area
+     - -2.8 / -2.8 (``fwr_ready``, read with the SDC ahead of the extraction)
+     - +9.7 / 0.0
+     - 0 / 0
