@@ -217,6 +217,14 @@ short:
 * The port registers' clock arrivals spread 38.4 ps from their mean at SS,
   inside the 50 ps limit but over the specification's 30 ps target.
 * The turned SRAMs' edge vias break the M4 minimum width.
+* B0 (scripts of commit ``0fbaef8``) gives SIGNOFF OPEN with the same M4.W.5
+  row open (412 markers in the sampled windows). Its margins are thin: setup
+  +0.3 ps at SS on ``trap_ready``'s path, hold +1.9 ps at FF with B0's 10 ps,
+  worst transition 74.85 ps at SS against 75 ps; port skew 36.3 ps at SS.
+* A0 was not rebuilt after the hold step and the final stage were made to
+  find registers in arrays (a fix made for B0), so A0's database is from the
+  flow of commit ``26e74e8``; a rebuild from the head may differ in a few
+  threshold swaps.
 
 B0 stepping
 -----------
@@ -281,4 +289,12 @@ place.
 
 The count of changed instances is against A0's instances without fill and
 tap cells, macros included. An instance counts once, as added, removed,
-resized (moved or not) or moved. The limit is 4%.
+resized (moved or not) or moved. The limit is 4%. The sign-off command's goal
+counts against the placed cells less the added ones, which gives a slightly
+higher share (2.08% against the script's 1.96% on the last run).
+
+B0's views are built as A0's, under ``build/b0/views`` and
+``build/b0/gds``: LEF, Liberty at SS and FF (each in its own session, from an
+SDC without the port drivers), netlist, SDC and SPEF at SS and FF. They
+differ from A0's only in the added and resized cells and B0's constraints;
+pins, outline, clock tree and supply grid are A0's.

@@ -548,3 +548,60 @@ before the stage ran again.
      - -2.8 / -2.8 (``fwr_ready``, read with the SDC ahead of the extraction)
      - +9.7 / 0.0
      - 0 / 0
+
+Then ``make b0-gds`` (12 s), ``signoff run signoff/bdec_b0.toml -j 8
+--record`` (about 25 minutes), and beside it ``make b0-views b0-frozen
+b0-frozen-faults`` (same ``-o`` options): the B0 views (LEF, Liberty at SS
+and FF each in its own session, netlist, SDC, SPEF at SS and FF) were
+written, B0's own frozen check passed (13 macros in place, 107,418 supply
+shapes in both, none missing or new) and its bad-input test rejected the
+changed database.
+
+Sign-off of B0: **SIGNOFF OPEN bdec_b0, 28 passed; open: drc** (M4.W.5, 412
+markers in the sampled windows, listed under its own row with A0's cause);
+not applicable: antenna, rebuilt, levels, faults, record (the first B0
+figures were written to ``runs/signoff.csv``). Excerpt of its report:
+
+.. code-block:: text
+
+   setup/func/SS       0.000264 ns, trap_ready to u_dispatch.u_trap_queue.port_read
+   setup/func/TT       0.12886 ns;  setup/func/FF 0.19701 ns
+   output_setup/func/SS 0.010583 ns, u_core_reset_sync.stage2 to fwr_ready
+   hold/func/SS        0.009686 ns;  hold/func/TT 0.004691 ns
+   hold/func/FF        0.001861 ns, entry[66].completion_bits[18] to entry[64].completion_bits[18]/SI
+   slew/func/SS        0 pins over; worst place30987/A 0.07485 ns (at most 0.075)
+   slew/func/TT        0 pins over; worst 0.0695 ns;  slew/func/FF worst 0.06903 ns
+   clocks slew/func/TT 43.716 ps (at most 60)
+   port_skew/func/SS/core_clk 0.036334 ns (at most 0.05); TT 0.027918; FF 0.023156
+   drop/VDD 0.92286 %, drop/VSS 1.7054 % (at most 2)
+   frozen: clock_tree, logic, ports, pins, pin_order, outline, V7, M8, V8, M9: 0 changes
+   goal b0_changed_pct 2.0826 (at most 4)
+   fail rule/M4.W.5: 412 of 'Min. horizontal width of M4 : 44nm' [open]
+
+The shift mode gives the same hold figures and passes setup with over 0.86
+ns. Sign-off counts 2.08% changed against the placed cells less the added
+ones, where the script counts 1.96% against A0's instances without fill and
+taps; both are under 4%. The margins are thin: setup +0.3 ps at SS on
+``trap_ready``'s path (A0: +2.4 ps), output setup +10.6 ps on ``fwr_ready``,
+hold +1.9 ps at FF, and a worst transition of 74.85 ps at SS against 75.
+
+Before and after, at the sign-off command's figures where it ran:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - A0 under B0's constraints (B0 script's first report)
+     - B0 (sign-off)
+   * - setup at SS (ps)
+     - +2.8
+     - +0.3
+   * - hold at SS / FF with 10 ps uncertainty (ps)
+     - +8.1 / -3.5 (102 endpoints under 0 at FF)
+     - +9.7 / +1.9
+   * - nets over 75 ps at SS / FF
+     - 192 / 7
+     - 0 / 0 (worst 74.85 ps at SS)
+   * - changed instances
+     - 
+     - 1,777 of 90,860 (1.96%; sign-off 2.08%)

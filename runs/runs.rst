@@ -454,3 +454,37 @@ their typical-only views and are estimates.
      - 129 (the router stopped improving)
      -
      - b0-eco
+   * - B0 in stages, run 1
+     - ``2fa4ae6``, on the A0 of ``26e74e8``
+     - B0 repair and route of every signal net along its guides (0
+       markers), slew stage at 70 ps (633 nets, 1,106 routed), threshold
+       swaps, route stage
+     - eco -16.5 / -189.6; slew -66.1 / -661.8 (repeater chains on the
+       credit paths); final and route -13.8 / -36.5
+     - SS +8.7, FF -0.6 with 10 ps
+     -
+     - 0
+     - 14,902
+     - b0-eco
+   * - B0 in stages, run 2
+     - ``100eed0`` settings (hold step not yet working), from run 1's eco
+     - slew stage at the 75 ps limit (77 nets, 184 routed), threshold swaps,
+       route stage
+     - slew -16.0 / -179.6; final +0.7; route stage -3.2 (``fwr_ready``)
+     - SS +8.3, FF +0.4 with 10 ps
+     -
+     - 0; 8 nets over 75 ps at SS
+     - 14,880
+     - b0-eco
+   * - B0 in stages, run 3, views and sign-off
+     - ``0fbaef8``, from run 2's slew
+     - second slew pass (8 nets, 131 hold endpoints mended, 278 routed),
+       threshold swaps (23), route stage, GDS, views, frozen check,
+       sign-off
+     - slew2 -16.4 / -186.3; final +1.7; route stage -2.8; sign-off +0.3
+       at SS, SIGNOFF OPEN bdec_b0, 28 passed, drc open
+     - sign-off SS +9.7, TT +4.7, FF +1.9 with 10 ps
+     -
+     - 0 router markers; 412 of M4.W.5 in sign-off's sample
+     - 14,888 (1.96% of instances changed)
+     - b0-eco

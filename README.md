@@ -40,7 +40,11 @@ SRAMs' edge vias, listed in `signoff/pending`. A first run gave SIGNOFF
 FAIL only on the pending row for slew, under which nothing failed any more;
 with the row removed, the run again gives **SIGNOFF OPEN, 27 checks passed,
 open: drc** (record "Slew stage after the ECO's route"; setup +2.4 ps at SS on
-`trap_ready`'s path, hold +1.5 ps at FF). Figures that rest on the typical-only SRAM views are estimates.
+`trap_ready`'s path, hold +1.5 ps at FF). B0, the ECO on that A0 under the
+aging margins, gives **SIGNOFF OPEN bdec_b0, 28 checks passed, open: drc**
+with the same listed M4.W.5 row (scripts of commit `0fbaef8`; setup +0.3 ps
+at SS, hold +1.9 ps at FF with 10 ps uncertainty, 1.96% of instances
+changed). Figures that rest on the typical-only SRAM views are estimates.
 
 ### A0
 
@@ -79,24 +83,33 @@ open: drc** (record "Slew stage after the ECO's route"; setup +2.4 ps at SS on
 
 ### B0
 
-B0 is the ECO script `eco/b0.tcl` on A0's routed database (`make b0`, views by
-`make b0-views`, sign-off configuration `signoff/bdec_b0.toml`). On the A0
-above (flow of commit `26e74e8`) it ran through its repair and its route of
-the 3,036 changed nets (script of commit `cfd9675`; record "B0 ECO on A0's
-routed database", section Run on the A0 after the slew stage): hold and the
-count are met, but setup at SS, transition and the route are not, so B0 has
-no routed database without markers, no sign-off, GDS or views.
+B0 is an ECO on A0's routed database, in stages under `build/b0` (`make b0`,
+views by `make b0-views`, sign-off configuration `signoff/bdec_b0.toml`):
+B0's repair of hold and transition with its route of every signal net
+(`eco/b0.tcl`), two passes of A0's slew stage and A0's threshold swaps and
+route stage under B0's constraints, and a report of changed instances
+(`eco/b0_report.tcl`). On the A0 above (flow of commit `26e74e8`) it gives
+**SIGNOFF OPEN bdec_b0, 28 checks passed, open: drc** (M4.W.5 at the same
+edge vias as A0, listed), with the scripts of commit `0fbaef8` (record "B0
+ECO on A0's routed database", section B0 in stages, run 3). The first slew
+pass of that run came from a script without a working hold step; a clean
+build runs the fixed one.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | A0 under B0's figures: hold endpoints under 0 at SS and FF | | 0 and 102 (10 ps uncertainty; worst -3.5 ps at FF) | B0 script on the A0 of `26e74e8` |
 | A0 under B0's figures: nets between 75 and 100 ps at SS and FF | | 192 and 7 (none over 100 ps); no clock net over 75 ps | same |
-| changed instances | at most 4% | 1,525 of 90,860 (1.68%: 1,376 added, 149 resized) | same |
-| hold at SS and FF, 10 ps uncertainty | 0 | +9.0 and +1.6 ps (script's extraction) | same |
-| setup at SS with A0's 30 ps | met | -16.4 ps, 19 endpoints (the wait queue's blocked bits) | same |
-| max transition | 75 ps on every net | 28 nets over at SS (3 over 100 ps), 5 at FF | same |
-| router markers | 0 | 129 after the route of the changed nets (DRT-1231 stop cleared on the second attempt) | same |
-| equivalence to A0's netlist, sign-off | pass | not run | |
+| changed instances | at most 4% | 1,777 of 90,860 (1.96%: 1,554 added, 223 resized); sign-off's goal 2.08% | B0 run 3, `0fbaef8` |
+| setup at SS with A0's 30 ps | met | +0.3 ps (`trap_ready`'s path), +128.9 at TT, +197.0 at FF; output setup +10.6 ps | sign-off, `0fbaef8` |
+| hold at SS, TT and FF, 10 ps uncertainty | 0 | +9.7, +4.7 and +1.9 ps, both modes | sign-off, `0fbaef8` |
+| max transition | 75 ps on every net | 0 pins over; worst 74.85 ps at SS, 69.5 at TT, 69.0 at FF | sign-off, `0fbaef8` |
+| clock nets | 75 ps | clock transition items pass (clock-pin slew 43.7 ps at TT); the tree is A0's, frozen | sign-off, `0fbaef8` |
+| frozen: clock tree, logic, ports, pins, outline, M8/M9 mesh | unchanged | 0 changes; macros and supply shapes unchanged (own check) | sign-off and `make b0-frozen`, `0fbaef8` |
+| equivalence to A0's netlist | pass | pass | sign-off, `0fbaef8` |
+| router markers | 0 | 0 after each route (every net, 184 nets, 278 nets) | B0 run 3 |
+| hold buffers | under 8% of cell area | 4,757 cells, 3.22% | B0 report, run 3 |
+| DRC | none beyond a stock block's | 412 markers of M4.W.5 (listed, A0's cause) | sign-off, `0fbaef8` |
+| full sign-off | SIGNOFF PASS | SIGNOFF OPEN (28 passed; drc open with M4.W.5 listed) | sign-off, `0fbaef8` |
 
 B0's sign-off configuration freezes A0's clock tree, ports, pins, outline and
 the M8/M9 supply mesh through its `[frozen]` table. The macro places and the
@@ -131,7 +144,9 @@ Closed:
 * Timing of the head RTL's routed database: setup, hold and transition pass
   in sign-off in both modes at SS, TT and FF, with clock-pin slew and port
   skew (record "Slew stage after the ECO's route").
-* The B0 ECO script, its constraints, sign-off configuration and frozen check.
+* B0: the ECO stages, constraints, sign-off configuration and frozen check;
+  B0 routed, signed off to SIGNOFF OPEN with M4.W.5 listed, GDS and views
+  built (record "B0 ECO on A0's routed database").
 
 Open (every sign-off miss is a row of `signoff/pending`):
 
@@ -145,10 +160,14 @@ Open (every sign-off miss is a row of `signoff/pending`):
   never holds the 67 indices that order slot 58 needs). The core reset run
   now holds parked doorbells in the release slots across a reset, which
   catches the same cut on slots 1 to 3.
-* B0: on the present A0 the script ran to the end of its route (1.68% of
-  instances changed, hold met with 10 ps), with setup -16.4 ps at SS, 28 nets
-  over 75 ps and 129 router markers left; it has no setup repair after its
-  route, no B0 sign-off has run, and there are no B0 GDS or views.
+* B0's margins are thin: setup +0.3 ps at SS, hold +1.9 ps at FF, worst
+  transition 74.85 ps against 75. A0's final stage and the hold step now
+  find registers in arrays by the timer's pin objects (a fix made for B0);
+  A0 was not rebuilt with it, so A0's figures are from the flow of commit
+  `26e74e8`.
+* A0's route stage, and so B0's, reads its SDC ahead of its extraction, so
+  the output budgets count from a register chosen on estimates: the stage
+  read `fwr_ready` at -2.8 ps in B0, where sign-off reads +10.6 ps.
 
 ## Release
 
@@ -157,7 +176,9 @@ that rebuilds A0 and B0 to GDS and gives SIGNOFF PASS on both (or only the
 misses that the requirements let stand) with the own checks passing. The
 target exists (`make signoff` runs both configurations side by side, then the
 own checks and B0's frozen check), but it has not been run on the head of the
-repository.
+repository. From the stage times seen here at 8 threads (A0 through its ECO
+about four and a half hours, B0's stages about two and a half, the two
+sign-off runs side by side about half an hour), it takes over seven hours.
 
 ## Build and test
 
