@@ -282,13 +282,14 @@ signoff: $(BUILD)/synth/bdec.v $(BUILD)/route/bdec.odb $(BUILD)/gds/bdec.gds vie
 	wait $$a0 || status=1; wait $$b0 || status=1; \
 	tail -40 $(BUILD)/signoff/bdec.log $(BUILD)/signoff/bdec_b0.log; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory b0-own-checks || status=1; \
 	$(MAKE) --no-print-directory b0-frozen b0-frozen-faults || status=1; exit $$status
 
 # ---------------------------------------------------------------------------
 # B0 stepping: an ECO script on A0's routed database, with its own views
 # ---------------------------------------------------------------------------
 
-.PHONY: b0 b0-gds b0-views b0-frozen b0-frozen-faults
+.PHONY: b0 b0-gds b0-views b0-frozen b0-frozen-faults b0-own-checks
 B0                ?= $(BUILD)/b0
 B0_FROM           ?= $(BUILD)/route
 B0_SDC             = constraints/func_b0.sdc
@@ -393,6 +394,12 @@ b0-frozen: $(B0)/route/bdec.odb
 	mkdir -p $(B0)/frozen
 	FROZEN_FROM=$(B0_FROM)/bdec.odb FROZEN_TO=$< STAGE_DIR=$(B0)/frozen $(OPENROAD) signoff/frozen_b0.tcl \
 	  > $(B0)/frozen/frozen_b0.log 2>&1 || { tail -12 $(B0)/frozen/frozen_b0.log; exit 1; }
+
+# B0's own checks: shift through every chain and the targets (utilization,
+# SLVT share, hold buffers, clock transition) on B0's routed database, with
+# the verification targets pointed at B0's tree
+b0-own-checks: $(B0)/route/bdec.odb
+	$(MAKE) --no-print-directory BUILD=$(B0) -o $(B0)/route/bdec.odb scan-shift targets
 
 b0-frozen-faults: $(B0_FROM)/bdec.odb
 	tests/cases/frozen_b0_changed/run.sh $< $(B0)/frozen_b0_changed

@@ -605,3 +605,10 @@ Before and after, at the sign-off command's figures where it ran:
    * - changed instances
      - 
      - 1,777 of 90,860 (1.96%; sign-off 2.08%)
+
+``make BUILD=build/b0 -o build/b0/route/bdec.odb scan-shift targets`` (now
+``make b0-own-checks``, 3.5 minutes) on the same database: shift through all
+16 chains (18,004 flops) with 0 mismatches, with the hold step's delay cells
+on 131 scan inputs in the chains; targets pass: utilization 63.6%, SLVT 2.0%
+(1,831 cells), hold buffers 3.22% of cell area, core_clk transition 74.1 ps
+at SS (limit 75 ps), ring_clk 61.5 ps.

@@ -107,7 +107,9 @@ build runs the fixed one.
 | frozen: clock tree, logic, ports, pins, outline, M8/M9 mesh | unchanged | 0 changes; macros and supply shapes unchanged (own check) | sign-off and `make b0-frozen`, `0fbaef8` |
 | equivalence to A0's netlist | pass | pass | sign-off, `0fbaef8` |
 | router markers | 0 | 0 after each route (every net, 184 nets, 278 nets) | B0 run 3 |
-| hold buffers | under 8% of cell area | 4,757 cells, 3.22% | B0 report, run 3 |
+| hold buffers | under 8% of cell area | 4,757 cells, 3.22% | B0 report and `make b0-own-checks`, run 3 |
+| scan shift through every chain | every chain | 16 chains, 18,004 flops, 0 mismatches (131 of B0's delay cells sit on scan inputs) | `make b0-own-checks`, run 3 |
+| clock transition, own check | 75 ps at SS | 74.1 ps at a leaf buffer's input (core_clk), 61.5 ps (ring_clk); utilization 63.6%, SLVT 2.0% | `make b0-own-checks`, run 3 |
 | DRC | none beyond a stock block's | 412 markers of M4.W.5 (listed, A0's cause) | sign-off, `0fbaef8` |
 | full sign-off | SIGNOFF PASS | SIGNOFF OPEN (28 passed; drc open with M4.W.5 listed) | sign-off, `0fbaef8` |
 
@@ -197,6 +199,7 @@ check's bad-input test.
 | `make stitch`, `cts`, `global`, `droute`, `eco`, `slew`, `final`, `route`, `gds`, `views` | scan chains, clock trees, timing-driven global route, detailed route, the timing ECO on the routed database, the nets that its route left over the transition limit (buffer trees and a route of the changed nets), the last setup misses by threshold swap (no wire changes), fill and extraction, GDS and hand-off views (`ROUTE_FROM=slew` leaves the threshold swaps out, `ROUTE_FROM=eco` the slew stage too, `ROUTE_FROM=droute` every stage after the first route) |
 | `make b0`, `b0-gds`, `b0-views` | the B0 ECO on A0's routed database (`B0_FROM`, default `build/route`): repair and route (`eco/b0.tcl`), A0's slew stage, threshold swaps and route stage under B0's constraints, and B0's report of changed instances (`eco/b0_report.tcl`); its GDS and hand-off views under `build/b0/` |
 | `make b0-frozen` | B0's own check of macro places and supply wiring against A0 (`make b0-frozen-faults` runs its bad-input test) |
+| `make b0-own-checks` | scan shift through every chain and the targets check on B0's routed database |
 | `make signoff` | sign-off of A0 and B0 side by side, then the own checks (`make own-checks`: scan shift, reset simulation, targets) and B0's frozen check; `SIGNOFF_FLAGS=--record` records the runs |
 
 A stage runs again only when the content of its inputs changes. Thread count
