@@ -6,10 +6,15 @@ source [file join [file dirname [info script]] .. flow corners.tcl]
 source [file join [file dirname [info script]] .. flow eco_common.tcl]
 source [file join [file dirname [info script]] b0_common.tcl]
 
-load_corners [file join $stage_dir bdec.odb]
+# The SDC after the extraction, as in the route stage
+read_corner_libraries
+read_db [file join $stage_dir bdec.odb]
+set ::clock_tree_built 1
+set_parasitics
 foreach corner {ss ff} {
   read_spef -corner $corner [file join $stage_dir bdec.spef]
 }
+read_constraints
 trace_clock_network
 trace_scan_enable
 

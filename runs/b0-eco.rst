@@ -612,3 +612,12 @@ Before and after, at the sign-off command's figures where it ran:
 on 131 scan inputs in the chains; targets pass: utilization 63.6%, SLVT 2.0%
 (1,831 cells), hold buffers 3.22% of cell area, core_clk transition 74.1 ps
 at SS (limit 75 ps), ring_clk 61.5 ps.
+
+The route stage (and B0's report) then read the SDC after the extraction,
+as the slew and final stages do, and both route stages ran again from their
+final stages' databases (``make -o build/final/bdec.odb route``, then B0's
+route stage and report). Each wrote a database byte for byte equal to the
+one signed off (same SHA-256), so the sign-off figures above stand. The
+route stages now read setup at SS +1.7 ps for B0 (was -2.8 ps on
+``fwr_ready``) and +1.0 ps for A0 (was +2.8 ps), against sign-off's +0.3
+and +2.4 ps; hold and transition are unchanged.

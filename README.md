@@ -167,9 +167,6 @@ Open (every sign-off miss is a row of `signoff/pending`):
   find registers in arrays by the timer's pin objects (a fix made for B0);
   A0 was not rebuilt with it, so A0's figures are from the flow of commit
   `26e74e8`.
-* A0's route stage, and so B0's, reads its SDC ahead of its extraction, so
-  the output budgets count from a register chosen on estimates: the stage
-  read `fwr_ready` at -2.8 ps in B0, where sign-off reads +10.6 ps.
 
 ## Release
 
