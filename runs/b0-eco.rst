@@ -621,3 +621,9 @@ one signed off (same SHA-256), so the sign-off figures above stand. The
 route stages now read setup at SS +1.7 ps for B0 (was -2.8 ps on
 ``fwr_ready``) and +1.0 ps for A0 (was +2.8 ps), against sign-off's +0.3
 and +2.4 ps; hold and transition are unchanged.
+
+The report's stop above the limit was seen to fail on a bad input: run on a
+copy of B0's routed database with ``B0_CHANGE_MAX_PCT=1``, ``eco/b0_report.tcl``
+stopped with ``1.96% of instances changed, above 1%``. The sign-off command's
+goal ``b0_changed_pct`` is the check that signs the count off; this stop
+only ends a flow run early.
