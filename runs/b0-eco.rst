@@ -627,3 +627,12 @@ copy of B0's routed database with ``B0_CHANGE_MAX_PCT=1``, ``eco/b0_report.tcl``
 stopped with ``1.96% of instances changed, above 1%``. The sign-off command's
 goal ``b0_changed_pct`` is the check that signs the count off; this stop
 only ends a flow run early.
+
+Picture of B0's routed database (run 3), without fill, drawn as A0's by
+``flow/picture.tcl`` and ``flow/render_layout.py``
+(``make BUILD=build/b0 -o build/b0/route/bdec.odb build/b0/route/bdec.png``,
+copied to ``runs/bdec_b0_route.png``). At this size it differs from A0's
+picture only in the few added cells: B0 keeps A0's macros, clock tree and
+placement.
+
+.. image:: bdec_b0_route.png
