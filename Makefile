@@ -271,16 +271,29 @@ $(VIEWS)/bdec_%.lib: flow/views_liberty.tcl $(BACKEND_TCL) $(VIEWS)/bdec.lef
 
 views: $(VIEWS)/bdec.lef $(VIEWS)/bdec_ss.lib $(VIEWS)/bdec_ff.lib $(BUILD)/gds/bdec.gds $(BUILD)/route/bdec.png
 
-# Full sign-off of A0 and B0 on their routed databases and GDS, the two runs
-# side by side, then the own checks of both. Every part runs, and any failing
-# fails the target (SIGNOFF_FLAGS=--record writes the runs' figures).
-signoff: $(BUILD)/synth/bdec.v $(BUILD)/route/bdec.odb $(BUILD)/gds/bdec.gds views b0 b0-views
+# Full sign-off of A0 and B0 on their routed databases and GDS, then the own
+# checks of both. A0's run starts once A0 is built, ahead of B0's stages, so
+# that A0's verdict is known while B0 builds; run make without -j here, since
+# a sign-off beside a detailed route does not fit in memory. Every part runs,
+# and any failing fails the target (SIGNOFF_FLAGS=--record writes the runs'
+# figures). Each run's exit status is kept in build/signoff/NAME.status, and
+# a missing status fails.
+.PHONY: signoff-a0 signoff-b0
+define signoff_run
 	mkdir -p $(BUILD)/signoff
+	signoff run signoff/$(1).toml -j 8 $(SIGNOFF_FLAGS) > $(BUILD)/signoff/$(1).log 2>&1; echo $$? > $(BUILD)/signoff/$(1).status
+	tail -40 $(BUILD)/signoff/$(1).log
+endef
+
+signoff-a0: $(BUILD)/synth/bdec.v $(BUILD)/route/bdec.odb $(BUILD)/gds/bdec.gds views
+	$(call signoff_run,bdec)
+
+signoff-b0: $(BUILD)/route/bdec.odb b0 b0-views
+	$(call signoff_run,bdec_b0)
+
+signoff: signoff-a0 signoff-b0
 	status=0; \
-	signoff run signoff/bdec.toml -j 4 $(SIGNOFF_FLAGS) > $(BUILD)/signoff/bdec.log 2>&1 & a0=$$!; \
-	signoff run signoff/bdec_b0.toml -j 4 $(SIGNOFF_FLAGS) > $(BUILD)/signoff/bdec_b0.log 2>&1 & b0=$$!; \
-	wait $$a0 || status=1; wait $$b0 || status=1; \
-	tail -40 $(BUILD)/signoff/bdec.log $(BUILD)/signoff/bdec_b0.log; \
+	for run in bdec bdec_b0; do test "$$(cat $(BUILD)/signoff/$$run.status)" = 0 || status=1; done; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory b0-own-checks || status=1; \
 	$(MAKE) --no-print-directory b0-frozen b0-frozen-faults || status=1; exit $$status

@@ -173,7 +173,7 @@ Open (every sign-off miss is a row of `signoff/pending`):
 Release 1.0 is not made. It needs one `make signoff` from a clean checkout
 that rebuilds A0 and B0 to GDS and gives SIGNOFF PASS on both (or only the
 misses that the requirements let stand) with the own checks passing. The
-target exists (`make signoff` runs both configurations side by side, then the
+target exists (`make signoff` signs off A0 once it is built, then B0, then the
 own checks and B0's frozen check), but it has not been run on the head of the
 repository. From the stage times seen here at 8 threads (A0 through its ECO
 about four and a half hours, B0's stages about two and a half, the two
@@ -197,7 +197,7 @@ check's bad-input test.
 | `make b0`, `b0-gds`, `b0-views` | the B0 ECO on A0's routed database (`B0_FROM`, default `build/route`): repair and route (`eco/b0.tcl`), A0's slew stage, threshold swaps and route stage under B0's constraints, and B0's report of changed instances (`eco/b0_report.tcl`); its GDS and hand-off views under `build/b0/` |
 | `make b0-frozen` | B0's own check of macro places and supply wiring against A0 (`make b0-frozen-faults` runs its bad-input test) |
 | `make b0-own-checks` | scan shift through every chain and the targets check on B0's routed database |
-| `make signoff` | sign-off of A0 and B0 side by side, then the own checks (`make own-checks`: scan shift, reset simulation, targets) and B0's frozen check; `SIGNOFF_FLAGS=--record` records the runs |
+| `make signoff` | sign-off of A0 once A0 is built, then B0's stages and B0's sign-off (run it without `-j`: a sign-off beside a detailed route does not fit in memory), then the own checks (`make own-checks`: scan shift, reset simulation, targets) and B0's frozen check; `SIGNOFF_FLAGS=--record` records the runs |
 
 A stage runs again only when the content of its inputs changes. Thread count
 is a setting (`THREADS`, default 8) and is part of each stage's inputs, since
