@@ -131,6 +131,13 @@ CTS_LATE_PORTS   = trap_ready
 CTS_LATE_SLACK   = 0
 CTS_LATE_KEEP    = 100
 CTS_LATE_BUFFERS = BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_L
+# Port balance: the port registers of a leaf that arrive on average more
+# than CTS_PORT_EARLY ps before the port registers' mean at SS get a leaf of
+# their own behind it, if the paths they launch keep CTS_PORT_KEEP ps. The
+# routed spread came out about 1.25 times this stage's (build of 451a1c4:
+# -29.7 ps here, -36.8 ps routed, on the ingress's entry0 leaf).
+CTS_PORT_EARLY   = 20
+CTS_PORT_KEEP    = 50
 # Hold margin over the SDC's 5 ps, so that B0's 10 ps uncertainty holds too
 HOLD_MARGIN      = 5
 HOLD_BUFFERS     = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L

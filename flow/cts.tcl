@@ -90,7 +90,7 @@ proc add_leaf {cluster net} {
     $iterm connect $leaf
   }
   lappend ::leaf_sizes [llength $cluster]
-  return [list $x $y]
+  return [list $x $y [$buffer getName]]
 }
 
 set leaf_count 0
@@ -119,14 +119,14 @@ foreach root {core_clk ring_clk} {
     set net [clock_net clknet_match_[expr {$leaf_count + 1}]]
     [$match findITerm A] connect $root_net
     [$match findITerm Y] connect $net
-    place_at $match {*}[add_leaf $cluster $net]
+    place_at $match {*}[lrange [add_leaf $cluster $net] 0 1]
   }
 
   # Gated registers, a gate for each cluster
   foreach gate $gates {
     set gated_net [[$gate findITerm GCLK] getNet]
     set clusters [split_sinks [sinks_of $gated_net $gate] $max_sinks $max_span]
-    place_at $gate {*}[add_leaf [lindex $clusters 0] $gated_net]
+    place_at $gate {*}[lrange [add_leaf [lindex $clusters 0] $gated_net] 0 1]
     set copy 0
     foreach cluster [lrange $clusters 1 end] {
       set clone [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_clone[incr copy]"]
@@ -135,7 +135,7 @@ foreach root {core_clk ring_clk} {
       }
       set net [clock_net "[$gated_net getName]_clone$copy"]
       [$clone findITerm GCLK] connect $net
-      place_at $clone {*}[add_leaf $cluster $net]
+      place_at $clone {*}[lrange [add_leaf $cluster $net] 0 1]
       incr clone_count
     }
   }
@@ -216,6 +216,14 @@ set late_moved [late_leaves $::env(CTS_LATE_PORTS) $::env(CTS_LATE_SLACK) $::env
 detailed_placement
 estimate_parasitics -placement
 
+# Port balance: the port registers of a leaf that arrive more than
+# CTS_PORT_EARLY ps before the port registers' mean get a leaf of their own
+# behind it, so that they stay within the specification's 30 ps after
+# routing, which spreads them by about a quarter more
+set port_delayed [port_balance core_clk $::env(CTS_PORT_EARLY) $::env(CTS_PORT_KEEP)]
+detailed_placement
+estimate_parasitics -placement
+
 write_report pre_repair.txt {
   report_corner_timing $out
 }
@@ -247,6 +255,10 @@ write_report cts.txt {
                [tcl::mathfunc::min {*}$leaf_sizes] [tcl::mathfunc::max {*}$leaf_sizes] [mean $leaf_sizes] $clone_count]
   puts $out "registers on a late leaf (useful skew): [llength $late_moved]"
   foreach line $late_moved {
+    puts $out "  $line"
+  }
+  puts $out "port register groups on a leaf of their own (port balance): [llength $port_delayed]"
+  foreach line $port_delayed {
     puts $out "  $line"
   }
   report_register_arrivals $out $sram_clocks

@@ -68,3 +68,72 @@ proc late_leaves {ports min_slack keep chain} {
   }
   return $moved
 }
+
+# Port balance: port registers that arrive early
+#
+# The port registers (those behind an input port or ahead of an output port,
+# as the port budgets and sign-off's port skew take them) should sit within
+# the specification's 30 ps of their mean arrival. The H-tree's taps arrive
+# over about 50 ps, and a leaf near a short tap can fall outside that band:
+# in the build of commit 451a1c4, the ingress's entry0 leaf arrived 29.7 ps
+# before the port registers' mean at this stage and 36.8 ps before it after
+# routing (record "Port register balance"). The port registers of a leaf
+# that arrive on average more than early ps before their mean at SS get a
+# leaf of their own, fed from their leaf net by a buffer beside them sized as
+# a leaf buffer is, if the paths they launch keep at least keep ps of setup
+# slack. The leaf's other registers and any late chain on it stay where they
+# are. Returns the groups moved, each with its figures before the change.
+proc port_balance {clock early keep} {
+  set block [ord::get_db_block]
+  set inputs {}
+  foreach port [all_inputs] {
+    if {[get_name $port] ni {core_clk ring_clk scan_en}} {
+      lappend inputs $port
+    }
+  }
+  set boundary {}
+  foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] \
+                 [get_fanin -to [all_outputs] -startpoints_only -flat]] {
+    dict set boundary [get_full_name [$pin instance]] 1
+  }
+  lassign [::clock_arrival::measure $clock] name pins means
+  set times {}
+  set by_leaf {}
+  dict for {pin corners} $pins {
+    if {![dict exists $boundary [get_full_name [$pin instance]]]} {
+      continue
+    }
+    set time [expr {[dict get $corners ss] * 1e12}]
+    lappend times $time
+    dict lappend by_leaf [[[sta::sta_to_db_pin $pin] getNet] getName] [list $pin $time]
+  }
+  if {![llength $times]} {
+    error "port balance: no port registers on $clock"
+  }
+  set mean [mean $times]
+  set moved {}
+  set index 0
+  dict for {net_name group} $by_leaf {
+    set offset [expr {[mean [lmap entry $group {lindex $entry 1}]] - $mean}]
+    if {$offset >= -$early} {
+      continue
+    }
+    set clock_pins [lmap entry $group {lindex $entry 0}]
+    set launched [find_timing_paths -from $clock_pins -path_delay max -group_path_count 1]
+    set out_slack [expr {[llength $launched] ? [get_property $launched slack] : 1e6}]
+    if {$out_slack < $keep} {
+      puts [format "port balance: %s (%.1f ps) left alone, launched paths %.1f ps" $net_name $offset $out_slack]
+      continue
+    }
+    set cluster {}
+    foreach pin $clock_pins {
+      set iterm [sta::sta_to_db_pin $pin]
+      lassign [$iterm getAvgXY] found x y
+      lappend cluster [list $iterm $x $y]
+    }
+    set leaf [lindex [add_leaf $cluster [$block findNet $net_name]] 2]
+    lappend moved [format "%s: %d port registers %.1f ps before their mean, launched paths %.1f ps, new leaf %s" \
+                     $net_name [llength $group] [expr {-$offset}] $out_slack $leaf]
+  }
+  return $moved
+}
