@@ -713,6 +713,22 @@ tree stage's report; in the first build with this step they were
 ``port_read``, ``read_want`` and count bits 3 to 7 (record "Useful skew
 behind trap_ready").
 
+Port balance
+~~~~~~~~~~~~
+
+The port registers must sit within 30 ps of their mean arrival, and their
+spread after routing came out about 1.25 times the clock tree stage's: the
+ingress's ``entry0`` leaf, on a short tap of the H-tree at the west end,
+arrived 29.7 ps before the port registers' mean at the clock tree stage and
+36.8 ps before it after routing. After the late leaves above, the port
+registers of any leaf that arrive on average more than 20 ps before their
+mean at SS get a leaf of their own behind their leaf net, with a leaf buffer
+sized by their load, if the paths they launch keep 50 ps of slack. The
+leaf's other registers and any late chain on it stay where they are. In the
+first run the step moved four groups, 35 registers of the ingress and the
+trap queue, and the port registers' spread at the stage went from 30.3 to
+20.7 ps at SS (record "Port register balance").
+
 H-tree
 ~~~~~~
 

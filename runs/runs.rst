@@ -488,3 +488,23 @@ their typical-only views and are estimates.
      - 0 router markers; 412 of M4.W.5 in sign-off's sample
      - 14,888 (1.96% of instances changed)
      - b0-eco
+   * - port balance, trial 1 (a buffer ahead of the early leaves)
+     - working copy after ``0697132``, on the stitched database of the
+       build of ``451a1c4``
+     - clock tree, setup and hold repair
+     - 0.0 / 0
+     - SS -11.9, FF -15.3 (one SI endpoint left by the repair)
+     -
+     -
+     - 1.96% hold buffers; port registers 29.5 ps from their mean
+     - port-balance
+   * - port balance, trial 2 (early port registers on a leaf of their own)
+     - ``2721ef2``, on the same database
+     - clock tree, setup and hold repair
+     - 0.0 / 0
+     - SS +9.1, FF +4.4
+     -
+     -
+     - 1.96% hold buffers; port registers 20.7 ps from their mean (30.3
+       before)
+     - port-balance
