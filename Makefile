@@ -218,23 +218,34 @@ $(BUILD)/slew/bdec.odb: $(BUILD)/slew/inputs.sha
 	STAGE_DIR=$(@D) SLEW_ODB=$(BUILD)/eco/bdec.odb SLEW_SPEF=$(BUILD)/eco/eco.spef $(OPENROAD) flow/slew.tcl \
 	  > $(@D)/slew.log 2>&1 || { tail -20 $(@D)/slew.log; exit 1; }
 
-slew: $(BUILD)/slew/bdec.odb
+# A second pass on the first's extraction: the first judges the nets it
+# builds on estimates, and in the release run's first start two of its own
+# split nets came out of its route at 103 and 107 ps at SS
+$(BUILD)/slew2/inputs.sha: FORCE | $(BUILD)/slew/bdec.odb
+	$(call stamp,flow/slew.tcl flow/eco_common.tcl $(BACKEND_TCL) $(BUILD)/slew/bdec.odb $(BUILD)/slew/slew.spef,$(ROUTE_VARS) DONT_USE SLEW_LIMIT SLEW_MARGIN SLEW_SELECT SLEW_BUFFERS SLEW_SPLIT_RADIUS SLEW_SPLIT_SPACING SLEW_BUFFER_REST SLEW_MEND_HOLD SLEW_MEND_SETUP_FLOOR HOLD_MARGIN HOLD_BUFFERS ROUTE_THREADS ROUTE_ADJUSTMENT ROUTE_CRITICAL_NETS RCX_RULES)
+
+$(BUILD)/slew2/bdec.odb: $(BUILD)/slew2/inputs.sha
+	STAGE_DIR=$(@D) SLEW_ODB=$(BUILD)/slew/bdec.odb SLEW_SPEF=$(BUILD)/slew/slew.spef $(OPENROAD) flow/slew.tcl \
+	  > $(@D)/slew.log 2>&1 || { tail -20 $(@D)/slew.log; exit 1; }
+
+slew: $(BUILD)/slew2/bdec.odb
 
 # Last setup misses by threshold swap on the routed database and the slew
 # stage's extraction: the swapped cells keep their wires, so nothing is
 # routed again
-$(BUILD)/final/inputs.sha: FORCE | $(BUILD)/slew/bdec.odb
-	$(call stamp,flow/final.tcl flow/eco_common.tcl $(BACKEND_TCL) $(BUILD)/slew/bdec.odb $(BUILD)/slew/slew.spef,$(ROUTE_VARS) FINAL_SETUP_MARGIN FINAL_MAX_PASSES HOLD_MARGIN SLVT_MAX_PCT)
+$(BUILD)/final/inputs.sha: FORCE | $(BUILD)/slew2/bdec.odb
+	$(call stamp,flow/final.tcl flow/eco_common.tcl $(BACKEND_TCL) $(BUILD)/slew2/bdec.odb $(BUILD)/slew2/slew.spef,$(ROUTE_VARS) FINAL_SETUP_MARGIN FINAL_MAX_PASSES HOLD_MARGIN SLVT_MAX_PCT)
 
 $(BUILD)/final/bdec.odb: $(BUILD)/final/inputs.sha
-	STAGE_DIR=$(@D) FINAL_ODB=$(BUILD)/slew/bdec.odb FINAL_SPEF=$(BUILD)/slew/slew.spef $(OPENROAD) flow/final.tcl \
+	STAGE_DIR=$(@D) FINAL_ODB=$(BUILD)/slew2/bdec.odb FINAL_SPEF=$(BUILD)/slew2/slew.spef $(OPENROAD) flow/final.tcl \
 	  > $(@D)/final.log 2>&1 || { tail -20 $(@D)/final.log; exit 1; }
 
 final: $(BUILD)/final/bdec.odb
 
 # Fill, routed views, extracted timing. ROUTE_FROM=droute leaves the ECO
-# stages out, ROUTE_FROM=eco the slew stage and the threshold swaps,
-# ROUTE_FROM=slew the threshold swaps.
+# stages out, ROUTE_FROM=eco the slew passes and the threshold swaps,
+# ROUTE_FROM=slew the second slew pass and the threshold swaps,
+# ROUTE_FROM=slew2 the threshold swaps.
 ROUTE_FROM ?= final
 export ROUTE_FROM
 

@@ -9,7 +9,8 @@
 # and no routing is needed. The stage stops if any net's pins changed.
 #
 # Not swapped: registers (but an endpoint's own register, once no cell of
-# its path is left), clock gates and latches, cells on clock nets, hold
+# its path is left, and then the useful-skew chain that clocks it, to RVT),
+# clock gates and latches, other cells on clock nets, hold
 # buffers and delay cells, macros. A swap
 # that takes a hold endpoint at SS or FF below HOLD_MARGIN (or below its
 # slack before the stage, where that was lower) is undone.
@@ -128,6 +129,71 @@ proc register_target {path} {
   return [$inst getName]
 }
 
+# An endpoint's late chain, when neither a cell of its path nor its register
+# is left: the clock tree stage put registers behind trap_ready on a chain
+# of two LVT buffers (useful skew), and their RVT twins, of the same
+# footprint, delay the capture by a few ps more. The names of the chain's
+# LVT buffers from the register up, or none. The hold at the inputs of the
+# chain's registers is judged after the passes, and a chain that takes one
+# below its limit goes back.
+proc late_chain_target {path} {
+  set pin [get_property $path endpoint]
+  if {[get_property $pin is_port]} {
+    return {}
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "" || $iterm eq "NULL"} {
+    return {}
+  }
+  set clock [[$iterm getInst] findITerm CLK]
+  if {$clock eq "NULL"} {
+    return {}
+  }
+  set chain {}
+  set net [$clock getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach load [$net getITerms] {
+      if {[$load isOutputSignal]} {
+        set driver [$load getInst]
+      }
+    }
+    if {$driver eq "" || ![string match clklate_* [$driver getName]]} {
+      break
+    }
+    if {![regexp {^(.*)_ASAP7_75t_L$} [[$driver getMaster] getName] -> base]
+        || [[ord::get_db] findMaster ${base}_ASAP7_75t_R] eq "NULL"} {
+      return {}
+    }
+    lappend chain [$driver getName]
+    set net [[$driver findITerm A] getNet]
+  }
+  return $chain
+}
+
+# The late chain that clocks an endpoint's register, as the list of its
+# buffers' names, or none
+proc endpoint_chain {pin} {
+  if {[get_property $pin is_port]} {
+    return {}
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "" || $iterm eq "NULL"} {
+    return {}
+  }
+  set clock [[$iterm getInst] findITerm CLK]
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+    return {}
+  }
+  set net [$clock getNet]
+  foreach load [$net getITerms] {
+    if {[$load isOutputSignal] && [string match clklate_* [[$load getInst] getName]]} {
+      return [[$load getInst] getName]
+    }
+  }
+  return {}
+}
+
 proc setup_failures {margin} {
   return [find_timing_paths -path_delay max -scenes ss -slack_max $margin \
             -group_path_count 100000 -endpoint_path_count 1]
@@ -135,6 +201,8 @@ proc setup_failures {margin} {
 
 # Each pass swaps the slowest candidate of each endpoint's worst path
 set swapped {}
+set chain_swapped {}
+set chain_picks {}
 set passes 0
 while {$passes < $::env(FINAL_MAX_PASSES)} {
   set paths [setup_failures $margin]
@@ -156,10 +224,14 @@ while {$passes < $::env(FINAL_MAX_PASSES)} {
       set name [register_target $path]
       if {$name ne ""} {
         dict set picks $name 1
+      } else {
+        foreach name [late_chain_target $path] {
+          dict set chain_picks $name 1
+        }
       }
     }
   }
-  if {![dict size $picks]} {
+  if {![dict size $picks] && ![dict size $chain_picks]} {
     break
   }
   incr passes
@@ -169,7 +241,15 @@ while {$passes < $::env(FINAL_MAX_PASSES)} {
     regexp {^(.*)_ASAP7_75t_L$} [[$inst getMaster] getName] -> base
     $inst swapMaster [$db findMaster ${base}_ASAP7_75t_SL]
   }
-  puts [format "pass %d: %d endpoints under %s ps, %d cells swapped" $passes [llength $paths] $margin [dict size $picks]]
+  foreach name [dict keys $chain_picks] {
+    set inst [$block findInst $name]
+    dict set chain_swapped $name [[$inst getMaster] getName]
+    regexp {^(.*)_ASAP7_75t_L$} [[$inst getMaster] getName] -> base
+    $inst swapMaster [$db findMaster ${base}_ASAP7_75t_R]
+  }
+  puts [format "pass %d: %d endpoints under %s ps, %d cells swapped, %d late-chain buffers to RVT" \
+          $passes [llength $paths] $margin [dict size $picks] [dict size $chain_picks]]
+  set chain_picks {}
 }
 
 # Hold: a swapped cell on a hold path that fell under its limit goes back.
@@ -200,6 +280,52 @@ proc hold_losses {hold_before margin swapped} {
   }
   return [list $endpoints [dict keys $back]]
 }
+# Hold at the inputs of registers behind a swapped late chain: the whole
+# chain goes back if one of them falls under its limit
+proc chain_losses {hold_before margin chain_swapped} {
+  set back {}
+  foreach corner {ss ff} {
+    foreach path [find_timing_paths -path_delay min -scenes $corner -slack_max $margin \
+                    -group_path_count 100000 -endpoint_path_count 1] {
+      set endpoint [get_property $path endpoint]
+      set name [get_full_name $endpoint]
+      set limit $margin
+      if {[dict exists $hold_before $corner $name]} {
+        set limit [expr {min($margin, [dict get $hold_before $corner $name])}]
+      }
+      if {[get_property $path slack] >= $limit - 0.05} {
+        continue
+      }
+      set last [endpoint_chain $endpoint]
+      if {$last ne "" && [dict exists $chain_swapped $last]} {
+        dict set back $last 1
+      }
+    }
+  }
+  return [dict keys $back]
+}
+set chains_undone 0
+foreach last [chain_losses $hold_before $hold_margin $chain_swapped] {
+  # the chain from its last buffer up
+  set name $last
+  while {[dict exists $chain_swapped $name]} {
+    set inst [$block findInst $name]
+    $inst swapMaster [$db findMaster [dict get $chain_swapped $name]]
+    dict unset chain_swapped $name
+    set up [[[$inst findITerm A] getNet] getName]
+    set name ""
+    foreach load [[$block findNet $up] getITerms] {
+      if {[$load isOutputSignal]} {
+        set name [[$load getInst] getName]
+      }
+    }
+  }
+  incr chains_undone
+}
+if {$chains_undone} {
+  puts "late chains put back for hold: $chains_undone"
+}
+
 set undone 0
 for {set round 0} {$round < 10} {incr round} {
   lassign [hold_losses $hold_before $hold_margin $swapped] endpoints back
@@ -227,6 +353,7 @@ report_timing_paths
 write_report final.txt {
   puts $out "threshold swaps on the routed database, on the extraction of $::env(FINAL_ODB)"
   puts $out "setup target: $margin ps at SS; passes $passes; cells swapped to SLVT [dict size $swapped]; swaps undone for hold $undone"
+  puts $out "late-chain buffers swapped to RVT: [dict size $chain_swapped]; chains put back for hold: $chains_undone"
   puts $out "endpoints at SS still under the target: [llength [setup_failures $margin]]"
   set left [lindex [hold_losses $hold_before $hold_margin $swapped] 0]
   puts $out "hold endpoints at SS or FF under their limit after the swaps: $left"
@@ -234,6 +361,9 @@ write_report final.txt {
   set slvt [report_utilization $out]
   foreach name [lsort [dict keys $swapped]] {
     puts $out "swapped $name [dict get $swapped $name]"
+  }
+  foreach name [lsort [dict keys $chain_swapped]] {
+    puts $out "late chain $name [dict get $chain_swapped $name] to RVT"
   }
 }
 puts [read_file [file join $stage_dir final.txt]]

@@ -193,7 +193,7 @@ check's bad-input test.
 | `make bench` | bench runs on the RTL under sign-off |
 | `make model` | protocol models (needs the Debian package `rumur`) |
 | `make synth`, `floorplan`, `pdn`, `scan`, `place`, `repair`, `detail`, `groute` | flow stages, each a checkpoint in `build/STAGE/bdec.odb` |
-| `make stitch`, `cts`, `global`, `droute`, `eco`, `slew`, `final`, `route`, `gds`, `views` | scan chains, clock trees, timing-driven global route, detailed route, the timing ECO on the routed database, the nets that its route left over the transition limit (buffer trees and a route of the changed nets), the last setup misses by threshold swap (no wire changes), fill and extraction, GDS and hand-off views (`ROUTE_FROM=slew` leaves the threshold swaps out, `ROUTE_FROM=eco` the slew stage too, `ROUTE_FROM=droute` every stage after the first route) |
+| `make stitch`, `cts`, `global`, `droute`, `eco`, `slew`, `final`, `route`, `gds`, `views` | scan chains, clock trees, timing-driven global route, detailed route, the timing ECO on the routed database, the nets that its route left over the transition limit (buffer trees and a route of the changed nets, in two passes, `build/slew` and `build/slew2`), the last setup misses by threshold swap (no wire changes; an endpoint with no cell left and an SLVT register gets its useful-skew chain in RVT), fill and extraction, GDS and hand-off views (`ROUTE_FROM=slew2` leaves the threshold swaps out, `ROUTE_FROM=slew` the second slew pass too, `ROUTE_FROM=eco` both slew passes too, `ROUTE_FROM=droute` every stage after the first route) |
 | `make b0`, `b0-gds`, `b0-views` | the B0 ECO on A0's routed database (`B0_FROM`, default `build/route`): repair and route (`eco/b0.tcl`), A0's slew stage, threshold swaps and route stage under B0's constraints, and B0's report of changed instances (`eco/b0_report.tcl`); its GDS and hand-off views under `build/b0/` |
 | `make b0-frozen` | B0's own check of macro places and supply wiring against A0 (`make b0-frozen-faults` runs its bad-input test) |
 | `make b0-own-checks` | scan shift through every chain and the targets check on B0's routed database |
