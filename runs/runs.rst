@@ -508,3 +508,25 @@ their typical-only views and are estimates.
      - 1.96% hold buffers; port registers 20.7 ps from their mean (30.3
        before)
      - port-balance
+   * - release run, first start (clean clone, empty build folder)
+     - ``2721ef2``
+     - A0 through the hand-off views and A0's sign-off (3 h 22 min)
+     - global route -26.7 / -1,023.3; ECO -11.0 / -61.4; slew stage -30.0;
+       threshold swaps and route stage -3.6; sign-off -2.5 at SS
+       (``trap_ready`` to ``port_read``), SIGNOFF FAIL (slack, electrical;
+       drc open)
+     - sign-off SS +10.7, TT +6.5, FF +0.8
+     -
+     - 0 router markers; 412 of M4.W.5 in sign-off's sample; 2 pins over
+       100 ps behind the slew stage's splits
+     - 14,733 (utilization 63.3%); port registers 27.1 ps from their mean
+     - release-1.0
+   * - threshold swaps with the late-chain step (probe)
+     - ``a4eb33e`` final stage on the first start's slew database
+     - threshold swaps
+     - +6.9 / 0 (225 swaps, 2 chain buffers to RVT)
+     - SS +10.7, FF +0.8
+     -
+     -
+     -
+     - release-1.0

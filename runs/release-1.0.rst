@@ -1,0 +1,135 @@
+Release 1.0 run
+===============
+
+The release run is ``make signoff SIGNOFF_FLAGS=--record`` from a fresh
+clone with an empty build folder, at 8 threads. ``make signoff`` signs off A0
+as soon as A0 is built, then builds B0 and signs it off, then runs the own
+checks. This record holds the run as far as it has gone; it is not finished,
+and release 1.0 is not made.
+
+First start: commit ``2721ef2``
+-------------------------------
+
+Started at 08:38 on a clone of commit ``2721ef2`` (the clock tree stage's
+port balance, record "Port register balance"). A0's stages took 3 h from
+synthesis to the hand-off views, and A0's sign-off 23 minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ended
+     - figures
+   * - synthesis
+     - 08:38
+     - 65,778 cells, 18,012 flops, 283 clock gates, 10,056 um2
+   * - floorplan to scan stitching
+     - 08:51
+     - starting utilization 54.0%; 16 chains
+   * - clock tree
+     - 09:00
+     - setup 0.0 ps, hold +9.1 / +4.4 ps at SS / FF, 1.96% hold buffers,
+       worst clock transition 72.0 ps; port balance moved the same four
+       groups as trial 2 of record "Port register balance", port registers
+       20.7 ps from their mean at SS
+   * - global route
+     - 09:06
+     - setup -26.7 / -1,023.3 ps at SS (the build of ``451a1c4``: -25.6 /
+       -371.8); hold +2.4 / -5.2 ps
+   * - detailed route
+     - 09:56
+     - 0 markers, 45.5 minutes of routing (peak 36.4 GB)
+   * - ECO on the routed database
+     - 10:59
+     - before: setup -49.5 / -4,209.6 ps, hold -8.2 / -18.8 ps; 678
+       drivers upsized and 238 nets buffered for slew, every signal net
+       routed again along its guides, 0 markers; after: setup -11.0 /
+       -61.4 ps (the build of ``451a1c4``: -22.6), hold +10.7 / +0.7 ps,
+       2.45% hold buffers
+   * - slew stage
+     - 11:30
+     - 14 nets over 90 ps at SS: 13 split, 1 upsized; 55 nets routed, 0
+       markers; after its route one net over 100 ps at SS and FF; setup
+       -30.0 / -295.0 ps
+   * - threshold swaps
+     - 11:32
+     - 225 cells to SLVT in 21 passes; setup -3.6 ps on one endpoint
+       (``trap_ready`` to ``u_dispatch.u_trap_queue.port_read``, every cell
+       of the path SLVT, the register too)
+   * - route stage, GDS, views
+     - 11:37
+     - setup -3.6 ps, hold +10.7 / +0.8 ps on the extraction after fill
+   * - A0 sign-off (``signoff run signoff/bdec.toml -j 8 --record``)
+     - 12:00
+     - **SIGNOFF FAIL**, 24 checks passed; failed: slack, electrical; open:
+       drc
+
+A0's sign-off in that start:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - result
+   * - setup at SS
+     - -2.5 ps, one of 38,623 endpoints: ``trap_ready`` to ``port_read``;
+       +125.1 ps at TT, +193.2 ps at FF; output setup +31.5 ps
+   * - hold at SS, TT, FF
+     - +10.7, +6.5, +0.8 ps
+   * - transition
+     - 2 pins over 100 ps at SS: ``slew_split_15/A`` 106.9 ps and
+       ``slew_split_17/A`` 102.8 ps, the inputs of two of the slew stage's
+       own split buffers (103.2 ps at TT, 103.8 ps at FF on the first)
+   * - port registers from their mean
+     - 27.1 ps at SS, 20.7 ps at TT, 17.2 ps at FF (the specification's 30 ps
+       target met; 38.4, 29.4 and 24.3 ps before the port balance), worst
+       ``u_dispatch.u_response_port.slot1_data[39]``
+   * - clock-pin slew at TT
+     - 47.0 ps (limit 60 ps)
+   * - DRC
+     - M4.W.5, 412 markers in the sampled windows (listed, turned SRAMs)
+   * - IR drop
+     - 1.72%
+   * - every other check
+     - pass (bench, coverage, mutants, equivalence, LVS, gate-level
+       simulation, crossings, grid, corners, power, macros)
+
+``make`` was stopped once A0's sign-off had ended, before B0's stages, since
+B0 is built on A0's routed database and A0 was to change. The sign-off
+wrote its figures to the release clone's ``runs/signoff.csv``; they are
+quoted here, and the committed file keeps those of the last run that ended
+SIGNOFF OPEN until the release run records its own. The status file that
+the ``signoff`` target reads was not found after the stop, so that step of
+the target has not been seen to work in this run.
+
+Causes and changes: commit ``a4eb33e``
+--------------------------------------
+
+* The two slow pins sit behind nets that the slew stage built and judged
+  on placement estimates. B0 met the same in its first slew pass and runs
+  a second pass on the first's extraction (record "B0 ECO on A0's routed
+  database"). A0 now does the same: ``build/slew2`` runs ``flow/slew.tcl``
+  on the first pass's database and extraction, and the threshold swaps read
+  the second pass.
+* On ``port_read``'s path no LVT cell was left, and the register was SLVT
+  already. The register sits on the useful-skew chain of the clock tree
+  stage (two BUFx3 LVT behind its leaf net), and the paths it launches had
+  577 ps of slack at the clock tree stage. The threshold-swap stage now
+  swaps such a chain's buffers to their RVT twins, which have the same
+  footprint, as its last resort for an endpoint, and puts the chain back if
+  hold at any of the chain's registers falls under its limit. Run on the
+  first start's slew database through ``make run-script`` at 4 threads, it
+  swapped the two buffers of ``port_read``'s chain (``clklate_1_1``,
+  ``clklate_1_2``) and ended at +6.9 ps at SS with one endpoint under the
+  8 ps target, hold +10.7 / +0.8 ps as before.
+
+Resumed at commit ``a4eb33e``
+-----------------------------
+
+The clone was brought to commit ``a4eb33e`` and ``make route`` resumed in the
+same build folder at 12:39. Every stage through the first slew pass kept its
+stamp and was not run again; the second slew pass, the threshold swaps and
+the route stage run on. A clean build of ``a4eb33e`` would redo the earlier
+stages with the same inputs, and the earlier stages of this run repeated the
+clock tree trial's figures exactly at the same thread count, but that clean
+build was not run.

@@ -24,7 +24,10 @@ three register files at the east end.*
 
 ## Targets and results
 
-The design is **not signed off**, and release 1.0 has not been made. The head
+The design is **not signed off**, and release 1.0 has not been made; the
+release run's first start (commit `2721ef2`) gave A0 SIGNOFF FAIL on setup
+(-2.5 ps) and transition (two pins), and the run goes on from commit `a4eb33e`
+(section Release). The figures below come from the last full runs. The head
 RTL (commit `bc6a36b`) removes review case C by parking held requests in
 tracker entries and takes the tracker's free list one edge after the S10
 decision. Its last full sign-off ran on the build of commit `451a1c4` up to
@@ -67,7 +70,7 @@ changed). Figures that rest on the typical-only SRAM views are estimates.
 | hold at SS and FF, clock tree | 0 | +9.1 and +4.4 ps | build of `c2aa923` |
 | hold buffers | under 8% of cell area | 2.36% (3,406 cells), routed with the ECO | own checks, flow of `26e74e8` |
 | clock transition | 75 ps at SS | 73.8 ps routed and extracted, at a leaf buffer's input | own checks, flow of `26e74e8` |
-| port registers from their mean | 30 ps target, 50 ps sign-off limit | 38.4 ps at SS (8.4 ps over the target), 29.4 ps at TT, 24.3 ps at FF; the sign-off items pass | sign-off, flow of `26e74e8` |
+| port registers from their mean | 30 ps target, 50 ps sign-off limit | 27.1 ps at SS, 20.7 ps at TT, 17.2 ps at FF with the clock tree stage's port balance (38.4, 29.4 and 24.3 ps before it, flow of `26e74e8`) | sign-off in the release run's first start, `2721ef2`, record "Release 1.0 run" |
 | SLVT share | at most 28% of cells | 2.0% routed (1,808 cells) | own checks, flow of `26e74e8` |
 | setup at SS, global route | 0 | -25.6 ps (timing-driven; -107.7 ps on the flow of `3f8ff16`) | build of `c2aa923`, record "Timing-driven global route" |
 | setup at SS, routed | 0 | -41.3 ps extracted before the ECO, -22.6 ps after its route, -22.8 ps after the slew stage, +1.0 ps after the final stage's threshold swaps, +2.8 ps in the route stage (flow); sign-off +2.4 ps at SS, passing in both modes at SS, TT and FF, output setup too | build of `451a1c4` (stages to the ECO) with the stages of `26e74e8`; record "Slew stage after the ECO's route" |
@@ -173,11 +176,16 @@ Open (every sign-off miss is a row of `signoff/pending`):
 Release 1.0 is not made. It needs one `make signoff` from a clean checkout
 that rebuilds A0 and B0 to GDS and gives SIGNOFF PASS on both (or only the
 misses that the requirements let stand) with the own checks passing. The
-target exists (`make signoff` signs off A0 once it is built, then B0, then the
-own checks and B0's frozen check), but it has not been run on the head of the
-repository. From the stage times seen here at 8 threads (A0 through its ECO
-about four and a half hours, B0's stages about two and a half, the two
-sign-off runs side by side about half an hour), it takes over seven hours.
+release run was started from a fresh clone with an empty build folder at
+commit `2721ef2` (record "Release 1.0 run"): A0 took 3 hours from synthesis
+to its views and 23 minutes to sign off, and its sign-off gave SIGNOFF FAIL
+on two items, setup -2.5 ps at SS on `trap_ready`'s path to the trap queue's
+`port_read` and two pins at 103 and 107 ps behind the slew stage's own
+splits, with port skew at 27.1 ps (target met) and DRC open on the listed
+M4.W.5 row. Commit `a4eb33e` adds a second slew pass to A0 and lets the
+threshold-swap stage put a useful-skew chain in RVT; the run resumed from
+the second slew pass in the same build folder. B0's stages (about two and a
+half hours), B0's sign-off and the own checks of the release have not run.
 
 ## Build and test
 
