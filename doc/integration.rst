@@ -214,8 +214,18 @@ short:
   +1.5 ps at FF and setup +2.4 ps at SS at the least; worst transition
   89.2 ps at SS), and clock-pin slew (43.5 ps at TT), port skew and IR drop
   pass.
-* The port registers' clock arrivals spread 38.4 ps from their mean at SS,
-  inside the 50 ps limit but over the specification's 30 ps target.
+* The port registers' clock arrivals spread 38.4 ps from their mean at SS in
+  that database, inside the 50 ps limit but over the specification's 30 ps
+  target. The clock tree stage now gives early port registers a leaf of
+  their own (plan, section Port balance); the release run's first start
+  read 27.1 ps at SS with it (record "Release 1.0 run").
+* The release run's first start (commit ``2721ef2``) gave A0 SIGNOFF FAIL on
+  setup (-2.5 ps at SS on ``trap_ready``'s path) and on two pins at 103 and
+  107 ps; its database is not the one to integrate. From commit
+  ``a4eb33e`` the threshold-swap stage may swap the useful-skew chain
+  behind ``trap_ready`` (``clklate_*``) to RVT twins of the same footprint,
+  so the routed block can hold two RVT buffers in its clock tree, beside the
+  RVT clock gates.
 * The turned SRAMs' edge vias break the M4 minimum width.
 * B0 (scripts of commit ``0fbaef8``) gives SIGNOFF OPEN with the same M4.W.5
   row open (412 markers in the sampled windows). Its margins are thin: setup
