@@ -133,3 +133,39 @@ the route stage run on. A clean build of ``a4eb33e`` would redo the earlier
 stages with the same inputs, and the earlier stages of this run repeated the
 clock tree trial's figures exactly at the same thread count, but that clean
 build was not run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ended
+     - figures
+   * - second slew pass
+     - 13:06
+     - 1 net over 90 ps at SS (``scan_en_leaf_355_net``, 106.9 ps, behind
+       the first pass's split): split, 4 cells, 5 nets routed, 0 markers;
+       after its route no net over 100 or 90 ps at SS or FF
+   * - threshold swaps
+     - 13:09
+     - 224 cells to SLVT in 21 passes, ``port_read``'s chain
+       (``clklate_1_1``, ``clklate_1_2``) to RVT, no swap or chain put back
+       for hold; setup +6.9 ps at SS (one endpoint under the 8 ps target),
+       hold +10.7 / +0.8 ps
+   * - route stage
+     - 13:12
+     - setup +6.9 ps at SS, hold +10.7 / +0.8 ps, 2.44% hold buffers
+
+A0's sign-off on the resumed run (``make signoff-a0 SIGNOFF_FLAGS=--record``
+in the same folder, 13:16 to 13:41, GDS, views and picture included):
+**SIGNOFF OPEN bdec, 26 checks passed, open: drc** (M4.W.5, 412 markers in
+the sampled windows, the listed row). Setup +6.8 ps at SS (``trap_ready`` to
+``port_read``), +130.9 ps at TT, +197.0 ps at FF, output setup +32.6 ps;
+hold +10.7, +6.5 and +0.8 ps at SS, TT and FF; transition 0 pins over, worst
+87.9 ps at SS; capacitance 0 over; port registers 27.2 ps from their mean at
+SS, 20.8 at TT, 17.3 at FF; clock-pin slew 47.0 ps at TT; IR drop 1.72%;
+every other check passes. ``runs/signoff.csv`` holds this run's figures, and
+``runs/bdec_route.png`` is its routed database.
+
+Not run yet: B0's stages on this A0, B0's sign-off, the own checks and B0's
+frozen check of the release. ``make signoff`` in the same build folder goes
+on from B0's first stage.

@@ -2,20 +2,20 @@ name,figure,value
 bdec,bench_completion_cycles,15
 bdec,bench_dispatch_cycles,12
 bdec,bench_headers_per_kcycle,1000
-bdec,cell_area_um2,14724.1
+bdec,cell_area_um2,14734
 bdec,core_area_um2,49313.8
 bdec,die_area_um2,51905.7
 bdec,excepted_endpoints,13132
 bdec,exceptions,17
-bdec,hold_slack_ns,0.001491
+bdec,hold_slack_ns,0.000787
 bdec,max_delays_ns,5
 bdec,multicycles,3
 bdec,period_ns,1
-bdec,power_mw,106.862
-bdec,setup_slack_ns,0.00236
+bdec,power_mw,106.88
+bdec,setup_slack_ns,0.006819
 bdec,synth_cells,65765
 bdec,timed_endpoints,78114
-bdec,wire_length_um,980409
+bdec,wire_length_um,981161
 bdec_b0,b0_changed_pct,2.08262
 bdec_b0,bench_completion_cycles,15
 bdec_b0,bench_dispatch_cycles,12

@@ -13,9 +13,9 @@ the SS corner.
 ![Routed layout](runs/bdec_route.png)
 
 *The routed block, 496 x 99 um: the head RTL (commit `bc6a36b`) after
-detailed routing, the timing ECO on the routed database, the slew stage and
-the final threshold swaps (flow of commit `26e74e8`, record "Slew stage after
-the ECO's route"; picture by `flow/picture.tcl` and `flow/render_layout.py`). Fill is
+detailed routing, the timing ECO on the routed database, two slew passes and
+the final threshold swaps (release run, flow of commit `a4eb33e`, record
+"Release 1.0 run"; picture by `flow/picture.tcl` and `flow/render_layout.py`). Fill is
 left out. Flops are blue, logic grey, hold buffers green, clock gates orange,
 clock buffers red, and the clock nets are drawn from driver to sink (dark red
 to buffers and gates, light red to registers and SRAMs). The 13 SRAMs sit on
@@ -24,10 +24,13 @@ three register files at the east end.*
 
 ## Targets and results
 
-The design is **not signed off**, and release 1.0 has not been made; the
-release run's first start (commit `2721ef2`) gave A0 SIGNOFF FAIL on setup
-(-2.5 ps) and transition (two pins), and the run goes on from commit `a4eb33e`
-(section Release). The figures below come from the last full runs. The head
+The design is **not signed off**, and release 1.0 has not been made. In the
+release run (clean clone, empty build folder; section Release) A0 at commit
+`a4eb33e` gives **SIGNOFF OPEN bdec, 26 checks passed, open: drc** (M4.W.5
+listed): setup +6.8 ps at SS, hold +0.8 ps at FF, port registers 27.2 ps
+from their mean (30 ps target met), 0 transition pins over. B0 has not yet
+been rebuilt on that A0. The table rows below name their runs; rows of the
+flow of `26e74e8` predate the release run. The head
 RTL (commit `bc6a36b`) removes review case C by parking held requests in
 tracker entries and takes the tracker's free list one edge after the S10
 decision. Its last full sign-off ran on the build of commit `451a1c4` up to
@@ -70,7 +73,7 @@ changed). Figures that rest on the typical-only SRAM views are estimates.
 | hold at SS and FF, clock tree | 0 | +9.1 and +4.4 ps | build of `c2aa923` |
 | hold buffers | under 8% of cell area | 2.36% (3,406 cells), routed with the ECO | own checks, flow of `26e74e8` |
 | clock transition | 75 ps at SS | 73.8 ps routed and extracted, at a leaf buffer's input | own checks, flow of `26e74e8` |
-| port registers from their mean | 30 ps target, 50 ps sign-off limit | 27.1 ps at SS, 20.7 ps at TT, 17.2 ps at FF with the clock tree stage's port balance (38.4, 29.4 and 24.3 ps before it, flow of `26e74e8`) | sign-off in the release run's first start, `2721ef2`, record "Release 1.0 run" |
+| port registers from their mean | 30 ps target, 50 ps sign-off limit | 27.2 ps at SS, 20.8 ps at TT, 17.3 ps at FF with the clock tree stage's port balance (38.4, 29.4 and 24.3 ps before it, flow of `26e74e8`) | A0 sign-off in the release run, `a4eb33e`, record "Release 1.0 run" |
 | SLVT share | at most 28% of cells | 2.0% routed (1,808 cells) | own checks, flow of `26e74e8` |
 | setup at SS, global route | 0 | -25.6 ps (timing-driven; -107.7 ps on the flow of `3f8ff16`) | build of `c2aa923`, record "Timing-driven global route" |
 | setup at SS, routed | 0 | -41.3 ps extracted before the ECO, -22.6 ps after its route, -22.8 ps after the slew stage, +1.0 ps after the final stage's threshold swaps, +2.8 ps in the route stage (flow); sign-off +2.4 ps at SS, passing in both modes at SS, TT and FF, output setup too | build of `451a1c4` (stages to the ECO) with the stages of `26e74e8`; record "Slew stage after the ECO's route" |
@@ -82,7 +85,7 @@ changed). Figures that rest on the typical-only SRAM views are estimates.
 | DRC | none beyond a stock block's | 396 markers of M4.W.5 in the sampled windows (the turned SRAMs' edge vias) | sign-off, flow of `26e74e8` |
 | LVS, equivalence, gate-level simulation, crossings, structure, RTL | pass | pass (mutants and coverage too) | sign-off, flow of `26e74e8` |
 | scan shift through every chain | every chain | 16 chains, 18,004 flops, 0 mismatches | own checks, flow of `26e74e8` |
-| full sign-off | SIGNOFF PASS | SIGNOFF OPEN (27 checks passed; drc open with M4.W.5 listed; setup +2.4 ps at SS, hold +1.5 ps at FF); the run before the slew row's removal failed on that row alone | sign-off, flow of `26e74e8` |
+| full sign-off | SIGNOFF PASS | SIGNOFF OPEN (26 checks passed; drc open with M4.W.5 listed, 412 markers; setup +6.8 ps at SS, hold +0.8 ps at FF, transition worst 87.9 ps); the first start at `2721ef2` failed on setup -2.5 ps and two slow pins | A0 sign-off in the release run, `a4eb33e` |
 
 ### B0
 
@@ -178,14 +181,14 @@ that rebuilds A0 and B0 to GDS and gives SIGNOFF PASS on both (or only the
 misses that the requirements let stand) with the own checks passing. The
 release run was started from a fresh clone with an empty build folder at
 commit `2721ef2` (record "Release 1.0 run"): A0 took 3 hours from synthesis
-to its views and 23 minutes to sign off, and its sign-off gave SIGNOFF FAIL
-on two items, setup -2.5 ps at SS on `trap_ready`'s path to the trap queue's
-`port_read` and two pins at 103 and 107 ps behind the slew stage's own
-splits, with port skew at 27.1 ps (target met) and DRC open on the listed
-M4.W.5 row. Commit `a4eb33e` adds a second slew pass to A0 and lets the
-threshold-swap stage put a useful-skew chain in RVT; the run resumed from
-the second slew pass in the same build folder. B0's stages (about two and a
-half hours), B0's sign-off and the own checks of the release have not run.
+to its views and its sign-off gave SIGNOFF FAIL on setup (-2.5 ps on
+`trap_ready`'s path) and two pins at 103 and 107 ps. Commit `a4eb33e` adds a
+second slew pass to A0 and lets the threshold-swap stage put a useful-skew
+chain in RVT; the run resumed in the same build folder from the second slew
+pass, and A0's sign-off then gave SIGNOFF OPEN, 26 passed, drc open on the
+listed M4.W.5 row. B0's stages (about two and a half hours), B0's sign-off
+and the release's own checks have not run; `make signoff` in that folder
+goes on from B0's first stage.
 
 ## Build and test
 
