@@ -99,8 +99,9 @@ B0 is built on A0's routed database and A0 was to change. The sign-off
 wrote its figures to the release clone's ``runs/signoff.csv``; they are
 quoted here, and the committed file keeps those of the last run that ended
 SIGNOFF OPEN until the release run records its own. The status file that
-the ``signoff`` target reads was not found after the stop, so that step of
-the target has not been seen to work in this run.
+the ``signoff`` target reads was not found after that stop (the stop came
+from a watcher that ended ``make`` as soon as the file appeared); in the
+resumed run below ``make signoff-a0`` wrote it (0).
 
 Causes and changes: commit ``a4eb33e``
 --------------------------------------
