@@ -204,37 +204,27 @@ clock-to-output in real models moves the read paths one for one.
 Open misses
 -----------
 
-The block is not signed off. The misses that chip integration should know of
-are listed with their figures in the README and in ``signoff/pending``. In
-short:
+The block is not signed off. Release 1.0 (README, section Release; record
+"Release 1.0 run") gives SIGNOFF OPEN for A0 and for B0 with one open item,
+listed in ``signoff/pending``. What chip integration should know of:
 
-* The head RTL's routed database after the timing ECO, the slew stage and
-  the final stage's threshold swaps (flow of commit ``26e74e8``) meets setup,
-  hold and transition in both modes at SS, TT and FF in sign-off (hold
-  +1.5 ps at FF and setup +2.4 ps at SS at the least; worst transition
-  89.2 ps at SS), and clock-pin slew (43.5 ps at TT), port skew and IR drop
-  pass.
-* The port registers' clock arrivals spread 38.4 ps from their mean at SS in
-  that database, inside the 50 ps limit but over the specification's 30 ps
-  target. The clock tree stage now gives early port registers a leaf of
-  their own (plan, section Port balance); the release run's first start
-  read 27.1 ps at SS with it (record "Release 1.0 run").
-* The release run's first start (commit ``2721ef2``) gave A0 SIGNOFF FAIL on
-  setup (-2.5 ps at SS on ``trap_ready``'s path) and on two pins at 103 and
-  107 ps; its database is not the one to integrate. From commit
-  ``a4eb33e`` the threshold-swap stage may swap the useful-skew chain
-  behind ``trap_ready`` (``clklate_*``) to RVT twins of the same footprint,
-  so the routed block can hold two RVT buffers in its clock tree, beside the
-  RVT clock gates.
-* The turned SRAMs' edge vias break the M4 minimum width.
-* B0 (scripts of commit ``0fbaef8``) gives SIGNOFF OPEN with the same M4.W.5
-  row open (412 markers in the sampled windows). Its margins are thin: setup
-  +0.3 ps at SS on ``trap_ready``'s path, hold +1.9 ps at FF with B0's 10 ps,
-  worst transition 74.85 ps at SS against 75 ps; port skew 36.3 ps at SS.
-* A0 was not rebuilt after the hold step and the final stage were made to
-  find registers in arrays (a fix made for B0), so A0's database is from the
-  flow of commit ``26e74e8``; a rebuild from the head may differ in a few
-  threshold swaps.
+* The turned SRAMs' edge vias break the M4 minimum width (M4.W.5, 412
+  markers in sign-off's sampled windows, in A0 and B0 alike). Only a
+  floorplan without turned SRAMs removes them.
+* Margins are thin: A0's hold at
+  FF is +0.8 ps and its setup at SS +6.8 ps (``trap_ready`` to the trap
+  queue's ``port_read``); B0's hold at FF is +2.0 ps with its 10 ps
+  uncertainty, its setup at SS +5.8 ps and its worst transition 74.95 ps
+  against 75 ps. These are the block's figures alone; the top's flat timing
+  of the block has not been run.
+* Port registers arrive within 27.2 ps of their mean at SS (30 ps target,
+  50 ps limit), after the clock tree stage gives early port registers a
+  leaf of their own (plan, section Port balance).
+* The threshold-swap stage swaps the useful-skew chain behind
+  ``trap_ready`` (``clklate_1_1``, ``clklate_1_2``) to RVT twins of the
+  same footprint, so the routed block holds two RVT buffers in its clock
+  tree, beside the RVT clock gates.
+* Paths through the SRAMs rest on their typical-only views (section Estimates from the SRAM models).
 
 B0 stepping
 -----------
@@ -301,7 +291,7 @@ The count of changed instances is against A0's instances without fill and
 tap cells, macros included. An instance counts once, as added, removed,
 resized (moved or not) or moved. The limit is 4%. The sign-off command's goal
 counts against the placed cells less the added ones, which gives a slightly
-higher share (2.08% against the script's 1.96% on the last run).
+higher share (2.06% against the script's 1.94% in the release run).
 
 B0's views are built as A0's, under ``build/b0/views`` and
 ``build/b0/gds``: LEF, Liberty at SS and FF (each in its own session, from an

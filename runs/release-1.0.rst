@@ -4,8 +4,11 @@ Release 1.0 run
 The release run is ``make signoff SIGNOFF_FLAGS=--record`` from a fresh
 clone with an empty build folder, at 8 threads. ``make signoff`` signs off A0
 as soon as A0 is built, then builds B0 and signs it off, then runs the own
-checks. This record holds the run as far as it has gone; it is not finished,
-and release 1.0 is not made.
+checks. The run was made in three invocations of ``make`` in one build
+folder (below): a first start at commit ``2721ef2``, a resumption at commit
+``a4eb33e`` after A0's sign-off failed, and the rest of ``make signoff`` at
+``a4eb33e``. Both configurations end **SIGNOFF OPEN** with only the listed
+M4.W.5 row open, and every own check passes; this is release 1.0.
 
 First start: commit ``2721ef2``
 -------------------------------
@@ -167,6 +170,158 @@ SS, 20.8 at TT, 17.3 at FF; clock-pin slew 47.0 ps at TT; IR drop 1.72%;
 every other check passes. ``runs/signoff.csv`` holds this run's figures, and
 ``runs/bdec_route.png`` is its routed database.
 
-Not run yet: B0's stages on this A0, B0's sign-off, the own checks and B0's
-frozen check of the release. ``make signoff`` in the same build folder goes
-on from B0's first stage.
+B0, B0's sign-off and the own checks
+------------------------------------
+
+``make -o signoff-a0 signoff SIGNOFF_FLAGS=--record`` in the same folder at
+commit ``a4eb33e``, 14:48 to 17:43 (``-o signoff-a0`` keeps A0's sign-off
+above, whose status file reads 0, and does not run it a second time on the
+same database; every A0 stage kept its stamp). ``make`` ended with exit
+status 0: both sign-off status files 0, and every own check passing.
+
+What B0's figures catch on this A0 (``eco/b0.tcl``'s first report, A0's
+routed database with its extraction under B0's constraints):
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - SS
+     - FF
+   * - setup (A0's 30 ps uncertainty)
+     - +8.6 ps
+     - +189.9 ps
+   * - hold endpoints under 0 (10 ps uncertainty)
+     - 0 (worst +5.7 ps)
+     - 113 (worst -4.2 ps, -71.9 ps total)
+   * - nets between 75 and 100 ps
+     - 199: 169 signal, 19 port, 11 scan enable
+     - 6: 2 signal, 4 scan enable
+   * - nets over 100 ps, clock nets over 75 ps
+     - 0, 0
+     - 0, 0
+
+B0's stages:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ended
+     - figures
+   * - repair and route (``eco/b0.tcl``)
+     - 15:49
+     - 162 drivers upsized, 41 nets given one buffer, hold repaired; 1,469
+       instances changed (1,307 added, 162 resized); every signal net but
+       the clock nets routed again along its guides (2,922 nets with changed
+       pins), 0 markers; setup -14.2 ps at SS, hold +10.2 / -0.8 ps
+   * - slew stage
+     - 16:24
+     - 63 nets over 75 ps at SS selected: 43 drivers upsized, 11 nets
+       split, 10 given one buffer; 100 hold endpoints given a delay cell;
+       343 nets routed, 0 markers; after its route 6 nets over 75 ps at SS,
+       1 at FF
+   * - second slew pass
+     - 16:58
+     - 6 nets: 5 upsized, 1 split, 9 delay cells; 33 nets routed, 0
+       markers; no net over 75 ps at SS or FF; setup -15.2 ps at SS, hold
+       +10.2 / +2.0 ps
+   * - threshold swaps
+     - 17:01
+     - 106 cells to SLVT in 8 passes, 1 undone for hold; setup +5.8 ps at
+       SS (2 endpoints under the 8 ps target), hold +10.2 / +2.0 ps
+   * - route stage, report, views, GDS
+     - 17:09
+     - 1,761 of 90,989 instances changed (1.94%: 1,456 added, 305
+       resized, 112 of them moved); 0 nets over 75 ps at SS or FF; 4,771
+       hold buffers, 3.24% of cell area
+   * - B0 sign-off (``signoff run signoff/bdec_b0.toml -j 8 --record``)
+     - 17:34
+     - **SIGNOFF OPEN bdec_b0**, 27 checks passed, open: drc
+
+The base of the count is A0's instances without fill and tap cells
+(standard cells and macros); sign-off's goal ``b0_changed_pct`` counts on
+its own base and reads 2.06% (at most 4).
+
+B0's sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - result
+   * - setup at SS with A0's 30 ps
+     - +5.8 ps (``retire_function[2]`` to a wait-queue entry's ``blocked``),
+       +133.7 ps at TT, +199.1 ps at FF; output setup +30.7 ps
+   * - hold at SS, TT, FF with 10 ps
+     - +10.2, +5.0, +2.0 ps, both modes
+   * - transition, 75 ps on every net
+     - 0 pins over; worst 74.95 ps at SS, 69.6 at TT, 72.2 at FF
+   * - clock-pin slew at TT
+     - 47.4 ps (limit 60 ps)
+   * - port registers from their mean
+     - 27.3 ps at SS, 20.8 at TT, 17.3 at FF
+   * - frozen against A0's routed database
+     - clock tree, logic, ports, pins, pin order, outline, V7 to M9: 0
+       changes
+   * - equivalence with A0's final netlist
+     - pass
+   * - IR drop
+     - 0.92% on VDD, 1.74% on VSS
+   * - DRC
+     - M4.W.5, 412 markers in the sampled windows (listed, A0's cause)
+   * - every other check
+     - pass; lock not applicable in the fresh clone, and passed on its own
+       in the working copy (``signoff run --only lock`` for both
+       configurations)
+
+The same is true of A0's sign-off above: its 26 passed checks do not hold
+the lock comparison, which passed on its own in the working copy.
+
+Own checks of the release (the ``signoff`` target's tail):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - A0
+     - B0
+   * - four-state reset simulation (``make xreset``)
+     - pass, 0 unknown control outputs
+     - not run for B0: an RTL simulation, and B0 changes no RTL
+   * - scan shift through every chain
+     - 16 chains, 18,004 flops, 0 mismatches
+     - 16 chains, 18,004 flops, 0 mismatches
+   * - utilization
+     - 63.3%
+     - 63.6%
+   * - SLVT share
+     - 2.0% (1,785 cells)
+     - 2.0% (1,891 cells)
+   * - hold buffers
+     - 3,530 cells, 2.44% of cell area
+     - 4,771 cells, 3.24%
+   * - clock transition at SS
+     - core_clk 71.8 ps, ring_clk 60.3 ps
+     - core_clk 71.6 ps, ring_clk 60.8 ps
+   * - macro places and supply wiring against A0 (``make b0-frozen``)
+     -
+     - 13 macros, 107,418 supply shapes, 0 changed; its bad-input test
+       rejects the changed copy
+
+``runs/bdec_b0_route.png`` is B0's routed database from this run (``make
+BUILD=build/b0 -o build/b0/route/bdec.odb build/b0/route/bdec.png``, run
+after the release's ``make`` ended).
+
+What the release does not show
+------------------------------
+
+* A single uninterrupted ``make signoff`` at commit ``a4eb33e`` from an
+  empty build folder was not run. The three invocations ran the same
+  stages with the same inputs that such a run would: each stage is redone
+  when its inputs' content changes, the stages up to the first slew pass
+  have the same scripts at ``2721ef2`` and ``a4eb33e``, and at 8 threads
+  the earlier stages repeated an earlier trial's figures exactly.
+* B0's margins are thin: transition 74.95 ps against 75 at SS, hold +2.0 ps
+  at FF. A0's hold at FF is +0.8 ps.
+* M4.W.5 stays open in both configurations (``signoff/pending``).

@@ -530,3 +530,25 @@ their typical-only views and are estimates.
      -
      -
      - release-1.0
+   * - release run, resumed (same build folder)
+     - ``a4eb33e``
+     - A0: second slew pass, threshold swaps, route stage, views and A0's
+       sign-off
+     - threshold swaps and route stage +6.9 / 0; sign-off +6.8 at SS,
+       SIGNOFF OPEN (drc listed)
+     - sign-off SS +10.7, TT +6.5, FF +0.8
+     -
+     - 0 router markers; 412 of M4.W.5 in sign-off's sample
+     - 14,734 (utilization 63.3%); port registers 27.2 ps from their mean
+     - release-1.0
+   * - release run, B0 and own checks (same build folder)
+     - ``a4eb33e``
+     - B0's stages, views, GDS, B0's sign-off; own checks of A0 and B0
+     - B0 repair -14.2; slew passes -15.2; threshold swaps +5.8 / 0;
+       sign-off +5.8 at SS, SIGNOFF OPEN (drc listed)
+     - sign-off SS +10.2, TT +5.0, FF +2.0 (10 ps uncertainty)
+     -
+     - 0 router markers in each of three routes; 412 of M4.W.5 in
+       sign-off's sample
+     - 14,888 (utilization 63.6%); 1,761 instances changed (1.94%)
+     - release-1.0

@@ -16,7 +16,7 @@ bdec,setup_slack_ns,0.006819
 bdec,synth_cells,65765
 bdec,timed_endpoints,78114
 bdec,wire_length_um,981161
-bdec_b0,b0_changed_pct,2.08262
+bdec_b0,b0_changed_pct,2.05878
 bdec_b0,bench_completion_cycles,15
 bdec_b0,bench_dispatch_cycles,12
 bdec_b0,bench_headers_per_kcycle,1000
@@ -25,12 +25,12 @@ bdec_b0,core_area_um2,49313.8
 bdec_b0,die_area_um2,51905.7
 bdec_b0,excepted_endpoints,13132
 bdec_b0,exceptions,17
-bdec_b0,hold_slack_ns,0.001861
+bdec_b0,hold_slack_ns,0.002
 bdec_b0,max_delays_ns,5
 bdec_b0,multicycles,3
 bdec_b0,period_ns,1
-bdec_b0,power_mw,106.903
-bdec_b0,setup_slack_ns,0.000264
-bdec_b0,synth_cells,90847
+bdec_b0,power_mw,106.923
+bdec_b0,setup_slack_ns,0.005773
+bdec_b0,synth_cells,90976
 bdec_b0,timed_endpoints,78114
-bdec_b0,wire_length_um,980020
+bdec_b0,wire_length_um,980304

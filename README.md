@@ -24,68 +24,58 @@ three register files at the east end.*
 
 ## Targets and results
 
-The design is **not signed off**, and release 1.0 has not been made. In the
-release run (clean clone, empty build folder; section Release) A0 at commit
-`a4eb33e` gives **SIGNOFF OPEN bdec, 26 checks passed, open: drc** (M4.W.5
-listed): setup +6.8 ps at SS, hold +0.8 ps at FF, port registers 27.2 ps
-from their mean (30 ps target met), 0 transition pins over. B0 has not yet
-been rebuilt on that A0. The table rows below name their runs; rows of the
-flow of `26e74e8` predate the release run. The head
-RTL (commit `bc6a36b`) removes review case C by parking held requests in
-tracker entries and takes the tracker's free list one edge after the S10
-decision. Its last full sign-off ran on the build of commit `451a1c4` up to
-the timing ECO (detailed route, the ECO on the routed database with its route
-of every signal net, 0 markers), followed by the stages of commit `26e74e8`:
-the slew stage (44 cells on 16 slow nets, a route of the 64 changed nets, 0
-markers), the final stage's threshold swaps (182 cells to SLVT, no wire
-changed) and fill. Setup and hold pass in both modes at SS, TT and FF, and so
-do transition on every pin (worst 89.2 ps at SS against 100), clock-pin slew
-(43.5 ps at TT), port skew, capacitance, IR drop, LVS, equivalence, gate-level
-simulation and the function checks. DRC stays open with M4.W.5 at the turned
-SRAMs' edge vias, listed in `signoff/pending`. A first run gave SIGNOFF
-FAIL only on the pending row for slew, under which nothing failed any more;
-with the row removed, the run again gives **SIGNOFF OPEN, 27 checks passed,
-open: drc** (record "Slew stage after the ECO's route"; setup +2.4 ps at SS on
-`trap_ready`'s path, hold +1.5 ps at FF). B0, the ECO on that A0 under the
-aging margins, gives **SIGNOFF OPEN bdec_b0, 28 checks passed, open: drc**
-with the same listed M4.W.5 row (scripts of commit `0fbaef8`; setup +0.3 ps
-at SS, hold +1.9 ps at FF with 10 ps uncertainty, 1.96% of instances
-changed). Figures that rest on the typical-only SRAM views are estimates.
+Release 1.0 is made, and the design is **not signed off**: both
+configurations end **SIGNOFF OPEN** with one open item, the M4 minimum width
+(M4.W.5) at the turned SRAMs' edge vias, listed in `signoff/pending` with its
+figure and cause. Every other sign-off check passes, and every own check
+passes. The figures below are from the release run (section Release; record
+"Release 1.0 run"), flow and scripts of commit `a4eb33e`, RTL of commit
+`bc6a36b`, unless a row names another run. Figures that rest on the
+typical-only SRAM views are estimates.
+
+| | A0 | B0 |
+|---|---|---|
+| sign-off | SIGNOFF OPEN bdec, 26 passed, open: drc | SIGNOFF OPEN bdec_b0, 27 passed, open: drc |
+| setup at SS (30 ps uncertainty) | +6.8 ps | +5.8 ps |
+| hold at FF (A0 5 ps, B0 10 ps uncertainty) | +0.8 ps | +2.0 ps |
+| worst transition at SS (A0 100 ps, B0 75 ps) | 87.9 ps | 74.95 ps |
+| M4.W.5 markers in sign-off's sample | 412 (listed) | 412 (listed) |
 
 ### A0
 
 | target | limit | measured | run |
 |---|---|---|---|
-| cells at synthesis | about 50,000 | 65,778 (the parked-request logic added about 15,000) | `bc6a36b`, record "Tracker free list one edge later" |
-| starting utilization in the fixed outline | 52% (outline 51,905.7 um2 at most 51,906) | 54.0% | `bc6a36b`, floorplan stage |
-| throughput, sustained | 1,000 headers per 1,000 cycles | 1,000 | bench run `workload`, `bc6a36b` |
-| dispatch latency | at most 14 cycles | 12 | bench run `workload`, `bc6a36b` |
-| shadow-read completion | at most 16 cycles | 15 | bench run `workload`, `bc6a36b` |
+| cells at synthesis | about 50,000 | 65,778 (the parked-request logic added about 15,000) | release run |
+| starting utilization in the fixed outline | 52% (outline 51,905.7 um2 at most 51,906) | 54.0% | release run, floorplan stage |
+| throughput, sustained | 1,000 headers per 1,000 cycles | 1,000 | bench run `workload` in A0's sign-off, release run |
+| dispatch latency | at most 14 cycles | 12 | same |
+| shadow-read completion | at most 16 cycles | 15 | same |
 | one function's held requests, others' rate | one header per cycle | 60 requests in 60 cycles with 20 of F's doorbells held; 400 of F's in 400 cycles after release | bench run `held`, `bc6a36b` |
-| bench runs | all pass | 12 of 12 (16 of 16 sign-off items) | `bc6a36b` |
+| bench runs | all pass | 16 of 16 sign-off items | A0's sign-off, release run |
 | coverage, lines and branches | 90% | 99.41% and 99.37% | `signoff run --only lock,design,bench,coverage,mutants`, `bc6a36b` |
-| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (survivors: release slot 0's full-bit reset, the trap queue's order slot 58, both shown unreachable in the verification notes) | same run |
+| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (survivors: release slot 0's full-bit reset, the trap queue's order slot 58, both shown unreachable in the verification notes) | same run; the same two survive in the release run |
 | protocol models | no error, each under five minutes | messages and pipeline no error (pipeline 3,330,922 states in 211 s), every variant stops on its assertion | `make model`, 3 threads, commit `18e9d71` (RTL `bc6a36b`) |
-| four-state reset simulation | no unknown control output | pass | `make xreset`, `bc6a36b` |
+| four-state reset simulation | no unknown control output | pass | `make xreset`, release run |
 | setup at SS, global placement | -50 ps at most | -161.3 ps | `bc6a36b` |
 | setup at SS, detailed placement | 0 | -2.5 ps (5 endpoints: the L2 address and the tracker's generation read) | `bc6a36b` |
-| setup at SS, clock tree | 0 | +0.1 ps (the seven registers behind `trap_ready` on late leaves); -39.4 ps on the flow of `3f8ff16` | build of `c2aa923`, record "Useful skew behind trap_ready" |
-| hold at SS and FF, clock tree | 0 | +9.1 and +4.4 ps | build of `c2aa923` |
-| hold buffers | under 8% of cell area | 2.36% (3,406 cells), routed with the ECO | own checks, flow of `26e74e8` |
-| clock transition | 75 ps at SS | 73.8 ps routed and extracted, at a leaf buffer's input | own checks, flow of `26e74e8` |
-| port registers from their mean | 30 ps target, 50 ps sign-off limit | 27.2 ps at SS, 20.8 ps at TT, 17.3 ps at FF with the clock tree stage's port balance (38.4, 29.4 and 24.3 ps before it, flow of `26e74e8`) | A0 sign-off in the release run, `a4eb33e`, record "Release 1.0 run" |
-| SLVT share | at most 28% of cells | 2.0% routed (1,808 cells) | own checks, flow of `26e74e8` |
-| setup at SS, global route | 0 | -25.6 ps (timing-driven; -107.7 ps on the flow of `3f8ff16`) | build of `c2aa923`, record "Timing-driven global route" |
-| setup at SS, routed | 0 | -41.3 ps extracted before the ECO, -22.6 ps after its route, -22.8 ps after the slew stage, +1.0 ps after the final stage's threshold swaps, +2.8 ps in the route stage (flow); sign-off +2.4 ps at SS, passing in both modes at SS, TT and FF, output setup too | build of `451a1c4` (stages to the ECO) with the stages of `26e74e8`; record "Slew stage after the ECO's route" |
-| hold at SS and FF, routed | 0 | +13.1 ps at SS, +6.7 ps at TT, +1.5 ps at FF (sign-off, both modes) | sign-off, flow of `26e74e8` |
-| clock-pin transition | 60 ps at TT (sign-off) | 43.5 ps | sign-off, flow of `26e74e8` |
-| max transition | 100 ps | 0 pins over in both modes; worst 89.2 ps at SS, 86.4 at TT, 88.3 at FF (43 pins over at SS before the slew stage, worst 257 ps) | sign-off, flow of `26e74e8` |
-| static IR drop | 2% per rail | 0.92% on VDD, 1.70% on VSS | sign-off, flow of `26e74e8` |
-| router markers | 0 | 0 after the first route (57 min at 8 threads), after the ECO's route of every net (about 80 min) and after the slew stage's route of its 64 nets (second attempt, after one DRT-1231 stop) | build of `451a1c4` with the stages of `26e74e8` |
-| DRC | none beyond a stock block's | 396 markers of M4.W.5 in the sampled windows (the turned SRAMs' edge vias) | sign-off, flow of `26e74e8` |
-| LVS, equivalence, gate-level simulation, crossings, structure, RTL | pass | pass (mutants and coverage too) | sign-off, flow of `26e74e8` |
-| scan shift through every chain | every chain | 16 chains, 18,004 flops, 0 mismatches | own checks, flow of `26e74e8` |
-| full sign-off | SIGNOFF PASS | SIGNOFF OPEN (26 checks passed; drc open with M4.W.5 listed, 412 markers; setup +6.8 ps at SS, hold +0.8 ps at FF, transition worst 87.9 ps); the first start at `2721ef2` failed on setup -2.5 ps and two slow pins | A0 sign-off in the release run, `a4eb33e` |
+| setup at SS, clock tree | 0 | 0.0 ps | release run |
+| hold at SS and FF, clock tree | 0 | +9.1 and +4.4 ps | release run |
+| setup at SS, global route | 0 | -26.7 ps (timing-driven; -107.7 ps on the flow of `3f8ff16`) | release run |
+| setup at SS, routed | 0 | -11.0 ps after the ECO's route, -30.0 ps after the two slew passes, +6.9 ps after the threshold swaps and in the route stage; sign-off +6.8 ps at SS, +130.9 at TT, +197.0 at FF, both modes, output setup +32.6 ps | release run |
+| hold at SS, TT and FF, routed | 0 | +10.7, +6.5 and +0.8 ps, both modes | A0's sign-off, release run |
+| hold buffers | under 8% of cell area | 2.44% (3,530 cells) | own checks, release run |
+| clock transition | 75 ps at SS | core_clk 71.8 ps, ring_clk 60.3 ps, routed and extracted | own checks, release run |
+| clock-pin transition | 60 ps at TT (sign-off) | 47.0 ps | A0's sign-off, release run |
+| port registers from their mean | 30 ps target, 50 ps sign-off limit | 27.2 ps at SS, 20.8 ps at TT, 17.3 ps at FF with the clock tree stage's port balance (38.4, 29.4 and 24.3 ps before it, flow of `26e74e8`) | A0's sign-off, release run |
+| SLVT share | at most 28% of cells | 2.0% (1,785 cells) | own checks, release run |
+| max transition | 100 ps | 0 pins over in both modes; worst 87.9 ps at SS, 84.7 at TT, 86.8 at FF | A0's sign-off, release run |
+| static IR drop | 2% per rail | 0.92% on VDD, 1.72% on VSS | A0's sign-off, release run |
+| router markers | 0 | 0 after the first route (45.5 minutes at 8 threads), after the ECO's route of every signal net and after each slew pass's route | release run |
+| DRC | none beyond a stock block's | 412 markers of M4.W.5 in the sampled windows (the turned SRAMs' edge vias, listed) | A0's sign-off, release run |
+| LVS, equivalence, gate-level simulation, crossings, structure, RTL, power, macros | pass | pass | A0's sign-off, release run |
+| scan shift through every chain | every chain | 16 chains, 18,004 flops, 0 mismatches | own checks, release run |
+| utilization, routed | 50% to 70% | 63.3% | own checks, release run |
+| full sign-off | SIGNOFF PASS | SIGNOFF OPEN (26 checks passed; drc open with M4.W.5 listed) | A0's sign-off, release run |
 
 ### B0
 
@@ -94,36 +84,42 @@ views by `make b0-views`, sign-off configuration `signoff/bdec_b0.toml`):
 B0's repair of hold and transition with its route of every signal net
 (`eco/b0.tcl`), two passes of A0's slew stage and A0's threshold swaps and
 route stage under B0's constraints, and a report of changed instances
-(`eco/b0_report.tcl`). On the A0 above (flow of commit `26e74e8`) it gives
-**SIGNOFF OPEN bdec_b0, 28 checks passed, open: drc** (M4.W.5 at the same
-edge vias as A0, listed), with the scripts of commit `0fbaef8` (record "B0
-ECO on A0's routed database", section B0 in stages, run 3). The first slew
-pass of that run came from a script without a working hold step; a clean
-build runs the fixed one.
+(`eco/b0_report.tcl`). The figures are from the release run on the A0
+above.
+
+![B0 routed](runs/bdec_b0_route.png)
+
+*B0's routed database in the release run, drawn as A0's.*
 
 | target | limit | measured | run |
 |---|---|---|---|
-| A0 under B0's figures: hold endpoints under 0 at SS and FF | | 0 and 102 (10 ps uncertainty; worst -3.5 ps at FF) | B0 script on the A0 of `26e74e8` |
-| A0 under B0's figures: nets between 75 and 100 ps at SS and FF | | 192 and 7 (none over 100 ps); no clock net over 75 ps | same |
-| changed instances | at most 4% | 1,777 of 90,860 (1.96%: 1,554 added, 223 resized); sign-off's goal 2.08% | B0 run 3, `0fbaef8` |
-| setup at SS with A0's 30 ps | met | +0.3 ps (`trap_ready`'s path), +128.9 at TT, +197.0 at FF; output setup +10.6 ps | sign-off, `0fbaef8` |
-| hold at SS, TT and FF, 10 ps uncertainty | 0 | +9.7, +4.7 and +1.9 ps, both modes | sign-off, `0fbaef8` |
-| max transition | 75 ps on every net | 0 pins over; worst 74.85 ps at SS, 69.5 at TT, 69.0 at FF | sign-off, `0fbaef8` |
-| clock nets | 75 ps | clock transition items pass (clock-pin slew 43.7 ps at TT); the tree is A0's, frozen | sign-off, `0fbaef8` |
-| frozen: clock tree, logic, ports, pins, outline, M8/M9 mesh | unchanged | 0 changes; macros and supply shapes unchanged (own check) | sign-off and `make b0-frozen`, `0fbaef8` |
-| equivalence to A0's netlist | pass | pass | sign-off, `0fbaef8` |
-| router markers | 0 | 0 after each route (every net, 184 nets, 278 nets) | B0 run 3 |
-| hold buffers | under 8% of cell area | 4,757 cells, 3.22% | B0 report and `make b0-own-checks`, run 3 |
-| scan shift through every chain | every chain | 16 chains, 18,004 flops, 0 mismatches (131 of B0's delay cells sit on scan inputs) | `make b0-own-checks`, run 3 |
-| clock transition, own check | 75 ps at SS | 74.1 ps at a leaf buffer's input (core_clk), 61.5 ps (ring_clk); utilization 63.6%, SLVT 2.0% | `make b0-own-checks`, run 3 |
-| DRC | none beyond a stock block's | 412 markers of M4.W.5 (listed, A0's cause) | sign-off, `0fbaef8` |
-| full sign-off | SIGNOFF PASS | SIGNOFF OPEN (28 passed; drc open with M4.W.5 listed) | sign-off, `0fbaef8` |
+| A0 under B0's figures: hold endpoints under 0 at SS and FF | | 0 and 113 (10 ps uncertainty; worst -4.2 ps at FF) | release run, B0's first report |
+| A0 under B0's figures: nets between 75 and 100 ps at SS and FF | | 199 and 6 (none over 100 ps); no clock net over 75 ps | same |
+| changed instances | at most 4% | 1,761 of 90,989 (1.94%: 1,456 added, 305 resized, 112 of them moved); sign-off's goal 2.06% | release run |
+| setup at SS with A0's 30 ps | met | +5.8 ps, +133.7 at TT, +199.1 at FF; output setup +30.7 ps | B0's sign-off, release run |
+| hold at SS, TT and FF, 10 ps uncertainty | 0 | +10.2, +5.0 and +2.0 ps, both modes | same |
+| max transition | 75 ps on every net | 0 pins over; worst 74.95 ps at SS, 69.6 at TT, 72.2 at FF | same |
+| clock nets | 75 ps | own check core_clk 71.6 ps, ring_clk 60.8 ps at SS; clock-pin slew 47.4 ps at TT; the tree is A0's, frozen | `make b0-own-checks` and B0's sign-off, release run |
+| port registers from their mean | 50 ps | 27.3 ps at SS | B0's sign-off, release run |
+| frozen: clock tree, logic, ports, pins, outline, V7 to M9 | unchanged | 0 changes; 13 macros and 107,418 supply shapes unchanged (own check) | B0's sign-off and `make b0-frozen`, release run |
+| equivalence to A0's netlist | pass | pass | B0's sign-off, release run |
+| router markers | 0 | 0 after each route (every signal net, 343 nets, 33 nets) | release run |
+| hold buffers | under 8% of cell area | 4,771 cells, 3.24% | `make b0-own-checks`, release run |
+| scan shift through every chain | every chain | 16 chains, 18,004 flops, 0 mismatches | `make b0-own-checks`, release run |
+| utilization, SLVT share | 50% to 70%, at most 28% | 63.6%, 2.0% | `make b0-own-checks`, release run |
+| DRC | none beyond a stock block's | 412 markers of M4.W.5 (listed, A0's cause) | B0's sign-off, release run |
+| full sign-off | SIGNOFF PASS | SIGNOFF OPEN (27 passed; drc open with M4.W.5 listed) | B0's sign-off, release run |
 
 B0's sign-off configuration freezes A0's clock tree, ports, pins, outline and
 the M8/M9 supply mesh through its `[frozen]` table. The macro places and the
 supply wiring below M8 are compared with A0's routed database by
 `signoff/frozen_b0.tcl` (`make b0-frozen`), whose bad-input test is
 `tests/cases/frozen_b0_changed`.
+
+In the release clone the sign-off command's lock comparison was not
+applicable for either configuration (it compares the locked limits with a
+copy that a fresh clone does not hold); `signoff run --only lock` passed for
+both in the working copy.
 
 ## Status
 
@@ -145,50 +141,56 @@ Closed:
   by `make`: floorplan in a fixed outline, power grid, scan flop swap,
   placement, repair, scan stitching with a designed scan-enable tree, a
   designed clock tree (leaf clusters with copied gates, an H-tree over their
-  drivers, SRAM taps, late leaves behind `trap_ready`), a timing-driven global route, detailed routing, a timing ECO on the
-  routed database, a slew stage for the nets that its route left slow,
-  threshold swaps for the last setup misses, fill, GDS,
-  LEF, Liberty at SS and FF, netlist, SDC and SPEF.
-* Timing of the head RTL's routed database: setup, hold and transition pass
-  in sign-off in both modes at SS, TT and FF, with clock-pin slew and port
-  skew (record "Slew stage after the ECO's route").
-* B0: the ECO stages, constraints, sign-off configuration and frozen check;
-  B0 routed, signed off to SIGNOFF OPEN with M4.W.5 listed, GDS and views
-  built (record "B0 ECO on A0's routed database").
+  drivers, SRAM taps, late leaves behind `trap_ready`, port balance), a
+  timing-driven global route, detailed routing, a timing ECO on the routed
+  database, two slew passes for the nets that its route left slow, threshold
+  swaps for the last setup misses, fill, GDS, LEF, Liberty at SS and FF,
+  netlist, SDC and SPEF.
+* A0 and B0 in the release run: setup, hold and transition pass in sign-off
+  in both modes at SS, TT and FF, with clock-pin slew, port skew (30 ps
+  target met), IR drop, LVS, equivalence and gate-level simulation; B0
+  within 4% of changed instances, frozen items unchanged.
 
 Open (every sign-off miss is a row of `signoff/pending`):
 
-* Port registers spread 38.4 ps from their mean at SS: inside the 50 ps
-  sign-off limit, over the specification's 30 ps target.
-* Edge vias of the turned SRAMs break the M4 minimum width (record "Edge vias
-  of the turned SRAMs: M4 minimum width"); only a floorplan without turned
-  SRAMs removes the markers.
+* Edge vias of the turned SRAMs break the M4 minimum width in A0 and B0
+  (record "Edge vias of the turned SRAMs: M4 minimum width"); only a
+  floorplan without turned SRAMs removes the markers.
 * Mutants: two survivors, both shown unreachable in the verification notes
   (release slot 0 empties itself inside a core reset, and the trap queue
   never holds the 67 indices that order slot 58 needs). The core reset run
   now holds parked doorbells in the release slots across a reset, which
   catches the same cut on slots 1 to 3.
-* B0's margins are thin: setup +0.3 ps at SS, hold +1.9 ps at FF, worst
-  transition 74.85 ps against 75. A0's final stage and the hold step now
-  find registers in arrays by the timer's pin objects (a fix made for B0);
-  A0 was not rebuilt with it, so A0's figures are from the flow of commit
-  `26e74e8`.
+* Thin margins: A0's hold at FF +0.8 ps; B0's worst transition 74.95 ps
+  against 75 ps and hold at FF +2.0 ps.
+* The release run was three invocations of `make` in one build folder, not
+  one uninterrupted `make signoff` (section Release).
 
 ## Release
 
-Release 1.0 is not made. It needs one `make signoff` from a clean checkout
-that rebuilds A0 and B0 to GDS and gives SIGNOFF PASS on both (or only the
-misses that the requirements let stand) with the own checks passing. The
-release run was started from a fresh clone with an empty build folder at
-commit `2721ef2` (record "Release 1.0 run"): A0 took 3 hours from synthesis
-to its views and its sign-off gave SIGNOFF FAIL on setup (-2.5 ps on
-`trap_ready`'s path) and two pins at 103 and 107 ps. Commit `a4eb33e` adds a
-second slew pass to A0 and lets the threshold-swap stage put a useful-skew
-chain in RVT; the run resumed in the same build folder from the second slew
-pass, and A0's sign-off then gave SIGNOFF OPEN, 26 passed, drc open on the
-listed M4.W.5 row. B0's stages (about two and a half hours), B0's sign-off
-and the release's own checks have not run; `make signoff` in that folder
-goes on from B0's first stage.
+Release 1.0 contains the RTL of commit `bc6a36b`, the flow, constraints, B0
+scripts and sign-off configurations of commit `a4eb33e`, and the results of
+the release run in this README, `runs/signoff.csv`, `runs/bdec_route.png`,
+`runs/bdec_b0_route.png` and record "Release 1.0 run". Later commits change
+only records, notes, the README and the pending rows' text.
+
+The release run is `make signoff SIGNOFF_FLAGS=--record` from a fresh clone
+with an empty build folder at 8 threads, made in three invocations in the
+same folder: a first start at commit `2721ef2` that built A0 and failed A0's
+sign-off (setup -2.5 ps, two pins at 103 and 107 ps); a resumption at commit
+`a4eb33e` (second slew pass, late-chain step in the threshold swaps) that
+redid only the stages whose inputs changed and gave A0 SIGNOFF OPEN; and
+`make -o signoff-a0 signoff` at `a4eb33e`, which built B0, signed it off and
+ran every own check, and ended with exit status 0. Each stage is redone when
+its inputs' content changes, so these ran the stages that a single run at
+`a4eb33e` would; that single run was not made.
+
+Open items of 1.0: M4.W.5 at the turned SRAMs in both configurations (412
+markers in sign-off's sample), the two unreachable mutant survivors, and the
+thin hold and transition margins above. Hand-off views (GDS, LEF, Liberty at
+SS and FF, netlist, SPEF, SDC by mode) are built by `make views` and `make
+b0-views` and not committed; `doc/integration.rst` gives how to rebuild and
+read them.
 
 ## Build and test
 
