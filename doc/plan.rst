@@ -1246,6 +1246,10 @@ signed off on its own figures. The slew margin costs
 some buffers and upsizing, and the hold margin about 1.7% of cell area in hold
 buffers on the designed clock tree (3,611 against 1,687 delay cells at the
 clock tree stage of the build at commit ``8b558ce``, with and without it).
+On the release run's A0 (record "Release 1.0 run"), B0's figures caught 199
+nets between 75 and 100 ps at SS (6 at FF), none over 100 ps, and 113 hold
+endpoints under 0 at FF (worst -4.2 ps, none at SS), and B0's stages
+changed 1,761 of 90,989 instances (1.94%), about half of the 4%.
 
 Risks
 -----
