@@ -57,13 +57,12 @@ release. While a domain is in reset its ports take no transfer.
 * The doorbell receiver and the controller must be reset with the core. A core
   reset returns the doorbell credits to 8 and drops every request, payload
   handle and pending read that the block holds.
+* ``core_rst_n`` must stay low for at least three ``ring_clk`` periods.
 * The ring master sends one command at a time and waits for its response. A
   command that arrives while another is in progress is dropped.
 * A ring reset can lose the response to a command in progress. The master
-  repeats the command after its time-out, which writes the same contents. After
-  a ring reset the master waits one time-out before its next command, because
-  a late acknowledge from the core can otherwise be taken for that command
-  (design review, row R3).
+  repeats the command after its time-out, which writes the same contents. A
+  new command may follow a ring reset at once.
 
 Firmware rules
 --------------
@@ -77,13 +76,22 @@ Firmware rules
   are given disjoint shadow words, because the block keeps program order on
   one shadow word only within a function.
 
+Controller
+----------
+
+The controller must take completions (``cpl_ready``) without waiting for the
+block to take requests. A read that waits for completion space holds its
+function's later requests, posted writes included, and with 16 requests
+waiting it holds every request.
+
 Doorbell credit link
 --------------------
 
 The block holds 8 credits after a core reset and sends a flit only while it
 holds one. The receiver returns one credit per cycle with ``db_credit`` high.
-Doorbells run at one per cycle as long as each credit comes back within 8
-cycles of its flit, counted at the block's boundary registers.
+Doorbells run at one per cycle as long as ``db_credit`` for each flit is high
+at a rising edge at most 4 cycles after the first edge at which that flit's
+``db_valid`` is high.
 
 Timing at the boundary
 ----------------------

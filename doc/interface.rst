@@ -27,6 +27,7 @@ In shift mode (``scan_en`` = 1) both clocks run at 10 ns.
 
 ``core_rst_n`` and ``ring_rst_n`` are active low. Each is asserted
 asynchronously and released two edges of its own clock after the pin rises.
+``core_rst_n`` must stay low for at least three ``ring_clk`` periods.
 From the moment the pin falls until the release, the domain's ports take no
 transfer:
 
@@ -195,13 +196,30 @@ zero-extended by the controller, so the address is always in bits 63:2.
      - use
    * - 127:125
      - fmt
-     - bit 126 set means the request carries data (a posted write);
-       clear means a read
+     - bit 126 set means the request carries data
    * - 124:120
      - type
      - 0 for a memory request; any other value is unsupported
-   * - 119:106
+   * - 119
      - reserved
+     - ignored
+   * - 118:116
+     - traffic class
+     - returned in the completion
+   * - 115
+     - reserved
+     - ignored
+   * - 114
+     - attribute bit 2
+     - returned in the completion
+   * - 113:110
+     - LN, TH, TD, EP
+     - ignored
+   * - 109:108
+     - attribute bits 1:0
+     - returned in the completion
+   * - 107:106
+     - address type
      - ignored
    * - 105:96
      - length
@@ -332,6 +350,10 @@ one, and the parity error is the XOR of all 39 stored bits.
 * Syndrome not 0 and no parity error, or a parity error with syndrome above 38:
   a double error. It is counted and the request is a miss.
 
+``CORRECTED`` and ``UNCORRECTABLE`` count every request inside the aperture
+whose L0 search finds a key, whatever its ``ENABLE``, type and length, and each
+of the two words counts on its own.
+
 A request hits range r when the L0 search found a key, both words have no double
 error, the attributes' valid bit is set, the BAR is 0 to 5 and the page is not
 above the limit.
@@ -368,11 +390,16 @@ Each request that the block takes has exactly one outcome, decided in this order
    doorbell and the request is not a one-DW write with all four byte enables set.
 3. *Doorbell* or *shadow*, as classed.
 
-An unsupported read is answered with an unsupported-request completion. An
-unsupported write is dropped and counted in ``DROPPED``. When it carried a handle
-(length above 2), a handle release is sent on the completion port so that the
-controller can free the payload. Every unsupported outcome is counted in
-``UNSUPPORTED``.
+Memory writes (type 0 with data) and messages (type 0x10 to 0x17, with or
+without data) are posted. Every other request is non-posted and needs a
+completion. An unsupported non-posted request is answered with an
+unsupported-request completion. An unsupported posted request is dropped and
+counted in ``DROPPED``. When an unsupported request carried a handle (data and
+a length above 2), a handle release is sent on the completion port so that the
+controller can free the payload. For a non-posted request the release comes
+first and its completion right after it. ``UNSUPPORTED`` counts the block's
+own unsupported outcomes, and not a trapped read that firmware answers as
+unsupported.
 
 Doorbells
 ~~~~~~~~~
@@ -403,8 +430,9 @@ The shadow pool is 1,024 words of 8 bytes. The request's word is
 uses word w for its lower half and word w + 1 (mod 1024) for its upper half. A
 write changes only its enabled bytes. A read returns the addressed bytes in
 ``cpl_data`` with the DW at the request address in bits 31:0, the second DW (for
-length 2) in bits 63:32, and disabled bytes as 0. A shadow read is answered with a
-successful completion with data. A shadow write has no response.
+length 2) in bits 63:32, and disabled bytes as 0. Bits 63:32 of a one-DW read
+are 0. A shadow read is answered with a successful completion with data. A
+shadow write has no response.
 
 Traps
 ~~~~~
@@ -456,7 +484,8 @@ Firmware responses
    * - bits
      - field
    * - 95:32
-     - read data, the DW at the request address in bits 31:0
+     - read data, carried unchanged in ``cpl_data`` (the DW at the request
+       address in bits 31:0)
    * - 31
      - 1 retires a write, 0 completes a read
    * - 30
@@ -472,21 +501,25 @@ A response is accepted when its entry is below ``TRACKER_DEPTH``, the entry is
 pending, firmware has taken the entry's descriptor at least one cycle before,
 and the generation and the kind match the entry's. A write's entry is
 then freed. A read's entry is freed when its completion is queued. Any other
-response is dropped and counted in ``BAD_RESPONSE``.
+response is dropped and counted in ``BAD_RESPONSE``. ``fwr_ready`` is low while
+two responses wait in the block or the completion queue is full.
 
-Tracker entries are reused longest-free first. Parked requests take entries too
-(see `Ordering`_), and firmware never sees those uses, so the entries in its
-descriptors can skip ahead of the longest-free one it knows of. An entry's
-8-bit generation counts up at each trapped use and stays as it is over a
-parked use. A response must therefore reach the block before its entry
-has been used 255 more times. After a core reset every generation is 0 again, so
-firmware discards every response it still holds before it sets ``ENABLE``.
+Tracker entries are reused longest-free first, and after a core reset they are
+used in order 0, 1, 2 and so on. Parked doorbells and shadow accesses take
+entries too (see `Ordering`_), and firmware never sees those uses, so the
+entries in its descriptors can skip ahead of the longest-free one it knows of.
+An entry's 8-bit generation counts up at each trapped use, a parked trap's
+included, and stays as it is over a parked doorbell or shadow access. A
+response must therefore reach the block before its entry has been used 255 more
+times. After a core reset every generation is 0 again, so the first trapped use
+of an entry carries generation 1, and firmware discards every response it still
+holds before it sets ``ENABLE``.
 
 Completion port
 ~~~~~~~~~~~~~~~
 
-Shadow reads, trapped reads, unsupported reads and handle releases share the
-completion port.
+Shadow reads, trapped reads, unsupported non-posted requests and handle
+releases share the completion port.
 
 .. list-table::
    :header-rows: 1
@@ -496,21 +529,31 @@ completion port.
    * - 95:88
      - 0x4A: completion with data; 0x0A: completion without data; 0xFF:
        handle release
-   * - 87:80
+   * - 87
      - 0
-   * - 79:77
-     - status: 0 successful, 1 unsupported request
-   * - 76:74
+   * - 86:84
+     - traffic class of the request
+   * - 83
+     - 0
+   * - 82
+     - attribute bit 2 of the request
+   * - 81:78
+     - 0
+   * - 77:76
+     - attribute bits 1:0 of the request
+   * - 75:74
      - 0
    * - 73:64
      - length in DWs (1 or 2; 0 without data)
    * - 63:48
      - completer ID: function in bits 59:48; 0 for a miss, and for a request
        that is unsupported for its type, its length or a clear ``ENABLE``
-   * - 47:44
+   * - 47:45
+     - status: 0 successful, 1 unsupported request
+   * - 44
      - 0
    * - 43:32
-     - byte count (4 times the length, 0 without data)
+     - byte count, see below
    * - 31:16
      - requester ID
    * - 15:8
@@ -523,6 +566,16 @@ completion port.
    * - 9:0 (release)
      - for 0xFF only: the released handle; every other bit is 0
 
+The byte count is the remaining byte count of the request, from its length and
+byte enables as PCI Express gives it for read completions, for every
+completion with or without data. For a length of 1 it counts the bytes from the
+first to the last enabled byte, and it is 1 when no byte is enabled. For a
+longer request it is 4 times the length less the disabled bytes below the first
+enabled byte of the first DW and above the last enabled byte of the last DW,
+taken to 12 bits, so a 1,024-DW request with every byte enabled gives 0. For
+example, a 2-DW read with first byte enables 0xC and last 0xF gives 6, and a
+1-DW read with first byte enables 0x1 or 0x9 gives 1 or 4.
+
 Ordering
 --------
 
@@ -530,7 +583,9 @@ The block keeps every request's effects in the order in which they were taken,
 within one function. Between functions the order is free.
 
 * A doorbell or a shadow access for function F is held while a trapped write
-  for F is pending, that is, taken but not yet retired by firmware.
+  for F is pending, that is, taken but not yet retired by firmware. For a
+  request taken at edge t, a write whose retiring response is taken at edge
+  t + 8 or earlier is no longer pending.
 * A request for F is also held while an earlier request for F is held, so
   requests of one function take effect in order. For a trapped request the
   effect is its descriptor, so a trap for F never passes a held doorbell or
@@ -558,6 +613,8 @@ free, waits in a 16-entry wait queue, and so do the later requests of its
 function. Ingress stops (``req_ready`` low) while the wait queue could not hold
 every request already in flight. An output that stays blocked, or a full
 tracker, therefore stops ingress for every function once 16 requests wait.
+``req_ready`` can also fall for one cycle when the ingress leaves a cycle empty
+for a parked or waiting request (see below).
 
 Parked requests of one function leave in the order taken, at most one parked
 request per cycle over all functions. A parked trap's descriptor joins the
@@ -565,11 +622,16 @@ firmware order when every earlier parked request of its function has left. A
 parked doorbell or shadow access leaves when every earlier request of its
 function has taken effect and no trapped write of its function taken before it
 is pending. It then needs its output like any other request, and it yields the
-output to a new request and to a waiting one. With its output ready and no
-other traffic, ``db_valid`` of a parked doorbell rises 7 cycles after the edge
-at which the response that retires its trapped write is taken, and that of
-each further parked doorbell of the function one cycle after the one before.
-Other traffic for the same output can only make this later.
+output to a new request and to a waiting one. A parked or waiting request that
+loses its output to a new request asks the ingress for an empty cycle, which
+the ingress gives at most once in 16 cycles. The empty cycle bounds how long a
+stream of another function's requests can hold it back. For example, 120
+requests of G for the output that F's departing doorbells use take 126 cycles.
+With its output ready and no other traffic, ``db_valid`` of a parked doorbell
+rises 7 cycles after the edge at which the response that retires its trapped
+write is taken, and that of each further parked doorbell of the function one
+cycle after the one before. Other traffic for the same output can only make
+this later.
 
 Outcomes where requests meet:
 
@@ -586,8 +648,9 @@ Outcomes where requests meet:
    * - shadow write after a trapped write of the same function
      - held (parked) until firmware retires the trapped write
    * - doorbells of F behind a pending trapped write of F, and requests of G
-     - F's doorbells park, G's requests go on at one per cycle; F's doorbells
-       leave in order after the write is retired
+     - F's doorbells park and leave in order after the write is retired. G's
+       requests go on at one per cycle, but those for the same output lose at
+       most one cycle in 16 while F's parked requests leave.
    * - trapped request of F after a parked doorbell of F
      - parked too; its descriptor follows the doorbell's flit
    * - shadow or doorbell after a trapped read of the same function
@@ -613,8 +676,9 @@ reads its word and writes it back.
 Latency and rate
 ----------------
 
-Latency counts from the edge at which a request is taken to the edge at which
-its output's valid rises, with no request waiting and every output ready.
+Latency counts from the rising edge at which a request is taken to the rising
+edge that loads its output register, after which the output's valid is high,
+with no request waiting and every output ready.
 
 .. list-table::
    :header-rows: 1
@@ -632,8 +696,8 @@ its output's valid rises, with no request waiting and every output ready.
      - 13
      - 16
 
-With every output ready, no waiting request and no table write, the block takes
-one request per cycle.
+With every output ready, no waiting request, no parked request leaving and no
+table write, the block takes one request per cycle.
 
 Register ring
 -------------
@@ -659,14 +723,16 @@ Flits
      - 32 bits of data, lowest word first
    * - 3
      - response
-     - write: the head's bits 23:0; read: the value
+     - write: 0 in 31:24 and the head's bits 23:0; read: the value
 
 A packet is one head and the body flits that follow it with no idle between.
 The node (node number 1) takes packets with its number and passes every other
 flit on with one ``ring_clk`` of delay. It answers each command it takes with one
 response flit, which it sends in the first cycle whose incoming flit is idle.
 The ring master sends one command at a time and waits for its response. A
-command that arrives while another is in progress is dropped.
+command that arrives while another is in progress is dropped. Every packet for
+node 1 is taken off the ring, and the slots of its flits leave as idle. A head
+for node 1 with an op other than 1 or 2 is dropped without a response.
 
 Tables and registers
 ~~~~~~~~~~~~~~~~~~~~
@@ -761,7 +827,7 @@ are ignored.
      - ``DROPPED``
      - read
      - 0
-     - dropped writes, 16 bits, wrapping
+     - dropped posted requests, 16 bits, wrapping
    * - 10
      - ``CORRECTED``
      - read
@@ -778,11 +844,14 @@ are ignored.
      - 0
      - dropped firmware responses, 16 bits, wrapping
 
-Reads of tables 0 to 7 and of unlisted registers return 0. The table write is
-done by a slot that enters the lookup pipeline in place of a request, so
-requests taken before it see the old contents and those after it the new. A
-command's response is sent once its slot has passed the last stage that it
-writes.
+Reads of tables 0 to 7 and 9 to 15, of unlisted registers and of unused
+register bits return 0. Writes to tables 9 to 15 and to read-only or unlisted
+registers change nothing. Each of these commands is answered like any other.
+
+The table write is done by a slot that enters the lookup pipeline in place of a
+request, so requests taken before it see the old contents and those after it
+the new. A command's response is sent once its slot has passed the last stage
+that it writes.
 
 Resets
 ------

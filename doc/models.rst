@@ -4,7 +4,7 @@ Protocol models
 The trap path and the dispatch pipeline each have a Murphi model, checked by
 rumur (``apt-get install rumur``). ``make model`` generates each checker,
 compiles it with ``cc -O2 -mcx16 -pthread`` into ``build/model/`` and runs it
-with three threads and a limit of five minutes. It then runs ten variants,
+with three threads and a limit of five minutes. It then runs eleven variants,
 each with one rule of the design removed, and requires every one of them to
 stop on its own assertion, so that we know each rule is needed and the checks
 can see its loss. The models run outside CI.
@@ -73,6 +73,10 @@ the descriptor read-ahead on the trap queue's read port. The model holds:
   for a DW), with its write-back buffer and merge stage.
 
 S10 works as the plan says. A new request goes to its output, parks or waits.
+Its check sees the tracker as it stands after the edge of the decision. A
+trapped write that firmware retires at that edge no longer counts, and neither
+does a parked entry released at that edge, but a parked trapped write released
+then counts as pending.
 The oldest waiting request that is free leaves, by parking if it has to,
 unless the new request takes its output or the allocation. The head slot
 leaves when neither of them wants its output and no parked trap has its turn.
@@ -98,7 +102,9 @@ independence finds every read that returns any write other than the latest.
 Order is checked the same way: once per run one request is marked when it is
 taken, and every earlier request of its function must take effect before it,
 every later one after it. A trap takes effect when its descriptor joins the
-firmware order, an access when it leaves S10. The model asserts:
+firmware order, an access when it leaves S10. The retirement and the release of
+an edge take effect ahead of the S10 decisions of that edge, which already
+count them. The model asserts:
 
 * data: every enabled half of a read equals the latest write to it;
 * ownership: every tracker entry is free, in use or being allocated, exactly
@@ -183,10 +189,9 @@ take the choices below, and the design must take the same ones.
 Results
 -------
 
-All figures are from runs with three threads, the pipeline model's after the
-release slots were added. The message model is unchanged. Its variant of the
-specification's firmware rule is not part of ``make model`` and was measured
-earlier with four threads.
+The figures are from one ``make model`` run with three threads. The message
+model's variant of the specification's firmware rule is not part of
+``make model`` and was measured earlier with four threads.
 
 .. list-table::
    :header-rows: 1
@@ -199,7 +204,7 @@ earlier with four threads.
    * - messages
      - 4,358,330
      - 31,529,719
-     - 86 s
+     - 62 s
      - no error, liveness proved
    * - messages, firmware rule of the specification (``AGE_LIMIT`` one less)
      - 464,106
@@ -207,16 +212,16 @@ earlier with four threads.
      - 8 s
      - no error, liveness proved
    * - pipeline
-     - 3,330,922
-     - 27,951,640
-     - 197 s
+     - 3,323,925
+     - 27,933,609
+     - 180 s
      - no error
 
 The pipeline model with the single release register of the earlier plan had
 2,134,400 states (87 s with three threads). Every pipeline variant stops on
-its own assertion. The states explored before it stops differ from run to run
-with three threads (by up to a third between our two runs), and the table
-gives the figures of one ``make model`` run.
+its own assertion. The states explored before a variant stops differ from run
+to run with three threads, most of all for the variants that stop within a
+second.
 
 .. list-table::
    :header-rows: 1
@@ -227,36 +232,40 @@ gives the figures of one ``make model`` run.
      - time
    * - ``full-write-direct``
      - read missed the latest write to a half
-     - 26,706
-     - 1 s
+     - 23,821
+     - 0 s
    * - ``busy-buffer-only``
      - write-back buffer overwritten while dirty
-     - 271
+     - 3,105
      - 0 s
    * - ``full-flag-late``
      - allocation with no free entry
-     - 143
+     - 34
      - 0 s
    * - ``prior-release-unseen``
      - no progress with the inputs quiet
-     - 3,017,553
-     - 135 s
+     - 2,536,623
+     - 95 s
    * - ``no-inherit``
      - shadow access passed a pending trapped write
-     - 3,196,346
-     - 177 s
+     - 3,185,028
+     - 151 s
    * - ``inherited-not-cleared``
      - no progress with the inputs quiet
-     - 3,008,597
-     - 133 s
+     - 3,087,032
+     - 134 s
    * - ``slots-out-of-order``
      - request of a function took effect out of order
-     - 2,033,107
-     - 67 s
+     - 2,290,566
+     - 76 s
    * - ``read-ahead-late``
      - two reads on the register-file port in a cycle
-     - 204,880
-     - 5 s
+     - 299,607
+     - 6 s
+   * - ``released-write-unseen``
+     - shadow access passed a pending trapped write
+     - 2,529,704
+     - 88 s
 
 The message variants stop within two seconds. Removing the kind comparison
 from the response check changes nothing in the message model (the same
@@ -352,16 +361,17 @@ Release between decision and write
 
 Variant ``bdec_pipeline-prior-release-unseen`` writes an allocation without
 the release of the edge between its S10 decision and its write. A shadow read D
-of function 1 parks behind a pending trapped write, which is then retired, and
-D leaves S10. In the cycle in which D's entry is freed, a trapped write of
-function 1 reaches S10, still sees D parked and parks with D as ``pred``. D's
-release has passed when the write's entry is written, so nothing clears that
-``pred``, and the write never reaches firmware.
+of function 1 parks behind a pending trapped write W1. A trapped write W2 of
+function 1 finds the tracker full and waits with D as ``pred``. W1 is retired,
+and D leaves S10. In the cycle in which D's entry is freed, W2 leaves the wait
+queue by parking with D as ``pred``. D's release has passed when W2's entry is
+written, so nothing clears that ``pred``, and W2 never reaches firmware.
 
-Bench case: hold a trapped write of F, send a doorbell of F (it parks), retire
-the write, and send a trapped write of F timed to reach S10 in each of the
-cycles around the doorbell's release (4 to 8 cycles after the response is
-taken). Every descriptor must come out, after the doorbell's flit.
+Bench case: hold a trapped write of F with every other tracker entry in use,
+send a doorbell of F (it parks) and a trapped write of F (it waits), retire the
+held write, and free an entry in each of the cycles around the doorbell's
+release (4 to 8 cycles after the response is taken). Every descriptor must
+come out, after the doorbell's flit.
 
 Blocked bit of a released trap
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -434,6 +444,24 @@ write of F, retire the held write, and retire W in each of the cycles around
 the trapped read's release while another doorbell of F reaches S10 in the
 cycle of that release. Every doorbell must leave once W is retired.
 
+Trapped write released at the decision's edge
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Variant ``bdec_pipeline-released-write-unseen`` does not count a parked
+trapped write released at the edge of an S10 decision as pending for that
+decision. A low write S of word 1 for function 1 parks behind a trapped write
+W1 of function 1, which is retired at the edge at which S's entry is written,
+so S is not blocked. In the cycle in which S leaves S10, a trapped write W2 of
+function 1 parks behind it. S's release clears W2's ``pred``, and W2 is
+released at the next edge. A shadow read of function 1 decided at that edge
+finds no other parked entry and no pending write of its function, and it
+leaves while W2 is pending.
+
+Bench case: hold a trapped write of F, park a doorbell of F behind it, retire
+the write and park a trapped write W of F behind the doorbell. Hold W, and
+send a shadow read of F timed to reach S10 in each of the cycles around W's
+release. The read must stay back until W is retired.
+
 What the models leave out
 -------------------------
 
@@ -481,7 +509,7 @@ once, before its follower is written, so a variant that ignores the rule
 cannot fail at this size. The trap's release turn is modelled but never taken.
 It needs the done register, a waiting parked trap and a loaded slot at once,
 which is three entries. A probe assertion that the turn never holds a loaded
-head passed over the whole state space (3,330,922 states).
+head passed over the whole state space (3,323,925 states).
 
 The ranking argument is only made for cycles without a new request, so a
 parked access kept from its output by a run of new requests for that output is

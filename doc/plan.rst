@@ -8,8 +8,8 @@ memory request per cycle. We find the BAR range that the address falls in among
 2,048 programmable ranges, check it against the range's limit, class the offset
 by the range's window profile, and then send the request on as a doorbell on a
 credit link, as an access to an 8 KB register shadow pool, or as a trap to
-firmware. Shadow reads, trapped reads and unsupported reads complete back to the
-controller.
+firmware. Shadow reads, trapped reads and unsupported non-posted requests
+complete back to the controller.
 
 Firmware writes every table through a register-ring node on its own clock. A
 table write borrows one lookup slot, so lookups never see a half-written entry.
@@ -275,15 +275,16 @@ and the registered flags of the outputs and of a full tracker. Then:
 Parking a request needs no output, only a free entry, so a function whose
 trapped write is slow holds up its own later requests and nothing else.
 Unsupported requests take no part in the order (interface specification,
-section Ordering), so an unsupported read is never held behind an earlier
+section Ordering), so an unsupported request is never held behind an earlier
 request of its function, whether that one is parked or waiting.
 
 The check reads the tracker as registered at the previous edge. An allocation
 decided at S10 is written into its entry one edge later, and until then the
 check matches it from the allocation registers, so allocations are seen by the
-very next request. A retirement or a release becomes visible one cycle later,
-which only makes a request park when it no longer had to. Such a request finds
-nothing ahead of it and is released in the next cycle. The allocation itself
+very next request. A retirement or a release at the decision's own edge is
+left out of the hit flags (``write_hit_after`` and ``park_hit_after``), and a
+parked trapped write released at that edge counts as pending, so a request
+parks only behind what is still ahead of it at that edge. The allocation itself
 depends on the hit flags only through the final select of the allocation
 registers. Neither the free list nor any per-entry write enable waits for the
 decision, so the 68-way match stays off the wide allocation path. This loop is
@@ -490,9 +491,12 @@ Unsupported requests
 ~~~~~~~~~~~~~~~~~~~~
 
 A non-posted unsupported request gets an unsupported-request completion, and a
-posted one is dropped and counted. A dropped write longer than two DWs left its
-payload in the controller, so we send a handle release record (0xFF) for it on
-the completion port. Without it the controller would run out of its 1,024
+posted one (a memory write or a message) is dropped and counted. A request with
+data longer than two DWs left its payload in the controller, so we send a handle
+release record (0xFF) for it on the completion port. A non-posted one, such as a
+long CAS, needs both. Its single completion-queue record has kind 3, which
+leaves as the release and parks its completion in a side register of the queue
+for the next beat, so it takes one reservation like any other record. Without it the controller would run out of its 1,024
 handles after that many misses, double-bit errors or writes before ``ENABLE``.
 The release takes a completion-queue entry at S10 and waits like a read when
 the queue is full.
@@ -518,8 +522,10 @@ Two cycles after the copy loads, the core asks for a slot. The slot enters S0 in
 place of a request and writes each table as it passes that table's stage, so
 lookups ahead of it see the old contents and those behind it the new. The
 acknowledge rises once the slot has left S11 and falls after the request falls.
-A ring reset during a slot can leave an acknowledge that the ring node, once
-out of reset, takes for its next command. This is open (design review, row R3).
+The core raises the acknowledge only if its synchronized request has stayed
+high since the copy. A command that a ring reset withdraws is still done from
+the copy, but never acknowledged, so a new command may follow a ring reset at
+once.
 
 The core copy does not change from two cycles before the slot enters S0 until
 the acknowledge rises, so its paths to the table write ports are a multicycle
@@ -1229,10 +1235,15 @@ Doorbell credits
 ~~~~~~~~~~~~~~~~
 
 The block holds 8 doorbell credits after a core reset and sends a flit only
-while it holds one. Eight credits sustain one doorbell per cycle as long as the
-receiver returns each credit within 8 cycles of its flit, counted at our
-boundary registers. A slower receiver lowers the doorbell rate to 8 per credit
-loop, and doorbells then wait at S10.
+while it holds one. The S10 decision takes a credit one edge before
+``db_valid`` rises, and a returned credit passes the ``db_credit`` register and
+the ``credit_ok`` register before the next decision can use it. Let V be the
+first rising edge at which a flit's ``db_valid`` is high and C the edge at which
+its credit is sampled high on ``db_credit``. One credit then goes round in
+C - V + 4 cycles, so eight credits sustain one doorbell per cycle while C - V is
+at most 4. A slower receiver lowers the rate, and doorbells then wait at S10.
+For example, 200 doorbells take 200 cycles with C - V up to 4, and 237, 272 and
+296 cycles with C - V of 5, 6 and 7.
 
 Repair margins for B0
 ~~~~~~~~~~~~~~~~~~~~~

@@ -37,7 +37,7 @@ request can park, both checks are exact as before.
 .. list-table::
    :header-rows: 1
 
-   * - run
+   * - run (and the runs called at its end)
      - what it checks
    * - ``workload``
      - sustained mixed traffic with every output ready; prints the throughput
@@ -47,7 +47,10 @@ request can park, both checks are exact as before.
        functions passing, reads not blocking, a doorbell output without
        credits filling the wait queue and stopping ingress for every function,
        and a parked shadow access of one function released behind another
-       function's doorbells while no credits return (prints the delay)
+       function's doorbells while no credits return (prints the delay); then
+       ``retire_edge``: the response that retires a trapped write swept from
+       5 to 12 cycles after a doorbell or shadow read of its function, exact
+       output edges, and the same across a chain of parked requests
    * - ``held``
      - 20 doorbells of one function parked behind its trapped write for 2 us
        while another function's trapped writes and doorbells are taken at one
@@ -83,12 +86,22 @@ request can park, both checks are exact as before.
    * - ``responses``
      - repeated, stale and unknown responses, a response held across a core
        reset, a stale response replayed at the 1st, 254th and 255th reuse of its
-       entry
+       entry; then ``completion_fields``: the completion header field by field
+       (status, traffic class, attributes, byte count from length and byte
+       enables) for shadow reads that go at once, wait or park, trapped reads
+       answered as successful or unsupported, and unsupported reads
    * - ``unsupported``
      - every kind of miss, a clear ``ENABLE``, non-memory types, long reads,
-       handle releases
+       handle releases; then ``non_posted``: I/O, configuration and AtomicOp
+       requests with data get an unsupported-request completion (after their
+       handle release when long), messages with and without data get none,
+       and ``UNSUPPORTED`` and ``DROPPED`` after each group
    * - ``range_tree``
      - a range under every L0 and L1 key across the 32-bit page space
+
+The sign-off command takes at most 12 bench runs, so the three later runs are
+called at the end of an existing one. Each can also run alone with
+``+test=NAME``.
 
 Some ordering cases hinge on two internal events meeting at one clock edge,
 for example a retirement and the release of a parked request. The bench sees

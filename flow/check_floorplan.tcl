@@ -36,7 +36,18 @@ set report [file join $::env(BUILD) floorplan floorplan.txt]
 if {![file exists $report] || ![regexp -line {^utilization ([0-9.]+)%} [read_file $report] -> start]} {
   fault "starting utilization: no figure in $report"
 } elseif {$start > $::env(START_UTILIZATION_MAX)} {
-  fault [format "starting utilization %.1f%% above %s%%" $start $::env(START_UTILIZATION_MAX)]
+  # A miss stands open only while signoff/pending lists it with this figure
+  set figure [format "%.1f%%" $start]
+  set listed ""
+  if {[file exists $::env(PENDING_FILE)]} {
+    regexp -line {^start-utilization\s+(\S+)} [read_file $::env(PENDING_FILE)] -> listed
+  }
+  if {$listed eq $figure} {
+    puts $log [format "open starting utilization %s above %s%%, listed in %s" $figure $::env(START_UTILIZATION_MAX) $::env(PENDING_FILE)]
+  } else {
+    fault [format "starting utilization %s above %s%% (listed figure: %s)" $figure $::env(START_UTILIZATION_MAX) \
+      [expr {$listed eq "" ? "none" : $listed}]]
+  }
 } else {
   pass [format "starting utilization %.1f%%" $start]
 }

@@ -111,6 +111,7 @@ MACRO_TRAP       = u_dispatch.u_trap_queue.*
 # core) on the placed design, and the most at the floorplan stage
 CHECK_UTILIZATION = 50 70
 START_UTILIZATION_MAX = 52
+PENDING_FILE = signoff/pending
 
 # Scan chains
 CORE_CHAINS      = 15

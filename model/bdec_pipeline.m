@@ -38,6 +38,10 @@ const
   -- after a parked read, and no parked read is issued then.
   READ_AHEAD_FIRST: true;
 
+  -- A parked trapped write released at the edge of an S10 decision counts as
+  -- pending for that decision.
+  RELEASED_WRITE_PENDING: true;
+
   -- The plan has four release slots for its four-edge read loop. With two
   -- tracker entries at most two accesses are ever in the release path.
   SLOTS: 2;
@@ -276,11 +280,26 @@ begin
   return in_flight_write(f);
 end;
 
-function park_hit(f: FunctionId): boolean;
+-- the hit flags of an S10 decision, as the tracker stands after its edge
+function write_hit_after(f: FunctionId; retiring: 0..ENTRIES; released: Unpark): boolean;
+begin
+  if RELEASED_WRITE_PENDING & released.valid then
+    if released.write & tracker[released.index].request.func = f then
+      return true;
+    end;
+  end;
+  return write_hit(f, retiring);
+end;
+
+function park_hit_after(f: FunctionId; released: Unpark): boolean;
 begin
   for e: EntryId do
     if tracker[e].valid & tracker[e].parked & tracker[e].request.func = f then
-      return true;
+      if !released.valid then
+        return true;
+      elsif released.index != e then
+        return true;
+      end;
     end;
   end;
   return in_flight_park(f);
@@ -784,8 +803,8 @@ procedure cycle(r: Request; response: 0..ENTRIES; claim: boolean);
     new_park := false;
     new_go := false;
     if r.kind != NONE then
-      new_held := (is_access(r.kind) & (write_hit(f, ENTRIES) | park_hit(f)))
-                | (is_trap(r.kind) & park_hit(f));
+      new_held := (is_access(r.kind) & (write_hit_after(f, response, unpark) | park_hit_after(f, unpark)))
+                | (is_trap(r.kind) & park_hit_after(f, unpark));
       new_park := new_held & !earlier_waiting(f, wait_count) & !tracker_full;
       new_go := !earlier_waiting(f, wait_count) & !new_held & output_ok(r);
     end;
@@ -820,7 +839,7 @@ procedure cycle(r: Request; response: 0..ENTRIES; claim: boolean);
       next_alloc.index := index;
       next_alloc.parked := new_park;
       next_alloc.request := r;
-      next_alloc.blocked := new_park & write_hit(f, response);
+      next_alloc.blocked := new_park & write_hit_after(f, response, unpark);
       tail := tail_of(f);
       next_alloc.pred_valid := new_park & tail < ENTRIES;
       if next_alloc.pred_valid then
@@ -839,7 +858,18 @@ procedure cycle(r: Request; response: 0..ENTRIES; claim: boolean);
       end;
     end;
 
-    -- Effects of this cycle, in S10 order
+    -- Effects of this cycle: the retirement and the release of this edge
+    -- come ahead of the S10 decisions, which already count them
+    if response < ENTRIES then
+      if tracker[response].request.kind = TRAP_WRITE then
+        writes_pending[tracker[response].request.func] := writes_pending[tracker[response].request.func] - 1;
+      end;
+    end;
+    if unpark.valid & !done_valid then
+      take_effect(tracker[unpark.index].request);
+    end;
+
+    -- then in S10 order
     if new_go then
       if is_trap(r.kind) then
         take_effect(r);
@@ -857,9 +887,6 @@ procedure cycle(r: Request; response: 0..ENTRIES; claim: boolean);
     end;
     if leaving < SLOTS then
       dispatch(tracker[path[leaving].entry].request, access);
-    end;
-    if unpark.valid & !done_valid then
-      take_effect(tracker[unpark.index].request);
     end;
 
     -- Edge: tracker entries
@@ -902,9 +929,6 @@ procedure cycle(r: Request; response: 0..ENTRIES; claim: boolean);
       elsif tracker[e].valid then
         freed := response = e | (done_valid & done_entry = e);
         if freed then
-          if response = e & tracker[e].request.kind = TRAP_WRITE then
-            writes_pending[tracker[e].request.func] := writes_pending[tracker[e].request.func] - 1;
-          end;
           undefine entry_next[e];
           entry_next[e].valid := false;
         else
@@ -972,7 +996,7 @@ procedure cycle(r: Request; response: 0..ENTRIES; claim: boolean);
     if r.kind != NONE & !new_go & !new_park then
       alias w: wait_next[count_next] do
         w.request := r;
-        w.blocked := write_hit(f, response);
+        w.blocked := write_hit_after(f, response, unpark);
         tail := tail_of(f);
         w.pred_valid := tail < ENTRIES;
         if w.pred_valid then

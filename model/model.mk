@@ -18,7 +18,8 @@ model: $(MODEL_BUILD)/bdec_messages.pass $(MODEL_BUILD)/bdec_pipeline.pass \
        $(MODEL_BUILD)/bdec_pipeline-no-inherit.fail \
        $(MODEL_BUILD)/bdec_pipeline-inherited-not-cleared.fail \
        $(MODEL_BUILD)/bdec_pipeline-slots-out-of-order.fail \
-       $(MODEL_BUILD)/bdec_pipeline-read-ahead-late.fail
+       $(MODEL_BUILD)/bdec_pipeline-read-ahead-late.fail \
+       $(MODEL_BUILD)/bdec_pipeline-released-write-unseen.fail
 
 $(MODEL_BUILD)/%.m: model/%.m
 	mkdir -p $(MODEL_BUILD)
@@ -85,6 +86,12 @@ $(MODEL_BUILD)/bdec_pipeline-read-ahead-late.m: model/bdec_pipeline.m
 $(MODEL_BUILD)/bdec_pipeline-read-ahead-late.fail: \
   MODEL_EXPECT := two reads on the register-file port in a cycle
 
+$(MODEL_BUILD)/bdec_pipeline-released-write-unseen.m: model/bdec_pipeline.m
+	mkdir -p $(MODEL_BUILD)
+	sed 's/^  RELEASED_WRITE_PENDING: true;/  RELEASED_WRITE_PENDING: false;/' $< > $@
+$(MODEL_BUILD)/bdec_pipeline-released-write-unseen.fail: \
+  MODEL_EXPECT := shadow access passed a pending trapped write
+
 .PRECIOUS: $(MODEL_BUILD)/%.m $(MODEL_BUILD)/%.c $(MODEL_BUILD)/%.checker
 
 $(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m
@@ -106,6 +113,7 @@ $(MODEL_BUILD)/bdec_pipeline-no-inherit.fail: | $(MODEL_BUILD)/bdec_pipeline-pri
 $(MODEL_BUILD)/bdec_pipeline-inherited-not-cleared.fail: | $(MODEL_BUILD)/bdec_pipeline-no-inherit.fail
 $(MODEL_BUILD)/bdec_pipeline-slots-out-of-order.fail: | $(MODEL_BUILD)/bdec_pipeline-inherited-not-cleared.fail
 $(MODEL_BUILD)/bdec_pipeline-read-ahead-late.fail: | $(MODEL_BUILD)/bdec_pipeline-slots-out-of-order.fail
+$(MODEL_BUILD)/bdec_pipeline-released-write-unseen.fail: | $(MODEL_BUILD)/bdec_pipeline-read-ahead-late.fail
 
 $(MODEL_BUILD)/%.pass: $(MODEL_BUILD)/%.checker
 	rm -f $@

@@ -8,8 +8,10 @@
 // storage write path.
 //
 // Record layout: data 63:0, kind 65:64 (0 data, 1 unsupported request,
-// 2 handle release), two DWs 66, function 78:67, requester 94:79, tag 102:95,
-// lower address 109:103, handle 119:110.
+// 2 handle release, 3 handle release and then an unsupported request), two
+// DWs 66, function 78:67, requester 94:79, tag 102:95, lower address 109:103,
+// handle 119:110, byte count 131:120, traffic class 134:132, attributes
+// 137:135.
 module bdec_completion_queue (
   input  wire         clk,
   input  wire         reset,
@@ -21,9 +23,9 @@ module bdec_completion_queue (
   output reg          response_room,
 
   input  wire         dispatch_valid,
-  input  wire [119:0] dispatch_record,
+  input  wire [137:0] dispatch_record,
   input  wire         response_valid,
-  input  wire [119:0] response_record,
+  input  wire [137:0] response_record,
 
   output reg          cpl_valid,
   input  wire         cpl_ready,
@@ -41,13 +43,15 @@ module bdec_completion_queue (
 
   wire         push_first;
   wire         push_second;
-  wire [119:0] first_record;
+  wire [137:0] first_record;
   wire [2:0]   second_pointer;
   wire         available;
   wire         load;
   wire         advance;
-  wire [119:0] stored_head;
-  wire [119:0] head;
+  wire         out_load;
+  reg          side_valid;
+  wire [137:0] stored_head;
+  wire [137:0] head;
 
   assign push_first = dispatch_valid | response_valid;
   assign push_second = dispatch_valid & response_valid;
@@ -55,10 +59,11 @@ module bdec_completion_queue (
   assign second_pointer = write_pointer + 3'd1;
   assign available = (count != 4'd0) | push_first;
   assign load = ~cpl_valid | cpl_ready;
-  assign advance = load & available;
+  assign advance = load & available & ~side_valid;
+  assign out_load = load & (available | side_valid);
 
   // Storage
-  wire [ENTRIES*120-1:0] records;
+  wire [ENTRIES*138-1:0] records;
 
   genvar k;
   generate
@@ -66,7 +71,7 @@ module bdec_completion_queue (
       wire         take_first;
       wire         take_second;
       wire         entry_clk;
-      reg  [119:0] record;
+      reg  [137:0] record;
 
       assign take_first = push_first & (write_pointer == k);
       assign take_second = push_second & (second_pointer == k);
@@ -87,19 +92,19 @@ module bdec_completion_queue (
         end
       end
 
-      assign records[120*k +: 120] = record;
+      assign records[138*k +: 138] = record;
     end
   endgenerate
 
   // Head as an AND-OR over the decoded read pointer
-  reg [119:0] stored_any;
+  reg [137:0] stored_any;
 
   integer i;
 
   always @(*) begin
-    stored_any = 120'd0;
+    stored_any = 138'd0;
     for (i = 0; i < ENTRIES; i = i + 1) begin
-      stored_any = stored_any | (records[120*i +: 120] & {120{read_pointer == i[2:0]}});
+      stored_any = stored_any | (records[138*i +: 138] & {138{read_pointer == i[2:0]}});
     end
   end
 
@@ -120,46 +125,78 @@ module bdec_completion_queue (
     end
   end
 
-  // Header format
-  wire [1:0]  head_kind;
-  wire        head_two_dw;
-  wire [95:0] head_header;
-  wire [63:0] head_data;
-  wire [9:0]  head_length;
-  wire [11:0] head_byte_count;
-  wire [95:0] completion_header;
-  wire [95:0] release_header;
+  // A record of kind 3 leaves as its handle release, and its completion waits
+  // in the side register for the next load
+  reg  [137:0] side_record;
+  wire         split;
+  wire         side_clk;
 
-  assign head_kind = head[65:64];
-  assign head_two_dw = head[66];
-  assign head_length = (head_kind == 2'd0) ? (head_two_dw ? 10'd2 : 10'd1) : 10'd0;
-  assign head_byte_count = (head_kind == 2'd0) ? (head_two_dw ? 12'd8 : 12'd4) : 12'd0;
+  assign split = advance & (head[65:64] == 2'd3);
+
+  bdec_clock_gate u_side_gate (
+    .clk         (clk),
+    .enable      (split),
+    .test_enable (scan_en),
+    .gated_clk   (side_clk)
+  );
+
+  always @(posedge side_clk) begin
+    side_record <= head;
+  end
+
+  always @(posedge clk) begin
+    if (reset) begin
+      side_valid <= 1'b0;
+    end else if (load) begin
+      side_valid <= split;
+    end
+  end
+
+  // Header format
+  wire [137:0] source;
+  wire [1:0]   source_kind;
+  wire         source_data;
+  wire [9:0]   source_length;
+  wire [95:0]  head_header;
+  wire [63:0]  head_data;
+  wire [95:0]  completion_header;
+  wire [95:0]  release_header;
+
+  assign source = side_valid ? side_record : head;
+  assign source_kind = source[65:64];
+  assign source_data = source_kind == 2'd0;
+  assign source_length = source_data ? (source[66] ? 10'd2 : 10'd1) : 10'd0;
 
   assign completion_header = {
-    (head_kind == 2'd0) ? 8'h4A : 8'h0A,
-    8'h00,
-    (head_kind == 2'd1) ? 3'd1 : 3'd0,
-    3'd0,
-    head_length,
-    4'd0,
-    head[78:67],
-    4'd0,
-    head_byte_count,
-    head[94:79],
-    head[102:95],
+    source_data ? 8'h4A : 8'h0A,
     1'b0,
-    head[109:103]
+    source[134:132],
+    1'b0,
+    source[137],
+    4'd0,
+    source[136:135],
+    2'd0,
+    source_length,
+    4'd0,
+    source[78:67],
+    source_data ? 3'd0 : 3'd1,
+    1'b0,
+    source[131:120],
+    source[94:79],
+    source[102:95],
+    1'b0,
+    source[109:103]
   };
   assign release_header = {8'hFF, 78'd0, head[119:110]};
-  assign head_header = (head_kind == 2'd2) ? release_header : completion_header;
-  assign head_data = (head_kind == 2'd0) ? head[63:0] : 64'd0;
+  assign head_header = (~side_valid & head[65]) ? release_header : completion_header;
+  assign head_data = (~side_valid & (head[65:64] == 2'd0)) ? head[63:0] : 64'd0;
 
   // Output register
   wire out_clk;
 
   bdec_clock_gate u_out_gate (
     .clk         (clk),
-    .enable      (advance),
+    .enable      (out_load),
     .test_enable (scan_en),
     .gated_clk   (out_clk)
   );
@@ -175,7 +212,7 @@ module bdec_completion_queue (
     if (reset) begin
       cpl_valid <= 1'b0;
     end else if (load) begin
-      cpl_valid <= available;
+      cpl_valid <= available | side_valid;
     end
   end
 
@@ -188,7 +225,8 @@ module bdec_completion_queue (
   wire       taken;
   wire       change;
 
-  assign taken = cpl_valid & cpl_ready;
+  // The release beat of a split record frees nothing: its completion follows
+  assign taken = cpl_valid & cpl_ready & ~side_valid;
   assign used_base = used + {3'd0, reserve_response};
   assign used_up = used_base + 4'd1;
   assign used_down = used_base - 4'd1;

@@ -29,6 +29,9 @@ module bdec_dispatch #(
   input  wire [63:0]  s9_data,
   input  wire [9:0]   s9_handle,
   input  wire [9:0]   s9_shadow_word,
+  input  wire         s9_posted,
+  input  wire [2:0]   s9_traffic_class,
+  input  wire [2:0]   s9_attributes,
 
   output wire [4:0]   wait_free,
   output reg          bubble_request,
@@ -63,6 +66,7 @@ module bdec_dispatch #(
   localparam [1:0] KIND_DATA = 2'd0;
   localparam [1:0] KIND_UNSUPPORTED = 2'd1;
   localparam [1:0] KIND_RELEASE = 2'd2;
+  localparam [1:0] KIND_RELEASE_UNSUPPORTED = 2'd3;
 
   // Output state, all registered
   wire       credit_ok;
@@ -92,7 +96,7 @@ module bdec_dispatch #(
   assign new_shadow = s9_valid & (s9_outcome == OUTCOME_SHADOW);
   assign new_trap = s9_valid & (s9_outcome == OUTCOME_TRAP);
   assign new_long = (s9_length == 10'd0) | (s9_length > 10'd2);
-  assign new_completion = new_unsupported & (~s9_write | new_long);
+  assign new_completion = new_unsupported & (~s9_posted | (s9_write & new_long));
   assign new_needs_completion = new_completion | (new_shadow & ~s9_write);
   assign new_ordered = new_doorbell | new_shadow | new_trap;
   assign new_two_dw = s9_length == 10'd2;
@@ -105,9 +109,8 @@ module bdec_dispatch #(
   // Ordering check. A request held by a pending trapped write or a parked
   // request of its function parks, unless an earlier one of its function
   // waits, and the wait queue takes what can neither go nor park.
-  wire       write_hit;
   wire       write_hit_after;
-  wire       park_hit;
+  wire       park_hit_after;
   wire       tail_valid;
   wire [6:0] tail_index;
   wire       function_hit;
@@ -120,7 +123,7 @@ module bdec_dispatch #(
   wire       new_wait;
 
   assign new_access = new_doorbell | new_shadow;
-  assign new_held = (new_access & (write_hit | park_hit)) | (new_trap & park_hit);
+  assign new_held = (new_access & (write_hit_after | park_hit_after)) | (new_trap & park_hit_after);
   assign new_park = new_held & ~function_hit & ~tracker_full;
   assign new_busy = new_partial & (|(new_banks & bank_busy));
   assign new_output_ok = (new_doorbell & credit_ok)
@@ -164,7 +167,7 @@ module bdec_dispatch #(
   assign new_completion_go = new_completion & new_go;
   // Same as a trap that goes or any request that parks, written so that the
   // hit flags pass one AND-OR on their way to the allocation select
-  assign new_allocates = ~function_hit & ~tracker_full & (new_trap | (new_access & (write_hit | park_hit)));
+  assign new_allocates = ~function_hit & ~tracker_full & (new_trap | (new_access & (write_hit_after | park_hit_after)));
   assign new_reserves = new_go & new_needs_completion;
 
   wire collision;
@@ -241,9 +244,12 @@ module bdec_dispatch #(
                         | ({4{release_shadow_go}} & release_banks & ({4{release_partial}} | shadow_hold_next));
 
   // S10 register of the new request
-  wire [159:0] new_payload;
+  wire [166:0] new_payload;
 
   assign new_payload = {
+    s9_posted,
+    s9_attributes,
+    s9_traffic_class,
     s9_write,
     s9_shadow_word,
     s9_tag,
@@ -257,7 +263,7 @@ module bdec_dispatch #(
   };
 
   reg  [11:0]  s10_function;
-  reg  [159:0] s10_payload;
+  reg  [166:0] s10_payload;
   wire         s10_clk;
 
   // Payload flops have no reset. Every reader is qualified by a decision flag
@@ -334,7 +340,7 @@ module bdec_dispatch #(
       bank_busy <= bank_busy_next;
       bubble_request <= (candidate_valid & collision) | (release_valid & release_output_ok & release_collision);
       count_unsupported <= new_unsupported;
-      count_dropped <= new_unsupported & s9_write;
+      count_dropped <= new_unsupported & s9_posted;
     end
   end
 
@@ -353,7 +359,7 @@ module bdec_dispatch #(
 
   // S11: fields of the new request and of the waiting one that left
   wire [11:0]  wait_function;
-  wire [159:0] wait_payload;
+  wire [166:0] wait_payload;
 
   wire [63:0]  new_data;
   wire [9:0]   new_handle;
@@ -365,6 +371,9 @@ module bdec_dispatch #(
   wire [7:0]   new_tag;
   wire [9:0]   new_word;
   wire         new_write;
+  wire [2:0]   new_traffic_class;
+  wire [2:0]   new_attributes;
+  wire         new_posted;
 
   assign new_data = s10_payload[63:0];
   assign new_handle = s10_payload[73:64];
@@ -376,6 +385,9 @@ module bdec_dispatch #(
   assign new_tag = s10_payload[148:141];
   assign new_word = s10_payload[158:149];
   assign new_write = s10_payload[159];
+  assign new_traffic_class = s10_payload[162:160];
+  assign new_attributes = s10_payload[165:163];
+  assign new_posted = s10_payload[166];
 
   wire [63:0]  held_data;
   wire [9:0]   held_handle;
@@ -387,6 +399,9 @@ module bdec_dispatch #(
   wire [7:0]   held_tag;
   wire [9:0]   held_word;
   wire         held_write;
+  wire [2:0]   held_traffic_class;
+  wire [2:0]   held_attributes;
+  wire         held_posted;
 
   assign held_data = wait_payload[63:0];
   assign held_handle = wait_payload[73:64];
@@ -398,6 +413,9 @@ module bdec_dispatch #(
   assign held_tag = wait_payload[148:141];
   assign held_word = wait_payload[158:149];
   assign held_write = wait_payload[159];
+  assign held_traffic_class = wait_payload[162:160];
+  assign held_attributes = wait_payload[165:163];
+  assign held_posted = wait_payload[166];
 
   wire [159:0] release_payload;
   wire [11:0]  release_function;
@@ -443,6 +461,8 @@ module bdec_dispatch #(
   wire [15:0]  trap_requester;
   wire [7:0]   trap_tag;
   wire         trap_write;
+  wire [2:0]   trap_traffic_class;
+  wire [2:0]   trap_attributes;
   wire [7:0]   alloc_generation;
   wire [191:0] descriptor;
 
@@ -459,10 +479,14 @@ module bdec_dispatch #(
   assign trap_tag = s10_wait_alloc ? held_tag : new_tag;
   assign trap_write = s10_wait_alloc ? held_write : new_write;
   assign trap_word = s10_wait_alloc ? held_word : new_word;
+  assign trap_traffic_class = s10_wait_alloc ? held_traffic_class : new_traffic_class;
+  assign trap_attributes = s10_wait_alloc ? held_attributes : new_attributes;
 
+  // An inline request has no handle, so a parked access keeps its traffic
+  // class and attributes in the handle field for its completion
   assign descriptor = {
     trap_data,
-    trap_handle,
+    (s10_alloc_class == OUTCOME_TRAP) ? trap_handle : {4'd0, trap_attributes, trap_traffic_class},
     trap_function,
     trap_bar,
     trap_offset,
@@ -517,7 +541,10 @@ module bdec_dispatch #(
   wire [11:0] record_function;
   wire [4:0]  record_address;
   wire [9:0]  record_length;
-  wire [3:0]  record_first_enables;
+  wire [7:0]  record_enables;
+  wire        record_posted;
+  wire [2:0]  record_traffic_class;
+  wire [2:0]  record_attributes;
   wire [15:0] record_requester;
   wire [7:0]  record_tag;
   wire [9:0]  record_handle;
@@ -536,19 +563,58 @@ module bdec_dispatch #(
   assign record_function = record_from_wait ? wait_function : (record_from_release ? release_function : s10_function);
   assign record_address = record_from_wait ? held_offset[6:2] : (record_from_release ? release_offset[6:2] : new_offset[6:2]);
   assign record_length = record_from_wait ? held_length : (record_from_release ? release_length : new_length);
-  assign record_first_enables = record_from_wait ? held_enables[3:0]
-                              : (record_from_release ? release_enables[3:0] : new_enables[3:0]);
+  assign record_enables = record_from_wait ? held_enables : (record_from_release ? release_enables : new_enables);
+  assign record_posted = record_from_wait ? held_posted : (~record_from_release & new_posted);
+  assign record_traffic_class = record_from_wait ? held_traffic_class
+                              : (record_from_release ? release_handle[2:0] : new_traffic_class);
+  assign record_attributes = record_from_wait ? held_attributes
+                           : (record_from_release ? release_handle[5:3] : new_attributes);
   assign record_requester = record_from_wait ? held_requester : (record_from_release ? release_requester : new_requester);
   assign record_tag = record_from_wait ? held_tag : (record_from_release ? release_tag : new_tag);
   assign record_handle = record_from_wait ? held_handle : (record_from_release ? release_handle : new_handle);
-  assign record_kind = record_shadow ? KIND_DATA : (record_write ? KIND_RELEASE : KIND_UNSUPPORTED);
+  // A non-posted request with a handle gets its release and then its
+  // unsupported-request completion
+  wire record_long;
+
+  assign record_long = (record_length == 10'd0) | (record_length > 10'd2);
+  assign record_kind = record_shadow ? KIND_DATA
+                     : record_posted ? KIND_RELEASE
+                     : (record_write & record_long) ? KIND_RELEASE_UNSUPPORTED
+                     : KIND_UNSUPPORTED;
 
   // Lower address: address bits 6:2 and the first enabled byte
   wire [6:0] record_lower_address;
   wire [6:0] trap_lower_address;
+  wire [1:0] record_first_byte;
+  wire [1:0] record_last_byte;
+  wire [1:0] trap_last_byte;
 
-  assign record_lower_address = {record_address, first_byte(record_first_enables)};
+  assign record_first_byte = first_byte(record_enables[3:0]);
+  assign record_lower_address = {record_address, record_first_byte};
   assign trap_lower_address = {trap_offset[6:2], first_byte(trap_enables[3:0])};
+
+  // Byte count as PCIe counts it for read completions: 4 bytes a DW less the
+  // disabled bytes ahead of the first and after the last enabled byte
+  wire [11:0] record_byte_count;
+
+  assign record_last_byte = last_byte((record_length == 10'd1) ? record_enables[3:0] : record_enables[7:4]);
+  assign trap_last_byte = last_byte((trap_length == 10'd1) ? trap_enables[3:0] : trap_enables[7:4]);
+  assign record_byte_count = {record_length, 2'b00} + {10'd0, record_last_byte} - {10'd0, record_first_byte} - 12'd3;
+
+  function [1:0] last_byte;
+    input [3:0] enables;
+    begin
+      if (enables[3]) begin
+        last_byte = 2'd3;
+      end else if (enables[2]) begin
+        last_byte = 2'd2;
+      end else if (enables[1]) begin
+        last_byte = 2'd1;
+      end else begin
+        last_byte = 2'd0;
+      end
+    end
+  endfunction
 
   function [1:0] first_byte;
     input [3:0] enables;
@@ -569,9 +635,9 @@ module bdec_dispatch #(
 
   // S11 and S12 registers of the completion path
   reg         s11_valid;
-  reg  [55:0] s11_record;
+  reg  [73:0] s11_record;
   reg         s12_valid;
-  reg  [55:0] s12_record;
+  reg  [73:0] s12_record;
   reg  [63:0] s12_data;
   wire [63:0] shadow_read_data;
 
@@ -605,6 +671,9 @@ module bdec_dispatch #(
   // Records without reset, qualified by s11_valid and s12_valid
   always @(posedge s11_clk) begin
     s11_record <= {
+      record_attributes,
+      record_traffic_class,
+      record_byte_count,
       record_handle,
       record_lower_address,
       record_tag,
@@ -621,9 +690,10 @@ module bdec_dispatch #(
   end
 
   // Record layout of the completion queue
-  wire [119:0] dispatch_record;
+  wire [137:0] dispatch_record;
 
   assign dispatch_record = {
+    s12_record[73:56],
     s12_record[55:46],
     s12_record[45:39],
     s12_record[38:31],
@@ -649,6 +719,9 @@ module bdec_dispatch #(
   wire [7:0]  lookup_tag;
   wire [6:0]  lookup_lower_address;
   wire        lookup_two_dw;
+  wire [1:0]  lookup_last_byte;
+  wire [2:0]  lookup_traffic_class;
+  wire [2:0]  lookup_attributes;
   wire        taken_valid;
   wire [6:0]  taken_index;
   wire        access_ready;
@@ -668,9 +741,8 @@ module bdec_dispatch #(
     .reset               (reset),
     .scan_en             (scan_en),
     .check_function      (s9_function),
-    .write_hit           (write_hit),
     .write_hit_after     (write_hit_after),
-    .park_hit            (park_hit),
+    .park_hit_after      (park_hit_after),
     .tail_valid          (tail_valid),
     .tail_index          (tail_index),
     .free_index          (free_index),
@@ -689,6 +761,9 @@ module bdec_dispatch #(
     .alloc_tag           (trap_tag),
     .alloc_lower_address (trap_lower_address),
     .alloc_two_dw        (trap_length == 10'd2),
+    .alloc_last_byte     (trap_last_byte),
+    .alloc_traffic_class (trap_traffic_class),
+    .alloc_attributes    (trap_attributes),
     .alloc_generation    (alloc_generation),
     .retire_valid        (retire_valid),
     .retire_write        (retire_write),
@@ -718,7 +793,10 @@ module bdec_dispatch #(
     .read_requester      (lookup_requester),
     .read_tag            (lookup_tag),
     .read_lower_address  (lookup_lower_address),
-    .read_two_dw         (lookup_two_dw)
+    .read_two_dw         (lookup_two_dw),
+    .read_last_byte      (lookup_last_byte),
+    .read_traffic_class  (lookup_traffic_class),
+    .read_attributes     (lookup_attributes)
   );
 
   // Wait queue
@@ -984,7 +1062,7 @@ module bdec_dispatch #(
   // Firmware responses
   wire         response_reserve;
   wire         response_completion_valid;
-  wire [119:0] response_completion_record;
+  wire [137:0] response_completion_record;
 
   bdec_response_port #(
     .DEPTH (TRACKER_DEPTH)
@@ -1006,6 +1084,9 @@ module bdec_dispatch #(
     .lookup_tag           (lookup_tag),
     .lookup_lower_address (lookup_lower_address),
     .lookup_two_dw        (lookup_two_dw),
+    .lookup_last_byte     (lookup_last_byte),
+    .lookup_traffic_class (lookup_traffic_class),
+    .lookup_attributes    (lookup_attributes),
     .retire_valid         (retire_valid),
     .retire_write         (retire_write),
     .retire_index         (retire_index),

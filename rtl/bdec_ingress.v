@@ -21,10 +21,10 @@ module bdec_ingress (
   input  wire         bubble_request,
   input  wire         s9_valid,
   output wire         issue,
-  output wire [183:0] head
+  output wire [189:0] head
 );
 
-  localparam ENTRY_BITS = 184;
+  localparam ENTRY_BITS = 190;
 
   // Returned credit and bubble request, registered beside the ingress
   reg [4:0] wait_free_seen;
@@ -52,10 +52,12 @@ module bdec_ingress (
 
   assign accept = req_valid & req_ready;
 
-  // Header bits that the lookup uses: fmt bit 126, type, and bits 105:2
+  // Header bits that the lookup uses: attributes and traffic class for the
+  // completion, fmt bit 126, type, and bits 105:2
   wire [ENTRY_BITS-1:0] port_entry;
 
-  assign port_entry = {req_handle, req_data, req_hdr[126], req_hdr[124:120], req_hdr[105:2]};
+  assign port_entry = {req_hdr[114], req_hdr[109:108], req_hdr[118:116],
+                       req_handle, req_data, req_hdr[126], req_hdr[124:120], req_hdr[105:2]};
 
   wire                  entry0_clk;
   wire                  entry1_clk;

@@ -41,7 +41,10 @@ module bdec_lookup (
   output reg  [7:0]   s9_tag,
   output reg  [63:0]  s9_data,
   output reg  [9:0]   s9_handle,
-  output reg  [9:0]   s9_shadow_word
+  output reg  [9:0]   s9_shadow_word,
+  output reg          s9_posted,
+  output reg  [2:0]   s9_traffic_class,
+  output reg  [2:0]   s9_attributes
 );
 
   localparam [3:0] TABLE_L0         = 4'd0;
@@ -53,8 +56,8 @@ module bdec_lookup (
   localparam [3:0] TABLE_PROFILE    = 4'd6;
   localparam [3:0] TABLE_SHADOW     = 4'd7;
 
-  localparam PAYLOAD_BITS = 130;
-  localparam LATE_BITS = 120;
+  localparam PAYLOAD_BITS = 137;
+  localparam LATE_BITS = 127;
 
   // Table selects of the slot (stable while the slot is in flight)
   wire slot_l0;
@@ -77,7 +80,7 @@ module bdec_lookup (
 
   // Ingress and S0
   wire         issue;
-  wire [183:0] head;
+  wire [189:0] head;
 
   bdec_ingress u_ingress (
     .clk            (clk),
@@ -97,6 +100,8 @@ module bdec_lookup (
     .head           (head)
   );
 
+  wire [2:0]  head_attributes;
+  wire [2:0]  head_traffic_class;
   wire [9:0]  head_handle;
   wire [63:0] head_data;
   wire        head_write;
@@ -107,6 +112,8 @@ module bdec_lookup (
   wire [7:0]  head_byte_enables;
   wire [61:0] head_address;
 
+  assign head_attributes = head[189:187];
+  assign head_traffic_class = head[186:184];
   assign head_handle = head[183:174];
   assign head_data = head[173:110];
   assign head_write = head[109];
@@ -122,15 +129,20 @@ module bdec_lookup (
   wire head_long_read;
   wire head_unsupported;
   wire head_doorbell_form;
+  wire head_posted;
 
   assign head_inline = (head_length == 10'd1) | (head_length == 10'd2);
   assign head_long_read = ~head_write & ~head_inline;
   assign head_unsupported = ~enable | (head_type != 5'd0) | head_long_read;
   assign head_doorbell_form = head_write & (head_length == 10'd1) & (head_byte_enables[3:0] == 4'hF);
 
+  // Memory writes and messages (type 10xxx) take no completion
+  assign head_posted = (head_write & (head_type == 5'd0)) | (head_type[4:3] == 2'b10);
+
   // Fields that ride along to S9, lowest first: the three header checks,
   // address bits 11:2 (folded into the offset at S6), write, length, byte
-  // enables, requester, tag, data and handle
+  // enables, requester, tag, data, handle, traffic class, attributes and the
+  // posted bit
   wire [63:0]             carried_data;
   wire [PAYLOAD_BITS-1:0] head_payload;
 
@@ -139,7 +151,7 @@ module bdec_lookup (
   // wire across the strip within one cycle.
   assign carried_data = slot_grant ? slot_data[63:0] : head_data;
 
-  assign head_payload = {head_handle, carried_data, head_tag, head_requester, head_byte_enables,
+  assign head_payload = {head_posted, head_attributes, head_traffic_class, head_handle, carried_data, head_tag, head_requester, head_byte_enables,
                          head_length, head_write, head_address[9:0],
                          head_doorbell_form, head_inline, head_unsupported};
 
@@ -529,7 +541,7 @@ module bdec_lookup (
     s6_page <= s5_page;
     s6_offset <= {offset_page, s5_payload[12:3], 2'b00};
     s6_found <= s5_found;
-    s6_payload <= {s5_payload[129:13], s5_payload[2:0]};
+    s6_payload <= {s5_payload[136:13], s5_payload[2:0]};
   end
 
   // S7: SEC-DED correction
@@ -709,6 +721,9 @@ module bdec_lookup (
     s9_handle <= s8_payload[119:110];
     s9_data <= s8_payload[109:46];
     s9_shadow_word <= s8_slot ? slot_index[9:0] : shadow_word;
+    s9_traffic_class <= s8_payload[122:120];
+    s9_attributes <= s8_payload[125:123];
+    s9_posted <= s8_payload[126];
   end
 
 endmodule

@@ -32,6 +32,9 @@ module bdec_response_port #(
   input  wire [7:0]   lookup_tag,
   input  wire [6:0]   lookup_lower_address,
   input  wire         lookup_two_dw,
+  input  wire [1:0]   lookup_last_byte,
+  input  wire [2:0]   lookup_traffic_class,
+  input  wire [2:0]   lookup_attributes,
 
   output reg          retire_valid,
   output reg          retire_write,
@@ -39,7 +42,7 @@ module bdec_response_port #(
   output reg  [11:0]  retire_function,
 
   output reg          completion_valid,
-  output reg  [119:0] completion_record,
+  output reg  [137:0] completion_record,
 
   output reg          bad_response
 );
@@ -185,7 +188,12 @@ module bdec_response_port #(
   // Completion record without reset, qualified by completion_valid. It also
   // loads for a read response that the entry check drops, which keeps the
   // tracker lookup off the clock-gate enable.
-  wire record_clk;
+  wire       record_clk;
+  wire [3:0] byte_count;
+
+  // A trapped read is inline: its bytes run from the first enabled byte of
+  // its first DW to the last enabled byte of its last DW
+  assign byte_count = {1'b0, lookup_two_dw, 2'b01} + {2'd0, lookup_last_byte} - {2'd0, lookup_lower_address[1:0]};
 
   bdec_clock_gate u_record_gate (
     .clk         (clk),
@@ -196,6 +204,10 @@ module bdec_response_port #(
 
   always @(posedge record_clk) begin
     completion_record <= {
+      lookup_attributes,
+      lookup_traffic_class,
+      8'd0,
+      byte_count,
       10'd0,
       lookup_lower_address,
       lookup_tag,

@@ -20,9 +20,8 @@ module bdec_tracker #(
 
   // S10 check of the request's function
   input  wire [11:0] check_function,
-  output wire        write_hit,
   output wire        write_hit_after,
-  output wire        park_hit,
+  output wire        park_hit_after,
   output wire        tail_valid,
   output wire [6:0]  tail_index,
 
@@ -45,6 +44,9 @@ module bdec_tracker #(
   input  wire [7:0]  alloc_tag,
   input  wire [6:0]  alloc_lower_address,
   input  wire        alloc_two_dw,
+  input  wire [1:0]  alloc_last_byte,
+  input  wire [2:0]  alloc_traffic_class,
+  input  wire [2:0]  alloc_attributes,
   output wire [7:0]  alloc_generation,
 
   // Retirement at this edge
@@ -87,7 +89,10 @@ module bdec_tracker #(
   output wire [15:0] read_requester,
   output wire [7:0]  read_tag,
   output wire [6:0]  read_lower_address,
-  output wire        read_two_dw
+  output wire        read_two_dw,
+  output wire [1:0]  read_last_byte,
+  output wire [2:0]  read_traffic_class,
+  output wire [2:0]  read_attributes
 );
 
   wire [DEPTH-1:0]    pending;
@@ -99,6 +104,8 @@ module bdec_tracker #(
   wire [DEPTH-1:0]    tail_match;
   wire [DEPTH-1:0]    other_hit;
   wire [DEPTH-1:0]    retiring_write;
+  wire [DEPTH-1:0]    unparking;
+  wire [DEPTH-1:0]    unparking_write;
   wire [DEPTH-1:0]    alloc_select;
   wire [DEPTH-1:0]    read_select;
   wire [DEPTH-1:0]    unpark_select;
@@ -112,7 +119,7 @@ module bdec_tracker #(
   wire [DEPTH*12-1:0] functions;
   wire [DEPTH*8-1:0]  generations;
   wire [DEPTH-1:0]    kinds;
-  wire [DEPTH*32-1:0] completions;
+  wire [DEPTH*40-1:0] completions;
 
   // Release of the last edge, for an allocation that was decided before it
   // and is written only now
@@ -163,7 +170,7 @@ module bdec_tracker #(
       reg         doorbell_bit;
       reg         trap_bit;
       reg  [7:0]  generation_bits;
-      reg  [31:0] completion_bits;
+      reg  [39:0] completion_bits;
 
       assign alloc_select[t] = alloc_index == t;
       assign read_select[t] = read_index == t;
@@ -293,7 +300,8 @@ module bdec_tracker #(
       );
 
       always @(posedge completion_clk) begin
-        completion_bits <= {alloc_requester, alloc_tag, alloc_lower_address, alloc_two_dw};
+        completion_bits <= {alloc_attributes, alloc_traffic_class, alloc_last_byte,
+                            alloc_requester, alloc_tag, alloc_lower_address, alloc_two_dw};
       end
 
       assign pending[t] = valid_bit;
@@ -303,7 +311,7 @@ module bdec_tracker #(
       assign functions[12*t +: 12] = function_bits;
       assign kinds[t] = kind_bit;
       assign generations[8*t +: 8] = generation_bits;
-      assign completions[32*t +: 32] = completion_bits;
+      assign completions[40*t +: 40] = completion_bits;
 
       // One compare per entry for each of the two functions
       wire check_match;
@@ -315,6 +323,8 @@ module bdec_tracker #(
       assign tail_match[t] = parked_bit & last_bit & check_match;
       assign other_hit[t] = pending_write_bit & (function_bits == retire_function) & ~(retire_index == t);
       assign retiring_write[t] = retire_valid & retire_write & (retire_index == t);
+      assign unparking[t] = unpark_valid & unpark_select[t];
+      assign unparking_write[t] = trap_release & trap_pick_select[t] & kind_bit;
 
       // Release candidates
       assign trap_waiting[t] = parked_bit & trap_bit & ~pred_valid_bit;
@@ -330,15 +340,17 @@ module bdec_tracker #(
     end
   endgenerate
 
-  // S10 check: the allocation in flight counts as pending or parked
+  // S10 check of the state after this edge: the allocation in flight counts
+  // as pending or parked, a retiring write and an entry released now do not,
+  // and a parked trapped write released now is pending
   wire in_flight_match;
   wire in_flight_park;
 
   assign in_flight_match = alloc_valid & (alloc_function == check_function);
   assign in_flight_park = in_flight_match & alloc_parked;
-  assign write_hit = (|check_hit) | (in_flight_match & alloc_write & ~alloc_parked);
-  assign write_hit_after = (|(check_hit & ~retiring_write)) | (in_flight_match & alloc_write & ~alloc_parked);
-  assign park_hit = (|park_match) | in_flight_park;
+  assign write_hit_after = (|(check_hit & ~retiring_write)) | (|(park_match & unparking_write))
+                         | (in_flight_match & alloc_write & ~alloc_parked);
+  assign park_hit_after = (|(park_match & ~unparking)) | in_flight_park;
 
   // Youngest parked entry of the function, the pred of a request that parks
   reg [6:0] tail_any;
@@ -427,7 +439,7 @@ module bdec_tracker #(
   reg        read_kind_any;
   reg [7:0]  read_generation_any;
   reg [11:0] read_function_any;
-  reg [31:0] read_completion_any;
+  reg [39:0] read_completion_any;
   reg        unpark_kind_any;
   reg        unpark_blocked_any;
 
@@ -437,7 +449,7 @@ module bdec_tracker #(
     read_kind_any = 1'b0;
     read_generation_any = 8'd0;
     read_function_any = 12'd0;
-    read_completion_any = 32'd0;
+    read_completion_any = 40'd0;
     unpark_kind_any = 1'b0;
     unpark_blocked_any = 1'b0;
     for (i = 0; i < DEPTH; i = i + 1) begin
@@ -446,7 +458,7 @@ module bdec_tracker #(
       read_kind_any = read_kind_any | (kinds[i] & read_select[i]);
       read_generation_any = read_generation_any | (generations[8*i +: 8] & {8{read_select[i]}});
       read_function_any = read_function_any | (functions[12*i +: 12] & {12{read_select[i]}});
-      read_completion_any = read_completion_any | (completions[32*i +: 32] & {32{read_select[i]}});
+      read_completion_any = read_completion_any | (completions[40*i +: 40] & {40{read_select[i]}});
       unpark_kind_any = unpark_kind_any | (kinds[i] & unpark_select[i]);
       unpark_blocked_any = unpark_blocked_any | (blocked_after[i] & unpark_select[i]);
     end
@@ -460,6 +472,9 @@ module bdec_tracker #(
   assign read_tag = read_completion_any[15:8];
   assign read_lower_address = read_completion_any[7:1];
   assign read_two_dw = read_completion_any[0];
+  assign read_last_byte = read_completion_any[33:32];
+  assign read_traffic_class = read_completion_any[36:34];
+  assign read_attributes = read_completion_any[39:37];
 
   // A released trap that is a write becomes pending, and its followers wait
   // for it. Every follower also takes over the released entry's blocked bit.

@@ -154,6 +154,9 @@ module pilotfish_bdec #(
   wire [63:0]  s9_data;
   wire [9:0]   s9_handle;
   wire [9:0]   s9_shadow_word;
+  wire         s9_posted;
+  wire [2:0]   s9_traffic_class;
+  wire [2:0]   s9_attributes;
   wire [4:0]   wait_free;
   wire         bubble_request;
 
@@ -192,7 +195,10 @@ module pilotfish_bdec #(
     .s9_tag              (s9_tag),
     .s9_data             (s9_data),
     .s9_handle           (s9_handle),
-    .s9_shadow_word      (s9_shadow_word)
+    .s9_shadow_word      (s9_shadow_word),
+    .s9_posted           (s9_posted),
+    .s9_traffic_class    (s9_traffic_class),
+    .s9_attributes       (s9_attributes)
   );
 
   // Ordering and dispatch, S10 onwards
@@ -216,6 +222,9 @@ module pilotfish_bdec #(
     .s9_data            (s9_data),
     .s9_handle          (s9_handle),
     .s9_shadow_word     (s9_shadow_word),
+    .s9_posted          (s9_posted),
+    .s9_traffic_class   (s9_traffic_class),
+    .s9_attributes      (s9_attributes),
     .wait_free          (wait_free),
     .bubble_request     (bubble_request),
     .count_unsupported  (count_unsupported),

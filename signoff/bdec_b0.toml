@@ -103,10 +103,10 @@ reason = "read result, loaded before the acknowledge rises and sampled by the ri
 # Structure of the final netlist
 [[allow]]
 what = "constant_output"
-names = ["cpl_hdr[32]", "cpl_hdr[33]", "cpl_hdr[36]", "cpl_hdr[37]", "cpl_hdr[38]", "cpl_hdr[39]", "cpl_hdr[40]", "cpl_hdr[41]", "cpl_hdr[42]", "cpl_hdr[43]", "cpl_hdr[44]", "cpl_hdr[45]", "cpl_hdr[46]", "cpl_hdr[47]", "cpl_hdr[60]", "cpl_hdr[61]", "cpl_hdr[62]", "cpl_hdr[63]", "cpl_hdr[66]", "cpl_hdr[67]", "cpl_hdr[68]", "cpl_hdr[69]", "cpl_hdr[70]", "cpl_hdr[71]", "cpl_hdr[72]", "cpl_hdr[73]", "cpl_hdr[74]", "cpl_hdr[75]", "cpl_hdr[76]", "cpl_hdr[78]", "cpl_hdr[79]", "cpl_hdr[80]", "cpl_hdr[81]", "cpl_hdr[82]", "cpl_hdr[83]", "cpl_hdr[84]", "cpl_hdr[85]", "cpl_hdr[86]", "cpl_hdr[87]", "cpl_hdr[89]", "cpl_hdr[91]"]
-reason = "reserved and fixed bits of the completion record (zero fields, the upper bits of length and byte count, the completer ID's top nibble, and the two kind bits common to 0x4A, 0x0A and 0xFF), as the interface specification's Completion port table gives them"
+names = ["cpl_hdr[44]", "cpl_hdr[46]", "cpl_hdr[47]", "cpl_hdr[60]", "cpl_hdr[61]", "cpl_hdr[62]", "cpl_hdr[63]", "cpl_hdr[66]", "cpl_hdr[67]", "cpl_hdr[68]", "cpl_hdr[69]", "cpl_hdr[70]", "cpl_hdr[71]", "cpl_hdr[72]", "cpl_hdr[73]", "cpl_hdr[74]", "cpl_hdr[75]", "cpl_hdr[78]", "cpl_hdr[79]", "cpl_hdr[80]", "cpl_hdr[81]", "cpl_hdr[83]", "cpl_hdr[87]", "cpl_hdr[89]", "cpl_hdr[91]"]
+reason = "reserved and fixed bits of the completion record (zero fields, the completion status bits above the unsupported-request bit, the upper bits of length, the completer ID's top nibble, and the two kind bits common to 0x4A, 0x0A and 0xFF), as the interface specification's Completion port table gives them"
 
 [[allow]]
 what = "unread_input"
-names = ["fwr_data[0]", "fwr_data[1]", "fwr_data[2]", "fwr_data[3]", "fwr_data[4]", "fwr_data[5]", "fwr_data[6]", "fwr_data[7]", "fwr_data[8]", "fwr_data[9]", "fwr_data[10]", "fwr_data[11]", "fwr_data[12]", "fwr_data[13]", "fwr_data[14]", "req_hdr[0]", "req_hdr[1]", "req_hdr[106]", "req_hdr[107]", "req_hdr[108]", "req_hdr[109]", "req_hdr[110]", "req_hdr[111]", "req_hdr[112]", "req_hdr[113]", "req_hdr[114]", "req_hdr[115]", "req_hdr[116]", "req_hdr[117]", "req_hdr[118]", "req_hdr[119]", "req_hdr[125]", "req_hdr[127]"]
-reason = "fields that the interface specification marks as ignored: firmware response bits 14:0, the header's reserved bits and the fmt bits other than the data bit"
+names = ["fwr_data[0]", "fwr_data[1]", "fwr_data[2]", "fwr_data[3]", "fwr_data[4]", "fwr_data[5]", "fwr_data[6]", "fwr_data[7]", "fwr_data[8]", "fwr_data[9]", "fwr_data[10]", "fwr_data[11]", "fwr_data[12]", "fwr_data[13]", "fwr_data[14]", "req_hdr[0]", "req_hdr[1]", "req_hdr[106]", "req_hdr[107]", "req_hdr[110]", "req_hdr[111]", "req_hdr[112]", "req_hdr[113]", "req_hdr[115]", "req_hdr[119]", "req_hdr[125]", "req_hdr[127]"]
+reason = "fields that the interface specification marks as ignored: firmware response bits 14:0, the header's reserved bits, LN, TH, TD, EP and address type, and the fmt bits other than the data bit"

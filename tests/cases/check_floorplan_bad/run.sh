@@ -1,6 +1,7 @@
 #!/bin/bash
 # The floorplan check must reject a turned macro, a routing layer above the
-# limit and a starting utilization above its limit
+# limit and a starting utilization above its limit, unlisted or listed with
+# another figure
 set -u
 cd "$(dirname "$0")/../../.."
 eval "$(make -s --no-print-directory print-check-env)"
@@ -33,5 +34,7 @@ GOOD_ODB=$good BAD_ODB=$work/turned.odb openroad -no_init -no_splash -exit -thre
 status=0
 expect_failure turned_macro "FAIL fakeram7_64x256" CHECK_ODB="$work/turned.odb" || status=1
 expect_failure routing_layer "FAIL MAX_ROUTING_LAYER" CHECK_ODB="$good" MAX_ROUTING_LAYER=M9 || status=1
-expect_failure start_utilization "FAIL starting utilization" CHECK_ODB="$good" START_UTILIZATION_MAX=40 || status=1
+printf 'start-utilization 1.0%%   a figure that is not the measured one\n' > "$work/pending"
+expect_failure start_utilization "FAIL starting utilization" CHECK_ODB="$good" START_UTILIZATION_MAX=40 PENDING_FILE=/dev/null || status=1
+expect_failure start_utilization_listed "FAIL starting utilization" CHECK_ODB="$good" START_UTILIZATION_MAX=40 PENDING_FILE="$work/pending" || status=1
 exit $status
