@@ -60,7 +60,7 @@
       "+test=backpressure",
       "+test=ecc",
       "+test=table_writes",
-      "+test=core_reset",
+      "+test=core_reset_ring",
       "+test=ring_reset",
       "+test=shadow",
       "+test=responses",

@@ -60,9 +60,12 @@ release. While a domain is in reset its ports take no transfer.
 * ``core_rst_n`` must stay low for at least three ``ring_clk`` periods.
 * The ring master sends one command at a time and waits for its response. A
   command that arrives while another is in progress is dropped.
-* A ring reset can lose the response to a command in progress. The master
-  repeats the command after its time-out, which writes the same contents. A
-  new command may follow a ring reset at once.
+* A ring reset, or a core reset, can lose the response to a command in
+  progress. The master repeats the command after its time-out, which writes
+  the same contents. The time-out must be longer than the command latency in
+  the interface specification (section Register ring) plus the ring's own
+  delay. A new command may follow a ring reset at once. One sent within three
+  ``ring_clk`` cycles of a core reset's release may be dropped and repeated.
 
 Firmware rules
 --------------

@@ -734,6 +734,45 @@ command that arrives while another is in progress is dropped. Every packet for
 node 1 is taken off the ring, and the slots of its flits leave as idle. A head
 for node 1 with an op other than 1 or 2 is dropped without a response.
 
+The response leaves the node at most 14 ``ring_clk`` cycles after the node takes
+the command's last flit, or in the first later cycle whose incoming flit is
+idle. The master's time-out must be longer than that, plus the ring's own delay
+from the master to node 1 and back. A write is the slowest command. Counting
+``ring_clk`` edges from the one at which the node takes its last flit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - step
+   * - 1
+     - The node sees the end of the packet and raises its request.
+   * - 7
+     - The core has raised its acknowledge at most 19 ``core_clk`` cycles after
+       the request (3 to synchronize the request, 1 to copy the command, 2 to
+       settle, 1 for the slot and 12 until the slot has left S11), and the
+       acknowledge has reached the node within 4 ns.
+   * - 9
+     - The acknowledge has passed the node's two-flop synchronizer. The node
+       takes the read value and drops its request.
+   * - 12
+     - The core has dropped its acknowledge at most 4 ``core_clk`` cycles after
+       the request fell, and this has reached the node within 4 ns.
+   * - 14
+     - The node's synchronizer shows the acknowledge low, and the response
+       leaves if the incoming flit is idle.
+
+The node takes no command while the core is in reset. It sees the core reset
+through a synchronizer, from at most three ``ring_clk`` cycles after
+``core_rst_n`` falls until at most three cycles after the core leaves reset. A
+head for node 1 in that time is dropped. So is the command that the node holds
+when it sees the reset, unless the core's acknowledge for it has already passed
+the node's synchronizer. A dropped command gets no response, and the master
+repeats it after its time-out. A write dropped this way may or may not have
+been done, and its repeat writes the same contents. A master whose time-out is
+longer than the bound above therefore never receives a second response to a
+command, or the response to an earlier command in place of its own.
+
 Tables and registers
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -859,8 +898,12 @@ Resets
 A core reset alone empties the pipeline, the tracker, the wait queue and every
 queue, returns credits to 8, clears the counters and the control registers, and
 returns the core side of the ring handshake to idle. Table contents (the SRAMs
-and the L0 and L1 keys) are kept. A command that the ring side still presents
-when the core leaves reset is done again, which writes the same contents.
+and the L0 and L1 keys) are kept. The ring node drops a command that it holds
+once it sees the core in reset, and takes no head until it sees the core out of
+reset, up to three ``ring_clk`` cycles after each edge of ``core_rst_n``. A
+dropped command gets no response, and the ring master repeats it after its
+time-out. A command that the core had already written is then written again
+with the same contents.
 
 A ring reset alone returns the ring node to idle and drops any packet in
 progress. A command already handed to the core is either completed from the

@@ -39,7 +39,8 @@ Clocks and resets
      - ring node, command register, its synchronizers
 
 In shift mode (``scan_en`` = 1) both clocks run at 10 ns. The only crossings are
-the table-write handshake and the command and result buses it guards (see
+the table-write handshake, the command and result buses it guards, and the
+core reset that the ring node watches through its own synchronizer (see
 `Configuration`_).
 
 Each reset pin is asserted asynchronously and released through a two-flop
@@ -59,8 +60,9 @@ doorbell credits to 8, clears the control registers and counters, and returns
 the core side of the ring handshake to idle. The tables (the SRAMs and the L0
 and L1 key flops) keep their contents. The doorbell receiver and the controller
 must be reset with the core, because credits and payload handles held across
-the reset are lost. If the ring side still presents a command when the core
-leaves reset, the core does it again, which writes the same contents.
+the reset are lost. The ring node drops the command in hand while it sees the
+core in reset, so every response comes within a bounded time of its command and
+the master's repeat is never answered twice.
 
 A ring reset alone returns the ring node to idle and drops any packet in
 progress. It lowers the handshake request but leaves the command register
@@ -515,8 +517,11 @@ the command into its own register. This copy is a qualified crossing, because
 the command register has been stable since before the request rose and the
 request needs two core edges to pass its synchronizer. The command bits are
 bounded by ``set_max_delay`` of one core period, which fits inside that
-interval. The read result crosses back the same way, loaded before the
-acknowledge rises and held while it is high.
+interval. The read result crosses back the same way. It is loaded one core
+cycle before the acknowledge rises, and the ring node captures it two ring
+cycles or more after that rise, at the edge that drops its request. The core
+loads it again only with its next copy of a command, which needs a new request,
+so the result is held until the node has taken it.
 
 Two cycles after the copy loads, the core asks for a slot. The slot enters S0 in
 place of a request and writes each table as it passes that table's stage, so
@@ -527,14 +532,31 @@ high since the copy. A command that a ring reset withdraws is still done from
 the copy, but never acknowledged, so a new command may follow a ring reset at
 once.
 
-The core copy does not change from two cycles before the slot enters S0 until
-the acknowledge rises, so its paths to the table write ports are a multicycle
-path of 2 within ``core_clk`` (setup 2, hold 1). The two-cycle gap is what makes
-this safe. If the slot entered S0 at the edge after the copy loaded, the L0 keys
-would capture one cycle after the copy changed, and the exception would hide a
-real 1.8 ns path. An RTL assertion checks that the copy is stable from two
-cycles before the slot until the acknowledge, and that assertion is the proof
-of the exception. The exception never crosses between the two clocks.
+The ring node also watches the core reset, through a two-flop synchronizer on
+``ring_clk`` fed by the core's reset synchronizer. While it sees the core in
+reset, the node takes no head and drops the request of the command in hand
+without a response, and the ring master repeats that command after its
+time-out. We drop it because a command held over the reset would be done only
+after the release, which can come long after the master's time-out. The
+master's repeat would then find the node idle again and be answered a second
+time. With the drop, every response leaves within 14 ring cycles of its
+command's last flit (interface specification, section Register ring). Since
+``core_rst_n`` stays low for three ring periods at least, the node has dropped
+its request before the core leaves reset, so the core never finds a request
+from before the reset and never loads a read result twice for one request.
+
+The slot request rises two edges or more after the copy loads, and the slot
+enters S0 at the next edge. The copy then stays unchanged until the
+acknowledge rises or the table port returns to idle, which both come after the
+slot has left S11. Its paths to the table write ports are therefore a
+multicycle path of 2 within ``core_clk`` (setup 2, hold 1). The gap between the
+load and the slot request is what makes this safe. If the slot entered S0 at
+the edge after the copy loaded, the L0 keys would capture one cycle after the
+copy changed, and the exception would hide a real 1.8 ns path. Two RTL
+assertions in the table port check these two properties, the distance of the
+slot request from the load and the stability of the copy, and they are the
+proof of the exception. The bench compiles them, and a violation stops the run
+with an error. The exception never crosses between the two clocks.
 
 Clock gating and scan
 ---------------------

@@ -73,10 +73,13 @@ request can park, both checks are exact as before.
    * - ``table_writes``
      - every table written during traffic, old contents before the write and
        new after
-   * - ``core_reset``
-     - core reset alone in mid-traffic, mid-handshake, with every output held
-       off and with parked doorbells waiting in the release path for a
-       credit, and a request in the first cycle after it
+   * - ``core_reset_ring``
+     - ``core_reset``: core reset alone in mid-traffic, mid-handshake, with
+       every output held off and with parked doorbells waiting in the release
+       path for a credit, and a request in the first cycle after it; then a
+       ring master with a time-out of 100 cycles repeats a table write over a
+       core reset of about 185 ring cycles, its release swept over 14 slots
+       around the third copy, and every command must get exactly one answer
    * - ``ring_reset``
      - ring reset alone in mid-packet and mid-handshake, and a command right
        after it
@@ -272,6 +275,11 @@ Known gaps
 * With another draw, a write enable of the trap queue's first bank stuck at 1
   survives: the queue has 128 words behind a 68-entry tracker, so the extra
   writes only land in free words.
+* ``FLIGHT_CYCLES`` in the table port is not checked against the slot's way
+  through the pipeline. The two assertions behind the table-write multicycle
+  exception hold the copy only until the acknowledge rises, which that
+  counter decides, and a scratch copy with ``FLIGHT_CYCLES`` at 7 passed every
+  run. A SETTLE timer of 0 fails ``table_writes`` at the first assertion.
 * Uncovered: the table port's wait for a slot grant (the ingress always grants
   at once) and the default state of its handshake machine.
 * Not exercised: wrap of the 16-bit counters, and ring shadow writes racing

@@ -8,6 +8,7 @@
 module bdec_ring_node (
   input  wire         clk,
   input  wire         reset,
+  input  wire         core_reset,
   input  wire         scan_en,
   input  wire [33:0]  ring_in,
   output reg  [33:0]  ring_out,
@@ -38,6 +39,16 @@ module bdec_ring_node (
     .sync_out (ack_sync)
   );
 
+  // Core reset synchronizer
+  wire core_in_reset;
+
+  bdec_sync2 u_core_sync (
+    .clk      (clk),
+    .reset    (reset),
+    .async_in (core_reset),
+    .sync_out (core_in_reset)
+  );
+
   // Flit decode
   wire flit_idle;
   wire flit_head;
@@ -65,8 +76,12 @@ module bdec_ring_node (
   wire handshake_done;
   wire send_response;
 
+  // While the core is in reset we take no head, and the command in hand is
+  // dropped without a response, which the master repeats after its time-out.
+  // Holding it over a long reset would answer it after that time-out, and the
+  // repeat would then be taken as a new command and answered a second time.
   assign busy = assembling | cmd_req | ack_sync | response_pending;
-  assign accept_head = head_for_node & ~busy & op_known;
+  assign accept_head = head_for_node & ~busy & op_known & ~core_in_reset;
   assign consume = head_for_node | (consuming & flit_body);
   assign take_body = assembling & flit_body & ~body_count[3];
   assign packet_end = assembling & ~flit_body;
@@ -89,7 +104,9 @@ module bdec_ring_node (
       else if (take_body)
         body_count <= body_count + 4'd1;
 
-      if (packet_end)
+      if (core_in_reset)
+        cmd_req <= 1'b0;
+      else if (packet_end)
         cmd_req <= 1'b1;
       else if (handshake_done)
         cmd_req <= 1'b0;

@@ -148,10 +148,32 @@ module bdec_table_port (
     slot_data <= cmd_data;
   end
 
-  // Multicycle proof: the copy holds from its load until the acknowledge
+  // Proof of the two-cycle path from the copy into the tables. The slot
+  // request rises two edges or more after the copy loads, and the copy holds
+  // from its load until the acknowledge rises or the state returns to idle.
+  // The history below feeds only these assertions, so synthesis drops it.
+  reg         history_valid;
+  reg         request_before;
+  reg         load_before;
+  reg         load_twice_before;
+  reg         hold_before;
+  reg [276:0] copy_before;
+
   always @(posedge clk) begin
-    if (!reset && (state != STATE_IDLE)) begin
-      assert (!copy_load) else $error("command copy reloaded while its write is in flight");
+    history_valid <= ~reset;
+    request_before <= slot_request;
+    load_before <= copy_load;
+    load_twice_before <= load_before;
+    hold_before <= ~reset & (state != STATE_IDLE) & ~cmd_ack;
+    copy_before <= {copy_write, slot_table, slot_index, slot_data};
+  end
+
+  always @(posedge clk) begin
+    if (history_valid) begin
+      assert (!slot_request || request_before || (!load_before && !load_twice_before))
+        else $error("slot requested less than two cycles after the command copy loaded");
+      assert (!hold_before || ({copy_write, slot_table, slot_index, slot_data} == copy_before))
+        else $error("command copy changed while its write is in flight");
     end
   end
 

@@ -84,6 +84,7 @@ module pilotfish_bdec #(
   bdec_ring_node u_ring_node (
     .clk        (ring_clk),
     .reset      (ring_reset),
+    .core_reset (core_reset),
     .scan_en    (scan_en),
     .ring_in    (ring_in),
     .ring_out   (ring_out_flop),

@@ -52,6 +52,12 @@ from = ["u_ring_node.cmd_req", "u_table_port.cmd_ack"]
 reason = "four-phase request and acknowledge of the table-write handshake, each through a two-flop synchronizer"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset_sync.stage2"]
+to = ["u_ring_node.u_core_sync.stage1"]
+reason = "core reset as the ring node sees it, through a two-flop synchronizer on ring_clk; the node drops its command and takes no head while the core is in reset"
+
+[[crossing]]
 scheme = "reset"
 modes = ["func"]
 from = ["ring_rst_n"]
@@ -73,7 +79,7 @@ reason = "ring command register, loaded only while request and acknowledge are l
 [[crossing]]
 scheme = "qualified"
 from = ["u_table_port.cmd_result"]
-reason = "read result, loaded before the acknowledge rises and sampled by the ring node while the synchronized acknowledge is high"
+reason = "read result, loaded one core cycle before the acknowledge rises and captured by the ring node while its synchronized acknowledge and its request are high; the core loads it again only with its next copy of a command, and the ring node drops its request within three ring cycles of a core reset, which lasts three ring periods at least, so the read is never done again before the capture"
 
 # Structure of the final netlist
 [[allow]]
