@@ -616,3 +616,30 @@ their typical-only views and are estimates.
      -
      - 14,114
      - release-1.1-trial
+   * - A0 trial of the completion repairs
+     - ``6b84a9f``
+     - global route
+     - -52.3 / -8,790.9
+     - -8.1 / -9.3 at SS / FF
+     - 0
+     -
+     - 14,984
+     - completion-repairs-a0-trial
+   * - the same, routed and extracted
+     - ``6b84a9f``
+     - detailed route
+     - -103.1 / -21,564.6
+     - -19.0 / -16.2 at SS / FF
+     -
+     - 0
+     -
+     - completion-repairs-a0-trial
+   * - the same, timing ECO
+     - ``6b84a9f``
+     - ECO repair, its route stopped
+     - -30.3 / -440.4 on the estimate
+     - +5.0 after hold repair (estimate)
+     -
+     -
+     -
+     - completion-repairs-a0-trial

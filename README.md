@@ -24,7 +24,9 @@ three register files at the east end.*
 
 ## Targets and results
 
-Release 1.0 is made, and the design is **not signed off**: both
+The head RTL (commit `a0e6fab`) is newer than release 1.0's and has **not
+been laid out to sign-off** (section Head RTL). Release 1.0 is made, and the
+design is **not signed off**: both
 configurations end **SIGNOFF OPEN** with one open item, the M4 minimum width
 (M4.W.5) at the turned SRAMs' edge vias, listed in `signoff/pending` with its
 figure and cause. Every other sign-off check passes, and every own check
@@ -41,9 +43,42 @@ typical-only SRAM views are estimates.
 | worst transition at SS (A0 100 ps, B0 75 ps) | 87.9 ps | 74.95 ps |
 | M4.W.5 markers in sign-off's sample | 412 (listed) | 412 (listed) |
 
-### Release 1.1, in progress
+### Head RTL
 
-Release 1.1 recovers area to the 52% starting utilization in the fixed
+The head RTL returns the PCIe completion header (status in DW1, the
+request's traffic class and attributes, byte count from length and byte
+enables), answers unsupported non-posted requests (I/O and configuration
+writes, AtomicOps) with an unsupported-request completion and messages with
+none, lets the S10 check see a retirement or release at its own edge, and
+has the ring node drop its command while the core is in reset, so that a
+command is answered once and within 14 ring cycles. On it the bench passes
+(16 of 16 sign-off items, `make function`), with lines 99.43%, branches
+99.40% and mutants 29 of 30 and 19 of 20 (the same two survivors), the
+protocol models pass (`make model`, 3 threads) and so does the reset
+simulation (`make xreset`). No A0 or B0 layout of it has been signed off, so
+every figure in the A0 and B0 tables below is release 1.0's. A trial A0
+layout of commit `6b84a9f`, the head RTL without the ring-node change, gave
+the figures below (record "Completion repairs, A0 trial").
+
+| target | limit | head RTL | run |
+|---|---|---|---|
+| cells and flops at synthesis | about 50,000 | 68,911 cells, 19,023 flops, 9,694 um2 (1.1 flow on `bc6a36b`: 66,733, 18,012, 9,282) | A0 trial |
+| starting utilization | 52% | 52.6% at the head (64,158 cells, 9,424 um2, 19,025 flops; listed in `signoff/pending`); 52.5% on the trial's RTL (63,785 cells, 9,396 um2) | CI build of `d4f0b98` (RTL of `a0e6fab`) at 6 threads; A0 trial |
+| setup at SS, detailed placement | 0 | -47.1 ps (`bank_busy`) | A0 trial |
+| setup at SS, clock tree | 0 | -38.4 / -40.2 ps, hold -6.5 / -8.1 ps at SS / FF | A0 trial |
+| setup at SS, global route | 0 | -52.3 / -8,790.9 ps, 0 overflow (the response port's completion reservation and the tracker's blocked and pred_fetched bits) | A0 trial |
+| detailed route | 0 markers | 0 markers, 78 minutes, 39.2 GB | A0 trial |
+| setup at SS, routed and extracted before the ECO | | -103.1 / -21,564.6 ps (1.0: -49.5 ps), hold -19.0 / -16.2 ps at SS / FF | A0 trial |
+| timing ECO | | repair on the estimate to -30.3 / -440.4 ps; its route stopped in the third optimization pass (6,054 router violations left), no routed figure | A0 trial |
+
+The flow as it stands does not close A0 on the head RTL. The global route
+loses about 55 ps of clock skew on the response port's paths into the
+tracker, whose entries grew by 544 flops, and `bank_busy[0]` got no late
+leaf in this tree.
+
+### Area recovery (flow of commit `4b08fe4`)
+
+The flow recovers area toward the 52% starting utilization in the fixed
 outline (record "Area by unit"). Synthesis may map to the half-drive (xp5)
 size of the gates that have an x1 twin, and the floorplan stage removes
 ABC's fanout buffers before placement. The starting utilization is the
@@ -53,7 +88,7 @@ it is 54.5% (1.0: 56.8%). The flow with these changes has not been run to
 sign-off: a trial run reached the timing ECO (record "Release 1.1 trial"),
 and no figure of the A0 and B0 tables below is from it.
 
-| target | limit | 1.0 | 1.1 so far | run |
+| target | limit | 1.0 | recovered, RTL `bc6a36b` | run |
 |---|---|---|---|---|
 | cells at the floorplan stage | | 65,765, 10,131 um2 | 61,774, 8,996 um2 (18,012 flops, 283 clock gates) | release 1.1 trial |
 | starting utilization | 52% | 54.0% | 51.7% | same |
@@ -64,9 +99,9 @@ and no figure of the A0 and B0 tables below is from it.
 | setup at SS after the ECO | | -11.0 ps | -78.8 ps, without late leaves | same |
 
 The trial was stopped in the first slew pass. The flow now gives
-`bank_busy` a later leaf (six buffers), which the trial did not have, and
-which has been run only through the clock tree stage and the global route.
-A release run with it is the next step.
+`bank_busy` a later leaf (six buffers), which the trial did not have. On
+RTL `bc6a36b` it has been run only through the clock tree stage and the
+global route; the head RTL's A0 trial above ran with it.
 
 ### A0
 
@@ -153,7 +188,10 @@ both in the working copy.
 RTL freeze is restated at commit `bc6a36b`: the parked-request ordering
 logic, its review fixes and timing changes, and the tracker's free list one
 edge after the S10 decision. Later RTL changes need a reason from a report, a
-review or a failing test.
+review or a failing test. Commits `6b84a9f` and `a0e6fab` change it for
+failing bench runs (completion header, unsupported non-posted requests, the
+S10 check at a retirement's edge, a ring command answered twice after a long
+core reset), each with a run that fails on the RTL before it.
 
 Closed:
 
@@ -179,6 +217,15 @@ Closed:
   within 4% of changed instances, frozen items unchanged.
 
 Open (every sign-off miss is a row of `signoff/pending`):
+
+* The head RTL has not been laid out to sign-off in A0 or B0. Its A0 trial
+  was stopped in the timing ECO's route, 103 ps short before the ECO
+  (record "Completion repairs, A0 trial").
+* Starting utilization of the head RTL is 52.6% against 52% (listed). The
+  completion fields that the PCIe header needs added 1,013 flops, 544
+  of them in the tracker's entries.
+* `FLIGHT_CYCLES` in the table port is not checked against the write slot's
+  way through the pipeline (verification notes, Known gaps).
 
 * Edge vias of the turned SRAMs break the M4 minimum width in A0 and B0
   (record "Edge vias of the turned SRAMs: M4 minimum width"); only a
