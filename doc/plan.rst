@@ -749,6 +749,16 @@ they missed by 61 to 111 ps after the tree. If they still fail once the
 tree is built, they get a leaf of their own behind six BUFx3, about 95 ps
 later at SS (record "Release 1.1 trial").
 
+A register on either list whose launched paths keep less than the 100 ps
+gets only the first buffers of its chain, taking about 16 ps for each, as
+many as fit into half the difference between its launched paths' slack and
+its own, so that both sides end near the same slack; with none it stays on
+its leaf. In the head RTL's first A0 trial ``bank_busy[0]`` missed by
+58.8 ps with 66.1 ps on the paths it launches, stayed on its leaf and was
+the timing ECO's worst endpoint, while its three neighbours on the full chain
+ended within 20 ps of zero on both sides after routing (record "Completion
+repairs, A0 trial").
+
 Port balance
 ~~~~~~~~~~~~
 

@@ -155,6 +155,10 @@ CTS_LATE_BUFFERS = BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_L
 # more, and four buffers (62 ps) left them 47 ps short (record "Release
 # 1.1 trial").
 CTS_LATE_REGISTERS        = u_dispatch.bank_busy*
+# A register whose launched paths keep less than CTS_LATE_KEEP gets as many
+# of its chain's buffers, of about this delay (ps at SS) each, as half the
+# difference between its launched paths' slack and its own holds
+CTS_LATE_BUFFER_DELAY     = 16
 CTS_LATE_REGISTER_BUFFERS = BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_L \
                             BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_L
 # Port balance: the port registers of a leaf that arrive on average more

@@ -3,10 +3,10 @@
 # A register whose setup from one of the given input ports is below
 # min_slack ps gets a leaf of its own: the buffers in chain, fed from the
 # register's leaf net, drive its clock pin, so that it captures later by
-# their delay. Only registers whose own paths (those they launch) keep at
-# least keep ps of setup slack are moved, so that the delay is taken from
-# paths that have it; hold at their inputs is repaired afterwards with the
-# rest. Clock gates are left alone. Returns the registers moved, each with
+# their delay. Registers whose own paths (those they launch) keep at least
+# keep ps of setup slack get the whole chain, others a part of it or none
+# (move_to_late_leaves), so that the delay is taken from paths that have it;
+# hold at their inputs is repaired afterwards with the rest. Clock gates are left alone. Returns the registers moved, each with
 # its slacks before the change.
 proc late_leaves {ports min_slack keep chain} {
   # Path ends are freed by the next search, so names and slacks are taken
@@ -46,26 +46,42 @@ proc late_register_leaves {patterns min_slack keep chain} {
 }
 
 # Moves each candidate (a dict of register name and setup slack) whose
-# launched paths keep at least keep ps to a chain of its own
+# launched paths keep at least keep ps to a chain of its own. A candidate
+# whose launched paths keep less gets the first buffers of the chain only,
+# as many as CTS_LATE_BUFFER_DELAY ps each fit into half the difference
+# between its launched paths' slack and its own, so that the delay is shared
+# between the two sides; with none, it stays on its leaf. In the trial of
+# record "Completion repairs, A0 trial", bank_busy[0] missed by 58.8 ps
+# after the tree with 66.1 ps on the paths it launches, stayed on its leaf,
+# and was the ECO's worst endpoint, while its three neighbours on the full
+# chain ended within 20 ps of zero on both sides after routing.
 set late_index 0
 proc move_to_late_leaves {candidates keep chain} {
   set block [ord::get_db_block]
   set moved {}
   set groups {}
+  set step $::env(CTS_LATE_BUFFER_DELAY)
   dict for {name slack} $candidates {
     set clock_pin [get_pins -of_objects [get_cells $name] -filter "is_clock==1"]
     set launched [find_timing_paths -from $clock_pin -path_delay max -group_path_count 1]
     set out_slack [expr {[llength $launched] ? [get_property $launched slack] : 1e6}]
+    set length [llength $chain]
     if {$out_slack < $keep} {
+      set length [expr {min($length, int(floor(($out_slack - $slack) / 2.0 / $step)))}]
+    }
+    if {$length < 1} {
       puts [format "late leaf: %s left on its leaf, setup %.1f ps, launched paths %.1f ps" $name $slack $out_slack]
       continue
     }
     set iterm [sta::sta_to_db_pin $clock_pin]
-    dict lappend groups [[$iterm getNet] getName] $iterm
-    lappend moved [format "%s (setup %.1f ps, launched paths %.1f ps)" $name $slack $out_slack]
+    dict lappend groups [list [[$iterm getNet] getName] $length] $iterm
+    lappend moved [format "%s (setup %.1f ps, launched paths %.1f ps, %d of %d buffers)" $name $slack \
+                     $out_slack $length [llength $chain]]
   }
-  # One chain for the moved registers of each leaf net, beside them
-  dict for {net_name iterms} $groups {
+  # One chain for the moved registers of each leaf net and chain length,
+  # beside them
+  dict for {key iterms} $groups {
+    lassign $key net_name length
     set xs {}
     set ys {}
     foreach iterm $iterms {
@@ -78,7 +94,7 @@ proc move_to_late_leaves {candidates keep chain} {
     set net [$block findNet $net_name]
     set index [incr ::late_index]
     set stage 0
-    foreach master $chain {
+    foreach master [lrange $chain 0 [expr {$length - 1}]] {
       set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] clklate_${index}_[incr stage]]
       place_at $buffer $x $y
       set next [clock_net clknet_late_${index}_$stage]
