@@ -84,6 +84,9 @@ SETUP_MARGIN     = 0
 # limit: routing every net again along its guides moves wires a little, and
 # the margin keeps the extracted result at or above zero
 ECO_SETUP_MARGIN = 10
+# The ECO's estimate of the nets that it changes: signal wire resistance and
+# capacitance per um at this multiple of the platform's (eco.tcl)
+ECO_WIRE_RC_SCALE = 1.2
 # Setup repair on the routed database works on the worst tenth of the
 # failing endpoints. With propagated clocks each move recomputes required
 # times over the whole block, and on the parked-request RTL the clock tree

@@ -6,6 +6,21 @@ source [file join [file dirname [info script]] eco_common.tcl]
 load_corners $::env(BUILD)/droute/bdec.odb
 set block [ord::get_db_block]
 
+# A net that the repair changes loses its extracted parasitics and is
+# estimated from its placement. The platform's wire resistance and
+# capacitance per um make that estimate optimistic on this block: in the
+# head RTL's A0 the extracted wire capacitance of the nets was 1.2 times
+# the estimate's, and the repair reported -5.9 ps where the extraction after
+# its route read -57.1 ps (record "Head RTL, A0 layout"). The estimate's
+# signal wires are taken ECO_WIRE_RC_SCALE times heavier, so that a touched
+# net does not look faster than it is.
+set text [read_file $::env(PLATFORM_DIR)/setRC.tcl]
+if {![regexp -line {^set_wire_rc -signal -resistance (\S+) -capacitance (\S+)} $text -> wire_r wire_c]} {
+  error "no signal wire RC in the platform's setRC.tcl"
+}
+set_wire_rc -signal -resistance [expr {$wire_r * $::env(ECO_WIRE_RC_SCALE)}] \
+  -capacitance [expr {$wire_c * $::env(ECO_WIRE_RC_SCALE)}]
+
 set before [net_signatures]
 set masters {}
 foreach inst [$block getInsts] {
