@@ -643,3 +643,48 @@ their typical-only views and are estimates.
      -
      -
      - completion-repairs-a0-trial
+   * - head RTL A0, clock tree
+     - ``48359f5``
+     - clock tree
+     - -21.6 / -53.3
+     - +11.8 / +4.7 at SS / FF
+     -
+     -
+     - 15,029
+     - head-a0-layout
+   * - the same, global route
+     - ``48359f5``
+     - global route
+     - -32.1 / -3,057.3
+     - +3.1 / -2.6 at SS / FF
+     - 0
+     -
+     - 15,029
+     - head-a0-layout
+   * - clock tree variant: wires 1.2 times heavier, leaf balance
+     - ``48359f5`` and the variant's changes
+     - global route
+     - -50.0 / -3,908.3
+     - -2.4 / -8.7 at SS / FF
+     - 0
+     -
+     - 15,330
+     - head-a0-layout
+   * - head RTL A0, routed and extracted
+     - ``48359f5``
+     - detailed route
+     - -76.4 / -18,156.7
+     - +2.7 / -3.9 at SS / FF
+     -
+     - 0
+     -
+     - head-a0-layout
+   * - the same, timing ECO
+     - ``48359f5``
+     - ECO, routed and extracted
+     - -57.1 / -7,143.1
+     - +10.1 / +1.9 at SS / FF
+     -
+     - 0
+     - 15,252
+     - head-a0-layout

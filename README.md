@@ -56,25 +56,36 @@ command is answered once and within 14 ring cycles. On it the bench passes
 99.40% and mutants 29 of 30 and 19 of 20 (the same two survivors), the
 protocol models pass (`make model`, 3 threads) and so does the reset
 simulation (`make xreset`). No A0 or B0 layout of it has been signed off, so
-every figure in the A0 and B0 tables below is release 1.0's. A trial A0
-layout of commit `6b84a9f`, the head RTL without the ring-node change, gave
-the figures below (record "Completion repairs, A0 trial").
+every figure in the A0 and B0 tables below is release 1.0's.
 
-| target | limit | head RTL | run |
+Its A0 layout with the flow of commit `48359f5` (record "Head RTL, A0
+layout") reached the end of the timing ECO and misses setup there by
+57 ps; it was stopped in the first slew pass and not signed off. The first
+trial, on commit `6b84a9f` without the ring-node change and with the flow of
+`4b08fe4`, is record "Completion repairs, A0 trial".
+
+| target | limit | head RTL, A0 layout | trial |
 |---|---|---|---|
-| cells and flops at synthesis | about 50,000 | 68,911 cells, 19,023 flops, 9,694 um2 (1.1 flow on `bc6a36b`: 66,733, 18,012, 9,282) | A0 trial |
-| starting utilization | 52% | 52.6% at the head (64,158 cells, 9,424 um2, 19,025 flops; listed in `signoff/pending`); 52.5% on the trial's RTL (63,785 cells, 9,396 um2) | CI build of `d4f0b98` (RTL of `a0e6fab`) at 6 threads; A0 trial |
-| setup at SS, detailed placement | 0 | -47.1 ps (`bank_busy`) | A0 trial |
-| setup at SS, clock tree | 0 | -38.4 / -40.2 ps, hold -6.5 / -8.1 ps at SS / FF | A0 trial |
-| setup at SS, global route | 0 | -52.3 / -8,790.9 ps, 0 overflow (the response port's completion reservation and the tracker's blocked and pred_fetched bits) | A0 trial |
-| detailed route | 0 markers | 0 markers, 78 minutes, 39.2 GB | A0 trial |
-| setup at SS, routed and extracted before the ECO | | -103.1 / -21,564.6 ps (1.0: -49.5 ps), hold -19.0 / -16.2 ps at SS / FF | A0 trial |
-| timing ECO | | repair on the estimate to -30.3 / -440.4 ps; its route stopped in the third optimization pass (6,054 router violations left), no routed figure | A0 trial |
+| cells and flops at synthesis | about 50,000 | 69,396 cells, 19,025 flops, 9,730.7 um2 | 68,911, 19,023, 9,694 um2 |
+| starting utilization | 52% | 52.6% (64,158 cells, 9,424 um2; listed in `signoff/pending`) | 52.5% |
+| setup at SS, clock tree | 0 | -21.6 / -53.3 ps, hold +11.8 / +4.7 ps at SS / FF | -38.4 / -40.2 ps |
+| setup at SS, global route | 0 | -32.1 / -3,057.3 ps, 0 overflow | -52.3 / -8,790.9 ps |
+| detailed route | 0 markers | 0 markers, 74.5 minutes, 38.8 GB | 0 markers, 78 minutes |
+| setup at SS, routed and extracted before the ECO | | -76.4 / -18,156.7 ps (1.0: -49.5 ps) | -103.1 / -21,564.6 ps |
+| setup at SS after the ECO, extracted | 0 | -57.1 / -7,143.1 ps, hold +10.1 / +1.9 ps at SS / FF | stopped in its route |
+| first slew pass | | 49 nets over 100 ps and 466 over 75 ps at SS on the ECO's extraction; stopped in its route | |
 
-The flow as it stands does not close A0 on the head RTL. The global route
-loses about 55 ps of clock skew on the response port's paths into the
-tracker, whose entries grew by 544 flops, and `bank_busy[0]` got no late
-leaf in this tree.
+The flow does not close A0 on the head RTL. Two causes are measured. The
+response port's registers are clocked about 60 ps after the tracker's
+blocked bits and the completion queue's count, which they feed, and these
+paths are the worst in both layouts. The timing ECO's repair judges every
+net that it touches on placement estimates, whose wire capacitance is about
+1.2 times too low here, so it reported -5.9 ps where the extracted result
+after its route was -57.1 ps. A clock tree variant that estimated all
+signal wires 1.2 times heavier and balanced early leaves came out worse at
+the global route (-50.0 ps) and is not in the flow. The ECO now estimates
+the nets that it changes 1.2 times heavier (`ECO_WIRE_RC_SCALE`, from commit
+`b860c4d`); that change has not been run.
 
 ### Area recovery (flow of commit `4b08fe4`)
 
@@ -218,9 +229,12 @@ Closed:
 
 Open (every sign-off miss is a row of `signoff/pending`):
 
-* The head RTL has not been laid out to sign-off in A0 or B0. Its A0 trial
-  was stopped in the timing ECO's route, 103 ps short before the ECO
-  (record "Completion repairs, A0 trial").
+* The head RTL has not been laid out to sign-off in A0 or B0. Its A0
+  layout misses setup by 57.1 ps (-7,143.1 ps in all) after the timing
+  ECO, on paths from the response port into the tracker that lose 60 ps to
+  the clock tree, and was stopped in the first slew pass (record "Head
+  RTL, A0 layout"; the first trial is record "Completion repairs, A0
+  trial"). B0 needs a closed A0.
 * Starting utilization of the head RTL is 52.6% against 52% (listed). The
   completion fields that the PCIe header needs added 1,013 flops, 544
   of them in the tracker's entries.
@@ -262,7 +276,8 @@ Release 1.0 contains the RTL of commit `bc6a36b`, the flow, constraints, B0
 scripts and sign-off configurations of commit `a4eb33e`, and the results of
 the release run in this README, `runs/signoff.csv`, `runs/bdec_route.png`,
 `runs/bdec_b0_route.png` and record "Release 1.0 run". Later commits change
-only records, notes, the README and the pending rows' text.
+the RTL, the testbench, the constraints and the flow (section Head RTL),
+and none of them has been released.
 
 The release run is `make signoff SIGNOFF_FLAGS=--record` from a fresh clone
 with an empty build folder at 8 threads, made in three invocations in the
