@@ -188,10 +188,36 @@ Changes for the next run
   values were 53 ps optimistic, but 17 to 37 ps off on single paths either
   way. The estimate of a single changed net stays rough.
 * Not yet in the flow: a later leaf for the registers that the response port
-  feeds (the tracker's blocked bits, the completion queue's count, the wait
-  queue's blocked bits). At the trial's clock tree stage their launched
-  paths kept 42 ps or more (blocked bits 56.8 ps), so the shortened chains
-  of the late-leaf step would give them part of the 60 ps.
+  feeds. A third clock tree variant, on a copy of this run's stitched
+  database with the flow of commit ``a3259f2``, added the tracker's blocked
+  bits, the completion queue's count and the wait queue's blocked bits to
+  ``CTS_LATE_REGISTERS``. 99 registers moved, 89 of them on the whole
+  six-buffer chain and three blocked bits on half of it (the shortened
+  chain's first use). Against the flow as committed:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - stage
+       - flow as committed
+       - with the late registers
+     * - clock tree, setup at SS
+       - -21.6 / -53.3 ps (433 endpoints before repair)
+       - -1.3 / -1.6 ps (343 endpoints before repair)
+     * - clock tree, hold at SS / FF
+       - +11.8 / +4.7 ps
+       - -7.4 / -7.0 ps (scan inputs in the tracker left by the repair)
+     * - global route, setup at SS
+       - -32.1 / -3,057.3 ps
+       - -32.0 / -2,019.2 ps (``s12_data[45]`` worst in both; the blocked
+         bits are out of the worst ten)
+     * - global route, hold at SS / FF
+       - +3.1 / -2.6 ps
+       - -6.0 / -7.0 ps
+
+  The total is a third lower at the global route and the worst endpoint is
+  unchanged. The variant was not routed, and hold left by its clock tree
+  stage would go to the ECO's hold repair.
 
 Picture
 -------

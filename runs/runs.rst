@@ -688,3 +688,12 @@ their typical-only views and are estimates.
      - 0
      - 15,252
      - head-a0-layout
+   * - clock tree variant: late leaves on the registers the response port feeds
+     - ``a3259f2`` with a longer ``CTS_LATE_REGISTERS``
+     - global route
+     - -32.0 / -2,019.2
+     - -6.0 / -7.0 at SS / FF
+     - 0
+     -
+     - 15,065
+     - head-a0-layout

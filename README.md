@@ -83,7 +83,10 @@ net that it touches on placement estimates, whose wire capacitance is about
 1.2 times too low here, so it reported -5.9 ps where the extracted result
 after its route was -57.1 ps. A clock tree variant that estimated all
 signal wires 1.2 times heavier and balanced early leaves came out worse at
-the global route (-50.0 ps) and is not in the flow. The ECO now estimates
+the global route (-50.0 ps) and is not in the flow. A later leaf for the
+registers that the response port feeds cut the global route's total from
+-3,057.3 to -2,019.2 ps with the same worst slack (-32.0 ps) and left
+-7.0 ps of hold; it was not routed and is not in the flow. The ECO now estimates
 the nets that it changes 1.2 times heavier (`ECO_WIRE_RC_SCALE`, from commit
 `b860c4d`); that change has not been run.
 
