@@ -561,20 +561,24 @@ releases share the completion port.
    * - 7
      - 0
    * - 6:0
-     - lower address (address bits 6:0 of the request, bits 1:0 from the first
-       byte enables)
+     - lower address: for a memory read, address bits 6:0 of the request with
+       bits 1:0 from the first byte enables; 0 for every other request
    * - 9:0 (release)
      - for 0xFF only: the released handle; every other bit is 0
 
-The byte count is the remaining byte count of the request, from its length and
-byte enables as PCI Express gives it for read completions, for every
-completion with or without data. For a length of 1 it counts the bytes from the
-first to the last enabled byte, and it is 1 when no byte is enabled. For a
-longer request it is 4 times the length less the disabled bytes below the first
-enabled byte of the first DW and above the last enabled byte of the last DW,
-taken to 12 bits, so a 1,024-DW request with every byte enabled gives 0. For
-example, a 2-DW read with first byte enables 0xC and last 0xF gives 6, and a
-1-DW read with first byte enables 0x1 or 0x9 gives 1 or 4.
+The byte count depends on the request's type. For a memory read (types 0 and 1
+without data) it is the remaining byte count of the request, from its length
+and byte enables as PCI Express gives it for read completions. For a length of
+1 it counts the bytes from the first to the last enabled byte, and it is 1 when
+no byte is enabled. For a longer request it is 4 times the length less the
+disabled bytes below the first enabled byte of the first DW and above the last
+enabled byte of the last DW, taken to 12 bits, so a 1,024-DW request with every
+byte enabled gives 0. For example, a 2-DW read with first byte enables 0xC and
+last 0xF gives 6, and a 1-DW read with first byte enables 0x1 or 0x9 gives 1
+or 4. For an AtomicOp (types 0x0C to 0x0E with data) it is the operand size:
+the payload for FetchAdd and Swap (4 times the length) and half of it for CAS
+(2 times the length), so a CAS of 4 DWs gives 8. For every other request it is
+4. The lower address is 0 except for a memory read.
 
 Ordering
 --------

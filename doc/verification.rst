@@ -92,7 +92,9 @@ request can park, both checks are exact as before.
        entry; then ``completion_fields``: the completion header field by field
        (status, traffic class, attributes, byte count from length and byte
        enables) for shadow reads that go at once, wait or park, trapped reads
-       answered as successful or unsupported, and unsupported reads
+       answered as successful or unsupported, and unsupported reads; byte
+       count and lower address of the unsupported-request completions of I/O
+       reads and writes, a configuration write, FetchAdd, Swap and CAS
    * - ``unsupported``
      - every kind of miss, a clear ``ENABLE``, non-memory types, long reads,
        handle releases; then ``non_posted``: I/O, configuration and AtomicOp

@@ -32,6 +32,7 @@ module bdec_dispatch #(
   input  wire         s9_posted,
   input  wire [2:0]   s9_traffic_class,
   input  wire [2:0]   s9_attributes,
+  input  wire [1:0]   s9_count_rule,
 
   output wire [4:0]   wait_free,
   output reg          bubble_request,
@@ -67,6 +68,12 @@ module bdec_dispatch #(
   localparam [1:0] KIND_UNSUPPORTED = 2'd1;
   localparam [1:0] KIND_RELEASE = 2'd2;
   localparam [1:0] KIND_RELEASE_UNSUPPORTED = 2'd3;
+
+  // Byte count rules of a completion (set in the lookup)
+  localparam [1:0] COUNT_READ    = 2'd0;
+  localparam [1:0] COUNT_FOUR    = 2'd1;
+  localparam [1:0] COUNT_PAYLOAD = 2'd2;
+  localparam [1:0] COUNT_HALF    = 2'd3;
 
   // Output state, all registered
   wire       credit_ok;
@@ -244,9 +251,10 @@ module bdec_dispatch #(
                         | ({4{release_shadow_go}} & release_banks & ({4{release_partial}} | shadow_hold_next));
 
   // S10 register of the new request
-  wire [166:0] new_payload;
+  wire [168:0] new_payload;
 
   assign new_payload = {
+    s9_count_rule,
     s9_posted,
     s9_attributes,
     s9_traffic_class,
@@ -263,7 +271,7 @@ module bdec_dispatch #(
   };
 
   reg  [11:0]  s10_function;
-  reg  [166:0] s10_payload;
+  reg  [168:0] s10_payload;
   wire         s10_clk;
 
   // Payload flops have no reset. Every reader is qualified by a decision flag
@@ -359,7 +367,7 @@ module bdec_dispatch #(
 
   // S11: fields of the new request and of the waiting one that left
   wire [11:0]  wait_function;
-  wire [166:0] wait_payload;
+  wire [168:0] wait_payload;
 
   wire [63:0]  new_data;
   wire [9:0]   new_handle;
@@ -374,6 +382,7 @@ module bdec_dispatch #(
   wire [2:0]   new_traffic_class;
   wire [2:0]   new_attributes;
   wire         new_posted;
+  wire [1:0]   new_count_rule;
 
   assign new_data = s10_payload[63:0];
   assign new_handle = s10_payload[73:64];
@@ -388,6 +397,7 @@ module bdec_dispatch #(
   assign new_traffic_class = s10_payload[162:160];
   assign new_attributes = s10_payload[165:163];
   assign new_posted = s10_payload[166];
+  assign new_count_rule = s10_payload[168:167];
 
   wire [63:0]  held_data;
   wire [9:0]   held_handle;
@@ -402,6 +412,7 @@ module bdec_dispatch #(
   wire [2:0]   held_traffic_class;
   wire [2:0]   held_attributes;
   wire         held_posted;
+  wire [1:0]   held_count_rule;
 
   assign held_data = wait_payload[63:0];
   assign held_handle = wait_payload[73:64];
@@ -416,6 +427,7 @@ module bdec_dispatch #(
   assign held_traffic_class = wait_payload[162:160];
   assign held_attributes = wait_payload[165:163];
   assign held_posted = wait_payload[166];
+  assign held_count_rule = wait_payload[168:167];
 
   wire [159:0] release_payload;
   wire [11:0]  release_function;
@@ -549,6 +561,7 @@ module bdec_dispatch #(
   wire [7:0]  record_tag;
   wire [9:0]  record_handle;
   wire [1:0]  record_kind;
+  wire [1:0]  record_count_rule;
 
   wire        record_from_release;
 
@@ -572,6 +585,8 @@ module bdec_dispatch #(
   assign record_requester = record_from_wait ? held_requester : (record_from_release ? release_requester : new_requester);
   assign record_tag = record_from_wait ? held_tag : (record_from_release ? release_tag : new_tag);
   assign record_handle = record_from_wait ? held_handle : (record_from_release ? release_handle : new_handle);
+  // A released request is a shadow read
+  assign record_count_rule = record_from_wait ? held_count_rule : (record_from_release ? COUNT_READ : new_count_rule);
   // A non-posted request with a handle gets its release and then its
   // unsupported-request completion
   wire record_long;
@@ -582,7 +597,8 @@ module bdec_dispatch #(
                      : (record_write & record_long) ? KIND_RELEASE_UNSUPPORTED
                      : KIND_UNSUPPORTED;
 
-  // Lower address: address bits 6:2 and the first enabled byte
+  // Lower address of a memory read: address bits 6:2 and the first enabled
+  // byte; 0 for every other request
   wire [6:0] record_lower_address;
   wire [6:0] trap_lower_address;
   wire [1:0] record_first_byte;
@@ -590,16 +606,23 @@ module bdec_dispatch #(
   wire [1:0] trap_last_byte;
 
   assign record_first_byte = first_byte(record_enables[3:0]);
-  assign record_lower_address = {record_address, record_first_byte};
+  assign record_lower_address = (record_count_rule == COUNT_READ) ? {record_address, record_first_byte} : 7'd0;
   assign trap_lower_address = {trap_offset[6:2], first_byte(trap_enables[3:0])};
 
-  // Byte count as PCIe counts it for read completions: 4 bytes a DW less the
-  // disabled bytes ahead of the first and after the last enabled byte
+  // Byte count. A memory read's is 4 bytes a DW less the disabled bytes ahead
+  // of the first and after the last enabled byte; an AtomicOp's is its operand
+  // size, the payload for FetchAdd and Swap and half of it for CAS; every
+  // other request's is 4.
   wire [11:0] record_byte_count;
+  wire [11:0] record_read_count;
 
   assign record_last_byte = last_byte((record_length == 10'd1) ? record_enables[3:0] : record_enables[7:4]);
   assign trap_last_byte = last_byte((trap_length == 10'd1) ? trap_enables[3:0] : trap_enables[7:4]);
-  assign record_byte_count = {record_length, 2'b00} + {10'd0, record_last_byte} - {10'd0, record_first_byte} - 12'd3;
+  assign record_read_count = {record_length, 2'b00} + {10'd0, record_last_byte} - {10'd0, record_first_byte} - 12'd3;
+  assign record_byte_count = (record_count_rule == COUNT_READ) ? record_read_count
+                           : (record_count_rule == COUNT_PAYLOAD) ? {record_length, 2'b00}
+                           : (record_count_rule == COUNT_HALF) ? {1'b0, record_length, 1'b0}
+                           : 12'd4;
 
   function [1:0] last_byte;
     input [3:0] enables;

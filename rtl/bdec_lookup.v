@@ -44,7 +44,8 @@ module bdec_lookup (
   output reg  [9:0]   s9_shadow_word,
   output reg          s9_posted,
   output reg  [2:0]   s9_traffic_class,
-  output reg  [2:0]   s9_attributes
+  output reg  [2:0]   s9_attributes,
+  output reg  [1:0]   s9_count_rule
 );
 
   localparam [3:0] TABLE_L0         = 4'd0;
@@ -56,8 +57,14 @@ module bdec_lookup (
   localparam [3:0] TABLE_PROFILE    = 4'd6;
   localparam [3:0] TABLE_SHADOW     = 4'd7;
 
-  localparam PAYLOAD_BITS = 137;
-  localparam LATE_BITS = 127;
+  // Byte count rules of a completion
+  localparam [1:0] COUNT_READ    = 2'd0;
+  localparam [1:0] COUNT_FOUR    = 2'd1;
+  localparam [1:0] COUNT_PAYLOAD = 2'd2;
+  localparam [1:0] COUNT_HALF    = 2'd3;
+
+  localparam PAYLOAD_BITS = 139;
+  localparam LATE_BITS = 129;
 
   // Table selects of the slot (stable while the slot is in flight)
   wire slot_l0;
@@ -139,10 +146,20 @@ module bdec_lookup (
   // Memory writes and messages (type 10xxx) take no completion
   assign head_posted = (head_write & (head_type == 5'd0)) | (head_type[4:3] == 2'b10);
 
+  // Byte count and lower address of the request's completion: the memory-read
+  // rule for types 0 and 1 without data, the operand size for an AtomicOp
+  // (the payload for FetchAdd and Swap, half of it for CAS), else 4 bytes
+  wire [1:0] head_count_rule;
+
+  assign head_count_rule = (~head_write & (head_type[4:1] == 4'd0)) ? COUNT_READ
+                         : (head_write & ((head_type == 5'h0C) | (head_type == 5'h0D))) ? COUNT_PAYLOAD
+                         : (head_write & (head_type == 5'h0E)) ? COUNT_HALF
+                         : COUNT_FOUR;
+
   // Fields that ride along to S9, lowest first: the three header checks,
   // address bits 11:2 (folded into the offset at S6), write, length, byte
-  // enables, requester, tag, data, handle, traffic class, attributes and the
-  // posted bit
+  // enables, requester, tag, data, handle, traffic class, attributes, the
+  // posted bit and the byte count rule
   wire [63:0]             carried_data;
   wire [PAYLOAD_BITS-1:0] head_payload;
 
@@ -151,7 +168,7 @@ module bdec_lookup (
   // wire across the strip within one cycle.
   assign carried_data = slot_grant ? slot_data[63:0] : head_data;
 
-  assign head_payload = {head_posted, head_attributes, head_traffic_class, head_handle, carried_data, head_tag, head_requester, head_byte_enables,
+  assign head_payload = {head_count_rule, head_posted, head_attributes, head_traffic_class, head_handle, carried_data, head_tag, head_requester, head_byte_enables,
                          head_length, head_write, head_address[9:0],
                          head_doorbell_form, head_inline, head_unsupported};
 
@@ -541,7 +558,7 @@ module bdec_lookup (
     s6_page <= s5_page;
     s6_offset <= {offset_page, s5_payload[12:3], 2'b00};
     s6_found <= s5_found;
-    s6_payload <= {s5_payload[136:13], s5_payload[2:0]};
+    s6_payload <= {s5_payload[138:13], s5_payload[2:0]};
   end
 
   // S7: SEC-DED correction
@@ -724,6 +741,7 @@ module bdec_lookup (
     s9_traffic_class <= s8_payload[122:120];
     s9_attributes <= s8_payload[125:123];
     s9_posted <= s8_payload[126];
+    s9_count_rule <= s8_payload[128:127];
   end
 
 endmodule

@@ -26,7 +26,7 @@ module bdec_wait_queue (
   input  wire         new_tracker_blocked,
   input  wire         new_pred_valid,
   input  wire [6:0]   new_pred,
-  input  wire [166:0] new_payload,
+  input  wire [168:0] new_payload,
   output wire         function_hit,
 
   // Decisions of this cycle
@@ -68,7 +68,7 @@ module bdec_wait_queue (
   // Payload of the entry dispatched at the last edge, as a one-hot select
   input  wire [15:0]  read_pick,
   output wire [11:0]  read_function,
-  output wire [166:0] read_payload,
+  output wire [168:0] read_payload,
 
   output wire [4:0]   wait_free
 );
@@ -105,7 +105,7 @@ module bdec_wait_queue (
   wire [ENTRIES-1:0]    needs;
   wire [ENTRIES-1:0]    partials;
   wire [ENTRIES*4-1:0]  banks;
-  wire [ENTRIES*167-1:0] payloads;
+  wire [ENTRIES*169-1:0] payloads;
 
   wire leave_trap_write;
   wire leave_park;
@@ -152,7 +152,7 @@ module bdec_wait_queue (
       reg                needs_bit;
       reg                partial_bit;
       reg  [3:0]         bank_bits;
-      reg  [166:0]       payload_bits;
+      reg  [168:0]       payload_bits;
 
       assign insert_select[w] = insert_slot == w;
       assign read_select[w] = read_pick[w];
@@ -281,7 +281,7 @@ module bdec_wait_queue (
       assign needs[w] = needs_bit;
       assign partials[w] = partial_bit;
       assign banks[4*w +: 4] = bank_bits;
-      assign payloads[167*w +: 167] = payload_bits;
+      assign payloads[169*w +: 169] = payload_bits;
       assign parks[w] = must_park;
       assign blocks_after[w] = blocked & ~clear;
       assign pred_valids[w] = pred_valid;
@@ -302,7 +302,7 @@ module bdec_wait_queue (
   reg          candidate_pred_valid_any;
   reg  [6:0]   candidate_pred_any;
   reg  [11:0]  read_function_any;
-  reg  [166:0] read_payload_any;
+  reg  [168:0] read_payload_any;
 
   integer i;
 
@@ -319,7 +319,7 @@ module bdec_wait_queue (
     candidate_pred_valid_any = 1'b0;
     candidate_pred_any = 7'd0;
     read_function_any = 12'd0;
-    read_payload_any = 167'd0;
+    read_payload_any = 169'd0;
     for (i = 0; i < ENTRIES; i = i + 1) begin
       candidate_index_any = candidate_index_any | (i[3:0] & {4{pick[i]}});
       candidate_class_any = candidate_class_any | (classes[2*i +: 2] & {2{pick[i]}});
@@ -333,7 +333,7 @@ module bdec_wait_queue (
       candidate_pred_valid_any = candidate_pred_valid_any | (pred_valids[i] & pick[i]);
       candidate_pred_any = candidate_pred_any | (preds[7*i +: 7] & {7{pick[i]}});
       read_function_any = read_function_any | (functions[12*i +: 12] & {12{read_select[i]}});
-      read_payload_any = read_payload_any | (payloads[167*i +: 167] & {167{read_select[i]}});
+      read_payload_any = read_payload_any | (payloads[169*i +: 169] & {169{read_select[i]}});
     end
   end
 

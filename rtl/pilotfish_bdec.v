@@ -158,6 +158,7 @@ module pilotfish_bdec #(
   wire         s9_posted;
   wire [2:0]   s9_traffic_class;
   wire [2:0]   s9_attributes;
+  wire [1:0]   s9_count_rule;
   wire [4:0]   wait_free;
   wire         bubble_request;
 
@@ -199,7 +200,8 @@ module pilotfish_bdec #(
     .s9_shadow_word      (s9_shadow_word),
     .s9_posted           (s9_posted),
     .s9_traffic_class    (s9_traffic_class),
-    .s9_attributes       (s9_attributes)
+    .s9_attributes       (s9_attributes),
+    .s9_count_rule       (s9_count_rule)
   );
 
   // Ordering and dispatch, S10 onwards
@@ -226,6 +228,7 @@ module pilotfish_bdec #(
     .s9_posted          (s9_posted),
     .s9_traffic_class   (s9_traffic_class),
     .s9_attributes      (s9_attributes),
+    .s9_count_rule      (s9_count_rule),
     .wait_free          (wait_free),
     .bubble_request     (bubble_request),
     .count_unsupported  (count_unsupported),
