@@ -374,7 +374,9 @@ entry compares the index with its own ``pred``:
 
 ``blocked`` is set at parking from ``write_hit`` and clears when a trapped
 write of F retires and no other trapped write of F is pending (the tracker's
-``retire_others``, from registered state). When a retirement and a release
+``retire_others``, from registered state; each entry compares its function
+with the retiring one a cycle ahead, as the response port reads the entry
+out, and keeps the result in a flop). When a retirement and a release
 meet at one edge, the follower's new ``blocked`` is the released entry being a
 trapped write, or the released entry's ``blocked`` after that edge's clear, or
 its own ``blocked`` after the clear. A write released at the edge at which the
@@ -574,7 +576,10 @@ response port's two read-data slots are gated by registered state alone
 (the slot that is next to be written, while the skid is not full), since a
 free slot's data is read by nobody; their 17-bit entry fields, which the
 tracker read port sees while the skid is empty, load with an accepted
-response as enable flops. The first clock tree of the parked-request RTL
+response as enable flops. The head slot's fields are kept in a register of
+their own as well, so that the tracker read and the entry check start from a
+register and not from the read pointer's select. The first clock tree of the
+parked-request RTL
 missed setup by 170 ps at SS from ``fwr_valid`` to those gates' copies, 140 um
 away (record "Build of the parked-request RTL").
 

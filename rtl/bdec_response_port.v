@@ -55,6 +55,7 @@ module bdec_response_port #(
   reg  [63:0] slot1_data;
   reg  [16:0] slot0_fields;
   reg  [16:0] slot1_fields;
+  reg  [16:0] head_fields;
 
   wire        accept_in;
   wire [16:0] incoming_fields;
@@ -63,7 +64,7 @@ module bdec_response_port #(
 
   assign accept_in = fwr_valid & fwr_ready;
   assign incoming_fields = {fwr_data[31], fwr_data[30], fwr_data[29:23], fwr_data[22:15]};
-  assign head = read_slot ? {slot1_data, slot1_fields} : {slot0_data, slot0_fields};
+  assign head = {read_slot ? slot1_data : slot0_data, head_fields};
   assign head_valid = count != 2'd0;
 
   wire [63:0] head_data;
@@ -163,6 +164,26 @@ module bdec_response_port #(
     end
   end
 
+  // The head slot's fields, kept in a register of their own so that the
+  // tracker read and the entry check start from a register and not from
+  // read_slot's select: the fields that the slot named by read_slot holds
+  // after the edge
+  wire        read_after;
+  wire [16:0] slot0_after;
+  wire [16:0] slot1_after;
+
+  assign read_after = go ? ~read_slot : read_slot;
+  assign slot0_after = (accept_in & ~write_slot) ? incoming_fields : slot0_fields;
+  assign slot1_after = (accept_in & write_slot) ? incoming_fields : slot1_fields;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      head_fields <= 17'd0;
+    end else begin
+      head_fields <= read_after ? slot1_after : slot0_after;
+    end
+  end
+
   // Accepted response, applied at the next edge
   always @(posedge clk) begin
     if (reset) begin
@@ -223,6 +244,7 @@ module bdec_response_port #(
   always @(posedge clk) begin
     if (!reset) begin
       assert (!(accept_in && count == 2'd2)) else $error("response skid overflow");
+      assert (head_fields == (read_slot ? slot1_fields : slot0_fields)) else $error("head fields out of step");
     end
   end
 

@@ -139,6 +139,11 @@ module bdec_tracker #(
   assign alloc_follows_now = unpark_valid & alloc_pred_valid & (unpark_index == alloc_pred);
   assign alloc_clear = retire_valid & retire_write & ~retire_others & (alloc_function == retire_function);
 
+  // An entry written at this edge compares the function that it takes
+  wire alloc_read_match;
+
+  assign alloc_read_match = alloc_function == read_function;
+
   // The pred of an allocation is in the release path already, or enters it
   // at this edge
   wire [DEPTH-1:0] fetched;
@@ -171,6 +176,7 @@ module bdec_tracker #(
       reg         trap_bit;
       reg  [7:0]  generation_bits;
       reg  [39:0] completion_bits;
+      reg         retire_match;
 
       assign alloc_select[t] = alloc_index == t;
       assign read_select[t] = read_index == t;
@@ -181,7 +187,7 @@ module bdec_tracker #(
       assign unpark = unpark_valid & unpark_select[t];
       assign freed = retire | (access_done & (access_done_index == t));
       assign follows = unpark_valid & pred_valid_bit & (pred_bits == unpark_index);
-      assign clear = retire_valid & retire_write & ~retire_others & (function_bits == retire_function);
+      assign clear = retire_valid & retire_write & ~retire_others & retire_match;
 
       // Status
       always @(posedge clk) begin
@@ -289,6 +295,21 @@ module bdec_tracker #(
         pred_bits <= alloc_pred;
       end
 
+      // Does this entry's function equal retire_function at the next edge.
+      // The response port registers the function that the tracker reads out
+      // now as retire_function, and the entry's function loads with its state
+      // gate, so the compare is made a cycle ahead of its use in the
+      // retirement's clear.
+      always @(posedge clk) begin
+        retire_match <= (allocate | reset) ? alloc_read_match : (function_bits == read_function);
+      end
+
+      always @(posedge clk) begin
+        if (!reset && retire_valid && valid_bit) begin
+          assert (retire_match == (function_bits == retire_function)) else $error("retirement function match out of step");
+        end
+      end
+
       // Completion fields, placed apart from the loop state, without reset
       wire completion_clk;
 
@@ -321,7 +342,7 @@ module bdec_tracker #(
       assign pending_writes[t] = pending_write_bit;
       assign park_match[t] = parked_bit & check_match;
       assign tail_match[t] = parked_bit & last_bit & check_match;
-      assign other_hit[t] = pending_write_bit & (function_bits == retire_function) & ~(retire_index == t);
+      assign other_hit[t] = pending_write_bit & retire_match & ~(retire_index == t);
       assign retiring_write[t] = retire_valid & retire_write & (retire_index == t);
       assign unparking[t] = unpark_valid & unpark_select[t];
       assign unparking_write[t] = trap_release & trap_pick_select[t] & kind_bit;
