@@ -146,7 +146,10 @@ CTS_MAX_WIRE     = 80
 # Useful skew: registers behind these input ports that fail setup once the
 # tree is built (slack below CTS_LATE_SLACK ps) get a leaf of their own
 # behind these buffers, about 40 ps later at SS, if the paths they launch
-# keep CTS_LATE_KEEP ps of slack
+# keep CTS_LATE_KEEP ps of slack. These registers are port registers, so
+# the chain stays short: the completion queue's count behind cpl_ready
+# arrived 92.9 ps after the port registers' mean on the six-buffer chain of
+# CTS_LATE_REGISTERS in a clock tree run of the head RTL.
 CTS_LATE_PORTS   = trap_ready cpl_ready
 CTS_LATE_SLACK   = 0
 CTS_LATE_KEEP    = 100
@@ -156,14 +159,11 @@ CTS_LATE_BUFFERS = BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_L
 # shadow pool at the east end and back; with the xp5 mapping they missed by
 # 61 to 111 ps after the tree while the paths they launch kept 160 ps or
 # more, and four buffers (62 ps) left them 47 ps short (record "Release
-# 1.1 trial"). The tracker's blocked bits and the wait queue's blocked bits
-# are fed from the response port's registers, which sit late on their
-# leaves; after the timing ECO they were the worst endpoints, 57 ps short
-# (record "Head RTL, A0 layout"). The completion queue's count, also among
-# them, is a port register (behind cpl_ready), so it takes the port chain
-# above and stays within the port registers' band.
-CTS_LATE_REGISTERS        = u_dispatch.bank_busy* u_dispatch.u_tracker.entry*.blocked_bit* \
-                            u_dispatch.u_wait_queue.entry*.blocked*
+# 1.1 trial"). The wait queue's blocked bits are cleared by a retirement
+# whose function the response port's registers, clocked late on their
+# leaves, give; after the timing ECO these paths were among the worst,
+# 57 ps short (record "Head RTL, A0 layout").
+CTS_LATE_REGISTERS        = u_dispatch.bank_busy* u_dispatch.u_wait_queue.entry*.blocked*
 # A register whose launched paths keep less than CTS_LATE_KEEP gets as many
 # of its chain's buffers, of about this delay (ps at SS) each, as half the
 # difference between its launched paths' slack and its own holds
