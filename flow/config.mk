@@ -151,7 +151,10 @@ CTS_MAX_WIRE     = 80
 # arrived 92.9 ps after the port registers' mean on the six-buffer chain of
 # CTS_LATE_REGISTERS in a clock tree run of the head RTL.
 CTS_LATE_PORTS   = trap_ready cpl_ready
-CTS_LATE_SLACK   = 0
+# 20 ps over 0: from the clock tree stage to the global route the worst
+# families lost 20 to 50 ps (record "Head RTL with registered response
+# checks, A0 layout")
+CTS_LATE_SLACK   = 20
 CTS_LATE_KEEP    = 100
 CTS_LATE_BUFFERS = BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_L
 # The same for these registers, whatever starts their failing paths, behind
@@ -162,8 +165,13 @@ CTS_LATE_BUFFERS = BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_L
 # 1.1 trial"). The wait queue's blocked bits are cleared by a retirement
 # whose function the response port's registers, clocked late on their
 # leaves, give; after the timing ECO these paths were among the worst,
-# 57 ps short (record "Head RTL, A0 layout").
-CTS_LATE_REGISTERS        = u_dispatch.bank_busy* u_dispatch.u_wait_queue.entry*.blocked*
+# 57 ps short (record "Head RTL, A0 layout"). The wait queue's pred, pick,
+# valid and insert_slot registers take the S10 decision, which starts from
+# the tracker's trap_pick_valid; they missed by up to 68.4 ps at the global
+# route (record "Head RTL with registered response checks, A0 layout").
+CTS_LATE_REGISTERS        = u_dispatch.bank_busy* u_dispatch.u_wait_queue.entry*.blocked* \
+                            u_dispatch.u_wait_queue.entry*.pred* u_dispatch.u_wait_queue.pick* \
+                            u_dispatch.u_wait_queue.valid* u_dispatch.u_wait_queue.insert_slot*
 # A register whose launched paths keep less than CTS_LATE_KEEP gets as many
 # of its chain's buffers, of about this delay (ps at SS) each, as half the
 # difference between its launched paths' slack and its own holds
