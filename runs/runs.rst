@@ -697,3 +697,75 @@ their typical-only views and are estimates.
      -
      - 15,065
      - head-a0-layout
+   * - head RTL with the completion byte count, clock tree (late leaves on blocked bits and the completion queue's count)
+     - ``4fd5cb4``
+     - clock tree
+     - -0.2 / -0.2
+     - -18.8 / -13.5 at SS / FF
+     -
+     -
+     - 15,231
+     - head-a0-registered
+   * - the same, global route
+     - ``4fd5cb4``
+     - global route
+     - -68.3 / -5,769.4
+     - -14.4 / -10.5 at SS / FF
+     - 0
+     -
+     - 15,231
+     - head-a0-registered
+   * - the same with the count on ``cpl_ready``'s port chain, global route
+     - ``b9a9116``
+     - global route
+     - -78.9 / -5,040.4
+     - -14.6 / -10.6 at SS / FF
+     - 0
+     -
+     - 15,231
+     - head-a0-registered
+   * - registered response checks, clock tree
+     - ``3f2c272``
+     - clock tree
+     - -20.3 / -341.7
+     - +11.0 / +3.8 at SS / FF
+     -
+     -
+     - 15,231
+     - head-a0-registered
+   * - the same, global route
+     - ``3f2c272``
+     - global route
+     - -68.4 / -9,876.1
+     - +3.5 / -2.2 at SS / FF
+     - 0
+     -
+     - 15,231
+     - head-a0-registered
+   * - the same with late leaves on the wait queue's S10 state, global route
+     - ``3f2c272`` and that change
+     - global route
+     - -76.6 / -7,096.7
+     - -0.7 / -4.6 at SS / FF
+     - 0
+     -
+     - 15,257
+     - head-a0-registered
+   * - the same with ``CTS_LATE_SLACK`` 20, global route
+     - ``2dd797f``
+     - global route
+     - -55.2 / -5,957.7
+     - +3.2 / -1.3 at SS / FF
+     - 0
+     -
+     - 15,257
+     - head-a0-registered
+   * - the same, detailed route
+     - ``2dd797f``
+     - detailed route
+     -
+     -
+     -
+     - 0
+     - 15,257
+     - head-a0-registered

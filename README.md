@@ -24,7 +24,7 @@ three register files at the east end.*
 
 ## Targets and results
 
-The head RTL (commit `a0e6fab`) is newer than release 1.0's and has **not
+The head RTL (commit `ced73eb`) is newer than release 1.0's and has **not
 been laid out to sign-off** (section Head RTL). Release 1.0 is made, and the
 design is **not signed off**: both
 configurations end **SIGNOFF OPEN** with one open item, the M4 minimum width
@@ -46,49 +46,48 @@ typical-only SRAM views are estimates.
 ### Head RTL
 
 The head RTL returns the PCIe completion header (status in DW1, the
-request's traffic class and attributes, byte count from length and byte
-enables), answers unsupported non-posted requests (I/O and configuration
-writes, AtomicOps) with an unsupported-request completion and messages with
-none, lets the S10 check see a retirement or release at its own edge, and
-has the ring node drop its command while the core is in reset, so that a
-command is answered once and within 14 ring cycles. On it the bench passes
-(16 of 16 sign-off items, `make function`), with lines 99.43%, branches
-99.40% and mutants 29 of 30 and 19 of 20 (the same two survivors), the
-protocol models pass (`make model`, 3 threads) and so does the reset
-simulation (`make xreset`). No A0 or B0 layout of it has been signed off, so
-every figure in the A0 and B0 tables below is release 1.0's.
+request's traffic class and attributes, byte count and lower address by the
+request's type: a memory read's from its length and byte enables, an
+AtomicOp's operand size, 4 and 0 for every other request), answers
+unsupported non-posted requests (I/O and configuration writes, AtomicOps)
+with an unsupported-request completion and messages with none, lets the S10
+check see a retirement or release at its own edge, and has the ring node
+drop its command while the core is in reset, so that a command is answered
+once and within 14 ring cycles. On it the bench passes (16 of 16 sign-off
+items, `make function`), with lines 99.44%, branches 99.43% and mutants 30
+of 30 and 19 of 20 (one survivor, the trap queue's order slot 58, shown
+unreachable in the verification notes), the protocol models pass (`make
+model`, 3 threads) and so does the reset simulation (`make xreset`). No A0
+or B0 layout of it has been signed off, so every figure in the A0 and B0
+tables below is release 1.0's.
 
-Its A0 layout with the flow of commit `48359f5` (record "Head RTL, A0
-layout") reached the end of the timing ECO and misses setup there by
-57 ps; it was stopped in the first slew pass and not signed off. The first
-trial, on commit `6b84a9f` without the ring-node change and with the flow of
-`4b08fe4`, is record "Completion repairs, A0 trial".
+Its A0 layout (flow of commit `2dd797f`, record "Head RTL with registered
+response checks, A0 layout") reached the global route 55.2 ps short at SS
+and went on to the detailed route; the timing ECO has not been run on it and
+nothing of it is signed off. The previous head RTL (commit `a0e6fab`, record
+"Head RTL, A0 layout") was laid out through the timing ECO and missed setup
+there by 57.1 ps.
 
-| target | limit | head RTL, A0 layout | trial |
+| target | limit | head RTL `ced73eb`, A0 layout | head RTL `a0e6fab`, A0 layout |
 |---|---|---|---|
-| cells and flops at synthesis | about 50,000 | 69,396 cells, 19,025 flops, 9,730.7 um2 | 68,911, 19,023, 9,694 um2 |
-| starting utilization | 52% | 52.6% (64,158 cells, 9,424 um2; listed in `signoff/pending`) | 52.5% |
-| setup at SS, clock tree | 0 | -21.6 / -53.3 ps, hold +11.8 / +4.7 ps at SS / FF | -38.4 / -40.2 ps |
-| setup at SS, global route | 0 | -32.1 / -3,057.3 ps, 0 overflow | -52.3 / -8,790.9 ps |
-| detailed route | 0 markers | 0 markers, 74.5 minutes, 38.8 GB | 0 markers, 78 minutes |
-| setup at SS, routed and extracted before the ECO | | -76.4 / -18,156.7 ps (1.0: -49.5 ps) | -103.1 / -21,564.6 ps |
-| setup at SS after the ECO, extracted | 0 | -57.1 / -7,143.1 ps, hold +10.1 / +1.9 ps at SS / FF | stopped in its route |
-| first slew pass | | 49 nets over 100 ps and 466 over 75 ps at SS on the ECO's extraction; stopped in its route | |
+| cells and flops at synthesis | about 50,000 | 70,533 cells, 19,162 flops, 9,782.9 um2 | 69,396 cells, 19,025 flops, 9,730.7 um2 |
+| starting utilization | 52% | 52.7% (65,311 cells, 9,478 um2; listed in `signoff/pending`) | 52.6% |
+| setup at SS, clock tree | 0 | -7.8 / -36.3 ps, hold +11.0 / +3.8 ps at SS / FF | -21.6 / -53.3 ps |
+| setup at SS, global route | 0 | -55.2 / -5,957.7 ps, 0 overflow | -32.1 / -3,057.3 ps |
+| detailed route | 0 markers | 0 markers, 82.9 minutes, 39.8 GB | 0 markers, 74.5 minutes, 38.8 GB |
+| setup at SS after the ECO, extracted | 0 | not run | -57.1 / -7,143.1 ps |
 
-The flow does not close A0 on the head RTL. Two causes are measured. The
-response port's registers are clocked about 60 ps after the tracker's
-blocked bits and the completion queue's count, which they feed, and these
-paths are the worst in both layouts. The timing ECO's repair judges every
-net that it touches on placement estimates, whose wire capacitance is about
-1.2 times too low here, so it reported -5.9 ps where the extracted result
-after its route was -57.1 ps. A clock tree variant that estimated all
-signal wires 1.2 times heavier and balanced early leaves came out worse at
-the global route (-50.0 ps) and is not in the flow. A later leaf for the
-registers that the response port feeds cut the global route's total from
--3,057.3 to -2,019.2 ps with the same worst slack (-32.0 ps) and left
--7.0 ps of hold; it was not routed and is not in the flow. The ECO now estimates
-the nets that it changes 1.2 times heavier (`ECO_WIRE_RC_SCALE`, from commit
-`b860c4d`); that change has not been run.
+The flow does not close A0 on the head RTL. The worst paths run between the
+response port, the tracker, the wait queue and the completion queue, whose
+registers sit on different branches of the clock tree: they launch at 403
+to 428 ps and capture at 345 to 357 ps at SS, and with the SDC's 5% derates
+on clock paths of about 400 ps the reconvergence credit on them is 8 ps.
+The logic between them (a read of one of 96 tracker entries, a compare in
+each entry, an OR over them) fills the rest of the cycle. Late leaves for
+the capturing registers move the miss to the paths that those registers
+launch, and one global route judges a change only to about 20 ps. The
+timing ECO estimates the nets that it changes 1.2 times heavier
+(`ECO_WIRE_RC_SCALE`, from commit `b860c4d`); that change has not been run.
 
 ### Area recovery (flow of commit `4b08fe4`)
 
@@ -202,10 +201,15 @@ both in the working copy.
 RTL freeze is restated at commit `bc6a36b`: the parked-request ordering
 logic, its review fixes and timing changes, and the tracker's free list one
 edge after the S10 decision. Later RTL changes need a reason from a report, a
-review or a failing test. Commits `6b84a9f` and `a0e6fab` change it for
-failing bench runs (completion header, unsupported non-posted requests, the
-S10 check at a retirement's edge, a ring command answered twice after a long
-core reset), each with a run that fails on the RTL before it.
+review or a failing test. Commits `6b84a9f`, `a0e6fab` and `4fd5cb4` change
+it for failing bench runs (completion header, unsupported non-posted
+requests, the S10 check at a retirement's edge, a ring command answered
+twice after a long core reset, the byte count and lower address of
+completions to requests other than memory reads), each with a run that fails
+on the RTL before it, and commit `ced73eb` for the timing of the response
+port's paths (the head slot's fields and each tracker entry's match with
+the retiring function kept in registers, the same function cycle by
+cycle).
 
 Closed:
 
@@ -220,7 +224,8 @@ Closed:
   by `make`: floorplan in a fixed outline, power grid, scan flop swap,
   placement, repair, scan stitching with a designed scan-enable tree, a
   designed clock tree (leaf clusters with copied gates, an H-tree over their
-  drivers, SRAM taps, late leaves behind `trap_ready`, port balance), a
+  drivers, SRAM taps, late leaves behind `trap_ready` and `cpl_ready` and
+  for named registers, port balance), a
   timing-driven global route, detailed routing, a timing ECO on the routed
   database, two slew passes for the nets that its route left slow, threshold
   swaps for the last setup misses, fill, GDS, LEF, Liberty at SS and FF,
@@ -233,21 +238,24 @@ Closed:
 Open (every sign-off miss is a row of `signoff/pending`):
 
 * The head RTL has not been laid out to sign-off in A0 or B0. Its A0
-  layout misses setup by 57.1 ps (-7,143.1 ps in all) after the timing
-  ECO, on paths from the response port into the tracker that lose 60 ps to
-  the clock tree, and was stopped in the first slew pass (record "Head
-  RTL, A0 layout"; the first trial is record "Completion repairs, A0
-  trial"). B0 needs a closed A0.
-* Starting utilization of the head RTL is 52.6% against 52% (listed). The
-  completion fields that the PCIe header needs added 1,013 flops, 544
-  of them in the tracker's entries.
+  layout reaches the global route 55.2 ps short at SS (-5,957.7 ps in
+  all) on paths between the response port, the tracker, the wait queue
+  and the completion queue whose clock paths part near the root (record
+  "Head RTL with registered response checks, A0 layout"); the timing ECO
+  has not been run on it. The previous head RTL missed by 57.1 ps after
+  the ECO (record "Head RTL, A0 layout"). B0 needs a closed A0.
+* Starting utilization of the head RTL is 52.7% against 52% (listed). The
+  completion fields that the PCIe header needs and the registers of the
+  response checks added 1,150 flops.
+* Mutants on the head RTL: one survivor, the trap queue's order slot 58
+  (below).
 * `FLIGHT_CYCLES` in the table port is not checked against the write slot's
   way through the pipeline (verification notes, Known gaps).
 
 * Edge vias of the turned SRAMs break the M4 minimum width in A0 and B0
   (record "Edge vias of the turned SRAMs: M4 minimum width"); only a
   floorplan without turned SRAMs removes the markers.
-* Mutants: two survivors, both shown unreachable in the verification notes
+* Mutants of release 1.0: two survivors, both shown unreachable in the verification notes
   (release slot 0 empties itself inside a core reset, and the trap queue
   never holds the 67 indices that order slot 58 needs). The core reset run
   now holds parked doorbells in the release slots across a reset, which
