@@ -577,8 +577,9 @@ byte enabled gives 0. For example, a 2-DW read with first byte enables 0xC and
 last 0xF gives 6, and a 1-DW read with first byte enables 0x1 or 0x9 gives 1
 or 4. For an AtomicOp (types 0x0C to 0x0E with data) it is the operand size:
 the payload for FetchAdd and Swap (4 times the length) and half of it for CAS
-(2 times the length), so a CAS of 4 DWs gives 8. For every other request it is
-4. The lower address is 0 except for a memory read.
+(2 times the length), so a CAS of 4 DWs gives 8. An AtomicOp of length 0
+gives 0. For every other request it is 4. The lower address is 0 except for a
+memory read.
 
 Ordering
 --------
