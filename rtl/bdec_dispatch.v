@@ -15,6 +15,7 @@ module bdec_dispatch #(
   input  wire         reset,
   input  wire         scan_en,
 
+  input  wire [11:0]  s8_function,
   input  wire         s9_valid,
   input  wire         s9_slot,
   input  wire [1:0]   s9_outcome,
@@ -306,6 +307,9 @@ module bdec_dispatch #(
   reg [6:0]  s10_alloc_index;
   reg        s10_alloc_parked;
   reg [1:0]  s10_alloc_class;
+  reg        s10_alloc_trap;
+  reg        s10_alloc_doorbell;
+  reg [TRACKER_DEPTH-1:0] s10_alloc_onehot;
   reg        s10_alloc_blocked;
   reg        s10_alloc_pred_valid;
   reg [6:0]  s10_alloc_pred;
@@ -360,10 +364,27 @@ module bdec_dispatch #(
     s10_alloc_function <= new_allocates ? s9_function : candidate_function;
     s10_alloc_parked <= new_allocates ? new_park : candidate_park;
     s10_alloc_class <= new_allocates ? s9_outcome : candidate_class;
+    s10_alloc_trap <= new_allocates ? (s9_outcome == OUTCOME_TRAP) : (candidate_class == OUTCOME_TRAP);
+    s10_alloc_doorbell <= new_allocates ? (s9_outcome == OUTCOME_DOORBELL) : (candidate_class == OUTCOME_DOORBELL);
     s10_alloc_blocked <= new_allocates ? write_hit_after : candidate_blocked;
     s10_alloc_pred_valid <= new_allocates ? (new_park & tail_valid) : (candidate_park & candidate_pred_valid);
     s10_alloc_pred <= new_allocates ? tail_index : candidate_pred;
   end
+
+  // The allocated entry's index, also kept decoded for the tracker's entry
+  // selects
+  genvar a;
+  generate
+    for (a = 0; a < TRACKER_DEPTH; a = a + 1) begin : alloc_select
+      always @(posedge clk) begin
+        if (reset) begin
+          s10_alloc_onehot[a] <= a == 0;
+        end else begin
+          s10_alloc_onehot[a] <= free_index == a;
+        end
+      end
+    end
+  endgenerate
 
   // S11: fields of the new request and of the waiting one that left
   wire [11:0]  wait_function;
@@ -731,9 +752,11 @@ module bdec_dispatch #(
   wire        retire_valid;
   wire        retire_write;
   wire [6:0]  retire_index;
+  wire [TRACKER_DEPTH-1:0] retire_onehot;
   wire [11:0] retire_function;
   wire        retire_others;
   wire [6:0]  lookup_index;
+  wire [TRACKER_DEPTH-1:0] lookup_onehot;
   wire        lookup_pending;
   wire        lookup_write;
   wire [7:0]  lookup_generation;
@@ -764,6 +787,7 @@ module bdec_dispatch #(
     .reset               (reset),
     .scan_en             (scan_en),
     .check_function      (s9_function),
+    .next_check_function (s8_function),
     .write_hit_after     (write_hit_after),
     .park_hit_after      (park_hit_after),
     .tail_valid          (tail_valid),
@@ -772,11 +796,12 @@ module bdec_dispatch #(
     .full                (tracker_full),
     .alloc_valid         (s10_alloc_valid),
     .alloc_index         (s10_alloc_index),
+    .alloc_onehot        (s10_alloc_onehot),
     .alloc_write         (s10_alloc_write),
     .alloc_function      (s10_alloc_function),
     .alloc_parked        (s10_alloc_parked),
-    .alloc_trap          (s10_alloc_class == OUTCOME_TRAP),
-    .alloc_doorbell      (s10_alloc_class == OUTCOME_DOORBELL),
+    .alloc_trap          (s10_alloc_trap),
+    .alloc_doorbell      (s10_alloc_doorbell),
     .alloc_blocked       (s10_alloc_blocked),
     .alloc_pred_valid    (s10_alloc_pred_valid),
     .alloc_pred          (s10_alloc_pred),
@@ -791,6 +816,7 @@ module bdec_dispatch #(
     .retire_valid        (retire_valid),
     .retire_write        (retire_write),
     .retire_index        (retire_index),
+    .retire_onehot       (retire_onehot),
     .retire_function     (retire_function),
     .retire_others       (retire_others),
     .taken_valid         (taken_valid),
@@ -809,6 +835,7 @@ module bdec_dispatch #(
     .unpark_blocked      (unpark_blocked),
     .trap_release        (trap_release),
     .read_index          (lookup_index),
+    .read_onehot         (lookup_onehot),
     .read_pending        (lookup_pending),
     .read_write          (lookup_write),
     .read_generation     (lookup_generation),
@@ -829,6 +856,7 @@ module bdec_dispatch #(
     .scan_en                    (scan_en),
     .new_valid                  (s9_valid),
     .new_function               (s9_function),
+    .next_function              (s8_function),
     .new_ordered                (new_ordered),
     .new_class                  (s9_outcome),
     .new_write                  (s9_write),
@@ -1099,6 +1127,7 @@ module bdec_dispatch #(
     .response_room        (response_room),
     .reserve              (response_reserve),
     .lookup_index         (lookup_index),
+    .lookup_onehot        (lookup_onehot),
     .lookup_pending       (lookup_pending),
     .lookup_write         (lookup_write),
     .lookup_generation    (lookup_generation),
@@ -1113,6 +1142,7 @@ module bdec_dispatch #(
     .retire_valid         (retire_valid),
     .retire_write         (retire_write),
     .retire_index         (retire_index),
+    .retire_onehot        (retire_onehot),
     .retire_function      (retire_function),
     .completion_valid     (response_completion_valid),
     .completion_record    (response_completion_record),
@@ -1151,6 +1181,8 @@ module bdec_dispatch #(
       assert (new_allocates == (new_trap_go | new_park)) else $error("allocation select differs from the decision");
       assert (!(fetch_valid && slot_full[arrive_slot])) else $error("release slot loaded while full");
       assert (release_used <= RELEASE_SLOTS) else $error("release slots overrun");
+      assert (!s10_alloc_valid || (s10_alloc_trap == (s10_alloc_class == OUTCOME_TRAP)
+                                   && s10_alloc_doorbell == (s10_alloc_class == OUTCOME_DOORBELL))) else $error("allocation class flags differ from the class");
     end
   end
 

@@ -28,6 +28,7 @@ module bdec_lookup (
   output reg  [1:0]   count_uncorrectable,
   input  wire [4:0]   wait_free,
   input  wire         bubble_request,
+  output reg  [11:0]  s8_function,
   output reg          s9_valid,
   output reg          s9_slot,
   output reg  [1:0]   s9_outcome,
@@ -672,7 +673,6 @@ module bdec_lookup (
   reg                    s8_valid;
   reg                    s8_slot;
   reg                    s8_unsupported;
-  reg [11:0]             s8_function;
   reg [2:0]              s8_bar;
   reg [9:0]              s8_shadow_base;
   reg [29:0]             s8_offset;

@@ -24,6 +24,7 @@ module bdec_response_port #(
   output wire         reserve,
 
   output wire [6:0]   lookup_index,
+  output wire [DEPTH-1:0] lookup_onehot,
   input  wire         lookup_pending,
   input  wire         lookup_write,
   input  wire [7:0]   lookup_generation,
@@ -39,6 +40,7 @@ module bdec_response_port #(
   output reg          retire_valid,
   output reg          retire_write,
   output reg  [6:0]   retire_index,
+  output reg  [DEPTH-1:0] retire_onehot,
   output reg  [11:0]  retire_function,
 
   output reg          completion_valid,
@@ -171,18 +173,40 @@ module bdec_response_port #(
   wire        read_after;
   wire [16:0] slot0_after;
   wire [16:0] slot1_after;
+  wire [16:0] head_after;
 
   assign read_after = go ? ~read_slot : read_slot;
   assign slot0_after = (accept_in & ~write_slot) ? incoming_fields : slot0_fields;
   assign slot1_after = (accept_in & write_slot) ? incoming_fields : slot1_fields;
+  assign head_after = read_after ? slot1_after : slot0_after;
 
   always @(posedge clk) begin
     if (reset) begin
       head_fields <= 17'd0;
     end else begin
-      head_fields <= read_after ? slot1_after : slot0_after;
+      head_fields <= head_after;
     end
   end
+
+  // The head's entry index, also kept decoded, so that the tracker's read
+  // port and the retirement select an entry from a register; an index of
+  // DEPTH or above selects none
+  reg [DEPTH-1:0] head_onehot;
+
+  genvar e;
+  generate
+    for (e = 0; e < DEPTH; e = e + 1) begin : select
+      always @(posedge clk) begin
+        if (reset) begin
+          head_onehot[e] <= e == 0;
+        end else begin
+          head_onehot[e] <= head_after[14:8] == e;
+        end
+      end
+    end
+  endgenerate
+
+  assign lookup_onehot = head_onehot;
 
   // Accepted response, applied at the next edge
   always @(posedge clk) begin
@@ -190,12 +214,14 @@ module bdec_response_port #(
       retire_valid <= 1'b0;
       retire_write <= 1'b0;
       retire_index <= 7'd0;
+      retire_onehot <= {{(DEPTH-1){1'b0}}, 1'b1};
       completion_valid <= 1'b0;
       bad_response <= 1'b0;
     end else begin
       retire_valid <= go & accept;
       retire_write <= head_write;
       retire_index <= head_index;
+      retire_onehot <= head_onehot;
       completion_valid <= go & accept & ~head_write;
       bad_response <= go & ~accept;
     end

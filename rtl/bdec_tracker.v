@@ -18,8 +18,10 @@ module bdec_tracker #(
   input  wire        reset,
   input  wire        scan_en,
 
-  // S10 check of the request's function
+  // S10 check of the request's function, and the function that it takes at
+  // the next edge
   input  wire [11:0] check_function,
+  input  wire [11:0] next_check_function,
   output wire        write_hit_after,
   output wire        park_hit_after,
   output wire        tail_valid,
@@ -32,6 +34,7 @@ module bdec_tracker #(
   // Allocation decided at the last edge, written at this one
   input  wire        alloc_valid,
   input  wire [6:0]  alloc_index,
+  input  wire [DEPTH-1:0] alloc_onehot,
   input  wire        alloc_write,
   input  wire [11:0] alloc_function,
   input  wire        alloc_parked,
@@ -53,6 +56,7 @@ module bdec_tracker #(
   input  wire        retire_valid,
   input  wire        retire_write,
   input  wire [6:0]  retire_index,
+  input  wire [DEPTH-1:0] retire_onehot,
   input  wire [11:0] retire_function,
   output wire        retire_others,
 
@@ -82,6 +86,7 @@ module bdec_tracker #(
 
   // Response check
   input  wire [6:0]  read_index,
+  input  wire [DEPTH-1:0] read_onehot,
   output wire        read_pending,
   output wire        read_write,
   output wire [7:0]  read_generation,
@@ -144,6 +149,12 @@ module bdec_tracker #(
 
   assign alloc_read_match = alloc_function == read_function;
 
+  // An entry written at this edge compares the function that it takes with
+  // the S10 check's function of the next cycle
+  wire alloc_check_match;
+
+  assign alloc_check_match = alloc_function == next_check_function;
+
   // The pred of an allocation is in the release path already, or enters it
   // at this edge
   wire [DEPTH-1:0] fetched;
@@ -177,13 +188,14 @@ module bdec_tracker #(
       reg  [7:0]  generation_bits;
       reg  [39:0] completion_bits;
       reg         retire_match;
+      reg         check_match_bit;
 
-      assign alloc_select[t] = alloc_index == t;
-      assign read_select[t] = read_index == t;
+      assign alloc_select[t] = alloc_onehot[t];
+      assign read_select[t] = read_onehot[t];
       assign unpark_select[t] = unpark_index == t;
       assign trap_pick_select[t] = trap_pick == t;
       assign allocate = alloc_valid & alloc_select[t];
-      assign retire = retire_valid & (retire_index == t);
+      assign retire = retire_valid & retire_onehot[t];
       assign unpark = unpark_valid & unpark_select[t];
       assign freed = retire | (access_done & (access_done_index == t));
       assign follows = unpark_valid & pred_valid_bit & (pred_bits == unpark_index);
@@ -310,6 +322,20 @@ module bdec_tracker #(
         end
       end
 
+      // Does this entry's function equal check_function at the next edge.
+      // check_function is the lookup's S9 register, loaded every cycle from
+      // next_check_function, so the S10 check's compare is made a cycle
+      // ahead, as retire_match is.
+      always @(posedge clk) begin
+        check_match_bit <= (allocate | reset) ? alloc_check_match : (function_bits == next_check_function);
+      end
+
+      always @(posedge clk) begin
+        if (!reset && (pending_write_bit || parked_bit)) begin
+          assert (check_match_bit == (function_bits == check_function)) else $error("check function match out of step");
+        end
+      end
+
       // Completion fields, placed apart from the loop state, without reset
       wire completion_clk;
 
@@ -337,13 +363,13 @@ module bdec_tracker #(
       // One compare per entry for each of the two functions
       wire check_match;
 
-      assign check_match = function_bits == check_function;
+      assign check_match = check_match_bit;
       assign check_hit[t] = pending_write_bit & check_match;
       assign pending_writes[t] = pending_write_bit;
       assign park_match[t] = parked_bit & check_match;
       assign tail_match[t] = parked_bit & last_bit & check_match;
-      assign other_hit[t] = pending_write_bit & retire_match & ~(retire_index == t);
-      assign retiring_write[t] = retire_valid & retire_write & (retire_index == t);
+      assign other_hit[t] = pending_write_bit & retire_match & ~retire_onehot[t];
+      assign retiring_write[t] = retire_valid & retire_write & retire_onehot[t];
       assign unparking[t] = unpark_valid & unpark_select[t];
       assign unparking_write[t] = trap_release & trap_pick_select[t] & kind_bit;
 
@@ -685,6 +711,19 @@ module bdec_tracker #(
       assert ((tail_match & (tail_match - 1'b1)) == {DEPTH{1'b0}}) else $error("two parked tails of one function");
       assert (!trap_pick_valid || trap_waiting[trap_pick]) else $error("picked parked trap no longer ready");
       assert (!(alloc_valid && alloc_trap) || alloc_generation == alloc_generation_old + 8'd1) else $error("tracker generation read at S10 differs from its entry");
+    end
+  end
+
+  // The one-hot selects are registered beside their indices
+  integer k;
+
+  always @(posedge clk) begin
+    if (!reset) begin
+      for (k = 0; k < DEPTH; k = k + 1) begin
+        assert (read_onehot[k] == ({25'd0, read_index} == k)) else $error("tracker read select differs from its index");
+        assert (!alloc_valid || alloc_onehot[k] == ({25'd0, alloc_index} == k)) else $error("tracker allocation select differs from its index");
+        assert (!retire_valid || retire_onehot[k] == ({25'd0, retire_index} == k)) else $error("tracker retirement select differs from its index");
+      end
     end
   end
 

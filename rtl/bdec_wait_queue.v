@@ -17,6 +17,7 @@ module bdec_wait_queue (
   // Request in S10
   input  wire         new_valid,
   input  wire [11:0]  new_function,
+  input  wire [11:0]  next_function,
   input  wire         new_ordered,
   input  wire [1:0]   new_class,
   input  wire         new_write,
@@ -118,6 +119,11 @@ module bdec_wait_queue (
   // A trap that leaves for firmware as a write is pending from now on, and
   // one that parks becomes the youngest parked entry of its function
   assign function_hit = new_ordered & (|hit);
+
+  // A request written now compares its own function with the next cycle's
+  wire new_next_match;
+
+  assign new_next_match = (new_class != CLASS_COMPLETION) & (new_function == next_function);
   assign new_row = new_ordered ? hit : {ENTRIES{1'b0}};
   assign leaving = pick & {ENTRIES{leave}};
   assign leave_park = leave & candidate_park;
@@ -154,12 +160,27 @@ module bdec_wait_queue (
       reg  [3:0]         bank_bits;
       reg  [168:0]       payload_bits;
 
+      reg                hit_match;
+
       assign insert_select[w] = insert_slot == w;
       assign read_select[w] = read_pick[w];
       assign write_here = new_valid & insert_select[w];
 
-      // Ordering compare with the request in S10
-      assign hit[w] = valid[w] & (class_bits != CLASS_COMPLETION) & (function_bits == new_function);
+      // Ordering compare with the request in S10. new_function is the
+      // lookup's S9 register, loaded every cycle from next_function, so the
+      // compare is made a cycle ahead against the fields after this edge.
+      always @(posedge clk) begin
+        hit_match <= write_here ? new_next_match
+                   : ((class_bits != CLASS_COMPLETION) & (function_bits == next_function));
+      end
+
+      always @(posedge clk) begin
+        if (!reset && valid[w]) begin
+          assert (hit_match == ((class_bits != CLASS_COMPLETION) & (function_bits == new_function))) else $error("wait queue function match out of step");
+        end
+      end
+
+      assign hit[w] = valid[w] & hit_match;
 
       // A trapped write of this function has retired and no other is pending
       assign clear = retire_write & ~retire_others & (function_bits == retire_function);

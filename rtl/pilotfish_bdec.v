@@ -145,6 +145,7 @@ module pilotfish_bdec #(
   wire         s9_slot;
   wire [1:0]   s9_outcome;
   wire         s9_write;
+  wire [11:0]  s8_function;
   wire [11:0]  s9_function;
   wire [2:0]   s9_bar;
   wire [29:0]  s9_offset;
@@ -184,6 +185,7 @@ module pilotfish_bdec #(
     .count_uncorrectable (count_uncorrectable),
     .wait_free           (wait_free),
     .bubble_request      (bubble_request),
+    .s8_function         (s8_function),
     .s9_valid            (s9_valid),
     .s9_slot             (s9_slot),
     .s9_outcome          (s9_outcome),
@@ -211,6 +213,7 @@ module pilotfish_bdec #(
     .clk                (core_clk),
     .reset              (core_reset),
     .scan_en            (scan_en),
+    .s8_function        (s8_function),
     .s9_valid           (s9_valid),
     .s9_slot            (s9_slot),
     .s9_outcome         (s9_outcome),
