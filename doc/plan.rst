@@ -292,6 +292,16 @@ registers. Neither the free list nor any per-entry write enable waits for the
 decision, so the 68-way match stays off the wide allocation path. This loop is
 the critical path of the block (see `Timing budget`_).
 
+The compare of F with each entry's function is made a cycle ahead: F is the
+lookup's S9 register, loaded every cycle from its S8 register, so each
+tracker entry and each wait-queue entry keeps in a flop whether its function
+after the edge equals the S8 function (an entry written at that edge compares
+the function that it takes). The check then starts from those flops and not
+from F's fan-out to every comparator. The allocation's index is kept decoded
+beside it (one flop for each entry), and so are the allocation's trap and
+doorbell flags beside its class, so that the entries' write enables and
+clock-gate enables start from a register.
+
 Parked requests
 ~~~~~~~~~~~~~~~
 
@@ -578,7 +588,10 @@ free slot's data is read by nobody; their 17-bit entry fields, which the
 tracker read port sees while the skid is empty, load with an accepted
 response as enable flops. The head slot's fields are kept in a register of
 their own as well, so that the tracker read and the entry check start from a
-register and not from the read pointer's select. The first clock tree of the
+register and not from the read pointer's select, and the head's entry index
+is kept decoded beside them (one flop for each tracker entry), as is the
+retiring entry's, so that the tracker's read port and retirement select the
+entry from a register. The first clock tree of the
 parked-request RTL
 missed setup by 170 ps at SS from ``fwr_valid`` to those gates' copies, 140 um
 away (record "Build of the parked-request RTL").

@@ -301,6 +301,9 @@ module bdec_dispatch #(
   reg [15:0] s10_wait_pick;
   reg        s10_release_doorbell;
   reg        s10_release_shadow;
+  // Shadow reads among them, which queue a completion record
+  reg        s10_wait_shadow_read;
+  reg        s10_release_shadow_read;
   reg        s10_alloc_valid;
   reg        s10_alloc_write;
   reg [11:0] s10_alloc_function;
@@ -327,6 +330,8 @@ module bdec_dispatch #(
       s10_wait_pick <= 16'd0;
       s10_release_doorbell <= 1'b0;
       s10_release_shadow <= 1'b0;
+      s10_wait_shadow_read <= 1'b0;
+      s10_release_shadow_read <= 1'b0;
       s10_release_done <= 1'b0;
       s10_alloc_valid <= 1'b0;
       s10_alloc_index <= 7'd0;
@@ -346,6 +351,8 @@ module bdec_dispatch #(
       s10_wait_pick <= candidate_pick;
       s10_release_doorbell <= release_doorbell_go;
       s10_release_shadow <= release_shadow_go;
+      s10_wait_shadow_read <= wait_shadow_go & candidate_needs_completion;
+      s10_release_shadow_read <= release_shadow_go & release_needs_completion;
       s10_release_done <= release_go;
       s10_alloc_valid <= allocate;
       s10_alloc_index <= free_index;
@@ -586,11 +593,11 @@ module bdec_dispatch #(
 
   wire        record_from_release;
 
-  assign record_from_wait = s10_wait_completion | (s10_wait_shadow & ~held_write);
-  assign record_from_release = s10_release_shadow & ~release_write;
+  assign record_from_wait = s10_wait_completion | s10_wait_shadow_read;
+  assign record_from_release = s10_release_shadow_read;
   assign record_valid = s10_new_completion | s10_wait_completion
                       | (s10_new_shadow & ~s10_slot & ~new_write)
-                      | (s10_wait_shadow & ~held_write)
+                      | s10_wait_shadow_read
                       | record_from_release;
   assign record_shadow = record_from_wait ? s10_wait_shadow : (record_from_release | s10_new_shadow);
   assign record_write = record_from_wait ? held_write : (record_from_release ? release_write : new_write);
@@ -1181,6 +1188,8 @@ module bdec_dispatch #(
       assert (new_allocates == (new_trap_go | new_park)) else $error("allocation select differs from the decision");
       assert (!(fetch_valid && slot_full[arrive_slot])) else $error("release slot loaded while full");
       assert (release_used <= RELEASE_SLOTS) else $error("release slots overrun");
+      assert (s10_wait_shadow_read == (s10_wait_shadow & ~held_write)) else $error("waiting shadow read flag differs from the entry");
+      assert (s10_release_shadow_read == (s10_release_shadow & ~release_write)) else $error("released shadow read flag differs from the slot");
       assert (!s10_alloc_valid || (s10_alloc_trap == (s10_alloc_class == OUTCOME_TRAP)
                                    && s10_alloc_doorbell == (s10_alloc_class == OUTCOME_DOORBELL))) else $error("allocation class flags differ from the class");
     end
