@@ -80,6 +80,13 @@ export WEST_CELLS = u_ring_node.* u_ring_reset_sync.* u_table_port.* u_lookup.u_
 export WEST_LOADS = u_lookup.u_l2.* u_lookup.s2_*
 SLVT_MAX_PCT     = 28
 SETUP_MARGIN     = 0
+# Setup repair on the global placement (ideal clocks, placement estimates)
+# works to this many ps above the limit. The head RTL's worst paths lost
+# about 47 ps between the clock tree stage's placement estimate and the
+# global route, and 66 ps more to the extraction of the detailed route
+# (record "Head RTL with registered response checks, A0 layout"), so paths
+# that only just meet at placement miss after routing.
+PLACE_SETUP_MARGIN = 60
 # The timing ECO on the routed database repairs setup to 10 ps above the
 # limit: routing every net again along its guides moves wires a little, and
 # the margin keeps the extracted result at or above zero

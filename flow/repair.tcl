@@ -20,7 +20,7 @@ set_case_analysis 0 [get_ports scan_en]
 # Setup, with SLVT allowed where LVT is not fast enough
 unset_dont_use *_SL
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_buffer_removal
+repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN) -skip_buffer_removal
 
 report_timing_paths
 write_report repair.txt {
