@@ -78,24 +78,6 @@ PLACE_DENSITY    = 0.62
 export WEST_CELLS = u_ring_node.* u_ring_reset_sync.* u_table_port.* u_lookup.u_ingress.* \
                     u_lookup.l0_key* u_lookup.l1_key* u_lookup.s1_*
 export WEST_LOADS = u_lookup.u_l2.* u_lookup.s2_*
-# Loop slice at global placement, beside the classifier (design plan,
-# section Floorplan): the state that the S10 loop reads, with the logic that
-# feeds only it. The head RTL's global placement without it spread the
-# tracker over x 86 to 312 um and the wait queue over 111 to 475 um (5th and
-# 95th percentile of their cells, run i of record "Head RTL with S10
-# compares a cycle ahead, A0 layout"), so the loop's compares, reads and
-# decisions crossed most of the strip. The bulky fields that the loop does
-# not read stay outside it.
-export LOOP_CELLS = u_dispatch.u_tracker.* u_dispatch.u_wait_queue.* u_dispatch.u_response_port.* \
-                    u_dispatch.s10_* u_dispatch.release_used* u_dispatch.head_slot* u_dispatch.bank_busy* \
-                    u_dispatch.slot*full_bit* u_dispatch.u_completion_queue.used* \
-                    u_dispatch.u_completion_queue.dispatch_room* u_dispatch.u_completion_queue.response_room* \
-                    u_dispatch.u_doorbell_link.credit*
-export LOOP_EXCLUDE = *completion_bits* *u_completion_gate* *payload_bits* *u_payload_gate* \
-                      u_dispatch.s10_payload* *slot0_data* *slot1_data* *completion_record* *u_record_gate* \
-                      *u_slot0_gate* *u_slot1_gate*
-export LOOP_X0 = 330
-export LOOP_X1 = 450
 SLVT_MAX_PCT     = 28
 SETUP_MARGIN     = 0
 # Setup repair on the global placement (ideal clocks, placement estimates)
