@@ -369,12 +369,6 @@ one. At that edge its entry is freed and leaves the parked state (so its
 event are one edge, so no new request can take the entry as ``pred`` after its
 event.
 
-The entry index of the access that leaves is registered with its S10
-decision, from the head slot, and the picked trap's index is registered with
-the pick; both are also kept decoded (one flop for each tracker entry), so
-that the release event selects its entry from a register and not through
-the slot select and a decode in every entry.
-
 Every release is reported to all entries at the edge at which it takes
 effect, with its index, whether it is a trapped write, and its ``blocked``
 bit. Each
