@@ -785,8 +785,6 @@ module bdec_dispatch #(
   wire        unpark_blocked;
   wire        trap_release;
   wire [6:0]  release_entry;
-  reg  [6:0]  s10_release_entry;
-  reg  [TRACKER_DEPTH-1:0] s10_release_onehot;
   wire        fetch;
 
   bdec_tracker #(
@@ -838,7 +836,6 @@ module bdec_dispatch #(
     .completion_room     (completion_room),
     .access_done         (s10_release_done),
     .access_done_index   (release_entry),
-    .access_done_onehot  (s10_release_onehot),
     .unpark_valid        (unpark_valid),
     .unpark_index        (unpark_index),
     .unpark_write        (unpark_write),
@@ -1069,26 +1066,6 @@ module bdec_dispatch #(
     end
   endgenerate
 
-  // The head slot's entry index, taken with it, and kept decoded as well.
-  // It is read only with s10_release_done, and a slot that leaves was full,
-  // so no read decision writes its entry at that edge.
-  wire [6:0]              head_entry;
-
-  assign head_entry = slot_entries[7*head_slot +: 7];
-
-  always @(posedge clk) begin
-    s10_release_entry <= head_entry;
-  end
-
-  genvar q;
-  generate
-    for (q = 0; q < TRACKER_DEPTH; q = q + 1) begin : release_select
-      always @(posedge clk) begin
-        s10_release_onehot[q] <= head_entry == q;
-      end
-    end
-  endgenerate
-
   // Head slot at S10, and the slot that left at the last edge in S11
   assign release_valid = slot_full[head_slot];
   assign release_class = slot_classes[2*head_slot +: 2];
@@ -1097,7 +1074,7 @@ module bdec_dispatch #(
   assign release_banks = slot_banks[4*head_slot +: 4];
   assign release_function = slot_functions[12*s10_release_slot +: 12];
   assign release_payload = slot_payloads[160*s10_release_slot +: 160];
-  assign release_entry = s10_release_entry;
+  assign release_entry = slot_entries[7*s10_release_slot +: 7];
 
   // Trap storage and queue
   bdec_trap_queue #(
@@ -1211,7 +1188,6 @@ module bdec_dispatch #(
       assert (new_allocates == (new_trap_go | new_park)) else $error("allocation select differs from the decision");
       assert (!(fetch_valid && slot_full[arrive_slot])) else $error("release slot loaded while full");
       assert (release_used <= RELEASE_SLOTS) else $error("release slots overrun");
-      assert (!s10_release_done || s10_release_entry == slot_entries[7*s10_release_slot +: 7]) else $error("released entry differs from its slot");
       assert (s10_wait_shadow_read == (s10_wait_shadow & ~held_write)) else $error("waiting shadow read flag differs from the entry");
       assert (s10_release_shadow_read == (s10_release_shadow & ~release_write)) else $error("released shadow read flag differs from the slot");
       assert (!s10_alloc_valid || (s10_alloc_trap == (s10_alloc_class == OUTCOME_TRAP)

@@ -76,7 +76,6 @@ module bdec_tracker #(
   // Parked access that left at S10 at the last edge, freed at this one
   input  wire        access_done,
   input  wire [6:0]  access_done_index,
-  input  wire [DEPTH-1:0] access_done_onehot,
 
   // Release at this edge
   output wire        unpark_valid,
@@ -136,7 +135,6 @@ module bdec_tracker #(
   // Parked trap picked at the last edge
   reg        trap_pick_valid;
   reg  [6:0] trap_pick;
-  reg  [DEPTH-1:0] trap_pick_onehot;
 
   wire       alloc_follows_prior;
   wire       alloc_follows_now;
@@ -194,12 +192,12 @@ module bdec_tracker #(
 
       assign alloc_select[t] = alloc_onehot[t];
       assign read_select[t] = read_onehot[t];
-      assign unpark_select[t] = access_done ? access_done_onehot[t] : trap_pick_onehot[t];
-      assign trap_pick_select[t] = trap_pick_onehot[t];
+      assign unpark_select[t] = unpark_index == t;
+      assign trap_pick_select[t] = trap_pick == t;
       assign allocate = alloc_valid & alloc_select[t];
       assign retire = retire_valid & retire_onehot[t];
       assign unpark = unpark_valid & unpark_select[t];
-      assign freed = retire | (access_done & access_done_onehot[t]);
+      assign freed = retire | (access_done & (access_done_index == t));
       assign follows = unpark_valid & pred_valid_bit & (pred_bits == unpark_index);
       assign clear = retire_valid & retire_write & ~retire_others & retire_match;
 
@@ -473,15 +471,6 @@ module bdec_tracker #(
     trap_pick <= trap_node_index[13:7];
   end
 
-  // The picked trap's index, also kept decoded for the entries' selects
-  generate
-    for (t = 0; t < DEPTH; t = t + 1) begin : trap_pick_decode
-      always @(posedge clk) begin
-        trap_pick_onehot[t] <= trap_node_index[13:7] == t;
-      end
-    end
-  endgenerate
-
   // Release: a parked access that has left at S10 first, otherwise the
   // picked trap
   assign access_ready = access_node_valid[1];
@@ -734,8 +723,6 @@ module bdec_tracker #(
         assert (read_onehot[k] == ({25'd0, read_index} == k)) else $error("tracker read select differs from its index");
         assert (!alloc_valid || alloc_onehot[k] == ({25'd0, alloc_index} == k)) else $error("tracker allocation select differs from its index");
         assert (!retire_valid || retire_onehot[k] == ({25'd0, retire_index} == k)) else $error("tracker retirement select differs from its index");
-        assert (trap_pick_onehot[k] == ({25'd0, trap_pick} == k)) else $error("tracker trap pick select differs from its index");
-        assert (!access_done || access_done_onehot[k] == ({25'd0, access_done_index} == k)) else $error("tracker released access select differs from its index");
       end
     end
   end
