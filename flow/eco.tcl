@@ -81,6 +81,12 @@ puts "nets given one buffer for slew: $buffered"
 set slew_left [dict size [slew_failures ss]]
 set_max_transition $::env(SLEW_LIMIT) [current_design]
 unset_dont_use *_SL
+# The kit's delay cells stay out of the setup repair in SLVT as in LVT.
+# Freed with every other SLVT cell, they took the place of 188 buffers on
+# critical paths (HB2xp67 and HB3xp67), and the extracted setup after the
+# ECO went from -81.5 to -389.2 ps at SS (record "Head RTL with S10 compares
+# a cycle ahead, A0 layout").
+set_dont_use HB*_ASAP7_75t_SL
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS) -skip_buffer_removal
 
 # Hold at both corners, with the stage's margin for B0, and a delay cell of
