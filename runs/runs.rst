@@ -769,3 +769,66 @@ their typical-only views and are estimates.
      - 0
      - 15,257
      - head-a0-registered
+   * - run 5 (head RTL, registered response checks), routed and extracted
+     - ``ced73eb``, flow ``2dd797f``
+     - detailed route, extracted
+     - -121.3 / -34,391.1
+     - -9.7 / -8.1 at SS / FF
+     - 0
+     - 0
+     - 15,257
+     - head-a0-ahead
+   * - S10 compares a cycle ahead (run h), global route
+     - ``9cebd91``, flow ``2dd797f``
+     - global route
+     - -59.9 / -2,093.9
+     - +7.8 / -0.6 at SS / FF
+     - 0
+     -
+     - 15,366
+     - head-a0-ahead
+   * - the same with shadow-read flags and a 60 ps placement margin (run i), global route
+     - ``3a9e08a``, flow ``bed09a9``
+     - global route
+     - -38.3 / -2,048.3
+     - +0.1 / -11.2 at SS / FF
+     - 0
+     -
+     - 15,521
+     - head-a0-ahead
+   * - the same with the release's one-hot selects (run j), global route
+     - ``194d541``, flow ``bed09a9``
+     - global route (did not converge)
+     -
+     -
+     - 750
+     -
+     - 15,350 at the clock tree
+     - head-a0-ahead
+   * - the same with a loop slice at global placement (run k)
+     - ``194d541``, flow ``71609bf``
+     - detailed placement (failed, DPL-0036)
+     -
+     -
+     -
+     -
+     - 14,544 at the repair
+     - head-a0-ahead
+   * - run i, detailed route
+     - ``3a9e08a``, flow ``bed09a9``
+     - detailed route, extracted
+     - -81.5 / -12,737.8
+     -
+     - 0
+     - 0
+     - 15,521
+     - head-a0-ahead
+   * - run i, timing ECO on the routed database
+     - ``3a9e08a``, flow ``bed09a9``
+     - ECO, routed and extracted
+     - -389.2 / -42,688.0
+     - +8.4 / +2.7 at SS / FF
+     - 0
+     - 0
+     - 15,776
+     - head-a0-ahead

@@ -24,7 +24,7 @@ three register files at the east end.*
 
 ## Targets and results
 
-The head RTL (commit `ced73eb`) is newer than release 1.0's and has **not
+The head RTL (commit `3a9e08a`) is newer than release 1.0's and has **not
 been laid out to sign-off** (section Head RTL). Release 1.0 is made, and the
 design is **not signed off**: both
 configurations end **SIGNOFF OPEN** with one open item, the M4 minimum width
@@ -53,41 +53,52 @@ unsupported non-posted requests (I/O and configuration writes, AtomicOps)
 with an unsupported-request completion and messages with none, lets the S10
 check see a retirement or release at its own edge, and has the ring node
 drop its command while the core is in reset, so that a command is answered
-once and within 14 ring cycles. On it the bench passes (16 of 16 sign-off
-items, `make function`), with lines 99.44%, branches 99.43% and mutants 30
-of 30 and 19 of 20 (one survivor, the trap queue's order slot 58, shown
-unreachable in the verification notes), the protocol models pass (`make
-model`, 3 threads) and so does the reset simulation (`make xreset`). No A0
-or B0 layout of it has been signed off, so every figure in the A0 and B0
-tables below is release 1.0's.
+once and within 14 ring cycles. Its S10 check reads each entry's function
+compare from a flop made a cycle ahead, and the tracker's read port, the
+retirement and the allocation select their entry from one-hot registers
+(commits `9cebd91` and `3a9e08a`, the same function cycle by cycle). On it
+(commit `3a9e08a`) the bench passes (16 of 16 sign-off items, `make
+function`), with lines 99.46%, branches 99.45% and mutants 30 of 30 and 19
+of 20 (one survivor, the trap queue's order slot 58, shown unreachable in
+the verification notes), and so does the reset simulation (`make xreset`);
+the protocol models passed (`make model`, 3 threads) on commit `ced73eb`
+and were not run again. No A0 or B0 layout of it has been signed off, so
+every figure in the A0 and B0 tables below is release 1.0's.
 
-Its A0 layout (flow of commit `2dd797f`, record "Head RTL with registered
-response checks, A0 layout") reached the global route 55.2 ps short at SS
-and went on to the detailed route; the timing ECO has not been run on it and
-nothing of it is signed off. The previous head RTL (commit `a0e6fab`, record
-"Head RTL, A0 layout") was laid out through the timing ECO and missed setup
-there by 57.1 ps.
+Its A0 layout (flow of commit `bed09a9`, run i of record "Head RTL with S10
+compares a cycle ahead, A0 layout") is routed with 0 markers and 81.5 ps
+short at SS before the timing ECO. The ECO made it worse (-389.2 ps): its
+setup repair had the kit's SLVT delay cells free and swapped 188 buffers on
+critical paths to them. Commit `f6850fc` keeps them out; the ECO has not
+been run again, and nothing of this layout is signed off.
 
-| target | limit | head RTL `ced73eb`, A0 layout | head RTL `a0e6fab`, A0 layout |
+| target | limit | head RTL `3a9e08a`, A0 layout | head RTL `ced73eb`, A0 layout |
 |---|---|---|---|
-| cells and flops at synthesis | about 50,000 | 70,533 cells, 19,162 flops, 9,782.9 um2 | 69,396 cells, 19,025 flops, 9,730.7 um2 |
-| starting utilization | 52% | 52.7% (65,311 cells, 9,478 um2; listed in `signoff/pending`) | 52.6% |
-| setup at SS, clock tree | 0 | -7.8 / -36.3 ps, hold +11.0 / +3.8 ps at SS / FF | -21.6 / -53.3 ps |
-| setup at SS, global route | 0 | -55.2 / -5,957.7 ps, 0 overflow | -32.1 / -3,057.3 ps |
-| detailed route | 0 markers | 0 markers, 82.9 minutes, 39.8 GB | 0 markers, 74.5 minutes, 38.8 GB |
-| setup at SS after the ECO, extracted | 0 | not run | -57.1 / -7,143.1 ps |
+| cells and flops at synthesis | about 50,000 | 71,972 cells, 19,454 flops, 9,904.3 um2 | 70,533 cells, 19,162 flops, 9,782.9 um2 |
+| starting utilization | 52% | 52.9% (66,543 cells, 9,584 um2; listed in `signoff/pending`) | 52.7% |
+| setup at SS, clock tree | 0 | -51.7 / -578.5 ps, hold +10.4 / +4.5 ps at SS / FF | -7.8 / -36.3 ps |
+| port registers from their mean, clock tree estimate | 30 ps | 47.8 ps | 37.9 ps |
+| setup at SS, global route | 0 | -38.3 / -2,048.3 ps, 0 overflow | -55.2 / -5,957.7 ps |
+| detailed route | 0 markers | 0 markers, 72.0 minutes, 41.0 GB | 0 markers, 82.9 minutes, 39.8 GB |
+| setup at SS, routed and extracted | 0 | -81.5 / -12,737.8 ps | -121.3 / -34,391.1 ps |
+| setup at SS after the ECO, extracted | 0 | -389.2 / -42,688.0 ps (the ECO's setup repair put SLVT delay cells on critical paths; mended in commit `f6850fc`, not rerun) | not run (stopped in its route) |
+| hold after the ECO, extracted | 0 | +8.4 / +2.7 ps at SS / FF, 3.16% hold buffers | not run |
 
 The flow does not close A0 on the head RTL. The worst paths run between the
-response port, the tracker, the wait queue and the completion queue, whose
-registers sit on different branches of the clock tree: they launch at 403
-to 428 ps and capture at 345 to 357 ps at SS, and with the SDC's 5% derates
-on clock paths of about 400 ps the reconvergence credit on them is 8 ps.
-The logic between them (a read of one of 96 tracker entries, a compare in
-each entry, an OR over them) fills the rest of the cycle. Late leaves for
-the capturing registers move the miss to the paths that those registers
-launch, and one global route judges a change only to about 20 ps. The
-timing ECO estimates the nets that it changes 1.2 times heavier
-(`ECO_WIRE_RC_SCALE`, from commit `b860c4d`); that change has not been run.
+response port, the tracker, the wait queue, the release slots and the
+completion queue: the picked trap into the release-slot count, the head
+entry's function read into each tracker entry's retirement match, the
+completion queue's and the doorbell credits' room flags through the access
+pick into each entry's fetched flags, each a read or a pick over the 68
+tracker entries and a compare or a select in every entry within one cycle.
+Global placement spreads these units over most of the 500 um strip (the
+tracker's cells over x 86 to 312 um, the wait queue's over 111 to 475 um),
+and the routed paths are 40 to 45 ps slower than the global route's
+estimate of them. Two further changes were tried and taken out again: the
+release event's one-hot selects (commit `194d541`, 750 overflow at the
+global route) and a placement region for the loop's state beside the
+classifier (commit `71609bf`, 2,016 cells not legalized). Both are in the
+record.
 
 ### Area recovery (flow of commit `4b08fe4`)
 
@@ -198,18 +209,19 @@ both in the working copy.
 
 ## Status
 
-RTL freeze is restated at commit `bc6a36b`: the parked-request ordering
-logic, its review fixes and timing changes, and the tracker's free list one
-edge after the S10 decision. Later RTL changes need a reason from a report, a
-review or a failing test. Commits `6b84a9f`, `a0e6fab` and `4fd5cb4` change
-it for failing bench runs (completion header, unsupported non-posted
-requests, the S10 check at a retirement's edge, a ring command answered
-twice after a long core reset, the byte count and lower address of
-completions to requests other than memory reads), each with a run that fails
-on the RTL before it, and commit `ced73eb` for the timing of the response
-port's paths (the head slot's fields and each tracker entry's match with
-the retiring function kept in registers, the same function cycle by
-cycle).
+RTL freeze is restated at commit `bc6a36b`: the parked-request ordering logic,
+its review fixes and timing changes, and the tracker's free list one edge
+after the S10 decision. Later RTL changes need a reason from a report, a
+review or a failing test. Commits `6b84a9f`, `a0e6fab` and `4fd5cb4` change it
+for failing bench runs (completion header, unsupported non-posted requests,
+the S10 check at a retirement's edge, a ring command answered twice after a
+long core reset, the byte count and lower address of completions to requests
+other than memory reads), each with a run that fails on the RTL before it, and
+commits `ced73eb`, `9cebd91` and `3a9e08a` for timing (the head slot's fields,
+each tracker entry's match with the retiring function and with the S10 check's
+function, each wait-queue entry's match, the head, retiring and allocated
+entries' one-hot selects and the S10 allocation and shadow-read flags kept in
+registers, the same function cycle by cycle).
 
 Closed:
 
@@ -238,15 +250,23 @@ Closed:
 Open (every sign-off miss is a row of `signoff/pending`):
 
 * The head RTL has not been laid out to sign-off in A0 or B0. Its A0
-  layout reaches the global route 55.2 ps short at SS (-5,957.7 ps in
-  all) on paths between the response port, the tracker, the wait queue
-  and the completion queue whose clock paths part near the root (record
-  "Head RTL with registered response checks, A0 layout"); the timing ECO
-  has not been run on it. The previous head RTL missed by 57.1 ps after
-  the ECO (record "Head RTL, A0 layout"). B0 needs a closed A0.
-* Starting utilization of the head RTL is 52.7% against 52% (listed). The
+  layout (commit `3a9e08a`, flow `bed09a9`) is routed, 81.5 ps short at SS
+  (-12,737.8 ps in all) before the timing ECO (record "Head RTL with S10
+  compares a cycle ahead, A0 layout", section Head RTL above). The ECO as
+  run made it -389.2 ps; with its delay-cell mend (commit `f6850fc`) it has
+  not been run. The slew stage, threshold swaps, views and sign-off have
+  not been run on it. B0 needs a closed A0.
+* The placement repair, the clock tree stage and scan stitching free every
+  SLVT cell before their setup repair, as the ECO did; run i's database
+  holds no SLVT delay cell through its detailed route, and these stages
+  have not been changed, so that run i's stages stay valid.
+* The clock tree stage of that layout put port registers up to 47.8 ps from
+  their mean on its estimate, against the specification's 30 ps (the trap
+  queue's `read_want` on its late leaf is the farthest); sign-off has not
+  measured it.
+* Starting utilization of the head RTL is 52.9% against 52% (listed). The
   completion fields that the PCIe header needs and the registers of the
-  response checks added 1,150 flops.
+  response and S10 checks added 1,442 flops.
 * Mutants on the head RTL: one survivor, the trap queue's order slot 58
   (below).
 * `FLIGHT_CYCLES` in the table port is not checked against the write slot's
