@@ -60,9 +60,9 @@ retirement and the allocation select their entry from one-hot registers
 (commit `3a9e08a`) the bench passes (16 of 16 sign-off items, `make
 function`), with lines 99.46%, branches 99.45% and mutants 30 of 30 and 19
 of 20 (one survivor, the trap queue's order slot 58, shown unreachable in
-the verification notes), and so does the reset simulation (`make xreset`);
-the protocol models passed (`make model`, 3 threads) on commit `ced73eb`
-and were not run again. No A0 or B0 layout of it has been signed off, so
+the verification notes), and so do the reset simulation (`make xreset`)
+and the protocol models (`make model`, 3 threads, each seeded fault stopped
+on its assertion). No A0 or B0 layout of it has been signed off, so
 every figure in the A0 and B0 tables below is release 1.0's.
 
 Its A0 layout (flow of commit `bed09a9`, run i of record "Head RTL with S10
