@@ -78,6 +78,26 @@ PLACE_DENSITY    = 0.62
 export WEST_CELLS = u_ring_node.* u_ring_reset_sync.* u_table_port.* u_lookup.u_ingress.* \
                     u_lookup.l0_key* u_lookup.l1_key* u_lookup.s1_*
 export WEST_LOADS = u_lookup.u_l2.* u_lookup.s2_*
+# Loop core at global placement: the registers that the S10 decision and the
+# release event write (decision flags, release slots' head, count and state,
+# shadow-bank flags, the wait queue's pick and valid bits, the tracker's trap
+# pick, the doorbell credits and the completion queue's count), with the
+# logic that drives only them, in a narrow slice over the full core height.
+# Without it, run i's path from bank_busy to release_used ran over x 217,
+# 311, 212, 141 and back to 311 um (record "Release loop placement").
+export LOOP_CELLS = u_dispatch.bank_busy* u_dispatch.head_slot* u_dispatch.release_used* \
+                    u_dispatch.select_slot* u_dispatch.arrive_slot* u_dispatch.s10_* \
+                    u_dispatch.slot*full_bit* u_dispatch.slot*class_bits* u_dispatch.slot*needs_bit* \
+                    u_dispatch.slot*partial_bit* u_dispatch.slot*bank_bits* \
+                    u_dispatch.u_wait_queue.valid* u_dispatch.u_wait_queue.pick* \
+                    u_dispatch.u_wait_queue.left* u_dispatch.u_wait_queue.inserted* \
+                    u_dispatch.u_wait_queue.insert_slot* u_dispatch.u_tracker.trap_pick* \
+                    u_dispatch.u_doorbell_link.credit* u_dispatch.u_completion_queue.used* \
+                    u_dispatch.u_completion_queue.dispatch_room*
+export LOOP_EXCLUDE = u_dispatch.s10_payload* u_dispatch.s10_alloc_onehot* u_dispatch.s10_function* \
+                      u_dispatch.s10_alloc_function* *u_s10_gate*
+export LOOP_X0 = 295
+export LOOP_X1 = 307
 SLVT_MAX_PCT     = 28
 SETUP_MARGIN     = 0
 # Setup repair on the global placement (ideal clocks, placement estimates)
@@ -178,7 +198,11 @@ CTS_LATE_BUFFERS = BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_L
 # route (record "Head RTL with registered response checks, A0 layout").
 CTS_LATE_REGISTERS        = u_dispatch.bank_busy* u_dispatch.u_wait_queue.entry*.blocked* \
                             u_dispatch.u_wait_queue.entry*.pred* u_dispatch.u_wait_queue.pick* \
-                            u_dispatch.u_wait_queue.valid* u_dispatch.u_wait_queue.insert_slot*
+                            u_dispatch.u_wait_queue.valid* u_dispatch.u_wait_queue.insert_slot* \
+                            u_dispatch.release_used* u_dispatch.u_tracker.entry*.fetched_bit* \
+                            u_dispatch.u_tracker.entry*.pred_fetched_bit* \
+                            u_dispatch.u_tracker.entry*.blocked_bit* \
+                            u_dispatch.u_tracker.entry*.completion_bits*
 # A register whose launched paths keep less than CTS_LATE_KEEP gets as many
 # of its chain's buffers, of about this delay (ps at SS) each, as half the
 # difference between its launched paths' slack and its own holds

@@ -21,12 +21,13 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use [concat $::env(DONT_USE) *_SL]
 
-# West slice region
-# The front end goes west of L2 by a region over the full core height. A logic
-# cell joins it when every load that it drives is in the slice or is one of
-# WEST_LOADS, so the S1 and S2 compares and the L2 address come along.
+# Slices of global placement. The placers keep every other cell out of a
+# region whatever its type, so each region lives only through global
+# placement. Repair buffers and the legalizer may use the slices afterwards.
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set site [expr {round(0.054 * $dbu)}]
 
 proc matches_any {name patterns} {
   foreach pattern $patterns {
@@ -37,71 +38,109 @@ proc matches_any {name patterns} {
   return 0
 }
 
-set logic {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[matches_any $name $::env(WEST_CELLS)]} {
-    set member($inst) 1
-  } elseif {[matches_any $name $::env(WEST_LOADS)]} {
-    set edge($inst) 1
-  } elseif {![$inst isFixed] && ![[$inst getMaster] isSequential]} {
-    lappend logic $inst
-  }
-}
-
-# Loads of each logic cell, without those that drive a port or an outside flop
-set candidates {}
-foreach inst $logic {
-  set loads {}
-  set outside 0
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || ![$iterm isOutputSignal]} {
+# Members of a slice: the cells that match its patterns (and none of its
+# exclusions), and every logic cell whose loads are all members or match the
+# slice's edge patterns, and that drives no port and no flop outside.
+proc slice_members {cells loads_ok exclude taken} {
+  upvar 1 $taken other
+  set block [ord::get_db_block]
+  set logic {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists other($inst)]} {
       continue
     }
-    if {[llength [$net getBTerms]]} {
-      set outside 1
+    if {[matches_any $name $cells] && ![matches_any $name $exclude]} {
+      set member($inst) 1
+    } elseif {[matches_any $name $loads_ok]} {
+      set edge($inst) 1
+    } elseif {![$inst isFixed] && ![[$inst getMaster] isSequential]} {
+      lappend logic $inst
     }
-    foreach load [$net getITerms] {
-      if {[$load isInputSignal]} {
-        lappend loads [$load getInst]
+  }
+  set candidates {}
+  foreach inst $logic {
+    set loads {}
+    set outside 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isOutputSignal]} {
+        continue
+      }
+      if {[llength [$net getBTerms]]} {
+        set outside 1
+      }
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+          lappend loads [$load getInst]
+        }
       }
     }
-  }
-  foreach load $loads {
-    if {![info exists member($load)] && ![info exists edge($load)] && [[$load getMaster] isSequential]} {
-      set outside 1
-      break
-    }
-  }
-  if {!$outside && [llength $loads]} {
-    lappend candidates $inst $loads
-  }
-}
-
-set joined 1
-while {$joined} {
-  set joined 0
-  set remaining {}
-  foreach {inst loads} $candidates {
-    set inside 1
     foreach load $loads {
-      if {![info exists member($load)] && ![info exists edge($load)]} {
-        set inside 0
+      if {![info exists member($load)] && ![info exists edge($load)] && [[$load getMaster] isSequential]} {
+        set outside 1
         break
       }
     }
-    if {$inside} {
-      set member($inst) 1
-      incr joined
-    } else {
-      lappend remaining $inst $loads
+    if {!$outside && [llength $loads]} {
+      lappend candidates $inst $loads
     }
   }
-  set candidates $remaining
+  set joined 1
+  while {$joined} {
+    set joined 0
+    set remaining {}
+    foreach {inst loads} $candidates {
+      set inside 1
+      foreach load $loads {
+        if {![info exists member($load)] && ![info exists edge($load)]} {
+          set inside 0
+          break
+        }
+      }
+      if {$inside} {
+        set member($inst) 1
+        incr joined
+      } else {
+        lappend remaining $inst $loads
+      }
+    }
+    set candidates $remaining
+  }
+  return [array names member]
 }
 
-# East edge on the site grid, just short of the L2 halo
+proc make_slice {name x0 x1 members} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region $x0 [$core yMin] $x1 [$core yMax]
+  set group [odb::dbGroup_create $region $name]
+  set area 0.0
+  foreach inst $members {
+    $group addInst $inst
+    set master [$inst getMaster]
+    set area [expr {$area + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+  }
+  set macro_area 0.0
+  foreach macro [macros] {
+    set box [$macro getBBox]
+    set w [expr {min([$box xMax], $x1) - max([$box xMin], $x0)}]
+    if {$w > 0} {
+      set macro_area [expr {$macro_area + $w * double([$box yMax] - [$box yMin]) / $dbu / $dbu}]
+    }
+  }
+  set region_area [expr {($x1 - $x0) * double([$core yMax] - [$core yMin]) / $dbu / $dbu}]
+  puts [format "%s: %d cells, %.0f um2 in %.0f um2 less %.0f um2 of macros, x %.2f to %.2f um" $name \
+          [llength $members] $area $region_area $macro_area [expr {$x0 / double($dbu)}] [expr {$x1 / double($dbu)}]]
+  return [list $region $group]
+}
+
+# West slice: the front end goes west of L2 by a region over the full core
+# height. A logic cell joins it when every load that it drives is in the
+# slice or is one of WEST_LOADS, so the S1 and S2 compares and the L2
+# address come along.
 set l2 {}
 foreach macro [macros] {
   if {[string match $::env(MACRO_L2) [$macro getName]]} {
@@ -111,35 +150,37 @@ foreach macro [macros] {
 if {$l2 eq ""} {
   error "no macro matches $::env(MACRO_L2)"
 }
-set core [$block getCoreArea]
-set site [expr {round(0.054 * $dbu)}]
 set east [expr {[[$l2 getBBox] xMin] - round($::env(MACRO_HALO) * $dbu)}]
 set east [expr {[$core xMin] + ($east - [$core xMin]) / $site * $site}]
+array set none {}
+set west_members [slice_members $::env(WEST_CELLS) $::env(WEST_LOADS) {} none]
+set slices [list [make_slice west_slice [$core xMin] $east $west_members]]
 
-# The placers keep every other cell out of a region whatever its type, so the
-# region lives only through global placement. Repair buffers and the
-# legalizer may use the slice afterwards.
-set region [odb::dbRegion_create $block west_slice]
-odb::dbBox_create $region [$core xMin] [$core yMin] $east [$core yMax]
-set group [odb::dbGroup_create $region west_slice]
-set west_area 0.0
-foreach inst [array names member] {
-  $group addInst $inst
-  set master [$inst getMaster]
-  set west_area [expr {$west_area + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+# Loop slice: the registers that LOOP_CELLS names (less LOOP_EXCLUDE) and
+# the logic that drives only them go between LOOP_X0 and LOOP_X1 um over the
+# full core height, so that the loop through them stays short. An empty
+# LOOP_CELLS leaves it out.
+if {[llength $::env(LOOP_CELLS)]} {
+  foreach inst $west_members {
+    set west_taken($inst) 1
+  }
+  set x0 [expr {[$core xMin] + round($::env(LOOP_X0) * $dbu) / $site * $site}]
+  set x1 [expr {[$core xMin] + round($::env(LOOP_X1) * $dbu) / $site * $site}]
+  set loop_members [slice_members $::env(LOOP_CELLS) {} $::env(LOOP_EXCLUDE) west_taken]
+  lappend slices [make_slice loop_slice $x0 $x1 $loop_members]
 }
-set region_area [expr {($east - [$core xMin]) * double([$core yMax] - [$core yMin]) / $dbu / $dbu}]
-puts [format "west slice: %d cells, %.0f um2 in %.0f um2 to x %.2f um" [array size member] \
-        $west_area $region_area [expr {$east / double($dbu)}]]
 
 global_placement -density $::env(PLACE_DENSITY) -timing_driven -routability_driven \
   -pad_left 1 -pad_right 1
 
-foreach inst [$group getInsts] {
-  $group removeInst $inst
+foreach slice $slices {
+  lassign $slice region group
+  foreach inst [$group getInsts] {
+    $group removeInst $inst
+  }
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $region
 }
-odb::dbGroup_destroy $group
-odb::dbRegion_destroy $region
 
 estimate_parasitics -placement
 report_timing_paths
