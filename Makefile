@@ -99,7 +99,7 @@ scan: $(BUILD)/scan/bdec.odb
 
 # Global placement
 $(BUILD)/place/inputs.sha: FORCE | $(BUILD)/scan/bdec.odb
-	$(call stamp,flow/global_place.tcl $(COMMON_TCL) $(BUILD)/scan/bdec.odb,$(LIB_VARS) DONT_USE PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER WEST_CELLS WEST_LOADS LOOP_CELLS LOOP_EXCLUDE LOOP_X0 LOOP_X1)
+	$(call stamp,flow/global_place.tcl $(COMMON_TCL) $(BUILD)/scan/bdec.odb,$(LIB_VARS) DONT_USE PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER WEST_CELLS WEST_LOADS LOOP_CELLS LOOP_EXCLUDE LOOP_LOGIC_PASSES LOOP_X0 LOOP_X1)
 
 $(BUILD)/place/bdec.odb: $(BUILD)/place/inputs.sha
 	$(call run_openroad,global_place)

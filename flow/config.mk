@@ -96,6 +96,11 @@ export LOOP_CELLS = u_dispatch.bank_busy* u_dispatch.head_slot* u_dispatch.relea
                     u_dispatch.u_completion_queue.dispatch_room*
 export LOOP_EXCLUDE = u_dispatch.s10_payload* u_dispatch.s10_alloc_onehot* u_dispatch.s10_function* \
                       u_dispatch.s10_alloc_function* *u_s10_gate*
+# Passes of logic that joins the loop slice (-1: all that drives only its
+# registers, 0: none). With all of it (run n, 1,592 cells with the
+# registers), the global route overflowed at the slice's west edge, where
+# the inputs of that logic cross into it (record "Release loop placement").
+export LOOP_LOGIC_PASSES = 0
 export LOOP_X0 = 295
 export LOOP_X1 = 307
 SLVT_MAX_PCT     = 28

@@ -40,8 +40,9 @@ proc matches_any {name patterns} {
 
 # Members of a slice: the cells that match its patterns (and none of its
 # exclusions), and every logic cell whose loads are all members or match the
-# slice's edge patterns, and that drives no port and no flop outside.
-proc slice_members {cells loads_ok exclude taken} {
+# slice's edge patterns, and that drives no port and no flop outside. Such
+# cells join in passes, at most passes of them (-1: until none joins).
+proc slice_members {cells loads_ok exclude taken {passes -1}} {
   upvar 1 $taken other
   set block [ord::get_db_block]
   set logic {}
@@ -87,7 +88,9 @@ proc slice_members {cells loads_ok exclude taken} {
     }
   }
   set joined 1
-  while {$joined} {
+  set pass 0
+  while {$joined && ($passes < 0 || $pass < $passes)} {
+    incr pass
     set joined 0
     set remaining {}
     foreach {inst loads} $candidates {
@@ -156,17 +159,17 @@ array set none {}
 set west_members [slice_members $::env(WEST_CELLS) $::env(WEST_LOADS) {} none]
 set slices [list [make_slice west_slice [$core xMin] $east $west_members]]
 
-# Loop slice: the registers that LOOP_CELLS names (less LOOP_EXCLUDE) and
-# the logic that drives only them go between LOOP_X0 and LOOP_X1 um over the
-# full core height, so that the loop through them stays short. An empty
-# LOOP_CELLS leaves it out.
+# Loop slice: the registers that LOOP_CELLS names (less LOOP_EXCLUDE), with
+# LOOP_LOGIC_PASSES passes of the logic that drives only them, go between
+# LOOP_X0 and LOOP_X1 um over the full core height, so that the loop through
+# them stays short. An empty LOOP_CELLS leaves it out.
 if {[llength $::env(LOOP_CELLS)]} {
   foreach inst $west_members {
     set west_taken($inst) 1
   }
   set x0 [expr {[$core xMin] + round($::env(LOOP_X0) * $dbu) / $site * $site}]
   set x1 [expr {[$core xMin] + round($::env(LOOP_X1) * $dbu) / $site * $site}]
-  set loop_members [slice_members $::env(LOOP_CELLS) {} $::env(LOOP_EXCLUDE) west_taken]
+  set loop_members [slice_members $::env(LOOP_CELLS) {} $::env(LOOP_EXCLUDE) west_taken $::env(LOOP_LOGIC_PASSES)]
   lappend slices [make_slice loop_slice $x0 $x1 $loop_members]
 }
 
