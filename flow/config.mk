@@ -97,10 +97,10 @@ export LOOP_CELLS = u_dispatch.bank_busy* u_dispatch.head_slot* u_dispatch.relea
 export LOOP_EXCLUDE = u_dispatch.s10_payload* u_dispatch.s10_alloc_onehot* u_dispatch.s10_function* \
                       u_dispatch.s10_alloc_function* *u_s10_gate*
 # Passes of logic that joins the loop slice (-1: all that drives only its
-# registers, 0: none). With all of it (run n, 1,592 cells with the
-# registers), the global route overflowed at the slice's west edge, where
-# the inputs of that logic cross into it (record "Release loop placement").
-export LOOP_LOGIC_PASSES = 0
+# registers, 0: none). Only all of it (run n, 1,592 cells with the
+# registers) placed better than no slice; the registers alone (run n5) and
+# two passes (run n6) placed worse (record "Release loop placement").
+export LOOP_LOGIC_PASSES = -1
 export LOOP_X0 = 295
 export LOOP_X1 = 307
 SLVT_MAX_PCT     = 28
@@ -201,13 +201,14 @@ CTS_LATE_BUFFERS = BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_L
 # valid and insert_slot registers take the S10 decision, which starts from
 # the tracker's trap_pick_valid; they missed by up to 68.4 ps at the global
 # route (record "Head RTL with registered response checks, A0 layout").
+# The release-slot count and the tracker entries' fetched, pred-fetched,
+# blocked and completion bits are not on the list: with them, the tree's
+# hold repair put delay cells at their D pins and left hold at -28.1 ps at
+# FF, and the global route read -32.7 ps where it read -29.1 ps without them
+# (runs n7 and n8, record "Release loop placement").
 CTS_LATE_REGISTERS        = u_dispatch.bank_busy* u_dispatch.u_wait_queue.entry*.blocked* \
                             u_dispatch.u_wait_queue.entry*.pred* u_dispatch.u_wait_queue.pick* \
-                            u_dispatch.u_wait_queue.valid* u_dispatch.u_wait_queue.insert_slot* \
-                            u_dispatch.release_used* u_dispatch.u_tracker.entry*.fetched_bit* \
-                            u_dispatch.u_tracker.entry*.pred_fetched_bit* \
-                            u_dispatch.u_tracker.entry*.blocked_bit* \
-                            u_dispatch.u_tracker.entry*.completion_bits*
+                            u_dispatch.u_wait_queue.valid* u_dispatch.u_wait_queue.insert_slot*
 # A register whose launched paths keep less than CTS_LATE_KEEP gets as many
 # of its chain's buffers, of about this delay (ps at SS) each, as half the
 # difference between its launched paths' slack and its own holds
@@ -230,7 +231,11 @@ ROUTE_THREADS    = 8
 # Global-route capacity held back on each layer: more on M2 and M3, where
 # pin access crowds the detailed router, less above (record "Global-route
 # layer adjustments")
-ROUTE_ADJUSTMENT = M2 0.65 M3 0.5 M4 0.15 M5 0.15 M6 0.15 M7 0.15
+# M4 and M6, the horizontal layers over the range-check channel, hold back
+# 0.05: with 0.15 the nets into the loop slice overflowed them at x 280 to
+# 300 um (618 overflow, run n); with 0.05 the same clock tree database
+# routed with none (run n7, record "Release loop placement").
+ROUTE_ADJUSTMENT = M2 0.65 M3 0.5 M4 0.05 M5 0.15 M6 0.05 M7 0.15
 # Global route: the worst nets by slack, in percent, get preference while
 # congestion is resolved and are steered to the upper layers
 ROUTE_CRITICAL_NETS = 10
