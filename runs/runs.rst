@@ -832,3 +832,79 @@ their typical-only views and are estimates.
      - 0
      - 15,776
      - head-a0-ahead
+   * - run i, timing ECO again with the SLVT delay cells kept out
+     - ``3a9e08a``, flow ``f6850fc``
+     - ECO, routed and extracted
+     - -103.3 / -5,413.9
+     - +5.6 / +0.7 at SS / FF
+     - 0
+     - 0
+     - 15,777
+     - release-loop-placement
+   * - heavier timing weights in global placement (run l)
+     - ``3a9e08a``, flow ``f6850fc`` with weight 4
+     - placement repair (stopped)
+     - -120.2 / -10,413.8 at the repair (run i -102.3 / -3,511.8)
+     -
+     -
+     -
+     - 13,980 at the repair
+     - release-loop-placement
+   * - placement estimates 1.2 times heavier (run m)
+     - ``3a9e08a``, flow ``f6850fc`` with the estimate scaled and the
+       later leaves of ``0ed65bb``
+     - global route
+     - -107.2 / -5,229.5
+     - -33.4 / -32.5 at SS / FF
+     - 0
+     -
+     - 16,430
+     - release-loop-placement
+   * - a slice for the release loop's registers (run n)
+     - ``3a9e08a``, flow ``0ed65bb``
+     - global route (did not converge)
+     - -2.2 / -6.6 at the clock tree
+     - -26.2 / -28.1 at SS / FF at the clock tree
+     - 618
+     -
+     - 15,637 at the clock tree
+     - release-loop-placement
+   * - the loop slice 30 um wide, at x 287 (run n3) or x 237 um (run n4)
+     - ``3a9e08a``, flow ``0ed65bb`` with ``LOOP_X0`` and ``LOOP_X1``
+       changed
+     - detailed placement (stopped)
+     - -57.1 / -14,333.3 (n3) and -79.8 / -15,947.5 (n4) at the repair
+     -
+     -
+     -
+     - 14,240 and 14,059 at the repair
+     - release-loop-placement
+   * - the loop slice with its registers only (run n5) or two passes of
+       their logic (run n6)
+     - ``3a9e08a``, flow ``e4589f3`` (n5) and with ``LOOP_LOGIC_PASSES`` 2
+       (n6)
+     - detailed placement (stopped)
+     - -205.0 / -11,608.2 (n5) and -87.6 / -15,120.1 (n6) at the repair
+     -
+     -
+     -
+     - 14,534 and 14,141 at the repair
+     - release-loop-placement
+   * - run n's clock tree, global route with M4 and M6 at 0.05 (run n7)
+     - ``3a9e08a``, flow ``0ed65bb`` with ``ROUTE_ADJUSTMENT`` of ``c7b091f``
+     - global route
+     - -32.7 / -2,098.3
+     - -25.0 / -29.3 at SS / FF
+     - 0
+     -
+     - 15,637
+     - release-loop-placement
+   * - the same without the tracker bits' late leaves (run n8)
+     - ``3a9e08a``, flow ``c7b091f``
+     - global route
+     - -29.1 / -1,613.8
+     - +3.0 / -8.8 at SS / FF
+     - 0
+     -
+     - 15,589
+     - release-loop-placement

@@ -1,0 +1,269 @@
+Release loop placement
+======================
+
+This record follows record "Head RTL with S10 compares a cycle ahead, A0
+layout" on the same RTL (commit ``3a9e08a``). It runs run i's timing ECO
+again with the delay-cell mend, reads where the worst paths run on run i's
+routed database, and tries placement changes, each judged at placement, the
+clock tree stage or the global route; the best of them (run n8) is routed.
+Every run is ``make`` at 8 threads in a worktree of its own, with the
+synthesis, floorplan, power grid and scan stages copied from run i's build,
+whose inputs they share, and later stages copied where a run starts from
+another's database (runs n7 and n8). Nothing here was signed off.
+
+Run i's timing ECO with the delay-cell mend
+-------------------------------------------
+
+``make eco`` on run i's detailed route, flow of commit ``f6850fc`` (the
+kit's SLVT delay cells stay out of the setup repair), 88 minutes, peak
+45.0 GB:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - figures
+   * - routed, extracted, before the ECO
+     - setup -81.5 / -12,737.8 ps at SS, hold -15.5 / -17.3 ps at SS / FF
+   * - slew
+     - 1,568 drivers upsized, 638 nets given one buffer
+   * - setup repair (worst 55 of 554 endpoints)
+     - -88.8 ps before, -69.7 / -2,190.0 ps on its own view at its end
+       (1,336 resized, 1,125 of them threshold swaps, 42 buffers)
+   * - hold repair
+     - 698 endpoints under the margin, 1 buffer; one endpoint given a delay
+       cell of its own
+   * - route of every signal net along its guides
+     - 6,700 nets changed, 0 markers
+   * - after the ECO, extracted
+     - setup **-103.3 / -5,413.9 ps** at SS, hold +5.6 / +0.7 ps at SS /
+       FF, 4,881 hold buffers (3.16% of cell area), 4.1% SLVT, 65.4%
+       utilization
+
+The ECO took the total from -12,737.8 to -5,413.9 ps and the worst endpoint
+from -81.5 to -103.3 ps. Every endpoint of its worst twenty is a register of
+the release event and the S10 decision: ``bank_busy``, ``s10_release_shadow``,
+``release_used``, ``s10_wait_alloc``, ``s10_wait_shadow``, ``s10_alloc_valid``,
+the wait queue's ``valid``, the release slots' ``full_bit`` and ``head_slot``.
+The worst path starts at ``s10_release_slot[0]`` (x 323 um), runs east to the
+release slots' compares at x 404 to 461 um and back west to ``bank_busy[3]``
+at x 214 um; its last wire, from a BUFx24 at x 402 um to a BUFx12f at x 220
+um (48.7 fF), takes 113.7 ps. The slew stage, threshold swaps, views and
+sign-off were not run on this database: a threshold swap does not shorten a
+wire of 180 um.
+
+The release loop on run i's routed database
+-------------------------------------------
+
+Read on run i's detailed route with its extraction (before the ECO), at SS:
+
+* ``bank_busy[3]`` (x 217 um, on its late leaf) to ``release_used[0]`` (x 308
+  um), -81.2 ps: nine wire buffers east to x 311 um (230 ps), back west to
+  x 212 and 141 um, and east again to x 311 um. 19 of the path's 35 cells are
+  repair buffers.
+* Before the tree (placement and its repair), the loop's registers sat at: the
+  wait queue's control registers (``valid``, ``pick``, ``left``,
+  ``inserted``, ``insert_slot``) x 108 to 127 um, ``bank_busy`` x 182 to 220
+  um, the tracker's ``trap_pick`` x 250 to 256 um, ``release_used`` and
+  ``head_slot`` x 312 to 317 um, the release slots x 280 to 466 um, and the
+  S10 registers x 146 to 468 um (5th to 95th percentile).
+* For each of the 454 registers under 0, its own slack and the worst slack
+  of the paths that it launches: 393 could meet on both sides with a later
+  clock (half their sum is 0 or more). The 59 that could not are the loop's
+  own registers: ``bank_busy`` (-73.3 ps at best), ``head_slot`` (-60.8),
+  ``s10_wait_shadow`` (-47.3), ``s10_alloc_valid`` (-47.0), the completion
+  queue's ``dispatch_room`` (-40.6), ``s10_wait_alloc`` (-35.7) and others
+  within 20 ps. Useful skew alone does not close the loop.
+
+Run l: heavier timing weights in global placement
+-------------------------------------------------
+
+Flow of run i with ``-timing_driven_net_weight_max 4`` (the placer's default
+1.9) over the worst 10% of the nets, and later leaves for the release-slot
+count and the tracker entries' fetched, pred-fetched, blocked and completion
+bits (below). At placement: setup -369.0 / -58,096.1 ps (run i -326.1 /
+-56,633.0); after the placement repair -120.2 / -10,413.8 ps (run i -102.3 /
+-3,511.8). Stopped at scan stitching: worse on both figures at placement.
+
+Run m: heavier placement wire estimates
+---------------------------------------
+
+Flow of run i with the placement estimate's signal wire resistance and
+capacitance at 1.2 times the platform's (as the ECO's estimate is), in
+placement, repair and the clock tree stage, and the same later leaves as run
+n; its floorplan, power grid and scan stages ran again, since the scale is
+one of their inputs. The stage figures before the global route are on the
+heavier estimate
+and are not comparable with run i's: placement -535.2 / -153,852.5 ps,
+placement repair -231.0 / -58,542.0 ps, clock tree -148.8 / -14,933.3 ps
+(hold -29.6 / -26.6 ps at SS / FF).
+
+At the global route, whose estimate is the same as run i's: setup **-107.2 /
+-5,229.5 ps** at SS (run i -38.3 / -2,048.3), hold -33.4 / -32.5 ps at SS /
+FF, 0 overflow, 110,318 cells and 66.8% utilization (run i 102,763 and
+64.9%). The heavier estimate made the repairs size and buffer more and left
+the global route worse; it is not taken further.
+
+Run n: a slice for the loop's registers
+---------------------------------------
+
+Global placement gets a second region besides the west slice (``LOOP_CELLS``,
+``LOOP_X0`` and ``LOOP_X1`` in ``flow/config.mk``): the registers that the
+S10 decision and the release event write (decision flags, release slots'
+head, count, state and bank bits, the shadow-bank flags, the wait queue's
+pick, valid and insert registers, the tracker's trap pick, the doorbell
+credits and the completion queue's count), less the S10 payload, function
+and one-hot allocation, with the logic that drives only them: 1,592 cells,
+179 um2, in x 297 to 309 um over the full core height (706 um2 free of
+macros). A first start with x 287 to 317 um (1,762 um2 free, 10% filled) was
+stopped in its first minute of global placement and narrowed, so that the
+region takes less room from the other cells. Run k's slice, 23,021 cells in
+x 332 to 452 um, could not be legalized; this one held 1,592.
+
+The clock tree stage moves, as in run m, the release-slot count and the
+tracker entries' fetched, pred-fetched, blocked and completion bits to late
+leaves when they miss at the tree and the paths that they launch keep the
+slack (``CTS_LATE_REGISTERS``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - run n
+     - run i
+   * - placement
+     - -169.5 / -33,747.0 ps
+     - -326.1 / -56,633.0 ps
+   * - placement repair
+     - +7.6 / 0 ps, 92,608 cells, 61.9% utilization
+     - -102.3 / -3,511.8 ps, 91,853 cells, 61.8%
+   * - detailed placement
+     - -1.5 / -1.5 ps
+     - -97.0 / -2,790.6 ps
+   * - clock tree
+     - -2.2 / -6.6 ps, hold -26.2 / -28.1 ps at SS / FF, 292 registers on
+       late leaves, 2.72% hold buffers, worst clock transition 64.5 ps
+     - -51.7 / -578.5 ps, hold +10.4 / +4.5 ps, 198 registers on late
+       leaves, 2.75%, 90.1 ps
+   * - global route
+     - did not converge: 618 overflow after 50 extra iterations (M4 273,
+       M6 257, M2 85), every overflowing cell at x 280 to 300 um
+     - -38.3 / -2,048.3 ps, hold +0.1 / -11.2 ps, 0 overflow
+
+After detailed placement the loop's registers sit within x 297 to 307 um:
+``bank_busy`` x 303 to 307 um, ``release_used`` and ``head_slot`` x 301 to
+304 um, ``trap_pick`` x 297 to 302 um, the wait queue's control registers x
+300 to 305 um.
+
+The clock tree stage's hold repair found 4,046 endpoints under its margin
+(-126.2 ps at worst, at the scan input of the tracker's
+``entry[16].blocked_bit``, on a late leaf) and ended at -28.1 ps at FF (``entry[30].pred_fetched_bit``). It put
+delay cells at the D pins of such registers: ``hold72276`` (HB4xp67, 81 ps)
+is the last cell of the worst setup path into ``entry[10].blocked_bit``.
+
+The global route's overflow lies in the 20 um west of the slice, over the
+height of the channel between the range-check SRAMs, where the nets into
+the slice cross; the cell density there is not higher than elsewhere (47.2%
+at x 252 to 302 um after placement). Most of the nets through the
+overflowing cells join repair buffers (``place`` and ``wire`` instances).
+
+The place stage's comment in ``flow/global_place.tcl`` was reworded after
+run n's place stage had run. The stage was run again on the new text in a
+worktree of its own at 8 threads: its database is byte for byte the same,
+and run n's place stamp was replaced by the new one.
+
+Runs n3 to n6: the slice's width, place and logic
+-------------------------------------------------
+
+Each changes one thing of run n's flow, was judged at placement and its
+repair, and was stopped once detailed placement had written its report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - slice
+     - placement
+     - placement repair
+     - detailed placement
+   * - n
+     - x 297 to 309 um, registers and all their logic (1,592 cells, 179 um2)
+     - -169.5 / -33,747.0 ps
+     - +7.6 / 0 ps
+     - -1.5 / -1.5 ps
+   * - n3
+     - x 287 to 317 um, the same cells
+     - -315.2 / -100,278.4 ps
+     - -57.1 / -14,333.3 ps
+     - -98.1 / -13,599.7 ps
+   * - n4
+     - x 237 to 267 um, the same cells
+     - -310.7 / -91,690.0 ps
+     - -79.8 / -15,947.5 ps
+     - -74.7 / -15,307.3 ps
+   * - n5
+     - x 297 to 309 um, registers only (``LOOP_LOGIC_PASSES`` 0, 160
+       cells, 58 um2; commit ``e4589f3``)
+     - -506.2 / -108,197.3 ps
+     - -205.0 / -11,608.2 ps
+     - -201.9 / -10,591.2 ps
+   * - n6
+     - x 297 to 309 um, registers and two passes of their logic (418
+       cells, 78 um2)
+     - -357.9 / -73,675.0 ps
+     - -87.6 / -15,120.1 ps
+     - -84.7 / -14,684.8 ps
+   * - i
+     - none
+     - -326.1 / -56,633.0 ps
+     - -102.3 / -3,511.8 ps
+     - -97.0 / -2,790.6 ps
+
+Only run n's slice, narrow and with all the logic that drives only its
+registers, improved on run i; every other form was worse in total negative
+slack at placement and after the repair. The figures show how sensitive the
+timing-driven placement is to the slice: the same 1,592 cells in a slice
+2.5 times as wide gave -315.2 ps where run n gave -169.5 ps. Run n's
+placement itself repeats: run again in a worktree of its own at 8 threads
+(above) it gave the same database byte for byte.
+
+Runs n7 and n8: the global route's layer adjustment and the tracker's late leaves
+---------------------------------------------------------------------------------
+
+Run n7 is run n's clock tree database routed by the global route again with
+0.05 of M4 and M6 held back instead of 0.15 (``ROUTE_ADJUSTMENT`` M2 0.65,
+M3 0.5, M4 0.05, M5 0.15, M6 0.05, M7 0.15), the horizontal layers that
+overflowed. Run n8 is run n's scan-stitched database with the same
+adjustment and without the later leaves for the release-slot count and the
+tracker bits, from its clock tree stage on. Flow of run n8: commit
+``c7b091f``, whose place stage gives run n's database byte for byte (run in
+a worktree of its own at 8 threads); every stamp of run n8's build matches
+that commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - run n7
+     - run n8
+     - run i
+   * - clock tree
+     - run n's: -2.2 / -6.6 ps, hold -26.2 / -28.1 ps at SS / FF
+     - -2.2 / -4.6 ps, hold +0.7 / -9.8 ps, 186 registers on late leaves,
+       2.48% hold buffers, port registers 37.8 ps from their mean at SS
+     - -51.7 / -578.5 ps, hold +10.4 / +4.5 ps, port registers 47.8 ps
+   * - global route
+     - -32.7 / -2,098.3 ps, hold -25.0 / -29.3 ps, 0 overflow
+     - **-29.1 / -1,613.8 ps**, hold +3.0 / -8.8 ps, 0 overflow, 103,702
+       cells, 65.1% utilization
+     - -38.3 / -2,048.3 ps, hold +0.1 / -11.2 ps, 0 overflow
+
+At the global route the worst endpoints are no longer the release loop's:
+run n8's worst twenty run into the tracker's ``next_generation``, the trap
+queue's ``port_address``, the S11 record, the completion queue's count and
+the shadow banks' write data, each within -20 to -29 ps. Run n7's detailed
+route was started and stopped after 10 minutes, so that run n8, better on
+every figure, could be routed in its place.
+
+Run n8's detailed route (``make droute`` in its worktree, 8 threads) was
+started at 22:00 and was running when this section was written.

@@ -65,40 +65,49 @@ and the protocol models (`make model`, 3 threads, each seeded fault stopped
 on its assertion). No A0 or B0 layout of it has been signed off, so
 every figure in the A0 and B0 tables below is release 1.0's.
 
-Its A0 layout (flow of commit `bed09a9`, run i of record "Head RTL with S10
-compares a cycle ahead, A0 layout") is routed with 0 markers and 81.5 ps
-short at SS before the timing ECO. The ECO made it worse (-389.2 ps): its
-setup repair had the kit's SLVT delay cells free and swapped 188 buffers on
-critical paths to them. Commit `f6850fc` keeps them out; the ECO has not
-been run again, and nothing of this layout is signed off.
+Two A0 layouts of it were made, neither closed nor signed off (records
+"Head RTL with S10 compares a cycle ahead, A0 layout" and "Release loop
+placement"):
 
-| target | limit | head RTL `3a9e08a`, A0 layout | head RTL `ced73eb`, A0 layout |
+* Run i (flow of commit `bed09a9`) is routed with 0 markers and 81.5 ps
+  short at SS. Its timing ECO, with the kit's SLVT delay cells kept out of
+  the setup repair (commit `f6850fc`), took the total from -12,737.8 to
+  -5,413.9 ps and the worst endpoint from -81.5 to -103.3 ps. The slew
+  stage, threshold swaps, views and sign-off were not run on it.
+* Run n8 (flow of commit `c7b091f`, the head flow) places the release
+  loop's registers, with the logic that drives only them, in a slice at x
+  297 to 309 um. Its clock tree stage reads -2.2 ps and its global route
+  -29.1 ps at SS, with 0 overflow.
+  Its detailed route was running at this commit; its figures are not here.
+
+| target | limit | run n8, flow `c7b091f` | run i, flows `bed09a9` and `f6850fc` |
 |---|---|---|---|
-| cells and flops at synthesis | about 50,000 | 71,972 cells, 19,454 flops, 9,904.3 um2 | 70,533 cells, 19,162 flops, 9,782.9 um2 |
-| starting utilization | 52% | 52.9% (66,543 cells, 9,584 um2; listed in `signoff/pending`) | 52.7% |
-| setup at SS, clock tree | 0 | -51.7 / -578.5 ps, hold +10.4 / +4.5 ps at SS / FF | -7.8 / -36.3 ps |
-| port registers from their mean, clock tree estimate | 30 ps | 47.8 ps | 37.9 ps |
-| setup at SS, global route | 0 | -38.3 / -2,048.3 ps, 0 overflow | -55.2 / -5,957.7 ps |
-| detailed route | 0 markers | 0 markers, 72.0 minutes, 41.0 GB | 0 markers, 82.9 minutes, 39.8 GB |
-| setup at SS, routed and extracted | 0 | -81.5 / -12,737.8 ps | -121.3 / -34,391.1 ps |
-| setup at SS after the ECO, extracted | 0 | -389.2 / -42,688.0 ps (the ECO's setup repair put SLVT delay cells on critical paths; mended in commit `f6850fc`, not rerun) | not run (stopped in its route) |
-| hold after the ECO, extracted | 0 | +8.4 / +2.7 ps at SS / FF, 3.16% hold buffers | not run |
+| cells and flops at synthesis | about 50,000 | 71,972 cells, 19,454 flops, 9,904.3 um2 | the same |
+| starting utilization | 52% | 52.9% (66,543 cells, 9,584 um2; listed in `signoff/pending`) | the same |
+| setup at SS, placement repair | | +7.6 / 0 ps | -102.3 / -3,511.8 ps |
+| setup at SS, clock tree | 0 | -2.2 / -4.6 ps, hold +0.7 / -9.8 ps at SS / FF | -51.7 / -578.5 ps, hold +10.4 / +4.5 ps |
+| port registers from their mean, clock tree estimate | 30 ps | 37.8 ps | 47.8 ps |
+| setup at SS, global route | 0 | -29.1 / -1,613.8 ps, hold +3.0 / -8.8 ps, 0 overflow | -38.3 / -2,048.3 ps, hold +0.1 / -11.2 ps, 0 overflow |
+| detailed route | 0 markers | not finished | 0 markers, 72.0 minutes, 41.0 GB |
+| setup at SS, routed and extracted | 0 | not run | -81.5 / -12,737.8 ps |
+| setup at SS after the ECO, extracted | 0 | not run | -103.3 / -5,413.9 ps (flow `f6850fc`; -389.2 ps with the SLVT delay cells free, flow `bed09a9`) |
+| hold after the ECO, extracted | 0 | not run | +5.6 / +0.7 ps at SS / FF, 3.16% hold buffers |
 
-The flow does not close A0 on the head RTL. The worst paths run between the
-response port, the tracker, the wait queue, the release slots and the
-completion queue: the picked trap into the release-slot count, the head
-entry's function read into each tracker entry's retirement match, the
-completion queue's and the doorbell credits' room flags through the access
-pick into each entry's fetched flags, each a read or a pick over the 68
-tracker entries and a compare or a select in every entry within one cycle.
-Global placement spreads these units over most of the 500 um strip (the
-tracker's cells over x 86 to 312 um, the wait queue's over 111 to 475 um),
-and the routed paths are 40 to 45 ps slower than the global route's
-estimate of them. Two further changes were tried and taken out again: the
-release event's one-hot selects (commit `194d541`, 750 overflow at the
-global route) and a placement region for the loop's state beside the
-classifier (commit `71609bf`, 2,016 cells not legalized). Both are in the
-record.
+The flow does not close A0 on the head RTL yet. On run i the worst
+endpoints, before and after its ECO, are the registers of the release event
+and the S10 decision (`bank_busy`, `release_used`, `head_slot`, the release
+slots' full bits, the S10 decision flags, the wait queue's valid bits):
+global placement spread them over x 108 to 468 um, and the worst routed
+path crossed the strip four times, with a last wire of 180 um (113.7 ps).
+Run n8's slice keeps them and their logic within 12 um. Other forms of the
+slice (wider, elsewhere, with less of the logic) placed worse than no
+slice, heavier timing weights in global placement and heavier placement
+wire estimates made the placement or the global route worse, and later
+leaves for the tracker's entry bits left hold misses that the clock tree
+stage's repair could not mend; each is in the record. Earlier tries, the
+release event's one-hot selects (commit `194d541`) and a slice for the
+whole loop state (commit `71609bf`), are in record "Head RTL with S10
+compares a cycle ahead, A0 layout".
 
 ### Area recovery (flow of commit `4b08fe4`)
 
@@ -234,7 +243,8 @@ Closed:
   and mutants, which CI runs.
 * Own Yosys and OpenROAD flow from synthesis to GDS and hand-off views, built
   by `make`: floorplan in a fixed outline, power grid, scan flop swap,
-  placement, repair, scan stitching with a designed scan-enable tree, a
+  placement (with a west slice for the front end and a slice for the
+  release loop's registers), repair, scan stitching with a designed scan-enable tree, a
   designed clock tree (leaf clusters with copied gates, an H-tree over their
   drivers, SRAM taps, late leaves behind `trap_ready` and `cpl_ready` and
   for named registers, port balance), a
@@ -249,21 +259,19 @@ Closed:
 
 Open (every sign-off miss is a row of `signoff/pending`):
 
-* The head RTL has not been laid out to sign-off in A0 or B0. Its A0
-  layout (commit `3a9e08a`, flow `bed09a9`) is routed, 81.5 ps short at SS
-  (-12,737.8 ps in all) before the timing ECO (record "Head RTL with S10
-  compares a cycle ahead, A0 layout", section Head RTL above). The ECO as
-  run made it -389.2 ps; with its delay-cell mend (commit `f6850fc`) it has
-  not been run. The slew stage, threshold swaps, views and sign-off have
-  not been run on it. B0 needs a closed A0.
+* The head RTL has not been laid out to sign-off in A0 or B0 (section Head
+  RTL). Run n8 (flow of commit `c7b091f`) reads -29.1 ps at SS at its global
+  route; its detailed route was running at this commit. Its timing ECO, slew stage, threshold swaps, views and
+  sign-off have not been run, and B0 needs a closed A0. Run i (flow of
+  commit `f6850fc`) ended its ECO at -103.3 ps.
 * The placement repair, the clock tree stage and scan stitching free every
-  SLVT cell before their setup repair, as the ECO did; run i's database
-  holds no SLVT delay cell through its detailed route, and these stages
-  have not been changed, so that run i's stages stay valid.
-* The clock tree stage of that layout put port registers up to 47.8 ps from
-  their mean on its estimate, against the specification's 30 ps (the trap
-  queue's `read_want` on its late leaf is the farthest); sign-off has not
-  measured it.
+  SLVT cell before their setup repair, as the ECO did before commit
+  `f6850fc`, so the kit's SLVT delay cells are free there too. Run i's
+  detailed route and run n8's global route hold no SLVT delay cell and no
+  delay cell that is not a hold buffer.
+* The clock tree stage of run n8 put port registers up to 37.8 ps from
+  their mean on its estimate (run i: 47.8 ps), against the specification's
+  30 ps; sign-off has not measured it.
 * Starting utilization of the head RTL is 52.9% against 52% (listed). The
   completion fields that the PCIe header needs and the registers of the
   response and S10 checks added 1,442 flops.
