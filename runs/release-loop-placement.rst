@@ -265,5 +265,39 @@ the shadow banks' write data, each within -20 to -29 ps. Run n7's detailed
 route was started and stopped after 10 minutes, so that run n8, better on
 every figure, could be routed in its place.
 
-Run n8's detailed route (``make droute`` in its worktree, 8 threads) was
-started at 22:00 and was running when this section was written.
+Run n8's detailed route (``make droute`` in its worktree, 8 threads): 0
+markers, 74.0 minutes, peak 40.8 GB. Its extraction (``flow/extract.tcl``
+through ``make run-script``, read at SS only): setup **-82.0 / -9,264.6 ps**,
+451 endpoints under 0 (run i: -81.5 / -12,737.8 ps, 466). The global
+route's estimate was 53 ps optimistic on the worst endpoint, as run i's was
+43 ps. Worst families on the extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - from, to
+     - endpoints
+     - worst (ps)
+   * - tracker ``trap_pick_valid``, trap queue ``port_address``
+     - 7
+     - -82.0
+   * - lookup ``s9_valid``, wait-queue entries' payload clock-gate enables
+     - 19
+     - -65.9
+   * - response port head one-hot, tracker ``retire_match``
+     - 43
+     - -65.0
+   * - completion queue ``dispatch_room``, tracker ``pred_fetched_bit``
+     - 59
+     - -57.7
+   * - tracker ``trap_pick``, wait queue ``pick``
+     - 12
+     - -54.0
+
+The release loop's registers are no longer among the worst families. The
+timing ECO and the stages after it were not run on this database.
+
+.. image:: bdec_loop_slice_droute.png
+
+Run n8 after its detailed route, drawn by ``flow/picture.tcl`` and
+``flow/render_layout.py`` as the README's picture is.

@@ -908,3 +908,12 @@ their typical-only views and are estimates.
      -
      - 15,589
      - release-loop-placement
+   * - run n8, detailed route
+     - ``3a9e08a``, flow ``c7b091f``
+     - detailed route, extracted (SS only)
+     - -82.0 / -9,264.6
+     -
+     - 0
+     - 0
+     - 15,589
+     - release-loop-placement

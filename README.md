@@ -77,8 +77,9 @@ placement"):
 * Run n8 (flow of commit `c7b091f`, the head flow) places the release
   loop's registers, with the logic that drives only them, in a slice at x
   297 to 309 um. Its clock tree stage reads -2.2 ps and its global route
-  -29.1 ps at SS, with 0 overflow.
-  Its detailed route was running at this commit; its figures are not here.
+  -29.1 ps at SS, with 0 overflow. Its detailed
+  route has 0 markers, and its extraction reads -82.0 / -9,264.6 ps at SS
+  (run i: -81.5 / -12,737.8 ps).
 
 | target | limit | run n8, flow `c7b091f` | run i, flows `bed09a9` and `f6850fc` |
 |---|---|---|---|
@@ -88,8 +89,8 @@ placement"):
 | setup at SS, clock tree | 0 | -2.2 / -4.6 ps, hold +0.7 / -9.8 ps at SS / FF | -51.7 / -578.5 ps, hold +10.4 / +4.5 ps |
 | port registers from their mean, clock tree estimate | 30 ps | 37.8 ps | 47.8 ps |
 | setup at SS, global route | 0 | -29.1 / -1,613.8 ps, hold +3.0 / -8.8 ps, 0 overflow | -38.3 / -2,048.3 ps, hold +0.1 / -11.2 ps, 0 overflow |
-| detailed route | 0 markers | not finished | 0 markers, 72.0 minutes, 41.0 GB |
-| setup at SS, routed and extracted | 0 | not run | -81.5 / -12,737.8 ps |
+| detailed route | 0 markers | 0 markers, 74.0 minutes, 40.8 GB | 0 markers, 72.0 minutes, 41.0 GB |
+| setup at SS, routed and extracted | 0 | -82.0 / -9,264.6 ps (451 endpoints; flow's extraction, read at SS only) | -81.5 / -12,737.8 ps |
 | setup at SS after the ECO, extracted | 0 | not run | -103.3 / -5,413.9 ps (flow `f6850fc`; -389.2 ps with the SLVT delay cells free, flow `bed09a9`) |
 | hold after the ECO, extracted | 0 | not run | +5.6 / +0.7 ps at SS / FF, 3.16% hold buffers |
 
@@ -99,7 +100,10 @@ and the S10 decision (`bank_busy`, `release_used`, `head_slot`, the release
 slots' full bits, the S10 decision flags, the wait queue's valid bits):
 global placement spread them over x 108 to 468 um, and the worst routed
 path crossed the strip four times, with a last wire of 180 um (113.7 ps).
-Run n8's slice keeps them and their logic within 12 um. Other forms of the
+Run n8's slice keeps them and their logic within 12 um, and they are
+no longer among its worst routed families, but its routed worst endpoint
+(-82.0 ps) is no better than run i's: the global route's estimate was 53 ps
+optimistic on it. Other forms of the
 slice (wider, elsewhere, with less of the logic) placed worse than no
 slice, heavier timing weights in global placement and heavier placement
 wire estimates made the placement or the global route worse, and later
@@ -261,7 +265,7 @@ Open (every sign-off miss is a row of `signoff/pending`):
 
 * The head RTL has not been laid out to sign-off in A0 or B0 (section Head
   RTL). Run n8 (flow of commit `c7b091f`) reads -29.1 ps at SS at its global
-  route; its detailed route was running at this commit. Its timing ECO, slew stage, threshold swaps, views and
+  route and -82.0 ps routed and extracted (0 markers). Its timing ECO, slew stage, threshold swaps, views and
   sign-off have not been run, and B0 needs a closed A0. Run i (flow of
   commit `f6850fc`) ended its ECO at -103.3 ps.
 * The placement repair, the clock tree stage and scan stitching free every
