@@ -12,28 +12,27 @@ the SS corner.
 
 ![Routed layout](runs/bdec_route.png)
 
-*The routed block, 496 x 99 um: the head RTL (commit `bc6a36b`) after
-detailed routing, the timing ECO on the routed database, two slew passes and
-the final threshold swaps (release run, flow of commit `a4eb33e`, record
-"Release 1.0 run"; picture by `flow/picture.tcl` and `flow/render_layout.py`). Fill is
-left out. Flops are blue, logic grey, hold buffers green, clock gates orange,
-clock buffers red, and the clock nets are drawn from driver to sink (dark red
-to buffers and gates, light red to registers and SRAMs). The 13 SRAMs sit on
-the long edges with their pins toward the middle channel, the trap queue's
-three register files at the east end.*
+*Release 1.0's A0 (RTL of commit `bc6a36b`), 496 x 99 um, after detailed
+routing, the timing ECO on the routed database, two slew passes and the
+final threshold swaps (release run, flow of commit `a4eb33e`, record
+"Release 1.0 run"; picture by `flow/picture.tcl` and
+`flow/render_layout.py`). Fill is left out. Flops are blue, logic grey, hold
+buffers green, clock gates orange, clock buffers red, and the clock nets are
+drawn from driver to sink (dark red to buffers and gates, light red to
+registers and SRAMs). The 13 SRAMs sit on the long edges with their pins
+toward the middle channel, the trap queue's three register files at the
+east end.*
 
 ## Targets and results
 
-The head RTL (commit `3a9e08a`) is newer than release 1.0's and has **not
-been laid out to sign-off** (section Head RTL). Release 1.0 is made, and the
-design is **not signed off**: both
-configurations end **SIGNOFF OPEN** with one open item, the M4 minimum width
-(M4.W.5) at the turned SRAMs' edge vias, listed in `signoff/pending` with its
-figure and cause. Every other sign-off check passes, and every own check
-passes. The figures below are from the release run (section Release; record
-"Release 1.0 run"), flow and scripts of commit `a4eb33e`, RTL of commit
-`bc6a36b`, unless a row names another run. Figures that rest on the
-typical-only SRAM views are estimates.
+The design is **not signed off**. The last finished layout is release 1.0's
+(RTL of commit `bc6a36b`, flow of commit `a4eb33e`): A0 and B0 both end
+**SIGNOFF OPEN** with one open item, the M4 minimum width (M4.W.5) at the
+turned SRAMs' edge vias, listed in `signoff/pending`. That RTL has five
+functional faults, two of them serious, which the head RTL mends (section
+Release, open items of 1.0). No layout of the head RTL has been closed or
+signed off, and the A0 and B0 tables below are release 1.0's. Figures that
+rest on the typical-only SRAM views are estimates.
 
 | | A0 | B0 |
 |---|---|---|
@@ -45,100 +44,52 @@ typical-only SRAM views are estimates.
 
 ### Head RTL
 
-The head RTL returns the PCIe completion header (status in DW1, the
-request's traffic class and attributes, byte count and lower address by the
-request's type: a memory read's from its length and byte enables, an
-AtomicOp's operand size, 4 and 0 for every other request), answers
-unsupported non-posted requests (I/O and configuration writes, AtomicOps)
-with an unsupported-request completion and messages with none, lets the S10
-check see a retirement or release at its own edge, and has the ring node
-drop its command while the core is in reset, so that a command is answered
-once and within 14 ring cycles. Its S10 check reads each entry's function
+The head RTL (commit `3a9e08a`) returns the PCIe completion header (status
+in DW1, the request's traffic class and attributes, byte count and lower
+address by the request's type: a memory read's from its length and byte
+enables, an AtomicOp's operand size, 4 and 0 for every other request),
+answers unsupported non-posted requests (I/O and configuration writes,
+AtomicOps) with an unsupported-request completion and messages with none,
+lets the S10 check see a retirement or release at its own edge, and has the
+ring node drop its command while the core is in reset, so that a command is
+answered once. For timing, its S10 check reads each entry's function
 compare from a flop made a cycle ahead, and the tracker's read port, the
-retirement and the allocation select their entry from one-hot registers
-(commits `9cebd91` and `3a9e08a`, the same function cycle by cycle). On it
-(commit `3a9e08a`) the bench passes (16 of 16 sign-off items, `make
-function`), with lines 99.46%, branches 99.45% and mutants 30 of 30 and 19
-of 20 (one survivor, the trap queue's order slot 58, shown unreachable in
-the verification notes), and so do the reset simulation (`make xreset`)
-and the protocol models (`make model`, 3 threads, each seeded fault stopped
-on its assertion). No A0 or B0 layout of it has been signed off, so
-every figure in the A0 and B0 tables below is release 1.0's.
+retirement and the allocation select their entry from one-hot registers,
+with the same function cycle by cycle. The bench passes on it (16 of 16
+sign-off items, `make function`), with lines 99.46%, branches 99.45% and
+mutants 30 of 30 and 19 of 20 (one survivor, the trap queue's order slot
+58, shown unreachable in the verification notes), and so do the reset
+simulation (`make xreset`) and the protocol models (`make model`).
 
-Two A0 layouts of it were made, neither closed nor signed off (records
-"Head RTL with S10 compares a cycle ahead, A0 layout" and "Release loop
-placement"):
+Its A0 layout stops short of setup at SS. The head flow (commit `c7b091f`)
+places the release loop's registers, with the logic that drives only them,
+in a slice at x 297 to 309 um (record "Release loop placement"):
 
-* Run i (flow of commit `bed09a9`) is routed with 0 markers and 81.5 ps
-  short at SS. Its timing ECO, with the kit's SLVT delay cells kept out of
-  the setup repair (commit `f6850fc`), took the total from -12,737.8 to
-  -5,413.9 ps and the worst endpoint from -81.5 to -103.3 ps. The slew
-  stage, threshold swaps, views and sign-off were not run on it.
-* Run n8 (flow of commit `c7b091f`, the head flow) places the release
-  loop's registers, with the logic that drives only them, in a slice at x
-  297 to 309 um. Its clock tree stage reads -2.2 ps and its global route
-  -29.1 ps at SS, with 0 overflow. Its detailed
-  route has 0 markers, and its extraction reads -82.0 / -9,264.6 ps at SS
-  (run i: -81.5 / -12,737.8 ps).
+| target | limit | run n8, flow `c7b091f` |
+|---|---|---|
+| cells and flops at synthesis | about 50,000 | 71,972 cells, 19,454 flops, 9,904.3 um2 |
+| starting utilization | 52% | 52.9% (66,543 cells, 9,584 um2; listed in `signoff/pending`) |
+| setup at SS, clock tree | 0 | -2.2 / -4.6 ps, hold +0.7 / -9.8 ps at SS / FF |
+| port registers from their mean, clock tree estimate | 30 ps | 37.8 ps |
+| setup at SS, global route | 0 | -29.1 / -1,613.8 ps, hold +3.0 / -8.8 ps, 0 overflow |
+| detailed route | 0 markers | 0 markers, 74.0 minutes, 40.8 GB |
+| setup at SS, routed and extracted | 0 | -82.0 / -9,264.6 ps, 451 endpoints (flow's extraction, read at SS only) |
+| timing ECO, slew passes, threshold swaps, views, sign-off | | not run |
 
-| target | limit | run n8, flow `c7b091f` | run i, flows `bed09a9` and `f6850fc` |
-|---|---|---|---|
-| cells and flops at synthesis | about 50,000 | 71,972 cells, 19,454 flops, 9,904.3 um2 | the same |
-| starting utilization | 52% | 52.9% (66,543 cells, 9,584 um2; listed in `signoff/pending`) | the same |
-| setup at SS, placement repair | | +7.6 / 0 ps | -102.3 / -3,511.8 ps |
-| setup at SS, clock tree | 0 | -2.2 / -4.6 ps, hold +0.7 / -9.8 ps at SS / FF | -51.7 / -578.5 ps, hold +10.4 / +4.5 ps |
-| port registers from their mean, clock tree estimate | 30 ps | 37.8 ps | 47.8 ps |
-| setup at SS, global route | 0 | -29.1 / -1,613.8 ps, hold +3.0 / -8.8 ps, 0 overflow | -38.3 / -2,048.3 ps, hold +0.1 / -11.2 ps, 0 overflow |
-| detailed route | 0 markers | 0 markers, 74.0 minutes, 40.8 GB | 0 markers, 72.0 minutes, 41.0 GB |
-| setup at SS, routed and extracted | 0 | -82.0 / -9,264.6 ps (451 endpoints; flow's extraction, read at SS only) | -81.5 / -12,737.8 ps |
-| setup at SS after the ECO, extracted | 0 | not run | -103.3 / -5,413.9 ps (flow `f6850fc`; -389.2 ps with the SLVT delay cells free, flow `bed09a9`) |
-| hold after the ECO, extracted | 0 | not run | +5.6 / +0.7 ps at SS / FF, 3.16% hold buffers |
-
-The flow does not close A0 on the head RTL yet. On run i the worst
-endpoints, before and after its ECO, are the registers of the release event
-and the S10 decision (`bank_busy`, `release_used`, `head_slot`, the release
-slots' full bits, the S10 decision flags, the wait queue's valid bits):
-global placement spread them over x 108 to 468 um, and the worst routed
-path crossed the strip four times, with a last wire of 180 um (113.7 ps).
-Run n8's slice keeps them and their logic within 12 um, and they are
-no longer among its worst routed families, but its routed worst endpoint
-(-82.0 ps) is no better than run i's: the global route's estimate was 53 ps
-optimistic on it. Other forms of the
-slice (wider, elsewhere, with less of the logic) placed worse than no
-slice, heavier timing weights in global placement and heavier placement
-wire estimates made the placement or the global route worse, and later
-leaves for the tracker's entry bits left hold misses that the clock tree
-stage's repair could not mend; each is in the record. Earlier tries, the
-release event's one-hot selects (commit `194d541`) and a slice for the
-whole loop state (commit `71609bf`), are in record "Head RTL with S10
-compares a cycle ahead, A0 layout".
-
-### Area recovery (flow of commit `4b08fe4`)
+Its worst routed paths run from the tracker's `trap_pick_valid` into the
+trap queue's `port_address`, from the lookup's `s9_valid` into the wait-queue
+entries' payload clock-gate enables and from the response port's head
+one-hot into the tracker's `retire_match`. The earlier layouts of the head
+RTL, and the placements tried and set aside, are in records "Head RTL with
+S10 compares a cycle ahead, A0 layout" and "Release loop placement". No B0
+of the head RTL exists.
 
 The flow recovers area toward the 52% starting utilization in the fixed
-outline (record "Area by unit"). Synthesis may map to the half-drive (xp5)
+outline (record "Area by unit"): synthesis may map to the half-drive (xp5)
 size of the gates that have an x1 twin, and the floorplan stage removes
-ABC's fanout buffers before placement. The starting utilization is the
-floorplan stage's count, with the flops as placed there. Counted as the
-outline was sized at RTL freeze, with every flop at its scan twin's size,
-it is 54.5% (1.0: 56.8%). The flow with these changes has not been run to
-sign-off: a trial run reached the timing ECO (record "Release 1.1 trial"),
-and no figure of the A0 and B0 tables below is from it.
-
-| target | limit | 1.0 | recovered, RTL `bc6a36b` | run |
-|---|---|---|---|---|
-| cells at the floorplan stage | | 65,765, 10,131 um2 | 61,774, 8,996 um2 (18,012 flops, 283 clock gates) | release 1.1 trial |
-| starting utilization | 52% | 54.0% | 51.7% | same |
-| setup at SS after repair | about 5% of the period (-50 ps) | 0.0 ps | -67.6 ps (`bank_busy`) | same |
-| setup at SS, clock tree | 0 | 0.0 ps | -111.1 ps; with late leaves on `bank_busy` -46.6 ps (four buffers) and -17.6 ps (six, the flow's setting) | same, and the clock tree stage on its database |
-| setup at SS, global route | 0 | -26.7 ps | -61.9 ps without late leaves; -21.8 ps with six, 0 overflow | release 1.1 trial, and the global route on the clock tree stage above |
-| setup at SS, routed and extracted before the ECO | | -49.5 ps | -113.0 ps, without late leaves | same |
-| setup at SS after the ECO | | -11.0 ps | -78.8 ps, without late leaves | same |
-
-The trial was stopped in the first slew pass. The flow now gives
-`bank_busy` a later leaf (six buffers), which the trial did not have. On
-RTL `bc6a36b` it has been run only through the clock tree stage and the
-global route; the head RTL's A0 trial above ran with it.
+ABC's fanout buffers before placement. Release 1.0 was built before these
+(54.0%), and release 1.0's RTL with them starts at 51.7% (record "Release
+1.1 trial").
 
 ### A0
 
@@ -263,52 +214,29 @@ Closed:
 
 Open (every sign-off miss is a row of `signoff/pending`):
 
-* The head RTL has not been laid out to sign-off in A0 or B0 (section Head
-  RTL). Run n8 (flow of commit `c7b091f`) reads -29.1 ps at SS at its global
-  route and -82.0 ps routed and extracted (0 markers). Its timing ECO, slew stage, threshold swaps, views and
-  sign-off have not been run, and B0 needs a closed A0. Run i (flow of
-  commit `f6850fc`) ended its ECO at -103.3 ps.
+* The head RTL's A0 misses setup at SS (section Head RTL): run n8 reads
+  -82.0 ps routed and extracted, before the timing ECO. B0 is built on a
+  finished A0, so the head RTL has none.
 * The placement repair, the clock tree stage and scan stitching free every
-  SLVT cell before their setup repair, as the ECO did before commit
-  `f6850fc`, so the kit's SLVT delay cells are free there too. Run i's
-  detailed route and run n8's global route hold no SLVT delay cell and no
-  delay cell that is not a hold buffer.
-* The clock tree stage of run n8 put port registers up to 37.8 ps from
-  their mean on its estimate (run i: 47.8 ps), against the specification's
-  30 ps; sign-off has not measured it.
+  SLVT cell before their setup repair, the kit's SLVT delay cells among
+  them (the timing ECO keeps those out). Run n8's global route holds none
+  of them.
+* Run n8's clock tree stage put port registers up to 37.8 ps from their
+  mean on its estimate, against the specification's 30 ps. Sign-off has not
+  measured it.
 * Starting utilization of the head RTL is 52.9% against 52% (listed). The
   completion fields that the PCIe header needs and the registers of the
   response and S10 checks added 1,442 flops.
-* Mutants on the head RTL: one survivor, the trap queue's order slot 58
-  (below).
+* Mutants on the head RTL: one survivor, the trap queue's order slot 58,
+  shown unreachable in the verification notes.
 * `FLIGHT_CYCLES` in the table port is not checked against the write slot's
   way through the pipeline (verification notes, Known gaps).
-
-* Edge vias of the turned SRAMs break the M4 minimum width in A0 and B0
-  (record "Edge vias of the turned SRAMs: M4 minimum width"); only a
-  floorplan without turned SRAMs removes the markers.
-* Mutants of release 1.0: two survivors, both shown unreachable in the verification notes
-  (release slot 0 empties itself inside a core reset, and the trap queue
-  never holds the 67 indices that order slot 58 needs). The core reset run
-  now holds parked doorbells in the release slots across a reset, which
-  catches the same cut on slots 1 to 3.
-* Thin margins: A0's hold at FF +0.8 ps; B0's worst transition 74.95 ps
-  against 75 ps and hold at FF +2.0 ps.
-* The release run was three invocations of `make` in one build folder, not
-  one uninterrupted `make signoff` (section Release).
-* Release 1.1: the recovered netlist starts at 51.7% but has not been
-  closed. Without a later clock on S10's shadow-bank flags it misses setup
-  by 111 ps after the clock tree and 113 ps on the routed database before
-  the ECO and by 79 ps after it (record "Release 1.1 trial"). The flow's
-  fix for that, late leaves on `bank_busy`, has been run only through the
-  clock tree stage and the global route (-17.6 and -21.8 ps, against
-  -111.1 and -61.9 ps without it).
-* Run time of `make signoff`: the trial's clock tree stage took 30 minutes
-  and its detailed route 78 (9 and 45.5 in 1.0), on a machine shared with
-  other runs. No whole run has been timed, and the 5-hour aim for the
-  release run is not shown. A sign-off beside a detailed route does not
-  fit in memory (the ECO's route alone peaked at 39 GB of 47), so the two
-  sign-offs still run alone.
+* Edge vias of the turned SRAMs break the M4 minimum width (M4.W.5) in A0
+  and B0 (listed; record "Edge vias of the turned SRAMs: M4 minimum
+  width"). Only a floorplan without turned SRAMs removes the markers.
+* No whole `make signoff` has been timed. A sign-off beside a detailed
+  route does not fit in memory (an ECO's route alone peaks at 45 GB of 47),
+  so the two sign-offs run alone.
 
 ## Release
 
@@ -333,12 +261,41 @@ ran every own check, and ended with exit status 0. Each stage is redone when
 its inputs' content changes, so these ran the stages that a single run at
 `a4eb33e` would; that single run was not made.
 
-Open items of 1.0: M4.W.5 at the turned SRAMs in both configurations (412
-markers in sign-off's sample), the two unreachable mutant survivors, and the
-thin hold and transition margins above. Hand-off views (GDS, LEF, Liberty at
-SS and FF, netlist, SPEF, SDC by mode) are built by `make views` and `make
-b0-views` and not committed; `doc/integration.rst` gives how to rebuild and
-read them.
+Open items of 1.0:
+
+* The completion header is not PCIe's (serious). The Completion Status sits
+  in DW0 bits 15:13 (`cpl_hdr` 79:77) in place of DW1 bits 15:13 (47:45),
+  so an unsupported request reads as a successful completion with relaxed
+  ordering set. The byte count is taken from the length alone, without the
+  byte enables, and the traffic class and attributes are returned as 0.
+  Mended in commit `6b84a9f` (bench run `completion_fields`).
+* One ring command can be answered twice after a core reset longer than
+  the ring master's time-out (serious). The node takes a repeated command
+  as new while the core's answer to its first copy is still due, so the
+  master pairs the second answer with its next command. Mended in commit
+  `a0e6fab` (bench run `core_reset_ring`).
+* Unsupported requests are answered by the header's data bit, not by
+  posted and non-posted: AtomicOps and I/O and configuration writes get no
+  completion, and messages routed by address get an unsupported-request
+  completion. Mended in commit `6b84a9f` (bench run `non_posted`).
+* The byte count and lower address of completions to I/O, configuration
+  and AtomicOp requests follow the memory-read rule (a configuration write
+  with first byte enables 0x4 gets 1 and 0x22 in place of 4 and 0). Mended
+  in commit `4fd5cb4` (bench run `completion_fields`).
+* The S10 check sees a retirement one cycle late, so a doorbell or shadow
+  read held behind a trapped write that retires at that edge leaves later
+  than it should (latency only). Mended in commit `6b84a9f` (bench run `retire_edge`).
+* M4.W.5 at the turned SRAMs in both configurations (412 markers in
+  sign-off's sample).
+* Two mutant survivors, both shown unreachable in the verification notes:
+  release slot 0 empties itself inside a core reset, and the trap queue
+  never holds the 67 indices that order slot 58 needs.
+* Thin margins: A0's hold at FF +0.8 ps, B0's worst transition 74.95 ps
+  against 75 ps and B0's hold at FF +2.0 ps.
+
+Hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC by mode)
+are built by `make views` and `make b0-views` and not committed;
+`doc/integration.rst` gives how to rebuild and read them.
 
 ## Build and test
 
