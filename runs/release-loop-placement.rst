@@ -301,3 +301,108 @@ timing ECO and the stages after it were not run on this database.
 
 Run n8 after its detailed route, drawn by ``flow/picture.tcl`` and
 ``flow/render_layout.py`` as the README's picture is.
+
+Run n8 made again, and its timing ECO
+-------------------------------------
+
+Run n8's build folder was lost with its machine, so the run was made again
+from an empty build folder at commit ``8cda912`` (flow of commit
+``c7b091f``, 8 threads): ``make droute``, then ``make a0-views``, which
+runs the timing ECO, the slew passes, the threshold swaps, the route stage
+and the views. Every figure up to the extraction of the detailed route is
+run n8's: placement repair +7.6 ps, clock tree -2.2 / -4.6 ps with hold +0.7
+/ -9.8 ps at SS / FF, global route -29.1 / -1,613.8 ps, detailed route 0
+markers at a peak of 40.8 GB, and the extraction -82.0 / -9,264.6 ps. The
+run repeats exactly at a fixed thread count, so the figures below are run
+n8's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - minutes
+     - peak GB
+   * - synthesis
+     - 1.8
+     - 0.4
+   * - floorplan, power grid, scan swap
+     - 2.5
+     - 1.6
+   * - global placement
+     - 7.4
+     - 1.9
+   * - placement repair
+     - 5.3
+     - 1.0
+   * - detailed placement
+     - 2.4
+     - 2.2
+   * - scan stitching
+     - 1.8
+     - 1.3
+   * - clock tree
+     - 13.8
+     - 2.5
+   * - global route
+     - 14.7
+     - 4.1
+   * - detailed route (with its pin access and checks)
+     - 91.0
+     - 40.8
+
+``make eco`` on its detailed route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - figures
+   * - routed, extracted, before the ECO
+     - setup -82.0 / -9,264.6 ps at SS, hold -4.9 / -11.0 ps at SS / FF
+       (TNS -98.1 ps at FF)
+   * - slew
+     - 2,051 drivers upsized, 806 nets given one buffer, none left over
+       the target
+   * - setup repair (worst 64 of 647 endpoints)
+     - -58.3 / -8,020.2 ps before, -7.1 / -12.8 ps on its own view at its
+       end: 1,271 cells resized (992 threshold swaps), 97 buffers, 6 clones,
+       235 pin swaps
+   * - hold repair
+     - 581 endpoints, 567 buffers, +5.0 ps on its own view
+   * - route of every signal net along its guides
+     - 7,999 nets changed, 0 markers; 146.9 minutes for the stage, peak
+       46.0 GB of the machine's 47
+   * - after the ECO, extracted
+     - setup **-54.0 / -2,883.8 ps** at SS, hold +11.3 / +1.7 ps at SS /
+       FF, 4,358 hold buffers (2.80% of cell area), 3.5% SLVT, 65.7%
+       utilization
+
+Run i's ECO ended at -103.3 / -5,413.9 ps. The repair's own view (-7.1 ps)
+was again about 50 ps better than the extraction after its route. The worst
+endpoints after the ECO are the completion queue's ``used`` and
+``dispatch_room`` and the trap queue's ``port_address`` (-40.8 to -54.0 ps),
+then the S10 registers, the tracker's ``trap_pick`` and ``next_generation``
+and the wait queue's ``pred`` and ``left`` (-34 to -40 ps). The worst path
+starts at the tracker's ``trap_pick[3]`` in the loop slice (x 299 um), runs
+west through nine wire buffers to the trap queue's selection logic at x 207
+to 230 um, which is outside the slice because it also drives registers
+that are not the loop's, and back east to ``used[2]`` at x 305 um. Its
+twelve buffers after the launching register take 241 ps.
+
+The ECO's peak of 46.0 GB leaves about 1 GB of the machine free: nothing
+may run beside it.
+
+On the ECO's extraction 125 nets are over the 100 ps transition limit at
+SS (241 over the slew stage's selection of 90 ps) and 40 at FF, where
+release 1.0's ECO left 14 over 90 ps. The worst are the test enables of
+the tracker entries' clock gates on the scan-enable tree (``SE`` of
+``u_completion_gate.u_icg`` of entries 55, 56 and 19 at 356 to 358 ps),
+although the ECO's slew step, on the routed database's extraction and the
+estimates of the nets it changed, left no net over 75 ps. The first slew pass upsized 121
+drivers, placed 349 cells and changed 583 nets. Its route, the second
+slew pass, the threshold swaps, the route stage, the views and A0's
+sign-off have not finished on this database, and B0 was not started.
+
+.. image:: bdec_loop_slice_eco.png
+
+Run n8 after its timing ECO, drawn as above.

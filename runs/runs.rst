@@ -917,3 +917,12 @@ their typical-only views and are estimates.
      - 0
      - 15,589
      - release-loop-placement
+   * - run n8 made again, timing ECO
+     - ``3a9e08a``, flow ``c7b091f``
+     - timing ECO, extracted
+     - -54.0 / -2,883.8
+     - +11.3 / +1.7 at SS / FF
+     -
+     - 0
+     - 15,898
+     - release-loop-placement

@@ -74,15 +74,20 @@ in a slice at x 297 to 309 um (record "Release loop placement"):
 | setup at SS, global route | 0 | -29.1 / -1,613.8 ps, hold +3.0 / -8.8 ps, 0 overflow |
 | detailed route | 0 markers | 0 markers, 74.0 minutes, 40.8 GB |
 | setup at SS, routed and extracted | 0 | -82.0 / -9,264.6 ps, 451 endpoints (flow's extraction, read at SS only) |
-| timing ECO, slew passes, threshold swaps, views, sign-off | | not run |
+| setup at SS after the timing ECO, extracted | 0 | **-54.0 / -2,883.8 ps** (run n8 made again from an empty build folder) |
+| hold after the timing ECO, extracted | 0 | +11.3 / +1.7 ps at SS / FF, 2.80% hold buffers, 3.5% SLVT, 65.7% utilization |
+| transition at SS after the timing ECO, extracted | 100 ps | 125 nets over, worst 358 ps at the test enables of the tracker entries' clock gates (scan-enable tree) |
+| slew passes, threshold swaps, views, sign-off | | not finished |
 
-Its worst routed paths run from the tracker's `trap_pick_valid` into the
-trap queue's `port_address`, from the lookup's `s9_valid` into the wait-queue
-entries' payload clock-gate enables and from the response port's head
-one-hot into the tracker's `retire_match`. The earlier layouts of the head
-RTL, and the placements tried and set aside, are in records "Head RTL with
-S10 compares a cycle ahead, A0 layout" and "Release loop placement". No B0
-of the head RTL exists.
+After the timing ECO the block misses setup at SS by 54.0 ps. The worst
+endpoints are the completion queue's count and room flags and the trap
+queue's `port_address`. The worst path starts at the tracker's `trap_pick`
+in the loop slice, runs 80 um west to the trap queue's selection logic,
+which drives registers outside the loop too and so is placed outside the
+slice, and comes back east, through twelve buffers in all. The earlier
+layouts of the head RTL, and the placements tried and set aside, are in
+records "Head RTL with S10 compares a cycle ahead, A0 layout" and "Release
+loop placement". No B0 of the head RTL exists.
 
 The flow recovers area toward the 52% starting utilization in the fixed
 outline (record "Area by unit"): synthesis may map to the half-drive (xp5)
@@ -214,9 +219,10 @@ Closed:
 
 Open (every sign-off miss is a row of `signoff/pending`):
 
-* The head RTL's A0 misses setup at SS (section Head RTL): run n8 reads
-  -82.0 ps routed and extracted, before the timing ECO. B0 is built on a
-  finished A0, so the head RTL has none.
+* The head RTL's A0 misses setup at SS by 54.0 ps after the timing ECO
+  (section Head RTL). Its slew passes, threshold swaps, views and sign-off
+  have not finished. B0 is built on a finished A0, so the head RTL has
+  none.
 * The placement repair, the clock tree stage and scan stitching free every
   SLVT cell before their setup repair, the kit's SLVT delay cells among
   them (the timing ECO keeps those out). Run n8's global route holds none
