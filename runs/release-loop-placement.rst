@@ -399,8 +399,10 @@ the tracker entries' clock gates on the scan-enable tree (``SE`` of
 ``u_completion_gate.u_icg`` of entries 55, 56 and 19 at 356 to 358 ps),
 although the ECO's slew step, on the routed database's extraction and the
 estimates of the nets it changed, left no net over 75 ps. The first slew pass upsized 121
-drivers, placed 349 cells and changed 583 nets. Its route, the second
-slew pass, the threshold swaps, the route stage, the views and A0's
+drivers, placed 349 cells and changed 583 nets. Its route of those nets
+over the others' wires ended its first iteration with 12,356 violations
+after 15.9 minutes (peak 44.1 GB) and had not finished 40 minutes after
+the stage began. That route, the second slew pass, the threshold swaps, the route stage, the views and A0's
 sign-off have not finished on this database, and B0 was not started.
 
 .. image:: bdec_loop_slice_eco.png
