@@ -1,5 +1,5 @@
 name,figure,value
-bdec,bench_completion_cycles,15
+bdec,bench_completion_cycles,14
 bdec,bench_dispatch_cycles,12
 bdec,bench_headers_per_kcycle,1000
 bdec,cell_area_um2,14734
@@ -17,7 +17,7 @@ bdec,synth_cells,65765
 bdec,timed_endpoints,78114
 bdec,wire_length_um,981161
 bdec_b0,b0_changed_pct,2.05878
-bdec_b0,bench_completion_cycles,15
+bdec_b0,bench_completion_cycles,14
 bdec_b0,bench_dispatch_cycles,12
 bdec_b0,bench_headers_per_kcycle,1000
 bdec_b0,cell_area_um2,14888.4

@@ -56,7 +56,10 @@ answered once. For timing, its S10 check reads each entry's function
 compare from a flop made a cycle ahead, and the tracker's read port, the
 retirement and the allocation select their entry from one-hot registers,
 with the same function cycle by cycle. The bench passes on it (16 of 16
-sign-off items, `make function`), with lines 99.46%, branches 99.45% and
+sign-off items, `make function`; dispatch takes at most 12 cycles and a
+shadow read's completion at most 14, recorded in `runs/signoff.csv` by
+`signoff run --only bench --record` for both configurations), with lines
+99.46%, branches 99.45% and
 mutants 30 of 30 and 19 of 20 (one survivor, the trap queue's order slot
 58, shown unreachable in the verification notes), and so do the reset
 simulation (`make xreset`) and the protocol models (`make model`).
@@ -251,7 +254,7 @@ To rebuild release 1.0, check out commit `a4eb33e` in a fresh clone and run
 
 Release 1.0 contains the RTL of commit `bc6a36b`, the flow, constraints, B0
 scripts and sign-off configurations of commit `a4eb33e`, and the results of
-the release run in this README, `runs/signoff.csv`, `runs/bdec_route.png`,
+the release run in this README, `runs/signoff.csv` as of that commit, `runs/bdec_route.png`,
 `runs/bdec_b0_route.png` and record "Release 1.0 run". Later commits change
 the RTL, the testbench, the constraints and the flow (section Head RTL),
 and none of them has been released.
