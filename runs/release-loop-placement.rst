@@ -408,3 +408,88 @@ sign-off have not finished on this database, and B0 was not started.
 .. image:: bdec_loop_slice_eco.png
 
 Run n8 after its timing ECO, drawn as above.
+
+The whole run of commit ae31bcf
+-------------------------------
+
+``make signoff`` from a clean checkout of commit ``ae31bcf`` (the RTL of
+commit ``3a9e08a`` and the flow of commit ``c7b091f``, as in run n8) went
+through A0's slew passes, threshold swaps, route stage and views to A0's
+sign-off. Its A0 sign-off failed on these items, which the pending list did
+not then hold (the tool's own lines):
+
+.. code-block:: text
+
+   bdec:electrical:slew/func/SS: 21 pins over; worst _080920_/A2 0.1246 ns (at most 0.1), u_dispatch.u_tracker.entry[29].completion_bits[17]$_DFF_P_/SI 0.1242 ns (at most 0.1)
+   bdec:electrical:slew/shift/SS: 21 pins over; worst _080920_/A2 0.1246 ns (at most 0.1), u_dispatch.u_tracker.entry[29].completion_bits[17]$_DFF_P_/SI 0.1242 ns (at most 0.1)
+   bdec:record:bench_completion_cycles: 14, recorded as 15 (within 0.3)
+   bdec:record:cell_area_um2: 15952, recorded as 14734 (within 295)
+   bdec:record:excepted_endpoints: 13124, recorded as 13132 (within 0.02)
+   bdec:slack:setup/func/SS: -0.049565 ns (at least 0), u_dispatch.u_tracker.trap_pick[3]$_DFF_P_/QN to u_dispatch.u_completion_queue.used[2]$_SDFF_PN0_/D; 41 of 41944 endpoints miss, by 0.7602 ns in all
+   bdec:clocks:port_skew/func/SS/core_clk: 0.052647 ns (at most 0.05), u_dispatch.u_trap_queue.count[5]$_SDFF_PN0_/CLK at 0.4611, mean 0.4084; 5 of 1074 port registers over
+
+Only these lines of that run are recorded here. Its other A0 figures and
+its B0 were not read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run n8 made again, after the timing ECO
+     - whole run of ``ae31bcf``, A0's sign-off
+   * - setup at SS
+     - -54.0 / -2,883.8 ps (flow's extraction)
+     - -49.6 / -760.2 ps, 41 endpoints
+   * - transition at SS over 100 ps
+     - 125 nets, worst 358 ps
+     - 21 pins, worst 124.6 ps
+   * - port registers from their mean at SS
+     - 37.8 ps (clock tree estimate)
+     - 52.6 ps, 5 of 1,074 over 50 ps
+   * - cell area
+     - 15,898 um2
+     - 15,952 um2
+
+The worst setup path is the one that the timing ECO left (section above).
+Sign-off's total is about a quarter of the flow's after the timing ECO. The
+slew passes, the threshold swaps and sign-off's own extraction lie between
+the two figures and were not told apart.
+
+The port registers over the limit are the five that the clock tree stage
+put on one late leaf behind ``trap_ready``. Its report, from run n8 built
+again from an empty build folder at commit ``ae31bcf``, gives them
+with their setup before the leaf and the spread at SS on its estimate:
+
+.. code-block:: text
+
+   u_dispatch.u_trap_queue.port_read$_SDFF_PN0_ (setup -50.3 ps, launched paths 531.9 ps, 2 of 2 buffers)
+   u_dispatch.u_trap_queue.read_want$_SDFF_PN0_ (setup -43.9 ps, launched paths 218.5 ps, 2 of 2 buffers)
+   u_dispatch.u_trap_queue.count[7]$_SDFF_PN0_ (setup -39.1 ps, launched paths 235.1 ps, 2 of 2 buffers)
+   u_dispatch.u_trap_queue.count[5]$_SDFF_PN0_ (setup -25.0 ps, launched paths 210.3 ps, 2 of 2 buffers)
+   u_dispatch.u_trap_queue.count[6]$_SDFF_PN0_ (setup -13.9 ps, launched paths 236.5 ps, 2 of 2 buffers)
+   core_clk ss port registers: 390.2 to 446.2 ps, at most 37.8 ps from the mean (u_dispatch.u_trap_queue.count[5]$_SDFF_PN0_/CLK), over 1096
+
+The leaf is useful skew for ``trap_ready``'s budget (record "Useful skew
+behind trap_ready"), and the stage's port balance moves only registers that
+arrive early. After routing, sign-off reads 52.6 ps where the estimate
+gave 37.8 ps. Without the leaf these registers missed setup by 13.9 to
+50.3 ps on the estimate, so the port-skew limit and ``trap_ready``'s budget
+pull them apart.
+
+Both worst transitions are on one net, the output of tracker entry 42's
+``completion_bits[17]`` (an SDFHx1 at x 317.6, y 60.8 um). On the clock
+tree stage's database its loads are the next flop of its scan chain
+(entry 29's ``completion_bits[17]``) and ``_080920_``, whose instances are
+placed 0.4 and 8.3 um from the flop's. A0's slew stage upsizes no flop and buffers a net only by splitting
+its loads into clusters. The databases of that run's slew passes and route
+stage were not read, so which step left each of the 21 pins over is not
+known.
+
+``bench_completion_cycles`` is a figure of the head RTL's bench, which the
+record still held at release 1.0's 15. ``signoff run --only bench
+--record`` renewed it to 14 for both configurations (bench 16 of 16 each).
+The cell area and the excepted endpoints can be renewed only by a whole run
+with ``--record``. Sign-off's early run (``--early``) on the stitched
+database of run n8, built again, also gives 13,124 excepted endpoints. Every other item is a row of the pending list with its
+figure and cause. No change to the flow followed, and none of these misses
+has been mended.

@@ -926,3 +926,12 @@ their typical-only views and are estimates.
      - 0
      - 15,898
      - release-loop-placement
+   * - whole run of commit ``ae31bcf`` (``make signoff``, clean checkout), A0's sign-off
+     - ``3a9e08a``, flow ``c7b091f``
+     - A0's sign-off
+     - -49.6 / -760.2
+     -
+     -
+     -
+     - 15,952
+     - release-loop-placement

@@ -64,33 +64,51 @@ mutants 30 of 30 and 19 of 20 (one survivor, the trap queue's order slot
 58, shown unreachable in the verification notes), and so do the reset
 simulation (`make xreset`) and the protocol models (`make model`).
 
-Its A0 layout stops short of setup at SS. The head flow (commit `c7b091f`)
-places the release loop's registers, with the logic that drives only them,
-in a slice at x 297 to 309 um (record "Release loop placement"):
+Its A0 layout is routed and misses setup, transition and port skew in
+sign-off. The head flow (commit `c7b091f`) places the release loop's
+registers, with the logic that drives only them, in a slice at x 297 to
+309 um (record "Release loop placement"). Run n8 is that flow's build at 8
+threads, read stage by stage. The whole run of commit `ae31bcf` is `make
+signoff` from a clean checkout with the same RTL and flow, of which only the
+A0 sign-off lines in the table are recorded here:
 
-| target | limit | run n8, flow `c7b091f` |
-|---|---|---|
-| cells and flops at synthesis | about 50,000 | 71,972 cells, 19,454 flops, 9,904.3 um2 |
-| starting utilization | 52% | 52.9% (66,543 cells, 9,584 um2; listed in `signoff/pending`) |
-| setup at SS, clock tree | 0 | -2.2 / -4.6 ps, hold +0.7 / -9.8 ps at SS / FF |
-| port registers from their mean, clock tree estimate | 30 ps | 37.8 ps |
-| setup at SS, global route | 0 | -29.1 / -1,613.8 ps, hold +3.0 / -8.8 ps, 0 overflow |
-| detailed route | 0 markers | 0 markers, 74.0 minutes, 40.8 GB |
-| setup at SS, routed and extracted | 0 | -82.0 / -9,264.6 ps, 451 endpoints (flow's extraction, read at SS only) |
-| setup at SS after the timing ECO, extracted | 0 | **-54.0 / -2,883.8 ps** (run n8 made again from an empty build folder) |
-| hold after the timing ECO, extracted | 0 | +11.3 / +1.7 ps at SS / FF, 2.80% hold buffers, 3.5% SLVT, 65.7% utilization |
-| transition at SS after the timing ECO, extracted | 100 ps | 125 nets over, worst 358 ps at the test enables of the tracker entries' clock gates (scan-enable tree) |
-| slew passes, threshold swaps, views, sign-off | | not finished |
+| target | limit | measured | run |
+|---|---|---|---|
+| cells and flops at synthesis | about 50,000 | 71,972 cells, 19,454 flops, 9,904.3 um2 | run n8 |
+| starting utilization | 52% | 52.9% (66,543 cells, 9,584 um2; listed in `signoff/pending`) | run n8 |
+| setup at SS, clock tree | 0 | -2.2 / -4.6 ps, hold +0.7 / -9.8 ps at SS / FF | run n8 |
+| port registers from their mean, clock tree estimate | 30 ps | 37.8 ps | run n8 |
+| setup at SS, global route | 0 | -29.1 / -1,613.8 ps, hold +3.0 / -8.8 ps, 0 overflow | run n8 |
+| detailed route | 0 markers | 0 markers, 74.0 minutes, 40.8 GB | run n8 |
+| setup at SS, routed and extracted | 0 | -82.0 / -9,264.6 ps, 451 endpoints (flow's extraction, read at SS only) | run n8 |
+| setup at SS after the timing ECO, extracted | 0 | -54.0 / -2,883.8 ps | run n8 made again from an empty build folder |
+| hold after the timing ECO, extracted | 0 | +11.3 / +1.7 ps at SS / FF, 2.80% hold buffers, 3.5% SLVT, 65.7% utilization | same |
+| transition at SS after the timing ECO, extracted | 100 ps | 125 nets over, worst 358 ps at the test enables of the tracker entries' clock gates (scan-enable tree) | same |
+| setup at SS, A0's sign-off | 0 | **-49.6 ps**, 41 of 41,944 endpoints, -760.2 ps in all (listed) | whole run of `ae31bcf` |
+| transition at SS, A0's sign-off, both modes | 100 ps | **21 pins over**, worst 124.6 ps (listed) | same |
+| port registers from their mean at SS, A0's sign-off | 50 ps | **52.6 ps**, 5 of 1,074 over (listed) | same |
+| cell area, A0's sign-off | within 2% of the record | 15,952 um2 against release 1.0's 14,734 um2 (listed) | same |
+| excepted endpoints, A0's sign-off | equal to the record | 13,124 against release 1.0's 13,132 (listed) | same |
 
-After the timing ECO the block misses setup at SS by 54.0 ps. The worst
-endpoints are the completion queue's count and room flags and the trap
-queue's `port_address`. The worst path starts at the tracker's `trap_pick`
-in the loop slice, runs 80 um west to the trap queue's selection logic,
-which drives registers outside the loop too and so is placed outside the
-slice, and comes back east, through twelve buffers in all. The earlier
-layouts of the head RTL, and the placements tried and set aside, are in
-records "Head RTL with S10 compares a cycle ahead, A0 layout" and "Release
-loop placement". No B0 of the head RTL exists.
+The head RTL's A0 is therefore not signed off: it misses setup at SS by
+49.6 ps, the transition limit by up to 24.6 ps at 21 pins and the port
+registers' limit by 2.6 ps, and its cell area and excepted endpoints differ
+from the record, which holds release 1.0's figures. Each miss is a row of
+`signoff/pending` with its cause.
+
+The worst setup path, after the timing ECO and in that sign-off, starts at
+the tracker's `trap_pick[3]` in the loop slice, runs 80 um west to the trap
+queue's selection logic, which drives registers outside the loop too and so
+is placed outside the slice, and comes back east to the completion queue's
+`used[2]`, through twelve buffers in all. The five port registers over the
+limit are the trap queue's `port_read`, `read_want` and `count[7:5]`, which
+sit behind `trap_ready` on a late leaf of the clock tree (record "Useful
+skew behind trap_ready"). The two worst transitions are on one net, the
+output of a tracker entry's completion-bit flop. The earlier layouts of the
+head RTL, and the placements tried and set aside, are in records "Head RTL
+with S10 compares a cycle ahead, A0 layout" and "Release loop placement".
+That run's B0 figures are not recorded here, and no other run of the head
+RTL has reached B0.
 
 The flow recovers area toward the 52% starting utilization in the fixed
 outline (record "Area by unit"): synthesis may map to the half-drive (xp5)
@@ -222,17 +240,25 @@ Closed:
 
 Open (every sign-off miss is a row of `signoff/pending`):
 
-* The head RTL's A0 misses setup at SS by 54.0 ps after the timing ECO
-  (section Head RTL). Its slew passes, threshold swaps, views and sign-off
-  have not finished. B0 is built on a finished A0, so the head RTL has
-  none.
+* The head RTL's A0 misses setup at SS by 49.6 ps in A0's sign-off of
+  the whole run of commit `ae31bcf` (listed). Three layouts of the head RTL
+  have missed setup after their timing ECO (records "Head RTL, A0 layout",
+  "Head RTL with S10 compares a cycle ahead, A0 layout" and "Release loop
+  placement"), so B0 and sign-off go on from this flow's database.
+* In the same sign-off, 21 pins are over the 100 ps transition limit in
+  both modes (worst 124.6 ps, listed). A0's slew stage upsizes no flop,
+  and the two worst pins are loads of one completion-bit flop's output.
+* In the same sign-off, five port registers behind `trap_ready` are up to
+  52.6 ps from the port registers' mean against 50 ps (listed). Their late
+  leaf is useful skew for `trap_ready`'s budget, and the clock tree stage's
+  port balance moves only early registers.
+* `runs/signoff.csv` holds release 1.0's layout figures, so the cell area
+  and excepted endpoints of the head RTL's sign-off differ from it
+  (listed). Only a whole run with `SIGNOFF_FLAGS=--record` renews them.
 * The placement repair, the clock tree stage and scan stitching free every
   SLVT cell before their setup repair, the kit's SLVT delay cells among
   them (the timing ECO keeps those out). Run n8's global route holds none
   of them.
-* Run n8's clock tree stage put port registers up to 37.8 ps from their
-  mean on its estimate, against the specification's 30 ps. Sign-off has not
-  measured it.
 * Starting utilization of the head RTL is 52.9% against 52% (listed). The
   completion fields that the PCIe header needs and the registers of the
   response and S10 checks added 1,442 flops.
