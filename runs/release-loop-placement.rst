@@ -471,8 +471,11 @@ with their setup before the leaf and the spread at SS on its estimate:
 
 The leaf is useful skew for ``trap_ready``'s budget (record "Useful skew
 behind trap_ready"), and the stage's port balance moves only registers that
-arrive early. After routing, sign-off reads 52.6 ps where the estimate
-gave 37.8 ps. Without the leaf these registers missed setup by 13.9 to
+arrive early. On the flow's extraction of the first route (run n8 built
+again), read midway between early and late arrival as the flow's reports
+take it, the five arrive 38.6 to 38.7 ps after the port registers' mean,
+and the next port registers 23.3 ps after it. Sign-off reads 52.6 ps on the
+final layout. Without the leaf these registers missed setup by 13.9 to
 50.3 ps on the estimate, so the port-skew limit and ``trap_ready``'s budget
 pull them apart.
 
@@ -480,7 +483,10 @@ Both worst transitions are on one net, the output of tracker entry 42's
 ``completion_bits[17]`` (an SDFHx1 at x 317.6, y 60.8 um). On the clock
 tree stage's database its loads are the next flop of its scan chain
 (entry 29's ``completion_bits[17]``) and ``_080920_``, whose instances are
-placed 0.4 and 8.3 um from the flop's. A0's slew stage upsizes no flop and buffers a net only by splitting
+placed 0.4 and 8.3 um from the flop's. On the flow's extraction of the
+first route (run n8 built again) the net has 2.19 fF of wire and 53.6 ps
+at all three pins, so a later stage made it slow: the timing ECO's route
+of every signal net, a slew pass or the route stage. A0's slew stage upsizes no flop and buffers a net only by splitting
 its loads into clusters. The databases of that run's slew passes and route
 stage were not read, so which step left each of the 21 pins over is not
 known.
