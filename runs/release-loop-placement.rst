@@ -485,11 +485,13 @@ tree stage's database its loads are the next flop of its scan chain
 (entry 29's ``completion_bits[17]``) and ``_080920_``, whose instances are
 placed 0.4 and 8.3 um from the flop's. On the flow's extraction of the
 first route (run n8 built again) the net has 2.19 fF of wire and 53.6 ps
-at all three pins, so a later stage made it slow: the timing ECO's route
-of every signal net, a slew pass or the route stage. A0's slew stage upsizes no flop and buffers a net only by splitting
+at all three pins. After the timing ECO, which upsized ``_080920_`` to
+OAI22x1 and moved it 2.4 um further east, the net has 7.72 fF of wire and
+126.3 ps at ``_080920_/A2``. Of the 125 nets over 100 ps after the ECO,
+five are driven by scan flops (SDFHx1, two loads each, 100.1 to 126.3 ps).
+A0's slew stage upsizes no flop and buffers a net only by splitting
 its loads into clusters. The databases of that run's slew passes and route
-stage were not read, so which step left each of the 21 pins over is not
-known.
+stage were not read, so the other pins of the 21 are not named here.
 
 ``bench_completion_cycles`` is a figure of the head RTL's bench, which the
 record still held at release 1.0's 15. ``signoff run --only bench
