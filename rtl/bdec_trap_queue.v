@@ -74,6 +74,10 @@ module bdec_trap_queue #(
   wire [6:0]   tail_next;
   wire [6:0]   tail_after;
   wire [7:0]   count_next;
+  wire         held_room;
+  wire         held_capture;
+  wire         held_issued;
+  wire         taken_issued;
 
   assign arrival = arrive_fresh ? fresh : read_data;
   assign fetch_data = read_data;
@@ -91,7 +95,25 @@ module bdec_trap_queue #(
   assign head_next = capture ? ((head == DEPTH - 1) ? 7'd0 : head + 7'd1) : head;
   assign tail_next = (tail == DEPTH - 1) ? 7'd0 : tail + 7'd1;
   assign tail_after = (tail_next == DEPTH - 1) ? 7'd0 : tail_next + 7'd1;
-  assign count_next = count + {6'd0, pushes} - {7'd0, capture};
+  // The count, read_want and port_read are formed for either value of
+  // trap_ready and selected by the port at the end, as the read-ahead index
+  // below is: a decrement goes with an arrival that the output stage takes.
+  wire [7:0] count_base;
+  wire [7:0] count_less;
+  wire [7:0] held_count;
+  wire [7:0] taken_count;
+  wire       held_want;
+  wire       taken_want;
+  wire       want_next;
+
+  assign count_base = count + {6'd0, pushes};
+  assign count_less = count_base - 8'd1;
+  assign held_count = held_capture ? count_less : count_base;
+  assign taken_count = arrive_valid ? count_less : count_base;
+  assign held_want = held_count > {7'd0, held_issued};
+  assign taken_want = taken_count > {7'd0, taken_issued};
+  assign count_next = trap_ready ? taken_count : held_count;
+  assign want_next = trap_ready ? taken_want : held_want;
 
   // Storage
   genvar part;
@@ -132,10 +154,6 @@ module bdec_trap_queue #(
   // Index of the next read-ahead, with the indices appended at this edge
   // forwarded. It is formed for either value of trap_ready and selected by the
   // port at the end, because the port arrives with its cycle used up outside.
-  wire       held_room;
-  wire       held_capture;
-  wire       held_issued;
-  wire       taken_issued;
   wire [6:0] head_after;
   wire [6:0] held_head;
   wire [6:0] taken_head;
@@ -207,10 +225,10 @@ module bdec_trap_queue #(
         tail <= tail_next;
       end
       count <= count_next;
-      read_want <= count_next > {7'd0, issued};
+      read_want <= want_next;
       fetch_active <= fetch;
       fetch_valid <= fetch_active;
-      port_read <= fetch | (count_next > {7'd0, issued});
+      port_read <= fetch | want_next;
       arrive_valid <= issued;
       arrive_fresh <= bypass & ~drop;
       if (load) begin
@@ -272,8 +290,8 @@ module bdec_trap_queue #(
     taken_index <= trap_desc[29:23];
   end
 
-  // Invariants. The read-ahead index matches the one formed after the
-  // output stage decision. Order slots that hold no entry are not reset, so
+  // Invariants. The read-ahead index, the count and the read want match
+  // those formed after the output stage decision. Order slots that hold no entry are not reset, so
   // both sides may be unknown there: the index check compares bit for bit,
   // unknowns included, so that an unknown on one side only still fails it.
   wire [6:0] position;
@@ -284,6 +302,8 @@ module bdec_trap_queue #(
     if (!reset) begin
       assert (next_index === order_at(position, slots, pushes, tail, tail_next, first_value, write_index)) else $error("trap queue read-ahead index differs");
       assert (count_next <= DEPTH) else $error("trap order overflow");
+      assert (count_next == count + {6'd0, pushes} - {7'd0, capture}) else $error("trap queue count differs");
+      assert (want_next == (count_next > {7'd0, issued})) else $error("trap queue read want differs");
       assert (count >= {7'd0, arrive_valid}) else $error("trap queue arrival beyond its order");
       assert (read_want == (count > {7'd0, arrive_valid})) else $error("trap queue read state out of step");
       assert (!(push_new && !write)) else $error("trap appended without its descriptor");

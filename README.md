@@ -55,7 +55,10 @@ ring node drop its command while the core is in reset, so that a command is
 answered once. For timing, its S10 check reads each entry's function
 compare from a flop made a cycle ahead, and the tracker's read port, the
 retirement and the allocation select their entry from one-hot registers,
-with the same function cycle by cycle. The bench passes on it (16 of 16
+and its trap queue forms its count, read want and port read for both
+values of `trap_ready` and selects them by the port at the end, with the
+same function cycle by cycle (testbench assertions, and a proof of the trap
+queue against its earlier form, `make trap-queue-equiv`). The bench passes on it (16 of 16
 sign-off items, `make function`; dispatch takes at most 12 cycles and a
 shadow read's completion at most 14, recorded in `runs/signoff.csv` by
 `signoff run --only bench --record` for both configurations), with lines
@@ -335,7 +338,8 @@ are built by `make views` and `make b0-views` and not committed;
 ## Build and test
 
 The test command is `make ci`, which `.ci/run` calls: the bench with coverage
-and mutants through the sign-off command, the flow through detailed placement,
+and mutants through the sign-off command, the trap queue's equivalence proof
+and its bad-input test, the flow through detailed placement,
 the floorplan check, scan stitching and the early sign-off on the stitched
 database, the four-state reset simulation and the targets check, and each own
 check's bad-input test.
@@ -344,6 +348,7 @@ check's bad-input test.
 |---|---|
 | `make ci` | the CI sequence above |
 | `make bench` | bench runs on the RTL under sign-off |
+| `make trap-queue-equiv` | the trap queue proved equal to its form before the `trap_ready` selects (`tests/cases/trap_queue_equiv`), and the proof seen to fail on a turned select |
 | `make model` | protocol models (needs the Debian package `rumur`) |
 | `make synth`, `floorplan`, `pdn`, `scan`, `place`, `repair`, `detail`, `groute` | flow stages, each a checkpoint in `build/STAGE/bdec.odb` |
 | `make stitch`, `cts`, `global`, `droute`, `eco`, `slew`, `final`, `route`, `gds`, `views` | scan chains, clock trees, timing-driven global route, detailed route, the timing ECO on the routed database, the nets that its route left over the transition limit (buffer trees and a route of the changed nets, in two passes, `build/slew` and `build/slew2`), the last setup misses by threshold swap (no wire changes; an endpoint with no cell left and an SLVT register gets its useful-skew chain in RVT), fill and extraction, GDS and hand-off views (`ROUTE_FROM=slew2` leaves the threshold swaps out, `ROUTE_FROM=slew` the second slew pass too, `ROUTE_FROM=eco` both slew passes too, `ROUTE_FROM=droute` every stage after the first route) |
