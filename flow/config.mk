@@ -254,11 +254,13 @@ ECO_ROUTE        = every
 SLEW_SELECT        = 90
 SLEW_SPLIT_RADIUS  = 15
 SLEW_SPLIT_SPACING = 50
-# B0 sets these two: a buffer beside the driver for nets that neither a
-# stronger driver nor a split brings under the selection, and a delay cell
-# for each hold endpoint under HOLD_MARGIN whose setup slack at SS is at
-# least SLEW_MEND_SETUP_FLOOR ps. A0's slew stage runs without them.
-SLEW_BUFFER_REST      = 0
+# A buffer beside the driver, or halfway to the loads, for each net that
+# neither a stronger driver nor a split brings under the selection: a flop's
+# output, which keeps its size, or loads too close to the driver to split
+# (SLEW_BUFFER_REST, in A0 and B0). B0 also sets SLEW_MEND_HOLD: a delay
+# cell for each hold endpoint under HOLD_MARGIN whose setup slack at SS is
+# at least SLEW_MEND_SETUP_FLOOR ps.
+SLEW_BUFFER_REST      = 1
 SLEW_MEND_HOLD        = 0
 SLEW_MEND_SETUP_FLOOR = 30
 # Last setup misses after the ECO's route: LVT cells on the failing paths at
