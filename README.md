@@ -62,10 +62,11 @@ queue against its earlier form, `make trap-queue-equiv`). The bench passes on it
 sign-off items, `make function`; dispatch takes at most 12 cycles and a
 shadow read's completion at most 14, recorded in `runs/signoff.csv` by
 `signoff run --only bench --record` for both configurations), with lines
-99.46%, branches 99.45% and
+99.46%, branches 99.46% and
 mutants 30 of 30 and 19 of 20 (one survivor, the trap queue's order slot
-58, shown unreachable in the verification notes), and so do the reset
-simulation (`make xreset`) and the protocol models (`make model`).
+58, shown unreachable in the verification notes; `signoff run --only
+lock,design,bench,coverage,mutants` at commit `adf87c1`), and so do the
+reset simulation (`make xreset`) and the protocol models (`make model`).
 
 Its A0 layout is routed and misses setup, transition and port skew in
 sign-off. The head flow (commit `c7b091f`) places the release loop's
@@ -210,11 +211,12 @@ for failing bench runs (completion header, unsupported non-posted requests,
 the S10 check at a retirement's edge, a ring command answered twice after a
 long core reset, the byte count and lower address of completions to requests
 other than memory reads), each with a run that fails on the RTL before it, and
-commits `ced73eb`, `9cebd91` and `3a9e08a` for timing (the head slot's fields,
+commits `ced73eb`, `9cebd91`, `3a9e08a` and `adf87c1` for timing (the head slot's fields,
 each tracker entry's match with the retiring function and with the S10 check's
 function, each wait-queue entry's match, the head, retiring and allocated
 entries' one-hot selects and the S10 allocation and shadow-read flags kept in
-registers, the same function cycle by cycle).
+registers, the trap queue's count, read want and port read selected by
+`trap_ready` at the end, the same function cycle by cycle).
 
 Closed:
 
