@@ -211,17 +211,18 @@ The worst shadow-read latency in the workload run is 15 cycles, against 13
 without contention, because the stretch mixes trapped reads and unsupported
 completions on the same completion port.
 
-Equivalence of a timing change
-------------------------------
+Equivalence of the ready-port selects
+-------------------------------------
 
 The trap queue forms its count, read want and port read for both values of
-``trap_ready`` and selects them by the port at the end (commit ``adf87c1``).
-``make trap-queue-equiv`` proves the module equal to its form at commit
-``3a9e08a`` with Yosys's equivalence passes (registers matched by name,
-2,811 equivalence cells at ``TRACKER_DEPTH`` 68, all proven) and checks that
-the proof fails on a copy whose read-want select is turned round. The RTL's
-assertions compare the selected count and read want with the earlier
-expressions in every cycle of the bench.
+``trap_ready``, and the completion queue its count for both values of
+``cpl_ready``, and each port selects at the end. ``make select-equiv``
+proves each module equal to its form at commit ``3a9e08a`` with Yosys's
+equivalence passes (registers matched by name; 2,811 equivalence cells in
+the trap queue at ``TRACKER_DEPTH`` 68 and 3,661 in the completion queue,
+all proven) and checks that each proof fails on a copy whose select is
+turned round. The RTL's assertions compare the selected values with the
+earlier expressions in every cycle of the bench.
 
 Known gaps
 ----------

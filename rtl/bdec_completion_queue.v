@@ -62,6 +62,21 @@ module bdec_completion_queue (
   assign advance = load & available & ~side_valid;
   assign out_load = load & (available | side_valid);
 
+  // The count is formed for either value of cpl_ready and selected by the
+  // port at the end: a decrement goes with a record that leaves.
+  wire [3:0]   count_base;
+  wire [3:0]   count_less;
+  wire         held_advance;
+  wire         ready_advance;
+  wire [3:0]   count_next;
+
+  assign count_base = count + {3'd0, push_first} + {3'd0, push_second};
+  assign count_less = count_base - 4'd1;
+  assign held_advance = ~cpl_valid & available & ~side_valid;
+  assign ready_advance = available & ~side_valid;
+  assign count_next = cpl_ready ? (ready_advance ? count_less : count_base)
+                                : (held_advance ? count_less : count_base);
+
   // Storage
   wire [ENTRIES*138-1:0] records;
 
@@ -121,7 +136,7 @@ module bdec_completion_queue (
       if (advance) begin
         read_pointer <= read_pointer + 3'd1;
       end
-      count <= count + {3'd0, push_first} + {3'd0, push_second} - {3'd0, advance};
+      count <= count_next;
     end
   end
 
@@ -256,6 +271,7 @@ module bdec_completion_queue (
   always @(posedge clk) begin
     if (!reset) begin
       assert (count + {3'd0, push_first} + {3'd0, push_second} <= ENTRIES) else $error("completion queue overflow");
+      assert (count_next == count + {3'd0, push_first} + {3'd0, push_second} - {3'd0, advance}) else $error("completion queue count differs");
       assert (!reserve_dispatch || dispatch_room) else $error("completion reserved without room");
       assert (!reserve_response || response_room) else $error("response completion reserved without room");
       assert (used <= CAPACITY) else $error("completion reservations above capacity");

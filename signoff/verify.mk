@@ -1,7 +1,7 @@
 # Verification targets: bench, coverage and mutants through the sign-off
 # command, the project's own checks, and the CI sequence
 
-.PHONY: bench function xreset scan-shift targets own-checks check-own-faults trap-queue-equiv ci
+.PHONY: bench function xreset scan-shift targets own-checks check-own-faults select-equiv ci
 
 SIGNOFF      = signoff run signoff/bdec.toml -j $(THREADS)
 OWN          = $(BUILD)/own
@@ -38,10 +38,10 @@ targets: $(BUILD)/$(TARGETS_STAGE)/bdec.odb
 
 own-checks: xreset scan-shift targets
 
-# The trap queue against its form before the trap_ready selects (commit
-# 3a9e08a): a proof, and its failure on a turned select
-trap-queue-equiv:
-	tests/cases/trap_queue_equiv/run.sh
+# The trap and completion queues against their form before the ready-port
+# selects (commit 3a9e08a): a proof each, and its failure on a turned select
+select-equiv:
+	tests/cases/select_equiv/run.sh
 
 # Each own check fails on a bad input
 check-own-faults: $(BUILD)/detail/bdec.odb
@@ -52,7 +52,7 @@ check-own-faults: $(BUILD)/detail/bdec.odb
 # CI: function checks, the flow through placement with its own checks, and
 # the early sign-off on the stitched database. Each step runs, and the summary
 # line counts them.
-CI_STEPS = function trap-queue-equiv detail check early xreset targets-placed check-own-faults
+CI_STEPS = function select-equiv detail check early xreset targets-placed check-own-faults
 
 targets-placed:
 	$(MAKE) targets TARGETS_STAGE=detail REQUIRE_CLOCK_TREE=0

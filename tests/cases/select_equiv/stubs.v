@@ -1,4 +1,4 @@
-// Black boxes for the trap queue's register files and clock gates
+// Black boxes for the queues' register files and clock gates
 (* blackbox *)
 module bdec_regfile_128x64 (
   input  wire        clk,

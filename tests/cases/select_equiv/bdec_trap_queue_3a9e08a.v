@@ -1,5 +1,5 @@
-// Trap queue of commit 3a9e08a, the reference for the equivalence run in
-// this folder. Written by: git show 3a9e08a:rtl/bdec_trap_queue.v
+// Trap queue of commit 3a9e08a, the reference for the equivalence run
+// in this folder. Written by: git show 3a9e08a:rtl/bdec_trap_queue.v
 // Trap storage and descriptor queue
 //
 // Three 128x64 register files hold one 192-bit word per tracker entry: the

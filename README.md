@@ -55,17 +55,18 @@ ring node drop its command while the core is in reset, so that a command is
 answered once. For timing, its S10 check reads each entry's function
 compare from a flop made a cycle ahead, and the tracker's read port, the
 retirement and the allocation select their entry from one-hot registers,
-and its trap queue forms its count, read want and port read for both
-values of `trap_ready` and selects them by the port at the end, with the
-same function cycle by cycle (testbench assertions, and a proof of the trap
-queue against its earlier form, `make trap-queue-equiv`). The bench passes on it (16 of 16
+its trap queue forms its count, read want and port read for both values
+of `trap_ready`, and its completion queue its count for both values of
+`cpl_ready`, and each port selects at the end, with the same function cycle
+by cycle (testbench assertions, and a proof of each queue against its
+earlier form, `make select-equiv`). The bench passes on it (16 of 16
 sign-off items, `make function`; dispatch takes at most 12 cycles and a
 shadow read's completion at most 14, recorded in `runs/signoff.csv` by
 `signoff run --only bench --record` for both configurations), with lines
 99.46%, branches 99.46% and
 mutants 30 of 30 and 19 of 20 (one survivor, the trap queue's order slot
 58, shown unreachable in the verification notes; `signoff run --only
-lock,design,bench,coverage,mutants` at commit `adf87c1`), and so do the
+lock,design,bench,coverage,mutants` on this RTL), and so do the
 reset simulation (`make xreset`) and the protocol models (`make model`).
 
 Its A0 layout is routed and misses setup, transition and port skew in
@@ -211,12 +212,13 @@ for failing bench runs (completion header, unsupported non-posted requests,
 the S10 check at a retirement's edge, a ring command answered twice after a
 long core reset, the byte count and lower address of completions to requests
 other than memory reads), each with a run that fails on the RTL before it, and
-commits `ced73eb`, `9cebd91`, `3a9e08a` and `adf87c1` for timing (the head slot's fields,
+commits `ced73eb`, `9cebd91`, `3a9e08a`, `adf87c1` and the completion queue's count after it for timing (the head slot's fields,
 each tracker entry's match with the retiring function and with the S10 check's
 function, each wait-queue entry's match, the head, retiring and allocated
 entries' one-hot selects and the S10 allocation and shadow-read flags kept in
-registers, the trap queue's count, read want and port read selected by
-`trap_ready` at the end, the same function cycle by cycle).
+registers, the trap queue's count, read want and port read and the
+completion queue's count selected by their ready port at the end, the same
+function cycle by cycle).
 
 Closed:
 
@@ -340,8 +342,8 @@ are built by `make views` and `make b0-views` and not committed;
 ## Build and test
 
 The test command is `make ci`, which `.ci/run` calls: the bench with coverage
-and mutants through the sign-off command, the trap queue's equivalence proof
-and its bad-input test, the flow through detailed placement,
+and mutants through the sign-off command, the two queues' equivalence proofs
+and their bad-input tests, the flow through detailed placement,
 the floorplan check, scan stitching and the early sign-off on the stitched
 database, the four-state reset simulation and the targets check, and each own
 check's bad-input test.
@@ -350,7 +352,7 @@ check's bad-input test.
 |---|---|
 | `make ci` | the CI sequence above |
 | `make bench` | bench runs on the RTL under sign-off |
-| `make trap-queue-equiv` | the trap queue proved equal to its form before the `trap_ready` selects (`tests/cases/trap_queue_equiv`), and the proof seen to fail on a turned select |
+| `make select-equiv` | the trap and completion queues proved equal to their form before the `trap_ready` and `cpl_ready` selects (`tests/cases/select_equiv`), and each proof seen to fail on a turned select |
 | `make model` | protocol models (needs the Debian package `rumur`) |
 | `make synth`, `floorplan`, `pdn`, `scan`, `place`, `repair`, `detail`, `groute` | flow stages, each a checkpoint in `build/STAGE/bdec.odb` |
 | `make stitch`, `cts`, `global`, `droute`, `eco`, `slew`, `final`, `route`, `gds`, `views` | scan chains, clock trees, timing-driven global route, detailed route, the timing ECO on the routed database, the nets that its route left over the transition limit (buffer trees and a route of the changed nets, in two passes, `build/slew` and `build/slew2`), the last setup misses by threshold swap (no wire changes; an endpoint with no cell left and an SLVT register gets its useful-skew chain in RVT), fill and extraction, GDS and hand-off views (`ROUTE_FROM=slew2` leaves the threshold swaps out, `ROUTE_FROM=slew` the second slew pass too, `ROUTE_FROM=eco` both slew passes too, `ROUTE_FROM=droute` every stage after the first route) |
