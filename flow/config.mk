@@ -189,6 +189,15 @@ CTS_LATE_PORTS   = trap_ready cpl_ready
 CTS_LATE_SLACK   = 20
 CTS_LATE_KEEP    = 100
 CTS_LATE_BUFFERS = BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_L
+# Those are port registers, and sign-off holds port registers within 50 ps
+# of their mean: each gets only as many of the chain's buffers, of about
+# CTS_PORT_LATE_STEP ps each at SS, as keep it within CTS_PORT_LATE ps
+# after the port registers' mean on this stage's estimate. The routed
+# spread came out 1.25 to 1.39 times this stage's (records "Port register
+# balance" and "Release loop placement": the trap queue's registers on two
+# BUFx3 sat 37.8 ps after the mean here and 52.6 ps in sign-off).
+CTS_PORT_LATE      = 25
+CTS_PORT_LATE_STEP = 20
 # The same for these registers, whatever starts their failing paths, behind
 # a chain of six BUFx3, about 95 ps at SS. S10's shadow-bank flags go to the
 # shadow pool at the east end and back; with the xp5 mapping they missed by

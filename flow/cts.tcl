@@ -203,15 +203,12 @@ repair_clock_nets -max_wire_length $::env(CTS_MAX_WIRE)
 detailed_placement
 estimate_parasitics -placement
 
-# Useful skew behind CTS_LATE_PORTS. trap_ready arrives at half the cycle
-# and reaches the trap queue's read decision (port_read, read_want, count)
-# through about 15 levels of logic, and that decision's leaf arrived 35 to
-# 50 ps before the registers' mean: after the clock tree's repair it missed
-# by 11 to 28 ps and after routing by up to 39 ps, while the paths these
-# registers launch had 137 ps or more (record "Useful skew behind
-# trap_ready"). Registers behind these ports that fail here get a leaf of
-# their own behind CTS_LATE_BUFFERS if their launched paths keep
-# CTS_LATE_KEEP ps; hold at their inputs is repaired below with the rest.
+# Useful skew behind CTS_LATE_PORTS, which arrive at half the cycle
+# (trap_ready) or nearly (cpl_ready). Registers behind these ports that fail
+# here get a leaf of their own behind CTS_LATE_BUFFERS if their launched
+# paths keep CTS_LATE_KEEP ps, and no more of the chain than keeps them
+# within CTS_PORT_LATE ps after the port registers' mean; hold at their
+# inputs is repaired below with the rest.
 set late_moved [late_leaves $::env(CTS_LATE_PORTS) $::env(CTS_LATE_SLACK) $::env(CTS_LATE_KEEP) $::env(CTS_LATE_BUFFERS)]
 
 # The same for CTS_LATE_REGISTERS, whose paths cross the strip and back

@@ -6,8 +6,11 @@
 # their delay. Registers whose own paths (those they launch) keep at least
 # keep ps of setup slack get the whole chain, others a part of it or none
 # (move_to_late_leaves), so that the delay is taken from paths that have it;
-# hold at their inputs is repaired afterwards with the rest. Clock gates are left alone. Returns the registers moved, each with
-# its slacks before the change.
+# hold at their inputs is repaired afterwards with the rest. Clock gates are left alone. These registers are port registers, so
+# each gets no more of the chain than keeps its arrival at SS within
+# CTS_PORT_LATE ps after the port registers' mean of core_clk, at
+# CTS_PORT_LATE_STEP ps a buffer (port_late_caps). Returns the registers
+# moved, each with its slacks before the change.
 proc late_leaves {ports min_slack keep chain} {
   # Path ends are freed by the next search, so names and slacks are taken
   # first
@@ -23,7 +26,39 @@ proc late_leaves {ports min_slack keep chain} {
       }
     }
   }
-  return [move_to_late_leaves $candidates $keep $chain]
+  return [move_to_late_leaves $candidates $keep $chain [port_late_caps [dict keys $candidates]]]
+}
+
+# The most buffers of a late chain for each of the named port registers:
+# as many as CTS_PORT_LATE_STEP ps each fit between its arrival at SS and
+# CTS_PORT_LATE ps after the port registers' mean of core_clk, as sign-off's
+# port skew takes them (a dict by register name)
+proc port_late_caps {names} {
+  set boundary [port_registers]
+  lassign [::clock_arrival::measure core_clk] clock pins means
+  set times {}
+  set arrival {}
+  dict for {pin corners} $pins {
+    set name [get_full_name [$pin instance]]
+    if {[dict exists $boundary $name]} {
+      set time [expr {[dict get $corners ss] * 1e12}]
+      lappend times $time
+      dict set arrival $name $time
+    }
+  }
+  if {![llength $times]} {
+    error "late leaves: no port registers on core_clk"
+  }
+  set mean [mean $times]
+  set caps {}
+  foreach name $names {
+    if {![dict exists $arrival $name]} {
+      error "late leaves: $name is not a port register of core_clk"
+    }
+    set room [expr {$mean + $::env(CTS_PORT_LATE) - [dict get $arrival $name]}]
+    dict set caps $name [expr {max(0, int(floor($room / $::env(CTS_PORT_LATE_STEP))))}]
+  }
+  return $caps
 }
 
 # The same for named registers (patterns of flat names) whose own setup is
@@ -56,7 +91,7 @@ proc late_register_leaves {patterns min_slack keep chain} {
 # and was the ECO's worst endpoint, while its three neighbours on the full
 # chain ended within 20 ps of zero on both sides after routing.
 set late_index 0
-proc move_to_late_leaves {candidates keep chain} {
+proc move_to_late_leaves {candidates keep chain {caps {}}} {
   set block [ord::get_db_block]
   set moved {}
   set groups {}
@@ -68,6 +103,9 @@ proc move_to_late_leaves {candidates keep chain} {
     set length [llength $chain]
     if {$out_slack < $keep} {
       set length [expr {min($length, int(floor(($out_slack - $slack) / 2.0 / $step)))}]
+    }
+    if {[dict exists $caps $name]} {
+      set length [expr {min($length, [dict get $caps $name])}]
     }
     if {$length < 1} {
       puts [format "late leaf: %s left on its leaf, setup %.1f ps, launched paths %.1f ps" $name $slack $out_slack]
