@@ -935,3 +935,21 @@ their typical-only views and are estimates.
      -
      - 15,952
      - release-loop-placement
+   * - run p1 (the trap queue's selects)
+     - ``adf87c1``, flow ``bd7dddb``
+     - global route
+     - -43.3 / -2,461.7
+     - +7.3 / -2.0 at SS / FF
+     -
+     -
+     -
+     - ready-port-selects
+   * - run p2 (both queues' selects, capped port chains)
+     - ``80ed6d6``, flow ``09f7c8d``
+     - global route
+     - -32.4 / -1,251.5
+     - +8.1 / -1.0 at SS / FF
+     - 0
+     -
+     -
+     - ready-port-selects

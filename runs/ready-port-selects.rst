@@ -1,0 +1,125 @@
+Ready-port selects and capped port chains
+=========================================
+
+This record follows the whole run of commit ``ae31bcf`` (record "Release
+loop placement"), whose A0 sign-off missed the port-register limit (52.6
+ps against 50 ps) at the trap queue's ``port_read``, ``read_want`` and
+``count[7:5]`` on the late leaf behind ``trap_ready``, and the transition
+limit at 21 pins. Each run here is ``make a0-views`` from an empty build
+folder at 8 threads. Nothing here was signed off.
+
+The changes
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - change
+   * - ``adf87c1``
+     - the trap queue's count, read want and port read formed for both
+       values of ``trap_ready`` and selected by the port at the end
+   * - ``bd7dddb``
+     - A0's slew passes give a buffer beside the driver (or halfway to the
+       loads) to each net that a stronger driver and a split leave over
+       the selection (``SLEW_BUFFER_REST``, which B0 already set)
+   * - ``80ed6d6``
+     - the completion queue's count formed for both values of
+       ``cpl_ready`` and selected at the end
+   * - ``09f7c8d``
+     - a port register's late chain behind ``trap_ready`` or
+       ``cpl_ready`` ends within ``CTS_PORT_LATE`` (25 ps) after the port
+       registers' mean on the clock tree stage's estimate, at 20 ps a
+       buffer
+
+``make select-equiv`` proves both queues equal to their form at commit
+``3a9e08a`` (verification notes, "Equivalence of the ready-port selects").
+
+Run p1: the trap queue's selects
+--------------------------------
+
+RTL of commit ``adf87c1``, flow of commit ``bd7dddb``. Synthesis 71,847
+cells, 19,454 flops, 9,895.8 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - figures
+   * - placement repair
+     - setup -47.2 / -5,368.3 ps (run n8: +7.6 ps), worst at the
+       tracker's ``next_generation``
+   * - clock tree
+     - setup -19.3 / -93.9 ps, hold +10.5 / +4.6 ps at SS / FF; no
+       trap-queue register on a late leaf; the completion queue's
+       ``count[3:1]`` behind ``cpl_ready`` on its two-buffer leaf
+       (``count[3]`` -50.9 ps before it); port registers at most
+       **48.0 ps** from their mean at SS, at ``count[1]``
+   * - global route
+     - setup -43.3 / -2,461.7 ps, hold +7.3 / -2.0 ps
+
+The trap queue's registers left the late leaf, and the completion queue's
+count took their place beyond the limit's reach. The run was stopped in
+its detailed route.
+
+Synthesis with ABC's delay target at 700 ps
+-------------------------------------------
+
+ABC maps for the clock period (``SYNTH_DELAY_PS`` 1000) and sees no wire.
+On run p1's RTL, OpenSTA on the synthesized netlist with ideal clocks and
+no wires at SS, against a period of 800 ps, read the worst path at -154.8
+ps and -75,360.8 ps in all with the target at 1000 ps; -121.7 / -66,861.1
+ps at 800 ps; -121.7 / -61,914.0 ps at 700 and at 600 ps (9,905.1 um2,
++0.1%). The path from the tracker's ``trap_pick[3]`` to the completion
+queue's ``used[2]`` took 777.4, 776.8 and 743.9 ps. Built at 700 ps to the
+clock tree in a folder of its own: placement repair -57.5 / -11,660.7 ps,
+clock tree -23.0 / -307.0 ps with hold -11.1 / -14.3 ps at SS / FF, port
+registers at most 53.5 ps from their mean (the table port's early
+``slot_data[253]``). That is no better than run p1 at the clock tree, so
+the target stays at 1000 ps and the run was stopped there.
+
+Run p2: both queues' selects and capped port chains
+---------------------------------------------------
+
+RTL of commit ``80ed6d6``, flow of commit ``09f7c8d``. Synthesis 71,593
+cells, 19,454 flops, 284 clock gates, 9,884.9 um2; starting utilization
+52.8% (66,172 cells, 9,565 um2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - minutes
+     - figures
+   * - synthesis
+     - 0.9
+     -
+   * - floorplan, power grid, scan swap
+     - 1.3
+     - 52.8%
+   * - global placement
+     - 5.8
+     -
+   * - placement repair
+     - 3.2
+     - setup +9.7 ps, hold +9.6 ps
+   * - detailed placement
+     - 1.6
+     - setup -14.6 / -23.3 ps
+   * - scan stitching
+     - 1.2
+     -
+   * - clock tree
+     - 8.0
+     - setup -5.9 / -14.3 ps, hold +10.6 / +4.2 ps at SS / FF, 2.25% hold
+       buffers, 2.0% SLVT, 65.0% utilization; the completion queue's
+       ``used[3:0]``, ``dispatch_room`` and ``response_room`` on one of
+       the two buffers behind ``cpl_ready``, no trap-queue register on a
+       late leaf; port registers at most **21.8 ps** from their mean at SS
+       (``u_lookup.u_ingress.entry1[112]``, 386.0 to 428.2 ps, mean of all
+       registers 406.4 ps)
+   * - global route
+     - 8.2
+     - setup -32.4 / -1,251.5 ps (run n8: -29.1 / -1,613.8), hold +8.1 /
+       -1.0 ps, 0 overflow; worst at the lookup's ``s9_outcome`` and the
+       dispatch's ``s12_data[36]``
