@@ -130,9 +130,9 @@ proc register_target {path} {
 }
 
 # An endpoint's late chain, when neither a cell of its path nor its register
-# is left: the clock tree stage put registers behind trap_ready on a chain
-# of two LVT buffers (useful skew), and their RVT twins, of the same
-# footprint, delay the capture by a few ps more. The names of the chain's
+# is left: the clock tree stage puts registers behind slow ports and named
+# registers on chains of LVT buffers (useful skew), and their RVT twins, of
+# the same footprint, delay the capture by a few ps more. The names of the chain's
 # LVT buffers from the register up, or none. The hold at the inputs of the
 # chain's registers is judged after the passes, and a chain that takes one
 # below its limit goes back.

@@ -123,3 +123,53 @@ cells, 19,454 flops, 284 clock gates, 9,884.9 um2; starting utilization
      - setup -32.4 / -1,251.5 ps (run n8: -29.1 / -1,613.8), hold +8.1 /
        -1.0 ps, 0 overflow; worst at the lookup's ``s9_outcome`` and the
        dispatch's ``s12_data[36]``
+   * - detailed route
+     - 67.6
+     - 0 markers, peak 40.4 GB
+
+Sign-off's clock checks on run p2's first route
+-----------------------------------------------
+
+``signoff run signoff/bdec.toml -D stage=droute --only clocks -j 2`` on
+run p2's detailed route (sign-off's own extraction), 21 minutes. Every
+clock item passes; the tool's lines for the port registers of
+``core_clk``:
+
+.. code-block:: text
+
+   pass port_skew/func/SS/core_clk 0.02576 ns (at most 0.05), u_dispatch.u_doorbell_link.db_data[9]$_DFF_P_/CLK at 0.4278, mean 0.4021; 0 of 1074 port registers over
+   pass port_skew/func/TT/core_clk 0.020127 ns (at most 0.05), u_dispatch.u_doorbell_link.db_data[9]$_DFF_P_/CLK at 0.3183, mean 0.2981; 0 of 1074 port registers over
+   pass port_skew/func/FF/core_clk 0.016662 ns (at most 0.05), u_dispatch.u_doorbell_link.db_data[9]$_DFF_P_/CLK at 0.2561, mean 0.2394; 0 of 1074 port registers over
+   pass slew/func/TT 48.308 ps (at most 60), u_dispatch.u_wait_queue.entry[12].pred_valid$_SDFF_PN0_/CLK; 0 of 19454 pins over
+   fail pending/port_skew/func/SS/core_clk nothing fails under the pending row bdec:clocks:port_skew/func/SS/core_clk: remove the row
+
+The port registers are 25.8 ps from their mean at SS, against 52.6 ps in
+A0's sign-off of the whole run of commit ``ae31bcf``, so the row left the
+pending list. The timing ECO and the slew passes leave clock nets alone;
+the threshold swaps may turn a late chain's buffers to RVT, which clocks
+its registers later. This figure is of the first route; no later stage of
+run p2 has been signed off.
+
+Run p2's timing ECO
+-------------------
+
+``make a0-views`` went on into the timing ECO (``build/eco/before.txt``
+and the stage's log):
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - figures
+   * - routed, extracted, before the ECO
+     - setup -87.7 / -14,341.6 ps at SS (run n8: -82.0 / -9,264.6), hold
+       +3.2 / -5.3 ps at SS / FF
+   * - slew
+     - 1,848 drivers upsized, 744 nets given one buffer
+   * - setup repair (455 failing endpoints)
+     - -88.2 / -13,112.4 ps before, -2.8 / -15.8 ps on its own view at its
+       end: 944 cells resized, 29 buffers, 1 clone, 35 pin swaps
+   * - hold repair
+     - -10.4 ps before, +5.0 ps on its own view, 637 buffers
+   * - route of every signal net along its guides
+     - 7,034 nets changed
