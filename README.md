@@ -69,51 +69,56 @@ mutants 30 of 30 and 19 of 20 (one survivor, the trap queue's order slot
 lock,design,bench,coverage,mutants` on this RTL), and so do the
 reset simulation (`make xreset`) and the protocol models (`make model`).
 
-Its A0 layout is routed and misses setup, transition and port skew in
-sign-off. The head flow (commit `c7b091f`) places the release loop's
-registers, with the logic that drives only them, in a slice at x 297 to
-309 um (record "Release loop placement"). Run n8 is that flow's build at 8
-threads, read stage by stage. The whole run of commit `ae31bcf` is `make
-signoff` from a clean checkout with the same RTL and flow, of which only the
-A0 sign-off lines in the table are recorded here:
+The head RTL's last complete sign-off of A0 is the whole run of commit
+`ae31bcf` (`make signoff` from a clean checkout: RTL of commit `3a9e08a`,
+before the queues' selects, and the flow of commit `c7b091f`), which missed
+setup, transition and port skew. The head RTL and flow carry a mend for
+each of the last two, and run p2 (RTL of commit `80ed6d6`, flow of commit
+`09f7c8d`, `make a0-views` from an empty build folder at 8 threads, record
+"Ready-port selects and capped port chains") has been read up to its timing
+ECO; its later stages and A0's whole sign-off have not been run on it:
 
 | target | limit | measured | run |
 |---|---|---|---|
-| cells and flops at synthesis | about 50,000 | 71,972 cells, 19,454 flops, 9,904.3 um2 | run n8 |
-| starting utilization | 52% | 52.9% (66,543 cells, 9,584 um2; listed in `signoff/pending`) | run n8 |
-| setup at SS, clock tree | 0 | -2.2 / -4.6 ps, hold +0.7 / -9.8 ps at SS / FF | run n8 |
-| port registers from their mean, clock tree estimate | 30 ps | 37.8 ps | run n8 |
-| setup at SS, global route | 0 | -29.1 / -1,613.8 ps, hold +3.0 / -8.8 ps, 0 overflow | run n8 |
-| detailed route | 0 markers | 0 markers, 74.0 minutes, 40.8 GB | run n8 |
-| setup at SS, routed and extracted | 0 | -82.0 / -9,264.6 ps, 451 endpoints (flow's extraction, read at SS only) | run n8 |
-| setup at SS after the timing ECO, extracted | 0 | -54.0 / -2,883.8 ps | run n8 made again from an empty build folder |
-| hold after the timing ECO, extracted | 0 | +11.3 / +1.7 ps at SS / FF, 2.80% hold buffers, 3.5% SLVT, 65.7% utilization | same |
-| transition at SS after the timing ECO, extracted | 100 ps | 125 nets over, worst 358 ps at the test enables of the tracker entries' clock gates (scan-enable tree) | same |
+| cells and flops at synthesis | about 50,000 | 71,593 cells, 19,454 flops, 9,884.9 um2 | run p2 |
+| starting utilization | 52% | 52.8% (66,172 cells, 9,565 um2; listed in `signoff/pending`) | run p2 |
+| setup at SS, clock tree | 0 | -5.9 / -14.3 ps, hold +10.6 / +4.2 ps at SS / FF | run p2 |
+| port registers from their mean, clock tree estimate | 30 ps | 21.8 ps | run p2 |
+| setup at SS, global route | 0 | -32.4 / -1,251.5 ps, hold +8.1 / -1.0 ps, 0 overflow | run p2 |
+| detailed route | 0 markers | 0 markers, 67.6 minutes, 40.4 GB | run p2 |
+| port registers from their mean at SS, sign-off's clock checks on the first route | 50 ps | **25.8 ps**, 0 of 1,074 over; every clock item passes | run p2, `signoff run --only clocks -D stage=droute` |
+| setup at SS, routed and extracted | 0 | -87.7 / -14,341.6 ps (flow's extraction) | run p2 |
 | setup at SS, A0's sign-off | 0 | **-49.6 ps**, 41 of 41,944 endpoints, -760.2 ps in all (listed) | whole run of `ae31bcf` |
 | transition at SS, A0's sign-off, both modes | 100 ps | **21 pins over**, worst 124.6 ps (listed) | same |
-| port registers from their mean at SS, A0's sign-off | 50 ps | **52.6 ps**, 5 of 1,074 over (listed) | same |
+| port registers from their mean at SS, A0's sign-off | 50 ps | 52.6 ps, 5 of 1,074 over | same |
 | cell area, A0's sign-off | within 2% of the record | 15,952 um2 against release 1.0's 14,734 um2 (listed) | same |
 | excepted endpoints, A0's sign-off | equal to the record | 13,124 against release 1.0's 13,132 (listed) | same |
 
-The head RTL's A0 is therefore not signed off: it misses setup at SS by
-49.6 ps, the transition limit by up to 24.6 ps at 21 pins and the port
-registers' limit by 2.6 ps, and its cell area and excepted endpoints differ
-from the record, which holds release 1.0's figures. Each miss is a row of
-`signoff/pending` with its cause.
+The head RTL's A0 is therefore not signed off. In the whole run of commit
+`ae31bcf` it missed setup at SS by 49.6 ps and the transition limit by up
+to 24.6 ps at 21 pins, and its cell area and excepted endpoints differed
+from the record, which holds release 1.0's figures; each of these is a row
+of `signoff/pending` with its cause. Its port registers were 52.6 ps from
+their mean, on the late leaf behind `trap_ready`. The trap queue and the
+completion queue now select their next state by `trap_ready` and
+`cpl_ready` at the end, and the clock tree stage keeps a port register's
+late chain within 25 ps after the port registers' mean, so run p2's first
+route reads 25.8 ps in sign-off, and that row has left the list. A0's slew
+passes now also give a buffer beside the driver to a net that a stronger
+driver and a split leave over the selection, such as the scan flop's
+output net that held the two worst pins; no slew pass of the head flow has
+been run since.
 
 The worst setup path, after the timing ECO and in that sign-off, starts at
 the tracker's `trap_pick[3]` in the loop slice, runs 80 um west to the trap
 queue's selection logic, which drives registers outside the loop too and so
 is placed outside the slice, and comes back east to the completion queue's
-`used[2]`, through twelve buffers in all. The five port registers over the
-limit are the trap queue's `port_read`, `read_want` and `count[7:5]`, which
-sit behind `trap_ready` on a late leaf of the clock tree (record "Useful
-skew behind trap_ready"). The two worst transitions are on one net, the
-output of a tracker entry's completion-bit flop. The earlier layouts of the
-head RTL, and the placements tried and set aside, are in records "Head RTL
-with S10 compares a cycle ahead, A0 layout" and "Release loop placement".
-That run's B0 figures are not recorded here, and no other run of the head
-RTL has reached B0.
+`used[2]`, through twelve buffers in all (record "Release loop
+placement"). Three layouts of the head RTL have missed setup after their timing ECO
+(records "Head RTL, A0 layout", "Head RTL with S10 compares a cycle
+ahead, A0 layout" and "Release loop placement"), so B0 and sign-off go on
+from the best routed database. No run of the head RTL has reached B0 since
+the whole run of `ae31bcf`, whose B0 figures are not recorded here.
 
 The flow recovers area toward the 52% starting utilization in the fixed
 outline (record "Area by unit"): synthesis may map to the half-drive (xp5)
@@ -253,20 +258,22 @@ Open (every sign-off miss is a row of `signoff/pending`):
   "Head RTL with S10 compares a cycle ahead, A0 layout" and "Release loop
   placement"), so B0 and sign-off go on from this flow's database.
 * In the same sign-off, 21 pins are over the 100 ps transition limit in
-  both modes (worst 124.6 ps, listed). A0's slew stage upsizes no flop,
-  and the two worst pins are loads of one completion-bit flop's output.
-* In the same sign-off, five port registers behind `trap_ready` are up to
-  52.6 ps from the port registers' mean against 50 ps (listed). Their late
-  leaf is useful skew for `trap_ready`'s budget, and the clock tree stage's
-  port balance moves only early registers.
+  both modes (worst 124.6 ps, listed). The two worst pins are loads of one
+  completion-bit flop's output, which A0's slew stage then left alone: it
+  upsizes no flop and could not split loads so near the driver. Its passes
+  now give such a net a buffer beside the driver (commit `bd7dddb`), and
+  no slew pass has run since.
+* Port registers: 52.6 ps from their mean in the same sign-off, on the late
+  leaf behind `trap_ready`; 25.8 ps in sign-off's clock checks on run p2's
+  first route, after the queues' selects and the capped late chains. No
+  later stage of run p2 has been signed off.
 * `runs/signoff.csv` holds release 1.0's layout figures, so the cell area
   and excepted endpoints of the head RTL's sign-off differ from it
   (listed). Only a whole run with `SIGNOFF_FLAGS=--record` renews them.
 * The placement repair, the clock tree stage and scan stitching free every
   SLVT cell before their setup repair, the kit's SLVT delay cells among
-  them (the timing ECO keeps those out). Run n8's global route holds none
-  of them.
-* Starting utilization of the head RTL is 52.9% against 52% (listed). The
+  them (the timing ECO keeps those out).
+* Starting utilization of the head RTL is 52.8% against 52% (listed). The
   completion fields that the PCIe header needs and the registers of the
   response and S10 checks added 1,442 flops.
 * Mutants on the head RTL: one survivor, the trap queue's order slot 58,
@@ -278,7 +285,9 @@ Open (every sign-off miss is a row of `signoff/pending`):
   width"). Only a floorplan without turned SRAMs removes the markers.
 * No whole `make signoff` has been timed. A sign-off beside a detailed
   route does not fit in memory (an ECO's route alone peaks at 45 GB of 47),
-  so the two sign-offs run alone.
+  so the two sign-offs run alone. Run p2's stages from synthesis to the
+  end of its detailed route took 99 minutes, and the timing ECO of run n8
+  made again 165 minutes.
 
 ## Release
 
