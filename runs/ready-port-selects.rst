@@ -173,3 +173,14 @@ and the stage's log):
      - -10.4 ps before, +5.0 ps on its own view, 637 buffers
    * - route of every signal net along its guides
      - 7,034 nets changed
+
+Sign-off's early run on run p2's stitched database
+---------------------------------------------------
+
+``make early`` (sign-off's early checks on ``build/stitch/bdec.odb``)
+passed, with the tool's figures ``timed_endpoints=82106 exceptions=19
+excepted_endpoints=13132 max_delays_ns=5 multicycles=3``. The excepted
+endpoints equal the figure in ``runs/signoff.csv`` (13,132). On run n8's
+stitched database the early run gave 13,124, the figure of the whole run
+of commit ``ae31bcf``'s sign-off, so the pending row for that figure was
+removed. Which endpoints changed with the queues' selects was not traced.
