@@ -127,6 +127,11 @@ cells, 19,454 flops, 284 clock gates, 9,884.9 um2; starting utilization
      - 67.6
      - 0 markers, peak 40.4 GB
 
+.. image:: bdec_p2_droute.png
+
+Run p2 after its detailed route, drawn by ``flow/picture.tcl`` and
+``flow/render_layout.py`` as the README's picture is.
+
 Sign-off's clock checks on run p2's first route
 -----------------------------------------------
 
