@@ -177,7 +177,26 @@ and the stage's log):
    * - hold repair
      - -10.4 ps before, +5.0 ps on its own view, 637 buffers
    * - route of every signal net along its guides
-     - 7,034 nets changed
+     - 7,034 nets changed, 0 markers; 92.5 minutes for the stage, peak
+       44.9 GB
+   * - after the ECO, extracted
+     - setup **-41.3 / -3,200.3 ps** at SS (run n8 made again: -54.0 /
+       -2,883.8), hold +9.7 / +0.1 ps at SS / FF, 4,096 hold buffers
+       (2.64% of cell area), 2.9% SLVT, 65.6% utilization
+
+The worst endpoints after the ECO are the wait queue's ``pick`` and
+``valid``, a tracker entry's ``pred_fetched_bit``, the S10 registers
+(``s10_alloc_valid``, ``s10_wait_shadow_read``, ``s10_wait_alloc``), the
+doorbell link's ``credits`` and ``bank_busy[2]`` (-35.1 to -41.3 ps).
+The completion queue's ``used`` and the trap queue's ``port_address``,
+among the worst after run n8's ECO, are not among these eleven.
+
+Run p2's first slew pass
+------------------------
+
+On the ECO's extraction 123 nets are over 100 ps at SS (232 over the
+selection of 90 ps, 854 over 75 ps) and 41 at FF. The pass upsized 108
+drivers and changed 561 nets before its route.
 
 Sign-off's early run on run p2's stitched database
 ---------------------------------------------------

@@ -953,3 +953,12 @@ their typical-only views and are estimates.
      -
      -
      - ready-port-selects
+   * - run p2, timing ECO
+     - ``80ed6d6``, flow ``09f7c8d``
+     - timing ECO, extracted
+     - -41.3 / -3,200.3
+     - +9.7 / +0.1 at SS / FF
+     -
+     - 0
+     - 15,846
+     - ready-port-selects

@@ -76,7 +76,8 @@ setup, transition and port skew. The head RTL and flow carry a mend for
 each of the last two, and run p2 (RTL of commit `80ed6d6`, flow of commit
 `09f7c8d`, `make a0-views` from an empty build folder at 8 threads, record
 "Ready-port selects and capped port chains") has been read up to its timing
-ECO; its later stages and A0's whole sign-off have not been run on it:
+ECO and the start of its first slew pass; its later stages and A0's whole
+sign-off have not been run on it:
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -88,6 +89,9 @@ ECO; its later stages and A0's whole sign-off have not been run on it:
 | detailed route | 0 markers | 0 markers, 67.6 minutes, 40.4 GB | run p2 |
 | port registers from their mean at SS, sign-off's clock checks on the first route | 50 ps | **25.8 ps**, 0 of 1,074 over; every clock item passes | run p2, `signoff run --only clocks -D stage=droute` |
 | setup at SS, routed and extracted | 0 | -87.7 / -14,341.6 ps (flow's extraction) | run p2 |
+| setup at SS after the timing ECO, extracted | 0 | -41.3 / -3,200.3 ps (run n8 made again: -54.0 / -2,883.8) | run p2 |
+| hold after the timing ECO, extracted | 0 | +9.7 / +0.1 ps at SS / FF, 2.64% hold buffers, 2.9% SLVT, 65.6% utilization | run p2 |
+| transition at SS after the timing ECO, extracted | 100 ps | 123 nets over (232 over the slew passes' selection of 90 ps) | run p2 |
 | setup at SS, A0's sign-off | 0 | **-49.6 ps**, 41 of 41,944 endpoints, -760.2 ps in all (listed) | whole run of `ae31bcf` |
 | transition at SS, A0's sign-off, both modes | 100 ps | **21 pins over**, worst 124.6 ps (listed) | same |
 | port registers from their mean at SS, A0's sign-off | 50 ps | 52.6 ps, 5 of 1,074 over | same |
