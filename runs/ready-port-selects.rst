@@ -195,8 +195,23 @@ Run p2's first slew pass
 ------------------------
 
 On the ECO's extraction 123 nets are over 100 ps at SS (232 over the
-selection of 90 ps, 854 over 75 ps) and 41 at FF. The pass upsized 108
-drivers and changed 561 nets before its route.
+selection of 90 ps, 854 over 75 ps) and 41 at FF. The pass (its report,
+``build/slew/slew.txt``) selected 232 nets, upsized 108 drivers, split 115
+nets and gave 9 nets one buffer beside the driver, the step that A0 now
+runs; 10 changed nets were over 75 ps on estimates before the route.
+
+Its route of the 561 changed nets over the others' wires stopped once on a
+pin without an access point (DRT-1231), ran again after the wires of that
+pin's net (``net48056``) were removed, and ended with 8,565 markers, a
+count that stayed the same over its last iterations: 4,096 shorts, 2,531
+end-of-line keep-outs, 740 cut spacings, 656 metal spacings, 396
+end-of-line spacings and 146 cut shorts, many against the supply nets,
+spread over x 125 to 300 um and y 30 to 80 um, the crowded middle of the
+block. The stage stopped on them, as it is written to, and kept the
+database as ``bdec_markers.odb``. The second slew pass, the threshold
+swaps, the route stage, the views and A0's sign-off were not run, so no
+transition figure after the slew passes exists for run p2. Whether the 9
+new buffers have a part in the markers was not traced.
 
 Sign-off's early run on run p2's stitched database
 ---------------------------------------------------

@@ -962,3 +962,12 @@ their typical-only views and are estimates.
      - 0
      - 15,846
      - ready-port-selects
+   * - run p2, first slew pass
+     - ``80ed6d6``, flow ``09f7c8d``
+     - first slew pass, stopped on its route's markers
+     -
+     -
+     -
+     - 8,565
+     -
+     - ready-port-selects

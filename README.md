@@ -76,7 +76,8 @@ setup, transition and port skew. The head RTL and flow carry a mend for
 each of the last two, and run p2 (RTL of commit `80ed6d6`, flow of commit
 `09f7c8d`, `make a0-views` from an empty build folder at 8 threads, record
 "Ready-port selects and capped port chains") has been read up to its timing
-ECO and the start of its first slew pass; its later stages and A0's whole
+ECO and its first slew pass, whose route of the changed nets ended with
+8,565 markers, so the stage stopped; its later stages and A0's whole
 sign-off have not been run on it:
 
 | target | limit | measured | run |
@@ -92,6 +93,7 @@ sign-off have not been run on it:
 | setup at SS after the timing ECO, extracted | 0 | -41.3 / -3,200.3 ps (run n8 made again: -54.0 / -2,883.8) | run p2 |
 | hold after the timing ECO, extracted | 0 | +9.7 / +0.1 ps at SS / FF, 2.64% hold buffers, 2.9% SLVT, 65.6% utilization | run p2 |
 | transition at SS after the timing ECO, extracted | 100 ps | 123 nets over (232 over the slew passes' selection of 90 ps) | run p2 |
+| first slew pass | 0 markers | 108 drivers upsized, 115 nets split, 9 nets given a buffer beside the driver; **8,565 markers** after the route of the 561 changed nets, stage stopped | run p2 |
 | setup at SS, A0's sign-off | 0 | **-49.6 ps**, 41 of 41,944 endpoints, -760.2 ps in all (listed) | whole run of `ae31bcf` |
 | transition at SS, A0's sign-off, both modes | 100 ps | **21 pins over**, worst 124.6 ps (listed) | same |
 | port registers from their mean at SS, A0's sign-off | 50 ps | 52.6 ps, 5 of 1,074 over | same |
@@ -114,8 +116,11 @@ late chain within 25 ps after the port registers' mean, so run p2's first
 route reads 25.8 ps in sign-off, and that row has left the list. A0's slew
 passes now also give a buffer beside the driver to a net that a stronger
 driver and a split leave over the selection, such as the scan flop's
-output net that held the two worst pins; no slew pass of the head flow has
-been run since.
+output net that held the two worst pins. In run p2's first slew pass that
+step gave 9 nets a buffer, but the pass's route of its 561 changed nets
+ended with 8,565 markers in the crowded middle of the block and the stage
+stopped, so no transition figure after the slew passes exists for the head
+flow.
 
 The worst setup path, after the timing ECO and in that sign-off, starts at
 the tracker's `trap_pick[3]` in the loop slice, runs 80 um west to the trap
@@ -269,8 +274,11 @@ Open (every sign-off miss is a row of `signoff/pending`):
   both modes (worst 124.6 ps, listed). The two worst pins are loads of one
   completion-bit flop's output, which A0's slew stage then left alone: it
   upsizes no flop and could not split loads so near the driver. Its passes
-  now give such a net a buffer beside the driver (commit `bd7dddb`), and
-  no slew pass has run since.
+  now give such a net a buffer beside the driver (commit `bd7dddb`). In
+  run p2 the first pass did so for 9 nets, and its route of the 561 changed
+  nets over the others' wires ended with 8,565 markers (shorts and spacing,
+  many against the supply nets, at x 125 to 300 um), so the stage stopped
+  and its cause is open.
 * Port registers: 52.6 ps from their mean in the same sign-off, on the late
   leaf behind `trap_ready`; 25.8 ps in sign-off's clock checks on run p2's
   first route, after the queues' selects and the capped late chains. No
