@@ -208,7 +208,13 @@ end-of-line keep-outs, 740 cut spacings, 656 metal spacings, 396
 end-of-line spacings and 146 cut shorts, many against the supply nets,
 spread over x 125 to 300 um and y 30 to 80 um, the crowded middle of the
 block. The stage stopped on them, as it is written to, and kept the
-database as ``bdec_markers.odb``. The second slew pass, the threshold
+database as ``bdec_markers.odb``. Of the 25 signal nets with the most
+markers (41 to 96 each, read from ``build/slew/drc.rpt`` and the kept
+database), 13 are driven by BUFx10 to BUFx24 cells named ``place*`` or
+``slew_buffer_*``, one by a BUFx16f named ``wire*``, 6 by the pass's split
+buffers (``slew_split_*``) and 5 by BUFx5 to BUFx8 cells; which of those
+drivers this pass upsized or placed was not traced. The
+second slew pass, the threshold
 swaps, the route stage, the views and A0's sign-off were not run, so no
 transition figure after the slew passes exists for run p2. Whether the 9
 new buffers have a part in the markers was not traced.
