@@ -44,7 +44,7 @@ rest on the typical-only SRAM views are estimates.
 
 ### Head RTL
 
-The head RTL (commit `3a9e08a`) returns the PCIe completion header (status
+The head RTL (commit `80ed6d6`) returns the PCIe completion header (status
 in DW1, the request's traffic class and attributes, byte count and lower
 address by the request's type: a memory read's from its length and byte
 enables, an AtomicOp's operand size, 4 and 0 for every other request),
@@ -107,9 +107,10 @@ to 24.6 ps at 21 pins, and its cell area and excepted endpoints differed
 from the record, which holds release 1.0's figures. Setup, transition and
 cell area are rows of `signoff/pending` with their causes. Sign-off's early
 run on run p2's stitched database counts 13,132 excepted endpoints, the
-recorded figure (the early run on that run's database had given its
-sign-off's 13,124), so that row has left the list. Its port registers were 52.6 ps from
-their mean, on the late leaf behind `trap_ready`. The trap queue and the
+recorded figure (on run n8's stitched database, of the whole run's RTL
+and flow, the early run had given the whole run's 13,124), so that row has
+left the list. In the whole run the port registers were 52.6 ps from their
+mean, on the late leaf behind `trap_ready`. The trap queue and the
 completion queue now select their next state by `trap_ready` and
 `cpl_ready` at the end, and the clock tree stage keeps a port register's
 late chain within 25 ps after the port registers' mean, so run p2's first
@@ -127,7 +128,10 @@ the tracker's `trap_pick[3]` in the loop slice, runs 80 um west to the trap
 queue's selection logic, which drives registers outside the loop too and so
 is placed outside the slice, and comes back east to the completion queue's
 `used[2]`, through twelve buffers in all (record "Release loop
-placement"). Three layouts of the head RTL have missed setup after their timing ECO
+placement"). After run p2's timing ECO the worst endpoints are the wait
+queue's `pick` and `valid`, a tracker entry's `pred_fetched_bit`, the S10
+registers, the doorbell link's `credits` and `bank_busy[2]` (-35.1 to
+-41.3 ps on the flow's extraction). Three layouts of the head RTL have missed setup after their timing ECO
 (records "Head RTL, A0 layout", "Head RTL with S10 compares a cycle
 ahead, A0 layout" and "Release loop placement"), so B0 and sign-off go on
 from the best routed database. No run of the head RTL has reached B0 since
@@ -230,7 +234,7 @@ for failing bench runs (completion header, unsupported non-posted requests,
 the S10 check at a retirement's edge, a ring command answered twice after a
 long core reset, the byte count and lower address of completions to requests
 other than memory reads), each with a run that fails on the RTL before it, and
-commits `ced73eb`, `9cebd91`, `3a9e08a`, `adf87c1` and the completion queue's count after it for timing (the head slot's fields,
+commits `ced73eb`, `9cebd91`, `3a9e08a`, `adf87c1` and `80ed6d6` for timing (the head slot's fields,
 each tracker entry's match with the retiring function and with the S10 check's
 function, each wait-queue entry's match, the head, retiring and allocated
 entries' one-hot selects and the S10 allocation and shadow-read flags kept in
