@@ -191,6 +191,28 @@ doorbell link's ``credits`` and ``bank_busy[2]`` (-35.1 to -41.3 ps).
 The completion queue's ``used`` and the trap queue's ``port_address``,
 among the worst after run n8's ECO, are not among these eleven.
 
+Sign-off's timing and electrical checks on run p2's ECO
+-------------------------------------------------------
+
+``signoff run signoff/bdec.toml -D stage=eco --only slack,electrical -j 4``
+on the ECO's database, before the slew passes and the threshold swaps
+(sign-off's own extraction), 11 minutes. The tool's lines, with the
+pending rows' text left out:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.041324 ns (at least 0), u_dispatch.u_tracker.trap_pick[6]$_DFF_P_/QN to u_dispatch.u_wait_queue.pick[11]$_SDFF_PN0_/D; 169 of 41916 endpoints miss, by 3.248 ns in all
+   fail slew/func/SS: 389 pins over; worst u_dispatch.u_tracker.entry[10].u_completion_gate.u_icg_clone1/SE 0.2756 ns (at most 0.1), u_dispatch.u_tracker.entry[5].u_completion_gate.u_icg_clone2/SE 0.2708 ns (at most 0.1)
+   fail slew/func/TT: 273 pins over; worst u_dispatch.u_tracker.entry[10].u_completion_gate.u_icg_clone1/SE 0.2695 ns (at most 0.1), u_dispatch.u_tracker.entry[5].u_completion_gate.u_icg_clone2/SE 0.2645 ns (at most 0.1)
+   fail slew/func/FF: 262 pins over; worst u_dispatch.u_tracker.entry[10].u_completion_gate.u_icg_clone1/SE 0.2685 ns (at most 0.1), u_dispatch.u_tracker.entry[5].u_completion_gate.u_icg_clone2/SE 0.2634 ns (at most 0.1)
+   figures: period_ns=1 setup_slack_ns=-0.041324 hold_slack_ns=8.7e-05
+
+The shift mode reads the same transitions. Setup in sign-off equals the
+flow's extraction (-41.3 ps), and every hold item passes (worst +0.09 ps at FF). The transition
+misses are those that the slew passes are there to mend, the worst on the
+scan-enable tree at the tracker entries' clock gates, as after run n8's
+ECO.
+
 Run p2's first slew pass
 ------------------------
 

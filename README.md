@@ -91,6 +91,8 @@ sign-off have not been run on it:
 | port registers from their mean at SS, sign-off's clock checks on the first route | 50 ps | **25.8 ps**, 0 of 1,074 over; every clock item passes | run p2, `signoff run --only clocks -D stage=droute` |
 | setup at SS, routed and extracted | 0 | -87.7 / -14,341.6 ps (flow's extraction) | run p2 |
 | setup at SS after the timing ECO, extracted | 0 | -41.3 / -3,200.3 ps (run n8 made again: -54.0 / -2,883.8) | run p2 |
+| setup at SS after the timing ECO, sign-off's timing checks | 0 | -41.3 ps, 169 of 41,916 endpoints, -3,248 ps in all; every hold item passes, worst +0.1 ps at FF | run p2, `signoff run --only slack,electrical -D stage=eco` |
+| transition after the timing ECO, sign-off's electrical checks | 100 ps | 389 pins over at SS, worst 275.6 ps at a tracker entry's clock-gate test enable (before the slew passes) | same |
 | hold after the timing ECO, extracted | 0 | +9.7 / +0.1 ps at SS / FF, 2.64% hold buffers, 2.9% SLVT, 65.6% utilization | run p2 |
 | transition at SS after the timing ECO, extracted | 100 ps | 123 nets over (232 over the slew passes' selection of 90 ps) | run p2 |
 | first slew pass | 0 markers | 108 drivers upsized, 115 nets split, 9 nets given a buffer beside the driver; **8,565 markers** after the route of the 561 changed nets, stage stopped | run p2 |
